@@ -1,0 +1,71 @@
+# Shared by both modes of the block. Times are in ps, loads in fF.
+
+# Uncertainty and on-chip variation
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The two clock pins may arrive up to 10 ps apart at the block (the
+# integration notes bound it), so paths between the clocks carry that too.
+set_clock_uncertainty -setup 30 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -setup 30 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 18 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# Drivers and loads
+set clocks [get_ports {clk_core clk_cfg}]
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
+set inputs [lsearch -all -inline -not -exact $inputs [get_ports clk_cfg]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_load 3.0 [all_outputs]
+set_load 5.0 [get_ports {fab_* prb_*}]
+
+# Budgets count from the mean clock arrival at the block's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set cfg [at_mean_arrival clk_cfg]
+
+# West: slice requests and sweep beats
+set west_in [get_ports {rel_req_valid* rel_req_data* swp_valid* swp_beat*}]
+set_input_delay {*}$core -max 280 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 280 [get_ports rel_req_ready*]
+set_output_delay {*}$core -min 0 [get_ports rel_req_ready*]
+
+# East: downgrade commands and writeback acknowledgements
+set east_out [get_ports {dgc_valid* dgc_cmd* dgc_replay*}]
+set_output_delay {*}$core -max 300 $east_out
+set_output_delay {*}$core -min 0 $east_out
+set east_in [get_ports {wbk_ack_valid* wbk_ack_entry*}]
+set_input_delay {*}$core -max 270 $east_in
+set_input_delay {*}$core -min 0 $east_in
+
+# North: fabric flush and probes at the die-to-die edge
+set north_in [get_ports {fab_credit prb_in_valid prb_in_data* prb_out_ready}]
+set_input_delay {*}$core -max 360 $north_in
+set_input_delay {*}$core -min 0 $north_in
+set north_out [get_ports {fab_flush_valid fab_flush_data* prb_in_ready prb_out_valid prb_out_data*}]
+set_output_delay {*}$core -max 360 $north_out
+set_output_delay {*}$core -min 0 $north_out
+
+# South: register port on clk_cfg
+set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set_input_delay {*}$cfg -max 600 $axi_in
+set_input_delay {*}$cfg -min 0 $axi_in
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_output_delay {*}$cfg -max 600 $axi_out
+set_output_delay {*}$cfg -min 0 $axi_out
+
+# Resets are synchronized in the band
+set_input_delay {*}$core -max 280 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$cfg -max 600 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
+
+# Test
+set scan_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 600 $scan_ports
+set_input_delay {*}$core -min 0 $scan_ports
+set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,8 @@
+# Block, scan shift mode at 200 MHz
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
+
+# the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/padauk_rel_common.sdc

@@ -1,0 +1,47 @@
+# Shared by both modes of the tile. Times are in ps, loads in fF.
+
+# Uncertainty and on-chip variation
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads at the tile pins
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_load 3.0 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# West: slice requests and sweep beats. The top's 280 ps plus 10 ps for the
+# stub from the top's pin and the clock offset between the levels.
+set west_in [get_ports {rel_req_valid rel_req_data* swp_valid swp_beat*}]
+set_input_delay {*}$core -max 290 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 290 [get_ports rel_req_ready]
+set_output_delay {*}$core -min 0 [get_ports rel_req_ready]
+
+# East: commands out at 300 ps, acknowledgements in at 270 ps, each plus 10 ps
+set east_out [get_ports {dgc_valid* dgc_cmd* dgc_replay*}]
+set_output_delay {*}$core -max 310 $east_out
+set_output_delay {*}$core -min 0 $east_out
+set east_in [get_ports {wbk_ack_valid* wbk_ack_entry*}]
+set_input_delay {*}$core -max 280 $east_in
+set_input_delay {*}$core -min 0 $east_in
+
+# Band: registered at both ends, with up to four tiles of wire in the top
+set band_in [get_ports {rst_sync_n tok_credit rel_hold}]
+set_input_delay {*}$core -max 400 $band_in
+set_input_delay {*}$core -min 0 $band_in
+set band_out [get_ports {tok_valid tok_data* stat_live* stat_idle stat_err*}]
+set_output_delay {*}$core -max 400 $band_out
+set_output_delay {*}$core -min 0 $band_out
+
+# Test
+set scan_ports [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -max 600 $scan_ports
+set_input_delay {*}$core -min 0 $scan_ports
+set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,151 @@
+// Group table of the top: one slot per group, each holding up to Q releases
+// of its group in order with the mask of tiles whose tokens have arrived.
+// Every tile sends one group's tokens in release order, so a merged token
+// belongs to the oldest release in the slot that none of its tiles has
+// reached yet, or opens the next place. A release is complete when its mask
+// covers the participation mask in use; it then leaves for the flush queue.
+module rel_group_table
+  import rel_pkg::*;
+#(
+  parameter int Q = 4
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  input  logic               in_valid,
+  input  logic [TOKEN_W-1:0] in_token,
+  input  logic [TILES-1:0]   in_mask,
+  output logic               in_ready,
+
+  input  logic [TILES-1:0]   part_mask,
+
+  output logic               done_valid,
+  output logic [TOKEN_W-1:0] done_token,
+  output logic [TILES-1:0]   done_mask,
+  input  logic               done_room,
+
+  output logic               empty,
+  output logic               err_breach,
+  output logic               err_token
+);
+
+  localparam int GROUPS = 1 << GROUP_W;
+  localparam int REST_W = TOKEN_W - GROUP_W;
+  localparam int PLACE_W = 1 + TILES + REST_W;
+  localparam int CNT_W = $clog2(GROUPS * Q + 1);
+
+  // place: {valid, mask, token without its group}
+  typedef logic [Q-1:0][PLACE_W-1:0] slot_t;
+
+  slot_t [GROUPS-1:0] slots;
+
+  logic [GROUP_W-1:0] group;
+  logic [REST_W-1:0]  rest;
+  slot_t              cur;
+  slot_t              upd;
+  logic               hit;
+  logic [$clog2(Q)-1:0] at;
+  logic               breach;
+  logic               wrong;
+  logic               complete;
+  logic               accept;
+
+  assign in_ready = done_room;
+  assign accept = in_valid & in_ready;
+  assign group = in_token[REQ_GROUP_LSB +: GROUP_W];
+  assign rest = in_token[REST_W-1:0];
+  assign cur = slots[group];
+
+  // the place for this token: the first one without any of its tiles
+  always_comb begin
+    hit = 1'b0;
+    at = '0;
+    for (int k = Q - 1; k >= 0; k--) begin
+      if ((cur[k][TILES + REST_W - 1 -: TILES] & in_mask) == '0) begin
+        hit = 1'b1;
+        at = ($clog2(Q))'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [PLACE_W-1:0] place;
+    logic [TILES-1:0]   mask;
+
+    place = cur[at];
+    mask = place[TILES + REST_W - 1 -: TILES] | in_mask;
+    breach = ~hit;
+    wrong = hit & place[PLACE_W-1] & (place[REST_W-1:0] != rest);
+    complete = hit & ((mask & part_mask) == part_mask);
+    upd = cur;
+    upd[at] = {1'b1, mask, rest};
+    if (complete) begin
+      for (int k = 0; k < Q - 1; k++) begin
+        if (k >= int'(at)) begin
+          upd[k] = upd[k + 1];
+        end
+      end
+      upd[Q-1] = '0;
+    end
+  end
+
+  // slots, one clock gate a slot
+  for (genvar g = 0; g < GROUPS; g++) begin : g_slot
+    logic  slot_clk;
+    logic  slot_write;
+    slot_t slot_q;
+
+    assign slot_write = rst | (accept & ~breach & ~wrong & (group == GROUP_W'(g)));
+
+    rel_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        for (int k = 0; k < Q; k++) begin
+          slot_q[k][PLACE_W-1] <= 1'b0;
+          slot_q[k][TILES + REST_W - 1 -: TILES] <= '0;
+        end
+      end else begin
+        slot_q <= upd;
+      end
+    end
+
+    assign slots[g] = slot_q;
+  end
+
+  // completions and occupancy
+  logic [CNT_W-1:0] places;
+  logic             opened;
+  logic             closed;
+
+  assign opened = accept & ~breach & ~wrong & ~cur[at][PLACE_W-1] & ~complete;
+  assign closed = accept & ~breach & ~wrong & complete & cur[at][PLACE_W-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+      places <= '0;
+      err_breach <= 1'b0;
+      err_token <= 1'b0;
+    end else begin
+      done_valid <= accept & ~breach & ~wrong & complete;
+      places <= places + CNT_W'(opened) - CNT_W'(closed);
+      err_breach <= accept & breach;
+      err_token <= accept & wrong;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_token <= in_token;
+    done_mask <= cur[at][TILES + REST_W - 1 -: TILES] | in_mask;
+  end
+
+  assign empty = (places == '0) & ~in_valid;
+
+endmodule
