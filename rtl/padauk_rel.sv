@@ -358,6 +358,16 @@ module padauk_rel
   logic [31:0]        probe_count;
   logic [31:0]        token_count;
 
+  // tokens arriving from the tiles this cycle
+  logic [3:0] tokens_in;
+
+  always_comb begin
+    tokens_in = '0;
+    for (int k = 0; k < TILES; k++) begin
+      tokens_in = tokens_in + 4'(tok_valid[k]);
+    end
+  end
+
   rel_status u_status (
     .clk         (clk_core),
     .rst         (rst),
@@ -365,7 +375,7 @@ module padauk_rel
     .tile_err    (tile_err),
     .flush_sent  (flush_sent),
     .probe_sent  (probe_sent),
-    .token_taken (node_valid[6] & table_ready),
+    .tokens_in   (tokens_in),
     .top_clear   (top_clear),
     .tile_clear  (tile_clear),
     .top_flags   (top_flags),

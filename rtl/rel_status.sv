@@ -10,7 +10,7 @@ module rel_status
   input  logic [2*TILES-1:0]   tile_err,
   input  logic                 flush_sent,
   input  logic                 probe_sent,
-  input  logic                 token_taken,
+  input  logic [3:0]           tokens_in,
 
   input  logic [3:0]           top_clear,
   input  logic [2*TILES-1:0]   tile_clear,
@@ -34,7 +34,7 @@ module rel_status
       tile_flags <= (tile_flags & ~tile_clear) | tile_err;
       flush_count <= flush_count + 32'(flush_sent);
       probe_count <= probe_count + 32'(probe_sent);
-      token_count <= token_count + 32'(token_taken);
+      token_count <= token_count + 32'(tokens_in);
     end
   end
 

@@ -70,6 +70,7 @@ module rel_slice_agent #(
   int window_start;
   int window_end;
   int window_commands;
+  int window_cycles;
   int tokens;
   int completed;
   int mismatches;
@@ -124,10 +125,16 @@ module rel_slice_agent #(
     window_start = -1;
     window_end = -1;
     window_commands = 0;
+    window_cycles = 0;
     tokens = 0;
     completed = 0;
     mismatches = 0;
   end
+
+  // commands a cycle over the virus window
+  function automatic real window_rate();
+    return real'(window_commands) / real'(window_cycles);
+  endfunction
 
   function automatic bit set_held(int s);
     for (int w = 0; w < WAYS; w++) begin
@@ -176,6 +183,12 @@ module rel_slice_agent #(
       end
 
       // east outputs of the cycle that just ended
+      if (expect_due.size() > 0 && expect_due[0] == cycle && expect_q[0].valid != 0 && window_start == -2) begin
+        window_start = cycle - 1;
+      end
+      if (window_start >= 0 && cycle > window_start && (window_end < 0 || cycle <= window_end)) begin
+        window_cycles++;
+      end
       if (expect_due.size() > 0 && expect_due[0] == cycle) begin
         output_t o;
         o = expect_q.pop_front();

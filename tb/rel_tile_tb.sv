@@ -344,15 +344,14 @@ module rel_tile_tb;
         add_requests(1, 3);
         wait_cycles(4);
         u_slice.sweeping = 1;
-        figure_start = cyc + LATENCY + 1;
-        u_slice.window_start = figure_start;
+        u_slice.window_start = -2;
         for (int i = 0; i < 240; i++) begin
           add_requests(1, 3);
           wait_cycles(40);
         end
         u_slice.window_end = cyc;
-        figure_cycles = u_slice.window_end - figure_start;
-        $display("FIGURE virus_commands_per_cycle %0.3f", real'(u_slice.window_commands) / real'(figure_cycles));
+        figure_cycles = u_slice.window_end - u_slice.window_start;
+        $display("FIGURE virus_commands_per_cycle %0.3f", u_slice.window_rate());
         $display("FIGURE virus_tokens_per_cycle %0.4f", real'(u_slice.tokens) / real'(figure_cycles));
         if (u_slice.tokens == 0) begin
           $error("no token left in the virus run");

@@ -1,0 +1,94 @@
+{
+  "top": "padauk_rel",
+  "files": [
+    "rtl/rel_pkg.sv",
+    "rtl/rel_clock_gate.sv",
+    "rtl/rel_reset_sync.sv",
+    "rtl/rel_release_table.sv",
+    "rtl/rel_match_array.sv",
+    "rtl/rel_oldest_select.sv",
+    "rtl/rel_compact.sv",
+    "rtl/rel_replay_record.sv",
+    "rtl/rel_command_out.sv",
+    "rtl/rel_tile.sv",
+    "rtl/rel_tile_link.sv",
+    "rtl/rel_token_rx.sv",
+    "rtl/rel_merge_node.sv",
+    "rtl/rel_group_table.sv",
+    "rtl/rel_flush_queue.sv",
+    "rtl/rel_probe_buffer.sv",
+    "rtl/rel_mask_control.sv",
+    "rtl/rel_status.sv",
+    "rtl/rel_regs.sv",
+    "rtl/padauk_rel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 1.3334,
+      "target_ns": 1.3334
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "padauk_rel_tb",
+    "files": [
+      "tb/rel_ref_pkg.sv",
+      "tb/rel_slice_agent.sv",
+      "tb/padauk_rel_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=traffic",
+      "+test=rotated",
+      "+test=probes",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=mask_change",
+      "+test=both_resets",
+      "+test=virus"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rel_ref_pkg.sv",
+  "macros": [
+    "rel_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/padauk_rel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_virus_commands_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1 @@
+Padauk-REL specification
