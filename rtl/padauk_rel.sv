@@ -275,6 +275,40 @@ module padauk_rel
     .err_token  (err_token)
   );
 
+  // north interface
+  logic               flush_valid;
+  logic [FLUSH_W-1:0] flush_data;
+  logic               north_credit;
+  logic               probe_in_valid;
+  logic [PROBE_W-1:0] probe_in_data;
+  logic               probe_in_credit;
+  logic               probe_out_valid;
+  logic [PROBE_W-1:0] probe_out_data;
+  logic               probe_out_credit;
+
+  rel_north_if u_north (
+    .clk              (clk_core),
+    .rst              (rst),
+    .fab_flush_valid  (fab_flush_valid),
+    .fab_flush_data   (fab_flush_data),
+    .fab_credit       (fab_credit),
+    .prb_in_valid     (prb_in_valid),
+    .prb_in_ready     (prb_in_ready),
+    .prb_in_data      (prb_in_data),
+    .prb_out_valid    (prb_out_valid),
+    .prb_out_ready    (prb_out_ready),
+    .prb_out_data     (prb_out_data),
+    .flush_valid      (flush_valid),
+    .flush_data       (flush_data),
+    .credit           (north_credit),
+    .probe_in_valid   (probe_in_valid),
+    .probe_in_data    (probe_in_data),
+    .probe_in_credit  (probe_in_credit),
+    .probe_out_valid  (probe_out_valid),
+    .probe_out_data   (probe_out_data),
+    .probe_out_credit (probe_out_credit)
+  );
+
   // flush queue and fabric credits
   logic [GROUP_W-1:0] lookup_group;
   logic               lookup_busy;
@@ -293,9 +327,9 @@ module padauk_rel
     .push_token      (done_token),
     .push_mask       (done_mask),
     .room            (fq_room),
-    .fab_flush_valid (fab_flush_valid),
-    .fab_flush_data  (fab_flush_data),
-    .fab_credit      (fab_credit),
+    .flush_valid     (flush_valid),
+    .flush_data      (flush_data),
+    .credit          (north_credit),
     .lookup_group    (lookup_group),
     .lookup_busy     (lookup_busy),
     .lookup_seq      (lookup_seq),
@@ -314,12 +348,12 @@ module padauk_rel
     .clk           (clk_core),
     .rst           (rst),
     .scan_en       (scan_en),
-    .prb_in_valid  (prb_in_valid),
-    .prb_in_ready  (prb_in_ready),
-    .prb_in_data   (prb_in_data),
-    .prb_out_valid (prb_out_valid),
-    .prb_out_ready (prb_out_ready),
-    .prb_out_data  (prb_out_data),
+    .in_valid      (probe_in_valid),
+    .in_data       (probe_in_data),
+    .in_credit     (probe_in_credit),
+    .out_valid     (probe_out_valid),
+    .out_data      (probe_out_data),
+    .out_credit    (probe_out_credit),
     .lookup_group  (lookup_group),
     .lookup_busy   (lookup_busy),
     .lookup_seq    (lookup_seq),

@@ -18,10 +18,10 @@ module rel_flush_queue
   input  logic [TILES-1:0]    push_mask,
   output logic                room,
 
-  // north
-  output logic                fab_flush_valid,
-  output logic [FLUSH_W-1:0]  fab_flush_data,
-  input  logic                fab_credit,
+  // toward the north interface
+  output logic                flush_valid,
+  output logic [FLUSH_W-1:0]  flush_data,
+  input  logic                credit,
 
   // group lookup for the probe buffer
   input  logic [GROUP_W-1:0]  lookup_group,
@@ -57,7 +57,8 @@ module rel_flush_queue
   assign waiting = enq_seq != send_seq;
   assign send = waiting & (credits != '0);
   assign retire = credit_q & (send_seq != ret_seq);
-  assign room = used < (PTR_W + 1)'(ENTRIES - 1);
+  // three releases can be on their way from the group table
+  assign room = used < (PTR_W + 1)'(ENTRIES - 3);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic               entry_clk;
@@ -112,7 +113,7 @@ module rel_flush_queue
     end
   end
 
-  // counters and the north registers
+  // counters and the registers toward the north interface
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_seq <= '0;
@@ -120,10 +121,10 @@ module rel_flush_queue
       ret_seq <= '0;
       credits <= 4'(CREDITS);
       credit_q <= 1'b0;
-      fab_flush_valid <= 1'b0;
+      flush_valid <= 1'b0;
       err_credit <= 1'b0;
     end else begin
-      credit_q <= fab_credit;
+      credit_q <= credit;
       if (push) begin
         enq_seq <= enq_seq + 1'b1;
       end
@@ -134,7 +135,7 @@ module rel_flush_queue
         ret_seq <= ret_seq + 1'b1;
       end
       credits <= credits - 4'(send) + 4'(retire);
-      fab_flush_valid <= send;
+      flush_valid <= send;
       err_credit <= credit_q & ~retire;
     end
   end
@@ -142,7 +143,7 @@ module rel_flush_queue
   // flush record: {zero, sequence, wavefront, tile mask, scope, epoch, group}
   always_ff @(posedge clk) begin
     if (send) begin
-      fab_flush_data <= {16'd0,
+      flush_data <= {16'd0,
                          send_seq,
                          token[send_seq[PTR_W-1:0]][REQ_WAVE_LSB +: WAVE_W],
                          mask[send_seq[PTR_W-1:0]],
@@ -154,6 +155,6 @@ module rel_flush_queue
 
   assign credits_free = credits;
   assign queued = 5'(enq_seq - send_seq);
-  assign flush_sent = fab_flush_valid;
+  assign flush_sent = flush_valid;
 
 endmodule

@@ -4,6 +4,8 @@
 // belongs to the oldest release in the slot that none of its tiles has
 // reached yet, or opens the next place. A release is complete when its mask
 // covers the participation mask in use; it then leaves for the flush queue.
+// A token takes two cycles: its slot is read in the first, with the second
+// stage's write bypassed into it, and updated in the second.
 module rel_group_table
   import rel_pkg::*;
 #(
@@ -40,29 +42,52 @@ module rel_group_table
 
   slot_t [GROUPS-1:0] slots;
 
-  logic [GROUP_W-1:0] group;
-  logic [REST_W-1:0]  rest;
-  slot_t              cur;
-  slot_t              upd;
-  logic               hit;
+  // stage A: the token and its slot
+  logic               a_valid;
+  logic [TOKEN_W-1:0] a_token;
+  logic [TILES-1:0]   a_mask;
+  slot_t              a_slot;
+
+  // stage B: place, completion and the updated slot
+  logic [GROUP_W-1:0]   group;
+  logic [REST_W-1:0]    rest;
+  slot_t                cur;
+  slot_t                upd;
+  logic                 hit;
   logic [$clog2(Q)-1:0] at;
-  logic               breach;
-  logic               wrong;
-  logic               complete;
-  logic               accept;
+  logic                 breach;
+  logic                 wrong;
+  logic                 complete;
+  logic                 write;
+  logic [GROUP_W-1:0]   in_group;
 
   assign in_ready = done_room;
-  assign accept = in_valid & in_ready;
-  assign group = in_token[REQ_GROUP_LSB +: GROUP_W];
-  assign rest = in_token[REST_W-1:0];
-  assign cur = slots[group];
+  assign in_group = in_token[REQ_GROUP_LSB +: GROUP_W];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= in_valid & in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_token <= in_token;
+    a_mask <= in_mask;
+    a_slot <= (write && group == in_group) ? upd : slots[in_group];
+  end
+
+  assign group = a_token[REQ_GROUP_LSB +: GROUP_W];
+  assign rest = a_token[REST_W-1:0];
+  assign cur = a_slot;
 
   // the place for this token: the first one without any of its tiles
   always_comb begin
     hit = 1'b0;
     at = '0;
     for (int k = Q - 1; k >= 0; k--) begin
-      if ((cur[k][TILES + REST_W - 1 -: TILES] & in_mask) == '0) begin
+      if ((cur[k][TILES + REST_W - 1 -: TILES] & a_mask) == '0) begin
         hit = 1'b1;
         at = ($clog2(Q))'(k);
       end
@@ -74,7 +99,7 @@ module rel_group_table
     logic [TILES-1:0]   mask;
 
     place = cur[at];
-    mask = place[TILES + REST_W - 1 -: TILES] | in_mask;
+    mask = place[TILES + REST_W - 1 -: TILES] | a_mask;
     breach = ~hit;
     wrong = hit & place[PLACE_W-1] & (place[REST_W-1:0] != rest);
     complete = hit & ((mask & part_mask) == part_mask);
@@ -90,13 +115,15 @@ module rel_group_table
     end
   end
 
+  assign write = a_valid & ~breach & ~wrong;
+
   // slots, one clock gate a slot
   for (genvar g = 0; g < GROUPS; g++) begin : g_slot
     logic  slot_clk;
     logic  slot_write;
     slot_t slot_q;
 
-    assign slot_write = rst | (accept & ~breach & ~wrong & (group == GROUP_W'(g)));
+    assign slot_write = rst | (write & (group == GROUP_W'(g)));
 
     rel_clock_gate u_gate (
       .clk         (clk),
@@ -124,8 +151,8 @@ module rel_group_table
   logic             opened;
   logic             closed;
 
-  assign opened = accept & ~breach & ~wrong & ~cur[at][PLACE_W-1] & ~complete;
-  assign closed = accept & ~breach & ~wrong & complete & cur[at][PLACE_W-1];
+  assign opened = write & ~cur[at][PLACE_W-1] & ~complete;
+  assign closed = write & complete & cur[at][PLACE_W-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,18 +161,18 @@ module rel_group_table
       err_breach <= 1'b0;
       err_token <= 1'b0;
     end else begin
-      done_valid <= accept & ~breach & ~wrong & complete;
+      done_valid <= write & complete;
       places <= places + CNT_W'(opened) - CNT_W'(closed);
-      err_breach <= accept & breach;
-      err_token <= accept & wrong;
+      err_breach <= a_valid & breach;
+      err_token <= a_valid & wrong;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_token <= in_token;
-    done_mask <= cur[at][TILES + REST_W - 1 -: TILES] | in_mask;
+    done_token <= a_token;
+    done_mask <= cur[at][TILES + REST_W - 1 -: TILES] | a_mask;
   end
 
-  assign empty = (places == '0) & ~in_valid;
+  assign empty = (places == '0) & ~in_valid & ~a_valid;
 
 endmodule

@@ -1,24 +1,26 @@
 // Probe buffer of the top: 16 cross-die probes in arrival order. A probe
 // notes, as it is written, the newest flush of its group that is queued or
-// in flight, and leaves only after a credit has retired that flush.
+// in flight, and leaves only after a credit has retired that flush. Probes
+// come from and go to the north interface on credits.
 module rel_probe_buffer
   import rel_pkg::*;
 #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 16,
+  parameter int NORTH_ENTRIES = 2
 ) (
   input  logic               clk,
   input  logic               rst,
   input  logic               scan_en,
 
-  // north, probes in
-  input  logic               prb_in_valid,
-  output logic               prb_in_ready,
-  input  logic [PROBE_W-1:0] prb_in_data,
+  // from the north interface; a credit goes back as each entry frees
+  input  logic               in_valid,
+  input  logic [PROBE_W-1:0] in_data,
+  output logic               in_credit,
 
-  // north, probes out
-  output logic               prb_out_valid,
-  input  logic               prb_out_ready,
-  output logic [PROBE_W-1:0] prb_out_data,
+  // to the north interface, on its credits
+  output logic               out_valid,
+  output logic [PROBE_W-1:0] out_data,
+  input  logic               out_credit,
 
   // flush state
   output logic [GROUP_W-1:0] lookup_group,
@@ -35,21 +37,21 @@ module rel_probe_buffer
   // input register
   logic               in_valid_q;
   logic [PROBE_W-1:0] in_data_q;
-  logic               accept;
-
-  assign accept = prb_in_valid & prb_in_ready;
+  logic               out_credit_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
+      out_credit_q <= 1'b0;
     end else begin
-      in_valid_q <= accept;
+      in_valid_q <= in_valid;
+      out_credit_q <= out_credit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_data_q <= prb_in_data;
+    if (in_valid) begin
+      in_data_q <= in_data;
     end
   end
 
@@ -62,17 +64,16 @@ module rel_probe_buffer
   logic [PTR_W-1:0]                rd_ptr;
   logic [PTR_W-1:0]                wr_ptr;
   logic [PTR_W:0]                  used;
+  logic [1:0]                      north_credits;
   logic                            push;
   logic                            pop;
   logic                            head_free;
-  logic                            out_load;
   logic [7:0]                      behind;
 
   assign push = in_valid_q;
   assign behind = retire_seq - wait_seq[rd_ptr];
   assign head_free = ~wait_on[rd_ptr] | (behind != 8'd0 && !behind[7]);
-  assign out_load = ~prb_out_valid | prb_out_ready;
-  assign pop = (used != '0) & head_free & out_load;
+  assign pop = (used != '0) & head_free & (north_credits != '0);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic               entry_clk;
@@ -110,8 +111,9 @@ module rel_probe_buffer
       rd_ptr <= '0;
       wr_ptr <= '0;
       used <= '0;
-      prb_in_ready <= 1'b0;
-      prb_out_valid <= 1'b0;
+      north_credits <= 2'(NORTH_ENTRIES);
+      out_valid <= 1'b0;
+      in_credit <= 1'b0;
     end else begin
       if (push) begin
         wr_ptr <= wr_ptr + 1'b1;
@@ -120,21 +122,19 @@ module rel_probe_buffer
         rd_ptr <= rd_ptr + 1'b1;
       end
       used <= used + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
-      prb_in_ready <= (used + (PTR_W + 1)'(push) + (PTR_W + 1)'(accept) - (PTR_W + 1)'(pop))
-                      < (PTR_W + 1)'(ENTRIES);
-      if (out_load) begin
-        prb_out_valid <= pop;
-      end
+      north_credits <= north_credits - 2'(pop) + 2'(out_credit_q);
+      out_valid <= pop;
+      in_credit <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      prb_out_data <= data[rd_ptr];
+      out_data <= data[rd_ptr];
     end
   end
 
-  assign probe_sent = prb_out_valid & prb_out_ready;
-  assign empty = (used == '0) & ~in_valid_q & ~prb_out_valid;
+  assign probe_sent = out_credit_q;
+  assign empty = (used == '0) & ~in_valid_q;
 
 endmodule
