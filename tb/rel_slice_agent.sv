@@ -33,6 +33,9 @@ module rel_slice_agent #(
   bit  auto_complete = 0;
   bit  bad_ack     = 0;
   bit  bad_replay  = 0;
+  bit  inject      = 0;
+  bit  inject_replay = 0;
+  int  inject_set  = 0;
   int  line_epoch_max = 100;
 
   tile_ref  model;
@@ -330,11 +333,21 @@ module rel_slice_agent #(
           replay = 1;
           bad_replay = 0;
         end
+        if (inject) begin
+          present = 1;
+          replay = inject_replay;
+          inject = 0;
+        end
         if (present) begin
           b.at = cycle;
           b.due = cycle + LATENCY + 1;
           b.replay = replay;
-          if (replay && known.size() > 0) begin
+          if (inject_set >= 0 && present && !sweeping) begin
+            b.set = 10'(inject_set);
+            if (replay && known.size() > 0 && known[0] == inject_set) begin
+              void'(known.pop_front());
+            end
+          end else if (replay && known.size() > 0) begin
             b.set = 10'(known.pop_front());
           end else if (replay) begin
             b.set = 10'(next_set);

@@ -96,6 +96,7 @@ module rel_tile_tb;
   int credit_delay_max = 0;
   int credit_due [$];
   int head_wait;
+  int busy_cycles;
   int bench_errors;
   int err_seen;
   int cyc;
@@ -139,6 +140,11 @@ module rel_tile_tb;
       end
       if (stat_err !== 2'b00) begin
         err_seen++;
+      end
+      busy_cycles <= (u_slice.model.live > 0) ? busy_cycles + 1 : 0;
+      if (busy_cycles > 2 && stat_idle !== 1'b0) begin
+        $error("cycle %0d: idle shown with %0d entries live", cyc, u_slice.model.live);
+        bench_errors++;
       end
       if (stat_live > 6'(DEPTH)) begin
         $error("cycle %0d: %0d live entries", cyc, stat_live);
@@ -192,6 +198,7 @@ module rel_tile_tb;
 
   initial begin
     bench_errors = 0;
+    busy_cycles = 0;
     err_seen = 0;
     cyc = 0;
     epoch = 200;
@@ -221,16 +228,18 @@ module rel_tile_tb;
         u_slice.beat_pct = 80;
         u_slice.sweeping = 1;
         credit_delay_max = 6;
-        for (int i = 0; i < 12; i++) begin
+        for (int i = 0; i < 60; i++) begin
           add_requests($urandom_range(6, 1), 0);
-          wait_cycles($urandom_range(300, 50));
+          wait_cycles($urandom_range(120, 20));
         end
-        drain(3000);
+        drain(4000);
       end
 
       "replay": begin
-        // dense dirty lines of mixed epochs, so that most beats overflow
-        u_slice.line_epoch_max = 400;
+        // dense dirty lines of mixed epochs, so that most beats overflow,
+        // some of them newer than every entry so that they stay dirty
+        // beside the replayed ways
+        u_slice.line_epoch_max = 600;
         for (int s = 0; s < SETS; s++) begin
           for (int w = 0; w < WAYS; w++) begin
             if ($urandom_range(99, 0) < 70) begin
@@ -278,12 +287,24 @@ module rel_tile_tb;
         add_requests(10, 0);
         wait_cycles(700);
         do_reset();
-        add_requests(3, 0);
         wait_cycles(1);
         if (stat_live !== 6'd0 || dgc_valid !== 4'd0) begin
           $error("state left after the reset: %0d live", stat_live);
           bench_errors++;
         end
+        // a full sweep of dirty lines of every scope and epoch with no
+        // release live must give no command
+        u_slice.line_epoch_max = 4095;
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if ($urandom_range(99, 0) < 50) begin
+              u_slice.lines[s][w] = u_slice.fresh_line();
+            end
+          end
+        end
+        wait_cycles(SETS + 20);
+        u_slice.line_epoch_max = 100;
+        add_requests(3, 0);
         drain(3000);
       end
 
@@ -304,6 +325,39 @@ module rel_tile_tb;
           $error("replay error flagged %0d times in all", err_seen);
           bench_errors++;
         end
+        // a replay beat of a set other than the recorded one issues
+        // nothing, even for a way that the record names for a live entry:
+        // 23 more releases bring the ring to slot 25, whose release then
+        // overflows set 40 and has way 7 recorded
+        u_slice.sweeping = 1;
+        add_requests(23, 0);
+        drain(3000);
+        u_slice.sweeping = 0;
+        add_requests(1, 3);
+        wait_cycles(6);
+        for (int w = 0; w < 8; w++) begin
+          u_slice.lines[40][w].state = LINE_CLEAN;
+          u_slice.lines[41][w] = u_slice.fresh_line();
+        end
+        for (int w = 3; w < 8; w++) begin
+          u_slice.lines[40][w] = u_slice.fresh_line();
+        end
+        u_slice.inject_set = 40;
+        u_slice.inject = 1;
+        wait_cycles(12);
+        u_slice.inject_set = 41;
+        u_slice.inject_replay = 1;
+        u_slice.inject = 1;
+        wait_cycles(12);
+        if (err_seen != 3) begin
+          $error("replay of another set flagged %0d times in all", err_seen);
+          bench_errors++;
+        end
+        u_slice.inject_set = 40;
+        u_slice.inject = 1;
+        wait_cycles(12);
+        u_slice.inject_replay = 0;
+        u_slice.inject_set = 0;
         u_slice.sweeping = 1;
         drain(3000);
         err_seen = 0;
