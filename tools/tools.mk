@@ -1,0 +1,19 @@
+# Tool commands of the flow. Only this folder names the tools.
+
+SYNTH_CMD = gatesyn tools/synth.tcl
+PNR_CMD   = laypnr -exit -no_init -threads $(THREADS)
+SIM_CMD   = poppy sim
+EQUIV_CMD = eqcheck --config
+
+# synth_run TOP OUT SDC FILELIST [PARAM=VALUE or BOX=MODULE ..]
+define synth_run
+	mkdir -p $(2)
+	$(SYNTH_CMD) $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	grep -E "FLOW-040|^cells" $(2)/synth.log
+endef
+
+# pnr_run SCRIPT LOG: one flow stage
+define pnr_run
+	mkdir -p $(dir $(2))
+	$(PNR_CMD) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
