@@ -12,3 +12,21 @@ set place_density 0.68
 set tile_min_layer M2
 set tile_max_layer M6
 set top_max_layer M7
+
+# Tile power grid
+set tile_m5_pitch 5.4
+set tile_m6_pitch 5.4
+
+# Block floorplan
+set top_stub 2.0
+set top_utilization 0.60
+set top_channel 4.32
+set top_end_band 6.48
+set top_band_min 21.6
+set top_m7_pitch 10.8
+
+# Bumps: 50 um pitch a rail, VSS 25 um off VDD, 16 um pads kept inside the
+# outline
+set bump_pitch 50.0
+set bump_pad 16.0
+set top_place_density 0.65

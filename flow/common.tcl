@@ -1,0 +1,54 @@
+# Kit views and wire models, read by every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD)
+source flow/settings.tcl
+
+proc read_kit {{corner SS}} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+}
+
+proc set_wires {} {
+  global platform
+  source $platform/setRC.tcl
+  # clock wires on M5, whose resistance is far below the platform's estimate
+  set_wire_rc -clock -layer M5
+}
+
+# cells that repair may not use: RVT (the limits' port driver only), the
+# flop without a scan twin and the cells the platform bars
+proc set_repair_cells {} {
+  set_dont_use {*_ASAP7_75t_R DFFHQx4* *DFFASRHQN* *x1p5_* *xp33_*}
+}
+
+proc save_stage {name} {
+  global build design
+  write_db $build/$design/$name.odb
+  write_def $build/$design/$name.def
+}
+
+proc report_stage {name} {
+  global build design
+  set dir $build/$design/reports
+  file mkdir $dir
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $dir/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 > $dir/$name.hold.rpt
+  report_wns > $dir/$name.summary.rpt
+  report_tns >> $dir/$name.summary.rpt
+  report_worst_slack -min >> $dir/$name.summary.rpt
+  report_design_area >> $dir/$name.summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.electrical.rpt
+  puts "stage $name: [exec cat $dir/$name.summary.rpt]"
+}

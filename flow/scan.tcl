@@ -1,0 +1,179 @@
+# Scan: swap each flop for its scan twin after the floorplan, and stitch the
+# chains by location after global placement
+
+# DFFHQNxN to SDFHxN of the same flavour, keeping the instance name; the
+# reset synchronizers stay plain, so that no chain runs through them
+proc swap_scan_flops {scan_enable {keep_plain {}}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set se_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$} $name -> drive vt]} continue
+    set plain 0
+    foreach pattern $keep_plain {
+      if {[string match $pattern [$inst getName]]} { set plain 1 }
+    }
+    if {$plain} continue
+    set master [$db findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set inst_name [$inst getName]
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $master $inst_name]
+    foreach pin {D CLK QN} {
+      set net [dict get $nets $pin]
+      if {$net ne "NULL"} { [$new findITerm $pin] connect $net }
+    }
+    [$new findITerm SE] connect $se_net
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped"
+}
+
+# chains of about equal length, each a band of the core, serpentine in x
+proc stitch_scan_chains {count in_prefix out_prefix} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set per [expr {([llength $flops] + $count - 1) / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    set band [lrange $flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
+    # rows of about 40 flops, alternating in direction
+    set band [lsort -integer -index 2 $band]
+    set chain {}
+    set row 0
+    for {set i 0} {$i < [llength $band]} {incr i 40} {
+      set part [lsort -integer -index 1 [lrange $band $i [expr {$i + 39}]]]
+      if {$row % 2} { set part [lreverse $part] }
+      lappend chain {*}$part
+      incr row
+    }
+    set in_term [$block findBTerm "${in_prefix}\[$k\]"]
+    set out_term [$block findBTerm "${out_prefix}\[$k\]"]
+    set prev [$in_term getNet]
+    if {$prev eq "NULL"} {
+      set prev [odb::dbNet_create $block "${in_prefix}_$k"]
+      $in_term connect $prev
+    }
+    foreach entry $chain {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $prev
+      set prev [[$inst findITerm QN] getNet]
+    }
+    # the scan output leaves its tie and takes the last flop
+    set old [$out_term getNet]
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      $out_term disconnect
+      odb::dbNet_destroy $old
+    }
+    $out_term connect $prev
+    puts "scan: chain $k has [llength $chain] flops"
+  }
+}
+
+# order flops serpentine in rows of about 40 by location
+proc serpentine {flops} {
+  set flops [lsort -integer -index 2 $flops]
+  set chain {}
+  set row 0
+  for {set i 0} {$i < [llength $flops]} {incr i 40} {
+    set part [lsort -integer -index 1 [lrange $flops $i [expr {$i + 39}]]]
+    if {$row % 2} { set part [lreverse $part] }
+    lappend chain {*}$part
+    incr row
+  }
+  return [lmap entry $chain { lindex $entry 0 }]
+}
+
+# an input pin leaves the tie or constant it had and joins net
+proc move_input {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+# Block chains: each clk_core chain runs through its share of the top's
+# flops by location and then through two or four tile chains; the clk_cfg
+# flops have the last chain to themselves, so that no chain mixes clocks
+proc stitch_block_chains {count tiles tile_chains cfg_clock} {
+  set block [ord::get_db_block]
+  set core_flops {}
+  set cfg_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {[string match "*${cfg_clock}*" $clock]} {
+      lappend cfg_flops [list $inst $x $y]
+    } else {
+      lappend core_flops [list $inst $x $y]
+    }
+  }
+  set core_chains [expr {$count - 1}]
+  set core_flops [lsort -integer -index 2 $core_flops]
+  set per [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+  # tile chains in order, two a block chain, the spare ones on the last core chain
+  set segments {}
+  for {set t 0} {$t < [llength $tiles]} {incr t} {
+    for {set j 0} {$j < $tile_chains} {incr j} {
+      lappend segments [list [lindex $tiles $t] $j]
+    }
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    if {$k < $core_chains} {
+      set members [serpentine [lrange $core_flops [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]]
+      set share [lrange $segments [expr {2 * $k}] [expr {2 * $k + 1}]]
+      if {$k == $core_chains - 1} { set share [lrange $segments [expr {2 * $k}] end] }
+    } else {
+      set members [serpentine $cfg_flops]
+      set share {}
+    }
+    set in_term [$block findBTerm "scan_in\[$k\]"]
+    set out_term [$block findBTerm "scan_out\[$k\]"]
+    set prev [$in_term getNet]
+    if {$prev eq "NULL"} {
+      set prev [odb::dbNet_create $block "scan_in_$k"]
+      $in_term connect $prev
+    }
+    foreach inst $members {
+      move_input [$inst findITerm SI] $prev
+      set prev [[$inst findITerm QN] getNet]
+    }
+    foreach segment $share {
+      lassign $segment tile j
+      move_input [$tile findITerm "scan_in\[$j\]"] $prev
+      set out [$tile findITerm "scan_out\[$j\]"]
+      set prev [$out getNet]
+      if {$prev eq "NULL"} {
+        set prev [odb::dbNet_create $block "[$tile getName]_scan_out_$j"]
+        $out connect $prev
+      }
+    }
+    set old [$out_term getNet]
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+      }
+      $out_term disconnect
+      odb::dbNet_destroy $old
+    }
+    $out_term connect $prev
+    puts "scan: chain $k has [llength $members] flops of the top and [llength $share] tile chains"
+  }
+}

@@ -1,0 +1,81 @@
+# Tile floorplan: outline from the cell area, pins by edge, taps, grid
+
+source flow/common.tcl
+source flow/scan.tcl
+set design rel_tile
+read_kit
+read_verilog $build/rel_tile/synth/synth.v
+link_design rel_tile
+read_sdc constraints/rel_tile_func.sdc
+set_wires
+
+# scan twins first, so that the outline counts them
+swap_scan_flops scan_en
+
+# outline: cell area over the utilization, twice as wide as high, an even
+# number of rows, on the site grid
+set block [ord::get_db_block]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+set row 0.270
+set site 0.054
+set core_area [expr {$area / $tile_utilization}]
+set rows [expr {2 * int(ceil(sqrt($core_area * $tile_aspect) / $row / 2.0))}]
+set core_h [expr {$rows * $row}]
+set core_w [expr {$site * ceil($core_area / $core_h / $site)}]
+set margin 1.08
+set die_w [expr {$core_w + 2 * $margin}]
+set die_h [expr {$core_h + 2 * $margin}]
+puts "tile: cells [format %.1f $area] um2, core [format %.3f $core_w] x [format %.3f $core_h] um, $rows rows"
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]
+source $platform/openRoad/make_tracks.tcl
+
+# pins: slice side west, commands east, band side north (it faces the band
+# in R0 and, mirrored, in MX), the clock at the middle of the band edge
+set west {}
+set east {}
+set band {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[regexp {^(rel_req_|swp_)} $name]} {
+    lappend west $name
+  } elseif {[regexp {^(dgc_|wbk_)} $name]} {
+    lappend east $name
+  } elseif {$name ne "clk_core"} {
+    lappend band $name
+  }
+}
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $band -region top:*
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_w / 2}] $die_h] -pin_size {0.072 0.288}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -min_distance_in_tracks
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# power grid: M1 and M2 rails, M5 and M6 straps; the M6 straps are the
+# pins and lie symmetric about the horizontal midline
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name tile -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $tile_m5_pitch -offset 0.300
+set m6_pitch $tile_m6_pitch
+set m6_pairs [expr {int(($core_h - 1.0) / $m6_pitch)}]
+set m6_offset [expr {($core_h - $m6_pairs * $m6_pitch) / 2.0}]
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+pdngen
+
+save_stage 1_floorplan

@@ -1,0 +1,26 @@
+# Tile placement: global placement, scan chains by location, legalization
+# and repair of slew, load and setup
+
+source flow/common.tcl
+source flow/scan.tcl
+set design rel_tile
+read_kit
+read_db $build/rel_tile/1_floorplan.odb
+read_sdc constraints/rel_tile_func.sdc
+set_wires
+set_repair_cells
+
+global_placement -density $place_density -timing_driven -routability_driven
+
+stitch_scan_chains 4 scan_in scan_out
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 2_place
+report_stage 2_place

@@ -1,0 +1,18 @@
+# Tile views for the block: the abstract LEF, and the Liberty of one corner
+# a session (CORNER = slow, typical or fast)
+
+source flow/common.tcl
+set design rel_tile
+set corner $::env(CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+read_kit $kit_corner
+read_db $build/rel_tile/$::env(VIEW_STAGE).odb
+read_sdc constraints/rel_tile_func.sdc
+set_wires
+estimate_parasitics -placement
+
+file mkdir $build/rel_tile/views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/rel_tile/views/rel_tile.lef
+}
+write_timing_model -library_name rel_tile_$corner $build/rel_tile/views/rel_tile_$corner.lib

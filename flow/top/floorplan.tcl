@@ -1,0 +1,156 @@
+# Block floorplan: tiles in one column with the band between tiles 3 and 4,
+# pins beside the tile pins they feed, taps and the grid up to M9
+
+source flow/common.tcl
+source flow/scan.tcl
+set design padauk_rel
+read_kit
+read_lef $build/rel_tile/views/rel_tile.lef
+read_liberty $build/rel_tile/views/rel_tile_slow.lib
+read_verilog $build/padauk_rel/synth/synth.v
+link_design padauk_rel
+read_sdc constraints/padauk_rel_func.sdc
+set_wires
+
+swap_scan_flops scan_en {u_core_sync.* u_cfg_sync.*}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tile_master [$db findMaster rel_tile]
+set tile_w [expr {[$tile_master getWidth] / 1000.0}]
+set tile_h [expr {[$tile_master getHeight] / 1000.0}]
+
+# the top's own cell area, which the band, channels and end bands hold
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+
+# Widths: the tile plus a stub margin on each side, on the 2.16 um grid
+# that rows (0.27 um) and M4 tracks (0.144 um) share, so that the tiles'
+# pins stay on the block's tracks
+set grid 2.16
+set row 0.270
+set die_w [expr {$grid * ceil(($tile_w + 2 * $top_stub) / $grid)}]
+set tile_x [expr {$grid * round(($die_w - $tile_w) / 2.0 / $grid)}]
+
+# Heights: channels and end bands as set, the band from what is left of the
+# top's area at its utilization
+set spare [expr {$area / $top_utilization - (6 * $top_channel + 2 * $top_end_band) * $die_w}]
+set band_h [expr {$grid * ceil(max($spare / $die_w, $top_band_min) / $grid)}]
+set slots {}
+set y $top_end_band
+for {set k 0} {$k < 8} {incr k} {
+  lappend slots $y
+  set y [expr {$y + $tile_h}]
+  if {$k == 3} {
+    set band_lo $y
+    set y [expr {$y + $band_h}]
+    set band_hi $y
+  } elseif {$k < 7} {
+    set y [expr {$y + $top_channel}]
+  }
+}
+set die_h [expr {$y + $top_end_band}]
+puts "block: top cells [format %.1f $area] um2, die [format %.3f $die_w] x [format %.3f $die_h] um, band [format %.2f $band_h] um"
+
+# Bump phase: the first VDD column and row such that both rails get the same
+# number of bumps inside the outline, as near the middle as that allows
+proc bump_phase {length} {
+  global bump_pitch bump_pad
+  set half [expr {$bump_pitch / 2.0}]
+  set edge [expr {$bump_pad / 2.0}]
+  set best ""
+  for {set p $edge} {$p < $edge + $bump_pitch} {set p [expr {$p + 0.27}]} {
+    set vdd [expr {int(floor(($length - $edge - $p) / $bump_pitch)) + 1}]
+    set vss [expr {int(floor(($length - $edge - $p - $half) / $bump_pitch)) + 1}]
+    if {$vdd != $vss || $vdd < 1} continue
+    set last [expr {$p + $half + ($vss - 1) * $bump_pitch}]
+    set skew [expr {abs(($p - $edge) - ($length - $edge - $last))}]
+    if {$best eq "" || $skew < [lindex $best 1]} { set best [list $p $skew $vdd] }
+  }
+  return $best
+}
+lassign [bump_phase $die_w] bump_x0 - bump_columns
+lassign [bump_phase $die_h] bump_y0 - bump_rows
+puts "bumps: VDD from ($bump_x0, $bump_y0), VSS 25 um further, $bump_columns x $bump_rows a rail"
+set fh [open $build/padauk_rel/bumps.tcl w]
+puts $fh "set bump_x0 $bump_x0\nset bump_y0 $bump_y0\nset bump_columns $bump_columns\nset bump_rows $bump_rows"
+close $fh
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h]
+source $platform/openRoad/make_tracks.tcl
+
+# tiles: 0 to 3 upright, 4 to 7 mirrored, band-facing pins toward the band
+for {set k 0} {$k < 8} {incr k} {
+  set orient [expr {$k < 4 ? "R0" : "MX"}]
+  place_macro -macro_name "g_tile\[$k\].u_tile" -location [list $tile_x [lindex $slots $k]] -orientation $orient
+}
+
+# taps beside the tiles as in the open rows
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0 -halo_width_y 0.27
+
+# West and east pins beside the tile pin that each one feeds, on the same
+# layer and track; the rest by edge
+set north {}
+set south {}
+set band_west {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  set tile_pin ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set tile_pin $iterm }
+    }
+  }
+  if {[regexp {^(rel_req_|swp_|dgc_|wbk_)} $name] && $tile_pin ne ""} {
+    set box [$tile_pin getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set x [expr {[regexp {^(dgc_|wbk_)} $name] ? $die_w : 0}]
+    place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.144 0.024} -force_to_die_boundary
+  } elseif {[regexp {^(fab_|prb_)} $name]} {
+    lappend north $name
+  } elseif {[regexp {^(axi_|scan_)} $name]} {
+    lappend south $name
+  } else {
+    lappend band_west $name
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $band_west -region left:[expr {$band_lo + 2}]-[expr {$band_hi - 2}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Power: M1 and M2 rails and M5 and M6 straps where the top's cells sit, M7
+# straps over everything (they take the tiles' M6 pins), and M8 and M9 from
+# the bumps. Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD
+# in both axes; M9 runs under every bump column.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name block -pins M9
+add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.2 -pitch $top_m7_pitch -offset 1.0
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset $bump_y0
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 -offset [expr {$bump_x0 - 0.8}]
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M5 M6}
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid block -layers {M7 M8}
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells rel_tile -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen
+
+save_stage 1_floorplan

@@ -1,0 +1,33 @@
+# Block placement: global placement around the fixed tiles, block scan
+# chains by location, legalization and repair
+
+source flow/common.tcl
+source flow/scan.tcl
+set design padauk_rel
+read_kit
+read_lef $build/rel_tile/views/rel_tile.lef
+read_liberty $build/rel_tile/views/rel_tile_slow.lib
+read_db $build/padauk_rel/1_floorplan.odb
+read_sdc constraints/padauk_rel_func.sdc
+set_wires
+set_repair_cells
+
+global_placement -density $top_place_density -timing_driven -routability_driven
+
+set block [ord::get_db_block]
+set tiles {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend tiles [$block findInst "g_tile\[$k\].u_tile"]
+}
+stitch_block_chains 16 $tiles 4 clk_cfg
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage 2_place
+report_stage 2_place
