@@ -63,9 +63,9 @@ set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$cfg -max 600 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 
-# Test
+# Test: the mode file sets scan_budget
 set scan_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 600 $scan_ports
+set_input_delay {*}$core -max $scan_budget $scan_ports
 set_input_delay {*}$core -min 0 $scan_ports
-set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

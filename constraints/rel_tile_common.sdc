@@ -39,9 +39,9 @@ set band_out [get_ports {tok_valid tok_data* stat_live* stat_idle stat_err*}]
 set_output_delay {*}$core -max 400 $band_out
 set_output_delay {*}$core -min 0 $band_out
 
-# Test
+# Test: the mode file sets scan_budget
 set scan_ports [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -max 600 $scan_ports
+set_input_delay {*}$core -max $scan_budget $scan_ports
 set_input_delay {*}$core -min 0 $scan_ports
-set_output_delay {*}$core -max 600 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
