@@ -255,7 +255,6 @@ module padauk_rel
   logic               fq_room;
   logic               table_empty;
   logic               err_breach;
-  logic               err_token;
 
   rel_group_table u_groups (
     .clk        (clk_core),
@@ -271,8 +270,7 @@ module padauk_rel
     .done_mask  (done_mask),
     .done_room  (fq_room),
     .empty      (table_empty),
-    .err_breach (err_breach),
-    .err_token  (err_token)
+    .err_breach (err_breach)
   );
 
   // north interface
@@ -384,9 +382,9 @@ module padauk_rel
   );
 
   // status and registers
-  logic [3:0]         top_clear;
+  logic [2:0]         top_clear;
   logic [2*TILES-1:0] tile_clear;
-  logic [3:0]         top_flags;
+  logic [2:0]         top_flags;
   logic [2*TILES-1:0] tile_flags;
   logic [31:0]        flush_count;
   logic [31:0]        probe_count;
@@ -405,7 +403,7 @@ module padauk_rel
   rel_status u_status (
     .clk         (clk_core),
     .rst         (rst),
-    .top_err     ({err_credit, |rx_outside, err_token, err_breach}),
+    .top_err     ({err_credit, |rx_outside, err_breach}),
     .tile_err    (tile_err),
     .flush_sent  (flush_sent),
     .probe_sent  (probe_sent),

@@ -57,8 +57,8 @@ module rel_flush_queue
   assign waiting = enq_seq != send_seq;
   assign send = waiting & (credits != '0);
   assign retire = credit_q & (send_seq != ret_seq);
-  // three releases can be on their way from the group table
-  assign room = used < (PTR_W + 1)'(ENTRIES - 3);
+  // four releases can be on their way from the group table
+  assign room = used < (PTR_W + 1)'(ENTRIES - 4);
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic               entry_clk;

@@ -1,11 +1,13 @@
 // Group table of the top: one slot per group, each holding up to Q releases
 // of its group in order with the mask of tiles whose tokens have arrived.
-// Every tile sends one group's tokens in release order, so a merged token
-// belongs to the oldest release in the slot that none of its tiles has
-// reached yet, or opens the next place. A release is complete when its mask
+// Every tile sends one group's tokens in release order and no two releases
+// in flight are equal, so a merged token belongs to the oldest release in
+// the slot that none of its tiles has reached yet, or opens the next place;
+// a place therefore needs only its mask. A release is complete when its mask
 // covers the participation mask in use; it then leaves for the flush queue.
-// A token takes two cycles: its slot is read in the first, with the second
-// stage's write bypassed into it, and updated in the second.
+// A token takes three cycles: its group is decoded in the first, its slot
+// read in the second, with the third stage's write bypassed into it, and
+// updated in the third.
 module rel_group_table
   import rel_pkg::*;
 #(
@@ -28,19 +30,23 @@ module rel_group_table
   input  logic               done_room,
 
   output logic               empty,
-  output logic               err_breach,
-  output logic               err_token
+  output logic               err_breach
 );
 
   localparam int GROUPS = 1 << GROUP_W;
-  localparam int REST_W = TOKEN_W - GROUP_W;
-  localparam int PLACE_W = 1 + TILES + REST_W;
+  localparam int PLACE_W = 1 + TILES;
   localparam int CNT_W = $clog2(GROUPS * Q + 1);
 
-  // place: {valid, mask, token without its group}
+  // place: {valid, mask}
   typedef logic [Q-1:0][PLACE_W-1:0] slot_t;
 
   slot_t [GROUPS-1:0] slots;
+
+  // stage D: the token and its group decoded
+  logic               d_valid;
+  logic [TOKEN_W-1:0] d_token;
+  logic [TILES-1:0]   d_mask;
+  logic [GROUPS-1:0]  d_select;
 
   // stage A: the token and its slot
   logic               a_valid;
@@ -50,13 +56,11 @@ module rel_group_table
 
   // stage B: place, completion and the updated slot
   logic [GROUP_W-1:0]   group;
-  logic [REST_W-1:0]    rest;
   slot_t                cur;
   slot_t                upd;
   logic                 hit;
   logic [$clog2(Q)-1:0] at;
   logic                 breach;
-  logic                 wrong;
   logic                 complete;
   logic                 write;
   logic [GROUP_W-1:0]   in_group;
@@ -66,20 +70,39 @@ module rel_group_table
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      d_valid <= 1'b0;
       a_valid <= 1'b0;
     end else begin
-      a_valid <= in_valid & in_ready;
+      d_valid <= in_valid & in_ready;
+      a_valid <= d_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    a_token <= in_token;
-    a_mask <= in_mask;
-    a_slot <= (write && group == in_group) ? upd : slots[in_group];
+    d_token <= in_token;
+    d_mask <= in_mask;
+    for (int g = 0; g < GROUPS; g++) begin
+      d_select[g] <= in_group == GROUP_W'(g);
+    end
+  end
+
+  // slot read as an AND-OR of the decoded select
+  slot_t read;
+
+  always_comb begin
+    read = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      read = read | (d_select[g] ? slots[g] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_token <= d_token;
+    a_mask <= d_mask;
+    a_slot <= (write && group == d_token[REQ_GROUP_LSB +: GROUP_W]) ? upd : read;
   end
 
   assign group = a_token[REQ_GROUP_LSB +: GROUP_W];
-  assign rest = a_token[REST_W-1:0];
   assign cur = a_slot;
 
   // the place for this token: the first one without any of its tiles
@@ -87,7 +110,7 @@ module rel_group_table
     hit = 1'b0;
     at = '0;
     for (int k = Q - 1; k >= 0; k--) begin
-      if ((cur[k][TILES + REST_W - 1 -: TILES] & a_mask) == '0) begin
+      if ((cur[k][TILES-1:0] & a_mask) == '0) begin
         hit = 1'b1;
         at = ($clog2(Q))'(k);
       end
@@ -99,12 +122,11 @@ module rel_group_table
     logic [TILES-1:0]   mask;
 
     place = cur[at];
-    mask = place[TILES + REST_W - 1 -: TILES] | a_mask;
+    mask = place[TILES-1:0] | a_mask;
     breach = ~hit;
-    wrong = hit & place[PLACE_W-1] & (place[REST_W-1:0] != rest);
     complete = hit & ((mask & part_mask) == part_mask);
     upd = cur;
-    upd[at] = {1'b1, mask, rest};
+    upd[at] = {1'b1, mask};
     if (complete) begin
       for (int k = 0; k < Q - 1; k++) begin
         if (k >= int'(at)) begin
@@ -115,7 +137,7 @@ module rel_group_table
     end
   end
 
-  assign write = a_valid & ~breach & ~wrong;
+  assign write = a_valid & ~breach;
 
   // slots, one clock gate a slot
   for (genvar g = 0; g < GROUPS; g++) begin : g_slot
@@ -134,10 +156,7 @@ module rel_group_table
 
     always_ff @(posedge slot_clk) begin
       if (rst) begin
-        for (int k = 0; k < Q; k++) begin
-          slot_q[k][PLACE_W-1] <= 1'b0;
-          slot_q[k][TILES + REST_W - 1 -: TILES] <= '0;
-        end
+        slot_q <= '0;
       end else begin
         slot_q <= upd;
       end
@@ -159,20 +178,18 @@ module rel_group_table
       done_valid <= 1'b0;
       places <= '0;
       err_breach <= 1'b0;
-      err_token <= 1'b0;
     end else begin
       done_valid <= write & complete;
       places <= places + CNT_W'(opened) - CNT_W'(closed);
       err_breach <= a_valid & breach;
-      err_token <= a_valid & wrong;
     end
   end
 
   always_ff @(posedge clk) begin
     done_token <= a_token;
-    done_mask <= cur[at][TILES + REST_W - 1 -: TILES] | a_mask;
+    done_mask <= cur[at][TILES-1:0] | a_mask;
   end
 
-  assign empty = (places == '0) & ~in_valid & ~a_valid;
+  assign empty = (places == '0) & ~in_valid & ~d_valid & ~a_valid;
 
 endmodule

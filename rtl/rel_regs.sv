@@ -29,13 +29,13 @@ module rel_regs
 
   // settings
   output logic [TILES-1:0]   part_mask,
-  output logic [3:0]         top_clear,
+  output logic [2:0]         top_clear,
   output logic [2*TILES-1:0] tile_clear,
 
   // core status
   input  logic [TILES-1:0]   mask_in_use,
   input  logic               mask_pending,
-  input  logic [3:0]         top_flags,
+  input  logic [2:0]         top_flags,
   input  logic [2*TILES-1:0] tile_flags,
   input  logic [TILES-1:0][5:0] tile_live,
   input  logic [31:0]        flush_count,
@@ -68,7 +68,7 @@ module rel_regs
       A_ID:          read_word = {1'b1, BLOCK_ID};
       A_PART_MASK:   read_word = {1'b1, 24'd0, part_mask};
       A_MASK_STATUS: read_word = {1'b1, 23'd0, mask_pending, mask_in_use};
-      A_ERROR:       read_word = {1'b1, 28'd0, top_flags};
+      A_ERROR:       read_word = {1'b1, 29'd0, top_flags};
       A_TILE_ERROR:  read_word = {1'b1, 16'd0, tile_flags};
       A_LIVE_LOW:    read_word = {1'b1, 2'd0, tile_live[3], 2'd0, tile_live[2], 2'd0, tile_live[1], 2'd0, tile_live[0]};
       A_LIVE_HIGH:   read_word = {1'b1, 2'd0, tile_live[7], 2'd0, tile_live[6], 2'd0, tile_live[5], 2'd0, tile_live[4]};
@@ -121,7 +121,7 @@ module rel_regs
           part_mask <= w_data[TILES-1:0];
         end
         if (aw_word == A_ERROR && w_strb[0]) begin
-          top_clear <= w_data[3:0];
+          top_clear <= w_data[2:0];
         end
         if (aw_word == A_TILE_ERROR) begin
           tile_clear <= {w_strb[1] ? w_data[15:8] : 8'd0, w_strb[0] ? w_data[7:0] : 8'd0};

@@ -6,16 +6,16 @@ module rel_status
   input  logic                 clk,
   input  logic                 rst,
 
-  input  logic [3:0]           top_err,
+  input  logic [2:0]           top_err,
   input  logic [2*TILES-1:0]   tile_err,
   input  logic                 flush_sent,
   input  logic                 probe_sent,
   input  logic [3:0]           tokens_in,
 
-  input  logic [3:0]           top_clear,
+  input  logic [2:0]           top_clear,
   input  logic [2*TILES-1:0]   tile_clear,
 
-  output logic [3:0]           top_flags,
+  output logic [2:0]           top_flags,
   output logic [2*TILES-1:0]   tile_flags,
   output logic [31:0]          flush_count,
   output logic [31:0]          probe_count,

@@ -576,7 +576,7 @@ module padauk_rel_tb;
           $error("unmapped write answered %0d", r);
           bench_errors++;
         end
-        expect_read(12'h00C, 32'hF, 32'h0, "error flags");
+        expect_read(12'h00C, 32'h7, 32'h0, "error flags");
         expect_read(12'h010, 32'hFFFF, 32'h0, "tile error flags");
         drain(4000);
         expect_read(12'h01C, 32'hFFFF_FFFF, 32'd6, "flush count");
@@ -605,7 +605,7 @@ module padauk_rel_tb;
         drain(4000);
         probe_pct = 0;
         wait_cycles(200);
-        expect_read(12'h00C, 32'h8, 32'h0, "credit error flag");
+        expect_read(12'h00C, 32'h4, 32'h0, "credit error flag");
       end
 
       "cfg_reset": begin
@@ -651,9 +651,9 @@ module padauk_rel_tb;
           $error("flush mask %h under mask 0F", last_mask);
           bench_errors++;
         end
-        expect_read(12'h00C, 32'h4, 32'h4, "token from outside the mask");
-        axi_write(12'h00C, 32'h4, r);
-        expect_read(12'h00C, 32'h4, 32'h0, "cleared error flag");
+        expect_read(12'h00C, 32'h2, 32'h2, "token from outside the mask");
+        axi_write(12'h00C, 32'h2, r);
+        expect_read(12'h00C, 32'h2, 32'h0, "cleared error flag");
         for (int i = 0; i < 2; i++) issue_random(0);
         wait_cycles(200);
         mask_free = 1;
