@@ -30,3 +30,4 @@ set top_m7_pitch 10.8
 set bump_pitch 50.0
 set bump_pad 16.0
 set top_place_density 0.65
+set top_link_width 21.6

@@ -89,6 +89,80 @@ for {set k 0} {$k < 8} {incr k} {
   place_macro -macro_name "g_tile\[$k\].u_tile" -location [list $tile_x [lindex $slots $k]] -orientation $orient
 }
 
+# Regions for the registers that must sit at an edge: the north interface in
+# the north end band, and each tile's channel registers in a short piece of
+# the channel by the middle of the tile's band-facing edge, where its clock
+# pin is. The rest of the top's logic is drawn to the band by its nets.
+# Placement keeps other cells out of a region, so each is kept small.
+# the gates that feed a pin, back to the registers, tiles and ports
+proc fanin_gates {iterm_or_net seen_var} {
+  upvar $seen_var seen
+  set found {}
+  set todo [list $iterm_or_net]
+  while {[llength $todo]} {
+    set item [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set net [expr {[string match *dbNet* $item] ? $item : [$item getNet]}]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} continue
+      if {[info exists seen([$inst getName])]} continue
+      set seen([$inst getName]) 1
+      lappend found $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend todo $input }
+      }
+    }
+  }
+  return $found
+}
+
+# registers by name, with the gates that feed them and the ports named
+proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set members {}
+  foreach inst [$block getInsts] {
+    # instance names keep the escapes of the netlist
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend members $inst
+    }
+  }
+  array set seen {}
+  set gates {}
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend gates {*}[fanin_gates $iterm seen] }
+    }
+  }
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] eq "OUTPUT" && [string match $ports [$term getName]] && [$term getNet] ne "NULL"} {
+      lappend gates {*}[fanin_gates [$term getNet] seen]
+    }
+  }
+  foreach inst [concat $members $gates] {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $members] registers and [llength $gates] gates"
+}
+region_for north 0 [expr {$die_h - $top_end_band}] $die_w $die_h "u_north.*" "prb_*"
+set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
+set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
+for {set k 0} {$k < 8} {incr k} {
+  if {$k < 4} {
+    set y0 [expr {[lindex $slots $k] + $tile_h}]
+  } else {
+    set y0 [expr {[lindex $slots $k] - $top_channel}]
+  }
+  region_for "link_$k" $link_x0 $y0 $link_x1 [expr {$y0 + $top_channel}] "g_tile\\\[$k\\\].u_link.*"
+}
+
 # taps beside the tiles as in the open rows
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 0 -halo_width_y 0.27
