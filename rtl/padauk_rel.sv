@@ -103,63 +103,392 @@ module padauk_rel
   logic [TILES-1:0][1:0]         tile_err;
   logic                          hold;
 
-  for (genvar k = 0; k < TILES; k++) begin : g_tile
-    logic               t_tok_valid;
-    logic [TOKEN_W-1:0] t_tok_data;
-    logic               t_tok_credit;
-    logic               t_rst_n;
-    logic               t_hold;
-    logic [5:0]         t_live;
-    logic               t_idle;
-    logic [1:0]         t_err;
-    logic [3:0]         t_scan_out;
+  // tile side of the channel registers
+  logic [TILES-1:0]              t_tok_valid;
+  logic [TILES-1:0][TOKEN_W-1:0] t_tok_data;
+  logic [TILES-1:0]              t_tok_credit;
+  logic [TILES-1:0]              t_rst_n;
+  logic [TILES-1:0]              t_hold;
+  logic [TILES-1:0][5:0]         t_live;
+  logic [TILES-1:0]              t_idle;
+  logic [TILES-1:0][1:0]         t_err;
+  logic [TILES-1:0][3:0]         t_scan_out;
 
-    rel_tile u_tile (
-      .clk_core      (clk_core),
-      .rst_sync_n    (t_rst_n),
-      .rel_req_valid (rel_req_valid[k]),
-      .rel_req_ready (rel_req_ready[k]),
-      .rel_req_data  (rel_req_data[k*REQ_W +: REQ_W]),
-      .swp_valid     (swp_valid[k]),
-      .swp_beat      (swp_beat[k*BEAT_W +: BEAT_W]),
-      .dgc_valid     (dgc_valid[k*CMDS +: CMDS]),
-      .dgc_cmd       (dgc_cmd[k*CMDS*CMD_W +: CMDS*CMD_W]),
-      .dgc_replay    (dgc_replay[k*WAYS +: WAYS]),
-      .wbk_ack_valid (wbk_ack_valid[k*ACKS +: ACKS]),
-      .wbk_ack_entry (wbk_ack_entry[k*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
-      .tok_valid     (t_tok_valid),
-      .tok_data      (t_tok_data),
-      .tok_credit    (t_tok_credit),
-      .rel_hold      (t_hold),
-      .stat_live     (t_live),
-      .stat_idle     (t_idle),
-      .stat_err      (t_err),
-      .scan_en       (scan_en),
-      .scan_in       (4'd0),
-      .scan_out      (t_scan_out)
-    );
+  // tile 0
+  rel_tile u_tile_0 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[0]),
+    .rel_req_valid (rel_req_valid[0]),
+    .rel_req_ready (rel_req_ready[0]),
+    .rel_req_data  (rel_req_data[0*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[0]),
+    .swp_beat      (swp_beat[0*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[0*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[0*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[0*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[0*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[0*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[0]),
+    .tok_data      (t_tok_data[0]),
+    .tok_credit    (t_tok_credit[0]),
+    .rel_hold      (t_hold[0]),
+    .stat_live     (t_live[0]),
+    .stat_idle     (t_idle[0]),
+    .stat_err      (t_err[0]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[0])
+  );
 
-    rel_tile_link u_link (
-      .clk             (clk_core),
-      .rst             (rst),
-      .rst_core_n      (core_n_q),
-      .tile_tok_valid  (t_tok_valid),
-      .tile_tok_data   (t_tok_data),
-      .tile_tok_credit (t_tok_credit),
-      .tile_rst_n      (t_rst_n),
-      .tile_hold       (t_hold),
-      .tile_live       (t_live),
-      .tile_idle       (t_idle),
-      .tile_err        (t_err),
-      .tok_valid       (tok_valid[k]),
-      .tok_data        (tok_data[k]),
-      .tok_credit      (tok_credit[k]),
-      .hold            (hold),
-      .live            (tile_live[k]),
-      .idle            (tile_idle[k]),
-      .err             (tile_err[k])
-    );
-  end
+  rel_tile_link u_link_0 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[0]),
+    .tile_tok_data   (t_tok_data[0]),
+    .tile_tok_credit (t_tok_credit[0]),
+    .tile_rst_n      (t_rst_n[0]),
+    .tile_hold       (t_hold[0]),
+    .tile_live       (t_live[0]),
+    .tile_idle       (t_idle[0]),
+    .tile_err        (t_err[0]),
+    .tok_valid       (tok_valid[0]),
+    .tok_data        (tok_data[0]),
+    .tok_credit      (tok_credit[0]),
+    .hold            (hold),
+    .live            (tile_live[0]),
+    .idle            (tile_idle[0]),
+    .err             (tile_err[0])
+  );
+
+  // tile 1
+  rel_tile u_tile_1 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[1]),
+    .rel_req_valid (rel_req_valid[1]),
+    .rel_req_ready (rel_req_ready[1]),
+    .rel_req_data  (rel_req_data[1*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[1]),
+    .swp_beat      (swp_beat[1*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[1*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[1*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[1*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[1*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[1*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[1]),
+    .tok_data      (t_tok_data[1]),
+    .tok_credit    (t_tok_credit[1]),
+    .rel_hold      (t_hold[1]),
+    .stat_live     (t_live[1]),
+    .stat_idle     (t_idle[1]),
+    .stat_err      (t_err[1]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[1])
+  );
+
+  rel_tile_link u_link_1 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[1]),
+    .tile_tok_data   (t_tok_data[1]),
+    .tile_tok_credit (t_tok_credit[1]),
+    .tile_rst_n      (t_rst_n[1]),
+    .tile_hold       (t_hold[1]),
+    .tile_live       (t_live[1]),
+    .tile_idle       (t_idle[1]),
+    .tile_err        (t_err[1]),
+    .tok_valid       (tok_valid[1]),
+    .tok_data        (tok_data[1]),
+    .tok_credit      (tok_credit[1]),
+    .hold            (hold),
+    .live            (tile_live[1]),
+    .idle            (tile_idle[1]),
+    .err             (tile_err[1])
+  );
+
+  // tile 2
+  rel_tile u_tile_2 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[2]),
+    .rel_req_valid (rel_req_valid[2]),
+    .rel_req_ready (rel_req_ready[2]),
+    .rel_req_data  (rel_req_data[2*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[2]),
+    .swp_beat      (swp_beat[2*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[2*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[2*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[2*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[2*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[2*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[2]),
+    .tok_data      (t_tok_data[2]),
+    .tok_credit    (t_tok_credit[2]),
+    .rel_hold      (t_hold[2]),
+    .stat_live     (t_live[2]),
+    .stat_idle     (t_idle[2]),
+    .stat_err      (t_err[2]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[2])
+  );
+
+  rel_tile_link u_link_2 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[2]),
+    .tile_tok_data   (t_tok_data[2]),
+    .tile_tok_credit (t_tok_credit[2]),
+    .tile_rst_n      (t_rst_n[2]),
+    .tile_hold       (t_hold[2]),
+    .tile_live       (t_live[2]),
+    .tile_idle       (t_idle[2]),
+    .tile_err        (t_err[2]),
+    .tok_valid       (tok_valid[2]),
+    .tok_data        (tok_data[2]),
+    .tok_credit      (tok_credit[2]),
+    .hold            (hold),
+    .live            (tile_live[2]),
+    .idle            (tile_idle[2]),
+    .err             (tile_err[2])
+  );
+
+  // tile 3
+  rel_tile u_tile_3 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[3]),
+    .rel_req_valid (rel_req_valid[3]),
+    .rel_req_ready (rel_req_ready[3]),
+    .rel_req_data  (rel_req_data[3*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[3]),
+    .swp_beat      (swp_beat[3*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[3*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[3*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[3*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[3*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[3*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[3]),
+    .tok_data      (t_tok_data[3]),
+    .tok_credit    (t_tok_credit[3]),
+    .rel_hold      (t_hold[3]),
+    .stat_live     (t_live[3]),
+    .stat_idle     (t_idle[3]),
+    .stat_err      (t_err[3]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[3])
+  );
+
+  rel_tile_link u_link_3 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[3]),
+    .tile_tok_data   (t_tok_data[3]),
+    .tile_tok_credit (t_tok_credit[3]),
+    .tile_rst_n      (t_rst_n[3]),
+    .tile_hold       (t_hold[3]),
+    .tile_live       (t_live[3]),
+    .tile_idle       (t_idle[3]),
+    .tile_err        (t_err[3]),
+    .tok_valid       (tok_valid[3]),
+    .tok_data        (tok_data[3]),
+    .tok_credit      (tok_credit[3]),
+    .hold            (hold),
+    .live            (tile_live[3]),
+    .idle            (tile_idle[3]),
+    .err             (tile_err[3])
+  );
+
+  // tile 4
+  rel_tile u_tile_4 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[4]),
+    .rel_req_valid (rel_req_valid[4]),
+    .rel_req_ready (rel_req_ready[4]),
+    .rel_req_data  (rel_req_data[4*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[4]),
+    .swp_beat      (swp_beat[4*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[4*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[4*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[4*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[4*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[4*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[4]),
+    .tok_data      (t_tok_data[4]),
+    .tok_credit    (t_tok_credit[4]),
+    .rel_hold      (t_hold[4]),
+    .stat_live     (t_live[4]),
+    .stat_idle     (t_idle[4]),
+    .stat_err      (t_err[4]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[4])
+  );
+
+  rel_tile_link u_link_4 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[4]),
+    .tile_tok_data   (t_tok_data[4]),
+    .tile_tok_credit (t_tok_credit[4]),
+    .tile_rst_n      (t_rst_n[4]),
+    .tile_hold       (t_hold[4]),
+    .tile_live       (t_live[4]),
+    .tile_idle       (t_idle[4]),
+    .tile_err        (t_err[4]),
+    .tok_valid       (tok_valid[4]),
+    .tok_data        (tok_data[4]),
+    .tok_credit      (tok_credit[4]),
+    .hold            (hold),
+    .live            (tile_live[4]),
+    .idle            (tile_idle[4]),
+    .err             (tile_err[4])
+  );
+
+  // tile 5
+  rel_tile u_tile_5 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[5]),
+    .rel_req_valid (rel_req_valid[5]),
+    .rel_req_ready (rel_req_ready[5]),
+    .rel_req_data  (rel_req_data[5*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[5]),
+    .swp_beat      (swp_beat[5*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[5*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[5*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[5*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[5*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[5*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[5]),
+    .tok_data      (t_tok_data[5]),
+    .tok_credit    (t_tok_credit[5]),
+    .rel_hold      (t_hold[5]),
+    .stat_live     (t_live[5]),
+    .stat_idle     (t_idle[5]),
+    .stat_err      (t_err[5]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[5])
+  );
+
+  rel_tile_link u_link_5 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[5]),
+    .tile_tok_data   (t_tok_data[5]),
+    .tile_tok_credit (t_tok_credit[5]),
+    .tile_rst_n      (t_rst_n[5]),
+    .tile_hold       (t_hold[5]),
+    .tile_live       (t_live[5]),
+    .tile_idle       (t_idle[5]),
+    .tile_err        (t_err[5]),
+    .tok_valid       (tok_valid[5]),
+    .tok_data        (tok_data[5]),
+    .tok_credit      (tok_credit[5]),
+    .hold            (hold),
+    .live            (tile_live[5]),
+    .idle            (tile_idle[5]),
+    .err             (tile_err[5])
+  );
+
+  // tile 6
+  rel_tile u_tile_6 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[6]),
+    .rel_req_valid (rel_req_valid[6]),
+    .rel_req_ready (rel_req_ready[6]),
+    .rel_req_data  (rel_req_data[6*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[6]),
+    .swp_beat      (swp_beat[6*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[6*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[6*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[6*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[6*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[6*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[6]),
+    .tok_data      (t_tok_data[6]),
+    .tok_credit    (t_tok_credit[6]),
+    .rel_hold      (t_hold[6]),
+    .stat_live     (t_live[6]),
+    .stat_idle     (t_idle[6]),
+    .stat_err      (t_err[6]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[6])
+  );
+
+  rel_tile_link u_link_6 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[6]),
+    .tile_tok_data   (t_tok_data[6]),
+    .tile_tok_credit (t_tok_credit[6]),
+    .tile_rst_n      (t_rst_n[6]),
+    .tile_hold       (t_hold[6]),
+    .tile_live       (t_live[6]),
+    .tile_idle       (t_idle[6]),
+    .tile_err        (t_err[6]),
+    .tok_valid       (tok_valid[6]),
+    .tok_data        (tok_data[6]),
+    .tok_credit      (tok_credit[6]),
+    .hold            (hold),
+    .live            (tile_live[6]),
+    .idle            (tile_idle[6]),
+    .err             (tile_err[6])
+  );
+
+  // tile 7
+  rel_tile u_tile_7 (
+    .clk_core      (clk_core),
+    .rst_sync_n    (t_rst_n[7]),
+    .rel_req_valid (rel_req_valid[7]),
+    .rel_req_ready (rel_req_ready[7]),
+    .rel_req_data  (rel_req_data[7*REQ_W +: REQ_W]),
+    .swp_valid     (swp_valid[7]),
+    .swp_beat      (swp_beat[7*BEAT_W +: BEAT_W]),
+    .dgc_valid     (dgc_valid[7*CMDS +: CMDS]),
+    .dgc_cmd       (dgc_cmd[7*CMDS*CMD_W +: CMDS*CMD_W]),
+    .dgc_replay    (dgc_replay[7*WAYS +: WAYS]),
+    .wbk_ack_valid (wbk_ack_valid[7*ACKS +: ACKS]),
+    .wbk_ack_entry (wbk_ack_entry[7*ACKS*ENTRY_W +: ACKS*ENTRY_W]),
+    .tok_valid     (t_tok_valid[7]),
+    .tok_data      (t_tok_data[7]),
+    .tok_credit    (t_tok_credit[7]),
+    .rel_hold      (t_hold[7]),
+    .stat_live     (t_live[7]),
+    .stat_idle     (t_idle[7]),
+    .stat_err      (t_err[7]),
+    .scan_en       (scan_en),
+    .scan_in       (4'd0),
+    .scan_out      (t_scan_out[7])
+  );
+
+  rel_tile_link u_link_7 (
+    .clk             (clk_core),
+    .rst             (rst),
+    .rst_core_n      (core_n_q),
+    .tile_tok_valid  (t_tok_valid[7]),
+    .tile_tok_data   (t_tok_data[7]),
+    .tile_tok_credit (t_tok_credit[7]),
+    .tile_rst_n      (t_rst_n[7]),
+    .tile_hold       (t_hold[7]),
+    .tile_live       (t_live[7]),
+    .tile_idle       (t_idle[7]),
+    .tile_err        (t_err[7]),
+    .tok_valid       (tok_valid[7]),
+    .tok_data        (tok_data[7]),
+    .tok_credit      (tok_credit[7]),
+    .hold            (hold),
+    .live            (tile_live[7]),
+    .idle            (tile_idle[7]),
+    .err             (tile_err[7])
+  );
 
   // token inputs
   logic [TILES-1:0]              leaf_valid;

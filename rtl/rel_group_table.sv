@@ -5,9 +5,10 @@
 // the slot that none of its tiles has reached yet, or opens the next place;
 // a place therefore needs only its mask. A release is complete when its mask
 // covers the participation mask in use; it then leaves for the flush queue.
-// A token takes three cycles: its group is decoded in the first, its slot
-// read in the second, with the third stage's write bypassed into it, and
-// updated in the third.
+// A token takes four cycles: its group is decoded, its slot read with the
+// pending updates of the two tokens ahead of it bypassed into the read, the
+// update computed, and the slot written. The write has a cycle of its own
+// because the update goes to all 64 slots.
 module rel_group_table
   import rel_pkg::*;
 #(
@@ -54,6 +55,11 @@ module rel_group_table
   logic [TILES-1:0]   a_mask;
   slot_t              a_slot;
 
+  // stage W: the update on its way to the slots
+  logic               w_write;
+  logic [GROUP_W-1:0] w_group;
+  slot_t              w_slot;
+
   // stage B: place, completion and the updated slot
   logic [GROUP_W-1:0]   group;
   slot_t                cur;
@@ -99,7 +105,13 @@ module rel_group_table
   always_ff @(posedge clk) begin
     a_token <= d_token;
     a_mask <= d_mask;
-    a_slot <= (write && group == d_token[REQ_GROUP_LSB +: GROUP_W]) ? upd : read;
+    if (write && group == d_token[REQ_GROUP_LSB +: GROUP_W]) begin
+      a_slot <= upd;
+    end else if (w_write && w_group == d_token[REQ_GROUP_LSB +: GROUP_W]) begin
+      a_slot <= w_slot;
+    end else begin
+      a_slot <= read;
+    end
   end
 
   assign group = a_token[REQ_GROUP_LSB +: GROUP_W];
@@ -139,13 +151,27 @@ module rel_group_table
 
   assign write = a_valid & ~breach;
 
+  // stage W: the update on its way to the slots
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_write <= 1'b0;
+    end else begin
+      w_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_group <= group;
+    w_slot <= upd;
+  end
+
   // slots, one clock gate a slot
   for (genvar g = 0; g < GROUPS; g++) begin : g_slot
     logic  slot_clk;
     logic  slot_write;
     slot_t slot_q;
 
-    assign slot_write = rst | (write & (group == GROUP_W'(g)));
+    assign slot_write = rst | (w_write & (w_group == GROUP_W'(g)));
 
     rel_clock_gate u_gate (
       .clk         (clk),
@@ -158,7 +184,7 @@ module rel_group_table
       if (rst) begin
         slot_q <= '0;
       end else begin
-        slot_q <= upd;
+        slot_q <= w_slot;
       end
     end
 
@@ -190,6 +216,6 @@ module rel_group_table
     done_mask <= cur[at][TILES-1:0] | a_mask;
   end
 
-  assign empty = (places == '0) & ~in_valid & ~d_valid & ~a_valid;
+  assign empty = (places == '0) & ~in_valid & ~d_valid & ~a_valid & ~w_write;
 
 endmodule
