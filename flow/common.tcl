@@ -39,6 +39,13 @@ proc save_stage {name} {
   write_def $build/$design/$name.def
 }
 
+# netlist and estimated parasitics, for timing across the levels
+proc save_netlist {name} {
+  global build design
+  write_verilog $build/$design/$name.v
+  estimate_parasitics -placement -spef_file $build/$design/$name.spef
+}
+
 proc report_stage {name} {
   global build design
   set dir $build/$design/reports

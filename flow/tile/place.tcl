@@ -23,4 +23,5 @@ check_placement
 estimate_parasitics -placement
 
 save_stage 2_place
+save_netlist 2_place
 report_stage 2_place

@@ -86,7 +86,7 @@ source $platform/openRoad/make_tracks.tcl
 # tiles: 0 to 3 upright, 4 to 7 mirrored, band-facing pins toward the band
 for {set k 0} {$k < 8} {incr k} {
   set orient [expr {$k < 4 ? "R0" : "MX"}]
-  place_macro -macro_name "g_tile\[$k\].u_tile" -location [list $tile_x [lindex $slots $k]] -orientation $orient
+  place_macro -macro_name "u_tile_$k" -location [list $tile_x [lindex $slots $k]] -orientation $orient
 }
 
 # Regions for the registers that must sit at an edge: the north interface in
@@ -160,7 +160,7 @@ for {set k 0} {$k < 8} {incr k} {
   } else {
     set y0 [expr {[lindex $slots $k] - $top_channel}]
   }
-  region_for "link_$k" $link_x0 $y0 $link_x1 [expr {$y0 + $top_channel}] "g_tile\\\[$k\\\].u_link.*"
+  region_for "link_$k" $link_x0 $y0 $link_x1 [expr {$y0 + $top_channel}] "u_link_$k.*"
 }
 
 # taps beside the tiles as in the open rows

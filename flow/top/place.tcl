@@ -17,7 +17,7 @@ global_placement -density $top_place_density -timing_driven -routability_driven
 set block [ord::get_db_block]
 set tiles {}
 for {set k 0} {$k < 8} {incr k} {
-  lappend tiles [$block findInst "g_tile\[$k\].u_tile"]
+  lappend tiles [$block findInst "u_tile_$k"]
 }
 stitch_block_chains 16 $tiles 4 clk_cfg
 
@@ -30,4 +30,5 @@ check_placement
 estimate_parasitics -placement
 
 save_stage 2_place
+save_netlist 2_place
 report_stage 2_place

@@ -1,0 +1,32 @@
+# Timing of the whole block in one netlist: the block's netlist with every
+# tile's own netlist and parasitics in place of its timing view, at one
+# corner a session (CORNER = slow or fast, STAGE = the stage's files)
+
+source flow/common.tcl
+set design padauk_rel
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+read_kit [dict get {slow SS fast FF typical TT} $corner]
+read_verilog $build/rel_tile/$stage.v
+read_verilog $build/padauk_rel/$stage.v
+link_design -hier padauk_rel
+read_spef $build/padauk_rel/$stage.spef
+for {set k 0} {$k < 8} {incr k} {
+  read_spef -path u_tile_$k $build/rel_tile/$stage.spef
+}
+
+set dir $build/padauk_rel/flat
+file mkdir $dir
+foreach mode {func shift} {
+  read_sdc constraints/padauk_rel_$mode.sdc
+  set out $dir/${stage}_${mode}_$corner
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out.setup.rpt
+  report_checks -path_delay min -group_path_count 20 > $out.hold.rpt
+  # paths between the tiles and the band: tile pins to and from the top's registers
+  report_checks -path_delay max -through [get_pins -hierarchical u_tile_*/tok_*] -group_path_count 5 > $out.band_setup.rpt
+  report_checks -path_delay max -through [get_pins -hierarchical u_tile_*/stat_*] -group_path_count 5 >> $out.band_setup.rpt
+  report_checks -path_delay max -through [get_pins -hierarchical u_tile_*/rel_hold] -group_path_count 5 >> $out.band_setup.rpt
+  set wns [sta::worst_slack_cmd max]
+  set whs [sta::worst_slack_cmd min]
+  puts "flat $stage $mode $corner: worst setup slack [format %.1f [expr {$wns * 1e12}]] ps, worst hold slack [format %.1f [expr {$whs * 1e12}]] ps"
+}
