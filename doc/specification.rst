@@ -1,1 +1,584 @@
 Padauk-REL specification
+========================
+
+Padauk-REL is the L2 release and fence-combining engine of the GPU compute
+die. One block serves eight L2 slices. Each slice has its own slice-engine
+tile (``rel_tile``), which holds the slice's release requests, compares every
+line of the slice's tag sweep against them and sends downgrade commands back
+to the slice. The shared top (``padauk_rel``) combines the tiles' completion
+tokens into one fabric flush per release and orders cross-die probes against
+the flushes in flight. The block is built in ASAP7 at 1.5 GHz.
+
+The ports, records and registers are given in full in the interface
+specification (``doc/interface.rst``); this document explains how the block
+works, why it is built so, and derives its main sizes. What the slices, the
+fabric and the die's reset and clock controllers must do is collected in the
+integration notes (``doc/integration.rst``).
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells at the first synthesis
+   * - tile
+     - ``rel_tile``
+     - ``u_tile_0`` (south) to ``u_tile_7`` (north)
+     - 31,097 at DEPTH = 48
+   * - top
+     - ``padauk_rel``
+     - the block
+     - 18,501 of its own
+
+The release-table depth ``DEPTH`` is the tile's only parameter and the top
+overrides none. The first synthesis of the tile gave 22,564 cells at
+DEPTH = 32, 26,747 at 40 and 31,097 at 48 (runs/ has the record), so DEPTH is
+48, the value in the accepted range of 12 to 48 whose count comes nearest the
+planned 32,500 cells. At DEPTH = 48 a slot number needs all six bits of a
+command's entry field, so the field carries the slot alone.
+
+The planned size of the top was 32,000 cells. It came to 37,673 cells while
+each group table place stored the whole token, and to 18,501 once a place kept
+only its tile mask (see the group table below); the function is complete, so
+18,501 is the size of the top. The whole block is about 267,000 cells.
+
+Clocks and modes
+----------------
+
+``clk_core`` runs at 1.5 GHz (0.6667 ns). ``clk_cfg`` runs at 750 MHz and is
+made from ``clk_core`` by the die's clock controller, which divides it by two.
+It enters on its own pin and rises with every other rising edge of
+``clk_core``, so the register port is clocked by its own clock at the boundary.
+Both clocks are defined from one origin and every path between them is timed
+as synchronous; there is no asynchronous clock. The two pins may arrive up to
+10 ps apart at the block, and the constraints add that skew to the setup and
+hold uncertainty of the paths between the clocks. Only the register block and
+the reset synchronizer of its domain use ``clk_cfg``; the tiles see
+``clk_core`` alone.
+
+Modes are ``func`` (both clocks at speed) and ``shift`` (scan shift, both
+clocks at 5.0 ns, ``scan_en`` = 1). Capture uses the functional timing.
+Setup is signed off at SS (0.63 V, 100 C), hold at FF, power and IR drop at
+TT.
+
+Resets
+------
+
+Both reset pins are asserted asynchronously and each goes only into a
+three-flop synchronizer (``rel_reset_sync``) of its own domain in the band.
+Every other flop takes a synchronous reset. Data flops (payloads, fields,
+pipeline data) are not reset; every valid bit, pointer, count, credit and
+state bit is, since the reference documents show how an unreset control flop
+powers up at a value that no two-state simulation finds (*X-Propagation*,
+"Three Ways to Read an Unknown"; *GLS Chapter 6*, section 6.6).
+
+The synchronized core reset passes one register in the band and one channel
+register on its way to each tile, and the tile registers it once more, so the
+tiles' logic is in reset from six ``clk_core`` cycles after the pin falls
+until six cycles after it rises. The top's own core logic follows the pin by
+four cycles, the register block follows ``rst_cfg_n`` by four ``clk_cfg``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - shortest assertion
+     - reason
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 8 ``clk_core`` cycles
+     - three synchronizer stages and a cycle for a first stage that goes
+       metastable, then the band, channel and tile registers (three cycles);
+       every reset flop clears in the first cycle its reset is seen
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 4 ``clk_cfg`` cycles
+     - three synchronizer stages and one register
+
+A core reset alone clears the tiles, the token path, the group table, the
+flush queue, the fabric credits and the probe buffer. The register block
+keeps its settings, and while the core is in reset it reads the core's status
+registers at their reset values (zero counts and flags, the mask in use equal
+to the participation mask register). Releases that were in the block are
+lost; the integration notes require the die's reset controller to reset the
+slices' downgrade and replay state, their waiting requests and the fabric's
+end of ``fab_*`` with the same pin, and the release source to issue every
+unfinished release again to every participating slice.
+
+A configuration reset alone returns the registers to their defaults (the
+participation mask to ``0xFF``) and clears any write or read in progress. The
+mask in use does not change with it; it follows the register through the mask
+switch described below.
+
+No port accepts a transfer while the logic behind it is in reset: the ready
+outputs (``rel_req_ready``, ``prb_in_ready``, ``axi_awready``, ``axi_wready``,
+``axi_arready``) are registers that reset to 0, beats and acknowledgements are
+ignored, and no command, token, flush or probe leaves. After the pins rise the
+ports take their first transfer as follows, counting from the first cycle in
+which the pin is high (one cycle later where the rising edge meets a
+metastable first stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first cycle that takes a transfer
+   * - ``swp_*``, ``wbk_*`` of every tile
+     - 6
+   * - ``rel_req_*`` (ready high)
+     - 7
+   * - ``prb_in_*`` (ready high), ``fab_credit``
+     - 5
+   * - ``axi_*`` (ready high)
+     - 5 ``clk_cfg`` cycles
+
+A tile on its own has ``rst_sync_n`` as a synchronous input: its logic is in
+reset one cycle after ``rst_sync_n`` is seen low, a beat is taken from the
+first cycle after ``rst_sync_n`` rises and ``rel_req_ready`` rises one cycle
+later. Its shortest reset is two cycles.
+
+Tile
+----
+
+Release table
+~~~~~~~~~~~~~
+
+The tile holds up to DEPTH = 48 releases in a ring of flops. A request is
+accepted in a cycle in which ``rel_req_valid`` and ``rel_req_ready`` are both
+high, written into the entry at the tail one cycle later, and freed from the
+head in allocation order. ``rel_req_ready`` comes straight from a register: it
+is high when the ring, counting a request still on its way into it, has a free
+slot after the current cycle. On a full ring a completion in cycle *c* raises
+``rel_req_ready`` in cycle *c* + 1.
+
+Each entry holds the request's fields (wavefront, scope, epoch, group, written
+through one clock gate an entry), a generation bit, its pass state and a line
+count of 14 bits. The count is wide enough never to wrap, since one pass
+attributes at most 1,024 sets times 8 ways = 8,192 lines to an entry.
+
+Sweep beats and passes
+~~~~~~~~~~~~~~~~~~~~~~
+
+In any cycle the slice may present one sweep beat: a set index, a replay flag
+and the state, scope and epoch of the set's eight ways. Regular beats (replay
+flag 0) present the sets in increasing order, wrapping from 1023 to 0, so
+that any 1,024 consecutive regular beats cover every set once.
+
+An entry takes part in the beats presented in or after the cycle in which its
+request was accepted. Its pass begins with the first regular beat it takes
+part in and takes in 1,024 regular beats: it ends with the beat whose set
+precedes the pass's first set. Only entries in their pass are compared. Pass
+membership is decided at the compare stage from the beat's own set index, and
+the end of the pass is booked with the beat's last match at stage 5, so the
+bookkeeping always sees the same pass as the compare.
+
+Matching and attribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line matches an entry in its pass when it is dirty (state 2), its scope is
+no wider than the entry's (scope values 0 to 3, wider is larger), and its
+epoch is not newer than the entry's: with 12-bit modular arithmetic,
+(entry epoch - line epoch) mod 4096 is below 2048. All 8 x 48 comparisons are
+made every cycle. Each matching line is attributed to its oldest matching
+entry in ring order (from the head), and the entry's count grows by every line
+attributed to it.
+
+The first four matching lines in lane order become the beat's downgrade
+commands in command slots 0 to 3. Any further matching lines are named in the
+beat's 8-bit replay mask, and the tile records, for each set with a non-zero
+mask, the replayed ways and the entry each was attributed to. At most four
+ways of a set are ever replayed.
+
+Replay
+~~~~~~
+
+The slice presents each set named in a replay mask again, in the order the
+masks arrived, in a beat with the replay flag set. In a replay beat only the
+recorded ways of the oldest recorded set are eligible; each way that is still
+dirty issues a command to its recorded entry, and counts do not grow again. A
+replay beat whose set is not the oldest recorded set, or that comes with
+nothing recorded, issues nothing and raises the tile's replay error flag. The
+record holds 12 sets; the integration notes bound the slice to four replayed
+sets outstanding, and the eight beats that can be in the pipeline before the
+slice sees their masks fill the rest.
+
+Acknowledgements and completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each writeback acknowledgement names an entry and takes one off its count;
+four can arrive in a cycle. An acknowledgement and new matches for one entry
+in one cycle are applied together. An acknowledgement for a free slot, or one
+that would take a count below zero, is dropped and raises the tile's
+acknowledgement error flag.
+
+The head entry completes when its pass has been booked as ended and its count
+is zero. It then sends its request's 32 bits as a token on ``tok_valid`` and
+``tok_data`` and frees its slot, at most one a cycle, provided it holds one of
+its two token credits; the top returns a credit on ``tok_credit`` for every
+token it takes. A slot freed in this way cannot be named by any beat still in
+stages 3 to 5, because a completed entry's pass was over before its last match
+was booked.
+
+Pipeline
+~~~~~~~~
+
+The tile has one register stage a step and never stalls. A beat on the west
+ports in cycle *t* gives its commands and replay mask on the east ports in
+cycle *t* + 7, for every beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register holds
+     - place
+   * - 1
+     - the beat, the request and the acknowledgements as they came in
+     - west edge (acknowledgements at the east edge)
+   * - 2
+     - four copies of the beat's line fields, one for each twelve rows
+     - west of the array
+   * - 3
+     - 8 x 48 match bits, pass ends of the beat
+     - match array
+   * - 4
+     - oldest matching entry of each line
+     - east of the array
+   * - 5
+     - command slots, replay mask; counts and pass ends booked
+     - east third
+   * - 6
+     - commands with their entries' fields
+     - east third
+   * - 7
+     - east output registers
+     - east edge
+
+Status
+~~~~~~
+
+The tile reports to the band the number of live entries (``stat_live``), an
+idle flag that is high when the ring and its input register are empty and both
+token credits are home (``stat_idle``), and one-cycle pulses of its two error
+flags (``stat_err``). ``rel_hold`` from the band closes the request port:
+``rel_req_ready`` is low from the second cycle after ``rel_hold`` is seen.
+
+Top
+---
+
+Token path
+~~~~~~~~~~
+
+Each tile's token passes a channel register to a two-entry input buffer in
+the band, which returns the tile's credits. Three levels of pairwise merge
+nodes follow. A node whose two inputs hold equal tokens in one cycle passes
+one token with the union of their tile masks; with unequal tokens one side
+passes and the sides take turns. The tree delivers at most one merged token a
+cycle to the group table.
+
+A token from a tile outside the mask in use is dropped at its input buffer,
+its credit returned and the error flag ``TOKEN_OUTSIDE`` raised.
+
+Group table
+~~~~~~~~~~~
+
+The group table has one slot per group (64 slots). Each slot holds up to
+Q = 4 places in release order, each a valid bit and the mask of tiles whose
+tokens have arrived. Every slice receives one group's releases in the same
+order, and no two releases in flight are equal in all 32 bits, so each tile's
+tokens for a group arrive in release order and a merged token belongs to the
+oldest place of its group that none of its tiles has reached yet; if there is
+none, it opens the next free place. A token never waits for a slot, so the
+table cannot deadlock. A token that finds all Q places of its group open
+breaks the Q bound of the interface: it is dropped and the error flag
+``GROUP_BREACH`` is raised.
+
+A place is complete when its mask covers the mask in use. It then leaves the
+slot, the later places move up, and the merged token with the place's mask
+goes to the flush queue. A token takes four cycles in the table: its group
+is decoded, its slot read (the updates of the two tokens ahead of it
+bypassed into the read), the update computed and the slot written. The write
+has a cycle of its own because the update goes to all 64 slots.
+
+Identifying a place by order rather than by its stored token keeps each slot
+at 36 bits. The first layout stored the whole token with each place and
+checked it, and the slot read then missed the period by 154 ps at placement;
+the check would only have caught a slice that breaks the order rule.
+
+Flush queue and fabric credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Complete releases wait in order for a fabric credit. After reset the block
+holds FAB_CREDITS = 4 credits; each flush takes one, and each pulse on
+``fab_credit`` returns one and retires the oldest flush in flight, in the
+order the flushes were sent. A credit with no flush in flight is ignored and
+raises the error flag ``CREDIT_OVERFLOW``; a credit in the cycle a flush is
+sent retires an older flush only. The queue holds 16 releases, waiting and in
+flight together, and closes the group table's input while four or fewer
+places remain, which covers the tokens in the table's stages.
+
+Each flush carries the release's group, epoch, scope and wavefront, the tile
+mask that completed it and an 8-bit sequence number that counts flushes from
+zero after reset. Each group remembers the sequence number of its newest flush
+that is queued or in flight.
+
+Probe ordering
+~~~~~~~~~~~~~~
+
+Probes from the other die enter a two-entry buffer in the north interface and
+move on credits into the 16-entry probe buffer in the band, in arrival order.
+As a probe is written there it notes the newest flush of its group that is
+queued or in flight. It leaves, in arrival order behind every earlier probe,
+once that flush has been retired by a credit, and passes a two-entry output
+buffer in the north interface. At the ports this means that a probe accepted
+in cycle *c* appears on ``prb_out`` only after a credit has been returned for
+every flush of its group that was sent on ``fab_flush`` up to cycle *c* + 5.
+Whether it also waits for a flush of its group sent later depends on how long
+the probe waited in the north buffer, so that order is free.
+
+Participation mask
+~~~~~~~~~~~~~~~~~~
+
+The register ``PART_MASK`` (default ``0xFF``) names the tiles that take part in
+releases. The mask in use lives in the core domain. While the two differ the
+block holds every tile's request port closed (``rel_hold``), waits eight cycles
+for the hold to reach the tiles and their status to return, and then takes the
+register's value in the first cycle in which every tile is idle and the token
+path and group table are empty; the ports then open again. Every release
+therefore completes under the mask that was in force when the tiles accepted
+it, a configuration reset never changes the mask of a release in flight, and
+a release accepted by some tiles and not others cannot arise. The switch
+waits for the releases in the tiles to finish, at most one pass and the
+acknowledgements after it. ``MASK_STATUS`` shows the mask in use and whether a
+switch is waiting.
+
+North interface
+~~~~~~~~~~~~~~~
+
+The band lies about 290 um south of the die-to-die edge, so every north port
+is registered in the north end band: the flush and its valid, the incoming
+credit, and the two two-entry probe buffers. The signals between the north
+interface and the band are registered at both ends and the probe paths run
+on credits. A flush leaves one cycle after the queue sends it.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block is an AXI4-Lite slave on ``clk_cfg`` with a 12-bit word
+address. It holds the participation mask and reads the core's status
+registers directly, since ``clk_core`` is synchronous to ``clk_cfg`` at twice
+its rate. Writing ones to an error register clears those flags in the core
+domain; a flag set in the same cycle stays set. A write and a read of one
+register in one cycle read the value from before the write. An address
+outside the map answers SLVERR and reads zero.
+
+Floorplan
+---------
+
+The block is a tall rectangle with the tiles in one column. The tiles span its
+width, ``u_tile_0`` at the south, and the top's own logic sits in a band
+between ``u_tile_3`` and ``u_tile_4``. Tiles 0 to 3 stand in R0 and tiles 4 to
+7 are mirrored (MX), so that every tile's band-facing edge, which holds its
+token, status, hold, reset, scan and clock pins, faces the band.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's outline is its cell area after the scan swap (4,161 um2) over the
+62% utilization, twice as wide as high, with an even number of rows of
+0.27 um and a width on the 0.054 um site grid: a core of 115.128 x 58.32 um
+(216 rows) and a die of 117.288 x 60.48 um with a 1.08 um margin. Slice
+requests and beats enter on M4 at the west edge, commands and
+acknowledgements leave on M4 at the east edge, band signals use M5 on the
+north edge with the clock pin at its middle. Inside, the data flow runs west
+to east: input registers, the table and the match array, select and
+compaction, output registers. The tile routes on M1 to M6.
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps of 5.4 um pitch; the
+M6 straps are its power pins and lie symmetric about the horizontal midline,
+so that both orientations meet the block's M7 straps alike.
+
+Block outline
+~~~~~~~~~~~~~
+
+The block's width is the tile's plus a 2 um stub margin on each side, rounded
+up to 2.16 um, the step that the rows (0.27 um) and the M4 tracks (0.144 um)
+share, so that the tiles' pins stay on the block's tracks: 123.12 um. The
+tile column stands 2.16 um from the west edge, the nearest step to the
+middle, which leaves 3.672 um on the east. The heights are, from south to
+north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - height
+     - contents
+   * - south end band
+     - 6.48 um
+     - register port and scan pins
+   * - tiles 0 to 3 with three channels
+     - 4 x 60.48 + 3 x 4.32 um
+     - tiles; channel registers of tiles 0 to 2 in the channels
+   * - band
+     - the top's remaining area at 60% over the width, at least 21.6 um
+     - the top's logic, the channel registers of tiles 3 and 4
+   * - tiles 4 to 7 with three channels
+     - 4 x 60.48 + 3 x 4.32 um
+     - tiles; channel registers of tiles 5 to 7
+   * - north end band
+     - 6.48 um
+     - north interface and its pins
+
+The channels are 4.32 um wide and the end bands 6.48 um, within the 10 um the
+plan allows. Each tile's west and east pins are matched by a block pin on the
+same M4 track at the block's edge, 2.16 um (west) or 3.672 um (east) away, so
+that the west and east ports need no logic of the top. The block's placed die is recorded in runs/.
+
+Power
+~~~~~
+
+The block adds M7 straps over everything (they take the tiles' M6 pins), and
+M8 and M9 straps from the bumps; M1, M2, M5 and M6 serve the top's own rows.
+Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD in both axes,
+with 16 um pads kept inside the outline. The floorplan chooses the first VDD
+column and row so that both rails get the same number of bumps, as near the
+middle as that allows: at 123.12 um width two columns a rail fit, and each
+rail gets 2 x 11 bumps. The M9 straps run under every bump column.
+
+The IR drop limit of 3% per rail at 1.25 times power-virus power is shared:
+0.4% for the tile and 2.0% for the top at 1x power, 2.4% in all, which is
+3.0% at 1.25 times. The top takes the larger share because spreading from the
+bumps dominates.
+
+Clocks in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the band on the west edge and runs as a spine along
+the block's vertical centre to each tile's clock pin, the band and the end
+bands. The top's tree counts each tile's insertion delay as its clock pin's
+sink delay, so that the tiles' registers and the top's port registers are
+clocked together at every corner.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, with minimum
+delays of zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - block
+     - tile
+   * - west in (``rel_req_*``, ``swp_*``), ``rel_req_ready`` out
+     - 280 ps
+     - 290 ps
+   * - east out (``dgc_*``)
+     - 300 ps
+     - 310 ps
+   * - east in (``wbk_*``)
+     - 270 ps
+     - 280 ps
+   * - north (``fab_*``, ``prb_*``)
+     - 360 ps
+     - none
+   * - south (``axi_*``)
+     - 600 ps of ``clk_cfg``
+     - none
+   * - band side of the tile
+     - none
+     - 400 ps
+   * - scan ports
+     - 600 ps in shift mode, 0 in functional mode
+     - the same
+
+A tile's west and east ports are the block's, through a 2.16 um stub on the
+same track. The tile budgets add 10 ps to the block's for the stub and for the
+offset between the tile's registers and the top's mean clock arrival, which
+the top's tree keeps small by counting the tiles' insertion delays. The
+offset is measured per corner in the flat timing runs (runs/). Band-side tile
+ports are registered at both ends with up to four tiles of wire in between,
+so they get 400 ps. The tester samples no scan output in functional mode, so
+the scan ports have the whole period there.
+
+Uncertainty is 20 ps for setup and 8 ps for hold, plus 5% derates early and
+late on cells and nets.
+
+Protocol models
+---------------
+
+Two Murphi models under ``model/`` check the protocol at the smallest size at
+which requests collide (``make model``, outside CI).
+
+The pipeline model runs the tile cycle by cycle: a ring of two entries, two
+sets of two ways, one command a beat, two register stages between compare and
+booking, a replay record of two sets, bounded acknowledgement and replay
+delays and a slice that obeys the integration rules. It checks that a booked
+match names the release that holds its slot, that no acknowledgement meets a
+zero count, that no replay beat overflows, and that the head completes within
+one pass plus the acknowledgement and replay bounds. It leaves out the command
+output stages (a set comes round only once in 1,024 beats, so a slice cannot
+tell them apart from booking), scope, and epochs beyond two values.
+
+The message model runs two tiles, four releases in three groups, the group
+table, one fabric credit, one probe and one core reset. It checks that a
+message arrives only where it is expected (a second token from one tile for
+one release, a credit with no flush in flight, a release completing ahead of
+an older one of its group), that a probe never leaves ahead of a flush of its
+group, and that nothing deadlocks.
+
+Both models pass on these rules in about a minute. Each rule of the first plan
+that the design review replaced is a constant in a model, and with it set the
+model fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first plan's rule
+     - the model finds
+     - bench run of the case
+   * - every live entry matches (D1)
+     - the head is not complete within one pass plus the bounds
+     - ``rel_tile_tb`` ``virus``, ``padauk_rel_tb`` ``virus``
+   * - a replay beat is matched afresh (D2)
+     - an acknowledgement meets a zero count
+     - ``rel_tile_tb`` ``replay``
+   * - pass end taken at compare, slot reused at once (D3)
+     - a match is booked to the slot another release now holds
+     - ``rel_tile_tb`` ``full_ring``
+   * - a shared table allocated on a first token (D4)
+     - deadlock
+     - ``padauk_rel_tb`` ``rotated``
+   * - the core reset leaves the fabric's credits in flight (D5)
+     - a credit with no flush in flight
+     - ``padauk_rel_tb`` ``core_reset``
+
+Writing the models settled these points: the pass is counted in regular beats
+and ends with the set before its first; replayed ways stay untouched in the
+slice until their replay beat; a regular beat of a set waits until the set's
+replay beat has been presented; and after a core reset the unfinished releases
+are issued again to every slice.
+
+Verification
+------------
+
+The reference model (``tb/rel_ref_pkg.sv``) follows this specification at the
+level of the ports: it predicts every beat's commands and replay mask, keeps
+each entry's pass and count, and names the entry whose token is due. Both
+benches use it as their scoreboard. ``rel_tile_tb`` runs one tile with a slice
+model; ``padauk_rel_tb`` runs the block with eight slice models, a fabric end
+that checks flushes and returns credits, a probe source and sink that check
+order, and a register-port master. Each bench prints
+``FIGURE sweep_latency_min_cycles`` and ``FIGURE sweep_latency_max_cycles``; the
+virus runs also print ``FIGURE virus_commands_per_cycle`` and
+``FIGURE virus_tokens_per_cycle`` and fail when no token (tile) or flush (block)
+leaves. The runs and what each covers are listed in the design review table
+(``doc/design_review.rst``).
