@@ -45,10 +45,9 @@ module rel_north_if
     end
   end
 
+  // the band holds flush_data between flushes, so a plain register serves
   always_ff @(posedge clk) begin
-    if (flush_valid) begin
-      fab_flush_data <= flush_data;
-    end
+    fab_flush_data <= flush_data;
   end
 
   // probes in: two entries, sent south on the band's credits
@@ -109,8 +108,22 @@ module rel_north_if
   logic                    out_wr;
   logic                    out_put;
   logic                    out_take;
+  logic [PROBE_W-1:0]      out_data_q;
 
-  assign out_put = probe_out_valid;
+  // the band's probes are registered here first, so that the write enable
+  // stays local
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_put <= 1'b0;
+    end else begin
+      out_put <= probe_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data_q <= probe_out_data;
+  end
+
   assign out_take = out_used[0] & prb_out_ready;
   assign prb_out_valid = out_used[0];
   assign prb_out_data = out_store[out_rd];
@@ -139,7 +152,7 @@ module rel_north_if
 
   always_ff @(posedge clk) begin
     if (out_put) begin
-      out_store[out_wr] <= probe_out_data;
+      out_store[out_wr] <= out_data_q;
     end
   end
 

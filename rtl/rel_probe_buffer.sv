@@ -49,10 +49,10 @@ module rel_probe_buffer
     end
   end
 
+  // a plain register: an enable here would hang 96 loads on a valid that
+  // comes 290 um from the north
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      in_data_q <= in_data;
-    end
+    in_data_q <= in_data;
   end
 
   assign lookup_group = in_data_q[GROUP_W-1:0];

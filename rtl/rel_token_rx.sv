@@ -21,6 +21,8 @@ module rel_token_rx
 );
 
   logic [1:0][TOKEN_W-1:0] store;
+  logic                    in_valid_q;
+  logic [TOKEN_W-1:0]      in_data_q;
   logic [1:0]              used;
   logic                    rd;
   logic                    wr;
@@ -31,7 +33,21 @@ module rel_token_rx
   assign out_data = store[rd];
   assign drop = used[0] & ~member;
   assign pop = (out_valid & out_ready) | drop;
-  assign empty = ~used[0] & ~in_valid;
+  assign empty = ~used[0] & ~in_valid & ~in_valid_q;
+
+  // tokens come from the channel registers, up to four tiles away, and are
+  // registered here before the buffer's write enable
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= in_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,12 +57,12 @@ module rel_token_rx
       credit <= 1'b0;
       err_outside <= 1'b0;
     end else begin
-      case ({in_valid, pop})
+      case ({in_valid_q, pop})
         2'b10: used <= {used[0], 1'b1};
         2'b01: used <= {1'b0, used[1]};
         default: used <= used;
       endcase
-      if (in_valid) begin
+      if (in_valid_q) begin
         wr <= ~wr;
       end
       if (pop) begin
@@ -58,8 +74,8 @@ module rel_token_rx
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      store[wr] <= in_data;
+    if (in_valid_q) begin
+      store[wr] <= in_data_q;
     end
   end
 
