@@ -290,8 +290,14 @@ module padauk_rel_tb;
       end
       if (!prb_in_valid || prb_in_ready) begin
         if ($urandom_range(99, 0) < probe_pct) begin
+          logic [95:0] p;
+          p = {$urandom, $urandom, $urandom};
+          // most probes name the group of a recent flush
+          if (flush_group.size() > 0 && $urandom_range(3, 0) != 0) begin
+            p[5:0] = 6'(flush_group[flush_group.size() - 1 - $urandom_range(flush_group.size() > 3 ? 3 : flush_group.size() - 1, 0)]);
+          end
           prb_in_valid <= 1'b1;
-          prb_in_data <= {$urandom, $urandom, $urandom};
+          prb_in_data <= p;
         end else begin
           prb_in_valid <= 1'b0;
         end
@@ -379,6 +385,17 @@ module padauk_rel_tb;
       $error("%0d releases not flushed after %0d cycles", open_releases(), limit);
       bench_errors++;
     end
+  endtask
+
+  task automatic line_epochs(int top);
+    g_slice[0].u_slice.line_epoch_max = top;
+    g_slice[1].u_slice.line_epoch_max = top;
+    g_slice[2].u_slice.line_epoch_max = top;
+    g_slice[3].u_slice.line_epoch_max = top;
+    g_slice[4].u_slice.line_epoch_max = top;
+    g_slice[5].u_slice.line_epoch_max = top;
+    g_slice[6].u_slice.line_epoch_max = top;
+    g_slice[7].u_slice.line_epoch_max = top;
   endtask
 
   task automatic sweep_all(bit on, int write_pct);
@@ -481,15 +498,17 @@ module padauk_rel_tb;
 
       "traffic": begin
         // random releases, slow fabric credits and probes with backpressure
+        // line epochs reach past the first releases' so that matches vary
         credit_delay_max = 30;
         probe_pct = 10;
         ready_pct = 60;
         sweep_all(1, 40);
-        for (int i = 0; i < 40; i++) begin
+        line_epochs(420);
+        for (int i = 0; i < 90; i++) begin
           issue_random(0);
-          wait_cycles($urandom_range(60, 5));
+          wait_cycles($urandom_range(40, 5));
         end
-        drain(4000);
+        drain(5000);
         probe_pct = 0;
         wait_cycles(200);
       end
@@ -519,6 +538,15 @@ module padauk_rel_tb;
           g_slice[7].u_slice.requests.push_back(set_of[(i + 5) % 12]);
         end
         sweep_all(1, 30);
+        drain(4000);
+        // two wavefronts of one group release the same epoch and scope
+        begin
+          request_t twin;
+          twin = new_request(20, 0);
+          issue(twin, 0);
+          twin.wave = twin.wave + 12'd1;
+          issue(twin, 0);
+        end
         drain(4000);
       end
 
@@ -578,9 +606,49 @@ module padauk_rel_tb;
         end
         expect_read(12'h00C, 32'h7, 32'h0, "error flags");
         expect_read(12'h010, 32'hFFFF, 32'h0, "tile error flags");
+        // every mapped address with one more address bit set is unmapped
+        for (int a = 0; a <= 12'h028; a += 4) begin
+          for (int b = 6; b < 12; b++) begin
+            axi_read(12'(a | (1 << b)), d, r);
+            if (r !== 2'b10 || d !== 32'd0) begin
+              $error("address %h answered %0d with %h", a | (1 << b), r, d);
+              bench_errors++;
+            end
+          end
+        end
         drain(4000);
-        expect_read(12'h01C, 32'hFFFF_FFFF, 32'd6, "flush count");
-        expect_read(12'h024, 32'hFFFF_FFFF, 32'd48, "token count");
+        // an acknowledgement owed nothing and a replay beat with nothing
+        // recorded, in every tile, with no beat in between
+        sweep_all(0, 0);
+        wait_cycles(12);
+        issue_random(0);
+        wait_cycles(12);
+        g_slice[0].u_slice.bad_ack_live = 1;
+        g_slice[1].u_slice.bad_ack_live = 1;
+        g_slice[2].u_slice.bad_ack_live = 1;
+        g_slice[3].u_slice.bad_ack_live = 1;
+        g_slice[4].u_slice.bad_ack_live = 1;
+        g_slice[5].u_slice.bad_ack_live = 1;
+        g_slice[6].u_slice.bad_ack_live = 1;
+        g_slice[7].u_slice.bad_ack_live = 1;
+        wait_cycles(20);
+        expect_read(12'h010, 32'h5555, 32'h5555, "acknowledgement error flags");
+        g_slice[0].u_slice.bad_replay = 1;
+        g_slice[1].u_slice.bad_replay = 1;
+        g_slice[2].u_slice.bad_replay = 1;
+        g_slice[3].u_slice.bad_replay = 1;
+        g_slice[4].u_slice.bad_replay = 1;
+        g_slice[5].u_slice.bad_replay = 1;
+        g_slice[6].u_slice.bad_replay = 1;
+        g_slice[7].u_slice.bad_replay = 1;
+        wait_cycles(20);
+        expect_read(12'h010, 32'hFFFF, 32'hFFFF, "tile error flags");
+        axi_write(12'h010, 32'h00FF, r);
+        expect_read(12'h010, 32'hFFFF, 32'hFF00, "tile error flags after clearing tiles 0 to 3");
+        sweep_all(1, 30);
+        drain(4000);
+        expect_read(12'h01C, 32'hFFFF_FFFF, 32'd7, "flush count");
+        expect_read(12'h024, 32'hFFFF_FFFF, 32'd56, "token count");
         expect_read(12'h028, 32'h1F0F, 32'h0004, "credits");
         expect_read(12'h014, 32'hFFFF_FFFF, 32'h0, "live entries");
       end

@@ -32,6 +32,7 @@ module rel_slice_agent #(
   bit  sweeping    = 0;
   bit  auto_complete = 0;
   bit  bad_ack     = 0;
+  bit  bad_ack_live = 0;
   bit  bad_replay  = 0;
   bit  inject      = 0;
   bit  inject_replay = 0;
@@ -286,6 +287,13 @@ module rel_slice_agent #(
           ae[18 +: 6] = 6'(model.tail);
           void'(model.ack(model.tail));
           bad_ack = 0;
+        end
+        // an acknowledgement for a live entry that is owed nothing
+        if (bad_ack_live && model.live > 0 && model.count[model.head] == 0 && n < 4) begin
+          av[n] = 1'b1;
+          ae[n*6 +: 6] = 6'(model.head);
+          void'(model.ack(model.head));
+          bad_ack_live = 0;
         end
         wbk_ack_valid <= av;
         wbk_ack_entry <= ae;
