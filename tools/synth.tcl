@@ -37,8 +37,11 @@ foreach p $params {
 }
 read_rtl -top $top {*}$options {*}$files
 
+# registers keep their names and their polarity, for the equivalence and
+# sign-off comparisons
 set_register_policy keep
 set_keep_registers
+set_design_rules -same_polarity
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
