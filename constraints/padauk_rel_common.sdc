@@ -14,10 +14,7 @@ set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_c
 set_clock_uncertainty -hold 18 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # Drivers and loads
-set clocks [get_ports {clk_core clk_cfg}]
-set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
-set inputs [lsearch -all -inline -not -exact $inputs [get_ports clk_cfg]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3.0 [all_outputs]
 set_load 5.0 [get_ports {fab_* prb_*}]
 

@@ -7,8 +7,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads at the tile pins
-set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3.0 [all_outputs]
 
 # Budgets count from the mean clock arrival at the tile's registers

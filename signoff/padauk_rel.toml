@@ -21,6 +21,90 @@ lef = "build/rel_tile/views/rel_tile.lef"
 gds = "build/rel_tile/final.gds"
 lib = { slow = "build/rel_tile/views/rel_tile_slow.lib", typical = "build/rel_tile/views/rel_tile_typical.lib", fast = "build/rel_tile/views/rel_tile_fast.lib" }
 
+# Ports that the limits leave open: the clocks' driver, the resets, the scan
+# ports in functional mode, and every port in shift mode at the functional
+# budgets
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.000]
+output_ns = [0.0, 0.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rel_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "swp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "dgc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "wbk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "prb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [power]
 workload = "test=virus"
 

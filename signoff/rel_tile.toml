@@ -14,6 +14,82 @@ sdc = ["constraints/rel_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/rel_tile_shift.sdc"]
 
+# Port budgets of the tile, derived from the block's in the specification:
+# the block's west and east budgets plus 10 ps for the stub and the clock
+# offset, 400 ps for the band side, registered at both ends
+[[timing.port]]
+name = "clk_core"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "swp_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.290]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "dgc_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.310]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "wbk_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "tok_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_sync_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.000]
+output_ns = [0.0, 0.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [power]
 workload = "test=virus"
 
