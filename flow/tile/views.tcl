@@ -9,6 +9,8 @@ read_kit $kit_corner
 read_db $build/rel_tile/$::env(VIEW_STAGE).odb
 read_sdc constraints/rel_tile_func.sdc
 set_wires
+# the clock pin's driving cell would count into every arc of the view
+set_input_transition 0 [get_ports clk_core]
 estimate_parasitics -placement
 
 file mkdir $build/rel_tile/views
