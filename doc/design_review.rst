@@ -1,0 +1,218 @@
+Padauk-REL design review
+========================
+
+The plan was reviewed before any design work, and a second set of cases came
+from a later reading of the plan. Each fault below was shown with a concrete
+case; the plan or the design was changed for each, and each has the test or
+run that covers it. Results are from the runs named in runs/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Under the virus every line matches every live entry, so all lines go
+       to the head, whose count never falls to zero; no token leaves and the
+       ring fills.
+     - high
+     - Only entries in their pass match; a swept entry only counts down.
+     - Pipeline model with the old rule: the head misses its bound. Virus runs
+       of both benches print ``virus_tokens_per_cycle`` (0.0187 tile, 0.0160
+       block) and fail with no token; the tile bench fails when a complete
+       head sends no token within 40 cycles.
+   * - D2
+     - A way that matched nothing in the regular beat, or turned dirty since,
+       matches a newer entry in the replay beat and issues uncounted; its
+       acknowledgement underflows that entry.
+     - high
+     - The tile records each replayed way with its entry; only recorded ways
+       issue in a replay beat, to their recorded entries; replay in mask
+       order, at most four sets outstanding.
+     - Pipeline model with the old rule: an acknowledgement meets a zero
+       count. ``rel_tile_tb`` ``replay`` (dirty lines newer than every entry
+       beside replayed ways) and ``errors`` (a replay beat of another set
+       while the record names a live entry); the reference model pairs each
+       command with one count.
+   * - D3
+     - A beat compared while entry E was live is booked after E completed and
+       its slot was reused, and counts for the new release.
+     - high
+     - Pass membership from the beat's set index; the pass end is booked
+       with the beat's last match; slot and fields travel with the match.
+     - Pipeline model at a ring of two with the old rule: a match is booked
+       to a reused slot. ``rel_tile_tb`` ``full_ring`` (ring full, then sweep
+       with acknowledgements at 1 to 3 cycles, completions, allocations and
+       matches meeting).
+   * - D4
+     - Slices that receive groups in different orders fill a shared table
+       with partial groups; the tokens that would complete them wait behind a
+       token that needs a new slot.
+     - high
+     - The table is indexed by group with Q places a slot; the interface
+       bounds a group to Q releases in flight and the block flags a breach.
+     - Message model: deadlock with the shared table, none with the group
+       table. ``padauk_rel_tb`` ``rotated`` (each slice takes twelve groups
+       in its own order).
+   * - D5
+     - Acknowledgements and credits owed from before a core reset arrive
+       after it, underflow a new count, and a late credit retires a new
+       flush so that a probe of its group leaves early.
+     - high
+     - ``rst_core_n`` also resets the slices' downgrade state and the fabric's
+       end; credits start at FAB_CREDITS; a credit with none in flight or an
+       acknowledgement to a zero count is flagged.
+     - Message model with the old rule: a credit with no flush in flight.
+       ``padauk_rel_tb`` ``core_reset`` (reset alone with acknowledgements,
+       replays, flushes and probes outstanding, then a flush and probes; the
+       credit error flag stays clear).
+   * - D6
+     - With the mask at 0x7F a configuration reset restores 0xFF and every
+       open group waits for tile 7; a token from a tile outside the mask
+       opens a place that never completes.
+     - high
+     - The mask in use lives in the core domain and switches only when the
+       block is empty; a token from outside it is dropped, its credit
+       returned and an error flagged.
+     - ``padauk_rel_tb`` ``mask_change`` (both ways with releases in the
+       tiles; the outside-token flag set and cleared) and ``cfg_reset``
+       (configuration reset alone with the mask at 0x7F).
+   * - D7
+     - At 127 um one rail got two bump columns and the other three; the
+       weaker rail's drop at the top alone exceeded its share.
+     - high
+     - Split of 0.4% tile and 2.0% top at 1x; width and bump phase give both
+       rails the same count.
+     - The floorplan places 2 x 11 bumps a rail and the floorplan check
+       counts them (22 a rail). ``signoff --only power,ir`` at both levels is
+       not run yet: it needs the routed levels.
+   * - D8
+     - The tile budgets left out the clock insertion, which fails hold on
+       every tile input at FF and takes setup from tile 0's outputs.
+     - high
+     - The top's tree counts each tile's insertion delay as its sink delay;
+       tile budgets are derived per corner.
+     - Flat timing of the placed levels at SS and FF (runs/); with ideal
+       clocks only, since no tree is built yet. The routed run and the
+       latency at the tile clock pins are still to come.
+   * - D9
+     - The first tile outline was too large for 62% utilization.
+     - medium
+     - The outline is the cell area over 0.62 at 2:1.
+     - First placement: 62.0% at the floorplan, 64.4% placed; the floorplan
+       check in CI holds it between 60% and 70%.
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The mask changes from 0xFF to 0x0F while a release is still sweeping
+       in all tiles and the token path is empty; tiles 0 to 3 complete it
+       and it flushes while tiles 4 to 7 still hold dirty lines.
+     - high
+     - The switch also waits for every tile to be idle, with the request
+       ports closed meanwhile (fixed).
+     - ``padauk_rel_tb`` ``mask_change``: the bench checks that no release is
+       open when the new mask is in use and that each flush carries its
+       mask.
+   * - S2
+     - A dirty line more than 2,047 epochs older than a release counts as
+       newer under the modular comparison and is never written back.
+     - medium
+     - Interface rule: the slice writes back or re-epochs a dirty line before
+       it falls 2,047 epochs behind (fixed in the integration notes).
+     - The reference model keeps the same comparison; the ``reset`` run sweeps
+       lines of every epoch with no release live.
+   * - S3
+     - Two wavefronts of one group release one epoch; a tile's second token
+       finds its bit set, and the second release never completes.
+     - high
+     - A token's place follows from the order of its tile's tokens, and a
+       merge needs all 32 bits equal; no two equal releases may be in flight
+       (fixed).
+     - ``padauk_rel_tb`` ``traffic`` and ``virus`` issue releases of one group
+       back to back; the message model checks that a tile never sends two
+       tokens to one place.
+   * - S4
+     - A core reset catches release R accepted by tiles 0 to 3 and waiting at
+       slices 4 to 7; afterwards only tiles 4 to 7 run it and it never
+       completes.
+     - high
+     - Integration rule: the core reset also resets the slices' waiting
+       requests, and every unfinished release is issued again to every slice
+       (fixed in the integration notes).
+     - ``padauk_rel_tb`` ``core_reset`` and ``both_resets`` issue the
+       unfinished releases again after the reset and end with every release
+       flushed.
+   * - S5
+     - A replayed line is matched again by a regular beat of another entry's
+       pass before its replay beat, and is downgraded twice.
+     - high
+     - Interface rule: a set named in a replay mask is presented in a
+       regular beat only after its replay beat (fixed in the integration
+       notes).
+     - The slice models of both benches keep the rule; the pipeline model
+       holds it as a rule of its slice. The tile does not detect a breach.
+   * - S6
+     - ``clk_cfg`` reaches its pin 50 ps after ``clk_core``; a path between the
+       clocks with 10 ps of hold slack fails in silicon.
+     - medium
+     - The integration notes bound the pin skew to 10 ps, and the SDC adds it
+       to the setup and hold uncertainty between the clocks (fixed).
+     - The constraints of both modes; timing of the block in sign-off.
+
+Findings during the design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The group table read a slot and updated it in one cycle: 96 ps over
+       the period in the first synthesis; pipelined, the 64-way read of
+       140-bit slots still missed by 154 ps at placement, and the update's
+       broadcast to 64 slots by 208 ps.
+     - high
+     - Slot read, update and write each take a cycle, with two bypasses; a
+       place keeps only its valid bit and tile mask, since the order rules
+       of the interface identify it.
+     - Block placement at 0 ps worst slack; all block runs.
+   * - F2
+     - The band is 290 um from the north edge; the probe and flush ports
+       missed by 250 ps at the first block placement.
+     - high
+     - Registers and two-entry probe buffers in the north end band, credits
+       between them and the band, placed by region.
+     - Block placement; ``padauk_rel_tb`` ``probes`` with the probe rule at
+       the ports moved to five cycles.
+   * - F3
+     - The tile's four trial mutants that survived: an entry valid after
+       reset, a count lane booked to another entry, a replay beat of another
+       set, the idle flag stuck high.
+     - medium
+     - Better tests: longer traffic, a sweep with no release live, lines that
+       match nothing beside replayed ways, a replay of another set while the
+       record names slot 25, the idle flag checked while entries are live.
+     - ``signoff --only mutants`` on the tile: no survivor.
