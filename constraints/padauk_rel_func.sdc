@@ -9,7 +9,7 @@ create_clock -name clk_cfg -period 1333.4 -waveform {0 666.7} [get_ports clk_cfg
 set_case_analysis 0 [get_ports scan_en]
 
 # the tester samples no scan output in functional mode, so the scan ports
-# get the whole period there
-set scan_budget 0
+# get all but 10 ps of the period there
+set scan_budget 10
 
 source constraints/padauk_rel_common.sdc

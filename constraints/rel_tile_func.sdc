@@ -5,7 +5,7 @@ create_clock -name clk_core -period 666.7 [get_ports clk_core]
 set_case_analysis 0 [get_ports scan_en]
 
 # the tester samples no scan output in functional mode, so the scan ports
-# get the whole period there
-set scan_budget 0
+# get all but 10 ps of the period there
+set scan_budget 10
 
 source constraints/rel_tile_common.sdc

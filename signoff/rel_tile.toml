@@ -77,8 +77,8 @@ load_ff = 3.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.000]
-output_ns = [0.0, 0.000]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
