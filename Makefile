@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile top model test signoff clean
+.PHONY: all synth tile views top flat check-floorplan equiv early function pictures model test ci clean
 
 all: tile top
 
@@ -49,12 +49,61 @@ $(BUILD)/padauk_rel/2_place.odb: $(BUILD)/padauk_rel/1_floorplan.odb flow/top/pl
 
 top: $(BUILD)/padauk_rel/2_place.odb
 
+views: $(BUILD)/rel_tile/views/rel_tile.lef
+
+# timing of the block with the tiles' own netlists, at SS and FF
+flat: top
+	for corner in slow fast; do \
+	  CORNER=$$corner STAGE=2_place $(PNR_CMD) flow/flat_timing.tcl > $(BUILD)/padauk_rel/logs/flat_2_place_$$corner.log 2>&1 || exit 1; \
+	  grep '^flat' $(BUILD)/padauk_rel/logs/flat_2_place_$$corner.log; \
+	done
+
+# floorplan and scan targets, and the check seen failing on planted defects
+check-floorplan: tile top
+	for design in rel_tile padauk_rel; do \
+	  DESIGN=$$design STAGE=2_place $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/$$design/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|MISS)|passed' $(BUILD)/$$design/logs/check_floorplan.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	for fault in pin chain supply; do \
+	  if DESIGN=rel_tile STAGE=2_place FAULT=$$fault $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/rel_tile/logs/check_fault_$$fault.log 2>&1; then \
+	    echo "the floorplan check passed a planted $$fault defect"; exit 1; \
+	  fi; \
+	  echo "planted $$fault defect: $$(grep -m1 '^MISS' $(BUILD)/rel_tile/logs/check_fault_$$fault.log)"; \
+	done
+	if DESIGN=padauk_rel STAGE=2_place FAULT=orient $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/padauk_rel/logs/check_fault_orient.log 2>&1; then \
+	  echo "the floorplan check passed a planted orient defect"; exit 1; \
+	fi
+	echo "planted orient defect: $$(grep -m1 '^MISS' $(BUILD)/padauk_rel/logs/check_fault_orient.log)"
+
+# the placed netlists against the RTL
+equiv: tile top
+	$(call equiv_run,rel_tile,rtl/rel_tile.f,$(BUILD)/rel_tile/2_place.v,$(BUILD)/rel_tile/synth/stages,$(BUILD)/equiv/rel_tile)
+	$(call equiv_run,padauk_rel,rtl/padauk_rel.f,$(BUILD)/padauk_rel/2_place.v,$(BUILD)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel,rel_tile)
+
+# sign-off: constraints and taps of the placed levels; function at the RTL
+early: tile top
+	signoff run signoff/rel_tile.toml --early $(BUILD)/rel_tile/2_place.def --out $(BUILD)/signoff/rel_tile.early
+	signoff run signoff/padauk_rel.toml --early $(BUILD)/padauk_rel/2_place.def --out $(BUILD)/signoff/padauk_rel.early
+
+function:
+	signoff run signoff/rel_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rel_tile.function
+	signoff run signoff/padauk_rel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/padauk_rel.function
+
+# layout pictures for the documents
+pictures: tile top
+	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=2_place WIDTH=640 IMAGE=doc/images/rel_tile_placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DESIGN=padauk_rel STAGE=2_place WIDTH=300 IMAGE=doc/images/padauk_rel_placed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/padauk_rel/logs/picture.log 2>&1
+
+ci:
+	bash scripts/ci.sh
+
 # protocol models, outside CI
 model:
 	sh model/run.sh $(BUILD)/model
 
-test:
-	bash .ci/run
 
 clean:
 	rm -rf $(BUILD)/rel_tile $(BUILD)/padauk_rel

@@ -1,0 +1,99 @@
+#!/bin/bash
+# Continuous integration: the benches, coverage of the locks and mutants at
+# both levels, the flow at full size as far as it goes, the floorplan and
+# scan check, the early sign-off of the placed levels and the equivalence of
+# the placed netlists. Ends with one line 'N passed, N failed'.
+set -u
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+export BUILD=${BUILD:-build}
+mkdir -p "$BUILD/ci"
+logs=$BUILD/ci
+passed=0
+failed=0
+declare -a report
+
+# verdict NAME STATUS LOG: record one step
+verdict() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    report+=("pass  $1")
+  else
+    failed=$((failed + 1))
+    report+=("FAIL  $1 (see $3)")
+    tail -15 "$3" | sed 's/^/    /'
+  fi
+}
+
+# a sign-off run passes with exit 0 and a verdict other than FAIL or ERROR
+signoff_step() {
+  name=$1
+  shift
+  signoff run "$@" > "$logs/$name.log" 2>&1
+  status=$?
+  if ! grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$logs/$name.log"; then status=1; fi
+  grep -E '^(PASS|FAIL|OPEN|N/A) ' "$logs/$name.log" | sed "s/^/    $name: /"
+  verdict "$name" $status "$logs/$name.log"
+}
+
+# tools that the steps need
+for tool in signoff make python3 verilator gatesyn laypnr eqcheck; do
+  if ! command -v $tool > /dev/null; then
+    report+=("FAIL  $tool is not installed")
+    failed=$((failed + 1))
+  fi
+done
+
+# the function checks need only the sources, so they run beside the flow
+signoff_step tile_function signoff/rel_tile.toml --only lock,design,bench,mutants --out "$BUILD/signoff/rel_tile.function" &
+tile_function=$!
+signoff_step block_function signoff/padauk_rel.toml --only lock,design,bench,mutants --out "$BUILD/signoff/padauk_rel.function" > "$logs/block_function.out" 2>&1 &
+block_function=$!
+
+# the flow at full size: synthesis, floorplan and placement of both levels
+make tile views top BUILD="$BUILD" THREADS="$THREADS" > "$logs/flow.log" 2>&1
+verdict flow $? "$logs/flow.log"
+grep -h -A3 'stage 2_place' "$BUILD"/rel_tile/logs/2_place.log "$BUILD"/padauk_rel/logs/2_place.log 2>/dev/null | sed 's/^/    /'
+
+# placement legality and a clean timing graph at placement
+for design in rel_tile padauk_rel; do
+  log=$BUILD/$design/logs/2_place.log
+  status=0
+  [ -f "$log" ] || status=1
+  grep -qE 'DPL-[0-9]+.*(ERROR|failed)|ERROR' "$log" 2>/dev/null && status=1
+  verdict "placement legal: $design" $status "$log"
+done
+
+make check-floorplan BUILD="$BUILD" THREADS="$THREADS" > "$logs/check_floorplan.log" 2>&1
+verdict check_floorplan $? "$logs/check_floorplan.log"
+
+make flat BUILD="$BUILD" THREADS=4 > "$logs/flat.log" 2>&1
+verdict flat_timing $? "$logs/flat.log"
+grep '^flat' "$logs/flat.log" | sed 's/^/    /'
+
+signoff_step tile_early signoff/rel_tile.toml --early "$BUILD/rel_tile/2_place.def" --out "$BUILD/signoff/rel_tile.early" &
+tile_early=$!
+signoff_step block_early signoff/padauk_rel.toml --early "$BUILD/padauk_rel/2_place.def" --out "$BUILD/signoff/padauk_rel.early" > "$logs/block_early.out" 2>&1 &
+block_early=$!
+
+make equiv BUILD="$BUILD" THREADS=6 > "$logs/equiv.log" 2>&1
+verdict equivalence $? "$logs/equiv.log"
+
+for job in $tile_function $block_function $tile_early $block_early; do wait $job; done
+cat "$logs/block_function.out" "$logs/block_early.out" 2>/dev/null
+
+# the background steps wrote their verdicts in their own shells
+for name in tile_function block_function tile_early block_early; do
+  if grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$logs/$name.log" 2>/dev/null; then
+    passed=$((passed + 1))
+    report+=("pass  $name")
+  else
+    failed=$((failed + 1))
+    report+=("FAIL  $name (see $logs/$name.log)")
+  fi
+done
+
+printf '%s\n' "${report[@]}"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
