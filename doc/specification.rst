@@ -497,7 +497,7 @@ delays of zero.
      - none
      - 400 ps
    * - scan ports
-     - 600 ps in shift mode, 0 in functional mode
+     - 600 ps in shift mode, 10 ps in functional mode
      - the same
 
 A tile's west and east ports are the block's, through a 2.16 um stub on the
@@ -507,7 +507,7 @@ the top's tree keeps small by counting the tiles' insertion delays. The
 offset is measured per corner in the flat timing runs (runs/). Band-side tile
 ports are registered at both ends with up to four tiles of wire in between,
 so they get 400 ps. The tester samples no scan output in functional mode, so
-the scan ports have the whole period there.
+the scan ports keep all but 10 ps of the period there.
 
 Uncertainty is 20 ps for setup and 8 ps for hold, plus 5% derates early and
 late on cells and nets.

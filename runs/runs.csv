@@ -1,0 +1,16 @@
+run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-1,183b6a3,rel_tile,synthesis,-62.8,-5443.6,,,,2777.8,DEPTH 32: 22564 cells; estimate of the layout met by 5 ps
+synth-1,183b6a3,rel_tile,synthesis,,,,,,3266.5,DEPTH 40: 26747 cells
+synth-1,183b6a3,rel_tile,synthesis,,,,,,3761.1,DEPTH 48: 31097 cells; chosen
+synth-1,183b6a3,padauk_rel,synthesis,,,,,,5865.8,35856 cells; estimate missed by 96 ps in the group table
+placed-0,4beecf8,rel_tile,placement,-28.7,-115.0,-9.8,,,4310,worst path to scan_out in functional mode
+placed-0,4beecf8,padauk_rel,placement,-250.1,-21286.1,-11.5,,,65151,prb_out_ready to the band's probe counter
+placed-1,e05e86f,padauk_rel,placement,-74.2,-2132.9,-11.4,,,65696,tile scan_out to the block's; group table slot read -61 ps
+placed-1b,e05e86f,padauk_rel,placement,-153.9,-167680.1,-12.3,,,66021,slot read of 140-bit places across the band
+placed-1c,61622b3,padauk_rel,placement,-272.3,-57119.3,-5.6,,,62128,north region held registers only; their gates were pushed out
+placed-1d,3c484b4,padauk_rel,placement,0.0,0.0,-11.0,,,61977,regions take the gates that feed their registers
+placed-1e,3c484b4,padauk_rel,placement,-208.2,-12437.0,-11.1,,,61924,slot update broadcast to 64 slots in its own cycle
+placed-2,f1ec60e,padauk_rel,placement,0.0,0.0,-10.3,,,61901,flat SS setup +15.9 ps hold -10.3 ps; flat FF hold -13.0 ps
+placed-2b,0631c6e,padauk_rel,placement,-385.3,-3972.8,,,,,probe valid enabling 96 flops 290 um away (before the fix)
+placed-3,f45aea8,rel_tile,placement,0.0,0.0,-7.1,,,4325,utilization 64.4%; 4 chains; floorplan check passes
+placed-3,f45aea8,padauk_rel,placement,0.0,0.0,-11.1,,,61901,16 chains; 22 bumps a rail; floorplan check passes
