@@ -836,6 +836,24 @@ module padauk_rel_tb;
     endcase
 
     wait_cycles(20);
+
+    // no error flag that the run did not cause: a token from outside the
+    // mask is expected only where the mask left a tile out
+    begin
+      logic [31:0] flags;
+      logic [1:0]  resp;
+      axi_read(12'h00C, flags, resp);
+      if ((flags & (test == "cfg_reset" || test == "mask_change" || test == "core_reset" ? 32'h5 : 32'h7)) !== 32'h0) begin
+        $error("error flags %h at the end", flags);
+        bench_errors++;
+      end
+      axi_read(12'h010, flags, resp);
+      if ((flags & (test == "registers" ? 32'h00FF : 32'hFFFF)) !== 32'h0) begin
+        $error("tile error flags %h at the end", flags);
+        bench_errors++;
+      end
+    end
+
     begin
       int lat_min;
       int lat_max;
