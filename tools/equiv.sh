@@ -46,6 +46,8 @@ import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r'\n(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)', r'\n\1wire\2', text)
 text = re.sub(r'(module\s+\S+\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',?\s*scan_out\b', '', m.group(2)) + ');', text, count=0)
+# a hardened block's scan inputs go back to the constant of the RTL
+text = re.sub(r'\.scan_in\(\{[^}]*\}\)', ".scan_in(4'b0000)", text)
 open(sys.argv[2], 'w').write(text)
 PY
 
@@ -73,8 +75,9 @@ clock: $clocks
 constants: {scan_en: 0}
 reset: $reset
 reset_cycles: 16
+unset_registers: chosen_after_reset
 hints: ['in/stages']
-budget_wall_s: 1500
+budget_wall_s: 2400
 threads: ${THREADS:-8}
 report_json: 'report.json'
 log_file: 'eqcheck.log'

@@ -17,3 +17,9 @@ define pnr_run
 	mkdir -p $(dir $(2))
 	$(PNR_CMD) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
+
+# equiv_run TOP FILELIST NETLIST STAGES WORKDIR [BOX]
+define equiv_run
+	bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) || (tail -5 $(5)/run.log; exit 1)
+	grep -m1 -E "Verdict|EQUIVALENT" $(5)/run.log
+endef
