@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile views top flat check-floorplan equiv early function pictures model test ci clean
+.PHONY: all synth tile tile-route views top flat check-floorplan equiv early function pictures model test ci clean
 
 all: tile top
 
@@ -30,6 +30,18 @@ $(BUILD)/rel_tile/2_place.odb: $(BUILD)/rel_tile/1_floorplan.odb flow/tile/place
 	$(call pnr_run,flow/tile/place.tcl,$(BUILD)/rel_tile/logs/2_place.log)
 
 tile: $(BUILD)/rel_tile/2_place.odb
+
+$(BUILD)/rel_tile/3_cts.odb: $(BUILD)/rel_tile/2_place.odb flow/tile/cts.tcl
+	$(call pnr_run,flow/tile/cts.tcl,$(BUILD)/rel_tile/logs/3_cts.log)
+
+$(BUILD)/rel_tile/4_route.odb: $(BUILD)/rel_tile/3_cts.odb flow/tile/route.tcl
+	$(call pnr_run,flow/tile/route.tcl,$(BUILD)/rel_tile/logs/4_route.log)
+
+$(BUILD)/rel_tile/final.gds: $(BUILD)/rel_tile/4_route.odb flow/gds.py
+	cp $(BUILD)/rel_tile/4_route.def $(BUILD)/rel_tile/final.def
+	python3 flow/gds.py $(BUILD)/rel_tile/final.def $@ rel_tile > $(BUILD)/rel_tile/logs/gds.log 2>&1 || (tail -5 $(BUILD)/rel_tile/logs/gds.log; exit 1)
+
+tile-route: $(BUILD)/rel_tile/final.gds
 
 # block: floorplan, placement
 # tile views, one corner a session

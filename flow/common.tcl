@@ -20,6 +20,26 @@ proc read_kit {{corner SS}} {
   read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
 }
 
+# slow and fast corners in one session, for the tree and its repairs
+proc read_kit_corners {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  define_corners slow fast
+  foreach {corner kit} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+      foreach group {SEQ INVBUF SIMPLE AO OA} {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit}_nldm_2*.lib*] {
+          read_liberty -corner $corner $lib
+        }
+      }
+    }
+    read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_2*.lib*]
+  }
+}
+
 proc set_wires {} {
   global platform
   source $platform/setRC.tcl

@@ -31,3 +31,8 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set top_place_density 0.65
 set top_link_width 21.6
+
+# Clock tree and repair
+set tile_clock_skew 20
+set tile_setup_margin 5
+set tile_hold_margin 10

@@ -53,7 +53,9 @@ foreach term [$block getBTerms] {
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $band -region top:*
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_w / 2}] $die_h] -pin_size {0.072 0.288}
+# on the M5 track nearest the middle (pitch 0.048 um, offset 0.012 um)
+set clock_x [expr {0.012 + 0.048 * round(($die_w / 2 - 0.012) / 0.048)}]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_h] -pin_size {0.024 0.084}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -min_distance_in_tracks
 
 # taps
