@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=traffic",
+      "+test=full_rings",
       "+test=rotated",
       "+test=probes",
       "+test=registers",

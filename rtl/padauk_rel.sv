@@ -746,6 +746,14 @@ module padauk_rel
     .token_count (token_count)
   );
 
+  // live counts come from the channels, up to four tiles away; a register
+  // in the band takes them before the register block's read mux
+  logic [TILES-1:0][5:0] live_q;
+
+  always_ff @(posedge clk_core) begin
+    live_q <= tile_live;
+  end
+
   rel_regs u_regs (
     .clk            (clk_cfg),
     .rst            (rst_cfg),
@@ -773,7 +781,7 @@ module padauk_rel
     .mask_pending   (hold),
     .top_flags      (top_flags),
     .tile_flags     (tile_flags),
-    .tile_live      (tile_live),
+    .tile_live      (live_q),
     .flush_count    (flush_count),
     .probe_count    (probe_count),
     .token_count    (token_count),

@@ -550,6 +550,62 @@ module padauk_rel_tb;
         drain(4000);
       end
 
+      "full_rings": begin
+        // every ring full of releases with consecutive epochs: each slot
+        // is owed nothing and acknowledged once, then every line, dirty at
+        // an epoch among the releases', goes to the first release not
+        // older than it, so that every entry of every tile is the oldest
+        // match of some lines
+        logic [31:0] flags;
+        int          base;
+        sweep_all(0, 0);
+        base = epoch;
+        for (int i = 0; i < DEPTH; i++) begin
+          issue(new_request(i % 12, 3), 0);
+        end
+        wait_cycles(120);
+        for (int slot = 0; slot < DEPTH; slot++) begin
+          g_slice[0].u_slice.bad_ack_slot = slot;
+          g_slice[1].u_slice.bad_ack_slot = slot;
+          g_slice[2].u_slice.bad_ack_slot = slot;
+          g_slice[3].u_slice.bad_ack_slot = slot;
+          g_slice[4].u_slice.bad_ack_slot = slot;
+          g_slice[5].u_slice.bad_ack_slot = slot;
+          g_slice[6].u_slice.bad_ack_slot = slot;
+          g_slice[7].u_slice.bad_ack_slot = slot;
+          wait_cycles(6);
+          axi_read(12'h010, flags, r);
+          if (flags[15:0] !== 16'h5555) begin
+            $error("acknowledgement of slot %0d owed nothing flagged %h", slot, flags);
+            bench_errors++;
+          end
+          axi_write(12'h010, 32'hFFFF, r);
+        end
+        g_slice[0].u_slice.line_epoch_min = base;
+        g_slice[1].u_slice.line_epoch_min = base;
+        g_slice[2].u_slice.line_epoch_min = base;
+        g_slice[3].u_slice.line_epoch_min = base;
+        g_slice[4].u_slice.line_epoch_min = base;
+        g_slice[5].u_slice.line_epoch_min = base;
+        g_slice[6].u_slice.line_epoch_min = base;
+        g_slice[7].u_slice.line_epoch_min = base;
+        line_epochs(base + DEPTH - 1);
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            g_slice[0].u_slice.lines[s][w] = g_slice[0].u_slice.fresh_line();
+            g_slice[1].u_slice.lines[s][w] = g_slice[1].u_slice.fresh_line();
+            g_slice[2].u_slice.lines[s][w] = g_slice[2].u_slice.fresh_line();
+            g_slice[3].u_slice.lines[s][w] = g_slice[3].u_slice.fresh_line();
+            g_slice[4].u_slice.lines[s][w] = g_slice[4].u_slice.fresh_line();
+            g_slice[5].u_slice.lines[s][w] = g_slice[5].u_slice.fresh_line();
+            g_slice[6].u_slice.lines[s][w] = g_slice[6].u_slice.fresh_line();
+            g_slice[7].u_slice.lines[s][w] = g_slice[7].u_slice.fresh_line();
+          end
+        end
+        sweep_all(1, 0);
+        drain(6000);
+      end
+
       "probes": begin
         // probes against flushes in flight with slow credits
         credit_delay_max = 60;

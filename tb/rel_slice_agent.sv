@@ -33,10 +33,12 @@ module rel_slice_agent #(
   bit  auto_complete = 0;
   bit  bad_ack     = 0;
   bit  bad_ack_live = 0;
+  int  bad_ack_slot = -1;
   bit  bad_replay  = 0;
   bit  inject      = 0;
   bit  inject_replay = 0;
   int  inject_set  = 0;
+  int  line_epoch_min = 0;
   int  line_epoch_max = 100;
 
   tile_ref  model;
@@ -85,7 +87,7 @@ module rel_slice_agent #(
     line_t l;
     l.state = LINE_DIRTY;
     l.scope = 2'($urandom_range(3, 0));
-    l.epoch = 12'($urandom_range(line_epoch_max, 0));
+    l.epoch = 12'($urandom_range(line_epoch_max, line_epoch_min));
     return l;
   endfunction
 
@@ -287,6 +289,14 @@ module rel_slice_agent #(
           ae[18 +: 6] = 6'(model.tail);
           void'(model.ack(model.tail));
           bad_ack = 0;
+        end
+        // an acknowledgement for a given slot that is owed nothing
+        if (bad_ack_slot >= 0 && n < 4) begin
+          av[n] = 1'b1;
+          ae[n*6 +: 6] = 6'(bad_ack_slot);
+          void'(model.ack(bad_ack_slot));
+          bad_ack_slot = -1;
+          n++;
         end
         // an acknowledgement for a live entry that is owed nothing
         if (bad_ack_live && model.live > 0 && model.count[model.head] == 0 && n < 4) begin
