@@ -5,9 +5,10 @@ import sys
 
 import klayout.db as db
 
-# DEF, GDS to write, top cell, then the GDS of each hardened block
+# DEF, GDS to write, top cell, then the LEF and GDS of each hardened block
 def_file, out_file, top = sys.argv[1:4]
-blocks = sys.argv[4:]
+blocks = [path for path in sys.argv[4:] if path.endswith(".gds")]
+block_lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 tech = db.Technology()
@@ -16,10 +17,9 @@ options = tech.load_layout_options
 lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-extra_lefs = [os.path.splitext(block)[0] + ".lef" for block in blocks]
-lefdef.lef_files = lefdef.lef_files + [lef for lef in extra_lefs if os.path.exists(lef)]
-# cells and blocks are taken from their layouts, not their abstracts
-lefdef.macro_resolution_mode = 1
+lefdef.lef_files = lefdef.lef_files + block_lefs
+# cells and blocks are taken from their layouts, never their abstracts
+lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))) + blocks
 options.lefdef_config = lefdef
 

@@ -6,7 +6,7 @@ set threads 8
 # Placement
 set tile_utilization 0.62
 set tile_aspect 0.5
-set place_density 0.68
+set place_density 0.64
 
 # Routing layers
 set tile_min_layer M2
@@ -14,11 +14,13 @@ set tile_max_layer M6
 set top_max_layer M7
 
 # Tile power grid
-set tile_m5_pitch 5.4
+# M5 at twice the M6 density: the first routed tile dropped 0.50% (VDD)
+# and 0.56% (VSS) at 5.4 um, over its 0.4% share
+set tile_m5_pitch 2.7
 set tile_m6_pitch 5.4
 
 # Block floorplan
-set top_stub 2.0
+set top_stub 4.0
 set top_utilization 0.60
 set top_channel 4.32
 set top_end_band 6.48
@@ -36,3 +38,6 @@ set top_link_width 21.6
 set tile_clock_skew 20
 set tile_setup_margin 5
 set tile_hold_margin 10
+set top_clock_skew 30
+set top_setup_margin 5
+set top_hold_margin 5

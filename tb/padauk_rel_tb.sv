@@ -893,6 +893,16 @@ module padauk_rel_tb;
 
     wait_cycles(20);
 
+    // every probe that came in has left
+    probe_pct = 0;
+    for (int i = 0; i < 3000 && probe_q.size() > 0; i++) begin
+      wait_cycles(1);
+    end
+    if (probe_q.size() != 0) begin
+      $error("%0d probes never left", probe_q.size());
+      bench_errors++;
+    end
+
     // no error flag that the run did not cause: a token from outside the
     // mask is expected only where the mask left a tile out
     begin

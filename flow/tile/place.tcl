@@ -10,6 +10,9 @@ read_sdc constraints/rel_tile_func.sdc
 set_wires
 set_repair_cells
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 global_placement -density $place_density -timing_driven -routability_driven
 
 stitch_scan_chains 4 scan_in scan_out

@@ -11,7 +11,14 @@ read_sdc constraints/rel_tile_func.sdc
 set_wires
 # the clock pin's driving cell would count into every arc of the view
 set_input_transition 0 [get_ports clk_core]
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "4_route"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/rel_tile_func.sdc
+  set_input_transition 0 [get_ports clk_core]
+  read_spef $build/rel_tile/4_route.spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build/rel_tile/views
 if {$corner eq "slow"} {

@@ -12,6 +12,9 @@ read_sdc constraints/padauk_rel_func.sdc
 set_wires
 set_repair_cells
 
+# a buffer at every port, so that no port meets logic or a tile pin directly
+buffer_ports -inputs -outputs
+
 global_placement -density $top_place_density -timing_driven -routability_driven
 
 set block [ord::get_db_block]
