@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route views top flat check-floorplan equiv early function pictures model test ci clean
+.PHONY: all synth tile tile-route top-route views top flat check-floorplan equiv early function pictures model test ci clean
 
 all: tile top
 
@@ -45,7 +45,7 @@ tile-route: $(BUILD)/rel_tile/final.gds
 
 # block: floorplan, placement
 # tile views, one corner a session
-VIEW_STAGE ?= 2_place
+VIEW_STAGE ?= 4_route
 export VIEW_STAGE
 
 $(BUILD)/rel_tile/views/rel_tile.lef: $(BUILD)/rel_tile/$(VIEW_STAGE).odb flow/tile/views.tcl
@@ -60,6 +60,18 @@ $(BUILD)/padauk_rel/2_place.odb: $(BUILD)/padauk_rel/1_floorplan.odb flow/top/pl
 	$(call pnr_run,flow/top/place.tcl,$(BUILD)/padauk_rel/logs/2_place.log)
 
 top: $(BUILD)/padauk_rel/2_place.odb
+
+$(BUILD)/padauk_rel/3_cts.odb: $(BUILD)/padauk_rel/2_place.odb flow/top/cts.tcl
+	$(call pnr_run,flow/top/cts.tcl,$(BUILD)/padauk_rel/logs/3_cts.log)
+
+$(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tcl
+	$(call pnr_run,flow/top/route.tcl,$(BUILD)/padauk_rel/logs/4_route.log)
+
+$(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/4_route.odb $(BUILD)/rel_tile/final.gds flow/gds.py
+	cp $(BUILD)/padauk_rel/4_route.def $(BUILD)/padauk_rel/final.def
+	python3 flow/gds.py $(BUILD)/padauk_rel/final.def $@ padauk_rel $(BUILD)/rel_tile/views/rel_tile.lef $(BUILD)/rel_tile/final.gds > $(BUILD)/padauk_rel/logs/gds.log 2>&1 || (tail -5 $(BUILD)/padauk_rel/logs/gds.log; exit 1)
+
+top-route: $(BUILD)/padauk_rel/final.gds
 
 views: $(BUILD)/rel_tile/views/rel_tile.lef
 
