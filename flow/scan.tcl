@@ -34,6 +34,21 @@ proc swap_scan_flops {scan_enable {keep_plain {}}} {
   puts "scan: $swapped flops swapped"
 }
 
+# a scan output port gets a buffer of its own from its last flop
+proc drive_scan_out {out_term net near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set name "[string map {[ _ ] {}} [$out_term getName]]_buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$near getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out_net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm Y] connect $out_net
+  $out_term connect $out_net
+}
+
 # chains of about equal length, each a band of the core, serpentine in x
 proc stitch_scan_chains {count in_prefix out_prefix} {
   set block [ord::get_db_block]
@@ -80,7 +95,7 @@ proc stitch_scan_chains {count in_prefix out_prefix} {
       $out_term disconnect
       odb::dbNet_destroy $old
     }
-    $out_term connect $prev
+    drive_scan_out $out_term $prev [lindex [lindex $chain end] 0]
     puts "scan: chain $k has [llength $chain] flops"
   }
 }
@@ -173,7 +188,8 @@ proc stitch_block_chains {count tiles tile_chains cfg_clock} {
       $out_term disconnect
       odb::dbNet_destroy $old
     }
-    $out_term connect $prev
+    set last [expr {[llength $share] ? [lindex [lindex $share end] 0] : [lindex $members end]}]
+    drive_scan_out $out_term $prev $last
     puts "scan: chain $k has [llength $members] flops of the top and [llength $share] tile chains"
   }
 }

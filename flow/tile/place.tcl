@@ -17,6 +17,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 
 stitch_scan_chains 4 scan_in scan_out
 
+# the scan output buffers join the supplies
+global_connect
+
 detailed_placement
 estimate_parasitics -placement
 repair_design

@@ -24,6 +24,9 @@ for {set k 0} {$k < 8} {incr k} {
 }
 stitch_block_chains 16 $tiles 4 clk_cfg
 
+# the scan output buffers join the supplies
+global_connect
+
 detailed_placement
 estimate_parasitics -placement
 repair_design
