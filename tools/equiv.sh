@@ -77,7 +77,7 @@ reset: $reset
 reset_cycles: 16
 unset_registers: chosen_after_reset
 hints: ['in/stages']
-budget_wall_s: 2400
+budget_wall_s: 1500
 threads: ${THREADS:-8}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
