@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route top-route views top flat check-floorplan equiv early function pictures model test ci clean
+.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci clean
 
 all: tile top
 
@@ -100,9 +100,13 @@ check-floorplan: tile top
 	fi
 	echo "planted orient defect: $$(grep -m1 '^MISS' $(BUILD)/padauk_rel/logs/check_fault_orient.log)"
 
-# the placed netlists against the RTL
-equiv: tile top
-	$(call equiv_run,rel_tile,rtl/rel_tile.f,$(BUILD)/rel_tile/2_place.v,$(BUILD)/rel_tile/synth/stages,$(BUILD)/equiv/rel_tile)
+# the last netlists of the flow against the RTL: the routed tile, the placed block
+equiv: equiv-tile equiv-block
+
+equiv-tile: $(BUILD)/rel_tile/4_route.odb
+	$(call equiv_run,rel_tile,rtl/rel_tile.f,$(BUILD)/rel_tile/4_route.v,$(BUILD)/rel_tile/synth/stages,$(BUILD)/equiv/rel_tile)
+
+equiv-block: top
 	$(call equiv_run,padauk_rel,rtl/padauk_rel.f,$(BUILD)/padauk_rel/2_place.v,$(BUILD)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel,rel_tile)
 
 # sign-off: constraints and taps of the placed levels; function at the RTL
