@@ -91,7 +91,7 @@ the band on the west edge.
 Floorplan and power
 -------------------
 
-The block is 123.12 um wide; its height follows the band, and the placed
+The block is 127.44 um wide; its height follows the band, and the placed
 height is recorded with each run in runs/. Pins are on M4 (west, east) and M5
 (north, south). Signals route up to M7; M8 and M9 carry power only. The block
 is fed from VDD and VSS bumps on a 50 um pitch a rail, VSS 25 um from VDD in x

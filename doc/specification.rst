@@ -400,18 +400,21 @@ north edge with the clock pin at its middle. Inside, the data flow runs west
 to east: input registers, the table and the match array, select and
 compaction, output registers. The tile routes on M1 to M6.
 
-The tile's grid has M1 and M2 rails and M5 and M6 straps of 5.4 um pitch; the
-M6 straps are its power pins and lie symmetric about the horizontal midline,
+The tile's grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
+straps at 5.4 um; the M5 pitch is what brought the tile's drop under its
+0.4% share (0.277% at virus power). The M6 straps are its power pins and lie symmetric about the horizontal midline,
 so that both orientations meet the block's M7 straps alike.
 
 Block outline
 ~~~~~~~~~~~~~
 
-The block's width is the tile's plus a 2 um stub margin on each side, rounded
-up to 2.16 um, the step that the rows (0.27 um) and the M4 tracks (0.144 um)
-share, so that the tiles' pins stay on the block's tracks: 123.12 um. The
-tile column stands 2.16 um from the west edge, the nearest step to the
-middle, which leaves 3.672 um on the east. The heights are, from south to
+The block's width is the tile's plus a 4 um margin on each side, rounded up
+to 2.16 um, the step that the rows (0.27 um) and the M4 tracks share, so
+that the tiles' pins stay on the block's tracks: 127.44 um. The tile column
+stands 4.32 um from the west edge, the nearest step to the middle, which
+leaves 5.832 um on the east. The margins hold the port buffers and the
+stubs; at 2 um the router found 209 tracks where 332 nets had to cross
+beside ``u_tile_7``. The heights are, from south to
 north:
 
 .. list-table::
@@ -438,8 +441,8 @@ north:
 
 The channels are 4.32 um wide and the end bands 6.48 um, within the 10 um the
 plan allows. Each tile's west and east pins are matched by a block pin on the
-same M4 track at the block's edge, 2.16 um (west) or 3.672 um (east) away, so
-that the west and east ports need no logic of the top. The block's placed die is recorded in runs/.
+same M4 track at the block's edge, 4.32 um (west) or 5.832 um (east) away,
+with only a port buffer between them. The block's placed die is recorded in runs/.
 
 Power
 ~~~~~
@@ -449,7 +452,7 @@ M8 and M9 straps from the bumps; M1, M2, M5 and M6 serve the top's own rows.
 Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD in both axes,
 with 16 um pads kept inside the outline. The floorplan chooses the first VDD
 column and row so that both rails get the same number of bumps, as near the
-middle as that allows: at 123.12 um width two columns a rail fit, and each
+middle as that allows: at 127.44 um width two columns a rail fit, and each
 rail gets 2 x 11 bumps. The M9 straps run under every bump column.
 
 The IR drop limit of 3% per rail at 1.25 times power-virus power is shared:
