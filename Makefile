@@ -119,7 +119,9 @@ function:
 	signoff run signoff/padauk_rel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/padauk_rel.function
 
 # layout pictures for the documents
-pictures: tile top
+pictures: tile-route top
+	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=4_route WIDTH=640 IMAGE=doc/images/rel_tile_routed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=2_place WIDTH=640 IMAGE=doc/images/rel_tile_placed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=padauk_rel STAGE=2_place WIDTH=300 IMAGE=doc/images/padauk_rel_placed.png \

@@ -91,17 +91,20 @@ Plan review
      - Split of 0.4% tile and 2.0% top at 1x; width and bump phase give both
        rails the same count.
      - The floorplan places 2 x 11 bumps a rail and the floorplan check
-       counts them (22 a rail). ``signoff --only power,ir`` at both levels is
-       not run yet: it needs the routed levels.
+       counts them (22 a rail). The routed tile drops 0.277% at virus power
+       (``route-2``); the block's drop is not run yet, since it does not
+       route.
    * - D8
      - The tile budgets left out the clock insertion, which fails hold on
        every tile input at FF and takes setup from tile 0's outputs.
      - high
      - The top's tree counts each tile's insertion delay as its sink delay;
        tile budgets are derived per corner.
-     - Flat timing of the placed levels at SS and FF (runs/); with ideal
-       clocks only, since no tree is built yet. The routed run and the
-       latency at the tile clock pins are still to come.
+     - Flat timing of the placed levels at SS and FF (``ci-1``: -8.6 ps
+       setup, -4.9 ps hold, ideal clocks). The tile's views give its
+       insertion delay (187 ps at SS); the block's tree does not yet clock
+       the tiles and its own registers together (latency 243 to 540 ps),
+       which is open.
    * - D9
      - The first tile outline was too large for 62% utilization.
      - medium
@@ -216,3 +219,19 @@ Findings during the design
        match nothing beside replayed ways, a replay of another set while the
        record names slot 25, the idle flag checked while entries are live.
      - ``signoff --only mutants`` on the tile: no survivor.
+   * - F4
+     - The first routed tile dropped 0.50% (VDD) and 0.56% (VSS) at virus
+       power, over its 0.4% share, worst between M5 straps 5.4 um apart.
+     - medium
+     - M5 straps at 2.7 um; placement density 0.64 so that the denser
+       straps leave the router room.
+     - ``route-2``: 0.277%, no router violation.
+   * - F5
+     - The block's mutants: 22 of 30 caught at first; tile faults in one
+       tile copy and the block's flags went unseen.
+     - medium
+     - Every block run reads the error registers at its end and waits for
+       its probes; a run fills every ring and acknowledges every slot; more
+       traffic; probes aimed at flushes in flight.
+     - ``ci-1``: the block's mutants pass, 27 of 30 caught; the survivors
+       are listed in runs/.

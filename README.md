@@ -10,46 +10,51 @@ It is built in ASAP7 at 1.5 GHz. The design is described in
 [doc/interface.rst](doc/interface.rst).
 
 <img src="doc/images/padauk_rel_placed.png" alt="placed block" height="420">
-<img src="doc/images/rel_tile_placed.png" alt="placed tile" height="160">
+<img src="doc/images/rel_tile_routed.png" alt="routed tile" height="160">
 
-The block (left, 123 x 544 um) and one tile (right, 117 x 60 um) after
-placement: tiles 0 to 3 upright below the band, 4 to 7 mirrored above it.
+The block after placement (left, 127 x 544 um: tiles 0 to 3 upright below the
+band, 4 to 7 mirrored above it) and one tile after routing (right,
+117 x 60 um).
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; clock trees, routing, GDS and the full sign-off are still to come.
+**Status: not signed off.** The tile is routed to GDS and passes the
+sign-off command's timing, layout, LVS, DRC and IR checks on its layout;
+the block is placed and has a clock tree that misses setup and hold, and it
+does not route yet. The open items stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures are from the runs recorded in [runs/](runs/) at commit `f45aea8` and
-later, each with its run named there.
+Figures are from commit `4dd0ab7`: the CI run `ci-1` and the tile's layout
+sign-off `route-2`, recorded in [runs/](runs/).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_core at SS, setup | 0.6667 ns | tile 0 ps, block 0 ps worst slack placed, ideal clocks; flat +15.9 ps | placed-2 |
-| hold at FF | 8 ps uncertainty | flat -13.0 ps placed, before any clock tree | placed-2 |
-| beat to command | at most 7 cycles, fixed | 7 min, 7 max, both benches | bench |
-| virus commands per cycle | 4 a tile, 32 a block | 4.000 and 32.000 | bench |
-| cells, tile | 65,000 | 31,097 synthesized at DEPTH 48 | synth-1 |
-| cells, top's own | 64,000 | 19,369 synthesized | placed-2 |
-| tile utilization | 62% | 62.0% floorplan, 64.4% placed | placed-2 |
-| tile aspect | 2:1 | core 115.1 x 58.3 um (1.97) | placed-2 |
-| channels, end bands | 10 um at most | 4.32 um, 6.48 um | placed-2 |
-| bumps | equal a rail | 22 VDD, 22 VSS | placed-2 |
-| SLVT share | 32% of cells | tile 15.1%, top 12.4% placed | placed-2 |
-| static IR drop at 1.25 x virus | 3% a rail | not run: needs the routed grid | open |
-| mutants | 26 of 30, 14 of 20 control | tile: no survivor; block: see signoff/pending | mutants |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both; the rest not run | bench |
+| target | limit | tile | block | run |
+|---|---|---|---|---|
+| setup at SS, clk_core 1.5 GHz | 0 ps | +24.8 ps routed, signed off | -63.3 ps after the tree (placed -8.6 ps) | route-2, ci-1 |
+| hold at FF | 0 ps, 8 ps uncertainty | +6.5 ps routed, signed off | -84.5 ps after the tree | route-2, ci-1 |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.277% | not run: not routed | route-2 |
+| beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | ci-1 bench |
+| virus commands a cycle | 4 a tile, 32 a block | 4.000 | 32.000 | ci-1 bench |
+| cells | 65,000 tile, 64,000 top | 31,097 at DEPTH 48 | 19,369 of its own | ci-1 |
+| utilization, aspect | 62%, 2:1 | 62.0% floorplan, 68.7% routed; core 1.97 | | route-2 |
+| channels, end bands | 10 um at most | | 4.32 um, 6.48 um | ci-1 |
+| bumps | equal a rail | | 22 VDD, 22 VSS | ci-1 |
+| SLVT share | 32% | 15.1% placed | 12.4% placed | placed-3 |
+| mutants | 26 of 30, 14 of 20 | pass, no survivor | pass, 27 of 30 | ci-1 |
+| router violations | none | 0 | not routed | ci-1 |
+| sign-off | SIGNOFF PASS | not yet | not yet | |
 
 ## Using it
 
 The test command is `make ci`, which `.ci/run` calls. It runs, for both
 levels, the sign-off command's lock, design, bench and mutant checks, the flow
-through placement at full size, the floorplan and scan check, timing across
-the levels, the early sign-off on the placed layouts and the equivalence of
-the placed netlists with the RTL, and ends with `ci: N passed, N failed`.
+at full size (the tile to its GDS, the block through its clock tree), the
+floorplan and scan check, timing across the levels, the early sign-off on the
+placed layouts and the equivalence of the last netlists with the RTL, and ends
+with `ci: N passed, N failed`. Steps whose miss stands in the pending list are
+shown as open.
 
-Other targets: `make tile`, `make top` (flow stages, each saving its database
-under `build/`), `make views` (the tile's LEF and one Liberty a corner),
+Other targets: `make tile`, `make tile-route`, `make top`, `make top-route`
+(flow stages, each saving its database under `build/`), `make views` (the
+tile's LEF and one Liberty a corner, from the routed tile),
 `make flat`, `make check-floorplan`, `make equiv`, `make early`,
 `make pictures`, and `make model`, which runs the two protocol models outside
 CI (Debian package `rumur`). `make signoff` is not written yet.
@@ -76,6 +81,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Verilator.
 ## Open
 
 What is not closed stands in [signoff/pending](signoff/pending) and in the
-runs' records: the clock trees, routing, GDS and LVS, power and IR drop, the
-ECO stage, the hand-off views after routing, coverage, the scan shift and
-four-state simulations, and `make signoff`.
+runs' records: the block's clock tree, routing, GDS, LVS and IR drop; the ECO
+stage; the block's hand-off views; coverage and RTL freeze; the scan shift
+and four-state simulations, the SLVT and channel checks as scripts; and
+`make signoff`.
