@@ -233,5 +233,5 @@ Findings during the design
      - Every block run reads the error registers at its end and waits for
        its probes; a run fills every ring and acknowledges every slot; more
        traffic; probes aimed at flushes in flight.
-     - ``ci-1``: the block's mutants pass, 27 of 30 caught; the survivors
-       are listed in runs/.
+     - ``ci-1``: the block's mutants pass, 27 of 30 and 18 of 20 caught;
+       the survivors are listed in runs/.

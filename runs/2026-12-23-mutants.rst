@@ -15,8 +15,9 @@ live). The next draw had no survivor.
 Block: the first draw caught 22 of 30. The block bench ran the tiles with
 less variety than the tile bench, read the error registers once, before any
 token, and never checked that waiting probes left. Three rounds of better
-tests followed (see the design review, F5); the fourth draw caught 27 of 30
-and the control bar passed. Survivors of that draw:
+tests followed (see the design review, F5). In CI run ``ci-1`` the benches
+caught 27 of 30 (one of them by a hang) and 18 of 20 in control logic.
+Survivors of that draw:
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,5 @@ and the control bar passed. Survivors of that draw:
      - needs 16,384 tokens; no short run reaches it
    * - ``u_tile_3`` record entry 7 written every cycle (control)
      - not reached with seven records pending in tile 3 at once
-   * - probe head free one flush early (control)
-     - was found before the probe-exit check; not drawn again yet
    * - one group's newest sequence number never written (control)
      - needs a probe of that one group while its flush is in flight

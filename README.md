@@ -38,7 +38,7 @@ sign-off `route-2`, recorded in [runs/](runs/).
 | channels, end bands | 10 um at most | | 4.32 um, 6.48 um | ci-1 |
 | bumps | equal a rail | | 22 VDD, 22 VSS | ci-1 |
 | SLVT share | 32% | 15.1% placed | 12.4% placed | placed-3 |
-| mutants | 26 of 30, 14 of 20 | pass, no survivor | pass, 27 of 30 | ci-1 |
+| mutants | 26 of 30, 14 of 20 | pass | pass, 27 of 30 and 18 of 20 | ci-1 |
 | router violations | none | 0 | not routed | ci-1 |
 | sign-off | SIGNOFF PASS | not yet | not yet | |
 
