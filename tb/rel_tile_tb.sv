@@ -169,10 +169,11 @@ module rel_tile_tb;
     end
   endtask
 
+  // inputs change just after an edge, as a register of the slice drives them
   task automatic do_reset();
-    rst_n = 1'b0;
+    rst_n <= 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
   endtask
 
   task automatic wait_cycles(int n);
@@ -211,7 +212,7 @@ module rel_tile_tb;
       test = "smoke";
     end
     repeat (4) @(posedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     @(posedge clk);
 
     case (test)
@@ -365,14 +366,15 @@ module rel_tile_tb;
 
       "hold": begin
         // a held port takes no request; requests wait and go in afterwards
-        rel_hold = 1'b1;
+        rel_hold <= 1'b1;
+        wait_cycles(3);
         add_requests(4, 0);
         wait_cycles(10);
         if (rel_req_ready !== 1'b0 || u_slice.model.live != 0) begin
           $error("a held tile took a request");
           bench_errors++;
         end
-        rel_hold = 1'b0;
+        rel_hold <= 1'b0;
         u_slice.sweeping = 1;
         wait_cycles(10);
         if (u_slice.model.live == 0) begin
