@@ -16,31 +16,31 @@ The block after placement (left, 127 x 544 um: tiles 0 to 3 upright below the
 band, 4 to 7 mirrored above it) and one tile after routing (right,
 117 x 60 um).
 
-**Status: not signed off.** The tile is routed to GDS and passes the
-sign-off command's timing, layout, LVS, DRC and IR checks on its layout;
-the block is placed and has a clock tree that misses setup and hold, and it
-does not route yet. The open items stand in [signoff/pending](signoff/pending).
+**Status: the block is not signed off.** The tile level gives SIGNOFF PASS
+(run `signoff-tile-1`, commit `3c615d3`); the block is placed and has a clock
+tree that misses setup and hold, and it does not route yet. The open items
+stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures are from commit `4dd0ab7`: the CI run `ci-1` and the tile's layout
-sign-off `route-2`, recorded in [runs/](runs/).
+Figures are from the tile's sign-off `signoff-tile-1` (commit `3c615d3`) and
+the CI run `ci-1` (commit `4dd0ab7`), recorded in [runs/](runs/).
 
 | target | limit | tile | block | run |
 |---|---|---|---|---|
-| setup at SS, clk_core 1.5 GHz | 0 ps | +24.8 ps routed, signed off | -63.3 ps after the tree (placed -8.6 ps) | route-2, ci-1 |
-| hold at FF | 0 ps, 8 ps uncertainty | +6.5 ps routed, signed off | -84.5 ps after the tree | route-2, ci-1 |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.277% | not run: not routed | route-2 |
+| setup at SS, clk_core 1.5 GHz | 0 ps | +24.5 ps | -63.3 ps after the tree (placed -8.6 ps) | signoff-tile-1, ci-1 |
+| hold at FF | 0 ps, 8 ps uncertainty | +8.9 ps | -84.5 ps after the tree | signoff-tile-1, ci-1 |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.318% | not run: not routed | signoff-tile-1 |
 | beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | ci-1 bench |
 | virus commands a cycle | 4 a tile, 32 a block | 4.000 | 32.000 | ci-1 bench |
 | cells | 65,000 tile, 64,000 top | 31,097 at DEPTH 48 | 19,369 of its own | ci-1 |
-| utilization, aspect | 62%, 2:1 | 62.0% floorplan, 68.7% routed; core 1.97 | | route-2 |
+| utilization, aspect | 62%, 2:1 | 62.0% floorplan, 69.0% routed; core 1.97 | | signoff-tile-1 |
 | channels, end bands | 10 um at most | | 4.32 um, 6.48 um | ci-1 |
 | bumps | equal a rail | | 22 VDD, 22 VSS | ci-1 |
 | SLVT share | 32% | 15.1% placed | 12.4% placed | placed-3 |
 | mutants | 26 of 30, 14 of 20 | pass | pass, 27 of 30 and 18 of 20 | ci-1 |
 | router violations | none | 0 | not routed | ci-1 |
-| sign-off | SIGNOFF PASS | not yet | not yet | |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | not yet | signoff-tile-1 |
 
 ## Using it
 
