@@ -17,3 +17,4 @@ placed-3,f45aea8,padauk_rel,placement,0.0,0.0,-11.1,,,61901,16 chains; 22 bumps 
 ci-1,4dd0ab7,rel_tile,routing,0.0,0.0,10.1,0,0,4630,clean clone; CI 13 passed 0 failed in 31 min; placement WNS 0 hold +1.3
 ci-1,4dd0ab7,padauk_rel,clock tree,-63.3,-7356.9,-84.5,,,62402,placement WNS -8.6 (flat -8.6 SS; hold -4.9 FF); tree latency 243 to 540 ps
 signoff-tile-1,3c615d3,rel_tile,sign-off,24.5,0.0,8.9,0,0,4604.9,SIGNOFF PASS; IR 0.318%; 27 checks passed
+cts-1,4dd0ab7,padauk_rel,clock tree,-63.3,-7356.9,-84.5,,,62402,north end band clocked 85 ps after the mean; -max_skew 10 gives the same tree
