@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci clean
+.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean
 
 all: tile top
 
@@ -129,6 +129,13 @@ pictures: tile-route top
 
 ci:
 	bash scripts/ci.sh
+
+# the whole sign-off of each level from this checkout; the block's fails
+# until it routes (signoff/pending)
+signoff: tile-route views
+	signoff run signoff/rel_tile.toml --out $(BUILD)/signoff/rel_tile.full
+	$(MAKE) top-route
+	signoff run signoff/padauk_rel.toml --out $(BUILD)/signoff/padauk_rel.full
 
 # protocol models, outside CI
 model:

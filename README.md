@@ -57,7 +57,8 @@ Other targets: `make tile`, `make tile-route`, `make top`, `make top-route`
 tile's LEF and one Liberty a corner, from the routed tile),
 `make flat`, `make check-floorplan`, `make equiv`, `make early`,
 `make pictures`, and `make model`, which runs the two protocol models outside
-CI (Debian package `rumur`). `make signoff` is not written yet.
+CI (Debian package `rumur`). `make signoff` runs the whole sign-off of the
+tile and then of the block, whose routing does not close yet.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 tools listed in [tools/README.rst](tools/README.rst), the ASAP7 platform of
@@ -82,6 +83,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`, and Verilator.
 
 What is not closed stands in [signoff/pending](signoff/pending) and in the
 runs' records: the block's clock tree, routing, GDS, LVS and IR drop; the ECO
-stage; the block's hand-off views; coverage and RTL freeze; the scan shift
-and four-state simulations, the SLVT and channel checks as scripts; and
-`make signoff`.
+stage; the block's hand-off views; the block's coverage and RTL freeze; the
+scan shift and four-state simulations and the SLVT check as scripts; and a
+`make signoff` that passes at both levels.
