@@ -55,3 +55,32 @@ channels (the plan's spine), or by moving the root toward the middle of the
 block's height, and repair hold on the north inputs only after setup is met.
 The block's routing overflows at its north-west corner (GRT-0116) and waits
 for this.
+
+Two experiments followed at the end of the session, in the working tree, and
+neither was kept, since the next CI run could not be waited for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - tree
+     - after the tree
+   * - cts-2
+     - north region 12.96 um short of each end of the north band, so that
+       the tree's buffers can stand there
+     - 234 to 494 ps
+     - hold +1.6 ps (met); setup -44.9 ps from ``u_north.out_rd`` through the
+       two-entry read mux to ``prb_out_data``
+   * - cts-3
+     - cts-2, and ``prb_out_data`` straight from an output register with a
+       spare register behind it
+     - 231 to 490 ps
+     - hold +1.2 ps; setup -79.8 ps on the probe buffer's 16-entry read in
+       the band; placement -74.0 ps (-8.6 ps in ``ci-1``)
+
+The first confirms the diagnosis: with room for its buffers the north band's
+clock comes back to the mean and hold is met. The second moved the worst
+path into the band, where placement varies from run to run by as much as
+the miss; the probe buffer's read wants a register stage of its own before
+the block can be judged on its tree.
