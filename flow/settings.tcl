@@ -33,6 +33,7 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set top_place_density 0.65
 set top_link_width 21.6
+set top_north_gap 12.96
 
 # Clock tree and repair
 set tile_clock_skew 20

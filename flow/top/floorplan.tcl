@@ -151,7 +151,10 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
   }
   puts "region $name: [llength $members] registers and [llength $gates] gates"
 }
-region_for north 0 [expr {$die_h - $top_end_band}] $die_w $die_h "u_north.*" "prb_*"
+# the north region leaves both ends of the north band free, where the
+# clock tree's buffers for it can stand: the first tree, with the region
+# across the whole band, clocked it 85 ps after the mean
+region_for north $top_north_gap [expr {$die_h - $top_end_band}] [expr {$die_w - $top_north_gap}] $die_h "u_north.*" "prb_*"
 set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
 set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
 for {set k 0} {$k < 8} {incr k} {
