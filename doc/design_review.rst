@@ -102,9 +102,10 @@ Plan review
        tile budgets are derived per corner.
      - Flat timing of the placed levels at SS and FF (``ci-1``: -8.6 ps
        setup, -4.9 ps hold, ideal clocks). The tile's views give its
-       insertion delay (187 ps at SS); the block's tree does not yet clock
-       the tiles and its own registers together (latency 243 to 540 ps),
-       which is open.
+       insertion delay (187 ps at SS); the block's tree clocks the north
+       band back at the mean once its region leaves room for the tree's
+       buffers (cts-2, hold +1.6 ps), and setup after the tree is still
+       -44.9 ps, which is open.
    * - D9
      - The first tile outline was too large for 62% utilization.
      - medium

@@ -56,8 +56,9 @@ block's height, and repair hold on the north inputs only after setup is met.
 The block's routing overflows at its north-west corner (GRT-0116) and waits
 for this.
 
-Two experiments followed at the end of the session, in the working tree, and
-neither was kept, since the next CI run could not be waited for:
+Two experiments followed. The first (cts-2) is kept: its change is
+deterministic (the same figures in two runs) and its placement has 0 ps
+worst slack. The second (cts-3) was not kept:
 
 .. list-table::
    :header-rows: 1

@@ -23,13 +23,14 @@ stand in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures are from the tile's sign-off `signoff-tile-1` (commit `3c615d3`) and
+Figures are from the tile's sign-off `signoff-tile-1` (commit `3c615d3`), the
+block's tree `cts-2` (commit `e034536` with the change that follows it) and
 the CI run `ci-1` (commit `4dd0ab7`), recorded in [runs/](runs/).
 
 | target | limit | tile | block | run |
 |---|---|---|---|---|
-| setup at SS, clk_core 1.5 GHz | 0 ps | +24.5 ps | -63.3 ps after the tree (placed -8.6 ps) | signoff-tile-1, ci-1 |
-| hold at FF | 0 ps, 8 ps uncertainty | +8.9 ps | -84.5 ps after the tree | signoff-tile-1, ci-1 |
+| setup at SS, clk_core 1.5 GHz | 0 ps | +24.5 ps | -44.9 ps after the tree (placed 0 ps) | signoff-tile-1, cts-2 |
+| hold at FF | 0 ps, 8 ps uncertainty | +8.9 ps | +1.6 ps after the tree | signoff-tile-1, cts-2 |
 | static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.318% | not run: not routed | signoff-tile-1 |
 | beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | ci-1 bench |
 | virus commands a cycle | 4 a tile, 32 a block | 4.000 | 32.000 | ci-1 bench |
