@@ -100,8 +100,8 @@ and y, with the phase given in the floorplan; both rails get 22 bumps.
 Hand-off
 --------
 
-``make`` builds, for each level, the netlist, the DEF and, for the tile, its
-LEF and one Liberty view a corner (slow, typical, fast), each written in a
-session of its own. The GDS, SPEF and the block's own views follow the
-routing stages, which are not built yet; the README says what is built at
-each commit.
+``make tile-route`` builds the tile's routed DEF, netlist, SPEF and GDS, and
+``make views`` its LEF and one Liberty view a corner (slow, typical, fast),
+each written in a session of its own from the routed tile. The block's
+netlist and DEF are built through its clock tree; its routing, GDS, SPEF and
+views are open, and the README says what is built at each commit.

@@ -18,5 +18,5 @@ ci-1,4dd0ab7,rel_tile,routing,0.0,0.0,10.1,0,0,4630,clean clone; CI 13 passed 0 
 ci-1,4dd0ab7,padauk_rel,clock tree,-63.3,-7356.9,-84.5,,,62402,placement WNS -8.6 (flat -8.6 SS; hold -4.9 FF); tree latency 243 to 540 ps
 signoff-tile-1,3c615d3,rel_tile,sign-off,24.5,0.0,8.9,0,0,4604.9,SIGNOFF PASS; IR 0.318%; 27 checks passed
 cts-1,4dd0ab7,padauk_rel,clock tree,-63.3,-7356.9,-84.5,,,62402,north end band clocked 85 ps after the mean; -max_skew 10 gives the same tree
-cts-2,86bd39c+,padauk_rel,clock tree,-44.9,-5186.8,1.6,,,62257,north region short of the band ends; placement 0.0; kept
+cts-2,75f1765,padauk_rel,clock tree,-44.9,-5186.8,1.6,,,62257,north region short of the band ends; placement 0.0; kept
 cts-3,86bd39c+,padauk_rel,clock tree,-79.8,-13367.8,1.2,,,62438,plus probe output register; placement -74.0; not kept

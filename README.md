@@ -24,7 +24,7 @@ stand in [signoff/pending](signoff/pending).
 ## Targets and results
 
 Figures are from the tile's sign-off `signoff-tile-1` (commit `3c615d3`), the
-block's tree `cts-2` (commit `e034536` with the change that follows it) and
+block's tree `cts-2` (commit `75f1765`) and
 the CI run `ci-1` (commit `4dd0ab7`), recorded in [runs/](runs/).
 
 | target | limit | tile | block | run |
