@@ -1,7 +1,7 @@
-# Floorplan and scan targets of a placed level (DESIGN, STAGE): outline,
-# utilization, pin sides, tile orientation, channels, bumps, chains, supplies
-# and the flow's routing layers. Exits 1 on any miss. FAULT names a defect to
-# plant first, to see the check fail: pin, orient, chain or supply.
+# Floorplan and scan targets of a placed level
+
+# FAULT plants a defect first, so that the check is seen to fail: pin,
+# orient, chain or supply
 
 source flow/settings.tcl
 set build $::env(BUILD)

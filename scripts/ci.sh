@@ -1,8 +1,5 @@
 #!/bin/bash
-# Continuous integration: the benches, coverage of the locks and mutants at
-# both levels, the flow at full size as far as it goes, the floorplan and
-# scan check, the early sign-off of the placed levels and the equivalence of
-# the placed netlists. Ends with one line 'N passed, N failed'.
+# Continuous integration of both levels
 set -u
 cd "$(dirname "$0")/.."
 
