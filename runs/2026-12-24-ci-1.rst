@@ -34,3 +34,13 @@ steps open as the pending list has them.
 The block's placement moved from 0 to -8.6 ps once the tile's views came from
 the routed tile, whose clock arrives 187 ps after its pin; the tree of the
 block has to make that up and does not yet (see signoff/pending).
+
+Later runs
+----------
+
+The same CI ran on clean clones of two later commits: ``5d77c6c``
+(``ci-2``) and ``c8c8b0a`` (``ci-3``), the last
+commit that changed the flow. Both ended ``ci: 13 passed, 0 failed`` in about
+31 minutes. In ``ci-3`` the block placed with 0 ps worst slack and its tree
+left -44.9 ps setup and +1.6 ps hold, as in ``cts-2``; the two open steps were
+the block's tree and the tile's proof.

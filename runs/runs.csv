@@ -20,3 +20,5 @@ signoff-tile-1,3c615d3,rel_tile,sign-off,24.5,0.0,8.9,0,0,4604.9,SIGNOFF PASS; I
 cts-1,4dd0ab7,padauk_rel,clock tree,-63.3,-7356.9,-84.5,,,62402,north end band clocked 85 ps after the mean; -max_skew 10 gives the same tree
 cts-2,75f1765,padauk_rel,clock tree,-44.9,-5186.8,1.6,,,62257,north region short of the band ends; placement 0.0; kept
 cts-3,86bd39c+,padauk_rel,clock tree,-79.8,-13367.8,1.2,,,62438,plus probe output register; placement -74.0; not kept
+ci-3,c8c8b0a,both,clock tree (block); GDS (tile),-44.9,,1.6,0,0,,clean clone; CI 13 passed 0 failed; block placed 0.0 ps; tile routed clean
+ci-2,5d77c6c,both,clock tree (block); GDS (tile),-63.3,,-84.5,0,0,,clean clone; CI 13 passed 0 failed
