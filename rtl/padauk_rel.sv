@@ -94,6 +94,16 @@ module padauk_rel
   assign rst = ~core_n_q;
   assign rst_cfg = ~cfg_n_q;
 
+  // The band's own copy of the core reset. The channel registers and the
+  // north interface keep copies of their own, each one register from
+  // core_n_q as the tiles' resets are, so that no reset net runs from the
+  // band to every register of the block and all leave reset together.
+  logic rst_band;
+
+  always_ff @(posedge clk_core) begin
+    rst_band <= rst;
+  end
+
   // tiles and their channel registers
   logic [TILES-1:0]              tok_valid;
   logic [TILES-1:0][TOKEN_W-1:0] tok_data;
@@ -501,7 +511,7 @@ module padauk_rel
   for (genvar k = 0; k < TILES; k++) begin : g_rx
     rel_token_rx u_rx (
       .clk         (clk_core),
-      .rst         (rst),
+      .rst         (rst_band),
       .in_valid    (tok_valid[k]),
       .in_data     (tok_data[k]),
       .credit      (tok_credit[k]),
@@ -523,7 +533,7 @@ module padauk_rel
   for (genvar n = 0; n < 4; n++) begin : g_level1
     rel_merge_node u_node (
       .clk       (clk_core),
-      .rst       (rst),
+      .rst       (rst_band),
       .a_valid   (leaf_valid[2*n]),
       .a_token   (leaf_token[2*n]),
       .a_mask    (TILES'(1) << (2*n)),
@@ -542,7 +552,7 @@ module padauk_rel
   for (genvar n = 0; n < 2; n++) begin : g_level2
     rel_merge_node u_node (
       .clk       (clk_core),
-      .rst       (rst),
+      .rst       (rst_band),
       .a_valid   (node_valid[2*n]),
       .a_token   (node_token[2*n]),
       .a_mask    (node_mask[2*n]),
@@ -562,7 +572,7 @@ module padauk_rel
 
   rel_merge_node u_root (
     .clk       (clk_core),
-    .rst       (rst),
+    .rst       (rst_band),
     .a_valid   (node_valid[4]),
     .a_token   (node_token[4]),
     .a_mask    (node_mask[4]),
@@ -587,7 +597,7 @@ module padauk_rel
 
   rel_group_table u_groups (
     .clk        (clk_core),
-    .rst        (rst),
+    .rst        (rst_band),
     .scan_en    (scan_en),
     .in_valid   (node_valid[6]),
     .in_token   (node_token[6]),
@@ -648,7 +658,7 @@ module padauk_rel
 
   rel_flush_queue u_flush (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst             (rst_band),
     .scan_en         (scan_en),
     .push            (done_valid),
     .push_token      (done_token),
@@ -673,7 +683,7 @@ module padauk_rel
 
   rel_probe_buffer u_probes (
     .clk           (clk_core),
-    .rst           (rst),
+    .rst           (rst_band),
     .scan_en       (scan_en),
     .in_valid      (probe_in_valid),
     .in_data       (probe_in_data),
@@ -694,7 +704,7 @@ module padauk_rel
   logic             drained;
 
   always_ff @(posedge clk_core) begin
-    if (rst) begin
+    if (rst_band) begin
       drained <= 1'b0;
     end else begin
       drained <= (&tile_idle) & (&rx_empty) & ~(|node_valid) & table_empty & ~done_valid;
@@ -703,7 +713,7 @@ module padauk_rel
 
   rel_mask_control u_mask (
     .clk      (clk_core),
-    .rst      (rst),
+    .rst      (rst_band),
     .reg_mask (reg_mask),
     .drained  (drained),
     .mask     (mask),
@@ -731,7 +741,7 @@ module padauk_rel
 
   rel_status u_status (
     .clk         (clk_core),
-    .rst         (rst),
+    .rst         (rst_band),
     .top_err     ({err_credit, |rx_outside, err_breach}),
     .tile_err    (tile_err),
     .flush_sent  (flush_sent),

@@ -34,9 +34,17 @@ module rel_north_if
   output logic               probe_out_credit
 );
 
+  // a local copy of the block's reset, one register from its reset
+  // register like the band's
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // flushes and credits
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       fab_flush_valid <= 1'b0;
       credit <= 1'b0;
     end else begin
@@ -64,7 +72,7 @@ module rel_north_if
   assign in_send = in_used[0] & (band_credits != '0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       in_used <= '0;
       in_rd <= 1'b0;
       in_wr <= 1'b0;
@@ -101,19 +109,20 @@ module rel_north_if
     end
   end
 
-  // probes out: two entries, filled by the band on credits
-  logic [1:0][PROBE_W-1:0] out_store;
-  logic [1:0]              out_used;
-  logic                    out_rd;
-  logic                    out_wr;
-  logic                    out_put;
-  logic                    out_take;
-  logic [PROBE_W-1:0]      out_data_q;
+  // probes out: two entries, a head register that drives the pins and a
+  // second entry behind it, filled by the band on credits
+  logic [PROBE_W-1:0] out_head;
+  logic [PROBE_W-1:0] out_next;
+  logic               out_head_valid;
+  logic               out_next_valid;
+  logic               out_put;
+  logic               out_take;
+  logic [PROBE_W-1:0] out_data_q;
 
   // the band's probes are registered here first, so that the write enable
   // stays local
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       out_put <= 1'b0;
     end else begin
       out_put <= probe_out_valid;
@@ -124,35 +133,35 @@ module rel_north_if
     out_data_q <= probe_out_data;
   end
 
-  assign out_take = out_used[0] & prb_out_ready;
-  assign prb_out_valid = out_used[0];
-  assign prb_out_data = out_store[out_rd];
+  assign out_take = out_head_valid & prb_out_ready;
+  assign prb_out_data = out_head;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_used <= '0;
-      out_rd <= 1'b0;
-      out_wr <= 1'b0;
+    if (rst_q) begin
+      out_head_valid <= 1'b0;
+      prb_out_valid <= 1'b0;
+      out_next_valid <= 1'b0;
       probe_out_credit <= 1'b0;
     end else begin
-      case ({out_put, out_take})
-        2'b10: out_used <= {out_used[0], 1'b1};
-        2'b01: out_used <= {1'b0, out_used[1]};
-        default: out_used <= out_used;
-      endcase
-      if (out_put) begin
-        out_wr <= ~out_wr;
-      end
-      if (out_take) begin
-        out_rd <= ~out_rd;
-      end
+      // the head is full after this cycle unless it was taken with nothing
+      // behind it and nothing arriving
+      out_head_valid <= out_put | out_next_valid | (out_head_valid & ~out_take);
+      // a copy of the head's valid for the pin alone: the head's own drives
+      // the enables of both entries
+      prb_out_valid <= out_put | out_next_valid | (out_head_valid & ~out_take);
+      // the second entry fills when a probe arrives behind a head that stays
+      out_next_valid <= out_head_valid & (out_take ? (out_next_valid & out_put)
+                                                   : (out_next_valid | out_put));
       probe_out_credit <= out_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_put) begin
-      out_store[out_wr] <= out_data_q;
+    if (~out_head_valid | out_take) begin
+      out_head <= out_next_valid ? out_next : out_data_q;
+    end
+    if (out_put & out_head_valid & (out_next_valid ? out_take : ~out_take)) begin
+      out_next <= out_data_q;
     end
   end
 

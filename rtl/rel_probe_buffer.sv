@@ -123,18 +123,39 @@ module rel_probe_buffer
       end
       used <= used + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
       north_credits <= north_credits - 2'(pop) + 2'(out_credit_q);
-      out_valid <= pop;
+      out_valid <= read_q;
       in_credit <= pop;
+    end
+  end
+
+  // the read takes a cycle of its own: the entry is chosen in the cycle
+  // after the pop, so that the 16-entry read and the pop's decision are not
+  // one path. The entry stays unchanged until its credit has gone north and
+  // a new probe has come back on it.
+  logic             read_q;
+  logic [PTR_W-1:0] read_ptr_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= pop;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      out_data <= data[rd_ptr];
+      read_ptr_q <= rd_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      out_data <= data[read_ptr_q];
     end
   end
 
   assign probe_sent = out_credit_q;
-  assign empty = (used == '0) & ~in_valid_q;
+  assign empty = (used == '0) & ~in_valid_q & ~read_q;
 
 endmodule

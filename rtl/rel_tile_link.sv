@@ -26,12 +26,18 @@ module rel_tile_link
   output logic [1:0]         err
 );
 
+  // the tile's reset and a local copy of the block's, both one register
+  // from the block's reset register, so that the channel and the band leave
+  // reset in the same cycle
+  logic rst_q;
+
   always_ff @(posedge clk) begin
     tile_rst_n <= rst_core_n;
+    rst_q <= rst;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       tok_valid <= 1'b0;
       tile_tok_credit <= 1'b0;
       tile_hold <= 1'b1;
