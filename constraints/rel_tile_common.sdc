@@ -6,8 +6,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Drivers and loads at the tile pins
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads at the tile pins. The tile's timing views leave the
+# drivers out (timing_view set): a driver would count into every arc of the
+# view, and the block times its own drivers.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3.0 [all_outputs]
 
 # Budgets count from the mean clock arrival at the tile's registers

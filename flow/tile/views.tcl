@@ -7,9 +7,11 @@ set corner $::env(CORNER)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 read_kit $kit_corner
 read_db $build/rel_tile/$::env(VIEW_STAGE).odb
+# no drivers at the pins (the constraints leave them out with timing_view
+# set): a driver, the clock's above all, would count into every arc
+set ::timing_view 1
 read_sdc constraints/rel_tile_func.sdc
 set_wires
-# the clock pin's driving cell would count into every arc of the view
 set_input_transition 0 [get_ports clk_core]
 if {$::env(VIEW_STAGE) eq "4_route"} {
   set ::clock_tree_built 1
