@@ -4,6 +4,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 source flow/settings.tcl
 
+# The block's width and the tile's offset in it: the tile plus a stub margin
+# on each side, on the 2.16 um grid that rows (0.27 um) and M4 tracks share,
+# so that the tiles' pins stay on the block's tracks. The tile's floorplan
+# reads the offset too, to keep its band pins clear of the block's straps.
+proc block_width {tile_w} {
+  global top_stub
+  set grid 2.16
+  return [expr {$grid * ceil(($tile_w + 2 * $top_stub) / $grid)}]
+}
+proc tile_offset {tile_w} {
+  set grid 2.16
+  return [expr {$grid * round(([block_width $tile_w] - $tile_w) / 2.0 / $grid)}]
+}
+
 proc read_kit {{corner SS}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
