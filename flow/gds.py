@@ -7,8 +7,9 @@ import klayout.db as db
 
 # DEF, GDS to write, top cell, then the LEF and GDS of each hardened block
 def_file, out_file, top = sys.argv[1:4]
-blocks = [path for path in sys.argv[4:] if path.endswith(".gds")]
-block_lefs = [path for path in sys.argv[4:] if path.endswith(".lef")]
+# absolute paths: the reader takes relative ones from the DEF's folder
+blocks = [os.path.abspath(path) for path in sys.argv[4:] if path.endswith(".gds")]
+block_lefs = [os.path.abspath(path) for path in sys.argv[4:] if path.endswith(".lef")]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 tech = db.Technology()

@@ -23,7 +23,17 @@ set tile_m6_pitch 5.4
 set top_stub 4.0
 set top_utilization 0.60
 set top_channel 4.32
+# rows end this far from the tiles (4 sites)
+set top_row_halo 0.216
+# the block's M5 straps lie in columns 5.4 um apart (a VDD and VSS pair,
+# 0.24 to 0.55 um past each multiple of 5.4 um); tile pins on the band edge
+# keep out of these columns, widened to this span
+set top_m5_pitch 5.4
+set top_m5_keepout {0.10 0.70}
 set top_end_band 6.48
+# the north end band holds the north interface (660 registers) and its ~290
+# pins; at 6.48 um its west end overflowed in global routing
+set top_north_band 8.64
 set top_band_min 21.6
 set top_m7_pitch 10.8
 

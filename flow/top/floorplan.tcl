@@ -28,18 +28,18 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
 
-# Widths: the tile plus a stub margin on each side, on the 2.16 um grid
-# that rows (0.27 um) and M4 tracks (0.144 um) share, so that the tiles'
-# pins stay on the block's tracks
+# Widths: see block_width and tile_offset
 set grid 2.16
 set row 0.270
-set die_w [expr {$grid * ceil(($tile_w + 2 * $top_stub) / $grid)}]
-set tile_x [expr {$grid * round(($die_w - $tile_w) / 2.0 / $grid)}]
+set die_w [block_width $tile_w]
+set tile_x [tile_offset $tile_w]
 
-# Heights: channels and end bands as set, the band from what is left of the
-# top's area at its utilization
-set spare [expr {$area / $top_utilization - (6 * $top_channel + 2 * $top_end_band) * $die_w}]
-set band_h [expr {$grid * ceil(max($spare / $die_w, $top_band_min) / $grid)}]
+# Heights: channels and end bands as set, the band from the whole of the
+# top's area at its utilization. The channels and end bands are left to
+# repeaters, clock buffers and the registers placed there: a band sized for
+# what the channels could not hold (21.6 um) spilled 10,000 cells of the top
+# into the pin stubs beside the tiles, where their routes overflowed.
+set band_h [expr {$grid * ceil(max($area / $top_utilization / $die_w, $top_band_min) / $grid)}]
 set slots {}
 set y $top_end_band
 for {set k 0} {$k < 8} {incr k} {
@@ -53,7 +53,7 @@ for {set k 0} {$k < 8} {incr k} {
     set y [expr {$y + $top_channel}]
   }
 }
-set die_h [expr {$y + $top_end_band}]
+set die_h [expr {$y + $top_north_band}]
 puts "block: top cells [format %.1f $area] um2, die [format %.3f $die_w] x [format %.3f $die_h] um, band [format %.2f $band_h] um"
 
 # Bump phase: the first VDD column and row such that both rails get the same
@@ -142,8 +142,12 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
     }
   }
   foreach term [$block getBTerms] {
-    if {[$term getIoType] eq "OUTPUT" && [string match $ports [$term getName]] && [$term getNet] ne "NULL"} {
-      lappend gates {*}[fanin_gates [$term getNet] seen]
+    if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+    foreach pattern $ports {
+      if {[string match $pattern [$term getName]]} {
+        lappend gates {*}[fanin_gates [$term getNet] seen]
+        break
+      }
     }
   }
   foreach inst [concat $members $gates] {
@@ -154,7 +158,7 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
 # the north region leaves both ends of the north band free, where the
 # clock tree's buffers for it can stand: the first tree, with the region
 # across the whole band, clocked it 85 ps after the mean
-region_for north $top_north_gap [expr {$die_h - $top_end_band}] [expr {$die_w - $top_north_gap}] $die_h "u_north.*" "prb_*"
+region_for north $top_north_gap [expr {$die_h - $top_north_band}] [expr {$die_w - $top_north_gap}] $die_h "u_north.*" {prb_* fab_*}
 set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
 set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
 for {set k 0} {$k < 8} {incr k} {
@@ -166,9 +170,46 @@ for {set k 0} {$k < 8} {incr k} {
   region_for "link_$k" $link_x0 $y0 $link_x1 [expr {$y0 + $top_channel}] "u_link_$k.*"
 }
 
+# Soft blockages keep the rest of the top's logic in the band: placement
+# had spread it over the channels beside the regions, and the token inputs'
+# loops ran 300 um through them. Repair and clock buffers may still stand
+# there.
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] \
+    [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+for {set k 0} {$k < 7} {incr k} {
+  if {$k == 3} continue
+  set y0 [expr {[lindex $slots $k] + $tile_h}]
+  set y1 [lindex $slots [expr {$k + 1}]]
+  soft_blockage 0 $y0 $link_x0 $y1
+  soft_blockage $link_x1 $y0 $die_w $y1
+}
+soft_blockage 0 0 $die_w $top_end_band
+soft_blockage 0 [expr {$die_h - $top_north_band}] $top_north_gap $die_h
+soft_blockage [expr {$die_w - $top_north_gap}] [expr {$die_h - $top_north_band}] $die_w $die_h
+
 # taps beside the tiles as in the open rows
+# Rows stop short of the tiles, so that no rail of the block meets a tile's
+# obstruction (the router counted each such end as a short).
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0.27
+  -halo_width_x $top_row_halo -halo_width_y 0.27
+
+# The pin stubs beside the tiles hold only their taps: a cell there reaches
+# the rest of the block only up or down the stub, since the tiles block M2 to
+# M6 and M7 runs north-south. Repeaters go to the channels.
+# The blockages leave the end caps at both ends of each stub row free.
+set cap [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]
+set tile_x0 [ord::microns_to_dbu [expr {$tile_x - $top_row_halo}]]
+set tile_x1 [ord::microns_to_dbu [expr {$tile_x + $tile_w + $top_row_halo}]]
+set die_x1 [ord::microns_to_dbu $die_w]
+for {set k 0} {$k < 8} {incr k} {
+  set y0 [ord::microns_to_dbu [lindex $slots $k]]
+  set y1 [ord::microns_to_dbu [expr {[lindex $slots $k] + $tile_h}]]
+  odb::dbBlockage_create $block $cap $y0 [expr {$tile_x0 - $cap}] $y1
+  odb::dbBlockage_create $block [expr {$tile_x1 + $cap}] $y0 [expr {$die_x1 - $cap}] $y1
+}
 
 # West and east pins beside the tile pin that each one feeds, on the same
 # layer and track; the rest by edge
@@ -197,10 +238,20 @@ foreach term [$block getBTerms] {
     lappend band_west $name
   }
 }
-set_io_pin_constraint -pin_names $north -region top:*
+# north pins over the north region only, where their registers are
+set_io_pin_constraint -pin_names $north -region top:[expr {$top_north_gap + 1}]-[expr {$die_w - $top_north_gap - 1}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names $band_west -region left:[expr {$band_lo + 2}]-[expr {$band_hi - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# pins on the north and south edges (M5) keep out of the columns of the
+# block's M5 straps, which run up to those edges
+set excludes {}
+lassign $top_m5_keepout keep_lo keep_hi
+for {set x 0.0} {$x < $die_w} {set x [expr {$x + $top_m5_pitch}]} {
+  set lo [expr {max(0.0, $x + $keep_lo)}]
+  set hi [expr {min($die_w, $x + $keep_hi)}]
+  lappend excludes -exclude top:$lo-$hi -exclude bottom:$lo-$hi
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excludes
 
 # Power: M1 and M2 rails and M5 and M6 straps where the top's cells sit, M7
 # straps over everything (they take the tiles' M6 pins), and M8 and M9 from

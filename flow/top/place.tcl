@@ -12,8 +12,17 @@ read_sdc constraints/padauk_rel_func.sdc
 set_wires
 set_repair_cells
 
-# a buffer at every port, so that no port meets logic or a tile pin directly
+# a buffer at every port that meets the top's logic; the west and east ports
+# run straight to their tile pins, 4 um away, since the stubs hold no cells
+set tile_nets {}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[regexp {^(rel_req_|swp_|dgc_|wbk_)} [$term getName]]} {
+    lappend tile_nets [[$term getNet] getName]
+  }
+}
+set_dont_touch [get_nets $tile_nets]
 buffer_ports -inputs -outputs
+unset_dont_touch [get_nets $tile_nets]
 
 global_placement -density $top_place_density -timing_driven -routability_driven
 

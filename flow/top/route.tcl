@@ -17,8 +17,10 @@ set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
 global_route -congestion_iterations 50 -congestion_report_file $build/padauk_rel/reports/4_congestion.rpt
 estimate_parasitics -global_routing
 
+# no repair_design here: over the tiles it reads most nets as too long for
+# their neighbours' switching and buffers 35,000 of them (70,000 buffers,
+# more than the rows hold)
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
