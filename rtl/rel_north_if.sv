@@ -100,24 +100,33 @@ module rel_north_if
     end
   end
 
+  // The entry at the write pointer takes the pins' data in every cycle in
+  // which it is free, and the outgoing register takes the entry at the read
+  // pointer in every cycle, so that neither prb_in_valid nor the band's
+  // credits enable 96 or 192 registers: the pointers and counts alone
+  // follow the handshake. The entry at the read pointer is in use whenever
+  // a probe is sent, so it is never the one being written.
   always_ff @(posedge clk) begin
-    if (in_take) begin
+    if (~in_used[1]) begin
       in_store[in_wr] <= prb_in_data;
     end
-    if (in_send) begin
-      probe_in_data <= in_store[in_rd];
-    end
+    probe_in_data <= in_store[in_rd];
   end
 
-  // probes out: two entries, a head register that drives the pins and a
-  // second entry behind it, filled by the band on credits
-  logic [PROBE_W-1:0] out_head;
-  logic [PROBE_W-1:0] out_next;
-  logic               out_head_valid;
-  logic               out_next_valid;
-  logic               out_put;
-  logic               out_take;
-  logic [PROBE_W-1:0] out_data_q;
+  // probes out: two entries, filled by the band on credits. The pins read
+  // the entry at the read pointer, which the take of prb_out_ready moves;
+  // the pointer has eight copies, each selecting twelve bits, so that the
+  // port's handshake drives only a few registers and each copy a short mux.
+  localparam int COPIES = 8;
+  localparam int SLICE = PROBE_W / COPIES;
+
+  logic [1:0][PROBE_W-1:0] out_store;
+  logic [1:0]              out_used;
+  logic [COPIES-1:0]       out_rd;
+  logic                    out_wr;
+  logic                    out_put;
+  logic                    out_take;
+  logic [PROBE_W-1:0]      out_data_q;
 
   // the band's probes are registered here first, so that the write enable
   // stays local
@@ -133,35 +142,38 @@ module rel_north_if
     out_data_q <= probe_out_data;
   end
 
-  assign out_take = out_head_valid & prb_out_ready;
-  assign prb_out_data = out_head;
+  assign out_take = out_used[0] & prb_out_ready;
+  assign prb_out_valid = out_used[0];
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_out
+    assign prb_out_data[c*SLICE +: SLICE] = out_store[out_rd[c]][c*SLICE +: SLICE];
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      out_head_valid <= 1'b0;
-      prb_out_valid <= 1'b0;
-      out_next_valid <= 1'b0;
+      out_used <= '0;
+      out_rd <= '0;
+      out_wr <= 1'b0;
       probe_out_credit <= 1'b0;
     end else begin
-      // the head is full after this cycle unless it was taken with nothing
-      // behind it and nothing arriving
-      out_head_valid <= out_put | out_next_valid | (out_head_valid & ~out_take);
-      // a copy of the head's valid for the pin alone: the head's own drives
-      // the enables of both entries
-      prb_out_valid <= out_put | out_next_valid | (out_head_valid & ~out_take);
-      // the second entry fills when a probe arrives behind a head that stays
-      out_next_valid <= out_head_valid & (out_take ? (out_next_valid & out_put)
-                                                   : (out_next_valid | out_put));
+      case ({out_put, out_take})
+        2'b10: out_used <= {out_used[0], 1'b1};
+        2'b01: out_used <= {1'b0, out_used[1]};
+        default: out_used <= out_used;
+      endcase
+      if (out_put) begin
+        out_wr <= ~out_wr;
+      end
+      if (out_take) begin
+        out_rd <= ~out_rd;
+      end
       probe_out_credit <= out_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~out_head_valid | out_take) begin
-      out_head <= out_next_valid ? out_next : out_data_q;
-    end
-    if (out_put & out_head_valid & (out_next_valid ? out_take : ~out_take)) begin
-      out_next <= out_data_q;
+    if (out_put) begin
+      out_store[out_wr] <= out_data_q;
     end
   end
 
