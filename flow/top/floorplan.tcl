@@ -212,10 +212,8 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # West and east pins beside the tile pin that each one feeds, on the same
-# layer and track; the rest by edge
-set north {}
-set south {}
-set band_west {}
+# layer and track; the rest by edge (pins.tcl), placed again after a first
+# global placement
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net [$term getNet]
@@ -230,28 +228,10 @@ foreach term [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
     set x [expr {[regexp {^(dgc_|wbk_)} $name] ? $die_w : 0}]
     place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.144 0.024} -force_to_die_boundary
-  } elseif {[regexp {^(fab_|prb_)} $name]} {
-    lappend north $name
-  } elseif {[regexp {^(axi_|scan_)} $name]} {
-    lappend south $name
-  } else {
-    lappend band_west $name
   }
 }
-# north pins over the north region only, where their registers are
-set_io_pin_constraint -pin_names $north -region top:[expr {$top_north_gap + 1}]-[expr {$die_w - $top_north_gap - 1}]
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $band_west -region left:[expr {$band_lo + 2}]-[expr {$band_hi - 2}]
-# pins on the north and south edges (M5) keep out of the columns of the
-# block's M5 straps, which run up to those edges
-set excludes {}
-lassign $top_m5_keepout keep_lo keep_hi
-for {set x 0.0} {$x < $die_w} {set x [expr {$x + $top_m5_pitch}]} {
-  set lo [expr {max(0.0, $x + $keep_lo)}]
-  set hi [expr {min($die_w, $x + $keep_hi)}]
-  lappend excludes -exclude top:$lo-$hi -exclude bottom:$lo-$hi
-}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excludes
+source flow/top/pins.tcl
+place_edge_pins
 
 # Power: M1 and M2 rails and M5 and M6 straps where the top's cells sit, M7
 # straps over everything (they take the tiles' M6 pins), and M8 and M9 from
@@ -268,8 +248,10 @@ add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.2 -pitch $top_m7_pitch -offset 1.0
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset $bump_y0
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 -offset [expr {$bump_x0 - 0.8}]
+# the offset is the centre line of the first strap, a VDD one: each bump
+# column's M9 strap of its own rail lies under its pads
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset $bump_y0 -starts_with POWER
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 -offset $bump_x0 -starts_with POWER
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

@@ -13,7 +13,9 @@ set_wires
 set_repair_cells
 
 # a buffer at every port that meets the top's logic; the west and east ports
-# run straight to their tile pins, 4 um away, since the stubs hold no cells
+# run straight to their tile pins, 4 um away, and keep no cell at all: the
+# stubs hold none, and repair and hold buffers on these nets were legalized
+# into the channels, up to 60 um away (-370 ps)
 set tile_nets {}
 foreach term [[ord::get_db_block] getBTerms] {
   if {[regexp {^(rel_req_|swp_|dgc_|wbk_)} [$term getName]]} {
@@ -22,8 +24,21 @@ foreach term [[ord::get_db_block] getBTerms] {
 }
 set_dont_touch [get_nets $tile_nets]
 buffer_ports -inputs -outputs
-unset_dont_touch [get_nets $tile_nets]
 
+# the north ports' buffers join the north region: left out, they were
+# placed at the end of the north band, 50 um from their pins
+set north_group [[ord::get_db_block] findGroup north]
+foreach term [[ord::get_db_block] getBTerms] {
+  if {![regexp {^(fab_|prb_)} [$term getName]]} continue
+  foreach iterm [[$term getNet] getITerms] {
+    $north_group addInst [$iterm getInst]
+  }
+}
+
+# a first placement without the edge pins, then the pins by their cells
+global_placement -density $top_place_density -skip_io
+source flow/top/pins.tcl
+place_edge_pins
 global_placement -density $top_place_density -timing_driven -routability_driven
 
 set block [ord::get_db_block]

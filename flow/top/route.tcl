@@ -20,6 +20,7 @@ estimate_parasitics -global_routing
 # no repair_design here: over the tiles it reads most nets as too long for
 # their neighbours' switching and buffers 35,000 of them (70,000 buffers,
 # more than the rows hold)
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
