@@ -18,26 +18,34 @@ set_load 3.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
+# The block's tree places a tile's registers within about 20 ps of the
+# block's mean arrival, earlier or later by corner: the tile keeps 30 ps of
+# hold margin at its inputs and 40 ps of setup margin at its west and east
+# ports for it (the block missed hold by up to 17 ps and setup by up to
+# 10 ps at tile pins without them)
+set early_in -30
+set late 40
+
 # West: slice requests and sweep beats. The top's 280 ps plus 10 ps for the
 # stub from the top's pin and the clock offset between the levels.
 set west_in [get_ports {rel_req_valid rel_req_data* swp_valid swp_beat*}]
-set_input_delay {*}$core -max 290 $west_in
-set_input_delay {*}$core -min 0 $west_in
-set_output_delay {*}$core -max 290 [get_ports rel_req_ready]
+set_input_delay {*}$core -max [expr {290 + $late}] $west_in
+set_input_delay {*}$core -min $early_in $west_in
+set_output_delay {*}$core -max [expr {290 + $late}] [get_ports rel_req_ready]
 set_output_delay {*}$core -min 0 [get_ports rel_req_ready]
 
 # East: commands out at 300 ps, acknowledgements in at 270 ps, each plus 10 ps
 set east_out [get_ports {dgc_valid* dgc_cmd* dgc_replay*}]
-set_output_delay {*}$core -max 310 $east_out
+set_output_delay {*}$core -max [expr {310 + $late}] $east_out
 set_output_delay {*}$core -min 0 $east_out
 set east_in [get_ports {wbk_ack_valid* wbk_ack_entry*}]
-set_input_delay {*}$core -max 280 $east_in
-set_input_delay {*}$core -min 0 $east_in
+set_input_delay {*}$core -max [expr {280 + $late}] $east_in
+set_input_delay {*}$core -min $early_in $east_in
 
 # Band: registered at both ends, with up to four tiles of wire in the top
 set band_in [get_ports {rst_sync_n tok_credit rel_hold}]
 set_input_delay {*}$core -max 400 $band_in
-set_input_delay {*}$core -min 0 $band_in
+set_input_delay {*}$core -min $early_in $band_in
 set band_out [get_ports {tok_valid tok_data* stat_live* stat_idle stat_err*}]
 set_output_delay {*}$core -max 400 $band_out
 set_output_delay {*}$core -min 0 $band_out
