@@ -67,8 +67,12 @@ $(BUILD)/padauk_rel/3_cts.odb: $(BUILD)/padauk_rel/2_place.odb flow/top/cts.tcl
 $(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tcl
 	$(call pnr_run,flow/top/route.tcl,$(BUILD)/padauk_rel/logs/4_route.log)
 
-$(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/4_route.odb $(BUILD)/rel_tile/final.gds flow/gds.py
-	cp $(BUILD)/padauk_rel/4_route.def $(BUILD)/padauk_rel/final.def
+# the ECO stage on the routed block
+$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl
+	$(call pnr_run,flow/top/eco.tcl,$(BUILD)/padauk_rel/logs/5_eco.log)
+
+$(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/5_eco.odb $(BUILD)/rel_tile/final.gds flow/gds.py
+	cp $(BUILD)/padauk_rel/5_eco.def $(BUILD)/padauk_rel/final.def
 	python3 flow/gds.py $(BUILD)/padauk_rel/final.def $@ padauk_rel $(BUILD)/rel_tile/views/rel_tile.lef $(BUILD)/rel_tile/final.gds > $(BUILD)/padauk_rel/logs/gds.log 2>&1 || (tail -5 $(BUILD)/padauk_rel/logs/gds.log; exit 1)
 
 top-route: $(BUILD)/padauk_rel/final.gds

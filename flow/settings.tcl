@@ -23,6 +23,9 @@ set tile_m6_pitch 5.4
 set top_stub 4.0
 set top_utilization 0.60
 set top_channel 4.32
+# the column at the die's edge beside each tile for the buffers of the west
+# and east ports (BUFx2, up to six a row)
+set top_port_column 2.7
 # rows end this far from the tiles (4 sites)
 set top_row_halo 0.216
 # the block's M5 straps lie in columns 5.4 um apart (a VDD and VSS pair,
@@ -50,5 +53,5 @@ set tile_clock_skew 20
 set tile_setup_margin 5
 set tile_hold_margin 10
 set top_clock_skew 30
-set top_setup_margin 5
+set top_setup_margin 10
 set top_hold_margin 5

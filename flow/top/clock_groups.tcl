@@ -8,76 +8,18 @@
 # between the corners like the rest of the tree.
 
 # the clock pins of a group's registers
-proc group_clock_pins {pattern} {
+proc group_clock_pins {patterns} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set hit 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1; break } }
+    if {!$hit} continue
     set master [$inst getMaster]
     if {![regexp {^(SDF|DFF)} [$master getName]]} continue
     lappend pins [$inst findITerm CLK]
   }
   return $pins
-}
-
-# the buffers that drive a group's clock pins; where a buffer drives other
-# pins as well, the group's pins move to a buffer of their own beside it
-proc group_leaves {name pins} {
-  set block [ord::get_db_block]
-  array set nets {}
-  array set members {}
-  foreach pin $pins {
-    set members([$pin getInst]) 1
-    set nets([[$pin getNet] getName]) [$pin getNet]
-  }
-  set result {}
-  set split 0
-  foreach key [array names nets] {
-    set net $nets($key)
-    set leaf ""
-    set mixed 0
-    foreach term [$net getITerms] {
-      if {[$term getIoType] eq "OUTPUT"} {
-        set leaf [$term getInst]
-      } elseif {![info exists members([$term getInst])]} {
-        set mixed 1
-      }
-    }
-    if {$leaf eq ""} { error "clock net [$net getName] has no driver" }
-    if {!$mixed} {
-      lappend result $leaf
-      continue
-    }
-    set own [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "${name}_leaf_$split"]
-    lassign [$leaf getLocation] x y
-    $own setLocation $x $y
-    $own setPlacementStatus PLACED
-    set own_net [odb::dbNet_create $block "${name}_leaf_$split"]
-    $own_net setSigType CLOCK
-    [$own findITerm Y] connect $own_net
-    foreach term [$net getITerms] {
-      if {[$term getIoType] ne "OUTPUT" && [info exists members([$term getInst])]} {
-        $term disconnect
-        $term connect $own_net
-      }
-    }
-    lappend result $own
-    incr split
-  }
-  return $result
-}
-
-# mean clock arrival of a list of clock pins (odb iterms) at the corner timed
-proc mean_pin_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
 }
 
 # remove clock buffers left without loads, repeatedly up the tree
@@ -115,15 +57,15 @@ proc feed_group {name pattern root_net points} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set pins [group_clock_pins $pattern]
-  set leaves [group_leaves $name $pins]
-  # the net that the chain drives
+  # the net that the chain drives: the group's clock pins themselves, which
+  # get a tree of their own below it
   set feed [odb::dbNet_create $block "${name}_feed"]
   $feed setSigType CLOCK
-  foreach leaf $leaves {
-    set input [$leaf findITerm A]
-    $input disconnect
-    $input connect $feed
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $feed
   }
+  set leaves {}
   # buffers from the group back to the root
   set next $feed
   set first ""
@@ -133,7 +75,7 @@ proc feed_group {name pattern root_net points} {
     set inst [odb::dbInst_create $block $master "${name}_chain_$index"]
     place_at $inst {*}$point
     [$inst findITerm Y] connect $next
-    set net [odb::dbNet_create $block "${name}_chain_$index"]
+    set net [odb::dbNet_create $block "${name}_chain_${index}_in"]
     $net setSigType CLOCK
     [$inst findITerm A] connect $net
     set next $net
@@ -146,7 +88,7 @@ proc feed_group {name pattern root_net points} {
     $term connect $root_net
   }
   odb::dbNet_destroy $head_net
-  puts "clock group $name: [llength $pins] registers, [llength $leaves] leaf buffers, [llength $points] chain buffers"
+  puts "clock group $name: [llength $pins] registers, [llength $points] chain buffers"
   return $first
 }
 
@@ -160,7 +102,7 @@ proc delay_head {name head count} {
   set inst [odb::dbInst_create $block $master "${name}_delay_$count"]
   $inst setLocation [expr {$x - 600 * ($count % 6) - 600}] [expr {$y + 270 * ($count / 6)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_delay_$count"]
+  set net [odb::dbNet_create $block "${name}_delay_${count}_out"]
   $net setSigType CLOCK
   $input disconnect
   $input connect $net
@@ -169,7 +111,26 @@ proc delay_head {name head count} {
   return $inst
 }
 
-# mean arrival (slow corner) of each group and of the band, by global routes
+# mean arrival of a group's clock pins at one corner, midway between early
+# and late as the port budgets count it; every step-th pin
+proc mean_corner_arrival {pins corner {step 1}} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % $step} continue
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+    if {[regexp {\(clk_core \^\) r ([0-9.]+):([0-9.]+)} $text - early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# mean arrival of each group and of the band at both corners, by global
+# routes: {name {slow fast} ...}
 proc measure_groups {groups} {
   global top_max_layer
   detailed_placement
@@ -177,9 +138,13 @@ proc measure_groups {groups} {
   set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
   global_route -congestion_iterations 30 -allow_congestion
   estimate_parasitics -global_routing
-  set result [dict create band [mean_pin_arrival [group_clock_pins "u_groups.*"]]]
+  # the band's registers, which hold most of the block's: the port budgets
+  # count from the mean arrival of all registers
+  set band [group_clock_pins {u_groups.* u_probes.* u_flush.* g_rx* g_level* u_root.* u_status.* u_mask.*}]
+  set result [dict create band [list [mean_corner_arrival $band slow 8] [mean_corner_arrival $band fast 8]]]
   foreach {name pattern} $groups {
-    dict set result $name [mean_pin_arrival [group_clock_pins $pattern]]
+    set pins [group_clock_pins $pattern]
+    dict set result $name [list [mean_corner_arrival $pins slow 2] [mean_corner_arrival $pins fast 2]]
   }
   return $result
 }
@@ -198,4 +163,43 @@ proc undelay_head {head} {
   odb::dbNet_destroy $out_net
   $next connect $root
   return [$next getInst]
+}
+
+# Put the buffers of a group's own tree at the middle of their loads and into
+# the group's region: built outside it, where the region's rows were
+# taken, the north band's tree had 105 ps of skew. Leaves first, then the
+# levels above them.
+proc settle_group_tree {feed region} {
+  set block [ord::get_db_block]
+  set group [$block findGroup $region]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match "*_$feed" [$inst getName]] || [string match "*_${feed}_*" [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  # and the chain's last buffer, which drives the tree's root
+  foreach term [[$block findNet $feed] getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} { lappend buffers [$term getInst] }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $buffers {
+      set net [[$inst findITerm Y] getNet]
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} continue
+        lassign [[$term getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr n
+      }
+      if {!$n} continue
+      $inst setLocation [expr {int($sx / $n)}] [expr {int($sy / $n)}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $buffers { $group addInst $inst }
+  return [llength $buffers]
 }

@@ -32,7 +32,26 @@ proc region_middle {name} {
 }
 set root_net [[ord::get_db_block] findNet clknet_0_clk_core]
 set x_mid [expr {[[[ord::get_db_block] getDieArea] xMax] / 2000.0}]
-set groups {north u_north.* link_7 u_link_7.* link_6 u_link_6.* link_5 u_link_5.*}
+# name, registers, the region at the chain's end, and an offset from the
+# band's mean arrival at the fast corner: the north interface's registers
+# of the input handshakes come 20 ps early, which their inputs' hold needs
+# (their setup has the room)
+set group_specs {
+  {north {u_north.*} north 0}
+  {north_hs {u_north.in_wr* u_north.in_used* u_north.prb_in_ready* u_north.credit*} north -20}
+  {link_7 {u_link_7.*} link_7 0}
+  {link_6 {u_link_6.*} link_6 0}
+  {link_5 {u_link_5.*} link_5 0}
+}
+set groups {}
+set offsets [dict create]
+set regions [dict create]
+foreach spec $group_specs {
+  lassign $spec name patterns region offset
+  lappend groups $name $patterns
+  dict set offsets $name $offset
+  dict set regions $name $region
+}
 set heads [dict create]
 set lane 0
 foreach {name pattern} $groups {
@@ -40,24 +59,39 @@ foreach {name pattern} $groups {
   set x [expr {$x_mid - 14.0 - 1.5 * $lane}]
   foreach channel {link_5 link_6 link_7 north} {
     lappend points [list $x [region_middle $channel]]
-    if {$channel eq $name} break
+    if {$channel eq [dict get $regions $name]} break
   }
   lset points end 0 $x_mid
   dict set heads $name [feed_group $name $pattern $root_net $points]
   incr lane
 }
 puts "clock groups: removed [remove_unloaded_buffers] clock buffers of the first tree"
+# each group's own tree below its chain
+set feeds {}
+foreach {name pattern} $groups { lappend feeds ${name}_feed }
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 10 -no_timing -clk_nets $feeds
+set_propagated_clock [all_clocks]
+foreach {name pattern} $groups {
+  puts "clock groups: [settle_group_tree ${name}_feed [dict get $regions $name]] buffers of the $name tree into its region"
+}
 set delays [dict create]
 foreach {name pattern} $groups { dict set delays $name 0 }
+# Tuned at the fast corner, where wire counts for most against the cells:
+# balanced at the slow one, the north band came 78 ps late at the fast one
+# and its inputs missed hold; at the slow corner the groups then come a
+# little early, which costs their inputs some setup slack, which they have.
 for {set round 0} {$round < 6} {incr round} {
   set means [measure_groups $groups]
-  set target [dict get $means band]
+  lassign [dict get $means band] band_slow band_fast
   set changed 0
   foreach {name pattern} $groups {
-    set gap [expr {$target - [dict get $means $name]}]
-    puts [format "clock group %s round %d: %.1f ps against %.1f ps of the band, %d delay cells" $name $round [dict get $means $name] $target [dict get $delays $name]]
-    # about 25 ps a delay cell at the slow corner
-    set add [expr {int(round($gap / 25.0))}]
+    lassign [dict get $means $name] slow fast
+    puts [format "clock group %s round %d: %.1f ps (SS), %.1f ps (FF) against the band's %.1f ps, %.1f ps; %d delay cells" \
+      $name $round $slow $fast $band_slow $band_fast [dict get $delays $name]]
+    # about 11 ps a delay cell at the fast corner
+    set add [expr {int(round(($band_fast + [dict get $offsets $name] - $fast) / 11.0))}]
     for {set k 0} {$k < $add} {incr k} {
       dict set heads $name [delay_head $name [dict get $heads $name] [dict get $delays $name]]
       dict incr delays $name
@@ -101,7 +135,7 @@ while {$delays < 40} {
   if {$gap < 12.0} break
   insert_buffer -net clk_cfg -buffer_cell BUFx6f_ASAP7_75t_L \
     -location [list [expr {$cfg_x + 0.6 * ($delays % 8)}] [expr {$cfg_y + 0.27 * ($delays / 8)}]] \
-    -buffer_name cfg_delay -net_name cfg_delay
+    -buffer_name cfg_delay -net_name cfg_delay_net
   incr delays
   estimate_parasitics -placement
 }

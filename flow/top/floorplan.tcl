@@ -121,7 +121,7 @@ proc fanin_gates {iterm_or_net seen_var} {
 }
 
 # registers by name, with the gates that feed them and the ports named
-proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
+proc region_for {name x0 y0 x1 y1 pattern {ports {}} {with_gates 1}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -130,12 +130,17 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
   set members {}
   foreach inst [$block getInsts] {
     # instance names keep the escapes of the netlist
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      lappend members $inst
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach one $pattern {
+      if {[string match $one $inst_name] && ($with_gates || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]])} {
+        lappend members $inst
+        break
+      }
     }
   }
   array set seen {}
   set gates {}
+  if {!$with_gates} { set members_only $members; set members {} }
   foreach inst $members {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} { lappend gates {*}[fanin_gates $iterm seen] }
@@ -150,6 +155,7 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
       }
     }
   }
+  if {!$with_gates} { set members $members_only }
   foreach inst [concat $members $gates] {
     $group addInst $inst
   }
@@ -161,6 +167,13 @@ proc region_for {name x0 y0 x1 y1 pattern {ports {}}} {
 region_for north $top_north_gap [expr {$die_h - $top_north_band}] [expr {$die_w - $top_north_gap}] $die_h "u_north.*" {prb_* fab_*}
 set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
 set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
+# The band's registers toward the north interface stand at the band's north
+# edge, beside the channel registers of tile 4: drawn by their loads in the
+# north band, they stood up to 370 um from the logic that feeds them. A
+# region closes its rows to all other cells, so it holds these registers
+# alone.
+region_for band_io [expr {$link_x0 - 43.2}] [expr {$band_hi - $top_channel}] $link_x0 $band_hi \
+  {u_flush.flush_data* u_flush.flush_valid* u_flush.credit_q* u_probes.out_data* u_probes.out_valid* u_probes.in_data_q* u_probes.in_valid_q* u_probes.out_credit_q* u_probes.in_credit*} {} 0
 for {set k 0} {$k < 8} {incr k} {
   if {$k < 4} {
     set y0 [expr {[lindex $slots $k] + $tile_h}]
@@ -196,7 +209,8 @@ soft_blockage [expr {$die_w - $top_north_gap}] [expr {$die_h - $top_north_band}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $top_row_halo -halo_width_y 0.27
 
-# The pin stubs beside the tiles hold only their taps: a cell there reaches
+# The pin stubs beside the tiles hold only their taps and the ports'
+# buffers: a cell there reaches
 # the rest of the block only up or down the stub, since the tiles block M2 to
 # M6 and M7 runs north-south. Repeaters go to the channels.
 # The blockages leave the end caps at both ends of each stub row free.
@@ -204,11 +218,14 @@ set cap [[$db findMaster TAPCELL_ASAP7_75t_L] getWidth]
 set tile_x0 [ord::microns_to_dbu [expr {$tile_x - $top_row_halo}]]
 set tile_x1 [ord::microns_to_dbu [expr {$tile_x + $tile_w + $top_row_halo}]]
 set die_x1 [ord::microns_to_dbu $die_w]
+set edge [ord::microns_to_dbu $top_port_column]
 for {set k 0} {$k < 8} {incr k} {
   set y0 [ord::microns_to_dbu [lindex $slots $k]]
   set y1 [ord::microns_to_dbu [expr {[lindex $slots $k] + $tile_h}]]
-  odb::dbBlockage_create $block $cap $y0 [expr {$tile_x0 - $cap}] $y1
-  odb::dbBlockage_create $block [expr {$tile_x1 + $cap}] $y0 [expr {$die_x1 - $cap}] $y1
+  odb::dbBlockage_create $block $edge $y0 [expr {$tile_x0 - $cap}] $y1
+  odb::dbBlockage_create $block [expr {$tile_x1 + $cap}] $y0 [expr {$die_x1 - $edge}] $y1
+  # the column at the die's edge stays open for the west and east ports'
+  # buffers, which placement puts there by hand and fixes
 }
 
 # West and east pins beside the tile pin that each one feeds, on the same

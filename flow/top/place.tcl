@@ -12,19 +12,10 @@ read_sdc constraints/padauk_rel_func.sdc
 set_wires
 set_repair_cells
 
-# a buffer at every port that meets the top's logic; the west and east ports
-# run straight to their tile pins, 4 um away, and keep no cell at all: the
-# stubs hold none, and repair and hold buffers on these nets were legalized
-# into the channels, up to 60 um away (-370 ps)
-set tile_nets {}
-foreach term [[ord::get_db_block] getBTerms] {
-  if {[regexp {^(rel_req_|swp_|dgc_|wbk_)} [$term getName]]} {
-    lappend tile_nets [[$term getNet] getName]
-  }
-}
-set_dont_touch [get_nets $tile_nets]
-buffer_ports -inputs -outputs
-
+# a buffer at every port; those of the west and east ports, which run
+# straight to their tile pins, stand in the column at the die's edge, each
+# at its pin's height, and keep their place
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # the north ports' buffers join the north region: left out, they were
 # placed at the end of the north band, 50 um from their pins
 set north_group [[ord::get_db_block] findGroup north]
@@ -40,6 +31,40 @@ global_placement -density $top_place_density -skip_io
 source flow/top/pins.tcl
 place_edge_pins
 global_placement -density $top_place_density -timing_driven -routability_driven
+
+# each buffer on a free site of the row at its pin's height, from the die's
+# edge inwards, fixed there
+set block [ord::get_db_block]
+set die_x [[$block getDieArea] xMax]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set width [$port_buffer getWidth]
+set start [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+set row_h [ord::microns_to_dbu 0.27]
+set port_buffers {}
+array set used {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(rel_req_|swp_|dgc_|wbk_)} [$term getName]]} continue
+  set box [$term getBBox]
+  set west [expr {[$box xMin] == 0}]
+  set row [expr {(([$box yMin] + [$box yMax]) / 2) / $row_h}]
+  set key "$west,$row"
+  set slot [expr {[info exists used($key)] ? $used($key) : 0}]
+  set used($key) [expr {$slot + 1}]
+  set x [expr {$west ? $start + $slot * $width : $die_x - $start - ($slot + 1) * $width}]
+  set orient [expr {$row % 2 ? "MX" : "R0"}]
+  foreach iterm [[$term getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    $inst swapMaster $port_buffer
+    $inst setOrient $orient
+    $inst setLocation $x [expr {$row * $row_h}]
+    $inst setPlacementStatus FIRM
+    lappend port_buffers [$inst getName]
+  }
+}
+# repair keeps them as they are: upsized, they no longer fit the columns
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers of the west and east ports: [llength $port_buffers] in the edge columns, up to [tcl::mathfunc::max {*}[lmap {k v} [array get used] {set v}]] a row"
 
 set block [ord::get_db_block]
 set tiles {}

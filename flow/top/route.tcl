@@ -22,8 +22,10 @@ estimate_parasitics -global_routing
 # more than the rows hold)
 
 global_route -start_incremental
+# setup only: hold is repaired on the extracted routes (eco.tcl); repaired
+# here, on global routes, it misjudged the north band's clock and padded
+# outputs that met hold by 20 ps with 100 ps of delay cells
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
