@@ -23,3 +23,9 @@ define equiv_run
 	bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) || (tail -5 $(5)/run.log; exit 1)
 	grep -m1 -E "Verdict|EQUIVALENT" $(5)/run.log
 endef
+
+# sim_run TOP FILELIST WORKDIR [DEFINES]: a four-state run of a bench (RTL,
+# or a netlist with the kit's cell models, timing checks off); exit 1 on
+# $error, $fatal or a failed assertion. Relative paths in FILELIST count from
+# the project's root.
+sim_run = (mkdir -p $(3) && sed 's|^\([^/]\)|$(CURDIR)/\1|' $(2) > $(3)/files.f && cd $(3) && $(SIM_CMD) -f files.f --top $(1) --seed 1 -nospecify $(4) > run.log 2>&1)
