@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean
+.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check
 
 all: tile top
 
@@ -148,3 +148,56 @@ model:
 
 clean:
 	rm -rf $(BUILD)/rel_tile $(BUILD)/padauk_rel
+
+# four-state reset check of both levels' RTL, and the same run on a copy of
+# the north interface whose out_used has no reset, which must fail
+reset-check:
+	mkdir -p $(BUILD)/sim/reset_fault
+	(cat rtl/padauk_rel.f; echo tb/cells/ICGx1_ASAP7_75t_L.sv; echo tb/rel_reset_check_tb.sv) > $(BUILD)/sim/reset.f
+	$(call sim_run,rel_reset_check_tb,$(BUILD)/sim/reset.f,$(BUILD)/sim/reset) || (tail -3 $(BUILD)/sim/reset/run.log; exit 1)
+	grep 'RESET CHECK' $(BUILD)/sim/reset/run.log
+	sed "s/      out_used <= '0;//" rtl/rel_north_if.sv > $(BUILD)/sim/reset_fault/rel_north_if.sv
+	sed 's|^rtl/rel_north_if.sv|$(abspath $(BUILD))/sim/reset_fault/rel_north_if.sv|' $(BUILD)/sim/reset.f > $(BUILD)/sim/reset_fault.f
+	if $(call sim_run,rel_reset_check_tb,$(BUILD)/sim/reset_fault.f,$(BUILD)/sim/reset_fault); then \
+	  echo "the reset check passed a planted defect"; exit 1; fi
+	echo "planted defect: $$(grep -m1 'RESET CHECK FAIL' $(BUILD)/sim/reset_fault/run.log)"
+
+# scan shift through every chain of the routed tile and block netlists, with
+# the kit's cell models (copied for the LVT and SLVT flavours), and once on
+# a tile netlist whose first chain is cut, which must fail
+SCAN_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+scan-check: $(BUILD)/rel_tile/4_route.odb $(BUILD)/padauk_rel/5_eco.odb
+	mkdir -p $(BUILD)/sim/cells
+	for model in $(SCAN_MODELS); do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(BUILD)/sim/cells/$$(basename $$model .v)_$$vt.v; done; done
+	python3 scripts/strip_physical.py $(BUILD)/rel_tile/4_route.v > $(BUILD)/sim/cells/rel_tile_netlist.v
+	python3 scripts/strip_physical.py $(BUILD)/padauk_rel/5_eco.v > $(BUILD)/sim/cells/padauk_rel_netlist.v
+	ls $(abspath $(BUILD))/sim/cells/asap7sc7p5t_*.v > $(BUILD)/sim/scan_cells.f
+	(cat $(BUILD)/sim/scan_cells.f; echo $(abspath $(BUILD))/sim/cells/rel_tile_netlist.v; echo tb/rel_scan_shift_tb.sv) > $(BUILD)/sim/scan_tile.f
+	(cat $(BUILD)/sim/scan_cells.f; echo $(abspath $(BUILD))/sim/cells/rel_tile_netlist.v; echo $(abspath $(BUILD))/sim/cells/padauk_rel_netlist.v; echo tb/rel_scan_shift_tb.sv) > $(BUILD)/sim/scan_block.f
+	$(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_tile.f,$(BUILD)/sim/scan_tile,-DSCAN_CYCLES=3500) || (tail -4 $(BUILD)/sim/scan_tile/run.log; exit 1)
+	grep 'SCAN SHIFT' $(BUILD)/sim/scan_tile/run.log
+	$(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_block.f,$(BUILD)/sim/scan_block,-DSCAN_BLOCK -DSCAN_CYCLES=7000) || (tail -4 $(BUILD)/sim/scan_block/run.log; exit 1)
+	grep 'SCAN SHIFT' $(BUILD)/sim/scan_block/run.log
+	python3 scripts/strip_physical.py --cut-chain $(BUILD)/rel_tile/4_route.v > $(BUILD)/sim/cells/rel_tile_cut.v
+	sed 's|rel_tile_netlist.v|rel_tile_cut.v|' $(BUILD)/sim/scan_tile.f > $(BUILD)/sim/scan_fault.f
+	if $(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_fault.f,$(BUILD)/sim/scan_fault,-DSCAN_CYCLES=3500); then \
+	  echo "the scan check passed a cut chain"; exit 1; fi
+	echo "planted defect: $$(grep -m1 'does not shift' $(BUILD)/sim/scan_fault/run.log)"
+
+# the SLVT share of each level and of the whole block, and once on a tile
+# netlist made all SLVT, which must fail
+vt-check: $(BUILD)/rel_tile/4_route.odb $(BUILD)/padauk_rel/5_eco.odb
+	python3 scripts/vt_share.py $(BUILD)/rel_tile/4_route.v $(BUILD)/padauk_rel/5_eco.v
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/rel_tile/4_route.v > $(BUILD)/rel_tile/all_slvt.v
+	if python3 scripts/vt_share.py $(BUILD)/rel_tile/all_slvt.v $(BUILD)/padauk_rel/5_eco.v > $(BUILD)/rel_tile/vt_fault.log; then \
+	  echo "the SLVT check passed an all-SLVT tile"; exit 1; fi
+	echo "planted defect: $$(grep -m1 MISS $(BUILD)/rel_tile/vt_fault.log)"
+
+# the block's feed points against its bumps, and once with one moved onto the
+# other rail's grid, which must fail
+bump-check: $(BUILD)/padauk_rel/final.gds
+	python3 scripts/check_bumps.py signoff/padauk_rel.toml $(BUILD)/padauk_rel/bumps.tcl $(BUILD)/padauk_rel/final.def
+	if python3 scripts/check_bumps.py --plant signoff/padauk_rel.toml $(BUILD)/padauk_rel/bumps.tcl $(BUILD)/padauk_rel/final.def > $(BUILD)/padauk_rel/bump_fault.log; then \
+	  echo "the bump check passed a misplaced feed point"; exit 1; fi
+	echo "planted defect: $$(grep -m1 MISS $(BUILD)/padauk_rel/bump_fault.log)"

@@ -58,6 +58,8 @@ module rel_probe_buffer
   assign lookup_group = in_data_q[GROUP_W-1:0];
 
   // buffer
+  logic             read_q;
+  logic [PTR_W-1:0] read_ptr_q;
   logic [ENTRIES-1:0][PROBE_W-1:0] data;
   logic [ENTRIES-1:0]              wait_on;
   logic [ENTRIES-1:0][7:0]         wait_seq;
@@ -132,9 +134,6 @@ module rel_probe_buffer
   // after the pop, so that the 16-entry read and the pop's decision are not
   // one path. The entry stays unchanged until its credit has gone north and
   // a new probe has come back on it.
-  logic             read_q;
-  logic [PTR_W-1:0] read_ptr_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= 1'b0;
