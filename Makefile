@@ -79,12 +79,18 @@ top-route: $(BUILD)/padauk_rel/final.gds
 
 views: $(BUILD)/rel_tile/views/rel_tile.lef
 
-# timing of the block with the tiles' own netlists, at SS and FF
-flat: top
+# timing of the routed block with the tiles' own netlists and parasitics, in
+# both modes at SS and FF; fails on a negative slack, and once, on the same
+# reports, when 1 ns of slack is asked for
+flat: $(BUILD)/padauk_rel/5_eco.odb
 	for corner in slow fast; do \
-	  CORNER=$$corner STAGE=2_place $(PNR_CMD) flow/flat_timing.tcl > $(BUILD)/padauk_rel/logs/flat_2_place_$$corner.log 2>&1 || exit 1; \
-	  grep '^flat' $(BUILD)/padauk_rel/logs/flat_2_place_$$corner.log; \
+	  CORNER=$$corner STAGE=5_eco TILE_STAGE=4_route $(PNR_CMD) flow/flat_timing.tcl > $(BUILD)/padauk_rel/logs/flat_$$corner.log 2>&1 || exit 1; \
 	done
+	grep -h '^flat' $(BUILD)/padauk_rel/logs/flat_slow.log $(BUILD)/padauk_rel/logs/flat_fast.log | tee $(BUILD)/padauk_rel/flat/summary.txt
+	if awk -v need=1000 '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < need) bad = 1 } END { exit !bad }' $(BUILD)/padauk_rel/flat/summary.txt; then \
+	  echo "planted: asked for 1 ns of slack, the flat check fails"; else echo "the flat check passed 1 ns of slack"; exit 1; fi
+	test $$(grep -c '^flat' $(BUILD)/padauk_rel/flat/summary.txt) -eq 4
+	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(BUILD)/padauk_rel/flat/summary.txt
 
 # floorplan and scan targets, and the check seen failing on planted defects
 check-floorplan: tile top
@@ -110,8 +116,8 @@ equiv: equiv-tile equiv-block
 equiv-tile: $(BUILD)/rel_tile/4_route.odb
 	$(call equiv_run,rel_tile,rtl/rel_tile.f,$(BUILD)/rel_tile/4_route.v,$(BUILD)/rel_tile/synth/stages,$(BUILD)/equiv/rel_tile)
 
-equiv-block: top
-	$(call equiv_run,padauk_rel,rtl/padauk_rel.f,$(BUILD)/padauk_rel/2_place.v,$(BUILD)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel,rel_tile)
+equiv-block: $(BUILD)/padauk_rel/5_eco.odb
+	$(call equiv_run,padauk_rel,rtl/padauk_rel.f,$(BUILD)/padauk_rel/5_eco.v,$(BUILD)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel,rel_tile)
 
 # sign-off: constraints and taps of the placed levels; function at the RTL
 early: tile top

@@ -6,14 +6,17 @@ source flow/common.tcl
 set design padauk_rel
 set corner $::env(CORNER)
 set stage $::env(STAGE)
+set tile_stage [expr {[info exists ::env(TILE_STAGE)] ? $::env(TILE_STAGE) : $stage}]
 read_kit [dict get {slow SS fast FF typical TT} $corner]
-read_verilog $build/rel_tile/$stage.v
+read_verilog $build/rel_tile/$tile_stage.v
 read_verilog $build/padauk_rel/$stage.v
 link_design -hier padauk_rel
 read_spef $build/padauk_rel/$stage.spef
 for {set k 0} {$k < 8} {incr k} {
-  read_spef -path u_tile_$k $build/rel_tile/$stage.spef
+  read_spef -path u_tile_$k $build/rel_tile/$tile_stage.spef
 }
+# behind the trees the budgets count from the propagated clocks
+if {$stage ne "2_place"} { set ::clock_tree_built 1 }
 
 set dir $build/padauk_rel/flat
 file mkdir $dir

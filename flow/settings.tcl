@@ -38,7 +38,13 @@ set top_end_band 6.48
 # pins; at 6.48 um its west end overflowed in global routing
 set top_north_band 8.64
 set top_band_min 21.6
-set top_m7_pitch 10.8
+# M7 and M8 straps twice as dense as at first, M8 and M9 straps at the
+# widest the layers allow (2 um): the first routed block dropped 3.1% (VDD)
+# and 3.6% (VSS) of its 2.0%
+set top_m7_pitch 5.4
+set top_m8_pitch 12.5
+set top_m8_width 2.0
+set top_m9_width 2.0
 
 # Bumps: 50 um pitch a rail, VSS 25 um off VDD, 16 um pads kept inside the
 # outline

@@ -1,18 +1,35 @@
 name,figure,value
+padauk_rel,bench_sweep_latency_max_cycles,7
+padauk_rel,bench_sweep_latency_min_cycles,7
+padauk_rel,bench_virus_commands_per_cycle,32
+padauk_rel,bench_virus_tokens_per_cycle,0.016
+padauk_rel,cell_area_um2,5461.13
+padauk_rel,core_area_um2,72522.1
+padauk_rel,die_area_um2,72522.1
+padauk_rel,excepted_endpoints,0
+padauk_rel,exceptions,2
+padauk_rel,hold_slack_ns,0.002956
+padauk_rel,period_ns,0.6667
+padauk_rel,power_mw,118.856
+padauk_rel,setup_slack_ns,0.001558
+padauk_rel,sweep_latency_spread_cycles,0
+padauk_rel,synth_cells,19305
+padauk_rel,timed_endpoints,39616
+padauk_rel,wire_length_um,353520
 rel_tile,bench_sweep_latency_max_cycles,7
 rel_tile,bench_sweep_latency_min_cycles,7
 rel_tile,bench_virus_commands_per_cycle,4
 rel_tile,bench_virus_tokens_per_cycle,0.0187
-rel_tile,cell_area_um2,4604.9
-rel_tile,core_area_um2,6714.26
-rel_tile,die_area_um2,7093.58
+rel_tile,cell_area_um2,4624.62
+rel_tile,core_area_um2,6698.52
+rel_tile,die_area_um2,7077.25
 rel_tile,excepted_endpoints,0
 rel_tile,exceptions,2
-rel_tile,hold_slack_ns,0.008929
+rel_tile,hold_slack_ns,0.007007
 rel_tile,period_ns,0.6667
-rel_tile,power_mw,13.4576
-rel_tile,setup_slack_ns,0.024534
+rel_tile,power_mw,13.239
+rel_tile,setup_slack_ns,0.00949
 rel_tile,sweep_latency_spread_cycles,0
-rel_tile,synth_cells,31097
+rel_tile,synth_cells,31139
 rel_tile,timed_endpoints,22398
-rel_tile,wire_length_um,226629
+rel_tile,wire_length_um,234394

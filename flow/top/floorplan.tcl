@@ -267,8 +267,8 @@ add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.2 -pitch $top_m7_pitch -offset 1.0
 # the offset is the centre line of the first strap, a VDD one: each bump
 # column's M9 strap of its own rail lies under its pads
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset $bump_y0 -starts_with POWER
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing [expr {25.0 - 1.6}] -pitch 50.0 -offset $bump_x0 -starts_with POWER
+add_pdn_stripe -grid block -layer M8 -width $top_m8_width -spacing 1.0 -pitch $top_m8_pitch -offset $bump_y0 -starts_with POWER
+add_pdn_stripe -grid block -layer M9 -width $top_m9_width -spacing [expr {25.0 - $top_m9_width}] -pitch 50.0 -offset $bump_x0 -starts_with POWER
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
