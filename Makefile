@@ -9,7 +9,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check
+.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff
 
 all: tile top
 
@@ -78,6 +78,22 @@ $(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/5_eco.odb $(BUILD)/rel_tile/f
 top-route: $(BUILD)/padauk_rel/final.gds
 
 views: $(BUILD)/rel_tile/views/rel_tile.lef
+
+# the block's views, one corner a session
+$(BUILD)/padauk_rel/views/padauk_rel.lef: $(BUILD)/padauk_rel/5_eco.odb flow/top/views.tcl
+	for corner in slow typical fast; do \
+	  CORNER=$$corner $(PNR_CMD) flow/top/views.tcl > $(BUILD)/padauk_rel/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF
+# and constraints, in $(BUILD)/handoff
+handoff: $(BUILD)/padauk_rel/final.gds $(BUILD)/padauk_rel/views/padauk_rel.lef
+	mkdir -p $(BUILD)/handoff/rel_tile $(BUILD)/handoff/padauk_rel
+	cp $(BUILD)/rel_tile/final.gds $(BUILD)/rel_tile/views/rel_tile.lef $(BUILD)/rel_tile/views/rel_tile_*.lib \
+	  $(BUILD)/rel_tile/4_route.v $(BUILD)/rel_tile/4_route.spef constraints/rel_tile_*.sdc $(BUILD)/handoff/rel_tile/
+	cp $(BUILD)/padauk_rel/final.gds $(BUILD)/padauk_rel/views/padauk_rel.lef $(BUILD)/padauk_rel/views/padauk_rel_*.lib \
+	  $(BUILD)/padauk_rel/5_eco.v $(BUILD)/padauk_rel/5_eco.spef constraints/padauk_rel_*.sdc $(BUILD)/handoff/padauk_rel/
+	ls $(BUILD)/handoff/rel_tile $(BUILD)/handoff/padauk_rel
 
 # timing of the routed block with the tiles' own netlists and parasitics, in
 # both modes at SS and FF; fails on a negative slack, and once, on the same

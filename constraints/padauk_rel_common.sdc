@@ -13,8 +13,11 @@ set_clock_uncertainty -setup 30 -from [get_clocks clk_cfg] -to [get_clocks clk_c
 set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_clock_uncertainty -hold 18 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The block's timing views leave the drivers out
+# (timing_view set): a driver would count into every arc of the view.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3.0 [all_outputs]
 set_load 5.0 [get_ports {fab_* prb_*}]
 
