@@ -44,7 +44,10 @@ command's entry field, so the field carries the slot alone.
 The planned size of the top was 32,000 cells. It came to 37,673 cells while
 each group table place stored the whole token, and to 18,501 once a place kept
 only its tile mask (see the group table below); the function is complete, so
-18,501 is the size of the top. The whole block is about 267,000 cells.
+18,501 is the size of the top. The whole block is about 267,000 cells at
+synthesis; routed, with scan, clock trees, port and hold buffers, the tile
+holds 36,442 cells and the top 36,335 of its own, 327,871 in the block
+(fillers and taps not counted; make vt-check counts them).
 
 Clocks and modes
 ----------------
@@ -390,32 +393,33 @@ token, status, hold, reset, scan and clock pins, faces the band.
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's outline is its cell area after the scan swap (4,161 um2) over the
-62% utilization, twice as wide as high, with an even number of rows of
-0.27 um and a width on the 0.054 um site grid: a core of 115.128 x 58.32 um
-(216 rows) and a die of 117.288 x 60.48 um with a 1.08 um margin. Slice
-requests and beats enter on M4 at the west edge, commands and
+The tile's outline is its cell area after the scan swap (4,151 um2 in the
+frozen RTL) over the 62% utilization, twice as wide as high, with an even
+number of rows of 0.27 um and a width on the 0.054 um site grid: a core of
+114.858 x 58.32 um (216 rows) and a die of 117.018 x 60.48 um with a 1.08 um
+margin. Slice requests and beats enter on M4 at the west edge, commands and
 acknowledgements leave on M4 at the east edge, band signals use M5 on the
-north edge with the clock pin at its middle. Inside, the data flow runs west
-to east: input registers, the table and the match array, select and
-compaction, output registers. The tile routes on M1 to M6.
+north edge, wholly inside the outline, with the clock pin at its middle and
+the other band pins in three windows beside it that keep clear of the
+columns of the block's M5 straps over the channel in front of the tile.
+Inside, the data flow runs west to east: input registers, the table and the
+match array, select and compaction, output registers. The tile routes on M1
+to M6.
 
 The tile's grid has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6
 straps at 5.4 um; the M5 pitch is what brought the tile's drop under its
-0.4% share (0.277% at virus power). The M6 straps are its power pins and lie symmetric about the horizontal midline,
-so that both orientations meet the block's M7 straps alike.
+0.4% share. The M6 straps are its power pins and lie symmetric about the
+horizontal midline, so that both orientations meet the block's M7 straps
+alike.
 
 Block outline
 ~~~~~~~~~~~~~
 
 The block's width is the tile's plus a 4 um margin on each side, rounded up
 to 2.16 um, the step that the rows (0.27 um) and the M4 tracks share, so
-that the tiles' pins stay on the block's tracks: 127.44 um. The tile column
+that the tiles' pins stay on the block's tracks: 125.28 um. The tile column
 stands 4.32 um from the west edge, the nearest step to the middle, which
-leaves 5.832 um on the east. The margins hold the port buffers and the
-stubs; at 2 um the router found 209 tracks where 332 nets had to cross
-beside ``u_tile_7``. The heights are, from south to
-north:
+leaves 3.942 um on the east. The heights are, from south to north:
 
 .. list-table::
    :header-rows: 1
@@ -425,35 +429,44 @@ north:
      - contents
    * - south end band
      - 6.48 um
-     - register port and scan pins
+     - register port and scan pins, repeaters
    * - tiles 0 to 3 with three channels
      - 4 x 60.48 + 3 x 4.32 um
      - tiles; channel registers of tiles 0 to 2 in the channels
    * - band
-     - the top's remaining area at 60% over the width, at least 21.6 um
-     - the top's logic, the channel registers of tiles 3 and 4
+     - the top's whole cell area at 60% over the width: 54.0 um
+     - the top's logic, the channel registers of tiles 3 and 4, the band's
+       registers toward the north interface at its north edge
    * - tiles 4 to 7 with three channels
      - 4 x 60.48 + 3 x 4.32 um
      - tiles; channel registers of tiles 5 to 7
    * - north end band
-     - 6.48 um
+     - 8.64 um
      - north interface and its pins
 
-The channels are 4.32 um wide and the end bands 6.48 um, within the 10 um the
-plan allows. Each tile's west and east pins are matched by a block pin on the
-same M4 track at the block's edge, 4.32 um (west) or 5.832 um (east) away,
-with only a port buffer between them. The block's placed die is recorded in runs/.
+The block's die is 125.28 x 578.88 um. The channels are 4.32 um wide and the
+end bands 6.48 and 8.64 um, within the 10 um the plan allows. A band sized
+only for what the channels could not hold (21.6 um) spilled 10,000 of the
+top's cells into the pin stubs, where their routes overflowed; the band now
+takes the whole of the top's area, the channels and end bands keep soft
+placement blockages, and the stubs beside the tiles are blocked except for
+a 2.7 um column at the die's edge. Each tile's west and east pins are matched
+by a block pin on the same M4 track at the block's edge, with a port buffer
+fixed in that column beside it and nothing else between them.
 
 Power
 ~~~~~
 
-The block adds M7 straps over everything (they take the tiles' M6 pins), and
-M8 and M9 straps from the bumps; M1, M2, M5 and M6 serve the top's own rows.
-Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD in both axes,
-with 16 um pads kept inside the outline. The floorplan chooses the first VDD
-column and row so that both rails get the same number of bumps, as near the
-middle as that allows: at 127.44 um width two columns a rail fit, and each
-rail gets 2 x 11 bumps. The M9 straps run under every bump column.
+The block adds M7 straps over everything at a 5.4 um pitch (they take the
+tiles' M6 pins), M8 straps at 12.5 um and M9 straps from the bumps, M8 and M9
+2 um wide, the most the layers allow; M1, M2, M5 and M6 serve the top's own
+rows. Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD in both
+axes, with 16 um pads kept inside the outline. The floorplan chooses the first
+VDD column and row so that both rails get the same number of bumps, as near
+the middle as that allows: at 125.28 um two columns a rail fit, and each rail
+gets 2 x 11 bumps. Each rail's M9 straps run centred under its own bump
+columns, and the IR analysis feeds each bump at five points on that strap
+under its pad.
 
 The IR drop limit of 3% per rail at 1.25 times power-virus power is shared:
 0.4% for the tile and 2.0% for the top at 1x power, 2.4% in all, which is
@@ -463,11 +476,30 @@ bumps dominates.
 Clocks in the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` enters at the band on the west edge and runs as a spine along
-the block's vertical centre to each tile's clock pin, the band and the end
-bands. The top's tree counts each tile's insertion delay as its clock pin's
-sink delay, so that the tiles' registers and the top's port registers are
-clocked together at every corner.
+``clk_core`` enters at the band on the west edge. The tree builder makes the
+tree of the band, the near channels and the tiles' clock pins, counting each
+tile's insertion delay as its clock pin's sink delay, so that the tiles'
+registers and the top's port registers are clocked together at every corner.
+The north end band and the channel registers of tiles 5 to 7 lie too far up
+for that tree: by their routes they came 90 to 145 ps late. Each of these
+groups has its own chain of buffers from the tree's root, one in each channel
+on its way, a tree of its own below the chain with its buffers in the
+group's region, and delay cells at the chain's head that bring its mean
+arrival to the band's at the fast corner, where wire counts most against the
+cells. The registers of the north interface that take the input handshakes
+(``prb_in_valid``, ``fab_credit``) come 20 ps earlier, which their inputs'
+hold needs. ``clk_cfg`` feeds the register block; delay buffers at its pin
+bring its registers to ``clk_core``'s mean arrival, since the two clocks are
+synchronous and exchange data.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``c2a870c``: both levels have been routed to GDS
+and run through the whole sign-off in every mode, and their outlines above
+follow from the tile's 62% utilization (tile 117.018 x 60.48 um, block
+125.28 x 578.88 um). From here a change of the RTL needs a reason from a
+report, a review or a failing test.
 
 Timing budgets
 --------------

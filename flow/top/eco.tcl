@@ -43,6 +43,76 @@ while {[llength $todo]} {
   }
 }
 puts "scan_en tree: $swapped buffers made BUFx4f"
+
+# Buffers and inverters whose loads see a slew near the limit get a
+# stronger cell of their kind (one pin of the first whole sign-off read
+# 0.333 ns against 0.32 ns)
+estimate_parasitics -global_routing
+set_max_transition 270 [current_design]
+set upsized 0
+foreach pin [get_pins -hierarchical *] {
+  break
+}
+with_output_to_variable slews { report_check_types -max_slew -violators }
+foreach line [split $slews "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line - inst_name pin_name]} continue
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  # the driver of the net at this pin
+  set term [$inst findITerm $pin_name]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  foreach other [[$term getNet] getITerms] {
+    if {[$other getIoType] ne "OUTPUT"} continue
+    set driver [$other getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] && ![string match BUFx4f* $master] && ![regexp {^BUFx(6f|8|1[0-6])} $master]} {
+      $driver swapMaster $strong
+      incr upsized
+    }
+  }
+}
+puts "slews near the limit: $upsized drivers made BUFx4f"
+
+# The tiles' scan inputs see the chain only in shift: a gate beside each
+# holds it low outside shift, as the RTL ties it (the equivalence checks
+# compare the tiles' pins with scan_en at 0). Its enable comes from the
+# scan_en net of the nearest scan flop.
+set block [ord::get_db_block]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set gates 0
+for {set k 0} {$k < 8} {incr k} {
+  set tile [$block findInst u_tile_$k]
+  for {set j 0} {$j < 4} {incr j} {
+    set pin [$tile findITerm "scan_in\[$j\]"]
+    set box [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_d 0
+    foreach flop $flops {
+      lassign [$flop getLocation] fx fy
+      set d [expr {abs($fx - $px) + abs($fy - $py)}]
+      if {$best eq "" || $d < $best_d} { set best $flop; set best_d $d }
+    }
+    set gate [odb::dbInst_create $block $and_master "u_tile_${k}_scan_in_gate_$j"]
+    $gate setLocation $px $py
+    $gate setPlacementStatus PLACED
+    set chain [$pin getNet]
+    $pin disconnect
+    [$gate findITerm A] connect $chain
+    [$gate findITerm B] connect [[$best findITerm SE] getNet]
+    set gated [odb::dbNet_create $block "u_tile_${k}_scan_in_gated_$j"]
+    [$gate findITerm Y] connect $gated
+    $pin connect $gated
+    incr gates
+  }
+}
+global_connect
+puts "scan inputs of the tiles: $gates gates"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
