@@ -145,13 +145,15 @@ function:
 	signoff run signoff/padauk_rel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/padauk_rel.function
 
 # layout pictures for the documents
-pictures: tile-route top
+pictures: tile-route $(BUILD)/padauk_rel/5_eco.odb
 	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=4_route WIDTH=640 IMAGE=doc/images/rel_tile_routed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=2_place WIDTH=640 IMAGE=doc/images/rel_tile_placed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=padauk_rel STAGE=2_place WIDTH=300 IMAGE=doc/images/padauk_rel_placed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/padauk_rel/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DESIGN=padauk_rel STAGE=5_eco ROUTES=1 WIDTH=300 IMAGE=doc/images/padauk_rel_routed.png \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/padauk_rel/logs/picture_routed.log 2>&1
 
 ci:
 	bash scripts/ci.sh

@@ -91,21 +91,20 @@ Plan review
      - Split of 0.4% tile and 2.0% top at 1x; width and bump phase give both
        rails the same count.
      - The floorplan places 2 x 11 bumps a rail and the floorplan check
-       counts them (22 a rail). The routed tile drops 0.277% at virus power
-       (``route-2``); the block's drop is not run yet, since it does not
-       route.
+       counts them (22 a rail); ``make bump-check`` checks the feed points
+       against each rail's 50 um grid. The tile's sign-off passes its share;
+       the block's figure stands in the README (F10).
    * - D8
      - The tile budgets left out the clock insertion, which fails hold on
        every tile input at FF and takes setup from tile 0's outputs.
      - high
      - The top's tree counts each tile's insertion delay as its sink delay;
        tile budgets are derived per corner.
-     - Flat timing of the placed levels at SS and FF (``ci-1``: -8.6 ps
-       setup, -4.9 ps hold, ideal clocks). The tile's views give its
-       insertion delay (187 ps at SS); the block's tree clocks the north
-       band back at the mean once its region leaves room for the tree's
-       buffers (cts-2, hold +1.6 ps), and setup after the tree is still
-       -44.9 ps, which is open.
+     - The tile's views give its insertion delay (about 210 ps at SS) and
+       are written without pin drivers, one corner a session; the tile keeps
+       30 ps of hold and 40 ps of setup margin at its pins for the block's
+       tree. Flat timing of the routed block with the tiles' netlists
+       (``make flat``): setup +1.1 ps at SS, hold -1.3 ps at FF, open.
    * - D9
      - The first tile outline was too large for 62% utilization.
      - medium
@@ -236,3 +235,49 @@ Findings during the design
        traffic; probes aimed at flushes in flight.
      - ``ci-1``: the block's mutants pass, 27 of 30 and 18 of 20 caught;
        the survivors are listed in runs/.
+   * - F6
+     - The band was sized only for what the channels could not hold
+       (21.6 um); placement spread 10,000 of the top's cells into the pin
+       stubs beside the tiles, whose only way out was along the stub, and
+       global routing overflowed there.
+     - high
+     - The band holds the whole of the top's area at 60% (54 um); the stubs
+       are blocked but for a column of port buffers at the die's edge; the
+       channels and end bands keep soft blockages.
+     - ``route-b1`` and later: the block routes with 0 violations.
+   * - F7
+     - The tile's clock pin stood 0.042 um out of its outline, which
+       widened the abstract's obstructions over every band pin; the block's
+       router reached them only by vias into the tile (1,500 violations).
+     - high
+     - Every pin inside the outline; the band pins in three windows clear of
+       the block's M5 strap columns.
+     - ``route-b1``: 0 router violations at the tiles' band edges.
+   * - F8
+     - The tree builder balanced the block by its own wire estimate: with
+       global routes the north band and the channels of tiles 5 to 7 came
+       90 to 145 ps late, and built for timing it clocked the north band
+       230 ps late; clk_cfg came 270 ps early.
+     - high
+     - Own chains and trees for the far groups, tuned at the fast corner;
+       delay buffers at clk_cfg's pin; hold repaired only on extracted
+       routes, in the ECO stage.
+     - ``route-b3`` and later: setup and hold met by the flow; the whole
+       sign-off's slack check passes in every mode and corner.
+   * - F9
+     - The block's probe ports drove 96 and 192 register enables, and its
+       reset net ran from the band to every register; the probe buffer's
+       16-entry read and the pop decision were one path.
+     - medium
+     - The north interface's handshakes drive pointers and counts alone,
+       its output comes from registers, the probe buffer reads in the cycle
+       after the pop, and the core reset has a copy a region.
+     - ``padauk_rel_tb`` (all runs pass); the reset check.
+   * - F10
+     - The M8 and M9 straps lay 0.8 um off their bumps, under the other
+       rail's pads; with them moved, the first whole sign-off of the block
+       dropped 3.1% (VDD) and 3.6% (VSS) of its 2.0% share.
+     - high
+     - Straps centred under their own rail's bumps; M7 at 5.4 um, M8 at
+       12.5 um, M8 and M9 2 um wide.
+     - ``make bump-check``; the block's sign-off (IR figure in the README).

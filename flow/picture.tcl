@@ -1,4 +1,5 @@
-# Layout picture of a level from its DEF (DESIGN, STAGE, IMAGE)
+# Layout picture of a level from its DEF (DESIGN, STAGE, IMAGE; ROUTES set
+# shows the wires too)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
@@ -14,6 +15,11 @@ read_def $build/$design/$::env(STAGE).def
 # cells and pins, without the grid that would hide them
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
+if {![info exists ::env(ROUTES)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+} else {
+  # the routes, without fillers and taps
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 save_image -width $::env(WIDTH) $::env(IMAGE)

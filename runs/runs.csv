@@ -22,3 +22,12 @@ cts-2,75f1765,padauk_rel,clock tree,-44.9,-5186.8,1.6,,,62257,north region short
 cts-3,86bd39c+,padauk_rel,clock tree,-79.8,-13367.8,1.2,,,62438,plus probe output register; placement -74.0; not kept
 ci-3,c8c8b0a,both,clock tree (block); GDS (tile),-44.9,,1.6,0,0,,clean clone; CI 13 passed 0 failed; block placed 0.0 ps; tile routed clean
 ci-2,5d77c6c,both,clock tree (block); GDS (tile),-63.3,,-84.5,0,0,,clean clone; CI 13 passed 0 failed
+route-b1,4aa0920,padauk_rel,routing,-190.0,,5.9,0,,,first routed block; band from the whole top area; stubs blocked; tile band pins inside the outline
+route-b2,695a458,padauk_rel,routing,0.0,,-39.8,0,,,far clock groups on own chains; clk_cfg delayed; M9 and M8 under their own bumps
+route-b3,4473ef6,padauk_rel,ECO,0.0,0.0,5.4,0,,,own trees below the chains; ports buffered; hold repaired on extracted routes in the ECO stage
+signoff-block-1,4473ef6,padauk_rel,sign-off,,,,0,,,SIGNOFF FAIL: structure (22 unread inputs), electrical (scan_en slew 0.40 ns), rtl (tile scan_in; 3 counter bits undecided), ir 3.1% VDD 3.6% VSS; slack 36 of 36 passed
+signoff-tile-2,4473ef6,rel_tile,sign-off,9.5,,7.0,0,0,,SIGNOFF PASS
+route-b4,fb9a704,padauk_rel,ECO,0.0,0.0,4.6,0,,,denser M7 and M8, 2 um M8 and M9; scan_en tree of BUFx4f
+signoff-block-2,8855434,padauk_rel,sign-off,,,,0,,,SIGNOFF FAIL: ir VSS 2.17% (VDD passes), one slew pin 0.333 ns, [[inserted]] entry for tile pins refused; slack 36 of 36 passed
+signoff-tile-3,4a55bde,rel_tile,sign-off,9.5,,7.0,0,0,4624.6,SIGNOFF PASS; IR 0.18% VDD 0.19% VSS; 13.2 mW
+signoff-block-3,4a55bde,padauk_rel,sign-off,9.4,,1.4,0,0,5468.9,SIGNOFF FAIL: 27 passed; ir VSS 2.17% (VDD 1.81%), electrical one pin 0.333 ns; 119.3 mW; clock latency 410 ps skew 50.7 ps port skew 30.1 ps

@@ -7,83 +7,109 @@ the `padauk_rel` top, which merges the tiles' completions into one fabric
 flush per release and orders cross-die probes against the flushes in flight.
 It is built in ASAP7 at 1.5 GHz. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst). The RTL is frozen (specification,
+"RTL freeze").
 
+<img src="doc/images/padauk_rel_routed.png" alt="routed block" height="420">
 <img src="doc/images/padauk_rel_placed.png" alt="placed block" height="420">
 <img src="doc/images/rel_tile_routed.png" alt="routed tile" height="160">
 
-The block after placement (left, 127 x 544 um: tiles 0 to 3 upright below the
-band, 4 to 7 mirrored above it) and one tile after routing (right,
-117 x 60 um).
+The routed block (left, 125.28 x 578.88 um: tiles 0 to 3 upright below the
+band, 4 to 7 mirrored above it, the north interface at the top), its cells
+after placement (middle), and one routed tile (right, 117.018 x 60.48 um).
 
-**Status: the block is not signed off.** The tile level gives SIGNOFF PASS
-(run `signoff-tile-1`, commit `3c615d3`); the block is placed and has a clock
-tree that misses setup and hold, and it does not route yet. The open items
-stand in [signoff/pending](signoff/pending).
+**Status: the block is not signed off.** The tile gives SIGNOFF PASS (run `signoff-tile-3`). The block's whole sign-off (`signoff-block-3`) passes 27 checks, slack in every mode and corner, clocks, DRC, LVS, equivalence and the mutants among them, and misses two, both on the pending list: the VSS drop, 2.17% of the block's 2.0% share (with the tile's 0.19% the levels make 2.95% at 1.25 times virus power, within the requirement's 3%, but not within the limit's split), and one pin over the slew limit (0.333 of 0.32 ns). With those two rows the command gives SIGNOFF OPEN, not PASS.
 
 ## Targets and results
 
-Figures are from the tile's sign-off `signoff-tile-1` (commit `3c615d3`), the
-block's tree `cts-2` (commit `75f1765`) and
-the CI run `ci-1` (commit `4dd0ab7`), recorded in [runs/](runs/).
+Figures are from the sign-off runs `signoff-tile-3` and `signoff-block-3`
+(commit `4a55bde`, recorded in [runs/signoff.csv](runs/signoff.csv)), the
+flow's own reports of that commit (route-b4 in
+[runs/2026-12-24-block-closure.rst](runs/2026-12-24-block-closure.rst)) and
+the project's checks run on it.
 
 | target | limit | tile | block | run |
 |---|---|---|---|---|
-| setup at SS, clk_core 1.5 GHz | 0 ps | +24.5 ps | -44.9 ps after the tree (placed 0 ps) | signoff-tile-1, cts-2 |
-| hold at FF | 0 ps, 8 ps uncertainty | +8.9 ps | +1.6 ps after the tree | signoff-tile-1, cts-2 |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.318% | not run: not routed | signoff-tile-1 |
-| beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | ci-1 bench |
-| virus commands a cycle | 4 a tile, 32 a block | 4.000 | 32.000 | ci-1 bench |
-| cells | 65,000 tile, 64,000 top | 31,097 at DEPTH 48 | 19,369 of its own | ci-1 |
-| utilization, aspect | 62%, 2:1 | 62.0% floorplan, 69.0% routed; core 1.97 | | signoff-tile-1 |
-| channels, end bands | 10 um at most | | 4.32 um, 6.48 um | ci-1 |
-| bumps | equal a rail | | 22 VDD, 22 VSS | ci-1 |
-| SLVT share | 32% | 15.1% placed | 12.4% placed | placed-3 |
-| mutants | 26 of 30, 14 of 20 | pass | pass, 27 of 30 and 18 of 20 | ci-1 |
-| router violations | none | 0 | not routed | ci-1 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | not yet | signoff-tile-1 |
+| setup at SS, clk_core 1.5 GHz | 0 ps | +9.5 ps | +9.4 ps (tiles by their views) | signoff-tile-3, signoff-block-3 |
+| hold at FF | 0 ps, 8 ps uncertainty | +7.0 ps | +1.4 ps | signoff-tile-3, signoff-block-3 |
+| flat timing, tiles' netlists in the block | 0 ps | | setup +1.1 ps SS, hold -1.3 ps FF (open) | make flat, 4a55bde layout |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.18% VDD, 0.19% VSS | 1.81% VDD, **2.17% VSS** (open) | signoff-tile-3, signoff-block-3 |
+| beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | benches in both sign-offs |
+| virus commands a cycle | 4 a tile, 32 a block | 4 | 32 | benches in both sign-offs |
+| cells | 65,000 tile, 64,000 top | 31,139 synthesized, 36,442 routed | 19,305 synthesized, 36,335 routed; 327,871 with its tiles | signoff-block-3, make vt-check |
+| utilization, aspect | 62%, 2:1 | 62% floorplan; core 114.858 x 58.32 um | | make check-floorplan |
+| channels, end bands | 10 um at most | | 4.32 um; 6.48 and 8.64 um | make check-floorplan |
+| bumps and feed points | equal a rail, 50 um grid | | 22 a rail, 5 feed points each | make bump-check |
+| SLVT share | 32% | 18.5% | 7.6% own, 17.3% with its tiles | make vt-check |
+| scan shift, every chain | shifts | 4 chains of 1,372 | 14 of 3,286, 1 of 6,020, 1 of 99 (clk_cfg) | make scan-check |
+| control outputs after reset | none unknown | none | none | make reset-check |
+| mutants, coverage | as the limits | pass | pass | both sign-offs |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | both sign-offs |
+| equivalence with the RTL | proved | undecided (open) | EQUIVALENT | make equiv |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF FAIL at the run, OPEN with the two pending rows (ir, electrical) | signoff-tile-3, signoff-block-3 |
 
 ## Using it
 
-The test command is `make ci`, which `.ci/run` calls. It runs, for both
-levels, the sign-off command's lock, design, bench and mutant checks, the flow
-at full size (the tile to its GDS, the block through its clock tree), the
-floorplan and scan check, timing across the levels, the early sign-off on the
-placed layouts and the equivalence of the last netlists with the RTL, and ends
-with `ci: N passed, N failed`. Steps whose miss stands in the pending list are
-shown as open.
+The test command is `make ci`, which `.ci/run` calls. It runs the whole flow
+from the RTL to the GDS of both levels, the whole sign-off of the tile and then
+of the block, and the project's own checks (floorplan and scan, four-state
+reset, scan shift through every chain, SLVT share, bumps and feed points, flat
+timing, block equivalence), each of which is also run once on a planted
+defect and must fail there. It ends with `ci: N passed, N failed`; steps whose
+miss stands in the pending list are shown as open. A clean run takes about
+40 minutes on 8 threads.
 
 Other targets: `make tile`, `make tile-route`, `make top`, `make top-route`
-(flow stages, each saving its database under `build/`), `make views` (the
-tile's LEF and one Liberty a corner, from the routed tile),
-`make flat`, `make check-floorplan`, `make equiv`, `make early`,
+(flow stages, each saving its database under `build/`; the block's last stage
+is an ECO on the routed database, `5_eco`), `make views` (the tile's LEF and
+one Liberty a corner), `make handoff` (GDS, LEF, Liberty by corner, netlist,
+SPEF and constraints of both levels in `build/handoff`), `make flat`,
+`make check-floorplan`, `make reset-check`, `make scan-check`,
+`make vt-check`, `make bump-check`, `make equiv`, `make early`,
 `make pictures`, and `make model`, which runs the two protocol models outside
 CI (Debian package `rumur`). `make signoff` runs the whole sign-off of the
-tile and then of the block, whose routing does not close yet.
+tile and then of the block.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 tools listed in [tools/README.rst](tools/README.rst), the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`, and Verilator.
+OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD (for the pictures) and
+Python 3.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog of both levels, one module a file |
-| `tb/` | reference model, slice model and the benches of both levels |
+| `tb/` | reference model, slice model, the benches of both levels, the reset and scan shift benches |
 | `model/` | the Murphi protocol models and their runner |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages by level, settings, scan, flat timing, pictures |
-| `scripts/` | CI and the floorplan and scan check |
+| `flow/` | layout stages by level, settings, scan, the block's clock groups, flat timing, pictures |
+| `scripts/` | CI and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `tools/` | everything that names the synthesis, layout and equivalence tools |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and the records of the runs that decided something |
 
 ## Open
 
-What is not closed stands in [signoff/pending](signoff/pending) and in the
-runs' records: the block's clock tree, routing, GDS, LVS and IR drop; the ECO
-stage; the block's hand-off views; the block's coverage and RTL freeze; the
-scan shift and four-state simulations and the SLVT check as scripts; and a
-`make signoff` that passes at both levels.
+What is not closed stands in [signoff/pending](signoff/pending), with its
+figure and the run that gave it:
+
+- the block's VSS drop, 2.17% of its 2.0% share at 1x virus power, at the
+  south end of tile 0, where the first VSS bump row stands 52 um from the
+  edge (M8 straps from the south edge were tried and cost 31 ps of setup);
+- one pin of the block over the slew limit, 0.333 of 0.32 ns (the flow's
+  own extraction reads it under the limit);
+- flat timing of the routed block with the tiles' netlists: hold -1.3 ps at
+  FF on the probe output (the port budgets there count from a mean that
+  takes in the tiles' registers);
+- the tile's equivalence proof with the equivalence tool ends inconclusive
+  at its budget (the sign-off command's own equivalence checks pass), and
+  is not run in CI;
+- the benches were written by the same author as the RTL, so the
+  independence the requirements ask for is not met;
+- the block's mutant survivors of the first session (runs/2026-12-23-mutants.rst)
+  were not revisited; the tile does not detect a breach of the replay-order
+  rule of the integration notes.
+
+The protocol models run outside CI (`make model`).
