@@ -104,7 +104,7 @@ Plan review
        are written without pin drivers, one corner a session; the tile keeps
        30 ps of hold and 40 ps of setup margin at its pins for the block's
        tree. Flat timing of the routed block with the tiles' netlists
-       (``make flat``): setup +1.1 ps at SS, hold -1.3 ps at FF, open.
+       (``make flat``, CI run ``ci-4``): setup -0.6 ps at SS, hold -1.2 ps at FF, open.
    * - D9
      - The first tile outline was too large for 62% utilization.
      - medium

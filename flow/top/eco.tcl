@@ -125,4 +125,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 save_stage 5_eco
 write_verilog $build/padauk_rel/5_eco.v
 write_spef $build/padauk_rel/5_eco.spef
+# the stage's report reads its SPEF back, which then serves both corners:
+# timed straight after extraction, the fast corner read hold 7 ps worse
+# than a fresh session does
+read_spef $build/padauk_rel/5_eco.spef
 report_stage 5_eco

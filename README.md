@@ -32,7 +32,7 @@ the project's checks run on it.
 |---|---|---|---|---|
 | setup at SS, clk_core 1.5 GHz | 0 ps | +9.5 ps | +9.4 ps (tiles by their views) | signoff-tile-3, signoff-block-3 |
 | hold at FF | 0 ps, 8 ps uncertainty | +7.0 ps | +1.4 ps | signoff-tile-3, signoff-block-3 |
-| flat timing, tiles' netlists in the block | 0 ps | | setup +1.1 ps SS, hold -1.3 ps FF (open) | make flat, 4a55bde layout |
+| flat timing, tiles' netlists in the block | 0 ps | | setup -0.6 ps SS, hold -1.2 ps FF (open) | make flat in ci-4 |
 | static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.18% VDD, 0.19% VSS | 1.81% VDD, **2.17% VSS** (open) | signoff-tile-3, signoff-block-3 |
 | beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | benches in both sign-offs |
 | virus commands a cycle | 4 a tile, 32 a block | 4 | 32 | benches in both sign-offs |
@@ -100,9 +100,9 @@ figure and the run that gave it:
   edge (M8 straps from the south edge were tried and cost 31 ps of setup);
 - one pin of the block over the slew limit, 0.333 of 0.32 ns (the flow's
   own extraction reads it under the limit);
-- flat timing of the routed block with the tiles' netlists: hold -1.3 ps at
-  FF on the probe output (the port budgets there count from a mean that
-  takes in the tiles' registers);
+- flat timing of the routed block with the tiles' netlists: setup -0.6 ps
+  at SS and hold -1.2 ps at FF on the probe output (the port budgets there
+  count from a mean that takes in the tiles' registers);
 - the tile's equivalence proof with the equivalence tool ends inconclusive
   at its budget (the sign-off command's own equivalence checks pass), and
   is not run in CI;
