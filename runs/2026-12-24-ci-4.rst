@@ -33,3 +33,11 @@ reading of the ECO stage's own report, which timed the fast corner straight
 after extraction and read hold -2.8 ps where a fresh session, and the
 sign-off (+1.4 ps), read it met; the stage now reads its SPEF back before it
 reports (next commit).
+
+CI run ci-5 (commit 632664b)
+----------------------------
+
+The same on 632664b, 18 min 53 s: ``ci: 12 passed, 0 failed``, with flat
+timing open (setup -0.6 ps SS, hold -1.2 ps FF); the ECO stage's report
+reads setup 0.0 ps and hold +4.5 ps; tile ``SIGNOFF PASS``, block
+``SIGNOFF OPEN`` on its two pending items (ir, electrical).

@@ -32,3 +32,4 @@ signoff-block-2,8855434,padauk_rel,sign-off,,,,0,,,SIGNOFF FAIL: ir VSS 2.17% (V
 signoff-tile-3,4a55bde,rel_tile,sign-off,9.5,,7.0,0,0,4624.6,SIGNOFF PASS; IR 0.18% VDD 0.19% VSS; 13.2 mW
 signoff-block-3,4a55bde,padauk_rel,sign-off,9.4,,1.4,0,0,5468.9,SIGNOFF FAIL: 27 passed; ir VSS 2.17% (VDD 1.81%), electrical one pin 0.333 ns; 119.3 mW; clock latency 410 ps skew 50.7 ps port skew 30.1 ps
 ci-4,71c1cb5,both,sign-off (both levels),9.4,,1.4,0,0,,clean clone in 22 min; ci: 11 passed 1 failed (the ECO stage's own report read hold -2.8 ps); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)
+ci-5,632664b,both,sign-off (both levels),9.4,,1.4,0,0,,clean clone in 19 min; ci: 12 passed 0 failed (flat timing open); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)

@@ -26,7 +26,11 @@ Figures are from the sign-off runs `signoff-tile-3` and `signoff-block-3`
 (commit `4a55bde`, recorded in [runs/signoff.csv](runs/signoff.csv)), the
 flow's own reports of that commit (route-b4 in
 [runs/2026-12-24-block-closure.rst](runs/2026-12-24-block-closure.rst)) and
-the project's checks run on it.
+the project's checks run on it. The clean-clone CI runs `ci-4` (71c1cb5) and
+`ci-5` (632664b, `ci: 12 passed, 0 failed` in 19 minutes, flat timing open)
+rebuilt the same layouts and gave the same sign-off figures
+([runs/2026-12-24-ci-4.rst](runs/2026-12-24-ci-4.rst)); later commits change
+documents only.
 
 | target | limit | tile | block | run |
 |---|---|---|---|---|
@@ -57,7 +61,7 @@ reset, scan shift through every chain, SLVT share, bumps and feed points, flat
 timing, block equivalence), each of which is also run once on a planted
 defect and must fail there. It ends with `ci: N passed, N failed`; steps whose
 miss stands in the pending list are shown as open. A clean run takes about
-40 minutes on 8 threads.
+20 minutes on 8 threads.
 
 Other targets: `make tile`, `make tile-route`, `make top`, `make top-route`
 (flow stages, each saving its database under `build/`; the block's last stage
