@@ -2,7 +2,9 @@
 
 THREADS ?= 8
 BUILD   ?= build
-export THREADS BUILD
+# the grade whose constraints the layout closes at (flow/common.tcl)
+LAYOUT_GRADE ?= 1600
+export THREADS BUILD LAYOUT_GRADE
 
 include tools/tools.mk
 
@@ -14,11 +16,11 @@ TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 all: tile top
 
 # synthesis
-$(BUILD)/rel_tile/synth/synth.v: $(TILE_RTL) rtl/rel_tile.f tools/synth.tcl constraints/rel_tile_func.sdc constraints/rel_tile_common.sdc
-	$(call synth_run,rel_tile,$(BUILD)/rel_tile/synth,constraints/rel_tile_func.sdc,rtl/rel_tile.f)
+$(BUILD)/rel_tile/synth/synth.v: $(TILE_RTL) rtl/rel_tile.f tools/synth.tcl constraints/rel_tile_$(LAYOUT_GRADE)_func.sdc constraints/rel_tile_grade_$(LAYOUT_GRADE).sdc constraints/rel_tile_common.sdc
+	$(call synth_run,rel_tile,$(BUILD)/rel_tile/synth,constraints/rel_tile_$(LAYOUT_GRADE)_func.sdc,rtl/rel_tile.f)
 
-$(BUILD)/padauk_rel/synth/synth.v: $(TOP_RTL) rtl/padauk_rel.f tools/synth.tcl constraints/padauk_rel_func.sdc constraints/padauk_rel_common.sdc
-	$(call synth_run,padauk_rel,$(BUILD)/padauk_rel/synth,constraints/padauk_rel_func.sdc,rtl/padauk_rel.f,BOX=rel_tile)
+$(BUILD)/padauk_rel/synth/synth.v: $(TOP_RTL) rtl/padauk_rel.f tools/synth.tcl constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc constraints/padauk_rel_grade_$(LAYOUT_GRADE).sdc constraints/padauk_rel_common.sdc
+	$(call synth_run,padauk_rel,$(BUILD)/padauk_rel/synth,constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc,rtl/padauk_rel.f,BOX=rel_tile)
 
 synth: $(BUILD)/rel_tile/synth/synth.v $(BUILD)/padauk_rel/synth/synth.v
 
@@ -90,7 +92,7 @@ $(BUILD)/padauk_rel/views/padauk_rel.lef: $(BUILD)/padauk_rel/5_eco.odb flow/top
 # without its physical cells, and stand-alone constraints by mode and corner
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
-MODES   := func shift
+MODES   := func shift 1600_func 1600_shift
 
 # handoff_level LEVEL STAGE [TILE VIEWS]
 define handoff_level
@@ -228,7 +230,7 @@ flat: $(BUILD)/padauk_rel/5_eco.odb
 	grep -h '^flat .*worst setup' $(BUILD)/padauk_rel/logs/flat_slow.log $(BUILD)/padauk_rel/logs/flat_fast.log | tee $(BUILD)/padauk_rel/flat/summary.txt
 	if awk -v need=1000 '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < need) bad = 1 } END { exit !bad }' $(BUILD)/padauk_rel/flat/summary.txt; then \
 	  echo "planted: asked for 1 ns of slack, the flat check fails"; else echo "the flat check passed 1 ns of slack"; exit 1; fi
-	test $$(grep -c '^flat .*worst setup' $(BUILD)/padauk_rel/flat/summary.txt) -eq 4
+	test $$(grep -c '^flat .*worst setup' $(BUILD)/padauk_rel/flat/summary.txt) -eq 8
 	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(BUILD)/padauk_rel/flat/summary.txt
 
 # floorplan and scan targets, and the check seen failing on planted defects

@@ -1,4 +1,5 @@
-# Shared by both modes of the block. Times are in ps, loads in fF.
+# Shared by both modes of the block at both grades. Times are in ps, loads in
+# fF. The mode file sources its grade's periods and port budgets first.
 
 # Uncertainty and on-chip variation
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -34,39 +35,40 @@ set cfg [at_mean_arrival clk_cfg]
 
 # West: slice requests and sweep beats
 set west_in [get_ports {rel_req_valid* rel_req_data* swp_valid* swp_beat*}]
-set_input_delay {*}$core -max 280 $west_in
+set_input_delay {*}$core -max $west_budget $west_in
 set_input_delay {*}$core -min 0 $west_in
-set_output_delay {*}$core -max 280 [get_ports rel_req_ready*]
+set_output_delay {*}$core -max $west_budget [get_ports rel_req_ready*]
 set_output_delay {*}$core -min 0 [get_ports rel_req_ready*]
 
 # East: downgrade commands and writeback acknowledgements
 set east_out [get_ports {dgc_valid* dgc_cmd* dgc_replay*}]
-set_output_delay {*}$core -max 300 $east_out
+set_output_delay {*}$core -max $east_out_budget $east_out
 set_output_delay {*}$core -min 0 $east_out
 set east_in [get_ports {wbk_ack_valid* wbk_ack_entry*}]
-set_input_delay {*}$core -max 270 $east_in
+set_input_delay {*}$core -max $east_in_budget $east_in
 set_input_delay {*}$core -min 0 $east_in
 
 # North: fabric flush and probes at the die-to-die edge
 set north_in [get_ports {fab_credit prb_in_valid prb_in_data* prb_out_ready}]
-set_input_delay {*}$core -max 360 $north_in
+set_input_delay {*}$core -max $north_budget $north_in
 set_input_delay {*}$core -min 0 $north_in
 set north_out [get_ports {fab_flush_valid fab_flush_data* prb_in_ready prb_out_valid prb_out_data*}]
-set_output_delay {*}$core -max 360 $north_out
+set_output_delay {*}$core -max $north_budget $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 # South: register port on clk_cfg
 set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
-set_input_delay {*}$cfg -max 600 $axi_in
+set_input_delay {*}$cfg -max $south_budget $axi_in
 set_input_delay {*}$cfg -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_output_delay {*}$cfg -max 600 $axi_out
+set_output_delay {*}$cfg -max $south_budget $axi_out
 set_output_delay {*}$cfg -min 0 $axi_out
 
-# Resets are synchronized in the band
-set_input_delay {*}$core -max 280 [get_ports rst_core_n]
+# Resets are synchronized in the band; each has the budget of the side
+# whose clock it is timed on (west for clk_core, south for clk_cfg)
+set_input_delay {*}$core -max $west_budget [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$cfg -max 600 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg -max $south_budget [get_ports rst_cfg_n]
 set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 
 # Test: the mode file sets scan_budget

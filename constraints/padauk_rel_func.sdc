@@ -1,9 +1,10 @@
 # Block, functional mode
-create_clock -name clk_core -period 666.7 [get_ports clk_core]
+source constraints/padauk_rel_grade_1500.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # clk_cfg is clk_core divided by two in the die's clock controller, so both
 # start from one origin and their paths are timed as synchronous
-create_clock -name clk_cfg -period 1333.4 -waveform {0 666.7} [get_ports clk_cfg]
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $core_period] [get_ports clk_cfg]
 
 # scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -1,4 +1,6 @@
-# Block, scan shift mode at 200 MHz
+# Block, scan shift mode at 200 MHz: the functional ports keep the
+# grade's budgets
+source constraints/padauk_rel_grade_1500.sdc
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
 

@@ -1,4 +1,5 @@
-# Shared by both modes of the tile. Times are in ps, loads in fF.
+# Shared by both modes of the tile at both grades. Times are in ps, loads in
+# fF. The mode file sources its grade's period and port budgets first.
 
 # Uncertainty and on-chip variation
 set_clock_uncertainty -setup 20 [get_clocks clk_core]
@@ -26,28 +27,27 @@ set core [at_mean_arrival clk_core]
 set early_in -30
 set late 40
 
-# West: slice requests and sweep beats. The top's 280 ps plus 10 ps for the
-# stub from the top's pin and the clock offset between the levels.
+# West: slice requests and sweep beats
 set west_in [get_ports {rel_req_valid rel_req_data* swp_valid swp_beat*}]
-set_input_delay {*}$core -max [expr {290 + $late}] $west_in
+set_input_delay {*}$core -max [expr {$west_budget + $late}] $west_in
 set_input_delay {*}$core -min $early_in $west_in
-set_output_delay {*}$core -max [expr {290 + $late}] [get_ports rel_req_ready]
+set_output_delay {*}$core -max [expr {$west_budget + $late}] [get_ports rel_req_ready]
 set_output_delay {*}$core -min 0 [get_ports rel_req_ready]
 
-# East: commands out at 300 ps, acknowledgements in at 270 ps, each plus 10 ps
+# East: commands out, acknowledgements in
 set east_out [get_ports {dgc_valid* dgc_cmd* dgc_replay*}]
-set_output_delay {*}$core -max [expr {310 + $late}] $east_out
+set_output_delay {*}$core -max [expr {$east_out_budget + $late}] $east_out
 set_output_delay {*}$core -min 0 $east_out
 set east_in [get_ports {wbk_ack_valid* wbk_ack_entry*}]
-set_input_delay {*}$core -max [expr {280 + $late}] $east_in
+set_input_delay {*}$core -max [expr {$east_in_budget + $late}] $east_in
 set_input_delay {*}$core -min $early_in $east_in
 
 # Band: registered at both ends, with up to four tiles of wire in the top
 set band_in [get_ports {rst_sync_n tok_credit rel_hold}]
-set_input_delay {*}$core -max 400 $band_in
+set_input_delay {*}$core -max $band_budget $band_in
 set_input_delay {*}$core -min $early_in $band_in
 set band_out [get_ports {tok_valid tok_data* stat_live* stat_idle stat_err*}]
-set_output_delay {*}$core -max 400 $band_out
+set_output_delay {*}$core -max $band_budget $band_out
 set_output_delay {*}$core -min 0 $band_out
 
 # Test: the mode file sets scan_budget

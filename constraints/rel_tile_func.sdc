@@ -1,5 +1,6 @@
 # Tile, functional mode
-create_clock -name clk_core -period 666.7 [get_ports clk_core]
+source constraints/rel_tile_grade_1500.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

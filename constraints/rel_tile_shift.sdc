@@ -1,4 +1,6 @@
-# Tile, scan shift mode at 200 MHz
+# Tile, scan shift mode at 200 MHz: the functional ports keep the
+# grade's budgets
+source constraints/rel_tile_grade_1500.sdc
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 
 # the chains shift

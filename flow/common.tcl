@@ -29,6 +29,14 @@ proc tile_offset {tile_w} {
   return [expr {$grid * round(([block_width $tile_w] - $tile_w) / 2.0 / $grid)}]
 }
 
+# The layout closes at the grade that make names (LAYOUT_GRADE), the
+# 1.6 GHz one; the 1.5 GHz grade signs off on the same layout.
+proc layout_sdc {design} {
+  set grade [expr {[info exists ::env(LAYOUT_GRADE)] ? $::env(LAYOUT_GRADE) : 1600}]
+  if {$grade == 1500} { return constraints/${design}_func.sdc }
+  return constraints/${design}_${grade}_func.sdc
+}
+
 proc read_kit {{corner SS}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -106,6 +114,7 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 5 > $dir/$name.hold.rpt
   report_wns > $dir/$name.summary.rpt
   report_tns >> $dir/$name.summary.rpt
+  report_worst_slack -max >> $dir/$name.summary.rpt
   report_worst_slack -min >> $dir/$name.summary.rpt
   report_design_area >> $dir/$name.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.electrical.rpt

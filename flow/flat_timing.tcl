@@ -41,7 +41,8 @@ proc own_reference {} {
   return [get_pins [lindex $best 0]]
 }
 
-foreach mode {func shift} {
+# both modes of both grades (the 1.6 GHz grade's files carry its prefix)
+foreach mode {func shift 1600_func 1600_shift} {
   unset -nocomplain ::flat_core_reference
   read_sdc constraints/padauk_rel_$mode.sdc
   if {$stage ne "2_place"} {

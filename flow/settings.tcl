@@ -71,8 +71,8 @@ set top_north_gap 12.96
 
 # Clock tree and repair
 set tile_clock_skew 20
-set tile_setup_margin 5
+set tile_setup_margin 15
 set tile_hold_margin 10
 set top_clock_skew 30
-set top_setup_margin 10
+set top_setup_margin 15
 set top_hold_margin 5

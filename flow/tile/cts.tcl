@@ -6,7 +6,7 @@ source flow/common.tcl
 set design rel_tile
 read_kit_corners
 read_db $build/rel_tile/2_place.odb
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 set_wires
 set_repair_cells
 
@@ -16,7 +16,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 # the budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 estimate_parasitics -placement
 
 # hold margin for the flat timing at the top, where hold inside a tile came

@@ -6,7 +6,7 @@ set design rel_tile
 read_kit
 read_verilog $build/rel_tile/synth/synth.v
 link_design rel_tile
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 set_wires
 
 # scan twins first, so that the outline counts them

@@ -6,7 +6,7 @@ source flow/scan.tcl
 set design rel_tile
 read_kit
 read_db $build/rel_tile/1_floorplan.odb
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 set_wires
 set_repair_cells
 

@@ -7,7 +7,7 @@ set design rel_tile
 read_kit_corners
 read_db $build/rel_tile/3_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 set_wires
 set_repair_cells
 

@@ -10,12 +10,12 @@ read_db $build/rel_tile/$::env(VIEW_STAGE).odb
 # no drivers at the pins (the constraints leave them out with timing_view
 # set): a driver, the clock's above all, would count into every arc
 set ::timing_view 1
-read_sdc constraints/rel_tile_func.sdc
+read_sdc [layout_sdc rel_tile]
 set_wires
 set_input_transition 0 [get_ports clk_core]
 if {$::env(VIEW_STAGE) eq "4_route"} {
   set ::clock_tree_built 1
-  read_sdc constraints/rel_tile_func.sdc
+  read_sdc [layout_sdc rel_tile]
   set_input_transition 0 [get_ports clk_core]
   read_spef $build/rel_tile/4_route.spef
 } else {

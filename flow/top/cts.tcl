@@ -13,7 +13,7 @@ read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
 read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/2_place.odb
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
 
@@ -170,7 +170,7 @@ puts "clk_cfg: $delays delay buffers, mean arrival [format %.1f [mean_arrival cl
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 estimate_parasitics -placement
 
 # setup only: hold is repaired once, on the global routes, where the

@@ -11,7 +11,7 @@ read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
 read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/4_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
 set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer

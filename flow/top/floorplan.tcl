@@ -9,7 +9,7 @@ read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty $build/rel_tile/views/rel_tile_slow.lib
 read_verilog $build/padauk_rel/synth/synth.v
 link_design padauk_rel
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 set_wires
 
 swap_scan_flops scan_en {u_core_sync.* u_cfg_sync.*}

@@ -8,7 +8,7 @@ read_kit
 read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty $build/rel_tile/views/rel_tile_slow.lib
 read_db $build/padauk_rel/1_floorplan.odb
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
 

@@ -13,7 +13,7 @@ read_liberty $build/rel_tile/views/rel_tile_$corner.lib
 read_db $build/padauk_rel/5_eco.odb
 set ::timing_view 1
 set ::clock_tree_built 1
-read_sdc constraints/padauk_rel_func.sdc
+read_sdc [layout_sdc padauk_rel]
 set_wires
 set_input_transition 0 [get_ports {clk_core clk_cfg}]
 read_spef $build/padauk_rel/5_eco.spef
