@@ -292,23 +292,32 @@ ci:
 print-tools:
 	@echo $(TOOLS)
 
-# the whole sign-off of each level from this checkout; the block's fails
-# until it routes (signoff/pending)
-# The whole sign-off of both levels from this checkout, then the project's
-# own checks; only SIGNOFF PASS at both levels and every check passing
-# passes. Each level's verdict is kept in its log.
+# The whole sign-off of all four configurations (both levels at both
+# grades) on one layout, then the project's own checks. The tile's two runs
+# go beside the block's flow, the block's two beside the own checks that do
+# not read them. Only SIGNOFF PASS in all four and every check passing
+# passes; each run's verdict is kept in its log.
+SIGNOFF_CONFIGS := rel_tile rel_tile_1600 padauk_rel padauk_rel_1600
 signoff: tile-route views
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/rel_tile.toml --out $(BUILD)/signoff/rel_tile.full | tee $(BUILD)/signoff/rel_tile.log
-	$(MAKE) top-route
-	signoff run signoff/padauk_rel.toml --out $(BUILD)/signoff/padauk_rel.full | tee $(BUILD)/signoff/padauk_rel.log
-	status=0; \
-	for target in ir-sum flat equiv check-floorplan reset-check scan-check vt-check bump-check liberty-check; do \
-	  $(MAKE) $$target > $(BUILD)/signoff/$$target.log 2>&1 && echo "pass  $$target" || { echo "FAIL  $$target (see $(BUILD)/signoff/$$target.log)"; status=1; }; \
+	for config in rel_tile rel_tile_1600; do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1 & \
 	done; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff/rel_tile.log $(BUILD)/signoff/padauk_rel.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/rel_tile.log || status=1; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/padauk_rel.log || status=1; \
+	$(MAKE) top-route; status=$$?; wait; exit $$status
+	for config in padauk_rel padauk_rel_1600; do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1 & \
+	done; \
+	status=0; \
+	for target in flat equiv check-floorplan reset-check scan-check vt-check bump-check liberty-check; do \
+	  $(MAKE) THREADS=4 $$target > $(BUILD)/signoff/$$target.log 2>&1 && echo "pass  $$target" || { echo "FAIL  $$target (see $(BUILD)/signoff/$$target.log)"; status=1; }; \
+	done; \
+	wait; \
+	$(MAKE) ir-sum > $(BUILD)/signoff/ir-sum.log 2>&1 && echo "pass  ir-sum" || { echo "FAIL  ir-sum (see $(BUILD)/signoff/ir-sum.log)"; status=1; }; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
+	  grep -h '^SIGNOFF' $(BUILD)/signoff/$$config.log || echo "SIGNOFF: no verdict from $$config"; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || status=1; \
+	done; \
 	exit $$status
 
 # protocol models, outside CI
@@ -372,16 +381,22 @@ bump-check: $(BUILD)/padauk_rel/final.gds
 	  echo "the bump check passed a misplaced feed point"; exit 1; fi
 	echo "planted defect: $$(grep -m1 MISS $(BUILD)/padauk_rel/bump_fault.log)"
 
-# both levels' worst IR drops added per rail at 1.25 times virus power, and
-# once on a copy of the block's report with its VSS drop raised to 2.9%,
+# both levels' worst IR drops added per rail at 1.25 times virus power, at
+# each grade (the grade's own sign-off runs), and once on a copy of the block's report with its VSS drop raised to 2.9%,
 # which must fail
 IR_TILE  ?= $(BUILD)/signoff/rel_tile.full
 IR_BLOCK ?= $(BUILD)/signoff/padauk_rel.full
+IR_TILE_1500  ?= $(IR_TILE)
+IR_BLOCK_1500 ?= $(IR_BLOCK)
+IR_TILE_1600  ?= $(BUILD)/signoff/rel_tile_1600.full
+IR_BLOCK_1600 ?= $(BUILD)/signoff/padauk_rel_1600.full
+IR_GRADES ?= 1500 1600
 ir-sum:
-	python3 scripts/ir_sum.py $(IR_TILE) $(IR_BLOCK)
+	$(if $(filter 1500,$(IR_GRADES)),@echo "1.5 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE) $(IR_BLOCK))
+	$(if $(filter 1600,$(IR_GRADES)),@echo "1.6 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE_1600) $(IR_BLOCK_1600) --config signoff/padauk_rel_1600.toml)
 	mkdir -p $(BUILD)/ir/planted
-	sed -E '/"name": "drop\/VSS"/,/"text"/ s/"text": "[0-9.]+ %/"text": "2.9 %/' $(IR_BLOCK)/report.json > $(BUILD)/ir/planted/report.json
-	python3 scripts/ir_sum.py $(IR_TILE) $(BUILD)/ir/planted > $(BUILD)/ir/planted.log; \
+	sed -E '/"name": "drop\/VSS"/,/"text"/ s/"text": "[0-9.]+ %/"text": "2.9 %/' $(IR_BLOCK_$(lastword $(IR_GRADES)))/report.json > $(BUILD)/ir/planted/report.json
+	python3 scripts/ir_sum.py $(IR_TILE_$(lastword $(IR_GRADES))) $(BUILD)/ir/planted > $(BUILD)/ir/planted.log; \
 	  status=$$?; echo "planted defect: $$(grep -m1 '^MISS VSS' $(BUILD)/ir/planted.log)"; \
 	  [ $$status -eq 1 ] && grep -q '^MISS VSS' $(BUILD)/ir/planted.log || { echo "the IR sum did not fail on a block VSS drop of 2.9%"; exit 1; }
 

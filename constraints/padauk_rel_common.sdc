@@ -57,8 +57,12 @@ set_output_delay {*}$core -max $north_budget $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 # South: register port on clk_cfg
+# The layout's stages close these inputs this much inside their budget
+# (flow_port_margin): their timer read the read-data paths 10 ps better
+# than the sign-off does.
+set port_margin [expr {[info exists ::flow_port_margin] ? $::flow_port_margin : 0}]
 set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
-set_input_delay {*}$cfg -max $south_budget $axi_in
+set_input_delay {*}$cfg -max [expr {$south_budget + $port_margin}] $axi_in
 set_input_delay {*}$cfg -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$cfg -max $south_budget $axi_out

@@ -76,3 +76,11 @@ set tile_hold_margin 10
 set top_clock_skew 30
 set top_setup_margin 15
 set top_hold_margin 5
+# the south inputs close this far inside their budget, for the gap between
+# the flow's timer and the sign-off's (the north inputs, held so, lost the
+# delay cells that their hold at FF needs)
+set top_port_margin 10
+# pins whose setup slack is ample (60 ps) get a delay cell up to this hold
+# slack after repair: the scan inputs of the probe and token stores read
+# 3.5 ps at FF by sign-off, 1.3 ps better than here
+set top_hold_pad 10

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Continuous integration of both levels: the whole flow from the RTL to both
-# GDS files, the whole sign-off of the tile and then of the block, and the
-# project's own checks, each also seen failing on a planted defect.
+# GDS files, the whole sign-off of the tile and then of the block at the
+# 1.6 GHz grade, the lock, function and early checks of the 1.5 GHz grade on
+# the same build, and the project's own checks, each also seen failing on a
+# planted defect. make signoff runs all four whole sign-offs.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -49,6 +51,18 @@ signoff_step() {
   verdict "$name" $status "$logs/$name.log"
 }
 
+# a partial sign-off run (--only, --early) passes with SIGNOFF PARTIAL and no
+# failed check
+partial_step() {
+  name=$1
+  shift
+  signoff run "$@" > "$logs/$name.log" 2>&1
+  status=$?
+  if ! grep -qE '^SIGNOFF (PASS|PARTIAL)' "$logs/$name.log" || grep -qE '^(FAIL|ERROR) ' "$logs/$name.log"; then status=1; fi
+  grep -E '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF' "$logs/$name.log" | sed "s/^/    $name: /"
+  verdict "$name" $status "$logs/$name.log"
+}
+
 # tools that the steps need; the build's own come from its make include
 build_tools=$(make -s --no-print-directory print-tools 2> /dev/null)
 if [ -z "$build_tools" ]; then
@@ -72,9 +86,12 @@ stage_ok "$log" 4_route || status=1
 grep -h -A3 'stage 4_route' "$log" 2>/dev/null | sed 's/^/    /'
 verdict "tile routed clean, timing met" $status "$log"
 
-# the tile's whole sign-off beside the block's flow
-signoff_step tile_signoff signoff/rel_tile.toml --out "$BUILD/signoff/rel_tile.full" > "$logs/tile_signoff.out" 2>&1 &
+# the tile's whole sign-off at 1.6 GHz beside the block's flow, and the
+# 1.5 GHz configuration's lock, function and placed-layout checks
+signoff_step tile_signoff signoff/rel_tile_1600.toml --out "$BUILD/signoff/rel_tile_1600.full" > "$logs/tile_signoff.out" 2>&1 &
 tile_signoff=$!
+partial_step tile_1500_function signoff/rel_tile.toml --only lock,design,bench --out "$BUILD/signoff/rel_tile.function"
+partial_step tile_1500_early signoff/rel_tile.toml --early "$BUILD/rel_tile/2_place.def" --out "$BUILD/signoff/rel_tile.early"
 
 make top-route BUILD="$BUILD" THREADS="$THREADS" > "$logs/flow_block.log" 2>&1
 verdict "block flow" $? "$logs/flow_block.log"
@@ -89,9 +106,12 @@ wait $tile_signoff
 cat "$logs/tile_signoff.out"
 grep -q "^pass  tile_signoff" "$logs/tile_signoff.out" 2>/dev/null || true
 
-# the block's whole sign-off, which reads the tile's run
-signoff_step block_signoff signoff/padauk_rel.toml --out "$BUILD/signoff/padauk_rel.full" > "$logs/block_signoff.out" 2>&1 &
+# the block's whole sign-off at 1.6 GHz, which reads the tile's run at the
+# same grade, and the 1.5 GHz configuration's partial runs
+signoff_step block_signoff signoff/padauk_rel_1600.toml --out "$BUILD/signoff/padauk_rel_1600.full" > "$logs/block_signoff.out" 2>&1 &
 block_signoff=$!
+partial_step block_1500_function signoff/padauk_rel.toml --only lock,design,bench --out "$BUILD/signoff/padauk_rel.function"
+partial_step block_1500_early signoff/padauk_rel.toml --early "$BUILD/padauk_rel/2_place.def" --out "$BUILD/signoff/padauk_rel.early"
 
 # the project's own checks, each seen failing on a planted defect
 for target in check-floorplan reset-check scan-check vt-check bump-check; do
@@ -118,8 +138,8 @@ grep -E '^(liberty check|planted)' "$logs/liberty_check.log" | sed 's/^/    /'
 wait $block_signoff
 cat "$logs/block_signoff.out"
 
-# both levels' drops added per rail at 1.25 times virus power
-make ir-sum BUILD="$BUILD" > "$logs/ir_sum.log" 2>&1
+# both levels' drops added per rail at 1.25 times virus power (1.6 GHz)
+make ir-sum BUILD="$BUILD" IR_GRADES=1600 > "$logs/ir_sum.log" 2>&1
 verdict "IR sum of both levels" $? "$logs/ir_sum.log"
 grep -E '^(VDD|VSS|MISS|planted)' "$logs/ir_sum.log" | sed 's/^/    /'
 

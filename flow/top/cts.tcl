@@ -13,6 +13,7 @@ read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
 read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/2_place.odb
+set ::flow_port_margin $top_port_margin
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells

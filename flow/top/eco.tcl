@@ -11,6 +11,7 @@ read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
 read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/4_route.odb
 set ::clock_tree_built 1
+set ::flow_port_margin $top_port_margin
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
@@ -24,26 +25,91 @@ if {[llength [info procs repair_routed]] == 0} {
 repair_routed $top_setup_margin $top_hold_margin "-ext_model_file $platform/rcx_patterns.rules" \
   "-bottom_routing_layer M2 -top_routing_layer $top_max_layer"
 # Hold misses that repair leaves: it put buffers before the same few scan
-# inputs round after round (u_groups slot to slot, -9.9 ps at FF), and they
-# stayed. Each such pin gets a delay cell of its own, where setup allows.
+# inputs round after round (u_groups slot to slot, -9.9 ps at FF). Each such
+# path gets a delay cell, sized to the miss (about 11, 18, 26 and 35 ps at
+# FF) where setup has about 2.3 times that at SS, in up to three passes.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/padauk_rel/5_eco_hold.spef
 read_spef $build/padauk_rel/5_eco_hold.spef
+set delay_cells {HB1xp67_ASAP7_75t_L 11 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 26 HB4xp67_ASAP7_75t_L 35}
+# The cell goes on the path's latest input pin whose setup slack allows it,
+# so that a store's data input is padded on its own branch and not at the
+# flop's D pin, which its enable's later paths share.
+proc hold_pin_for {path delay} {
+  global top_setup_margin
+  set points [lreverse [get_property $path points]]
+  foreach point $points {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+    set name [get_full_name $pin]
+    set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    set net [[$db_inst findITerm [file tail $name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[get_property $pin slack_max] >= 2.3 * $delay + $top_setup_margin} { return $name }
+  }
+  return ""
+}
 set padded 0
-foreach path [find_timing_paths -path_delay min -slack_max $top_hold_margin -group_path_count 500 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin slack_max] < 60} continue
-  set name [get_full_name $pin]
-  set inst [[ord::get_db_block] findInst [file dirname $name]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm [file tail $name]]
-  lassign [$inst getLocation] x y
-  set cell [expr {[get_property $path slack] < -6.0 ? "HB2xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
-  insert_buffer -net [[$iterm getNet] getName] -load_pins [list $name] -buffer_cell $cell \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_pin -net_name hold_pin_net
-  incr padded
+for {set pass 0} {$pass < 3} {incr pass} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $top_hold_pad -group_path_count 500 -endpoint_path_count 1] {
+    # the smallest cell that covers the miss, or the largest that setup allows
+    set need [expr {$top_hold_pad - [get_property $path slack]}]
+    set choices {}
+    foreach {cell delay} $delay_cells {
+      set choices [linsert $choices 0 $cell $delay]
+      if {$delay >= $need} break
+    }
+    set name ""
+    foreach {cell delay} $choices {
+      set name [hold_pin_for $path $delay]
+      if {$name ne ""} break
+    }
+    if {$name eq ""} continue
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    set iterm [$inst findITerm [file tail $name]]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [list $name] -buffer_cell $cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_pin -net_name hold_pin_net
+    incr count
+  }
+  incr padded $count
+  if {$count == 0} break
 }
 puts "hold misses left by repair: $padded pins given a delay cell"
+
+# Hold repair pads a path for its fast corner in coarse steps, and an HB4
+# on a north input then cost 78 ps at SS (-0.9 ps by sign-off) where hold
+# at FF had 21 ps to spare. Delay cells on paths near the setup margin step
+# down in size while the fast corner keeps the hold margin at their output.
+set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+set trimmed 0
+set seen {}
+foreach path [find_timing_paths -path_delay max -slack_max [expr {$top_setup_margin + $top_port_margin}] -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+    set name [get_full_name $inst]
+    if {$name in $seen} continue
+    lappend seen $name
+    if {[catch {get_name [get_property $inst liberty_cell]} cell]} continue
+    if {![regexp {^(HB[234]xp67)_ASAP7_75t_(L|SL)$} $cell - size vt]} continue
+    while {[dict exists $smaller $size]} {
+      set next [dict get $smaller $size]
+      replace_cell $inst ${next}_ASAP7_75t_$vt
+      if {[get_property $pin slack_min] < $top_hold_margin} {
+        replace_cell $inst ${size}_ASAP7_75t_$vt
+        break
+      }
+      set size $next
+      incr trimmed
+    }
+  }
+}
+puts "delay cells on late paths: $trimmed steps down in size"
 
 # any port left without a buffer gets one
 set restored 0

@@ -8,6 +8,7 @@ read_kit
 read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty $build/rel_tile/views/rel_tile_slow.lib
 read_db $build/padauk_rel/1_floorplan.odb
+set ::flow_port_margin $top_port_margin
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
