@@ -159,13 +159,16 @@ handoff: $(HANDOFF)/MANIFEST.txt
 FORCE:
 
 # Each level's Liberty against its routed netlist and SPEF, port by port at
-# every corner, with the ports bare as the views were written and driven as
-# the specification drives them; fails where an arc differs by more than
+# every corner (and at SS under the 1.6 GHz grade's constraints), with the
+# ports bare as the views were written and driven as the specification
+# drives them, and the ports' slacks at both grades as signed off; fails where an arc differs by more than
 # 3 ps, and once on a copy of the tile's slow view with one arc moved by 5 ps
 LIBERTY_CHECK := $(BUILD)/liberty_check
 liberty_run = DESIGN=$(1) CORNER=$(2) DRIVE=$(3) VIEW=$(4) HANDOFF=$(HANDOFF) CONTEXT=$(LIBERTY_CHECK)/$(1)_context.v \
   OUT=$(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).tsv $(5) $(PNR_CMD) flow/liberty_check.tcl > $(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
   || (tail -10 $(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).log; exit 1)
+# the same under the 1.6 GHz grade's constraints, the files named with 1600
+liberty_run_1600 = $(call liberty_run,$(1),$(2),$(3)_1600,$(4),MODE=1600_func DRIVE=$(3) $(5))
 
 liberty-check: $(HANDOFF)/MANIFEST.txt flow/liberty_check.tcl scripts/liberty_check.py
 	mkdir -p $(LIBERTY_CHECK)
@@ -176,6 +179,11 @@ liberty-check: $(HANDOFF)/MANIFEST.txt flow/liberty_check.tcl scripts/liberty_ch
 	    $(call liberty_run,$${level},$${corner},$${drive},liberty) || exit 1; \
 	  done; \
 	  $(call liberty_run,$${level},$${corner},signoff,layout,COPY=netlist) || exit 1; \
+	  $(call liberty_run_1600,$${level},$${corner},signoff,layout,COPY=netlist) || exit 1; \
+	  done; \
+	  for drive in bare driven; do \
+	    $(call liberty_run_1600,$${level},slow,$${drive},layout) || exit 1; \
+	    $(call liberty_run_1600,$${level},slow,$${drive},liberty) || exit 1; \
 	  done; \
 	done
 	python3 scripts/liberty_check.py plant $(HANDOFF)/rel_tile/rel_tile_slow.lib rel_req_valid 5 > $(LIBERTY_CHECK)/rel_tile_slow_planted.lib
@@ -187,10 +195,14 @@ liberty-check: $(HANDOFF)/MANIFEST.txt flow/liberty_check.tcl scripts/liberty_ch
 	echo "planted: $$(grep -m1 '^MISS' $(LIBERTY_CHECK)/planted.txt)"
 	python3 scripts/liberty_check.py compare $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),$(foreach drive,bare driven,\
 	  $(level) $(corner) $(drive) $(LIBERTY_CHECK)/$(level)_$(corner)_$(drive)_layout.tsv $(LIBERTY_CHECK)/$(level)_$(corner)_$(drive)_liberty.tsv))) \
+	  $(foreach level,rel_tile padauk_rel,$(foreach drive,bare driven,\
+	  $(level) slow_1600 $(drive) $(LIBERTY_CHECK)/$(level)_slow_$(drive)_1600_layout.tsv $(LIBERTY_CHECK)/$(level)_slow_$(drive)_1600_liberty.tsv)) \
 	  > $(LIBERTY_CHECK)/summary.txt; status=$$?; cat $(LIBERTY_CHECK)/summary.txt; \
 	python3 scripts/liberty_check.py slacks $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),\
 	  $(level) $(corner) $(LIBERTY_CHECK)/$(level)_$(corner)_signoff_layout.tsv)) > $(LIBERTY_CHECK)/slacks.txt || exit 1; \
-	cat $(LIBERTY_CHECK)/slacks.txt; exit $$status
+	python3 scripts/liberty_check.py slacks $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),\
+	  $(level) $(corner)_1600 $(LIBERTY_CHECK)/$(level)_$(corner)_signoff_1600_layout.tsv)) > $(LIBERTY_CHECK)/slacks_1600.txt || exit 1; \
+	echo "1.5 GHz grade"; cat $(LIBERTY_CHECK)/slacks.txt; echo "1.6 GHz grade"; cat $(LIBERTY_CHECK)/slacks_1600.txt; exit $$status
 
 # Power of both levels at TT from the benches' traffic and virus runs on
 # the hand-off netlists. The block's own cells are timed with the tiles as

@@ -1,5 +1,5 @@
-# Port slacks of one level at one corner under the functional mode's hand-off
-# constraints: from the routed netlist with its SPEF (VIEW = layout), or from
+# Port slacks of one level at one corner under a functional mode's hand-off
+# constraints (MODE, func by default, or 1600_func): from the routed netlist with its SPEF (VIEW = layout), or from
 # the level's Liberty cell alone (VIEW = liberty). DRIVE = bare drops the
 # ports' driving cells, as the views were written; DRIVE = driven keeps them.
 # COPY = netlist reads the netlist's copy of the constraints, as signed off.
@@ -15,7 +15,8 @@ read_kit [dict get {slow SS typical TT fast FF} $corner]
 # the constraints, less the design's name, which the one-cell netlist does
 # not share
 set copy [expr {[info exists ::env(COPY)] ? "_$::env(COPY)" : ""}]
-set in [open $handoff/$design/${design}_func_$corner$copy.sdc]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set in [open $handoff/$design/${design}_${mode}_$corner$copy.sdc]
 set text [regsub -all -line {^current_design .*$} [read $in] ""]
 close $in
 if {$::env(DRIVE) eq "bare"} {

@@ -17,6 +17,15 @@ set_repair_cells
 # straight to their tile pins, stand in the column at the die's edge, each
 # at its pin's height, and keep their place
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# held from here on: the timing-driven placement below took out the
+# buffers of 27 ports (prb_in_data[22] came to drive its inverter
+# straight, 49 ps of port wire, -38.6 ps at SS), and repair gives no port
+# its buffer back
+# (the scan ports stay free for the stitching)
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[regexp {^(clk_|scan_)} [$term getName]]} continue
+  [$term getNet] setDoNotTouch 1
+}
 # the north ports' buffers join the north region: left out, they were
 # placed at the end of the north band, 50 um from their pins
 set north_group [[ord::get_db_block] findGroup north]
@@ -146,7 +155,10 @@ foreach term [[ord::get_db_block] getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [string match clk_* [$term getName]]} continue
   set loads [$net getITerms]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 0
+    continue
+  }
   $net setDoNotTouch 1
   incr held
 }
