@@ -49,9 +49,13 @@ set_input_delay {*}$core -max $east_in_budget $east_in
 set_input_delay {*}$core -min 0 $east_in
 
 # North: fabric flush and probes at the die-to-die edge
+# The layout's stages read the north band's clock a few ps earlier against
+# the budgets' reference than the sign-off does, and time these inputs that
+# much earlier at both edges (flow_north_shift).
+set north_shift [expr {[info exists ::flow_north_shift] ? $::flow_north_shift : 0}]
 set north_in [get_ports {fab_credit prb_in_valid prb_in_data* prb_out_ready}]
-set_input_delay {*}$core -max $north_budget $north_in
-set_input_delay {*}$core -min 0 $north_in
+set_input_delay {*}$core -max [expr {$north_budget - $north_shift}] $north_in
+set_input_delay {*}$core -min [expr {-$north_shift}] $north_in
 set north_out [get_ports {fab_flush_valid fab_flush_data* prb_in_ready prb_out_valid prb_out_data*}]
 set_output_delay {*}$core -max $north_budget $north_out
 set_output_delay {*}$core -min 0 $north_out

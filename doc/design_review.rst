@@ -411,3 +411,62 @@ Later findings
      - The table was wrong; it gives the measured cycles, which follow from
        the north interface's and the tile's own reset registers.
      - ``padauk_rel_sys_tb`` ``core_reset`` (exact cycles).
+
+Review of the 1.6 GHz grade plan
+--------------------------------
+
+The plan for the 1.6 GHz grade was read once more before any change, for
+faults in the grade's budgets, corners, the pairing of the sign-off runs
+and CI time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The north budget was scaled with the period (338 ps), though the
+       north ports face wire and the die-to-die edge, whose delay does not
+       shrink with the clock: an outside path of 338 to 360 ps would pass
+       both sign-offs and fail on the die.
+     - high
+     - The north budget stays at 360 ps at 1.6 GHz, which leaves the block
+       265 ps of a north path instead of 307 ps.
+     - The grade's block sign-off (``padauk_rel_1600``) with the 360 ps
+       budget; the release 1.0 layout read at 625 ps (``read-1600``) put
+       ``prb_in_valid`` to ``u_north.prb_in_ready`` at -27.5 ps, the worst
+       path of the block.
+   * - G2
+     - The setup loss was counted for ``clk_core`` ports only; the south
+       inputs, the tile's east outputs and every register-to-register path
+       lose time too.
+     - high
+     - The plan counts the loss by path class, and names the tile's east
+       outputs and compare-to-select paths in the closure list.
+     - ``read-1600`` sorts every failing endpoint of both levels by class
+       (``scripts/slack_classes.py``): north in -27.5 ps, south in
+       -17.7 ps, the tile's register-to-register paths -12.4 ps, the east
+       outputs met (+34.2 ps at the block, +73.3 ps in the tile).
+   * - G3
+     - Four configurations on one GDS do not pair by themselves: the power
+       check simulates at the design description's period, the block could
+       take the 1.5 GHz tile run's power and verdict, and the flat timing
+       and IR sum read only the 1.5 GHz files.
+     - medium
+     - A design description per grade, each block configuration naming its
+       own grade's tile run (``[[macro]] report``), and the flat timing, IR
+       sum and Liberty check at both grades.
+     - The whole sign-off of each grade reports that grade's period and
+       tile power; ``make flat``, ``make ir-sum`` and
+       ``make liberty-check`` run both grades.
+   * - G4
+     - CI would run about 45 minutes with four whole sign-offs.
+     - medium
+     - CI runs the flow once, the whole sign-off of the 1.6 GHz
+       configurations and the lock, function and early checks of the
+       1.5 GHz ones; ``make signoff`` runs all four whole sign-offs.
+     - CI's time in the release 1.1 record.

@@ -7,7 +7,8 @@ tile (``rel_tile``), which holds the slice's release requests, compares every
 line of the slice's tag sweep against them and sends downgrade commands back
 to the slice. The shared top (``padauk_rel``) combines the tiles' completion
 tokens into one fabric flush per release and orders cross-die probes against
-the flushes in flight. The block is built in ASAP7 at 1.5 GHz.
+the flushes in flight. The block is built in ASAP7 and signed off at two
+speed grades on one layout, 1.5 GHz and 1.6 GHz.
 
 The ports, records and registers are given in full in the interface
 specification (``doc/interface.rst``); this document explains how the block
@@ -52,8 +53,10 @@ holds 36,442 cells and the top 36,335 of its own, 327,871 in the block
 Clocks and modes
 ----------------
 
-``clk_core`` runs at 1.5 GHz (0.6667 ns). ``clk_cfg`` runs at 750 MHz and is
-made from ``clk_core`` by the die's clock controller, which divides it by two.
+``clk_core`` runs at 1.5 GHz (0.6667 ns), or at 1.6 GHz (0.625 ns) in the
+second speed grade (see Speed grades below). ``clk_cfg`` runs at half that
+rate and is made from ``clk_core`` by the die's clock controller, which
+divides it by two.
 It enters on its own pin and rises with every other rising edge of
 ``clk_core``, so the register port is clocked by its own clock at the boundary.
 Both clocks are defined from one origin and every path between them is timed
@@ -1078,6 +1081,108 @@ the scan ports keep all but 10 ps of the period there.
 
 Uncertainty is 20 ps for setup and 8 ps for hold, plus 5% derates early and
 late on cells and nets.
+
+Speed grades
+------------
+
+The block is signed off at two speed grades on one layout. ``clk_core`` runs
+at a quarter of the HBM pin rate of the stacks that the die is paired with:
+1.5 GHz (666.7 ps) beside 6.0 Gb/s stacks and 1.6 GHz (625 ps) beside
+6.4 Gb/s stacks. ``clk_cfg`` is ``clk_core`` divided by two at both grades
+(1333.4 ps and 1250 ps). Function, ports, the seven-cycle beat-to-command
+latency, scan shift at 200 MHz, uncertainty, derates, corners, the SLVT
+share, the IR shares, the routing layers, the cell ceilings and both
+outlines are the same at both grades; only the periods and the functional
+port budgets differ.
+
+.. list-table:: Port budgets by grade
+   :header-rows: 1
+
+   * - ports
+     - block, 1.5 GHz
+     - block, 1.6 GHz
+     - tile, 1.5 GHz
+     - tile, 1.6 GHz
+   * - west in, ``rel_req_ready`` out, ``rst_core_n``
+     - 280 ps
+     - 263 ps
+     - 290 ps
+     - 273 ps
+   * - east out (``dgc_*``)
+     - 300 ps
+     - 282 ps
+     - 310 ps
+     - 292 ps
+   * - east in (``wbk_*``)
+     - 270 ps
+     - 254 ps
+     - 280 ps
+     - 264 ps
+   * - north (``fab_*``, ``prb_*``)
+     - 360 ps
+     - 360 ps
+     - none
+     - none
+   * - south (``axi_*``, ``rst_cfg_n``), of ``clk_cfg``
+     - 600 ps
+     - 563 ps
+     - none
+     - none
+   * - band side of the tile
+     - none
+     - none
+     - 400 ps
+     - 375 ps
+
+The west, east and south neighbours run on the same clocks, so their logic
+shrinks with the period and each budget keeps its share of it, rounded up to
+the ps (280 ps x 625 / 666.7 = 262.5 ps, so 263 ps). The north budget is
+wire and the die-to-die edge, whose delay does not scale, so it stays at
+360 ps and the block's own share of a north path falls from 307 ps to
+265 ps. The tile's west and east budgets are the block's plus the same
+10 ps for the stub and the clock offset as at 1.5 GHz, and its band side
+keeps 60% of the period.
+
+The constraints of both grades share one common file per level, arranged by
+clock and interface (``constraints/padauk_rel_common.sdc``,
+``constraints/rel_tile_common.sdc``). A grade file sets the periods and the
+budgets (``padauk_rel_grade_1500.sdc``, ``padauk_rel_grade_1600.sdc`` and the
+tile's), and each mode file sources its grade's before the common file
+(``padauk_rel_func.sdc`` and ``padauk_rel_shift.sdc`` at 1.5 GHz,
+``padauk_rel_1600_func.sdc`` and ``padauk_rel_1600_shift.sdc`` at 1.6 GHz).
+The sign-off has a configuration for each level and grade on the same build
+files: ``rel_tile``, ``padauk_rel``, ``rel_tile_1600`` and
+``padauk_rel_1600``. Each block configuration names its own grade's tile
+run, since both tile runs read the same GDS.
+
+One layout serves both grades. The flow closes it against the 1.6 GHz
+constraints from synthesis on, and every path's cut at 1.6 GHz exceeds its
+budget's relief, so the 1.5 GHz timing follows from it. Against release 1.0
+the layout differs in these ways:
+
+- Both levels are synthesized and repaired at 625 ps, with 15 ps of setup
+  margin in repair (5 ps in the tile and 10 ps in the block before). That
+  alone closed the tile (+11.6 ps at SS by sign-off, on ``tok_credit``'s
+  375 ps band budget; +28.6 ps register to register) and brought the
+  block's north inputs from -27.5 ps to -0.9 ps.
+- Every port's buffer and net are held from the buffer's insertion on, and
+  the north and south inputs' buffers are BUFx4f: the timing-driven
+  placement had taken out the buffers of up to 27 ports, and a buffer put
+  back at the pin then drove the north band's wire (-51 ps).
+- The flow times the south inputs 10 ps inside their budget and the north
+  inputs 4 ps earlier at both edges, since its two-corner timer read these
+  paths that much apart from the sign-off.
+- The ECO stage steps oversized delay cells on late paths down in size
+  (an HB4 on a north input had cost 78 ps at SS where hold at FF had 21 ps
+  to spare), pads what hold repair leaves on the path's own branch rather
+  than at the register's D pin, and ends with a hold step judged by
+  single-corner sessions as the sign-off's, which adds a delay cell, takes
+  another size of the end register or makes SLVT cells LVT.
+
+The north inputs set the grade's limit. Their registers sit on the north
+band's own clock feed, whose cells and wire scale differently with the
+corner from the main tree, and the 5% derates on about 370 ps of insertion
+delay take some 40 ps of the 265 ps that the block has for these paths.
 
 Protocol models
 ---------------

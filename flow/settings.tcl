@@ -80,7 +80,13 @@ set top_hold_margin 5
 # the flow's timer and the sign-off's (the north inputs, held so, lost the
 # delay cells that their hold at FF needs)
 set top_port_margin 10
+# the north inputs are timed this much earlier at both edges: the stages'
+# timer read their setup 3 to 7 ps low and their hold 3 to 4 ps high
+# against the sign-off's on one layout
+set top_north_shift 4
 # pins whose setup slack is ample (60 ps) get a delay cell up to this hold
 # slack after repair: the scan inputs of the probe and token stores read
 # 3.5 ps at FF by sign-off, 1.3 ps better than here
 set top_hold_pad 10
+# hold slack that the ECO stage's last step aims at, by single-corner timing
+set top_hold_target 5

@@ -14,6 +14,7 @@ read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
 read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/2_place.odb
 set ::flow_port_margin $top_port_margin
+set ::flow_north_shift $top_north_shift
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells

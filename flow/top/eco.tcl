@@ -1,6 +1,7 @@
 # Block ECO on the routed database: the last setup and hold misses of the
 # routed block, repaired on extracted wires and routed again in place, then
-# fill and extraction (stage 5_eco). Hold repaired on the global routes
+# fill and extraction (5_eco_repair; hold_paths.tcl and hold_fix.tcl end
+# the stage). Hold repaired on the global routes
 # misjudges the clock by up to 30 ps against extraction, both ways.
 
 source flow/common.tcl
@@ -12,6 +13,7 @@ read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/4_route.odb
 set ::clock_tree_built 1
 set ::flow_port_margin $top_port_margin
+set ::flow_north_shift $top_north_shift
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
@@ -26,17 +28,20 @@ repair_routed $top_setup_margin $top_hold_margin "-ext_model_file $platform/rcx_
   "-bottom_routing_layer M2 -top_routing_layer $top_max_layer"
 # Hold misses that repair leaves: it put buffers before the same few scan
 # inputs round after round (u_groups slot to slot, -9.9 ps at FF). Each such
-# path gets a delay cell, sized to the miss (about 11, 18, 26 and 35 ps at
-# FF) where setup has about 2.3 times that at SS, in up to three passes.
+# path gets a delay cell, sized to the miss, where setup keeps 3 ps after
+# the cell's delay at SS, in up to three passes, and never on a port's net.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/padauk_rel/5_eco_hold.spef
 read_spef $build/padauk_rel/5_eco_hold.spef
-set delay_cells {HB1xp67_ASAP7_75t_L 11 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 26 HB4xp67_ASAP7_75t_L 35}
+# delay cells by their delay at FF and at SS, in ps, about
+set delay_cells {
+  BUFx2_ASAP7_75t_L {7 15} HB1xp67_ASAP7_75t_L {11 24} HB2xp67_ASAP7_75t_L {18 41}
+  HB3xp67_ASAP7_75t_L {26 53} HB4xp67_ASAP7_75t_L {35 78}
+}
 # The cell goes on the path's latest input pin whose setup slack allows it,
 # so that a store's data input is padded on its own branch and not at the
 # flop's D pin, which its enable's later paths share.
 proc hold_pin_for {path delay} {
-  global top_setup_margin
   set points [lreverse [get_property $path points]]
   foreach point $points {
     set pin [get_property $point pin]
@@ -46,8 +51,8 @@ proc hold_pin_for {path delay} {
     set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
     if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
     set net [[$db_inst findITerm [file tail $name]] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    if {[get_property $pin slack_max] >= 2.3 * $delay + $top_setup_margin} { return $name }
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    if {[get_property $pin slack_max] >= $delay + 3.0} { return $name }
   }
   return ""
 }
@@ -55,16 +60,32 @@ set padded 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set count 0
   foreach path [find_timing_paths -path_delay min -slack_max $top_hold_pad -group_path_count 500 -endpoint_path_count 1] {
+    # ends that meet the hold margin get an HB1 at the pin only where setup
+    # has 60 ps to spare (scan inputs, mostly)
+    if {[get_property $path slack] >= $top_hold_margin} {
+      if {$pass > 0} continue
+      set pin [get_property $path endpoint]
+      if {[get_property $pin slack_max] < 60} continue
+      set name [get_full_name $pin]
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set iterm [$inst findITerm [file tail $name]]
+      lassign [$inst getLocation] x y
+      insert_buffer -net [[$iterm getNet] getName] -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_L \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_pin -net_name hold_pin_net
+      incr count
+      continue
+    }
     # the smallest cell that covers the miss, or the largest that setup allows
     set need [expr {$top_hold_pad - [get_property $path slack]}]
     set choices {}
-    foreach {cell delay} $delay_cells {
-      set choices [linsert $choices 0 $cell $delay]
-      if {$delay >= $need} break
+    foreach {cell delays} $delay_cells {
+      set choices [linsert $choices 0 $cell $delays]
+      if {[lindex $delays 0] >= $need} break
     }
     set name ""
-    foreach {cell delay} $choices {
-      set name [hold_pin_for $path $delay]
+    foreach {cell delays} $choices {
+      set name [hold_pin_for $path [lindex $delays 1]]
       if {$name ne ""} break
     }
     if {$name eq ""} continue
@@ -80,11 +101,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "hold misses left by repair: $padded pins given a delay cell"
 
+# Where no delay cell fits beside a late path (the north handshake
+# registers' inputs share their first gates with prb_in_ready), SLVT cells
+# on the path become LVT, a few ps slower at both corners, while setup
+# keeps 1.5 ps there.
+set slowed 0
+foreach path [find_timing_paths -path_delay min -slack_max $top_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  foreach point [lreverse [get_property $path points]] {
+    if {[get_property $end slack_min] >= $top_hold_margin} break
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
+    if {[catch {get_name [get_property $inst liberty_cell]} cell]} continue
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $cell - base]} continue
+    replace_cell $inst ${base}_ASAP7_75t_L
+    if {[get_property $pin slack_max] < 1.5} {
+      replace_cell $inst $cell
+      continue
+    }
+    incr slowed
+  }
+}
+puts "hold misses left by repair: $slowed SLVT cells made LVT"
+
 # Hold repair pads a path for its fast corner in coarse steps, and an HB4
 # on a north input then cost 78 ps at SS (-0.9 ps by sign-off) where hold
 # at FF had 21 ps to spare. Delay cells on paths near the setup margin step
-# down in size while the fast corner keeps the hold margin at their output.
-set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+# down in size, the smallest to a BUFx2, while the fast corner keeps the
+# hold margin at their output.
+set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 HB1xp67 BUFx2}
 set trimmed 0
 set seen {}
 foreach path [find_timing_paths -path_delay max -slack_max [expr {$top_setup_margin + $top_port_margin}] -group_path_count 2000 -endpoint_path_count 1] {
@@ -96,7 +142,7 @@ foreach path [find_timing_paths -path_delay max -slack_max [expr {$top_setup_mar
     if {$name in $seen} continue
     lappend seen $name
     if {[catch {get_name [get_property $inst liberty_cell]} cell]} continue
-    if {![regexp {^(HB[234]xp67)_ASAP7_75t_(L|SL)$} $cell - size vt]} continue
+    if {![regexp {^(HB[1234]xp67)_ASAP7_75t_(L|SL)$} $cell - size vt]} continue
     while {[dict exists $smaller $size]} {
       set next [dict get $smaller $size]
       replace_cell $inst ${next}_ASAP7_75t_$vt
@@ -284,11 +330,5 @@ if {$halved} {
   check_placement
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
-save_stage 5_eco
-write_verilog $build/padauk_rel/5_eco.v
-write_spef $build/padauk_rel/5_eco.spef
-# the stage's report reads its SPEF back, which then serves both corners:
-# timed straight after extraction, the fast corner read hold 7 ps worse
-# than a fresh session does
-read_spef $build/padauk_rel/5_eco.spef
-report_stage 5_eco
+save_stage 5_eco_repair
+write_spef $build/padauk_rel/5_eco_repair.spef

@@ -9,6 +9,7 @@ read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty $build/rel_tile/views/rel_tile_slow.lib
 read_db $build/padauk_rel/1_floorplan.odb
 set ::flow_port_margin $top_port_margin
+set ::flow_north_shift $top_north_shift
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
@@ -21,11 +22,28 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # buffers of 27 ports (prb_in_data[22] came to drive its inverter
 # straight, 49 ps of port wire, -38.6 ps at SS), and repair gives no port
 # its buffer back
-# (the scan ports stay free for the stitching)
+# (the scan ports stay free for the stitching). Two north inputs still lost
+# theirs with the nets held, and a BUFx2 put back at the pin then drove
+# the north band's wire (-51 ps at SS): the north and south inputs' buffers
+# are BUFx4f, and every port buffer is held as well.
+set port_buffers {}
+set strong_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 foreach term [[ord::get_db_block] getBTerms] {
   if {[regexp {^(clk_|scan_)} [$term getName]]} continue
-  [$term getNet] setDoNotTouch 1
+  set net [$term getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[$term getIoType] eq "INPUT" && [regexp {^(fab_|prb_|axi_)} [$term getName]]} {
+      $inst swapMaster $strong_buffer
+    }
+    # the west and east ports' buffers are held once they stand in the
+    # edge columns (below)
+    if {![regexp {^(rel_req_|swp_|dgc_|wbk_)} [$term getName]]} { lappend port_buffers [$inst getName] }
+  }
 }
+set_dont_touch [get_cells $port_buffers]
 # the north ports' buffers join the north region: left out, they were
 # placed at the end of the north band, 50 um from their pins
 set north_group [[ord::get_db_block] findGroup north]
@@ -65,6 +83,7 @@ foreach term [$block getBTerms] {
   foreach iterm [[$term getNet] getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 0
     $inst swapMaster $port_buffer
     $inst setOrient $orient
     $inst setLocation $x [expr {$row * $row_h}]

@@ -10,6 +10,7 @@ read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
 read_db $build/padauk_rel/3_cts.odb
 set ::clock_tree_built 1
 set ::flow_port_margin $top_port_margin
+set ::flow_north_shift $top_north_shift
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells

@@ -1,0 +1,135 @@
+# The ECO stage's last step: each hold path under the target at FF (from
+# hold_paths.tcl) gets a delay cell on its latest pin whose setup at SS can
+# take it, or else another size or flavour of its end register, and SLVT
+# cells on it become LVT for what remains, all judged by single-corner
+# sessions as the sign-off's; then the changed nets are routed again
+# (stage 5_eco)
+
+source flow/common.tcl
+set design padauk_rel
+read_kit_corners
+read_lef $build/rel_tile/views/rel_tile.lef
+read_liberty -corner slow $build/rel_tile/views/rel_tile_slow.lib
+read_liberty -corner fast $build/rel_tile/views/rel_tile_fast.lib
+read_db $build/padauk_rel/5_eco_repair.odb
+set ::clock_tree_built 1
+read_sdc [layout_sdc padauk_rel]
+set_wires
+set_repair_cells
+set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
+
+set setup [dict create]
+set in [open $build/padauk_rel/hold_setup.txt]
+while {[gets $in line] >= 0} { dict set setup {*}$line }
+close $in
+
+# delay cells by their delay at FF and at SS, in ps, about; an SLVT cell
+# made LVT gains about 1.5 ps at FF and costs about 3 ps at SS
+set delay_cells {BUFx2_ASAP7_75t_L {7 15} HB1xp67_ASAP7_75t_L {11 24} HB2xp67_ASAP7_75t_L {18 41}}
+set block [ord::get_db_block]
+proc db_inst {pin} {
+  return [[ord::get_db_block] findInst [file dirname $pin]]
+}
+proc free_pin {pin} {
+  set inst [db_inst $pin]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { return 0 }
+  set net [[$inst findITerm [file tail $pin]] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0 && ![$net isDoNotTouch]}]
+}
+
+remove_fillers
+set padded 0
+set swapped 0
+set slowed 0
+set short 0
+set in [open $build/padauk_rel/hold_paths.txt]
+while {[gets $in line] >= 0} {
+  lassign $line slack pins flop_hold
+  set need [expr {$top_hold_target - $slack}]
+  set latest [lreverse $pins]
+
+  # a delay cell: the smallest that covers the need, or the largest that fits
+  set choices {}
+  foreach {cell delays} $delay_cells {
+    set choices [linsert $choices 0 $cell $delays]
+    if {[lindex $delays 0] >= $need} break
+  }
+  set placed 0
+  foreach {cell delays} $choices {
+    lassign $delays fast slow
+    if {$fast > $need + 4.0} continue
+    for {set k 0} {$k < [llength $latest]} {incr k} {
+      lassign [lindex $latest $k] name direction
+      if {$direction ne "input" || ![dict exists $setup $name] || ![free_pin $name]} continue
+      if {[dict get $setup $name] < $slow + 3.0} continue
+      set inst [db_inst $name]
+      lassign [$inst getLocation] x y
+      insert_buffer -net [[[$inst findITerm [file tail $name]] getNet] getName] -load_pins [list $name] -buffer_cell $cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_fix -net_name hold_fix_net
+      # the pins after it lose that setup slack
+      foreach item [lrange $latest 0 $k] {
+        set after [lindex $item 0]
+        if {[dict exists $setup $after]} { dict set setup $after [expr {[dict get $setup $after] - $slow}] }
+      }
+      set need [expr {$need - $fast}]
+      incr padded
+      set placed 1
+      break
+    }
+    if {$placed} break
+  }
+
+  # else another register at the end, the one with the most hold slack
+  # whose setup keeps 3 ps
+  set end [lindex $pins end 0]
+  if {!$placed && $need > 0} {
+    set best ""
+    set best_hold $slack
+    foreach {other hold} $flop_hold {
+      if {![dict exists $setup $end/$other] || [dict get $setup $end/$other] < 3.0} continue
+      if {$hold > $best_hold} { set best $other; set best_hold $hold }
+    }
+    if {$best ne ""} {
+      [db_inst $end] swapMaster [[ord::get_db] findMaster $best]
+      set need [expr {$top_hold_target - $best_hold}]
+      incr swapped
+    }
+  }
+
+  # SLVT cells on the path, latest first
+  for {set k 0} {$k < [llength $latest] && $need > 0} {incr k} {
+    lassign [lindex $latest $k] name direction
+    if {$direction ne "output" || ![dict exists $setup $name] || [dict get $setup $name] < 6.0} continue
+    set inst [db_inst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master - base]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    foreach item [lrange $latest 0 $k] {
+      set after [lindex $item 0]
+      if {[dict exists $setup $after]} { dict set setup $after [expr {[dict get $setup $after] - 3.0}] }
+    }
+    set need [expr {$need - 1.5}]
+    incr slowed
+  }
+  if {$need > 0} { incr short }
+}
+close $in
+puts "hold paths under the target: $padded delay cells, $swapped registers changed, $slowed SLVT cells made LVT, $short paths still short by estimate"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/padauk_rel/reports/5_eco_hold_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+save_stage 5_eco
+write_verilog $build/padauk_rel/5_eco.v
+write_spef $build/padauk_rel/5_eco.spef
+# the stage's report reads its SPEF back, which then serves both corners:
+# timed straight after extraction, the fast corner read hold 7 ps worse
+# than a fresh session does
+read_spef $build/padauk_rel/5_eco.spef
+report_stage 5_eco
