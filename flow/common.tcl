@@ -95,6 +95,9 @@ proc set_repair_cells {} {
 
 proc save_stage {name} {
   global build design
+  # cells that repair resized or added since the last connection (the
+  # block's scan output buffers, upsized to BUFx16f, had none)
+  global_connect
   write_db $build/$design/$name.odb
   write_def $build/$design/$name.def
 }

@@ -56,6 +56,30 @@ foreach term [$block getBTerms] {
 }
 puts "input buffers at their pins: $placed"
 
+# The outputs' buffers likewise: a BUFx2 placed by its driver drove the
+# wire to its pin, and the view's small load limit then had the block's
+# repair string four buffers behind rel_req_ready[7] in the channel below
+# tile 7 (-2.7 ps flat at 1.6 GHz)
+set placed 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "OUTPUT" || [string match scan_* [$term getName]]} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+  set box [$term getBBox]
+  $buffer swapMaster $strong
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr placed
+}
+puts "output buffers at their pins: $placed"
+
 detailed_placement
 estimate_parasitics -placement
 repair_design

@@ -79,10 +79,13 @@ while {[gets $in line] >= 0} {
     if {$placed} break
   }
 
-  # else another register at the end, the one with the most hold slack
-  # whose setup keeps 3 ps
+  # else, on a path that misses hold by the sign-off's reading or nearly
+  # (under 1 ps), another register at the end: the one with the most hold
+  # slack whose setup keeps 3 ps. Swapped to chase the target on 59 paths
+  # at 3 to 5 ps, the registers behind prb_out_ready left the block's view
+  # 4.3 ps off the routed hold timing.
   set end [lindex $pins end 0]
-  if {!$placed && $need > 0} {
+  if {!$placed && $need > 0 && $slack < 1.0} {
     set best ""
     set best_hold $slack
     foreach {other hold} $flop_hold {

@@ -93,6 +93,24 @@ foreach term [$block getBTerms] {
 }
 # repair keeps them as they are: upsized, they no longer fit the columns
 set_dont_touch [get_cells $port_buffers]
+
+# The other inputs' buffers (north, south, resets) stand at their pins, so
+# that the port's own net is a short stub: placed by their loads, the south
+# inputs' BUFx4f left wire on the port nets that the block's view lumps into
+# the pin (rst_cfg_n's arcs read 12.8 ps off the routed timing)
+set at_pins 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [regexp {^(clk_|scan_|rel_req_|swp_|dgc_|wbk_)} [$term getName]]} continue
+  set box [$term getBBox]
+  foreach iterm [[$term getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr at_pins
+  }
+}
+puts "north, south and reset input buffers at their pins: $at_pins"
 puts "port buffers of the west and east ports: [llength $port_buffers] in the edge columns, up to [tcl::mathfunc::max {*}[lmap {k v} [array get used] {set v}]] a row"
 
 set block [ord::get_db_block]
