@@ -311,9 +311,10 @@ print-tools:
 
 # The whole sign-off of all four configurations (both levels at both
 # grades) on one layout, then the project's own checks. The tile's two runs
-# go beside the block's flow, the block's two beside the own checks that do
-# not read them. Only SIGNOFF PASS in all four and every check passing
-# passes; each run's verdict is kept in its log.
+# go beside the block's flow; the block's 1.5 GHz run goes beside the own
+# checks that do not read it, and its 1.6 GHz run after it, since two block
+# runs side by side took 46 of the machine's 47 GB. Only SIGNOFF PASS in all
+# four and every check passing passes; each run's verdict is kept in its log.
 SIGNOFF_CONFIGS := rel_tile rel_tile_1600 padauk_rel padauk_rel_1600
 signoff: tile-route views
 	mkdir -p $(BUILD)/signoff
@@ -321,9 +322,8 @@ signoff: tile-route views
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1 & \
 	done; \
 	$(MAKE) top-route; status=$$?; wait; exit $$status
-	for config in padauk_rel padauk_rel_1600; do \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1 & \
-	done; \
+	( signoff run signoff/padauk_rel.toml --out $(BUILD)/signoff/padauk_rel.full > $(BUILD)/signoff/padauk_rel.log 2>&1; \
+	  signoff run signoff/padauk_rel_1600.toml --out $(BUILD)/signoff/padauk_rel_1600.full > $(BUILD)/signoff/padauk_rel_1600.log 2>&1 ) & \
 	status=0; \
 	for target in flat equiv check-floorplan reset-check scan-check vt-check bump-check liberty-check; do \
 	  $(MAKE) THREADS=4 $$target > $(BUILD)/signoff/$$target.log 2>&1 && echo "pass  $$target" || { echo "FAIL  $$target (see $(BUILD)/signoff/$$target.log)"; status=1; }; \
@@ -418,9 +418,11 @@ ir-sum:
 	  [ $$status -eq 1 ] && grep -q '^MISS VSS' $(BUILD)/ir/planted.log || { echo "the IR sum did not fail on a block VSS drop of 2.9%"; exit 1; }
 
 # maps of the static drop on both rails of both levels, from the runs'
-# voltage files; the images name the runs, which are given on the command line
+# voltage files; the images name the runs, which are given on the command line.
+# The 1.6 GHz grade's: make ir-maps IR_TILE=$(BUILD)/signoff/rel_tile_1600.full
+# IR_BLOCK=$(BUILD)/signoff/padauk_rel_1600.full IR_MAP_SUFFIX=_1600 TILE_RUN=... BLOCK_RUN=...
 ir-maps:
 	@test -n "$(TILE_RUN)" -a -n "$(BLOCK_RUN)" || { echo "name the sign-off runs: make ir-maps TILE_RUN=... BLOCK_RUN=..."; exit 1; }
-	python3 scripts/ir_maps.py $(IR_TILE) doc/images/ir_rel_tile --run $(TILE_RUN)
-	python3 scripts/ir_maps.py $(IR_BLOCK) doc/images/ir_padauk_rel --run $(BLOCK_RUN) \
+	python3 scripts/ir_maps.py $(IR_TILE) doc/images/ir_rel_tile$(IR_MAP_SUFFIX) --run $(TILE_RUN)
+	python3 scripts/ir_maps.py $(IR_BLOCK) doc/images/ir_padauk_rel$(IR_MAP_SUFFIX) --run $(BLOCK_RUN) \
 	  --bumps signoff/padauk_rel.toml --tiles $(BUILD)/padauk_rel/final.def $(IR_TILE)/report.json
