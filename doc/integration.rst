@@ -7,11 +7,20 @@ integration receives with the block. The block checks some of the rules and
 raises an error flag where it can see a breach (the interface specification
 lists the flags); the rest it trusts.
 
-The figures below come from the layout of commit ``0e66a70``. Those marked
-*signoff-tile-6* and *signoff-block-8* are from the whole sign-offs of that
-layout at the two levels; those marked *handoff-2* are from the hand-off run
-of that name, recorded in runs/. A new layout changes them, and the hand-off
-targets read them afresh.
+The figures below come from the layout of commit ``1a1e97f``, the one
+layout that serves both speed grades of the specification (section *Speed
+grades*): 1.5 GHz, with ``clk_core`` at 666.7 ps, and 1.6 GHz, with
+``clk_core`` at 625 ps. Those marked *handoff-3* are from the hand-off run
+of that name and the project's checks made on its files. The hand-off was
+written from the working tree before its changes were committed as
+``1a1e97f``, so its manifest names ``768ec42`` with the changed files. Those marked *signoff-tile-8*
+and *signoff-block-10* are from the whole sign-offs of the two levels at
+1.5 GHz, and those marked *signoff-tile-1600-2* and
+*signoff-block-1600-1* from the whole sign-offs at 1.6 GHz, all on the same
+build. Where a figure depends on the grade, both are given. The few figures
+that were not measured again on this layout are marked *handoff-2*, the
+hand-off run of the earlier layout of ``0e66a70``. A new layout changes
+them, and the hand-off targets read them afresh.
 
 Slices
 ------
@@ -91,44 +100,45 @@ arrival at the registers with the specification's port driver
 
    * - pin
      - corner
-     - earliest register (Liberty, handoff-2)
-     - latest register (Liberty, handoff-2)
-     - mean with the port driver (signoff-block-8)
+     - earliest register (Liberty, handoff-3)
+     - latest register (Liberty, handoff-3)
+     - mean with the port driver (signoff-block-10, signoff-block-1600-1)
    * - ``clk_core``
      - SS
-     - 413.3
-     - 482.4
-     - 460.4
+     - 328.6
+     - 413.1
+     - 400.9
    * - ``clk_core``
      - TT
-     - 304.7
-     - 356.6
-     - 339.7
+     - 246.6
+     - 311.3
+     - 294.8
    * - ``clk_core``
      - FF
-     - 244.1
-     - 286.9
-     - 271.4
+     - 200.0
+     - 254.6
+     - 235.3
    * - ``clk_cfg``
      - SS
-     - 445.2
-     - 470.4
-     - 472.6
+     - 374.6
+     - 406.3
+     - 404.3
    * - ``clk_cfg``
      - TT
-     - 333.0
-     - 349.8
-     - 351.0
+     - 283.4
+     - 304.3
+     - 302.6
    * - ``clk_cfg``
      - FF
-     - 265.3
-     - 281.5
-     - 281.6
+     - 230.9
+     - 246.3
+     - 244.7
 
-The pin capacitance is 3.12 fF (``clk_core``) and 1.83 fF (``clk_cfg``) at
-SS. The tile alone, for reference, has 173.4 to 200.1 ps at SS and 103.4 to
-117.5 ps at FF behind its ``clk_core`` pin, read from its view in the same
-way (handoff-2).
+The insertion delay does not depend on the grade, and the sign-offs of both
+grades read the same means. The pin capacitance is 5.82 fF (``clk_core``)
+and 1.75 fF (``clk_cfg``) at SS. The tile alone, for reference, has 152.5 to
+180.9 ps at SS and 90.9 to 108.5 ps at FF behind its ``clk_core`` pin, read
+from its view in the same way (handoff-3).
 
 Resets
 ------
@@ -156,24 +166,31 @@ still give each pin the budget of its clock's ports.
    * - pin
      - clock
      - shortest assertion
-     - release budget
+     - release budget, 1.5 GHz
+     - release budget, 1.6 GHz
    * - ``rst_core_n``
      - ``clk_core``
      - 8 cycles
      - 280 ps
+     - 263 ps
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - 4 cycles
      - 600 ps
+     - 563 ps
 
 Port timing
 -----------
 
 The block's budgets count from the mean clock arrival at its registers,
-with minimum delays of zero, and the sign-off holds them in both modes. The
-table gives each interface's budget and its worst slack in the sign-off's own
-constraints on the routed block, with the tiles by their Liberty views
-(handoff-2). Setup and late outputs are at SS, hold and early outputs at FF.
+with minimum delays of zero, and the sign-off holds them in both modes of
+both grades. The table gives each interface's budgets and its worst slack
+under the netlist's copy of the hand-off constraints (below), which keeps the
+sign-off's references, on the routed block with the tiles by their Liberty
+views (handoff-3). Setup and late outputs are at SS, hold and early outputs
+at FF. Hold and early outputs are given once, because with minimum delays
+of zero they do not depend on the grade, and the two grades' constraints
+gave the same figures there.
 
 .. list-table:: Port timing of the block (ps)
    :header-rows: 1
@@ -181,59 +198,80 @@ constraints on the routed block, with the tiles by their Liberty views
    * - interface
      - ports
      - clock
-     - budget
-     - setup
+     - budget, 1.5 GHz
+     - budget, 1.6 GHz
+     - setup, 1.5 GHz
+     - setup, 1.6 GHz
+     - late output, 1.5 GHz
+     - late output, 1.6 GHz
      - hold
-     - late output
      - early output
    * - west
      - ``rel_req_*``, ``swp_*``
      - ``clk_core``
      - 280
-     - 31.7
-     - 23.2
-     - 30.0
-     - 83.3
+     - 263
+     - 47.2
+     - 22.5
+     - 66.0
+     - 41.3
+     - 14.3
+     - 69.3
    * - east
      - ``dgc_*`` out, ``wbk_*`` in
      - ``clk_core``
      - 300 out, 270 in
-     - 64.9
-     - 27.3
-     - 15.2
-     - 28.6
+     - 282 out, 254 in
+     - 80.6
+     - 54.9
+     - 35.6
+     - 11.9
+     - 18.5
+     - 32.0
    * - north
      - ``fab_*``, ``prb_*``
      - ``clk_core``
      - 360
-     - 12.6
-     - 7.1
-     - 42.5
-     - 19.5
+     - 360
+     - 47.9
+     - 6.2
+     - 44.0
+     - 2.3
+     - 3.2
+     - 18.0
    * - south
      - ``axi_*``
      - ``clk_cfg``
      - 600
-     - 29.9
-     - 15.5
-     - 194.1
-     - 36.7
+     - 563
+     - 85.5
+     - 39.1
+     - 272.9
+     - 226.5
+     - 15.4
+     - 34.2
    * - reset
      - ``rst_core_n``, ``rst_cfg_n``
      - own clock
      - 280, 600
-     - 130.4
-     - 21.6
+     - 263, 563
+     - 135.2
+     - 110.5
      -
+     -
+     - 24.1
      -
    * - test
      - ``scan_*``
      - ``clk_core``
      - 10 (func)
-     - 159.0
-     - 28.4
-     - 250.6
-     - 33.0
+     - 10 (func)
+     - 155.7
+     - 114.0
+     - 298.0
+     - 256.3
+     - 25.8
+     - 49.0
 
 Drivers and loads are the specification's: ``BUFx2_ASAP7_75t_R`` at every
 input, 3 fF at every output and 5 fF at ``fab_*`` and ``prb_*``.
@@ -241,30 +279,54 @@ input, 3 fF at every output and 5 fF at ``fab_*`` and ``prb_*``.
 The hand-off has two copies of each mode's constraints for each corner. The
 netlist's copy keeps each budget's reference pin, a register's clock pin
 inside the block, and times the routed netlist and SPEF against the
-sign-off's references. It is a little more pessimistic than the sign-off,
-which reads the worst north input path (``prb_in_valid``) at 14.2 ps where
-this copy reads 12.6 ps (signoff-block-8, handoff-2). The Liberty's copy gives each budget from the clock's edge at
-the pin, adding the clock's mean arrival at that corner (written at the head
-of the file) to input delays and taking it from output delays, because a
-timer of the die cannot see inside the Liberty view. It leaves out the
-derates and the common clock path that the reference register's own latency
-brings into each check, so on the routed block it reads 17.7 to 31.9 ps more
-slack than the netlist's copy at the ``clk_core`` inputs and the south
-inputs, 14.8 to 25.1 ps more at the north outputs, and 4.5 to 27.2 ps less at
-the south outputs, depending on the corner. At the west and east outputs it
-reads 1.0 to 20.2 ps more, and at the scan outputs from 25.0 ps less to
-31.9 ps more, depending on the corner and the port (handoff-2).
+sign-off's references. It reads the north inputs a little apart from the
+sign-off. The sign-off reads the worst north setup path (``prb_in_data[74]``
+to ``u_north.in_store[74]``) at 47.2 ps at 1.5 GHz and 5.5 ps at 1.6 GHz,
+where this copy reads 47.9 and 6.2 ps, so the copy is 0.7 ps optimistic
+there. The sign-off reads the worst north hold path (from
+``prb_in_data[74]``) at 5.8 ps at FF, where this copy reads 3.2 ps
+(signoff-block-10, signoff-block-1600-1, handoff-3).
+
+The Liberty's copy gives each budget from the clock's edge at the pin, adding
+the clock's mean arrival at that corner (written at the head of the file) to
+input delays and taking it from output delays, because a timer of the die
+cannot see inside the Liberty view. It leaves out the derates and the common
+clock path that the reference register's own latency brings into each check,
+so on the routed block it reads 15.3 to 31.7 ps more slack than the netlist's
+copy at the ``clk_core`` inputs and the south inputs, 12.8 to 23.7 ps more at
+the north outputs, and 5.0 to 28.3 ps less at the south outputs, depending on
+the corner. At the west and east outputs it reads 1.4 to 23.7 ps more, and at
+the scan outputs from 4.5 ps less to 31.7 ps more, depending on the corner
+and the port. The offsets are the same at both grades (handoff-3, every
+corner at 1.5 GHz and SS at 1.6 GHz).
 
 ``make liberty-check`` compares each level's Liberty view with its routed
-netlist and SPEF, port by port, at all three corners, and fails where an arc
-differs by more than 3 ps. With the ports undriven, as the views were
-written, every arc of the block agrees within 1.31 ps and every arc of the
-tile within 0.54 ps. With the specification's driver at the inputs the block
-agrees within 1.86 ps and the tile within 0.51 ps (handoff-2). The tile's
-input buffers stand at their pins as BUFx4f, so little wire is left between
-pin and buffer for the view to lump into the pin's capacitance (run record
-*Block: tile clocks, port buffers and the tile's input stubs*, section *The
-tile's input stubs*).
+netlist and SPEF, port by port, at all three corners and at SS under the
+1.6 GHz constraints, and fails where an arc differs by more than 3 ps. On
+handoff-3 it fails on one arc, which stands here as a listed miss. It is the
+rise hold arc of the block's ``prb_out_ready`` input, where the view reads
+less hold slack than the routed block by 4.32 ps at SS with the ports
+undriven and 4.84 ps with the specification's driver, by 3.33 and 3.82 ps at
+TT, and by 3.45 ps at FF with the driver (2.96 ps undriven, inside the
+bound). SS at 1.6 GHz gives the same as SS at 1.5 GHz. Single-corner timer
+sessions on the routed block of handoff-3 traced it to the path from
+``prb_out_ready`` to ``u_north.out_used[1]``, through two NAND2, an OAI22, an
+AO22 and a pad buffer. The view asks 4.3 to 4.7 ps more hold margin on that
+path than the timer reads on the same path, so the view is pessimistic there,
+and a die timer that uses it sees less hold slack at ``prb_out_ready`` than
+the block has. The difference stayed with the end register or the pad buffer
+swapped for other cells and with the gates' side arcs disabled. With that one
+path cut, the view agrees with the timer on the next endpoint
+(``out_used[0]``) to 0.01 ps. Every other arc of both levels agrees within
+the bound. With the ports undriven, as the views were written, the block
+agrees within 0.91 ps and the tile within 0.58 ps. With the specification's
+driver at the inputs the block agrees within 1.16 ps and the tile within
+1.32 ps (handoff-3, both grades). The tile's input and output buffers stand at
+their pins, and so do the block's north, south and reset input buffers, so
+little wire is left between pin and buffer for the view to lump into the
+pin's capacitance (run records *Block: tile clocks, port buffers and the
+tile's input stubs*, section *The tile's input stubs*, and *1.6 GHz grade:
+closing one layout at 625 ps*).
 
 Scan
 ----
@@ -274,7 +336,7 @@ chain's flops drive their QN, so a chain inverts when it holds an odd number
 of flops. Outside shift, ``scan_en`` is low and the tiles' scan inputs are
 held low by a gate beside each tile pin.
 
-.. list-table:: Scan chains (stitching at placement, handoff-2)
+.. list-table:: Scan chains (stitching at placement, handoff-3)
    :header-rows: 1
 
    * - level
@@ -306,22 +368,25 @@ The shift mode runs both clocks at 200 MHz (5.0 ns) with ``scan_en`` high,
 and the scan inputs and outputs have 600 ps budgets there. The sign-off holds
 ``scan_en`` constant in each mode, so the tester must settle it before the
 first edge that shifts or captures. Driven by the specification's driver,
-``scan_en`` reaches the block's own scan flops 0.07 to 2.07 ns after its pin
-at SS (0.04 to 1.18 ns at FF) and the tiles' 0.37 to 2.41 ns (0.22 to
-1.39 ns at FF). These arrivals were measured once, in a flat timing session
-of both levels' routed netlists with the case analysis on ``scan_en`` lifted
-(layout of handoff-2); no project target repeats the measurement.
-``scan_en`` must therefore be steady at least 2.5 ns before that edge. In the shift mode the sign-off's worst
-setup slack is 3.70 ns at SS and its worst hold slack 4.9 ps at FF
-(signoff-block-8).
+``scan_en`` reaches the block's own scan flops 0.09 to 2.12 ns after its pin
+at SS (0.05 to 1.29 ns at FF) and the tiles' 0.43 to 2.10 ns (0.26 to
+1.29 ns at FF). These arrivals were measured on the handoff-3 netlists and
+SPEF in one flat timer session of both levels, with both clocks at 5.0 ns,
+an input delay of 0, the constraints' 5% derates and no case analysis on
+``scan_en``. No project target repeats the measurement. ``scan_en`` must
+therefore be steady at least 2.5 ns before that edge. In the shift mode the
+sign-off's worst setup slack at SS is 3.75 ns at 1.5 GHz and 3.79 ns at
+1.6 GHz, since the functional ports keep their grade's budgets there, and
+its worst hold slack at FF is 5.8 ps at both (signoff-block-10,
+signoff-block-1600-1).
 
 Floorplan, bumps and power
 --------------------------
 
-The block is 125.28 x 578.88 um. Pins are on M4 (west, east) and M5 (north,
-south). Signals route up to M7, and M8 and M9 carry power only. The whole
-outline is an obstruction on every layer up to M9 in the abstract LEF, and
-the supply pins are the pieces of the M9 straps under the bumps.
+The block is 125.28 x 578.88 um (handoff-3). Pins are on M4 (west, east) and
+M5 (north, south). Signals route up to M7, and M8 and M9 carry power only.
+The whole outline is an obstruction on every layer up to M9 in the abstract
+LEF, and the supply pins are the pieces of the M9 straps under the bumps.
 
 The block is fed from VDD and VSS bumps on a 50 um pitch, each rail on its
 own grid, VSS 25 um from VDD in x and y, with 16 um pads inside the outline.
@@ -329,7 +394,7 @@ The die's bump grid must therefore pass through the block at the phase below,
 counted from the block's lower left corner. Both rails get 22 bumps (two
 columns and eleven rows each).
 
-.. list-table:: Bumps from the block's origin (um)
+.. list-table:: Bumps from the block's origin (um, handoff-3)
    :header-rows: 1
 
    * - rail
@@ -353,38 +418,58 @@ long, so the bump's via must land inside it. The IR analysis feeds each bump
 at five points 3.6 um apart on the strap's centre line, within the port
 (``[power]`` sources of the block's sign-off configuration).
 
-.. list-table:: Power at TT, 0.70 V (mW)
+.. list-table:: Virus power at TT, 0.70 V (mW)
    :header-rows: 1
 
    * - level
-     - virus (signoff-tile-6, signoff-block-8)
-     - virus (handoff-2)
-     - traffic (handoff-2)
+     - 1.5 GHz (signoff-tile-8, signoff-block-10)
+     - 1.6 GHz (signoff-tile-1600-2, signoff-block-1600-1)
    * - tile
-     - 13.24
-     - 13.41
-     - 13.09
+     - 13.50
+     - 14.36
    * - top's own cells
-     - 14.86
-     - 13.67
-     - 14.60
+     - 14.94
+     - 15.89
    * - block with its eight tiles
-     - 120.80
-     - 120.99
-     - 119.32
+     - 122.94
+     - 130.73
 
-The sign-off and ``make power`` both count the block as its own cells plus
-eight tiles at the tile's own bench run, and both take the activity of the
-benches' runs on the routed netlists. The power barely depends on the
-workload because the clock tree, the registers and the match array's compare
-switch with every beat, matching or not.
+The sign-off counts the block as its own cells plus eight tiles at the
+tile's own bench run, and takes the activity of the benches' virus runs on
+the routed netlists. ``make power``, which counts the same way and adds the
+benches' traffic runs, was not run on this layout, so this layout has no
+traffic figure. On the layout of ``0e66a70`` the traffic run gave the block
+119.32 mW against 120.99 mW for the virus (handoff-2). The power barely
+depends on the workload because the clock tree, the registers and the match
+array's compare switch with every beat, matching or not.
 
-At the virus power of the sign-off (signoff-block-8) each rail carries
-172.6 mA, so a bump carries 7.84 mA on average, and 9.81 mA at 1.25 times
-that power. The static drop at 1x virus power is 1.22% (8.51 mV) on VDD and
-1.19% (8.34 mV) on VSS, within the block's 2.0% share. With the tile's 0.19%
-on each rail (signoff-tile-6) the two levels come to 1.76% on VDD and 1.73%
-on VSS at 1.25 times, within the specification's 3%.
+Under the virus each rail of the block carries the block's power over
+0.70 V, shared by its 22 bumps. Each sign-off reads its level's static drop
+at 1x virus power, and the two levels' worst points are added and scaled to
+1.25 times the power as ``make ir-sum`` does, which is conservative because
+the two worst points need not lie together.
+
+.. list-table:: Supply current and static drop under the virus
+   :header-rows: 1
+
+   * - figure
+     - 1.5 GHz (signoff-tile-8, signoff-block-10)
+     - 1.6 GHz (signoff-tile-1600-2, signoff-block-1600-1)
+   * - current a rail
+     - 175.6 mA
+     - 186.8 mA
+   * - mean current a bump, at 1x and 1.25 times
+     - 7.98 and 9.98 mA
+     - 8.49 and 10.61 mA
+   * - block's drop at 1x, VDD and VSS (share 2.0%)
+     - 1.10% (7.68 mV), 1.21% (8.50 mV)
+     - 1.17% (8.17 mV), 1.29% (9.04 mV)
+   * - tile's drop at 1x, VDD and VSS (share 0.4%)
+     - 0.22%, 0.21%
+     - 0.23%, 0.23%
+   * - both levels at 1.25 times, VDD and VSS (specification's limit 3%)
+     - 1.65%, 1.78%
+     - 1.75%, 1.90%
 
 Hand-off views
 --------------
@@ -406,14 +491,16 @@ whether the tree was clean.
      - the abstract; the block's supply pins are its M9 bump ports
    * - ``LEVEL_CORNER.lib``
      - the timing view at ``slow``, ``typical`` or ``fast``, each written
-       alone from constraints without port drivers
+       alone from the 1.6 GHz functional constraints without port drivers,
+       and the same views serve both grades
    * - ``LEVEL.v``, ``LEVEL_logic.v``
      - the routed netlist, and the same without fillers, taps and decaps
    * - ``LEVEL_CORNER.spef``
      - parasitics extracted at that corner (the kit has one set of
        extraction rules, so the three hold the same values)
    * - ``LEVEL_MODE_CORNER.sdc``
-     - the constraints of mode ``func`` or ``shift`` for the Liberty view,
+     - the constraints of mode ``func`` or ``shift`` (1.5 GHz) or
+       ``1600_func`` or ``1600_shift`` (1.6 GHz) for the Liberty view,
        budgets from the clock pin
    * - ``LEVEL_MODE_CORNER_netlist.sdc``
      - the same for the netlist, budgets from their reference pins

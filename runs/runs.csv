@@ -64,3 +64,19 @@ tile-in-1,0e66a70,rel_tile,routing,0.0,0.0,10.1,0,0,,every input's buffer a BUFx
 signoff-tile-6,0e66a70,rel_tile,sign-off,26.2,,7.0,0,0,4614.6,SIGNOFF PASS (recorded); IR 0.189% VDD 0.191% VSS; 13.24 mW
 signoff-block-8,0e66a70,padauk_rel,sign-off,14.2,,4.9,0,0,5920.4,SIGNOFF FAIL only on the stale record row (figures recorded); ir 1.22% VDD 1.19% VSS; 120.8 mW; flat setup +11.2 ps SS hold +5.4 ps FF
 release-1,052f260,both,sign-off (both levels),14.2,,4.9,0,0,,make signoff from a clean clone in 31 min 44 s: SIGNOFF PASS at both levels (signoff-tile-7 and signoff-block-9) and every project check passed; signoff run --release passed at both levels; the layout equals 0e66a70's byte for byte
+read-1600,052f260,padauk_rel,sign-off slack at 1.6 GHz,-27.5,-1657.2,4.9,0,0,,release 1.0 layout under the 1.6 GHz constraints: north in -27.5 ps (192 endpoints); south in -17.7 ps; tile -12.4 ps register to register
+grade-1,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,-0.9,,3.5,0,0,,both levels repaired at 625 ps with a 15 ps setup margin; tile +11.6 ps; 1.5 GHz +40.8 ps
+grade-2,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,12.1,,-9.2,0,0,,north and south inputs timed 10 ps inside their budgets; hold missed on north inputs
+grade-3,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,12.1,,-27.2,0,0,,hold pads at D pins; repair had taken the north delay cells out
+grade-4,b83fc80,padauk_rel,routing (flow timing),-38.6,,,0,0,,27 ports lost their buffers in timing-driven placement
+grade-5,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,7.3,,-2.1,0,0,,port nets and buffers held; north and south input buffers BUFx4f; 1.5 GHz +38.5 ps
+grade-6,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,0.3,,-4.0,0,0,,north inputs timed 4 ps earlier at both edges by the flow
+grade-7,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,4.8,,-1.6,0,0,,pads sized by each cell's delay at SS
+grade-8,b83fc80,padauk_rel,sign-off slack at 1.6 GHz,4.8,,-0.2,0,0,,SLVT cells on short paths made LVT
+grade-9,768ec42,padauk_rel,sign-off slack at 1.6 GHz,4.8,,6.0,0,0,,single-corner hold step in the ECO stage; 1.5 GHz +38.6 ps
+grade-10,768ec42,padauk_rel,sign-off slack at 1.6 GHz,5.9,,5.1,0,0,,delay cell on prb_in_valid's trunk moved to the branches; not kept
+fin-1,768ec42,both,routing and ECO,4.8,,6.0,0,0,,clean clone rebuilt grade-9 exactly; tiles SIGNOFF PASS at both grades; flat -2.7 ps at 1.6 GHz; Liberty check failed (south inputs); floorplan check failed (32 supply pins)
+grade-11,768ec42,padauk_rel,sign-off slack at 1.6 GHz,5.2,,4.6,0,0,,tile output buffers at their pins (tile +9.6 ps); north south and reset input buffers at their pins; flat passed; Liberty check failed on prb_out_ready hold (4.8 ps)
+grade-12,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,5.5,,5.8,0,0,,end-register swaps only under 1 ps of hold; supplies connected at each saved stage; flat +2.3 ps; Liberty check still failed on prb_out_ready hold (4.8 ps)
+grade-13,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,-17.8,,5.9,0,0,,north input buffers placed by their loads again; not kept
+grade-14,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,-109.9,,7.8,0,0,,only prb_out_ready's buffer placed by its loads: north link leg -109.9 ps; Liberty check passed; not kept
