@@ -539,234 +539,49 @@ A level's current is its virus power over 0.70 V. The block's power counts
 the top's own cells and the eight tiles, each tile at the activity of the
 tile bench's virus run.
 
-.. list-table:: Virus power and supply current at TT
+.. list-table:: Virus power and supply current at TT, both grades
    :header-rows: 1
 
    * - level
+     - grade
      - virus power
      - run
      - current at 1x
      - current at 1.25x
    * - tile
-     - 13.2 mW
-     - signoff-tile-6
-     - 18.9 mA
-     - 23.6 mA
-   * - block with its eight tiles
-     - 120.8 mW
-     - signoff-block-8
-     - 172.6 mA
-     - 215.7 mA
-
-Each rail of the block takes its current through 22 bumps, 7.84 mA a bump
-on average at 1x and 9.81 mA at 1.25x. The grid has not changed since
-signoff-block-5; the figures are those of signoff-block-8 and
-signoff-tile-6, the whole sign-offs of the present layout (commit
-``0e66a70``).
-
-Tile grid
-^^^^^^^^^
-
-The tile has M1 and M2 rails along its rows and pairs of straps, one strap
-of each rail, on M5 and M6. The M6 straps are the tile's supply pins.
-
-.. list-table:: The tile's grid
-   :header-rows: 1
-
-   * - layer
-     - direction
-     - strap width
-     - gap within a pair
-     - pitch of the pairs
-     - pairs
-   * - M1, M2
-     - horizontal
-     - 0.018 um
-     - none (rails)
-     - 0.54 um a rail, on the row boundaries
-     - one rail a row
-   * - M5
-     - vertical
-     - 0.12 um
-     - 0.072 um
-     - 2.7 um, from 0.30 um inside the core
-     - 43
-   * - M6
-     - horizontal
-     - 0.288 um
-     - 0.096 um
-     - 5.4 um
-     - 11
-
-The M6 pairs are centred on the core's height. The VSS straps lie 2.16 um
-inside the core's south and north edges and one lies on the horizontal
-midline, and each VDD strap lies 0.384 um north of its VSS strap, so a
-mirrored tile (MX) keeps its VSS straps where they were and has each VDD
-strap south of its VSS strap. The block's
-M7 straps run north to south across every pair and take the pins alike in
-either orientation. The rails reach M5 through stacked vias at every M5
-strap, and M5 meets M6 through two 0.024 x 0.288 um cuts at every crossing.
-The tile's vias keep the kit's via rules, with no cut pitch of their own.
-
-Block grid
-^^^^^^^^^^
-
-The top's own rows get M1 and M2 rails and M5 and M6 straps like the
-tile's. M7 straps run over the whole block, tiles included, and M8 and M9
-come from the bumps.
-
-.. list-table:: The block's grid
-   :header-rows: 1
-
-   * - layer
-     - direction and extent
-     - strap width
-     - gap within a pair
-     - pitch of the pairs
-     - placed
-   * - M1, M2
-     - horizontal, the top's rows
-     - 0.018 um
-     - none (rails)
-     - 0.54 um
-     - on the row boundaries
-   * - M5
-     - vertical, the top's rows
-     - 0.12 um
-     - 0.072 um
-     - 5.4 um
-     - each pair 0.24 to 0.55 um past a multiple of 5.4 um
-   * - M6
-     - horizontal, the top's rows
-     - 0.288 um
-     - 0.096 um
-     - 5.4 um
-     - the first strap centred 0.513 um from the south edge
-   * - M7
-     - vertical, the whole block
-     - 0.544 um
-     - 0.2 um
-     - 5.4 um
-     - one pair astride the tiles' vertical midline (x = 62.829 um)
-   * - M8
-     - horizontal, the whole block
-     - 2.0 um
-     - 1.0 um
-     - 6.25 um
-     - VDD from y = 8.15 um, so that a VDD strap lies on every VDD bump row
-   * - M9
-     - vertical, the whole height
-     - 2.0 um
-     - none
-     - a strap every 12.5 um
-     - under every bump column and between them (see Bumps)
-
-The straps of the M7 pair over the tiles' midline are centred 0.372 um
-either side of it, since the IR analysis puts each tile's current into its
-pins there. M8 and M9 are 2 um wide, the widest that the kit's rules allow
-on either layer. The vias between the upper layers are arrays whose cut
-pitch the floorplan sets from M6 to M7 and from M8 to M9, wider than the
-0.078 and 0.097 um of the kit's via rules. From M7 to M8 the kit's rule
-stands.
-
-.. list-table:: Via arrays of the block's grid
-   :header-rows: 1
-
-   * - layers
-     - crossing
-     - cut
-     - cut pitch (x by y)
-     - cuts at a crossing
-   * - M6 to M7
-     - 0.544 x 0.288 um, at the block's M6 straps and at every tile's M6
-       pins
-     - 0.032 um
-     - 0.34 by 0.08 um, set by the floorplan
-     - 6 (2 by 3)
-   * - M7 to M8
-     - 0.544 x 2.0 um
-     - 0.032 um
-     - 0.078 um, the kit's via rule
-     - 182 (7 by 26)
-   * - M8 to M9
-     - 2.0 x 2.0 um
-     - 0.04 um
-     - 0.114 um, set by the floorplan
-     - 306 (18 by 17)
-
-Bumps
-^^^^^
-
-Each rail's bumps lie on its own 50 um grid, the VSS grid 25 um off the VDD
-grid in x and y, with 16 um pads kept wholly inside the outline. The
-floorplan steps the first VDD column and row in 0.27 um from half a pad
-inside the edge and takes the phase at which both rails get the same number
-of bumps, with the margins at the two ends as even as that allows (17.01
-and 17.27 um in x, 18.90 and 18.98 um in y, pad edge to outline). For the
-frozen outline of 125.28 x 578.88 um this gives two columns and eleven rows
-a rail:
-
-.. list-table:: Bumps from the block's origin
-   :header-rows: 1
-
-   * - rail
-     - first bump (x, y)
-     - columns (x)
-     - rows (y)
-     - bumps
-   * - VDD
-     - (25.01, 26.90) um
-     - 25.01, 75.01 um
-     - 26.90 to 526.90 um, 50 um apart
-     - 22
-   * - VSS
-     - (50.01, 51.90) um
-     - 50.01, 100.01 um
-     - 51.90 to 551.90 um, 50 um apart
-     - 22
-
-Under every bump column a 2 um M9 strap of the column's rail runs the
-block's whole height, centred on the column, so each pad lands on a strap
-of its own rail. One more strap of each rail runs between every two
-columns, 12.5 um from a column of its rail (VDD at 37.51 and 87.51 um, VSS
-at 12.51, 62.51 and 112.51 um). M9 is thus nine straps 12.5 um apart from
-x = 12.51 um, in the order VSS, VDD, VDD, VSS, VSS, VDD, VDD, VSS, VSS.
-
-The block's abstract gives the pieces of the M9 straps under the pads as
-its supply pins, 22 a rail. The IR analysis uses exactly those bumps and feeds each of them at
-five points on its strap's centre line, 3.6 um apart from 7.2 um below the
-bump's centre to 7.2 um above it, all within the pad. The points are
-written from the floorplan's bump placement into the block's sign-off
-configuration, and ``make bump-check`` holds them to their rail's grid, to
-the pads and to the routed M9 straps of their rail.
-
-Drop budget
-^^^^^^^^^^^
-
-The requirement limits the static drop to 3% per rail at 1.25 times the
-virus power. A cell in a tile sees the block's drop from the bumps to the
-tile's pins plus the tile's own drop from its pins to the cell, so the two
-levels share the limit. Static drop scales with current, because the
-analysis solves a network of fixed resistances driven by the cells'
-currents. At 1.25 times the power every drop is 1.25 times its 1x figure,
-so both levels are analysed at 1x against shares that add to 3.0% / 1.25 =
-2.4%, and their figures at 1.25x follow from the 1x runs.
-
-.. list-table:: Shares of the drop limit, of 0.70 V
-   :header-rows: 1
-
-   * - level
-     - share at 1x
-     - at 1.25x
+     - 1.5 GHz
+     - 13.50 mW
+     - signoff-tile-8
+     - 19.3 mA
+     - 24.1 mA
    * - tile
-     - 0.4% (2.8 mV)
-     - 0.5%
-   * - block
-     - 2.0% (14.0 mV)
-     - 2.5%
-   * - both
-     - 2.4% (16.8 mV)
-     - 3.0% (21.0 mV)
+     - 1.6 GHz
+     - 14.36 mW
+     - signoff-tile-1600-2
+     - 20.5 mA
+     - 25.6 mA
+   * - block with its eight tiles
+     - 1.5 GHz
+     - 122.9 mW
+     - signoff-block-10
+     - 175.6 mA
+     - 219.5 mA
+   * - block with its eight tiles
+     - 1.6 GHz
+     - 130.7 mW
+     - signoff-block-1600-1
+     - 186.8 mA
+     - 233.5 mA
+
+Each rail of the block takes its current through 22 bumps, on average
+7.98 mA a bump at 1x and 9.98 mA at 1.25x at 1.5 GHz, and 8.49 mA and
+10.61 mA at 1.6 GHz. The 1.6 GHz grade draws 6.3% more than the 1.5 GHz one
+on the same layout (power follows the clock, leakage aside), and the grid
+was kept: both grades' drops stay within their shares below. The grid has
+not changed since signoff-block-5; the figures are those of the whole
+sign-offs of the present layout (commit ``1a1e97f``), which each sign-off
+simulates at its own grade's period.
+
 
 The block takes the larger share because spreading the current from 22
 bumps a rail over the whole outline dominates. The tile's sign-off holds
@@ -776,38 +591,66 @@ pins at the tile's middle, so the block's drop at a tile is read at that
 node. ``make ir-sum`` adds the worst point of each level per rail. The sum
 overstates the drop, since the two worst points need not lie together.
 
-.. list-table:: Static drop at virus power, of 0.70 V
+.. list-table:: Static drop at virus power, of 0.70 V, both grades
    :header-rows: 1
 
    * - level
+     - grade
      - run
      - VDD at 1x
      - VSS at 1x
      - VDD at 1.25x
      - VSS at 1.25x
    * - tile
-     - signoff-tile-6
-     - 0.19%
-     - 0.19%
-     - 0.24%
-     - 0.24%
+     - 1.5 GHz
+     - signoff-tile-8
+     - 0.22%
+     - 0.21%
+     - 0.28%
+     - 0.26%
+   * - tile
+     - 1.6 GHz
+     - signoff-tile-1600-2
+     - 0.23%
+     - 0.23%
+     - 0.29%
+     - 0.28%
    * - block
-     - signoff-block-8
-     - 1.22%
-     - 1.19%
+     - 1.5 GHz
+     - signoff-block-10
+     - 1.10%
+     - 1.21%
+     - 1.37%
      - 1.52%
-     - 1.49%
+   * - block
+     - 1.6 GHz
+     - signoff-block-1600-1
+     - 1.17%
+     - 1.29%
+     - 1.46%
+     - 1.61%
    * - both, worst points added
-     -
-     - 1.41%
-     - 1.38%
-     - 1.76%
-     - 1.73%
+     - 1.5 GHz
+     - 
+     - 1.32%
+     - 1.43%
+     - 1.65%
+     - 1.78%
+   * - both, worst points added
+     - 1.6 GHz
+     - 
+     - 1.40%
+     - 1.52%
+     - 1.75%
+     - 1.90%
 
-The 1.25x columns are 1.25 times the 1x figures as the runs recorded them,
-to two places. The block's worst points in signoff-block-8 are a clock
+The 1.25x columns are 1.25 times the 1x figures as the runs recorded them
+(``make ir-sum``), to two places. The worst sum, VSS at 1.6 GHz, is 1.90%
+of the 3% limit. The block's worst points are at both grades a clock
 buffer of the north interface's feed in the north band (VDD) and tile 0's
-node (VSS).
+node (VSS). The maps of both rails of both levels at each grade are in
+doc/images (``ir_*_vdd.png``, ``ir_*_vss.png``, the 1.6 GHz ones with
+``_1600``).
 
 Signal tracks under the tile's straps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1169,6 +1012,12 @@ the layout differs in these ways:
   the north and south inputs' buffers are BUFx4f: the timing-driven
   placement had taken out the buffers of up to 27 ports, and a buffer put
   back at the pin then drove the north band's wire (-51 ps).
+- The tile's output buffers are BUFx4f at their pins, and the block's
+  north, south and reset inputs' buffers stand at their pins: a small
+  buffer placed by its driver left the block's repair four buffers behind a
+  tile output (-2.7 ps flat at 1.6 GHz), and a buffer placed by its loads
+  left port wire that the views lump into the pin (12.8 ps off on
+  ``rst_cfg_n``).
 - The flow times the south inputs 10 ps inside their budget and the north
   inputs 4 ps earlier at both edges, since its two-corner timer read these
   paths that much apart from the sign-off.
@@ -1183,6 +1032,36 @@ The north inputs set the grade's limit. Their registers sit on the north
 band's own clock feed, whose cells and wire scale differently with the
 corner from the main tree, and the 5% derates on about 370 ps of insertion
 delay take some 40 ps of the 265 ps that the block has for these paths.
+On the layout of commit ``1a1e97f`` the whole sign-offs read, at SS and FF:
+
+.. list-table:: Sign-off slack of both grades on one layout
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+     - run
+   * - ``rel_tile``
+     - +26.3 ps
+     - +8.8 ps
+     - signoff-tile-8
+   * - ``rel_tile_1600``
+     - +9.6 ps
+     - +8.8 ps
+     - signoff-tile-1600-2
+   * - ``padauk_rel``
+     - +47.0 ps
+     - +5.8 ps
+     - signoff-block-10
+   * - ``padauk_rel_1600``
+     - +5.5 ps (``prb_in_valid`` to ``u_north.prb_in_ready``)
+     - +5.8 ps
+     - signoff-block-1600-1
+
+The grade's plan aimed at +10 ps of setup by the sign-off at both levels;
+the block misses that aim by 4.5 ps and the tile by 0.4 ps, with every
+check passing. The run record *1.6 GHz grade: closing one layout at 625 ps*
+gives the way there.
 
 Protocol models
 ---------------
