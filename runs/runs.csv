@@ -25,14 +25,14 @@ ci-2,5d77c6c,both,clock tree (block); GDS (tile),-63.3,,-84.5,0,0,,clean clone; 
 route-b1,4aa0920,padauk_rel,routing,-190.0,,5.9,0,,,first routed block; band from the whole top area; stubs blocked; tile band pins inside the outline
 route-b2,695a458,padauk_rel,routing,0.0,,-39.8,0,,,far clock groups on own chains; clk_cfg delayed; M9 and M8 under their own bumps
 route-b3,4473ef6,padauk_rel,ECO,0.0,0.0,5.4,0,,,own trees below the chains; ports buffered; hold repaired on extracted routes in the ECO stage
-signoff-block-1,4473ef6,padauk_rel,sign-off,,,,0,,,SIGNOFF FAIL: structure (22 unread inputs), electrical (scan_en slew 0.40 ns), rtl (tile scan_in; 3 counter bits undecided), ir 3.1% VDD 3.6% VSS; slack 36 of 36 passed
+signoff-block-1,4473ef6,padauk_rel,sign-off,,,,0,,,"SIGNOFF FAIL: structure (22 unread inputs), electrical (scan_en slew 0.40 ns), rtl (tile scan_in; 3 counter bits undecided), ir 3.1% VDD 3.6% VSS; slack 36 of 36 passed"
 signoff-tile-2,4473ef6,rel_tile,sign-off,9.5,,7.0,0,0,,SIGNOFF PASS
-route-b4,fb9a704,padauk_rel,ECO,0.0,0.0,4.6,0,,,denser M7 and M8, 2 um M8 and M9; scan_en tree of BUFx4f
-signoff-block-2,8855434,padauk_rel,sign-off,,,,0,,,SIGNOFF FAIL: ir VSS 2.17% (VDD passes), one slew pin 0.333 ns, [[inserted]] entry for tile pins refused; slack 36 of 36 passed
+route-b4,fb9a704,padauk_rel,ECO,0.0,0.0,4.6,0,,,"denser M7 and M8, 2 um M8 and M9; scan_en tree of BUFx4f"
+signoff-block-2,8855434,padauk_rel,sign-off,,,,0,,,"SIGNOFF FAIL: ir VSS 2.17% (VDD passes), one slew pin 0.333 ns, [[inserted]] entry for tile pins refused; slack 36 of 36 passed"
 signoff-tile-3,4a55bde,rel_tile,sign-off,9.5,,7.0,0,0,4624.6,SIGNOFF PASS; IR 0.18% VDD 0.19% VSS; 13.2 mW
-signoff-block-3,4a55bde,padauk_rel,sign-off,9.4,,1.4,0,0,5468.9,SIGNOFF FAIL: 27 passed; ir VSS 2.17% (VDD 1.81%), electrical one pin 0.333 ns; 119.3 mW; clock latency 410 ps skew 50.7 ps port skew 30.1 ps
-ci-4,71c1cb5,both,sign-off (both levels),9.4,,1.4,0,0,,clean clone in 22 min; ci: 11 passed 1 failed (the ECO stage's own report read hold -2.8 ps); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)
-ci-5,632664b,both,sign-off (both levels),9.4,,1.4,0,0,,clean clone in 19 min; ci: 12 passed 0 failed (flat timing open); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)
+signoff-block-3,4a55bde,padauk_rel,sign-off,9.4,,1.4,0,0,5468.9,"SIGNOFF FAIL: 27 passed; ir VSS 2.17% (VDD 1.81%), electrical one pin 0.333 ns; 119.3 mW; clock latency 410 ps skew 50.7 ps port skew 30.1 ps"
+ci-4,71c1cb5,both,sign-off (both levels),9.4,,1.4,0,0,,"clean clone in 22 min; ci: 11 passed 1 failed (the ECO stage's own report read hold -2.8 ps); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)"
+ci-5,632664b,both,sign-off (both levels),9.4,,1.4,0,0,,"clean clone in 19 min; ci: 12 passed 0 failed (flat timing open); tile SIGNOFF PASS; block SIGNOFF OPEN (ir, electrical)"
 handoff-1,ad393c5,both,hand-off views,,,,,,,make handoff liberty-check power: 22 files a level; Liberty check 64 tile arcs over 3 ps driven (block within 3.0 ps); virus 120.3 mW traffic 118.3 mW at TT
 scan-0,6dd79c1,padauk_rel,ECO,0.0,0.0,4.5,,0,62343,the old chains rebuilt for comparison (14 of 3286 and one of 6020 on clk_core); placement 0.0 ps hold +9.8 ps; flat SS setup -0.6 ps FF hold -1.2 ps
 scan-1,83a7918,padauk_rel,ECO,-28.0,-185.5,5.0,,0,62864,balanced chains (3368 to 4116); placement -6.2 ps; north-band probe routes miss after the ECO
@@ -54,7 +54,7 @@ signoff-block-4,41931b9,padauk_rel,sign-off,9.1,,2.7,0,0,5757.7,SIGNOFF FAIL: 27
 signoff-tile-4,0cf9d16,rel_tile,sign-off,22.9,,2.6,0,0,4594.0,SIGNOFF PASS (recorded); IR 0.32% VDD 0.30% VSS; 13.0 mW
 signoff-block-5,fc586e0,padauk_rel,sign-off,-7.2,,0.1,0,0,5581.5,SIGNOFF FAIL: 26 passed; slack -7.2 ps (tile 7 scan output to a tile-0 channel flop's scan input); 3 ports without a buffer; ir passes 1.13% VDD 1.17% VSS; 118.8 mW
 signoff-tile-5,fc586e0,rel_tile,sign-off,22.9,,2.6,0,0,4594.0,SIGNOFF PASS; same layout as signoff-tile-4
-signoff-block-6,0bae9ea,padauk_rel,sign-off,-12.8,,0.9,0,0,,SIGNOFF FAIL: 25 passed; slack -12.8 ps (rel_req_valid[7] into u_tile_7); electrical passes; levels could not judge the rebuilt tile GDS, so power and IR left the tiles out (not kept as figures)
+signoff-block-6,0bae9ea,padauk_rel,sign-off,-12.8,,0.9,0,0,,"SIGNOFF FAIL: 25 passed; slack -12.8 ps (rel_req_valid[7] into u_tile_7); electrical passes; levels could not judge the rebuilt tile GDS, so power and IR left the tiles out (not kept as figures)"
 handoff-2,0e66a70,both,hand-off views,,,,,,,make handoff liberty-check power: 22 files a level; Liberty check 0 arcs over 3 ps (tile within 0.51 ps driven; block within 1.86 ps); virus 121.0 mW traffic 119.3 mW at TT
 clk-1,fc21817,padauk_rel,ECO,-48.6,,3.4,0,0,,tiles' clock pins delayed to the top's mean (routing met setup +11.6 ps); the ECO's BUFx2 put back at prb_in_valid's pin drove its far loads
 clk-2,fc21817,padauk_rel,ECO,0.0,0.0,-9.9,0,0,62587,port nets held from placement on: no port lost its buffer; hold left by repair on band scan inputs
@@ -80,3 +80,10 @@ grade-11,768ec42,padauk_rel,sign-off slack at 1.6 GHz,5.2,,4.6,0,0,,tile output 
 grade-12,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,5.5,,5.8,0,0,,end-register swaps only under 1 ps of hold; supplies connected at each saved stage; flat +2.3 ps; Liberty check still failed on prb_out_ready hold (4.8 ps)
 grade-13,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,-17.8,,5.9,0,0,,north input buffers placed by their loads again; not kept
 grade-14,1a1e97f,padauk_rel,sign-off slack at 1.6 GHz,-109.9,,7.8,0,0,,only prb_out_ready's buffer placed by its loads: north link leg -109.9 ps; Liberty check passed; not kept
+signoff-tile-8,1a1e97f,rel_tile,sign-off,26.3,,8.8,0,0,4694.6,SIGNOFF PASS at 1.5 GHz (recorded); IR 0.220% VDD 0.212% VSS; 13.50 mW
+signoff-tile-1600-2,1a1e97f,rel_tile,sign-off,9.6,,8.8,0,0,4694.6,SIGNOFF PASS at 1.6 GHz (recorded); IR 0.234% VDD 0.225% VSS; 14.36 mW
+signoff-block-10,1a1e97f,padauk_rel,sign-off,47.0,,5.8,0,0,5861.7,SIGNOFF PASS at 1.5 GHz (recorded); IR 1.097% VDD 1.214% VSS; 122.9 mW; first attempt stopped by the tile report's path and a second by running out of memory beside three other runs
+signoff-block-1600-1,1a1e97f,padauk_rel,sign-off,5.5,,5.8,0,0,5861.7,SIGNOFF PASS at 1.6 GHz (recorded); IR 1.167% VDD 1.291% VSS; 130.7 mW
+handoff-3,1a1e97f,both,hand-off and own checks,,,,,,,hand-off views of both levels; flat timing +2.3 ps setup SS at 1.6 GHz and +3.2 ps hold FF; Liberty check failed on prb_out_ready's rise hold arc only (4.84 ps)
+release-2,ab7ba61,both,sign-off (both levels both grades),5.5,,5.8,0,0,,make signoff from a clean clone in 59 min 46 s: SIGNOFF PASS in all four configurations; every project check passed but the Liberty check (one arc); the layout equals 1a1e97f's byte for byte; signoff run --release passed in all four
+ci-6,11ed25b,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,.ci/run on a clean clone with an empty home: ci: 19 passed 1 failed (the Liberty check's listed miss) in 39 min 30 s beside the block's 1.5 GHz release run
