@@ -19,7 +19,7 @@ four sign-off configurations, both levels at both grades: `rel_tile`,
 `padauk_rel`, `rel_tile_1600` and `padauk_rel_1600`. `make signoff` from a clean clone of `ab7ba61` gave SIGNOFF PASS in all four (run `release-2`, [runs/2026-12-24-release-2.rst](runs/2026-12-24-release-2.rst)), and `signoff run --release` passed on each of the four in the same build. The commits after `ab7ba61` change only documents (README, doc/, runs/). The pending
 list ([signoff/pending](signoff/pending)) is empty. One project check fails
 and stays in as a listed miss: the Liberty check, on one hold arc of the
-block's view (see *Known limits*), so `make signoff` ends with exit 1 after
+block's view (see *Known limits*), so `make signoff` ends with exit 2 after
 its four SIGNOFF PASS verdicts. The grade's plan aimed at +10 ps of setup at
 SS by the sign-off; the block reaches +5.5 ps at 1.6 GHz and the tile
 +9.6 ps. Release 1.0 (commit `052f260`, 1.5 GHz only) stays buildable from
