@@ -303,30 +303,31 @@ corner at 1.5 GHz and SS at 1.6 GHz).
 ``make liberty-check`` compares each level's Liberty view with its routed
 netlist and SPEF, port by port, at all three corners and at SS under the
 1.6 GHz constraints, and fails where an arc differs by more than 3 ps. On
-handoff-3 it fails on one arc, which stands here as a listed miss. It is the
-rise hold arc of the block's ``prb_out_ready`` input, where the view reads
-less hold slack than the routed block by 4.32 ps at SS with the ports
-undriven and 4.84 ps with the specification's driver, by 3.33 and 3.82 ps at
-TT, and by 3.45 ps at FF with the driver (2.96 ps undriven, inside the
-bound). SS at 1.6 GHz gives the same as SS at 1.5 GHz. Single-corner timer
-sessions on the routed block of handoff-3 traced it to the path from
-``prb_out_ready`` to ``u_north.out_used[1]``, through two NAND2, an OAI22, an
-AO22 and a pad buffer. The view asks 4.3 to 4.7 ps more hold margin on that
-path than the timer reads on the same path, so the view is pessimistic there,
-and a die timer that uses it sees less hold slack at ``prb_out_ready`` than
-the block has. The difference stayed with the end register or the pad buffer
-swapped for other cells and with the gates' side arcs disabled. With that one
-path cut, the view agrees with the timer on the next endpoint
-(``out_used[0]``) to 0.01 ps. Every other arc of both levels agrees within
-the bound. With the ports undriven, as the views were written, the block
-agrees within 0.91 ps and the tile within 0.58 ps. With the specification's
-driver at the inputs the block agrees within 1.16 ps and the tile within
-1.32 ps (handoff-3, both grades). The tile's input and output buffers stand at
-their pins, and so do the block's north, south and reset input buffers, so
-little wire is left between pin and buffer for the view to lump into the
-pin's capacitance (run records *Block: tile clocks, port buffers and the
-tile's input stubs*, section *The tile's input stubs*, and *1.6 GHz grade:
-closing one layout at 625 ps*).
+the layout of ``417bad4`` (run view-path-3) it passes on every arc of both
+levels at both grades: with the ports undriven, as the views were written,
+the block agrees within 0.91 ps and the tile within 0.58 ps; with the
+specification's driver at the inputs, within 1.16 ps and 1.32 ps.
+
+One path needed the block's ECO stage for that. The view writer reads the
+B1 arc of one OAI22 (a cell whose arcs have four state conditions) about
+4.4 ps faster at SS than the timer does in the same session. That gate is
+on the path from ``prb_out_ready`` to ``u_north.out_used[1]``, which was the
+port's worst hold path, so on the layout of ``1a1e97f`` (handoff-3) the
+view read 3.0 to 4.8 ps less hold slack at ``prb_out_ready`` than the routed
+block, depending on the corner and driver: a pessimistic view, over the
+bound. The ECO puts a delay cell on that path's one stretch that the port's
+setup path does not pass, 7 ps at FF, so that the port's worst hold path is
+the one to ``out_used[0]``, which the view reads as the timer does. The
+writer's reading of that arc is unchanged; the check would fail again if a
+later layout made that path the port's worst (run record *The block's view
+and one OAI22 arc*).
+
+The tile's input and output buffers stand at their pins, and so do the
+block's north, south and reset input buffers, so little wire is left
+between pin and buffer for the view to lump into the pin's capacitance (run
+records *Block: tile clocks, port buffers and the tile's input stubs*,
+section *The tile's input stubs*, and *1.6 GHz grade: closing one layout at
+625 ps*).
 
 Scan
 ----

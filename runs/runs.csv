@@ -87,3 +87,6 @@ signoff-block-1600-1,1a1e97f,padauk_rel,sign-off,5.5,,5.8,0,0,5861.7,SIGNOFF PAS
 handoff-3,1a1e97f,both,hand-off and own checks,,,,,,,hand-off views of both levels; flat timing +2.3 ps setup SS at 1.6 GHz and +3.2 ps hold FF; Liberty check failed on prb_out_ready's rise hold arc only (4.84 ps)
 release-2,ab7ba61,both,sign-off (both levels both grades),5.5,,5.8,0,0,,make signoff from a clean clone in 59 min 46 s: SIGNOFF PASS in all four configurations; every project check passed but the Liberty check (one arc); the layout equals 1a1e97f's byte for byte; signoff run --release passed in all four
 ci-6,11ed25b,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,.ci/run on a clean clone with an empty home: ci: 19 passed 1 failed (the Liberty check's listed miss) in 39 min 30 s beside the block's 1.5 GHz release run
+view-path-1,5417ec0,padauk_rel,ECO stage and Liberty check,-4.78,-6.52,8.01,,0,,uncommitted variant of the hold step: the pad buffer on prb_out_ready's hold path to u_north.out_used[1] made HB1xp67 LVT in place; Liberty check passed at SS and still failed at TT (3.33 and 3.82 ps) and FF (3.45 ps)
+view-path-2,5417ec0,padauk_rel,ECO stage and Liberty check,-10.83,,8.01,,,,uncommitted variant: the same pad buffer made HB2xp67 LVT; Liberty check passed; prb_out_ready setup at SS at 1.6 GHz 0.2 ps (the pad buffer is on its setup path too); not kept
+view-path-3,417bad4,padauk_rel,ECO stage and Liberty check,-4.78,-6.52,8.01,,0,,"BUFx2 LVT at the OAI22 input of that hold path that its setup path does not pass; Liberty check passed: 121504 arcs, 0 over 3 ps; prb_out_ready setup at SS at 1.6 GHz 12.7 ps; kept"
