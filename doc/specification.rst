@@ -1054,7 +1054,7 @@ On the layout of commit ``1a1e97f`` the whole sign-offs read, at SS and FF:
      - +5.8 ps
      - signoff-block-10
    * - ``padauk_rel_1600``
-     - +5.5 ps (``prb_in_valid`` to ``u_north.prb_in_ready``)
+     - +5.5 ps (``prb_in_data[74]`` to ``u_north.in_store[74]``)
      - +5.8 ps
      - signoff-block-1600-1
 

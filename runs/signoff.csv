@@ -3,7 +3,7 @@ padauk_rel,bench_sweep_latency_max_cycles,7
 padauk_rel,bench_sweep_latency_min_cycles,7
 padauk_rel,bench_virus_commands_per_cycle,32
 padauk_rel,bench_virus_tokens_per_cycle,0.165
-padauk_rel,cell_area_um2,5861.74
+padauk_rel,cell_area_um2,5861.82
 padauk_rel,core_area_um2,72522.1
 padauk_rel,die_area_um2,72522.1
 padauk_rel,excepted_endpoints,0
@@ -20,7 +20,7 @@ padauk_rel_1600,bench_sweep_latency_max_cycles,7
 padauk_rel_1600,bench_sweep_latency_min_cycles,7
 padauk_rel_1600,bench_virus_commands_per_cycle,32
 padauk_rel_1600,bench_virus_tokens_per_cycle,0.165
-padauk_rel_1600,cell_area_um2,5861.74
+padauk_rel_1600,cell_area_um2,5861.82
 padauk_rel_1600,core_area_um2,72522.1
 padauk_rel_1600,die_area_um2,72522.1
 padauk_rel_1600,excepted_endpoints,0

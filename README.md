@@ -43,7 +43,7 @@ Setup is at SS, hold at FF.
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz |
 |---|---|---|---|---|---|
-| setup at SS | 0 ps (plan's aim +10 ps) | +26.3 ps | +47.0 ps | +9.6 ps | +5.5 ps (`prb_in_valid` to `u_north.prb_in_ready`) |
+| setup at SS | 0 ps (plan's aim +10 ps) | +26.3 ps | +47.0 ps | +9.6 ps | +5.5 ps (`prb_in_data[74]` to `u_north.in_store[74]`) |
 | hold at FF | 0 ps, 8 ps uncertainty (aim +5 ps) | +8.8 ps | +5.8 ps | +8.8 ps | +5.8 ps |
 | scan shift (200 MHz), setup / hold | 0 ps | +4.21 ns / +8.8 ps | +3.75 ns / +5.8 ps | +4.21 ns / +8.8 ps | +3.79 ns / +5.8 ps |
 | flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.6 ps, hold +3.2 ps |  | setup +2.3 ps, hold +3.2 ps |
