@@ -22,6 +22,15 @@ that were not measured again on this layout are marked *handoff-2*, the
 hand-off run of the earlier layout of ``0e66a70``. A new layout changes
 them, and the hand-off targets read them afresh.
 
+The present layout, of commit ``417bad4``, is that of ``1a1e97f`` with one
+delay cell more inside the block, on one hold path from ``prb_out_ready``
+(section *Port timing* below). Its whole sign-offs of the block
+(*signoff-block-11* at 1.5 GHz, *signoff-block-1600-2* at 1.6 GHz) read
+the same setup and hold slack, power and IR drop as *signoff-block-10* and
+*signoff-block-1600-1*; the tile did not change. The Liberty check's
+figures are from run *view-path-3* on that layout. The other hand-off
+figures were not read again on it.
+
 Slices
 ------
 

@@ -563,13 +563,13 @@ tile bench's virus run.
    * - block with its eight tiles
      - 1.5 GHz
      - 122.9 mW
-     - signoff-block-10
+     - signoff-block-11
      - 175.6 mA
      - 219.5 mA
    * - block with its eight tiles
      - 1.6 GHz
      - 130.7 mW
-     - signoff-block-1600-1
+     - signoff-block-1600-2
      - 186.8 mA
      - 233.5 mA
 
@@ -579,7 +579,8 @@ Each rail of the block takes its current through 22 bumps, on average
 on the same layout (power follows the clock, leakage aside), and the grid
 was kept: both grades' drops stay within their shares below. The grid has
 not changed since signoff-block-5; the figures are those of the whole
-sign-offs of the present layout (commit ``1a1e97f``), which each sign-off
+sign-offs of the present layout (commit ``417bad4``; those of ``1a1e97f``
+were the same), which each sign-off
 simulates at its own grade's period.
 
 
@@ -617,14 +618,14 @@ overstates the drop, since the two worst points need not lie together.
      - 0.28%
    * - block
      - 1.5 GHz
-     - signoff-block-10
+     - signoff-block-11
      - 1.10%
      - 1.21%
      - 1.37%
      - 1.52%
    * - block
      - 1.6 GHz
-     - signoff-block-1600-1
+     - signoff-block-1600-2
      - 1.17%
      - 1.29%
      - 1.46%
@@ -1027,12 +1028,20 @@ the layout differs in these ways:
   than at the register's D pin, and ends with a hold step judged by
   single-corner sessions as the sign-off's, which adds a delay cell, takes
   another size of the end register or makes SLVT cells LVT.
+- The hold step also slows one path by 7 ps at FF: from ``prb_out_ready``
+  to ``u_north.out_used[1]``, at the one OAI22 input that the port's setup
+  path does not pass. The Liberty view's writer reads that OAI22's arc
+  4.4 ps faster than the timer, and while the path was the port's worst
+  hold path the view's hold arc at ``prb_out_ready`` stood 3.0 to 4.8 ps
+  off the routed block (run record *The block's view and one OAI22 arc*).
 
 The north inputs set the grade's limit. Their registers sit on the north
 band's own clock feed, whose cells and wire scale differently with the
 corner from the main tree, and the 5% derates on about 370 ps of insertion
 delay take some 40 ps of the 265 ps that the block has for these paths.
-On the layout of commit ``1a1e97f`` the whole sign-offs read, at SS and FF:
+On the layout of commit ``417bad4`` (that of ``1a1e97f`` with the one
+delay cell above; the tiles are the same) the whole sign-offs read, at SS
+and FF:
 
 .. list-table:: Sign-off slack of both grades on one layout
    :header-rows: 1
@@ -1052,16 +1061,16 @@ On the layout of commit ``1a1e97f`` the whole sign-offs read, at SS and FF:
    * - ``padauk_rel``
      - +47.0 ps
      - +5.8 ps
-     - signoff-block-10
+     - signoff-block-11
    * - ``padauk_rel_1600``
      - +5.5 ps (``prb_in_data[74]`` to ``u_north.in_store[74]``)
      - +5.8 ps
-     - signoff-block-1600-1
+     - signoff-block-1600-2
 
 The grade's plan aimed at +10 ps of setup by the sign-off at both levels;
 the block misses that aim by 4.5 ps and the tile by 0.4 ps, with every
-check passing. The run record *1.6 GHz grade: closing one layout at 625 ps*
-gives the way there.
+check passing; the aim stands in the pending list. The run record
+*1.6 GHz grade: closing one layout at 625 ps* gives the way there.
 
 Protocol models
 ---------------
