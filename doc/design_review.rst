@@ -469,9 +469,8 @@ and CI time.
      - CI runs the flow once, the whole sign-off of the 1.6 GHz
        configurations and the lock, function and early checks of the
        1.5 GHz ones; ``make signoff`` runs all four whole sign-offs.
-     - CI's time in the release 1.1 record: ``.ci/run`` on a clean clone of
-       ``11ed25b`` (layout files of ``1a1e97f``) took 39 min 30 s, beside
-       the block's 1.5 GHz release run, which shared the machine's cores
-       for its first 33 minutes; it ended ``ci: 19 passed, 1 failed``, the
-       one failure being the Liberty check's listed miss. The aim of about
-       30 minutes was not shown on an idle machine in this release.
+     - CI's time: ``.ci/run`` on a clean clone of ``17a570f`` (layout of
+       ``417bad4``) with an empty home folder, alone on the machine, took
+       27 min 19 s and ended ``ci: 20 passed, 0 failed`` (run ``ci-7``).
+       The run before, ``ci-6``, took 39 min 30 s beside a block
+       sign-off.

@@ -92,3 +92,4 @@ view-path-2,5417ec0,padauk_rel,ECO stage and Liberty check,-10.83,,8.01,,,,uncom
 view-path-3,417bad4,padauk_rel,ECO stage and Liberty check,-4.78,-6.52,8.01,,0,,"BUFx2 LVT at the OAI22 input of that hold path that its setup path does not pass; Liberty check passed: 121504 arcs, 0 over 3 ps; prb_out_ready setup at SS at 1.6 GHz 12.7 ps; kept"
 signoff-block-11,1b01000,padauk_rel,sign-off,47.0,,5.8,0,0,5861.8,SIGNOFF PASS at 1.5 GHz (recorded) on the layout of 417bad4; IR 1.10% VDD 1.21% VSS; 122.9 mW; figures those of signoff-block-10 but the cell area (+0.08 um2)
 signoff-block-1600-2,417bad4,padauk_rel,sign-off,5.5,,5.8,0,0,5861.8,SIGNOFF PASS at 1.6 GHz (recorded) on the layout of 417bad4; IR 1.17% VDD 1.29% VSS; 130.7 mW; worst setup prb_in_data[74] to u_north.in_store[74]; prb_out_ready to u_north.out_used[1] now +10.3 ps through the new delay cell
+ci-7,17a570f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 27 min 19 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the layout equals that of the recorded sign-offs (same DEF and GDS checksums)"

@@ -52,7 +52,7 @@ Setup is at SS, hold at FF.
 | virus power at TT |  | 13.50 mW | 122.9 mW | 14.36 mW | 130.7 mW |
 | beat to command | 7 cycles, fixed | 7 min, 7 max | 7 min, 7 max | 7 min, 7 max | 7 min, 7 max |
 | virus commands a cycle | 4 a tile, 32 a block | 4 | 32 | 4 | 32 |
-| Liberty view against routed timing | 3 ps an arc | within 1.32 ps | **miss**: `prb_out_ready` rise hold 4.84 ps off; every other arc within 1.16 ps | within 1.32 ps | as at 1.5 GHz |
+| Liberty view against routed timing | 3 ps an arc | within 1.32 ps | within 1.16 ps (`view-path-3`) | within 1.32 ps | within 1.16 ps (`view-path-3`) |
 | SLVT share | 32% at most | 30.3% | 27.9% with the tiles | 30.3% | 27.9% with the tiles |
 | utilization, aspect | 62%, 2:1 | floorplan at 62%, 65.8% placed; core 114.858 x 58.32 um (1.97) |  | same layout |  |
 | channels, end bands | 10 um at most |  | narrowest 3.79 um; end bands 4.32 and 8.62 um |  | same layout |
@@ -83,7 +83,9 @@ reset, scan shift through every chain, SLVT share, bumps and feed points,
 flat timing at both grades, equivalence of both levels, the Liberty check at
 both grades and the IR sum at 1.6 GHz), each of which is also run once on a
 planted defect and must fail there. It ends with `ci: N passed, N failed`
-and took 39 min 30 s on 8 threads in its last run (`ci-6`, on a clean clone of `11ed25b`, beside another block sign-off), where it ended `ci: 19 passed, 1 failed`, the failure being the Liberty check's listed miss.
+and took 27 min 19 s on 8 threads in its last run (`ci-7`, a clean clone of
+`17a570f` with an empty home folder, alone on the machine), where it ended
+`ci: 20 passed, 0 failed`.
 
 `make signoff` rebuilds both levels once and runs the whole sign-off of all
 four configurations (`rel_tile`, `padauk_rel`, `rel_tile_1600`,
@@ -160,8 +162,6 @@ know about:
   catches mutant 4 sends a replay beat that the integration notes forbid;
   no legal sequence tells that mutant apart (run record *Block mutants: a directed bench for the six
   survivors*).
-- CI's last run took 39.5 minutes, over its aim of about 30, while another
-  block sign-off shared the machine; it was not timed on an idle machine.
 - The tiles' clock delay buffers are sized at SS only; no step tunes them at
   FF.
 - The sign-off's DRC of the block ran on 151 of the die's 754 windows (its
