@@ -446,10 +446,11 @@ at five points 3.6 um apart on the strap's centre line, within the port
 
 The sign-off counts the block as its own cells plus eight tiles at the
 tile's own bench run, and takes the activity of the benches' virus runs on
-the routed netlists. ``make power``, which counts the same way and adds the
-benches' traffic runs, was not run on this layout, so this layout has no
-traffic figure. On the layout of ``0e66a70`` the traffic run gave the block
-119.32 mW against 120.99 mW for the virus (handoff-2). The power barely
+the routed netlists. ``make power`` counts the same way, with the benches'
+virus and traffic runs at their default clock of 666.7 ps and the 1.5 GHz
+constraints, at TT. On the layout of ``417bad4`` (run power-3) it gave the
+block 121.78 mW under traffic against 123.11 mW under the virus, the tile
+13.41 and 13.68 mW, and the top's own cells 14.53 and 13.65 mW. The power barely
 depends on the workload because the clock tree, the registers and the match
 array's compare switch with every beat, matching or not.
 

@@ -14,16 +14,21 @@ both. The design is described in
 [doc/interface.rst](doc/interface.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.1.** One layout (commit `1a1e97f`) gives SIGNOFF PASS in all
+**Release 1.1.** One layout (commit `417bad4`) gives SIGNOFF PASS in all
 four sign-off configurations, both levels at both grades: `rel_tile`,
-`padauk_rel`, `rel_tile_1600` and `padauk_rel_1600`. `make signoff` from a clean clone of `ab7ba61` gave SIGNOFF PASS in all four (run `release-2`, [runs/2026-12-24-release-2.rst](runs/2026-12-24-release-2.rst)), and `signoff run --release` passed on each of the four in the same build. The commits after `ab7ba61` change only documents (README, doc/, runs/). The pending
-list ([signoff/pending](signoff/pending)) is empty. One project check fails
-and stays in as a listed miss: the Liberty check, on one hold arc of the
-block's view (see *Known limits*), so `make signoff` ends with exit 2 after
-its four SIGNOFF PASS verdicts. The grade's plan aimed at +10 ps of setup at
-SS by the sign-off; the block reaches +5.5 ps at 1.6 GHz and the tile
-+9.6 ps. Release 1.0 (commit `052f260`, 1.5 GHz only) stays buildable from
-its commit.
+`padauk_rel`, `rel_tile_1600` and `padauk_rel_1600`. `make signoff` from a
+clean clone of `d57969b` gave SIGNOFF PASS in all four, with every project
+check passing, and exit 0 (run `release-3`,
+[runs/2026-12-25-release-3.rst](runs/2026-12-25-release-3.rst)); `signoff
+run --release` then ran on each of the four in the same build (results in
+that record). The commits after `d57969b` change only documents (README,
+doc/, runs/). The sign-off's checks have nothing pending; the pending list
+([signoff/pending](signoff/pending)) holds the grade's two setup aims,
+which the layout misses: the plan aimed at +10 ps of setup at SS by the
+sign-off, and the block reaches +5.5 ps at 1.6 GHz and the tile +9.6 ps.
+Release 1.0 (commit `052f260`, 1.5 GHz only) stays buildable from its
+commit; the earlier 1.1 run `release-2` (layout of `1a1e97f`) failed the
+Liberty check on one arc.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
@@ -35,10 +40,12 @@ including the IR drop maps of both levels at both grades, are in
 ## Targets and results
 
 Figures are those of the whole sign-offs `signoff-tile-8` (`rel_tile`),
-`signoff-block-10` (`padauk_rel`), `signoff-tile-1600-2` (`rel_tile_1600`)
-and `signoff-block-1600-1` (`padauk_rel_1600`) on the build of commit
-`1a1e97f`, recorded in [runs/signoff.csv](runs/signoff.csv), and of the
-project's own checks on the same build (run `handoff-3`). Run `release-2` rebuilt this layout byte for byte from a clean clone and gave every one of these figures again.
+`signoff-block-11` (`padauk_rel`), `signoff-tile-1600-2` (`rel_tile_1600`)
+and `signoff-block-1600-2` (`padauk_rel_1600`) on the layout of commit
+`417bad4` (the tile's runs were made on `1a1e97f`, whose tile is the same),
+recorded in [runs/signoff.csv](runs/signoff.csv), and of the project's own
+checks in run `release-3`, which rebuilt this layout byte for byte from a
+clean clone and gave every one of the sign-off figures again.
 Setup is at SS, hold at FF.
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz |
@@ -172,5 +179,3 @@ know about:
 - The block's layout moves by tens of ps on its north port paths when the
   ports' buffers move; the flow is deterministic at a pinned thread count,
   so a clean checkout rebuilds this layout exactly.
-- The traffic power in the integration notes is from the earlier layout of
-  `0e66a70`; `make power` was not run on this one.
