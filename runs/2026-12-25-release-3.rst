@@ -118,9 +118,10 @@ once ``make signoff`` had ended.
 
     SIGNOFF PASS rel_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS rel_tile_1600: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS padauk_rel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS padauk_rel_1600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The blocks' two release runs had not ended when this record was first
-committed; their verdicts follow in the next commit of this record.
+All four passed with nothing open and no check left out.
 
 Not run here
 ------------

@@ -20,8 +20,7 @@ four sign-off configurations, both levels at both grades: `rel_tile`,
 clean clone of `d57969b` gave SIGNOFF PASS in all four, with every project
 check passing, and exit 0 (run `release-3`,
 [runs/2026-12-25-release-3.rst](runs/2026-12-25-release-3.rst)); `signoff
-run --release` then ran on each of the four in the same build (results in
-that record). The commits after `d57969b` change only documents (README,
+run --release` then passed on each of the four in the same build. The commits after `d57969b` change only documents (README,
 doc/, runs/). The sign-off's checks have nothing pending; the pending list
 ([signoff/pending](signoff/pending)) holds the grade's two setup aims,
 which the layout misses: the plan aimed at +10 ps of setup at SS by the
