@@ -168,6 +168,10 @@ know about:
   catches mutant 4 sends a replay beat that the integration notes forbid;
   no legal sequence tells that mutant apart (run record *Block mutants: a directed bench for the six
   survivors*).
+- The integration notes' port timing and hand-off tables were read on the
+  layout of `1a1e97f` (run `handoff-3`), which has one delay cell fewer
+  inside the block; only their Liberty check and power figures were read
+  again on `417bad4`.
 - The tiles' clock delay buffers are sized at SS only; no step tunes them at
   FF.
 - The sign-off's DRC of the block ran on 151 of the die's 754 windows (its
