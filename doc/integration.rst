@@ -325,8 +325,10 @@ port's worst hold path, so on the layout of ``1a1e97f`` (handoff-3) the
 view read 3.0 to 4.8 ps less hold slack at ``prb_out_ready`` than the routed
 block, depending on the corner and driver: a pessimistic view, over the
 bound. The ECO puts a delay cell on that path's one stretch that the port's
-setup path does not pass, 7 ps at FF, so that the port's worst hold path is
-the one to ``out_used[0]``, which the view reads as the timer does. The
+setup path does not pass, 9 ps at FF. The worst hold path from the port to
+``out_used[1]`` then runs past that OAI22 straight into the AO22 after it,
+and the port's worst hold path is that one or the one to ``out_used[0]``,
+depending on the corner; the view reads both as the timer does. The
 writer's reading of that arc is unchanged; the check would fail again if a
 later layout made that path the port's worst (run record *The block's view
 and one OAI22 arc*).

@@ -1028,7 +1028,7 @@ the layout differs in these ways:
   than at the register's D pin, and ends with a hold step judged by
   single-corner sessions as the sign-off's, which adds a delay cell, takes
   another size of the end register or makes SLVT cells LVT.
-- The hold step also slows one path by 7 ps at FF: from ``prb_out_ready``
+- The hold step also slows one path by 9 ps at FF: from ``prb_out_ready``
   to ``u_north.out_used[1]``, at the one OAI22 input that the port's setup
   path does not pass. The Liberty view's writer reads that OAI22's arc
   4.4 ps faster than the timer, and while the path was the port's worst

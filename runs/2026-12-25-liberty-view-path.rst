@@ -153,8 +153,16 @@ What stays
 ----------
 
 The writer still reads the OAI22's B1 arc 4.4 ps fast; the view is now
-right at the port because that path is no longer the port's worst (7 ps
-slower at FF, 15 ps at SS). A later layout that made it the worst again
-would fail the check again, which is what the check is for. Other paths
+right at the port because no worst hold path of the port runs through that
+arc. Timed afterwards in the 1.6 GHz hand-off constraints of the netlist's
+copy, with the specification's driver, the path through the OAI22's B1 has
+16.5 ps of hold slack at FF and 25.1 ps at TT (7.1 and 12.9 ps before). The
+worst hold path to ``out_used[1]`` now runs from the port's buffer through
+another buffer and NAND2 straight into the AO22, at 9.3 ps (FF), 15.3 ps
+(TT) and 32.6 ps (SS), beside ``out_used[0]`` at 8.9, 16.0 and 31.2 ps; so
+at TT ``out_used[1]`` is still the port's worst endpoint, by that other
+path, which the view reads as the timer does (0.00 ps undriven at TT). A
+later layout that put the B1 path back at the port's worst would fail the
+check again, which is what the check is for. Other paths
 through such cells were not searched one by one; the check compares every
 port arc of both levels at every corner, and all agree within 1.32 ps.

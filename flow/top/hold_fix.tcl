@@ -130,8 +130,9 @@ puts "hold paths under the target: $padded delay cells, $swapped registers chang
 # goes on the hold path's latest input pin that the setup path from the
 # port to the same register does not pass, so that the setup path keeps its
 # slack: there the sign-off's constraints at 1.6 GHz left 35 ps of setup at
-# SS. Made slower by 7 ps at FF and 15 ps at SS, the path is no longer the
-# port's worst hold path.
+# SS. With the cell, that path has 9 ps more hold slack at FF and is no
+# longer the worst to out_used[1]: that one now runs into the AO22 past the
+# OAI22, and the view reads it as the timer does.
 set view_paths {{prb_out_ready u_north.out_used\[1\]*/D BUFx2_ASAP7_75t_L}}
 set view_padded 0
 foreach item $view_paths {
