@@ -472,5 +472,6 @@ and CI time.
      - CI's time: ``.ci/run`` on a clean clone of ``17a570f`` (layout of
        ``417bad4``) with an empty home folder, alone on the machine, took
        27 min 19 s and ended ``ci: 20 passed, 0 failed`` (run ``ci-7``).
-       The run before, ``ci-6``, took 39 min 30 s beside a block
+       ``ci-8``, on ``f5b060f`` (the same layout files), took 19 min 27 s
+       with the same result. ``ci-6`` had taken 39 min 30 s beside a block
        sign-off.

@@ -95,3 +95,4 @@ signoff-block-1600-2,417bad4,padauk_rel,sign-off,5.5,,5.8,0,0,5861.8,SIGNOFF PAS
 ci-7,17a570f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 27 min 19 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the layout equals that of the recorded sign-offs (same DEF and GDS checksums)"
 power-3,91e364e,both,power at TT (benches' activity),,,,,,,"make power on the layout of 417bad4 at the benches' 666.7 ps: traffic tile 13.41 mW, block 121.78 mW; virus tile 13.68 mW, block 123.11 mW; top's own cells 14.53 and 13.65 mW"
 release-3,d57969b,both,sign-off (both levels both grades),5.5,,5.8,0,0,,"make signoff from a clean clone in 50 min 21 s, exit 0: SIGNOFF PASS in all four configurations and every project check passing (Liberty check included); the layout equals 417bad4's recorded one byte for byte; signoff run --release passed on all four afterwards"
+ci-8,f5b060f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 19 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; same GDS checksums as release-3"

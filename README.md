@@ -89,9 +89,10 @@ reset, scan shift through every chain, SLVT share, bumps and feed points,
 flat timing at both grades, equivalence of both levels, the Liberty check at
 both grades and the IR sum at 1.6 GHz), each of which is also run once on a
 planted defect and must fail there. It ends with `ci: N passed, N failed`
-and took 27 min 19 s on 8 threads in its last run (`ci-7`, a clean clone of
-`17a570f` with an empty home folder, alone on the machine), where it ended
-`ci: 20 passed, 0 failed`.
+and took 19 min 27 s on 8 threads in its last run (`ci-8`, a clean clone of
+`f5b060f` with an empty home folder, alone on the machine), where it ended
+`ci: 20 passed, 0 failed`; the run before (`ci-7`, on `17a570f`, the same
+layout files) took 27 min 19 s with the same result.
 
 `make signoff` rebuilds both levels once and runs the whole sign-off of all
 four configurations (`rel_tile`, `padauk_rel`, `rel_tile_1600`,
