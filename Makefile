@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
+.PHONY: all synth eco-rtl eco-synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
 
 all: tile top
 
@@ -23,6 +23,23 @@ $(BUILD)/padauk_rel/synth/synth.v: $(TOP_RTL) rtl/padauk_rel.f tools/synth.tcl c
 	$(call synth_run,padauk_rel,$(BUILD)/padauk_rel/synth,constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc,rtl/padauk_rel.f,BOX=rel_tile)
 
 synth: $(BUILD)/rel_tile/synth/synth.v $(BUILD)/padauk_rel/synth/synth.v
+
+# Release 1.2's change: a copy of the block's RTL with the patch in eco/
+# applied, and its synthesis, from which the metal ECO takes its logic
+ECO := $(BUILD)/eco
+$(ECO)/rtl/padauk_rel.f: $(TOP_RTL) rtl/padauk_rel.f eco/rtl.patch
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -s -p1 -d $(ECO) < eco/rtl.patch
+	sed 's|^rtl/|$(ECO)/rtl/|' rtl/padauk_rel.f > $@
+
+eco-rtl: $(ECO)/rtl/padauk_rel.f
+
+$(ECO)/padauk_rel/synth/synth.v: $(ECO)/rtl/padauk_rel.f tools/synth.tcl constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc constraints/padauk_rel_grade_$(LAYOUT_GRADE).sdc constraints/padauk_rel_common.sdc
+	$(call synth_run,padauk_rel,$(ECO)/padauk_rel/synth,constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc,$(ECO)/rtl/padauk_rel.f,BOX=rel_tile)
+
+eco-synth: $(ECO)/padauk_rel/synth/synth.v
 
 # tile: floorplan, placement
 $(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
