@@ -87,6 +87,14 @@ The fabric returns exactly one ``fab_credit`` pulse for each flush, when it has
 finished the flush, in the order the flushes were sent. The block starts with
 four credits after each core reset.
 
+From metal revision 02, a probe in strict order (``PROBE_ORDER.STRICT`` set)
+waits for the credits of every group's flushes. The fabric must therefore
+return credits whatever the probe port does, and never hold a credit back
+until a probe has left. Software sets ``STRICT`` once, after the
+configuration reset and before the other die sends probes. A probe accepted
+before a change of the setting, or less than 4 cycles after it, may follow
+either setting (specification, section "Strict probe order").
+
 Clocks
 ------
 

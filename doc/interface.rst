@@ -256,6 +256,12 @@ leaves only after a credit has come back for every flush of its group sent on
 group sent later is free. A probe never waits for a flush of another group,
 except behind an earlier probe that does.
 
+From metal revision 02, with ``PROBE_ORDER.STRICT`` set, a probe taken in
+cycle *c* leaves only after a credit has come back for every flush of any
+group sent in cycle *c* + 7 or earlier. A probe taken 4 or more cycles after
+the response to a write of ``PROBE_ORDER``, or after ``rst_cfg_n`` is first
+sampled low, follows the new setting; one taken earlier may follow either.
+
 A probe that waits for nothing appears on ``prb_out`` ten cycles after it was
 taken. With ``prb_out_ready`` held high, probes leave at up to two every nine
 cycles; ``prb_in`` takes up to 16 probes ahead of them.
@@ -315,8 +321,8 @@ there change nothing and answer SLVERR.
    * - 0x000
      - ``ID``
      - read
-     - 0x5052_4C01
-     - block identification
+     - 0x5052_4C01, 0x5052_4C02 from metal revision 02
+     - block identification; [7:0] metal revision
    * - 0x004
      - ``PART_MASK``
      - read, write
@@ -367,8 +373,14 @@ there change nothing and answer SLVERR.
      - read
      - 0x0000_0004
      - [3:0] fabric credits held, [12:8] flushes waiting for a credit
+   * - 0x02C
+     - ``PROBE_ORDER``
+     - read, write (metal revision 02)
+     - 0
+     - [0] ``STRICT``: a probe waits for the flushes of every group
 
 ``ERROR``, ``TILE_ERROR``, the live counts, the counters and ``CREDITS`` are core
 registers: they read their reset values while the core is in reset, and a
-configuration reset leaves them alone. ``PART_MASK`` is reset by
-``rst_cfg_n`` only. ``MASK_STATUS`` [7:0] takes ``PART_MASK`` at a core reset.
+configuration reset leaves them alone. ``PART_MASK`` and ``PROBE_ORDER`` are
+reset by ``rst_cfg_n`` only. In the base design of release 1.2, as in release
+1.1, 0x02C lies outside the map and answers SLVERR. ``MASK_STATUS`` [7:0] takes ``PART_MASK`` at a core reset.

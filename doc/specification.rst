@@ -372,6 +372,61 @@ A probe that waits for nothing takes ten cycles from ``prb_in`` to
 nine cycles. A probe's wait ends for good in the cycle after its flush
 retires, however long ``prb_out_ready`` then stays low.
 
+Strict probe order
+~~~~~~~~~~~~~~~~~~
+
+Metal revision 02 (release 1.2, made as a metal-only change on the release
+1.2 base layout) adds the register ``PROBE_ORDER`` at 0x02C, whose bit
+``STRICT`` makes every probe wait for the flushes of all groups. It is a
+fallback for a fabric that does not keep flushes of different groups ordered
+against probes. With ``STRICT`` = 1, a probe accepted in cycle *c* appears on
+``prb_out`` only after a credit has been returned for every flush sent on
+``fab_flush`` up to cycle *c* + 7, whatever its group. As in the group mode,
+whether it also waits for a later flush is free. With ``STRICT`` = 0 the
+probe path behaves exactly as described above.
+
+The design changes only the probe's lookup. Where the probe buffer looks up
+its wait, the flush queue offers either the newest flush of the probe's group
+or, with ``STRICT`` set, the newest flush of any group, which is the one
+numbered one below the next sequence number to be queued. A strict probe
+always notes a wait, and when no flush is queued or in flight the retired
+count already equals the next number, so its wait ends in the lookup's own
+cycle. The bound of *c* + 7 follows from the same path as in the group mode.
+
+``STRICT`` is read at the lookup, and a probe reaches the lookup in cycle
+*c* + 4 only when the band's buffer has room. With its 16 places full a probe
+waits in the north interface for as long as the band's oldest probe waits for
+its flush, so a setting cannot be tied to the cycle in which it changes. The
+rule at a change is therefore stated per probe:
+
+- A write of ``PROBE_ORDER`` changes ``STRICT`` at the clock edge that
+  raises ``axi_bvalid``.
+- A configuration reset clears ``STRICT`` four ``clk_cfg`` cycles (eight
+  ``clk_core`` cycles) after the edge at which ``rst_cfg_n`` is first sampled
+  low: three synchronizer stages and the reset's register stage.
+- Every probe accepted from 4 ``clk_core`` cycles after either event follows
+  the new setting. A probe accepted earlier and still in the block may follow
+  either setting.
+
+For the write the 4 cycles are generous, since a probe accepted in the
+response's cycle is looked up 4 cycles later at the earliest. For the reset
+they are exact. Software must therefore set ``STRICT`` before probes flow.
+
+A core reset alone leaves ``STRICT`` as it is and clears the probes with the
+buffers. A configuration reset alone returns ``STRICT`` to 0 while the core
+keeps running: probes already in the band keep the wait they noted, and probes
+waiting in the north interface follow the rule above. With both resets the
+block starts in the group mode.
+
+Strict mode costs latency, not order. A strict probe waits for the newest
+flush queued at its lookup, so with releases flowing it waits for up to 16
+flushes in the queue and 4 in flight to be credited, where a group-mode probe
+waits only for its group's. The probe path's rate (two probes every nine
+cycles) is unchanged while probes wait for nothing, and the probes behind a
+waiting one queue up in the band and then in the north interface, as in the
+group mode. A strict probe waits on every group's flushes, so the fabric must
+return credits whatever the probe port does.
+
 Participation mask
 ~~~~~~~~~~~~~~~~~~
 
@@ -422,6 +477,12 @@ its rate. Writing ones to an error register clears those flags in the core
 domain; a flag set in the same cycle stays set. A write and a read of one
 register in one cycle read the value from before the write. An address
 outside the map answers SLVERR and reads zero.
+
+Metal revision 02 adds ``PROBE_ORDER`` at word 0x00B, held on ``clk_cfg`` and
+reset by ``rst_cfg_n`` only, and reads ``ID`` as 0x5052_4C02 (the low byte is
+the metal revision). The strict bit is read by the core's lookup directly, as
+the participation mask is. A register access sees no other difference with
+``STRICT`` = 0: 0x02C answers OKAY where the base design answered SLVERR.
 
 Floorplan
 ---------
