@@ -92,7 +92,7 @@ waits for the credits of every group's flushes. The fabric must therefore
 return credits whatever the probe port does, and never hold a credit back
 until a probe has left. Software sets ``STRICT`` once, after the
 configuration reset and before the other die sends probes. A probe accepted
-before a change of the setting, or less than 4 cycles after it, may follow
+before a change of the setting, or less than 5 cycles after it, may follow
 either setting (specification, section "Strict probe order").
 
 Clocks

@@ -258,9 +258,10 @@ except behind an earlier probe that does.
 
 From metal revision 02, with ``PROBE_ORDER.STRICT`` set, a probe taken in
 cycle *c* leaves only after a credit has come back for every flush of any
-group sent in cycle *c* + 7 or earlier. A probe taken 4 or more cycles after
-the response to a write of ``PROBE_ORDER``, or after ``rst_cfg_n`` is first
-sampled low, follows the new setting; one taken earlier may follow either.
+group sent in cycle *c* + 7 or earlier. A probe taken 5 or more cycles after
+the first cycle of the response to a write of ``PROBE_ORDER``, or after the
+cycle in which ``rst_cfg_n`` is first sampled low, follows the new setting;
+one taken earlier may follow either.
 
 A probe that waits for nothing appears on ``prb_out`` ten cycles after it was
 taken. With ``prb_out_ready`` held high, probes leave at up to two every nine

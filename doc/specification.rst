@@ -400,17 +400,24 @@ its flush, so a setting cannot be tied to the cycle in which it changes. The
 rule at a change is therefore stated per probe:
 
 - A write of ``PROBE_ORDER`` changes ``STRICT`` at the clock edge that
-  raises ``axi_bvalid``.
-- A configuration reset clears ``STRICT`` four ``clk_cfg`` cycles (eight
-  ``clk_core`` cycles) after the edge at which ``rst_cfg_n`` is first sampled
-  low: three synchronizer stages and the reset's register stage.
-- Every probe accepted from 4 ``clk_core`` cycles after either event follows
-  the new setting. A probe accepted earlier and still in the block may follow
-  either setting.
+  raises ``axi_bvalid``, so the new value holds from the first cycle of the
+  response.
+- A configuration reset clears ``STRICT`` at the fourth ``clk_cfg`` edge
+  (the eighth ``clk_core`` edge) after the edge that first samples
+  ``rst_cfg_n`` low: three synchronizer stages and the reset's register
+  stage.
+- Every probe accepted 5 or more ``clk_core`` cycles after the first cycle of
+  the response, or after the cycle that ends with the edge that first samples
+  ``rst_cfg_n`` low, follows the new setting. A probe accepted earlier and
+  still in the block may follow either setting.
 
-For the write the 4 cycles are generous, since a probe accepted in the
-response's cycle is looked up 4 cycles later at the earliest. For the reset
-they are exact. Software must therefore set ``STRICT`` before probes flow.
+A probe accepted in cycle *c* reads ``STRICT`` in cycle *c* + 4 at the
+earliest. For the reset, ``STRICT`` is 0 from cycle *s* + 9, where *s* ends
+with the sampling edge, so the 5 cycles are exact (a probe accepted in *s* + 4
+can still be looked up as strict). For the write, a probe accepted even 4
+cycles before the response already reads the new value, and the one number
+of 5 cycles serves both events. Software must therefore set ``STRICT`` before
+probes flow.
 
 A core reset alone leaves ``STRICT`` as it is and clears the probes with the
 buffers. A configuration reset alone returns ``STRICT`` to 0 while the core
