@@ -55,6 +55,11 @@ endef
 # the project's root.
 sim_run = (mkdir -p $(3) && sed 's|^\([^/]\)|$(CURDIR)/\1|' $(2) > $(3)/files.f && cd $(3) && $(SIM_CMD) -f files.f --top $(1) --seed 1 -nospecify $(4) > run.log 2>&1)
 
+# bench_run TOP FILELIST WORKDIR [PLUSARGS]: sim_run of a bench at the
+# timescale that the sign-off gives the benches (1ns/1ps), for benches that
+# set none themselves
+bench_run = $(call sim_run,$(1),$(2),$(3),--timescale 1ns/1ps $(4))
+
 # sim_dump_run TOP FILELIST WORKDIR [PLUSARGS]: sim_run on THREADS threads,
 # with every signal dumped to WORKDIR/run.vcd
 sim_dump_run = $(call sim_run,$(1),$(2),$(3),$(4) -vcd run.vcd --threads $(THREADS))
