@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
+.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
 
 all: tile top
 
@@ -40,6 +40,78 @@ $(ECO)/padauk_rel/synth/synth.v: $(ECO)/rtl/padauk_rel.f tools/synth.tcl constra
 	$(call synth_run,padauk_rel,$(ECO)/padauk_rel/synth,constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc,$(ECO)/rtl/padauk_rel.f,BOX=rel_tile)
 
 eco-synth: $(ECO)/padauk_rel/synth/synth.v
+
+# Release 1.2's benches in a copy under $(ECO)/tb: the 1.1 benches with only
+# their checks of ID and of 0x02C changed by eco/tb.patch, and the probe
+# order bench of eco/tb
+TB_FILES := $(shell find tb -type f)
+ORDER_TB := $(wildcard eco/tb/*.sv)
+$(ECO)/tb/padauk_rel_order_tb.sv: $(TB_FILES) eco/tb.patch $(ORDER_TB)
+	rm -rf $(ECO)/tb
+	mkdir -p $(ECO)
+	cp -r tb $(ECO)/tb
+	patch -s -p1 -d $(ECO) < eco/tb.patch
+	cp $(ORDER_TB) $(ECO)/tb/
+
+eco-tb: $(ECO)/tb/padauk_rel_order_tb.sv
+
+# Every run of those benches on the changed RTL, and the four-state reset
+# check on it. A run passes when it exits 0 and its last line is BENCH PASS
+# (RESET CHECK PASS for the reset check). The order bench then runs on the
+# base RTL, where its ID check and its strict order checks must fail.
+ECO_SIM := $(ECO)/sim
+SYS_TESTS := traffic replay full_rings rotated probes registers mask_change core_reset cfg_reset both_resets reset_sweep virus
+BLOCK_TESTS := smoke traffic full_rings rotated probes registers core_reset cfg_reset mask_change both_resets virus north_edges
+CORNER_TESTS := replay_wrong_set wrapped_ring replay_full token_count probe_wait group_probes
+ORDER_TESTS := registers strict loose switch_on switch_off e1 cfg_reset cfg_boundary reset_ports
+SYS_BENCH := sys/rel_sys_pkg.sv sys/rel_sys_slice.sv sys/rel_sys_north.sv sys/rel_sys_axi.sv
+CLOCK_GATE := tb/cells/ICGx1_ASAP7_75t_L.sv
+
+# bench_verdict WORKDIR NAME STATUS PASSLINE: one line of the results
+bench_verdict = if [ $(3) -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "$(4)" ] && ! grep -q 'BENCH FAIL' $(1)/run.log; \
+  then echo "pass  $(2)"; else echo "FAIL  $(2): $$(grep -m1 -E 'BENCH FAIL|FAIL|rror' $(1)/run.log)"; fi
+
+eco-bench: eco-rtl eco-tb
+	rm -rf $(ECO_SIM)
+	mkdir -p $(ECO_SIM)
+	(cat $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); for file in $(SYS_BENCH) sys/padauk_rel_sys_tb.sv; do echo $(ECO)/tb/$$file; done) > $(ECO_SIM)/sys.f
+	(cat $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); for file in rel_ref_pkg.sv rel_slice_agent.sv padauk_rel_tb.sv; do echo $(ECO)/tb/$$file; done) > $(ECO_SIM)/block.f
+	(cat $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); for file in rel_ref_pkg.sv sys/rel_sys_pkg.sv sys/rel_sys_axi.sv padauk_rel_corner_tb.sv; do echo $(ECO)/tb/$$file; done) > $(ECO_SIM)/corner.f
+	(cat $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); for file in $(SYS_BENCH) padauk_rel_order_tb.sv; do echo $(ECO)/tb/$$file; done) > $(ECO_SIM)/order.f
+	(cat $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); echo $(ECO)/tb/rel_reset_check_tb.sv) > $(ECO_SIM)/reset.f
+	(cat rtl/padauk_rel.f; echo $(CLOCK_GATE); for file in $(SYS_BENCH) padauk_rel_order_tb.sv; do echo $(ECO)/tb/$$file; done) > $(ECO_SIM)/order_base.f
+	( for test in $(SYS_TESTS); do \
+	    $(call bench_run,padauk_rel_sys_tb,$(ECO_SIM)/sys.f,$(ECO_SIM)/sys/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call bench_verdict,$(ECO_SIM)/sys/$$test,padauk_rel_sys_tb $$test,$$status,BENCH PASS); \
+	  done; \
+	  for test in $(BLOCK_TESTS); do \
+	    $(call bench_run,padauk_rel_tb,$(ECO_SIM)/block.f,$(ECO_SIM)/block/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call bench_verdict,$(ECO_SIM)/block/$$test,padauk_rel_tb $$test,$$status,BENCH PASS); \
+	  done; \
+	  for test in $(CORNER_TESTS); do \
+	    $(call bench_run,padauk_rel_corner_tb,$(ECO_SIM)/corner.f,$(ECO_SIM)/corner/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call bench_verdict,$(ECO_SIM)/corner/$$test,padauk_rel_corner_tb $$test,$$status,BENCH PASS); \
+	  done; \
+	  for test in $(ORDER_TESTS); do \
+	    $(call bench_run,padauk_rel_order_tb,$(ECO_SIM)/order.f,$(ECO_SIM)/order/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call bench_verdict,$(ECO_SIM)/order/$$test,padauk_rel_order_tb $$test,$$status,BENCH PASS); \
+	  done; \
+	  $(call bench_run,rel_reset_check_tb,$(ECO_SIM)/reset.f,$(ECO_SIM)/reset) && status=0 || status=1; \
+	  $(call bench_verdict,$(ECO_SIM)/reset,rel_reset_check_tb,$$status,RESET CHECK PASS: no control output of rel_tile or padauk_rel unknown after reset) \
+	) | tee $(ECO_SIM)/results.txt
+	echo "$$(grep -c '^pass' $(ECO_SIM)/results.txt) passed, $$(grep -c '^FAIL' $(ECO_SIM)/results.txt) failed on the changed RTL"
+	for test in $(ORDER_TESTS); do \
+	  $(call bench_run,padauk_rel_order_tb,$(ECO_SIM)/order_base.f,$(ECO_SIM)/order_base/$$test,+test=$$test) && status=0 || status=1; \
+	  $(call bench_verdict,$(ECO_SIM)/order_base/$$test,padauk_rel_order_tb $$test on the base RTL,$$status,BENCH PASS); \
+	done | tee $(ECO_SIM)/base_results.txt
+	status=0; \
+	for check in "registers:ID (000) reads 50524c01" "strict:under STRICT = 1, before the credit" "switch_on:under STRICT = 1, before the credit"; do \
+	  test=$${check%%:*}; pattern=$${check#*:}; \
+	  if grep -q "BENCH FAIL.*$$pattern" $(ECO_SIM)/order_base/$$test/run.log; then \
+	    echo "planted: the base RTL fails $$test: $$(grep -m1 "BENCH FAIL.*$$pattern" $(ECO_SIM)/order_base/$$test/run.log)"; \
+	  else echo "the order bench's $$test run did not fail as it must on the base RTL"; status=1; fi; \
+	done; \
+	! grep -q '^FAIL' $(ECO_SIM)/results.txt && exit $$status
 
 # tile: floorplan, placement
 $(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
