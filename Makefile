@@ -63,7 +63,7 @@ ECO_SIM := $(ECO)/sim
 SYS_TESTS := traffic replay full_rings rotated probes registers mask_change core_reset cfg_reset both_resets reset_sweep virus
 BLOCK_TESTS := smoke traffic full_rings rotated probes registers core_reset cfg_reset mask_change both_resets virus north_edges
 CORNER_TESTS := replay_wrong_set wrapped_ring replay_full token_count probe_wait group_probes
-ORDER_TESTS := registers strict loose switch_on switch_off e1 cfg_reset cfg_boundary reset_ports
+ORDER_TESTS := registers strict loose switch_on switch_off e1 cfg_reset cfg_boundary cfg_boundary_4 reset_ports
 SYS_BENCH := sys/rel_sys_pkg.sv sys/rel_sys_slice.sv sys/rel_sys_north.sv sys/rel_sys_axi.sv
 CLOCK_GATE := tb/cells/ICGx1_ASAP7_75t_L.sv
 

@@ -430,7 +430,7 @@ module padauk_rel_order_tb;
   end
 
   // Register accesses go through one process, as in the block bench, since
-  // Verilator expands a task with timing at every call
+  // a task with timing is expanded at every call in Verilator
   event reg_start;
   event reg_finish;
   int reg_kind;
@@ -1016,20 +1016,19 @@ module padauk_rel_order_tb;
   endtask
 
   // Configuration resets with STRICT = 1 and a flush of another group in
-  // flight, each with one probe 3 or 4 cycles after the edge that samples
-  // the pin low
-  task automatic test_cfg_boundary();
-    int offsets[4] = '{3, 4, 5, 6};
+  // flight, each with one probe the given number of cycles after the edge
+  // that samples the pin low
+  task automatic test_cfg_boundary(int offsets[$]);
     credits_held = 1;
     credit_delay_min = 1;
     credit_delay_max = 1;
     fork
-      for (int trial = 0; trial < 4; trial++) begin
+      for (int trial = 0; trial < offsets.size(); trial++) begin
         void'(issue_release(50 + trial));
         cycles(260);
       end
     join_none
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < offsets.size(); trial++) begin
       int first_probe;
       set_strict(1);
       wait_flushes(trial + 1, 3000);
@@ -1183,7 +1182,8 @@ module padauk_rel_order_tb;
       "switch_off": switch_trials(0);
       "e1": test_e1();
       "cfg_reset": test_cfg_reset();
-      "cfg_boundary": test_cfg_boundary();
+      "cfg_boundary": test_cfg_boundary('{3, 5, 6});
+      "cfg_boundary_4": test_cfg_boundary('{4});
       "reset_ports": test_reset_ports();
       default: bench_error($sformatf("no test %s", test_name));
     endcase
