@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
+.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
 
 all: tile top
 
@@ -112,6 +112,37 @@ eco-bench: eco-rtl eco-tb
 	  else echo "the order bench's $$test run did not fail as it must on the base RTL"; status=1; fi; \
 	done; \
 	! grep -q '^FAIL' $(ECO_SIM)/results.txt && exit $$status
+
+# Hand mutants of the change's own lines (eco/hand_mutants.txt: name, file
+# and edit, tab separated), each on a copy of the changed RTL, through the
+# order bench's runs but the listed miss, registers first; every mutant must
+# fail a run, and an edit that changes nothing fails the target
+HAND := $(ECO)/hand
+HAND_TESTS := $(filter-out cfg_boundary_4,$(ORDER_TESTS))
+eco-hand-mutants: eco-rtl eco-tb
+	rm -rf $(HAND)
+	mkdir -p $(HAND)
+	status=0; \
+	while IFS='	' read -r name source edit; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  mkdir -p $(HAND)/$$name/rtl; \
+	  cp $(ECO)/rtl/*.sv $(HAND)/$$name/rtl/; \
+	  sed -i "$$edit" $(HAND)/$$name/rtl/$$source; \
+	  if cmp -s $(ECO)/rtl/$$source $(HAND)/$$name/rtl/$$source; then echo "FAIL  $$name: the edit changes nothing"; status=1; continue; fi; \
+	  (sed "s|^$(ECO)/rtl/|$(HAND)/$$name/rtl/|" $(ECO)/rtl/padauk_rel.f; echo $(CLOCK_GATE); \
+	   for bench in $(SYS_BENCH) padauk_rel_order_tb.sv; do echo $(ECO)/tb/$$bench; done) > $(HAND)/$$name/order.f; \
+	  caught=""; \
+	  for test in $(HAND_TESTS); do \
+	    $(call bench_run,padauk_rel_order_tb,$(HAND)/$$name/order.f,$(HAND)/$$name/$$test,+test=$$test) && run=0 || run=1; \
+	    if [ $$run -ne 0 ] || [ "$$(tail -n 1 $(HAND)/$$name/$$test/run.log)" != "BENCH PASS" ]; then caught=$$test; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ] && ! grep -q "^test $$caught, " $(HAND)/$$name/$$caught/run.log; then \
+	    echo "FAIL  $$name: the mutant does not build: $$(grep -m1 'rror' $(HAND)/$$name/$$caught/run.log)"; status=1; \
+	  elif [ -n "$$caught" ]; then echo "caught  $$name by $$caught: $$(grep -m1 -E 'BENCH FAIL|rror' $(HAND)/$$name/$$caught/run.log)"; \
+	  else echo "SURVIVED  $$name"; status=1; fi; \
+	done < eco/hand_mutants.txt | tee $(HAND)/results.txt; \
+	echo "$$(grep -c '^caught' $(HAND)/results.txt) caught, $$(grep -c -v '^caught' $(HAND)/results.txt) not"; \
+	! grep -q -v '^caught' $(HAND)/results.txt
 
 # tile: floorplan, placement
 $(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
