@@ -96,3 +96,7 @@ ci-7,17a570f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/r
 power-3,91e364e,both,power at TT (benches' activity),,,,,,,"make power on the layout of 417bad4 at the benches' 666.7 ps: traffic tile 13.41 mW, block 121.78 mW; virus tile 13.68 mW, block 123.11 mW; top's own cells 14.53 and 13.65 mW"
 release-3,d57969b,both,sign-off (both levels both grades),5.5,,5.8,0,0,,"make signoff from a clean clone in 50 min 21 s, exit 0: SIGNOFF PASS in all four configurations and every project check passing (Liberty check included); the layout equals 417bad4's recorded one byte for byte; signoff run --release passed on all four afterwards"
 ci-8,f5b060f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 19 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; same GDS checksums as release-3"
+eco-bench-1,16a719b,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 71 s: 40 of 41 runs pass on the changed RTL (patched 1.1 benches 30 of 30, reset check, order bench 9 of 10); cfg_boundary_4 fails (a probe 4 cycles after the edge that samples rst_cfg_n low still waits as under STRICT = 1); on the base RTL the order bench fails all 10 runs"
+eco-function-1,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"configuration copy without cfg_boundary_4 in the build folder: mutants 30 of 30 and 20 of 20 caught in 588 s; the draw is release 1.1's and holds no line of the change"
+eco-function-2,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed: ERROR mutants, run test=cfg_boundary_4 fails with no mutant on (the listed miss)"
+eco-hand-1,5983584,block,hand mutants of the change,,,,,,,"make eco-hand-mutants: 21 of 21 caught by the order bench (8 strict lookup, 7 write decode, 2 reset, 3 read, 1 ID)"
