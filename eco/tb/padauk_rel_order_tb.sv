@@ -18,8 +18,8 @@ module padauk_rel_order_tb;
   localparam int PROBE_FREE_LATENCY = 10;
   localparam int PROBE_PAIR_CYCLES = 9;
   // A credit in cycle k lets the next waiting flush onto fab_flush in cycle
-  // k + 8: the seven cycles of the flush queue's credit loop and one of the
-  // port, as the block runs
+  // k + 8 as the block runs; the specification counts the loop as seven
+  // cycles plus the fabric's own delay
   localparam int CREDIT_LOOP_CYCLES = 8;
 
   // The bench's margin on the latest cycle a probe may leave under STRICT = 0
