@@ -124,7 +124,9 @@ since the draw needs every run passing with no mutant on::
             pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
             pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-No mutant survived. The draw is that of release 1.1 (mutants 4, 10, 17,
+The same copy of the 1.6 GHz configuration (run ``eco-function-3``, 539 s,
+commit ``afacde4``, whose bench differs only in a comment) gave the same 30
+of 30 and 20 of 20. No mutant survived. The draw is that of release 1.1 (mutants 4, 10, 17,
 90, 93 and 109 again caught by the corner bench), and none of its 50
 mutants lies on a line of the change. The committed configuration (run
 ``eco-function-2``, 311 s) stops at the listed miss::
@@ -164,8 +166,8 @@ caught, the register ones by ``registers``, the strict lookup ones by
 Not checked
 -----------
 
-The 1.6 GHz configuration's function checks were not run (same RTL and
-benches, only the periods differ), nor coverage or the gate-level runs of
+The 1.6 GHz configuration as committed was not run (it stops at the
+listed miss as the 1.5 GHz one does), nor coverage or the gate-level runs of
 either configuration. The check that a strict probe with no flush queued or
 in flight leaves within ten cycles reads the interface specification's "a
 probe that waits for nothing"; a design that waited for the next flush

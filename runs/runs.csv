@@ -100,3 +100,4 @@ eco-bench-1,16a719b,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 71 
 eco-function-1,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"configuration copy without cfg_boundary_4 in the build folder: mutants 30 of 30 and 20 of 20 caught in 588 s; the draw is release 1.1's and holds no line of the change"
 eco-function-2,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed: ERROR mutants, run test=cfg_boundary_4 fails with no mutant on (the listed miss)"
 eco-hand-1,5983584,block,hand mutants of the change,,,,,,,"make eco-hand-mutants: 21 of 21 caught by the order bench (8 strict lookup, 7 write decode, 2 reset, 3 read, 1 ID)"
+eco-function-3,afacde4,block,"signoff --only lock,design,bench,mutants",,,,,,,"1.6 GHz configuration copy without cfg_boundary_4: mutants 30 of 30 and 20 of 20 caught in 538 s, the same draw"
