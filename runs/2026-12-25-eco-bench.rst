@@ -124,7 +124,7 @@ since the draw needs every run passing with no mutant on::
             pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
             pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-The same copy of the 1.6 GHz configuration (run ``eco-function-3``, 539 s,
+The same copy of the 1.6 GHz configuration (run ``eco-function-3``, 538 s,
 commit ``afacde4``, whose bench differs only in a comment) gave the same 30
 of 30 and 20 of 20. No mutant survived. The draw is that of release 1.1 (mutants 4, 10, 17,
 90, 93 and 109 again caught by the corner bench), and none of its 50
