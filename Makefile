@@ -45,12 +45,12 @@ eco-synth: $(ECO)/padauk_rel/synth/synth.v
 $(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
 	$(call pnr_run,flow/tile/floorplan.tcl,$(BUILD)/rel_tile/logs/1_floorplan.log)
 
-$(BUILD)/rel_tile/2_place.odb: $(BUILD)/rel_tile/1_floorplan.odb flow/tile/place.tcl
+$(BUILD)/rel_tile/2_place.odb: $(BUILD)/rel_tile/1_floorplan.odb flow/tile/place.tcl flow/spares.tcl
 	$(call pnr_run,flow/tile/place.tcl,$(BUILD)/rel_tile/logs/2_place.log)
 
 tile: $(BUILD)/rel_tile/2_place.odb
 
-$(BUILD)/rel_tile/3_cts.odb: $(BUILD)/rel_tile/2_place.odb flow/tile/cts.tcl $(PNR_HOOKS)
+$(BUILD)/rel_tile/3_cts.odb: $(BUILD)/rel_tile/2_place.odb flow/tile/cts.tcl flow/spares.tcl $(PNR_HOOKS)
 	$(call pnr_run,flow/tile/cts.tcl,$(BUILD)/rel_tile/logs/3_cts.log)
 
 $(BUILD)/rel_tile/4_route.odb: $(BUILD)/rel_tile/3_cts.odb flow/tile/route.tcl
@@ -75,12 +75,12 @@ $(BUILD)/rel_tile/views/rel_tile.lef: $(BUILD)/rel_tile/$(VIEW_STAGE).odb flow/t
 $(BUILD)/padauk_rel/1_floorplan.odb: $(BUILD)/padauk_rel/synth/synth.v $(BUILD)/rel_tile/views/rel_tile.lef flow/top/floorplan.tcl flow/common.tcl flow/settings.tcl flow/scan.tcl
 	$(call pnr_run,flow/top/floorplan.tcl,$(BUILD)/padauk_rel/logs/1_floorplan.log)
 
-$(BUILD)/padauk_rel/2_place.odb: $(BUILD)/padauk_rel/1_floorplan.odb flow/top/place.tcl flow/scan.tcl $(PNR_HOOKS)
+$(BUILD)/padauk_rel/2_place.odb: $(BUILD)/padauk_rel/1_floorplan.odb flow/top/place.tcl flow/scan.tcl flow/spares.tcl $(PNR_HOOKS)
 	$(call pnr_run,flow/top/place.tcl,$(BUILD)/padauk_rel/logs/2_place.log)
 
 top: $(BUILD)/padauk_rel/2_place.odb
 
-$(BUILD)/padauk_rel/3_cts.odb: $(BUILD)/padauk_rel/2_place.odb flow/top/cts.tcl flow/top/clock_groups.tcl $(PNR_HOOKS)
+$(BUILD)/padauk_rel/3_cts.odb: $(BUILD)/padauk_rel/2_place.odb flow/top/cts.tcl flow/top/clock_groups.tcl flow/spares.tcl $(PNR_HOOKS)
 	$(call pnr_run,flow/top/cts.tcl,$(BUILD)/padauk_rel/logs/3_cts.log)
 
 $(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tcl
@@ -271,16 +271,16 @@ flat: $(BUILD)/padauk_rel/5_eco.odb
 check-floorplan: tile top
 	for design in rel_tile padauk_rel; do \
 	  DESIGN=$$design STAGE=2_place $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/$$design/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(ok|MISS)|passed' $(BUILD)/$$design/logs/check_floorplan.log; \
+	  status=$$?; grep -E '^(ok|MISS|spares)|passed' $(BUILD)/$$design/logs/check_floorplan.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
-	for fault in pin chain supply; do \
+	for fault in pin chain supply float; do \
 	  if DESIGN=rel_tile STAGE=2_place FAULT=$$fault $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/rel_tile/logs/check_fault_$$fault.log 2>&1; then \
 	    echo "the floorplan check passed a planted $$fault defect"; exit 1; \
 	  fi; \
 	  echo "planted $$fault defect: $$(grep -m1 '^MISS' $(BUILD)/rel_tile/logs/check_fault_$$fault.log)"; \
 	done
-	for fault in orient balance; do \
+	for fault in orient balance south; do \
 	  if DESIGN=padauk_rel STAGE=2_place FAULT=$$fault $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/padauk_rel/logs/check_fault_$$fault.log 2>&1; then \
 	    echo "the floorplan check passed a planted $$fault defect"; exit 1; \
 	  fi; \

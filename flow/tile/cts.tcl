@@ -13,6 +13,8 @@ set_repair_cells
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}[router_options skew_bound $tile_clock_skew]
+source flow/spares.tcl
+hold_spare_flops
 
 # the budgets follow the tree from here on
 set ::clock_tree_built 1

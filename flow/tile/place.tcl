@@ -86,6 +86,33 @@ repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+
+# Spare clusters in free sites, four rows of three: each row lies in one
+# chain's band, and no cell of the core is more than about 21 um from a
+# cluster
+source flow/spares.tcl
+set core [$block getCoreArea]
+set core_w [expr {([$core xMax] - [$core xMin]) / 1000.0}]
+set core_h [expr {([$core yMax] - [$core yMin]) / 1000.0}]
+for {set row 0} {$row < 4} {incr row} {
+  for {set col 0} {$col < 3} {incr col} {
+    add_spare_cluster tile r${row}c$col \
+      [expr {[$core xMin] / 1000.0 + ($col + 0.5) * $core_w / 3}] \
+      [expr {[$core yMin] / 1000.0 + ($row + 0.5) * $core_h / 4}] $spare_mix_tile 2 core
+  }
+}
+legalize_spares
+tie_spares
+set clock_net [[[$block findBTerm clk_core] getNet] getName]
+set lengths [stitch_spare_flops 4 [list core $clock_net]]
+global_connect
+check_placement
+
+# the chains' lengths with the spare flops, for the block's stitching
+set record [open $build/rel_tile/scan_chains.txt w]
+puts $record $lengths
+close $record
+puts "scan: chains of [join $lengths {, }] flops with the spares"
 estimate_parasitics -placement
 
 save_stage 2_place

@@ -171,6 +171,9 @@ while {$delays < 40} {
 puts "clk_cfg: $delays delay buffers, mean arrival [format %.1f [mean_arrival clk_cfg]] ps against [format %.1f [mean_arrival clk_core]] ps of clk_core (SS)"
 detailed_placement
 
+source flow/spares.tcl
+hold_spare_flops
+
 set ::clock_tree_built 1
 read_sdc [layout_sdc padauk_rel]
 estimate_parasitics -placement

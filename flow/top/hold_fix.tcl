@@ -85,7 +85,7 @@ while {[gets $in line] >= 0} {
   # at 3 to 5 ps, the registers behind prb_out_ready left the block's view
   # 4.3 ps off the routed hold timing.
   set end [lindex $pins end 0]
-  if {!$placed && $need > 0 && $slack < 1.0} {
+  if {!$placed && $need > 0 && $slack < 1.0 && ![[db_inst $end] isDoNotTouch]} {
     set best ""
     set best_hold $slack
     foreach {other hold} $flop_hold {

@@ -236,6 +236,52 @@ repair_design {*}[router_options case_ports]
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+
+# Spare clusters. Each control unit gets a large one by the middle of its
+# cells, the register block one in each edge column that holds it (its
+# registers stand in both); the channels and end bands get small ones
+# without flops.
+source flow/spares.tcl
+set die_w [expr {$die_x / 1000.0}]
+set die_h [expr {[[$block getDieArea] yMax] / 1000.0}]
+set units {
+  flush u_flush.* all core 4
+  probes u_probes.* all core 4
+  groups u_groups.* all core 3
+  mask u_mask.* all core 2
+  regswest u_regs.* west cfg 4
+  regseast u_regs.* east cfg 4
+}
+foreach {place pattern side clock flops} $units {
+  set x0 [expr {$side eq "east" ? $die_w / 2 : 0}]
+  set x1 [expr {$side eq "west" ? $die_w / 2 : $die_w}]
+  lassign [unit_anchor $pattern $x0 $x1] x y
+  add_spare_cluster [block_region $x $y] $place $x $y $spare_mix_large $flops $clock
+}
+set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
+set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
+foreach k {0 1 2 4 5 6} {
+  set y [expr {([[[$block findInst u_tile_$k] getBBox] yMax] + [[[$block findInst u_tile_[expr {$k + 1}]] getBBox] yMin]) / 2000.0}]
+  # the link stage's region fills the west of the channel above tile 5
+  # but for a gap at its east end
+  set west [expr {$k == 5 ? $link_x0 - $top_channel / 2 : $link_x0 / 2}]
+  add_spare_cluster channel$k west $west $y $spare_mix_small 0 core
+  add_spare_cluster channel$k east [expr {($link_x1 + $die_w) / 2}] $y $spare_mix_small 0 core
+}
+set y [expr {$die_h - $top_north_band / 2}]
+add_spare_cluster north west [expr {$top_north_gap / 2}] $y $spare_mix_small 0 core
+add_spare_cluster north middle [expr {$die_w / 2}] $y $spare_mix_small 0 core north
+add_spare_cluster north east [expr {$die_w - $top_north_gap / 2}] $y $spare_mix_small 0 core
+foreach place {west middle east} share {0.2 0.5 0.8} {
+  add_spare_cluster south $place [expr {$share * $die_w}] [expr {$top_end_band / 2}] $spare_mix_small 0 core
+}
+legalize_spares
+tie_spares
+set clock_nets [list core [[[$block findBTerm clk_core] getNet] getName] cfg [[[$block findBTerm clk_cfg] getNet] getName]]
+set lengths [stitch_spare_flops 16 $clock_nets $tile_lengths]
+puts "scan: block chains of [join $lengths {, }] flops with the spares"
+global_connect
+check_placement
 estimate_parasitics -placement
 
 save_stage 2_place
