@@ -1,7 +1,8 @@
 # Floorplan and scan targets of a placed level
 
 # FAULT plants a defect first, so that the check is seen to fail: pin,
-# orient, chain, balance or supply
+# orient, chain, balance, supply, float (a spare gate's input left open) or
+# south (a spare flop moved into the south end band)
 
 source flow/settings.tcl
 set build $::env(BUILD)
@@ -76,6 +77,27 @@ if {$fault eq "supply"} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       [$inst findITerm VDD] disconnect
+      break
+    }
+  }
+}
+
+if {$fault eq "float"} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_NAND2_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      [[$inst findITerm A] getNet] setDoNotTouch 0
+      [$inst findITerm A] disconnect
+      break
+    }
+  }
+}
+if {$fault eq "south"} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_SDFH_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      $inst setLocation [lindex [$inst getLocation] 0] 0
       break
     }
   }
@@ -353,6 +375,242 @@ if {$design eq "rel_tile"} {
     pass "bumps: [lindex $counts 0] a rail inside the outline"
   }
   if {$top_max_layer ne "M7"} { miss "layers: the top routes to $top_max_layer" } else { pass "layers: the top's signals route to M7" }
+}
+
+# Spare cells: counts by region and type, ties and open outputs, the spare
+# flops' D, clock and scan enable, and where they stand
+proc region_at {x y} {
+  global block design top_end_band top_north_band
+  if {$design eq "rel_tile"} { return tile }
+  set die_h [um [[$block getDieArea] yMax]]
+  if {$y < $top_end_band} { return south }
+  if {$y >= $die_h - $top_north_band} { return north }
+  for {set k 0} {$k < 8} {incr k} {
+    set box [[$block findInst u_tile_$k] getBBox]
+    if {$y >= [um [$box yMin]] && $y < [um [$box yMax]]} { return column$k }
+    if {$k < 7 && $y >= [um [$box yMax]] && $y < [um [[[$block findInst u_tile_[expr {$k + 1}]] getBBox] yMin]]} {
+      return [expr {$k == 3 ? "band" : "channel$k"}]
+    }
+  }
+  return none
+}
+proc inst_region {inst} {
+  set box [$inst getBBox]
+  region_at [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# the port that a net comes from, back through buffers and inverters
+proc source_port {net} {
+  for {set hop 0} {$hop < 500 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB|CLKBUF)} [[$inst getMaster] getName]]} { return "" }
+      set next [[$inst findITerm A] getNet]
+    }
+    set net $next
+  }
+  return ""
+}
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+      if {[string match spare_* [$inst getName]] && [regexp {^TIE(HI|LO)} [[$inst getMaster] getName] - level]} {
+        return [list [$inst getName] $level]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+set gate_types {INV INV BUF BUF NAND2 NAND2 NOR2 NOR2 AO21 AO21 AO22 AO22 OAI21 OAI21 OAI22 OAI22 TIEHI TIEHI TIELO TIELO}
+set counts [dict create]
+set clusters [dict create]
+set functional 0
+set flop_clocks [dict create]
+set spare_list {}
+set bad_name {}
+set bad_tie {}
+set bad_load {}
+set bad_flop {}
+set slvt 0
+set longest_scan 0
+set longest_at ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  if {![string match spare_* [$inst getName]]} {
+    incr functional
+    if {[string match SDFH* $master]} {
+      set clock [expr {[string match *clk_cfg* [[[$inst findITerm CLK] getNet] getName]] ? "cfg" : "core"}]
+      dict set flop_clocks [inst_region $inst] $clock 1
+    }
+    continue
+  }
+  lappend spare_list $inst
+  if {[string match *_SL $master]} { incr slvt }
+  if {![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_(.+)_[0-9]+$} [$inst getName] - region place type]} {
+    lappend bad_name "[$inst getName] (no region, place and type)"
+    continue
+  }
+  set where [inst_region $inst]
+  if {$where ne $region} { lappend bad_name "[$inst getName] stands in $where" }
+  regexp {^([A-Z]+[0-9]*)} $master - family
+  if {[string match SDFH_* $type]} {
+    if {$family ne "SDFH"} { lappend bad_name "[$inst getName] is a $master" }
+  } elseif {![dict exists $gate_types $type] || $family ne $type} {
+    lappend bad_name "[$inst getName] is a $master"
+  }
+  dict incr counts "$region $type"
+  dict lappend clusters "${region}_$place" $type
+  if {[string match TIE* $type]} continue
+  if {[string match SDFH_* $type]} {
+    set clock [string range $type 5 end]
+    set tie [tie_of [$inst findITerm D]]
+    if {$tie eq "" || [lindex $tie 1] ne "LO"} { lappend bad_flop "[$inst getName] D not on a spare tie-low cell" }
+    set port [source_port [[$inst findITerm CLK] getNet]]
+    if {$port ne "clk_$clock"} { lappend bad_flop "[$inst getName] clocked from '$port', wanted clk_$clock" }
+    if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend bad_flop "[$inst getName] SE not on scan_en" }
+    if {$where in {south north}} { lappend bad_flop "[$inst getName] in the $where end band" }
+    dict lappend spare_flops $where [list $inst $clock]
+    # the scan wire from the flop before it
+    set net [[$inst findITerm SI] getNet]
+    foreach other [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {![$other isOutputSignal]} continue
+      lassign [[$other getInst] getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$scan_wire > $longest_scan} { set longest_scan $scan_wire; set longest_at [$inst getName] }
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tie [tie_of $iterm]
+      if {$tie eq "" || ![string match "spare_${region}_${place}_*" [lindex $tie 0]]} {
+        lappend bad_tie "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { lappend bad_load "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+if {[info exists spare_flops]} {
+  dict for {where flops} $spare_flops {
+    foreach flop $flops {
+      lassign $flop inst clock
+      if {![dict exists $flop_clocks $where $clock]} { lappend bad_flop "[$inst getName] in $where, which holds no clk_$clock flops" }
+    }
+  }
+}
+
+# the table: spares by region and type
+set types {INV BUF NAND2 NOR2 AO21 AO22 OAI21 OAI22 TIEHI TIELO SDFH_core SDFH_cfg}
+set regions [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
+puts [format "spares %-9s%s %6s" region [join [lmap t $types { format %6s [string map {SDFH_ flop_} $t] }] ""] total]
+set total 0
+foreach region $regions {
+  set row 0
+  set line [format "spares %-9s" $region]
+  foreach type $types {
+    set n [expr {[dict exists $counts "$region $type"] ? [dict get $counts "$region $type"] : 0}]
+    append line [format %6d $n]
+    incr row $n
+  }
+  puts "$line [format %6d $row]"
+  incr total $row
+}
+puts "spares: $total in [dict size $clusters] clusters beside $functional functional cells ([format %.2f [expr {100.0 * $total / max(1, $functional)}]]%), $slvt SLVT"
+
+if {$total == 0} {
+  miss "spares: none"
+} elseif {[llength $bad_name]} {
+  miss "spares: [llength $bad_name] misnamed or misplaced, such as [lindex $bad_name 0]"
+} else {
+  pass "spares: $total in [dict size $clusters] clusters, each named for its region and type"
+}
+set short {}
+dict for {cluster kinds} $clusters {
+  foreach need {INV BUF NAND2 NOR2 {AO21 AO22} {OAI21 OAI22} TIEHI TIELO} {
+    set found 0
+    foreach kind $need { if {$kind in $kinds} { set found 1 } }
+    if {!$found} { lappend short "$cluster lacks [join $need /]" }
+  }
+}
+if {[llength $short]} { miss "spares: [join [lrange $short 0 2] {, }]" } else { pass "spares: every cluster has inverters, buffers, NAND2, NOR2, AND-OR, OR-AND-invert and both tie cells" }
+if {[llength $bad_tie]} {
+  miss "spares: [llength $bad_tie] gate inputs not tied to their cluster's tie cells, such as [lindex $bad_tie 0]"
+} elseif {[llength $bad_load]} {
+  miss "spares: [llength $bad_load] gate outputs loaded, such as [lindex $bad_load 0]"
+} else {
+  pass "spares: every spare gate input on a tie cell of its cluster, every output open"
+}
+if {[llength $bad_flop]} {
+  miss "spares: [llength $bad_flop] flop faults, such as [lindex $bad_flop 0]"
+} else {
+  pass "spares: every spare flop with D tied low, its region's clock, scan_en, in a region with flops of that clock"
+}
+
+if {$longest_scan > 20000} {
+  miss "spares: $longest_at is [format %.1f [um $longest_scan]] um from the flop before it in its chain, over 20 um"
+} else {
+  pass "spares: each spare flop within [format %.1f [um $longest_scan]] um of the flop before it in its chain"
+}
+
+# distance of each functional cell from the nearest cluster, in the tile;
+# the control units' share of spares against the band's cells, in the block
+set middles {}
+dict for {cluster kinds} $clusters {
+  set sx 0.0; set sy 0.0; set n 0
+  foreach inst $spare_list {
+    if {![string match "spare_${cluster}_*" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+  }
+  lappend middles [list $cluster [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+if {$design eq "rel_tile"} {
+  set far 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set near 1e9
+    foreach middle $middles {
+      set near [expr {min($near, hypot($x - [lindex $middle 1], $y - [lindex $middle 2]))}]
+    }
+    set far [expr {max($far, $near)}]
+  }
+  if {$far > 25000} {
+    miss "spares: a cell stands [format %.1f [um $far]] um from the nearest cluster, over 25 um"
+  } else {
+    pass "spares: every cell within [format %.1f [um $far]] um of a cluster"
+  }
+} else {
+  set control 0
+  foreach inst $spare_list {
+    if {[regexp {^spare_[a-z0-9]+_(flush|probes|groups|mask|regswest|regseast)_} [$inst getName]]} { incr control }
+  }
+  set band_cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    if {[inst_region $inst] eq "band"} { incr band_cells }
+  }
+  set share [expr {100.0 * $control / max(1, $band_cells)}]
+  if {$share < 2.5} {
+    miss "spares: the control units' clusters hold $control, [format %.2f $share]% of the band's $band_cells cells"
+  } else {
+    pass "spares: the control units' clusters hold $control, [format %.2f $share]% of the band's $band_cells cells"
+  }
 }
 
 puts "$checks passed, $misses failed"
