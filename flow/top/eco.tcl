@@ -49,7 +49,7 @@ proc hold_pin_for {path delay} {
     if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
     set name [get_full_name $pin]
     set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]} continue
     set net [[$db_inst findITerm [file tail $name]] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
     if {[get_property $pin slack_max] >= $delay + 3.0} { return $name }
@@ -68,7 +68,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[get_property $pin slack_max] < 60} continue
       set name [get_full_name $pin]
       set inst [[ord::get_db_block] findInst [file dirname $name]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
       set iterm [$inst findITerm [file tail $name]]
       lassign [$inst getLocation] x y
       insert_buffer -net [[$iterm getNet] getName] -load_pins [list $name] -buffer_cell HB1xp67_ASAP7_75t_L \
