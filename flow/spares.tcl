@@ -27,7 +27,7 @@ proc is_spare {inst} {
 # Cluster at x y (um): the mix's cells and FLOPS scan flops of CLOCK ("core"
 # or "cfg"), stacked around the point for the legalizer. Returns the new
 # instances.
-proc add_spare_cluster {region place x y mix flops clock {group ""}} {
+proc add_spare_cluster {region place x y mix flops clock} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set cells {}
@@ -52,7 +52,6 @@ proc add_spare_cluster {region place x y mix flops clock {group ""}} {
     set line [expr {$i / $per_row - [llength $cells] / 2 / $per_row / 2}]
     $inst setLocation [expr {$x0 + $col * 324}] [expr {$y0 + $line * $row}]
     $inst setPlacementStatus PLACED
-    if {$group ne ""} { [$block findGroup $group] addInst $inst }
     lappend made $inst
     incr i
   }

@@ -89,7 +89,9 @@ check_placement
 
 # Spare clusters in free sites, four rows of three: each row lies in one
 # chain's band, and no cell of the core is more than about 21 um from a
-# cluster
+# cluster. One spare flop a cluster: with two, three or four the clock
+# tree builder, held to its skew bound, built the tree with 670 to 690
+# buffers instead of about 390, 30 ps later and 3% more power.
 source flow/spares.tcl
 set core [$block getCoreArea]
 set core_w [expr {([$core xMax] - [$core xMin]) / 1000.0}]
@@ -98,7 +100,7 @@ for {set row 0} {$row < 4} {incr row} {
   for {set col 0} {$col < 3} {incr col} {
     add_spare_cluster tile r${row}c$col \
       [expr {[$core xMin] / 1000.0 + ($col + 0.5) * $core_w / 3}] \
-      [expr {[$core yMin] / 1000.0 + ($row + 0.5) * $core_h / 4}] $spare_mix_tile 2 core
+      [expr {[$core yMin] / 1000.0 + ($row + 0.5) * $core_h / 4}] $spare_mix_tile 1 core
   }
 }
 legalize_spares

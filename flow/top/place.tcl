@@ -240,7 +240,8 @@ check_placement
 # Spare clusters. Each control unit gets a large one by the middle of its
 # cells, the register block one in each edge column that holds it (its
 # registers stand in both); the channels and end bands get small ones
-# without flops.
+# without flops. The north end band's stand at its two ends, outside the
+# north interface's region, whose input paths are the block's tightest.
 source flow/spares.tcl
 set die_w [expr {$die_x / 1000.0}]
 set die_h [expr {[[$block getDieArea] yMax] / 1000.0}]
@@ -270,7 +271,6 @@ foreach k {0 1 2 4 5 6} {
 }
 set y [expr {$die_h - $top_north_band / 2}]
 add_spare_cluster north west [expr {$top_north_gap / 2}] $y $spare_mix_small 0 core
-add_spare_cluster north middle [expr {$die_w / 2}] $y $spare_mix_small 0 core north
 add_spare_cluster north east [expr {$die_w - $top_north_gap / 2}] $y $spare_mix_small 0 core
 foreach place {west middle east} share {0.2 0.5 0.8} {
   add_spare_cluster south $place [expr {$share * $die_w}] [expr {$top_end_band / 2}] $spare_mix_small 0 core
