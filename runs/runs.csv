@@ -96,3 +96,7 @@ ci-7,17a570f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/r
 power-3,91e364e,both,power at TT (benches' activity),,,,,,,"make power on the layout of 417bad4 at the benches' 666.7 ps: traffic tile 13.41 mW, block 121.78 mW; virus tile 13.68 mW, block 123.11 mW; top's own cells 14.53 and 13.65 mW"
 release-3,d57969b,both,sign-off (both levels both grades),5.5,,5.8,0,0,,"make signoff from a clean clone in 50 min 21 s, exit 0: SIGNOFF PASS in all four configurations and every project check passing (Liberty check included); the layout equals 417bad4's recorded one byte for byte; signoff run --release passed on all four afterwards"
 ci-8,f5b060f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 19 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; same GDS checksums as release-3"
+spares-1,ab95dc1,rel_tile,sign-off,19.1,,6.4,,0,4769.4,"signoff run rel_tile_1600: FAIL on record only (power 14.791 mW against the recorded 14.356); 312 spares, two flops a cluster; clock tree of 691 buffers against 399"
+spares-1,ab95dc1,padauk_rel,ECO stage,-14.26,-168.78,3.72,,,62977,"one-corner sessions of 5_eco at 1.6 GHz: -9.74 ps setup at SS (prb_out_ready to u_north.out_used[1]), +3.71 ps hold at FF"
+spares-2,35691dc,rel_tile,sign-off,24.8,,4.4,,0,4685.9,"signoff run rel_tile_1600: FAIL on record only (setup 24.8 ps against the recorded 9.6); 300 spares, one flop a cluster; clock tree of 388 buffers; 14.331 mW"
+spares-2,35691dc,padauk_rel,ECO stage,3.23,,9.10,,0,62809,"846 spares; one-corner sessions of 5_eco at 1.6 GHz +3.23 ps setup at SS, +5.43 ps hold at FF; make flat 1600_func +9.4 / +6.0 ps; check-floorplan, scan-check, vt-check and equiv pass; block sign-off not run"
