@@ -101,3 +101,7 @@ eco-function-1,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"c
 eco-function-2,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed: ERROR mutants, run test=cfg_boundary_4 fails with no mutant on (the listed miss)"
 eco-hand-1,5983584,block,hand mutants of the change,,,,,,,"make eco-hand-mutants: 21 of 21 caught by the order bench (8 strict lookup, 7 write decode, 2 reset, 3 read, 1 ID)"
 eco-function-3,afacde4,block,"signoff --only lock,design,bench,mutants",,,,,,,"1.6 GHz configuration copy without cfg_boundary_4: mutants 30 of 30 and 20 of 20 caught in 538 s, the same draw"
+spares-1,ab95dc1,rel_tile,sign-off,19.1,,6.4,,0,4769.4,"signoff run rel_tile_1600: FAIL on record only (power 14.791 mW against the recorded 14.356); 312 spares, two flops a cluster; clock tree of 691 buffers against 399"
+spares-1,ab95dc1,padauk_rel,ECO stage,-14.26,-168.78,3.72,,,62977,"one-corner sessions of 5_eco at 1.6 GHz: -9.74 ps setup at SS (prb_out_ready to u_north.out_used[1]), +3.71 ps hold at FF"
+spares-2,35691dc,rel_tile,sign-off,24.8,,4.4,,0,4685.9,"signoff run rel_tile_1600: FAIL on record only (setup 24.8 ps against the recorded 9.6); 300 spares, one flop a cluster; clock tree of 388 buffers; 14.331 mW"
+spares-2,35691dc,padauk_rel,ECO stage,3.23,,9.10,,0,62809,"846 spares; one-corner sessions of 5_eco at 1.6 GHz +3.23 ps setup at SS, +5.43 ps hold at FF; make flat 1600_func +9.4 / +6.0 ps; check-floorplan, scan-check, vt-check and equiv pass; block sign-off not run"
