@@ -935,6 +935,83 @@ so 4,116 flops is the shortest that the longest chain can be while
 ``clk_cfg`` keeps a chain of its own. A pattern load therefore takes 4,116
 shift cycles.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both levels carry clusters of spare cells in their base
+layers, so that a small fix after tapeout needs new metal only. The place
+stage puts them into free sites after its last detailed placement, with every
+functional cell locked, and stops if any functional cell moved. A cluster
+holds inverters and buffers, NAND2, NOR2, AO21, AO22, OAI21 and OAI22 gates,
+a TIEHI and a TIELO cell, and, where its region has flops, scan flops of the
+region's clock. The kit has no 2-input multiplexer, so the large clusters
+carry extra AO22 gates and inverters, since an AO22 with an inverted select is
+one. All spares are LVT.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - level and region
+     - clusters
+     - cells each
+     - spare flops each
+   * - tile, four rows of three
+     - 12
+     - 25 (23 gates, 2 ties)
+     - 1 of ``clk_core``
+   * - band, beside ``u_flush``, ``u_probes``, ``u_groups``
+     - 3
+     - 97 (88 gates, 7 ties)
+     - 4, 4 and 3 of ``clk_core``
+   * - edge columns beside tiles 0 to 3, by ``u_regs`` (east and west)
+     - 2
+     - 97
+     - 4 of ``clk_cfg``
+   * - beside tile 3, by ``u_mask``
+     - 1
+     - 97
+     - 2 of ``clk_core``
+   * - channels, two each
+     - 12
+     - 15 (13 gates, 2 ties)
+     - none
+   * - north end band, one at each end
+     - 2
+     - 15
+     - none
+   * - south end band
+     - 3
+     - 15
+     - none
+
+That gives 300 spares in the tile (0.9% of its cells, every cell within
+20.6 um of a cluster) and 846 in the top, 591 of them (3.0% of the band's
+cells) beside the control units, where a fix of the top most likely lands.
+The register block's flops stand in the edge columns beside tiles 0 to 3,
+not in the band, so its two clusters stand there too. The end bands and the
+channels get gates only: the south end band is 4.32 um high and holds pins
+and repeaters, and a flop there would stretch a clock tree for nothing. No
+cluster stands inside the north interface's region, whose input paths set
+the block's setup slack at 1.6 GHz.
+
+Spare gates have every input on their cluster's tie cells and their outputs
+open. Spare flops have D on a tie-low cell, CLK on their clock before the
+tree is built, so that the tree reaches them, and SE on the scan enable. Each
+is stitched next to a chain flop near it, on a chain picked by count so that
+no chain of its clock grows past the longest; using one later changes
+neither the tree nor the chains. Spare gates and tie cells are kept from
+repair and buffering (dont_touch) from the start, spare flops only once the
+tree is built, because the tree builder stops on a dont_touch sink. One spare
+flop a tile cluster is deliberate: with two, the tile's tree came out with
+691 buffers instead of 388 and 30 ps more insertion delay.
+
+With the spares the tile's chains hold 1,375 flops each, the block's
+``clk_core`` chains 3,395 to 4,127 and its ``clk_cfg`` chain 107. The
+floorplan and scan check (``make check-floorplan``) counts the spares by
+region and type, checks every tie-off, open output, clock and scan
+connection, and fails on a floating spare input or a flop in the south end
+band.
+
 RTL freeze
 ~~~~~~~~~~
 
