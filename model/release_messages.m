@@ -1,9 +1,9 @@
 -- Release messages between the slices, two tiles, the top and the fabric:
 -- requests, tokens with their credits, the group table, flushes with fabric
--- credits, one probe and one core reset. Four releases in three groups
--- collide in a group table of two slots. Completion inside a tile, beats
--- and commands are in the pipeline model; here a tile completes its oldest
--- release at any time.
+-- credits, a probe, the strict probe order and one core reset. Four
+-- releases in three groups collide in a group table of two slots.
+-- Completion inside a tile, beats and commands are in the pipeline model;
+-- here a tile completes its oldest release at any time.
 
 const
   TILES   : 2;
@@ -14,11 +14,20 @@ const
   SLOTS   : 2;
   FQ      : 2;
   CREDITS : 1;
-  PROBE_GROUP : 0;
+  PROBES  : 1;
+  PROBE_GROUPS : 2;
+  SEQ     : 8;
+  CHANGES : 1;
 
   -- rules of the first plan, each true to show its fault
-  OLD_TABLE : false;   -- a shared table of SLOTS slots, allocated on a first token (D4)
-  OLD_RESET : false;   -- a core reset leaves the fabric's credits in flight (D5)
+  OLD_TABLE  : false;   -- a shared table of SLOTS slots, allocated on a first token (D4)
+  OLD_RESET  : false;   -- a core reset leaves the fabric's credits in flight (D5)
+  OLD_SWITCH : false;   -- a probe follows the setting in force when it is taken (E1)
+  OLD_EXIT   : false;   -- a probe follows the setting in force when it leaves (E1)
+
+  -- faults planted in the design, each true to show that a check finds it
+  GROUP_LOOKUP : false; -- the strict lookup takes the probe's own group only
+  HOLD_CREDITS : false; -- the fabric holds a credit while a probe of another group waits
 
 type
   tile_t  : 0..TILES-1;
@@ -29,7 +38,20 @@ type
   slot_t  : 0..SLOTS-1;
   fq_t    : 0..FQ-1;
   cr_t    : 0..CREDITS-1;
-  probe_st : enum { P_NONE, P_WAIT, P_OUT };
+  probe_t : 0..PROBES-1;
+  seq_t   : 0..SEQ-1;
+
+  -- taken, window closed (c + 7), looked up in the band, left
+  probe_st : enum { P_NONE, P_TAKEN, P_NORTH, P_BAND, P_OUT };
+
+  probe_r : record
+    st      : probe_st;
+    group   : group_t;
+    must    : boolean;                 -- must follow STRICT = 1
+    need    : array [rel_t] of boolean; -- on the fabric by c + 7
+    wait_on : boolean;
+    wait_seq : seq_t;
+  end;
 
   place_r : record
     v    : boolean;
@@ -51,9 +73,20 @@ var
   owed    : 0..CREDITS;
   sent    : array [rel_t] of boolean;
   retired : array [rel_t] of boolean;
-  probe   : probe_st;
-  before  : array [rel_t] of boolean;
   reset_used : boolean;
+
+  -- sequence numbers and the groups' newest flushes
+  enq_seq  : seq_t;
+  ret_seq  : seq_t;
+  busy     : array [group_t] of boolean;
+  last_seq : array [group_t] of seq_t;
+
+  -- PROBE_ORDER.STRICT, and a change less than 4 cycles old
+  strict   : boolean;
+  settling : boolean;
+  changes  : 0..CHANGES;
+
+  probe    : array [probe_t] of probe_r;
 
 function group_of(r : rel_t) : group_t;
 begin
@@ -68,6 +101,24 @@ begin
     if !m[t] then return false; endif;
   endfor;
   return true;
+end;
+
+function seq_next(s : seq_t) : seq_t;
+begin
+  return (s + 1) % SEQ;
+end;
+
+-- the probe buffer's test: the flush waited for has retired
+function retired_seq(s : seq_t) : boolean;
+var since : seq_t;
+begin
+  since := (ret_seq + SEQ - s) % SEQ;
+  return since != 0 & since < SEQ / 2;
+end;
+
+function in_block(p : probe_t) : boolean;
+begin
+  return probe[p].st = P_TAKEN | probe[p].st = P_NORTH | probe[p].st = P_BAND;
 end;
 
 -- where a token of release r goes: 0 merges into a place, 1 opens one, 2 waits
@@ -186,6 +237,9 @@ begin
   if done then
     fq[fqn] := r;
     fqn := fqn + 1;
+    busy[g] := true;
+    last_seq[g] := enq_seq;
+    enq_seq := seq_next(enq_seq);
   endif;
   undefine tok[t];
   tok[t].v := false;
@@ -206,39 +260,154 @@ begin
   fqn := fqn - 1;
 end;
 
+-- The fabric returns credits whatever the probe port does.
 rule "credit"
   owed > 0
+  & !(HOLD_CREDITS & fn > 0
+      & exists p : probe_t do
+          in_block(p) & probe[p].group != group_of(flight[0])
+        end)
 ==>
+var g : group_t;
 begin
   assert fn > 0 "a fabric credit with no flush in flight";
+  g := group_of(flight[0]);
+  -- a group's newest flush is read only while the group is busy
+  if last_seq[g] = ret_seq then
+    busy[g] := false;
+    undefine last_seq[g];
+  endif;
+  ret_seq := seq_next(ret_seq);
   retired[flight[0]] := true;
   for k : cr_t do
     if k + 1 < fn then flight[k] := flight[k+1]; else undefine flight[k]; endif;
   endfor;
   fn := fn - 1;
   owed := owed - 1;
+  for p : probe_t do
+    if probe[p].st = P_BAND & probe[p].wait_on then
+      if retired_seq(probe[p].wait_seq) then
+        probe[p].wait_on := false;
+        undefine probe[p].wait_seq;
+      endif;
+    endif;
+  endfor;
 end;
 
+-- Probes are taken, looked up and leave in order. Groups 1 and 2 hold one
+-- release each and are alike, so a probe of group 2 adds nothing.
+ruleset p : probe_t; g : 0..PROBE_GROUPS-1 do
 rule "probe in"
-  probe = P_NONE
+  probe[p].st = P_NONE
+  & (forall q : probe_t do q < p -> probe[q].st != P_NONE end)
 ==>
 begin
-  probe := P_WAIT;
-  for r : rel_t do
-    before[r] := sent[r] & !retired[r] & group_of(r) = PROBE_GROUP;
-  endfor;
+  probe[p].st := P_TAKEN;
+  probe[p].group := g;
+  if OLD_SWITCH then
+    probe[p].must := strict;
+  else
+    probe[p].must := strict & !settling;
+  endif;
+end;
 end;
 
-rule "probe out"
-  probe = P_WAIT
-  & (forall k : fq_t do k < fqn -> group_of(fq[k]) != PROBE_GROUP end)
-  & (forall k : cr_t do k < fn -> group_of(flight[k]) != PROBE_GROUP end)
+-- Cycle c + 7. The lookup in c + 4 sees every flush on the fabric by c + 7
+-- (they were queued by c + 3), so the window is closed here before the
+-- lookup, and the flushes in flight now are the ones the probe must follow.
+ruleset p : probe_t do
+rule "probe window"
+  probe[p].st = P_TAKEN
+  & (forall q : probe_t do q < p -> probe[q].st != P_TAKEN end)
 ==>
 begin
+  probe[p].st := P_NORTH;
   for r : rel_t do
-    assert before[r] -> retired[r] "a probe leaves ahead of a flush of its group";
+    probe[p].need[r] := sent[r] & !retired[r];
   endfor;
-  probe := P_OUT;
+end;
+end;
+
+-- A place in the band can take any time. The setting is read here.
+ruleset p : probe_t do
+rule "probe lookup"
+  probe[p].st = P_NORTH
+  & (forall q : probe_t do q < p -> probe[q].st != P_TAKEN & probe[q].st != P_NORTH end)
+==>
+var g : group_t;
+begin
+  g := probe[p].group;
+  probe[p].st := P_BAND;
+  if strict & !GROUP_LOOKUP then
+    probe[p].wait_on := true;
+    probe[p].wait_seq := (enq_seq + SEQ - 1) % SEQ;
+  else
+    probe[p].wait_on := busy[g];
+    if busy[g] then probe[p].wait_seq := last_seq[g]; endif;
+  endif;
+end;
+end;
+
+ruleset p : probe_t do
+rule "probe out"
+  probe[p].st = P_BAND
+  & (forall q : probe_t do q < p -> probe[q].st = P_OUT end)
+  & (!probe[p].wait_on | retired_seq(probe[p].wait_seq))
+==>
+var judged : boolean;
+begin
+  if OLD_EXIT then judged := strict; else judged := probe[p].must; endif;
+  for r : rel_t do
+    if probe[p].need[r] & !retired[r] then
+      assert group_of(r) != probe[p].group "a probe leaves ahead of a flush of its group";
+      assert !judged "a strict probe leaves ahead of a flush of another group";
+    endif;
+  endfor;
+  probe[p].st := P_OUT;
+  undefine probe[p].must;
+  undefine probe[p].need;
+  undefine probe[p].wait_on;
+  undefine probe[p].wait_seq;
+end;
+end;
+
+-- A write of PROBE_ORDER, or rst_cfg_n returning STRICT to 0. A probe
+-- taken less than 4 cycles after the change, or still in the block at it,
+-- may follow either setting. The stricter one covers the other, so such a
+-- probe is held to STRICT = 0 only.
+procedure change_setting(v : boolean);
+begin
+  strict := v;
+  changes := changes + 1;
+  settling := true;
+  if !OLD_SWITCH then
+    for p : probe_t do
+      if in_block(p) then probe[p].must := false; endif;
+    endfor;
+  endif;
+end;
+
+ruleset v : boolean do
+rule "write PROBE_ORDER"
+  changes < CHANGES & v != strict
+==>
+begin
+  change_setting(v);
+end;
+end;
+
+rule "configuration reset"
+  changes < CHANGES & strict
+==>
+begin
+  change_setting(false);
+end;
+
+rule "4 cycles after the change"
+  settling
+==>
+begin
+  settling := false;
 end;
 
 -- core reset, with the slices' waiting requests and the fabric's end of fab_*
@@ -270,23 +439,33 @@ begin
   fqn := 0;
   undefine flight;
   fn := 0;
+  enq_seq := 0;
+  ret_seq := 0;
+  for g : group_t do busy[g] := false; endfor;
+  undefine last_seq;
   if !OLD_RESET then
     owed := 0;
     for r : rel_t do
       if sent[r] then retired[r] := true; endif;
     endfor;
   endif;
-  if probe = P_WAIT then
-    probe := P_NONE;
-  endif;
+  for p : probe_t do
+    if in_block(p) then
+      undefine probe[p];
+      probe[p].st := P_NONE;
+    endif;
+  endfor;
 end;
 
 rule "finished"
-  forall r : rel_t do sent[r] & retired[r] end & probe != P_WAIT
+  forall r : rel_t do sent[r] & retired[r] end
+  & forall p : probe_t do !in_block(p) end
 ==>
 begin
 end;
 
+-- STRICT is kept over a core reset, so either setting can be in force
+ruleset v : boolean do
 startstate "reset"
 begin
   for t : tile_t do
@@ -314,8 +493,21 @@ begin
   for r : rel_t do
     sent[r] := false;
     retired[r] := false;
-    before[r] := false;
   endfor;
-  probe := P_NONE;
   reset_used := false;
+  enq_seq := 0;
+  ret_seq := 0;
+  undefine last_seq;
+  for g : group_t do busy[g] := false; endfor;
+  strict := v;
+  settling := false;
+  changes := 0;
+  for p : probe_t do
+    undefine probe[p];
+    probe[p].st := P_NONE;
+  endfor;
 end;
+end;
+
+liveness "every probe taken leaves"
+  forall p : probe_t do !in_block(p) end;

@@ -5,6 +5,8 @@ set -u
 out=${1:-build/model}
 mkdir -p "$out"
 fails=0
+runs=0
+detect=stuck
 
 # run NAME MODEL EXPECT [SED-EXPRESSION ..]: EXPECT is "pass" or a message
 run() {
@@ -12,11 +14,12 @@ run() {
   model=$2
   expect=$3
   shift 3
+  runs=$((runs + 1))
   cp "model/$model.m" "$out/$name.m"
   for edit in "$@"; do
     sed -i -e "$edit" "$out/$name.m"
   done
-  rumur --threads 8 --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" > "$out/$name.build.log" 2>&1 &&
+  rumur --threads 8 --deadlock-detection "$detect" --output "$out/$name.c" "$out/$name.m" > "$out/$name.build.log" 2>&1 &&
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >> "$out/$name.build.log" 2>&1 || {
       echo "FAIL $name: the model does not build"
       fails=$((fails + 1))
@@ -53,6 +56,29 @@ run messages_d4 release_messages "deadlock" \
 run messages_d5 release_messages "a fabric credit with no flush in flight" \
   's/^  OLD_RESET *: false;/  OLD_RESET : true;/'
 
-passed=$((7 - fails))
+# strict probe order: the first plan's rules (E1) and faults planted in the
+# design's lookup and in the fabric
+strict_fails="a strict probe leaves ahead of a flush of another group"
+run messages_e1_write release_messages "$strict_fails" \
+  's/^  OLD_SWITCH *: false;/  OLD_SWITCH : true;/'
+run messages_e1_reset release_messages "$strict_fails" \
+  's/^  OLD_SWITCH *: false;/  OLD_SWITCH : true;/' 's/^  changes < CHANGES & v != strict$/  false/'
+run messages_e1_exit release_messages "$strict_fails" \
+  's/^  OLD_EXIT *: false;/  OLD_EXIT : true;/'
+run messages_group_lookup release_messages "$strict_fails" \
+  's/^  GROUP_LOOKUP *: false;/  GROUP_LOOKUP : true;/'
+run messages_no_wait release_messages "a probe leaves ahead of a flush of its group" \
+  's/probe\[p\].wait_on := busy\[g\];/probe[p].wait_on := false;/'
+run messages_next_seq release_messages "deadlock" \
+  's/(enq_seq + SEQ - 1) % SEQ;/enq_seq;/'
+
+# The deadlock check stops at the first stuck state, ahead of the liveness
+# check, so it is off here to see the liveness property fail by itself.
+detect=off
+run messages_hold_credits release_messages 'liveness property "every probe taken leaves" violated' \
+  's/^  HOLD_CREDITS *: false;/  HOLD_CREDITS : true;/'
+detect=stuck
+
+passed=$((runs - fails))
 echo "$passed passed, $fails failed"
 [ $fails -eq 0 ]
