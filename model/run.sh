@@ -7,6 +7,7 @@ mkdir -p "$out"
 fails=0
 runs=0
 detect=stuck
+limit=300
 
 # run NAME MODEL EXPECT [SED-EXPRESSION ..]: EXPECT is "pass" or a message
 run() {
@@ -25,7 +26,7 @@ run() {
       fails=$((fails + 1))
       return
     }
-  timeout 300 "$out/$name" > "$out/$name.log" 2>&1
+  timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
   status=$?
   if [ "$expect" = pass ]; then
     if [ $status -eq 0 ] && grep -q "No error found" "$out/$name.log"; then
@@ -51,6 +52,12 @@ run pipeline_d2 tile_pipeline "acknowledgement to an entry whose count is zero" 
 run pipeline_d3 tile_pipeline "a match is booked to a slot that another release now holds" \
   's/^  OLD_BOOK *: false;/  OLD_BOOK : true;/'
 run messages release_messages pass
+# Two probes in order, without the liveness property: its proof at this
+# size takes about an hour, against four minutes for the states.
+limit=900
+run messages_two_probes release_messages pass \
+  's/^  PROBES *: 1;/  PROBES : 2;/' '/^liveness "every probe taken leaves"/,/;$/d'
+limit=300
 run messages_d4 release_messages "deadlock" \
   's/^  OLD_TABLE *: false;/  OLD_TABLE : true;/'
 run messages_d5 release_messages "a fabric credit with no flush in flight" \
