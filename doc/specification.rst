@@ -1238,9 +1238,16 @@ table, one fabric credit, one probe and one core reset. It checks that a
 message arrives only where it is expected (a second token from one tile for
 one release, a credit with no flush in flight, a release completing ahead of
 an older one of its group), that a probe never leaves ahead of a flush of its
-group, and that nothing deadlocks.
+group, and that nothing deadlocks. For metal revision 02 it also runs the
+strict probe order: ``STRICT`` is read at the probe's lookup, may change by a
+write or a configuration reset at any time, and each probe is held to the
+per-probe rule of section "Strict probe order", with the liveness property
+that every probe taken leaves while the fabric returns its credits. It does
+not count cycles, so the switch count of 5 cycles is the bench's to check.
 
-Both models pass on these rules in about a minute. Each rule of the first plan
+The pipeline model passes in about a minute, and the message model's runs
+take about nine minutes (7.2 million states with one probe, 75 million with
+two). Each rule of the first plan
 that the design review replaced is a constant in a model, and with it set the
 model fails:
 
@@ -1265,6 +1272,17 @@ model fails:
    * - the core reset leaves the fabric's credits in flight (D5)
      - a credit with no flush in flight
      - ``padauk_rel_tb`` ``core_reset``
+   * - ``STRICT`` judged by the time of its change, by a write or a
+       configuration reset (E1)
+     - a strict probe leaves ahead of a flush of another group
+     - ``padauk_rel_order_tb`` ``e1``, ``cfg_reset``
+   * - a strict lookup of the probe's group only
+     - a strict probe leaves ahead of a flush of another group
+     - ``padauk_rel_order_tb`` ``strict``
+   * - a strict lookup of the next sequence number
+     - deadlock
+     - ``padauk_rel_order_tb`` ``strict`` (a probe with nothing in flight
+       leaves within ten cycles)
 
 Writing the models settled these points: the pass is counted in regular beats
 and ends with the set before its first; replayed ways stay untouched in the

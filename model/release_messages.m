@@ -81,7 +81,7 @@ var
   busy     : array [group_t] of boolean;
   last_seq : array [group_t] of seq_t;
 
-  -- PROBE_ORDER.STRICT, and a change less than 4 cycles old
+  -- PROBE_ORDER.STRICT, and a change less than 5 cycles old
   strict   : boolean;
   settling : boolean;
   changes  : 0..CHANGES;
@@ -372,7 +372,7 @@ end;
 end;
 
 -- A write of PROBE_ORDER, or rst_cfg_n returning STRICT to 0. A probe
--- taken less than 4 cycles after the change, or still in the block at it,
+-- taken less than 5 cycles after the change, or still in the block at it,
 -- may follow either setting. The stricter one covers the other, so such a
 -- probe is held to STRICT = 0 only.
 procedure change_setting(v : boolean);
@@ -403,7 +403,7 @@ begin
   change_setting(false);
 end;
 
-rule "4 cycles after the change"
+rule "5 cycles after the change"
   settling
 ==>
 begin

@@ -12,7 +12,8 @@ The model now keeps the flush queue's sequence numbers as the design does
 (enqueue and retire counts, each group's busy flag and newest flush) and
 takes a probe through four steps. When it is taken, the setting it must
 follow is fixed: strict if ``STRICT`` is 1 and has not changed in the last
-4 cycles. At *c* + 7 the flushes still without a credit become the ones it
+5 cycles (the model does not count the cycles; a change is settled at any
+later step). At *c* + 7 the flushes still without a credit become the ones it
 must follow. At any later time it is looked up in the band, where the
 setting is read and the probe notes either the newest flush of any group
 (``enq_seq - 1``) or the newest flush of its group while the group is busy.
@@ -113,13 +114,11 @@ bench's directed E1 case runs the same order with cycles.
 
 Not checked. The model takes the design's timing as given: the lookup in
 *c* + 4 sees every flush on ``fab_flush`` by *c* + 7, and the window closes
-before the lookup. The 4-cycle figure is not checked either, since a probe
+before the lookup. The switch count is not checked either, since a probe
 held to ``STRICT`` = 0 that waits as a strict one breaks no safety rule.
-Only a cycle-exact bench can see it. By a count of the reset path (three
-synchronizer stages, one register, four ``clk_cfg`` cycles in all), a probe
-taken 4 cycles after ``rst_cfg_n`` is first sampled low is looked up in the
-first cycle with ``STRICT`` = 0. That leaves no margin, and a bench case at
-that boundary should settle it. The 16 band places and the north buffers
+Only a cycle-exact bench can see it: the order bench's run at the
+configuration reset's boundary showed that the first stated count of 4
+cycles was one short, and the specification now gives 5. The 16 band places and the north buffers
 are not modelled, and their unbounded wait is taken as a free choice. Probes
 of group 2 are left out, since groups 1 and 2 each hold one release. One
 change of the setting is allowed in each run, from either starting value.
