@@ -1,0 +1,139 @@
+# Strict probe order as a metal change of the base block: gates on spare
+# cells, joined to the base nets below. Lines:
+#   anchor NAME EXPRESSION      a base net by its function (scripts/eco_anchors.py)
+#   gate NAME KIND NEAR OUTPUT PIN=NET ..
+# A gate takes a spare of its kind nearest to NEAR: an instance, the driver
+# of an anchor's net (anchor:NAME) or a point in um (at:X,Y). OUTPUT is
+# new:NET, d:REGISTER (the gate drives the register's D pin, whose old net
+# is then old:REGISTER) or loads:ANCHOR (the gate drives every load of the
+# anchor's net). Inputs are new:NET, anchor:NAME, qn:REGISTER, old:REGISTER
+# or tie:0 and tie:1. A flop's kind names its clock (SDFH@clk_cfg).
+
+# register port, write side
+anchor aw_hi4 AND(N(Q('u_regs.aw_word[%d]' % b)) for b in range(4, 10))
+anchor do_write_n N(Q('u_regs.aw_held') & Q('u_regs.w_held') & N(Q('u_regs.axi_bvalid')))
+anchor w_data0 Q('u_regs.w_data[0]')
+anchor rst_cfg_n Q('cfg_n_q')
+anchor rst_cfg N(Q('cfg_n_q'))
+
+# register port, read side: the existing decode of the upper address bits,
+# of word 0 and of a taken read
+anchor ar_hi6_n N(AND(N(P('axi_araddr[%d]' % b)) for b in range(6, 12)))
+anchor ar2 P('axi_araddr[2]')
+anchor ar3 P('axi_araddr[3]')
+anchor ar4 P('axi_araddr[4]')
+anchor ar5 P('axi_araddr[5]')
+anchor is_id AND(N(P('axi_araddr[%d]' % b)) for b in range(2, 12))
+anchor ar_take P('axi_arvalid') & Q('u_regs.axi_arready')
+
+# flush queue and probe lookup
+anchor enq0 Q('u_flush.enq_seq[0]')
+anchor enq1 Q('u_flush.enq_seq[1]')
+anchor enq2 Q('u_flush.enq_seq[2]')
+anchor enq3 Q('u_flush.enq_seq[3]')
+anchor enq4 Q('u_flush.enq_seq[4]')
+anchor enq5 Q('u_flush.enq_seq[5]')
+anchor enq6 Q('u_flush.enq_seq[6]')
+anchor enq7 Q('u_flush.enq_seq[7]')
+anchor enq0_n N(Q('u_flush.enq_seq[0]'))
+anchor enq1_n N(Q('u_flush.enq_seq[1]'))
+anchor enq2_n N(Q('u_flush.enq_seq[2]'))
+anchor enq3_n N(Q('u_flush.enq_seq[3]'))
+anchor enq4_n N(Q('u_flush.enq_seq[4]'))
+anchor enq5_n N(Q('u_flush.enq_seq[5]'))
+anchor enq6_n N(Q('u_flush.enq_seq[6]'))
+anchor enq7_n N(Q('u_flush.enq_seq[7]'))
+anchor lookup_busy_n N(LOOKUP(lambda g: Q('u_flush.busy[%d]' % g)))
+anchor lookup_seq0 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 0)))
+anchor lookup_seq1 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 1)))
+anchor lookup_seq2 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 2)))
+anchor lookup_seq3 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 3)))
+anchor lookup_seq4 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 4)))
+anchor lookup_seq5 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 5)))
+anchor lookup_seq6 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 6)))
+anchor lookup_seq7 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 7)))
+
+# PROBE_ORDER write: word 0x00B, byte 0. The write's set and keep terms
+# (reset by rst_cfg) are formed beside the write decode and taken up the
+# east column and along the band to STRICT, a clk_cfg flop beside the probe
+# lookup, one buffer about every 60 um.
+gate aw_low NOR2 u_regs.aw_word[0] new:aw_low A=qn:u_regs.aw_word[0] B=qn:u_regs.aw_word[1]
+gate aw_mid_n NAND2 u_regs.aw_word[0] new:aw_mid_n A=qn:u_regs.aw_word[2] B=anchor:aw_hi4
+gate aw_mid NOR2 u_regs.aw_word[0] new:aw_mid A=qn:u_regs.aw_word[3] B=new:aw_mid_n
+gate aw_word_b_n NAND2 u_regs.aw_word[0] new:aw_word_b_n A=new:aw_low B=new:aw_mid
+gate write_b NOR2 u_regs.aw_word[0] new:write_b A=new:aw_word_b_n B=anchor:do_write_n
+gate write_b_n INV u_regs.aw_word[0] new:write_b_n A=new:write_b
+gate bresp AO21 u_regs.axi_bresp[1] d:u_regs.axi_bresp[1] A1=old:u_regs.axi_bresp[1] A2=new:write_b_n B=tie:0
+gate strict_en NOR2 u_regs.aw_word[0] new:strict_en A=new:write_b_n B=qn:u_regs.w_strb[0]
+gate strict_en_n INV u_regs.aw_word[0] new:strict_en_n A=new:strict_en
+gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=anchor:w_data0 B=anchor:rst_cfg_n
+gate strict_set NOR2 u_regs.aw_word[0] new:strict_set A=new:strict_en_n B=new:strict_data_n
+gate strict_keep NOR2 u_regs.aw_word[0] new:strict_keep A=new:strict_en B=anchor:rst_cfg
+gate strict_set_1 BUF at:121,66.7 new:strict_set_1 A=new:strict_set
+gate strict_set_2 BUF at:121,131 new:strict_set_2 A=new:strict_set_1
+gate strict_set_3 BUF u_regs.axi_rdata[0] new:strict_set_3 A=new:strict_set_2
+gate strict_set_4 BUF at:118,262 new:strict_set_4 A=new:strict_set_3
+gate strict_set_5 BUF at:70,266 new:strict_set_5 A=new:strict_set_4
+gate strict_keep_1 BUF at:121,66.7 new:strict_keep_1 A=new:strict_keep
+gate strict_keep_2 BUF at:121,131 new:strict_keep_2 A=new:strict_keep_1
+gate strict_keep_3 BUF u_regs.axi_rdata[0] new:strict_keep_3 A=new:strict_keep_2
+gate strict_keep_4 BUF at:118,262 new:strict_keep_4 A=new:strict_keep_3
+gate strict_keep_5 BUF at:70,266 new:strict_keep_5 A=new:strict_keep_4
+
+# STRICT beside the probe lookup; its value goes back along the band and
+# down the east column to the read data
+gate strict_d AO21 anchor:lookup_seq0 new:strict_d A1=new:strict_keep_5 A2=new:strict B=new:strict_set_5
+gate strict SDFH@clk_cfg anchor:lookup_seq0 new:strict_n D=new:strict_d
+gate strict_q INV anchor:lookup_seq0 new:strict A=new:strict_n
+gate strict_n_core BUF anchor:lookup_seq0 new:strict_n_core A=new:strict_n
+gate strict_n_1 BUF at:70,266 new:strict_n_1 A=new:strict_n
+gate strict_n_2 BUF at:118,262 new:strict_n_2 A=new:strict_n_1
+
+# PROBE_ORDER read and ID: word 0 reads bit 1 set and bit 0 clear, word
+# 0x00B reads STRICT with an OKAY response. Word 0x00B is decoded beside the
+# upper bits' decode in the south end band, where the address arrives, and
+# taken up the east column to the read data.
+gate is_b_low NOR2 anchor:ar_hi6_n new:is_b_low A=anchor:ar_hi6_n B=anchor:ar4
+gate is_b_n1 NAND2 anchor:ar_hi6_n new:is_b_n1 A=anchor:ar5 B=anchor:ar3
+gate is_b_n2 NAND2 anchor:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
+gate is_b NOR2 anchor:ar_hi6_n new:is_b A=new:is_b_n1 B=new:is_b_n2
+gate read_b_n NAND2 anchor:ar_hi6_n new:read_b_n A=new:is_b B=anchor:ar_take
+gate read_b INV anchor:ar_hi6_n new:read_b A=new:read_b_n
+gate read_b_up1 BUF at:121,66.7 new:read_b_up1 A=new:read_b
+gate read_b_up2 BUF at:121,131 new:read_b_up2 A=new:read_b_up1
+gate read_id_n NAND2 u_regs.axi_rdata[0] new:read_id_n A=anchor:is_id B=anchor:ar_take
+gate strict_read INV u_regs.axi_rdata[0] new:strict_read A=new:strict_n_2
+gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_up2 B2=new:strict_read
+gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=anchor:ar_take B=old:u_regs.axi_rdata[1]
+gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n B=tie:0
+
+# strict lookup: the newest flush of any group is enq_seq - 1, from a
+# borrow chain in both polarities (z_k: the bits below k are all zero)
+gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=anchor:enq0 B=anchor:enq1
+gate borrow2_n NAND2 u_flush.enq_seq[1] new:borrow2_n A=anchor:enq0_n B=anchor:enq1_n
+gate borrow3 NOR2 u_flush.enq_seq[2] new:borrow3 A=new:borrow2_n B=anchor:enq2
+gate borrow3_n NAND2 u_flush.enq_seq[2] new:borrow3_n A=new:borrow2 B=anchor:enq2_n
+gate borrow4 NOR2 u_flush.enq_seq[3] new:borrow4 A=new:borrow3_n B=anchor:enq3
+gate borrow4_n NAND2 u_flush.enq_seq[3] new:borrow4_n A=new:borrow3 B=anchor:enq3_n
+gate borrow5 NOR2 u_flush.enq_seq[4] new:borrow5 A=new:borrow4_n B=anchor:enq4
+gate borrow5_n NAND2 u_flush.enq_seq[4] new:borrow5_n A=new:borrow4 B=anchor:enq4_n
+gate borrow6 NOR2 u_flush.enq_seq[5] new:borrow6 A=new:borrow5_n B=anchor:enq5
+gate borrow6_n NAND2 u_flush.enq_seq[5] new:borrow6_n A=new:borrow5 B=anchor:enq5_n
+gate borrow7 NOR2 u_flush.enq_seq[6] new:borrow7 A=new:borrow6_n B=anchor:enq6
+gate borrow7_n NAND2 u_flush.enq_seq[6] new:borrow7_n A=new:borrow6 B=anchor:enq6_n
+gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=anchor:enq1 A2=anchor:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
+gate newest2 AO22 u_flush.enq_seq[2] new:newest2 A1=anchor:enq2 A2=new:borrow2_n B1=anchor:enq2_n B2=new:borrow2
+gate newest3 AO22 u_flush.enq_seq[3] new:newest3 A1=anchor:enq3 A2=new:borrow3_n B1=anchor:enq3_n B2=new:borrow3
+gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=anchor:enq4 A2=new:borrow4_n B1=anchor:enq4_n B2=new:borrow4
+gate newest5 AO22 u_flush.enq_seq[5] new:newest5 A1=anchor:enq5 A2=new:borrow5_n B1=anchor:enq5_n B2=new:borrow5
+gate newest6 AO22 u_flush.enq_seq[6] new:newest6 A1=anchor:enq6 A2=new:borrow6_n B1=anchor:enq6_n B2=new:borrow6
+gate newest7 AO22 u_flush.enq_seq[7] new:newest7 A1=anchor:enq7 A2=new:borrow7_n B1=anchor:enq7_n B2=new:borrow7
+gate seq0 AO22 anchor:lookup_seq0 loads:lookup_seq0 A1=new:strict A2=anchor:enq0_n B1=new:strict_n_core B2=anchor:lookup_seq0
+gate seq1 AO22 anchor:lookup_seq1 loads:lookup_seq1 A1=new:strict A2=new:newest1 B1=new:strict_n_core B2=anchor:lookup_seq1
+gate seq2 AO22 anchor:lookup_seq2 loads:lookup_seq2 A1=new:strict A2=new:newest2 B1=new:strict_n_core B2=anchor:lookup_seq2
+gate seq3 AO22 anchor:lookup_seq3 loads:lookup_seq3 A1=new:strict A2=new:newest3 B1=new:strict_n_core B2=anchor:lookup_seq3
+gate seq4 AO22 anchor:lookup_seq4 loads:lookup_seq4 A1=new:strict A2=new:newest4 B1=new:strict_n_core B2=anchor:lookup_seq4
+gate seq5 AO22 anchor:lookup_seq5 loads:lookup_seq5 A1=new:strict A2=new:newest5 B1=new:strict_n_core B2=anchor:lookup_seq5
+gate seq6 AO22 anchor:lookup_seq6 loads:lookup_seq6 A1=new:strict A2=new:newest6 B1=new:strict_n_core B2=anchor:lookup_seq6
+gate seq7 AO22 anchor:lookup_seq7 loads:lookup_seq7 A1=new:strict A2=new:newest7 B1=new:strict_n_core B2=anchor:lookup_seq7
+gate busy AO21 anchor:lookup_busy_n loads:lookup_busy_n A1=anchor:lookup_busy_n A2=new:strict_n_core B=tie:0

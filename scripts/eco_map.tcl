@@ -1,0 +1,262 @@
+# A metal change's gates on the spare cells of a routed block: reads the
+# change (eco/*.eco) and its anchors (scripts/eco_anchors.py), takes for
+# each gate the nearest free spare of its kind, and joins the pins. Nets
+# whose pins change lose their wires; eco_map returns their names.
+
+proc eco_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set dollar [string first {$} $name]
+    if {$dollar > 0} { dict set registers [string range $name 0 [expr {$dollar - 1}]] $inst }
+  }
+  return $registers
+}
+
+proc eco_find_inst {name} {
+  global eco_register_insts
+  if {[dict exists $eco_register_insts $name]} { return [dict get $eco_register_insts $name] }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "metal change: no instance $name" }
+  return $inst
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# the gates' kinds, by master name, and their output pins
+set eco_kinds {INV {^INVx} BUF {^BUFx} NAND2 {^NAND2x} NOR2 {^NOR2x} AO21 {^AO21x} AO22 {^AO22x}
+  OAI21 {^OAI21x} SDFH {^SDFHx} TIEHI {^TIEHI} TIELO {^TIELO}}
+set eco_outputs {INV Y BUF Y NAND2 Y NOR2 Y AO21 Y AO22 Y OAI21 Y SDFH QN TIEHI H TIELO L}
+
+proc eco_clock_of {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  regexp {(clk_[a-z]+)$} [[$clock getNet] getName] - name
+  return $name
+}
+
+proc eco_spares {} {
+  global eco_kinds
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    dict for {kind pattern} $eco_kinds {
+      if {[regexp $pattern $master]} { dict lappend spares $kind $inst }
+    }
+  }
+  return $spares
+}
+
+# the free spare of a kind nearest to a point (a flop of the given clock)
+proc eco_take_spare {kind point clock} {
+  global eco_free
+  if {![dict exists $eco_free $kind]} { error "metal change: no spare $kind at all" }
+  set best ""
+  set best_d 0
+  foreach inst [dict get $eco_free $kind] {
+    if {$clock ne "" && [eco_clock_of $inst] ne $clock} continue
+    set d [eco_distance [eco_center $inst] $point]
+    if {$best eq "" || $d < $best_d} { set best $inst; set best_d $d }
+  }
+  if {$best eq ""} { error "metal change: no free spare $kind $clock" }
+  dict set eco_free $kind [lsearch -all -inline -not -exact [dict get $eco_free $kind] $best]
+  return $best
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# An anchor's net: the root (driven by a gate, not a buffer) where its loads
+# move, else the candidate nearest to the point; never a port's own net,
+# and a register's own output only where no gate or buffer gives the value
+# (a register output loaded further slows the paths that start there).
+proc eco_anchor_net {name point {root 0}} {
+  global eco_anchors
+  if {![dict exists $eco_anchors $name]} { error "metal change: anchor $name has no net" }
+  set best ""
+  set best_d 0
+  foreach net_name [dict get $eco_anchors $name] {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver [eco_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {$root && [regexp {^(BUF|HB|INV)} $master]} continue
+    set d [eco_distance [eco_center $driver] $point]
+    if {[regexp {^(SDF|DFF)} $master]} { set d [expr {$d + 1000000000}] }
+    if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
+  }
+  if {$best eq ""} { error "metal change: anchor $name has no usable net" }
+  return $best
+}
+
+proc eco_read {path} {
+  set gates {}
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] ne "gate"} continue
+    lassign $line - name kind near output
+    lappend gates [list $name $kind $near $output [lrange $line 5 end]]
+  }
+  close $in
+  return $gates
+}
+
+proc eco_net {name} {
+  global eco_nets
+  if {![dict exists $eco_nets $name]} {
+    dict set eco_nets $name [odb::dbNet_create [ord::get_db_block] eco_$name]
+  }
+  return [dict get $eco_nets $name]
+}
+
+proc eco_changed {net} {
+  global eco_changed
+  if {$net ne "NULL" && $net ne ""} { dict set eco_changed [$net getName] $net }
+}
+
+proc eco_tie {value point} {
+  set kind [expr {$value ? "TIEHI" : "TIELO"}]
+  set pin [expr {$value ? "H" : "L"}]
+  set best ""
+  set best_d 0
+  foreach inst [dict get [eco_spares] $kind] {
+    set d [eco_distance [eco_center $inst] $point]
+    if {$best eq "" || $d < $best_d} { set best $inst; set best_d $d }
+  }
+  set iterm [$best findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} { $iterm connect [odb::dbNet_create [ord::get_db_block] [$best getName]_net] }
+  return [$iterm getNet]
+}
+
+# map the change; returns the list of {gate spare distance_um} and fills
+# eco_changed with every net whose pins changed
+proc eco_map {change anchors_file} {
+  global eco_register_insts eco_free eco_nets eco_changed eco_anchors eco_outputs eco_used
+  set eco_anchors {}
+  source $anchors_file
+  set eco_register_insts [eco_registers]
+  set eco_free [eco_spares]
+  # spares that an earlier route could not reach
+  if {[info exists ::env(SPARE_EXCLUDE)] && [file exists $::env(SPARE_EXCLUDE)]} {
+    set in [open $::env(SPARE_EXCLUDE)]
+    set excluded [split [string trim [read $in]]]
+    close $in
+    dict for {kind insts} $eco_free {
+      dict set eco_free $kind [lmap inst $insts {expr {[$inst getName] in $excluded ? [continue] : $inst}}]
+    }
+  }
+  set eco_nets {}
+  set eco_changed {}
+  set eco_used {}
+  set gates [eco_read $change]
+  set old {}
+
+  # spares and outputs
+  foreach gate $gates {
+    lassign $gate name kind near output
+    if {[string match at:* $near]} {
+      set point [lmap v [split [string range $near 3 end] ,] {expr {round($v * 1000)}}]
+    } elseif {[string match anchor:* $near]} {
+      set point [eco_center [eco_driver [eco_anchor_net [string range $near 7 end] {0 0} 1]]]
+    } else {
+      set point [eco_center [eco_find_inst $near]]
+    }
+    set clock ""
+    if {[regexp {^(\w+)@(\w+)$} $kind - kind clock]} {
+      lset gates [lsearch -exact -index 0 $gates $name] 1 $kind
+    } elseif {$kind eq "SDFH"} {
+      set clock [eco_clock_of [eco_find_inst $near]]
+    }
+    set spare [eco_take_spare $kind $point $clock]
+    # spare gates are kept from repair; the change lifts that while it joins them
+    set keep [$spare isDoNotTouch]
+    $spare setDoNotTouch 0
+    dict set eco_used $name [list $spare $point $keep]
+    set out_term [$spare findITerm [dict get $eco_outputs $kind]]
+    lassign [split $output :] form what
+    switch $form {
+      new {
+        if {[$out_term getNet] ne "NULL"} {
+          dict set eco_nets $what [$out_term getNet]
+        } else {
+          $out_term connect [eco_net $what]
+        }
+        eco_changed [eco_net $what]
+      }
+      d {
+        set d_term [[eco_find_inst $what] findITerm D]
+        dict set old $what [$d_term getNet]
+        eco_changed [$d_term getNet]
+        $d_term disconnect
+        $out_term connect [eco_net $name]
+        $d_term connect [eco_net $name]
+        eco_changed [eco_net $name]
+      }
+      loads {
+        set root [eco_anchor_net $what $point 1]
+        $out_term connect [eco_net $name]
+        foreach iterm [$root getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT"} continue
+          $iterm disconnect
+          $iterm connect [eco_net $name]
+        }
+        eco_changed $root
+        eco_changed [eco_net $name]
+      }
+      default { error "metal change: output $output of $name" }
+    }
+  }
+
+  # inputs: the spare's tie connections give way to the change's nets
+  set report {}
+  foreach gate $gates {
+    lassign $gate name kind near output pins
+    lassign [dict get $eco_used $name] spare point
+    set here [eco_center $spare]
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isSpecial] || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+      if {$kind eq "SDFH" && [[$iterm getMTerm] getName] in {CLK SI SE}} continue
+      eco_changed [$iterm getNet]
+      $iterm disconnect
+    }
+    foreach pin $pins {
+      lassign [split $pin =] pin_name source
+      lassign [split $source :] form what
+      switch $form {
+        new { set net [eco_net $what] }
+        anchor {
+          set root [expr {[string match loads:* $output] && "loads:$what" eq $output}]
+          set net [eco_anchor_net $what $here $root]
+        }
+        qn { set net [[[eco_find_inst $what] findITerm QN] getNet] }
+        old { set net [dict get $old $what] }
+        tie { set net [eco_tie $what $here] }
+        default { error "metal change: input $pin of $name" }
+      }
+      set iterm [$spare findITerm $pin_name]
+      if {$iterm eq "NULL"} { error "metal change: $name has no pin $pin_name" }
+      $iterm connect $net
+      eco_changed $net
+    }
+    lappend report [list $name [$spare getName] [expr {[eco_distance $here $point] / 1000.0}]]
+  }
+  dict for {name item} $eco_used {
+    lassign $item spare point keep
+    $spare setDoNotTouch $keep
+  }
+  return $report
+}
