@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
+.PHONY: all synth eco-rtl eco-synth eco-trial eco-layout eco-check tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools
 
 all: tile top
 
@@ -40,6 +40,78 @@ $(ECO)/padauk_rel/synth/synth.v: $(ECO)/rtl/padauk_rel.f tools/synth.tcl constra
 	$(call synth_run,padauk_rel,$(ECO)/padauk_rel/synth,constraints/padauk_rel_$(LAYOUT_GRADE)_func.sdc,$(ECO)/rtl/padauk_rel.f,BOX=rel_tile)
 
 eco-synth: $(ECO)/padauk_rel/synth/synth.v
+
+# Metal change of the routed base block (eco/probe_order.eco): the change's
+# gates on spares, their nets routed with every other wire held, spliced
+# into the base's DEF. ECO_BASE holds the base's 5_eco.odb, 5_eco.v and
+# final.def.
+ECO_BASE   ?= $(BUILD)/padauk_rel
+ECO_LAYOUT := $(BUILD)/padauk_rel_eco
+ECO_CHANGE := eco/probe_order.eco
+ECO_STAGE  := flow/top/metal_eco.tcl flow/top/metal_eco_route.tcl flow/top/metal_eco_final.tcl \
+  scripts/eco_anchors.py scripts/eco_map.tcl scripts/eco_route_def.py
+
+$(ECO_LAYOUT)/final.def: $(ECO_BASE)/5_eco.odb $(ECO_BASE)/5_eco.v $(ECO_CHANGE) $(ECO_STAGE) flow/common.tcl
+	mkdir -p $(ECO_LAYOUT)/logs
+	python3 scripts/eco_anchors.py $(ECO_CHANGE) $(ECO_BASE)/5_eco.v $(ECO_LAYOUT)/anchors.tcl > $(ECO_LAYOUT)/logs/anchors.log \
+	  || (cat $(ECO_LAYOUT)/logs/anchors.log; exit 1)
+	# a spare whose pins the held wires shut in is left for the next nearest,
+	# up to three times
+	rm -f $(ECO_LAYOUT)/exclude.txt
+	for attempt in 1 2 3; do \
+	  BASE=$(ECO_BASE) OUT=$(ECO_LAYOUT) CHANGE=$(ECO_CHANGE) SPARE_EXCLUDE=$(ECO_LAYOUT)/exclude.txt \
+	    $(PNR_CMD) flow/top/metal_eco.tcl > $(ECO_LAYOUT)/logs/1_map_$$attempt.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/1_map_$$attempt.log; exit 1; }; \
+	  python3 scripts/eco_route_def.py hold $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/nets.txt $(ECO_LAYOUT)/held.def || exit 1; \
+	  HELD_DEF=$(ECO_LAYOUT)/held.def ROUTED_DEF=$(ECO_LAYOUT)/routed.def DRC_REPORT=$(ECO_LAYOUT)/route_drc.rpt \
+	    $(PNR_CMD) flow/top/metal_eco_route.tcl > $(ECO_LAYOUT)/logs/2_route_$$attempt.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/2_route_$$attempt.log; exit 1; }; \
+	  if [ ! -s $(ECO_LAYOUT)/route_drc.rpt ]; then echo "routed clean at attempt $$attempt"; break; fi; \
+	  python3 scripts/eco_route_def.py blame $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/route_drc.rpt >> $(ECO_LAYOUT)/exclude.txt || exit 1; \
+	  echo "attempt $$attempt: $$(grep -c '^violation' $(ECO_LAYOUT)/route_drc.rpt) violations, spares left out: $$(cat $(ECO_LAYOUT)/exclude.txt | tr '\n' ' ')"; \
+	done
+	test ! -s $(ECO_LAYOUT)/route_drc.rpt || { echo "the change's nets do not route clean"; exit 1; }
+	python3 scripts/eco_route_def.py splice $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed.def $(ECO_LAYOUT)/nets.txt $(ECO_LAYOUT)/final.def
+	OUT=$(ECO_LAYOUT) $(PNR_CMD) flow/top/metal_eco_final.tcl > $(ECO_LAYOUT)/logs/3_final.log 2>&1 || (tail -20 $(ECO_LAYOUT)/logs/3_final.log; exit 1)
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(BUILD)/rel_tile/final.gds flow/gds.py
+	python3 flow/gds.py $(ECO_LAYOUT)/final.def $@ padauk_rel $(BUILD)/rel_tile/views/rel_tile.lef $(BUILD)/rel_tile/final.gds > $(ECO_LAYOUT)/logs/gds.log 2>&1 || (tail -5 $(ECO_LAYOUT)/logs/gds.log; exit 1)
+
+eco-layout: $(ECO_LAYOUT)/final.gds
+
+# the change's checks: no cell added, removed or moved and only the change's
+# nets rerouted (and once on a copy with one cell moved, which must fail),
+# equivalence with the patched RTL, setup and hold at both grades at SS and FF
+eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/synth/synth.v scripts/eco_compare.py flow/top/metal_eco_timing.tcl
+	python3 scripts/eco_compare.py $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare.txt; \
+	  status=$$?; cat $(ECO_LAYOUT)/compare.txt; exit $$status
+	python3 scripts/eco_compare.py --plant $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare_planted.txt; \
+	  status=$$?; echo "planted: $$(grep -m1 '^MISS' $(ECO_LAYOUT)/compare_planted.txt)"; \
+	  [ $$status -eq 1 ] || { echo "the layout comparison passed a moved cell"; exit 1; }
+	$(call equiv_run,padauk_rel,$(ECO)/rtl/padauk_rel.f,$(ECO_LAYOUT)/final.v,$(ECO)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel_eco,rel_tile)
+	for mode in func 1600_func; do for corner in slow fast; do \
+	  DIR=$(ECO_LAYOUT) MODE=$$mode CORNER=$$corner $(PNR_CMD) flow/top/metal_eco_timing.tcl > $(ECO_LAYOUT)/logs/timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	grep -h '^eco timing' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/timing.txt
+	test $$(grep -c '^eco timing' $(ECO_LAYOUT)/timing.txt) -eq 4
+	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps;" || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(ECO_LAYOUT)/timing.txt
+
+# Trial of the change on spares placed into a copy of the unchanged base
+# (flow/top/eco_trial_spares.tcl), counted by cell type and timed at 1.6 GHz
+# on wires estimated from the placement; make eco-layout ECO_BASE=$(BUILD)/eco_trial/base
+# then lays it out on that copy
+ECO_TRIAL := $(BUILD)/eco_trial
+$(ECO_TRIAL)/base/5_eco.odb: $(BUILD)/padauk_rel/5_eco.odb flow/top/eco_trial_spares.tcl
+	mkdir -p $(ECO_TRIAL)/base
+	BASE_ODB=$(BUILD)/padauk_rel/5_eco.odb OUT=$(ECO_TRIAL)/base $(PNR_CMD) flow/top/eco_trial_spares.tcl > $(ECO_TRIAL)/base/spares.log 2>&1 \
+	  || (tail -20 $(ECO_TRIAL)/base/spares.log; exit 1)
+	cp $(ECO_TRIAL)/base/5_eco.def $(ECO_TRIAL)/base/final.def
+	cp $(BUILD)/padauk_rel/5_eco.v $(ECO_TRIAL)/base/5_eco.v
+
+eco-trial: $(ECO_TRIAL)/base/5_eco.odb $(ECO_CHANGE) flow/top/eco_trial_timing.tcl scripts/eco_anchors.py scripts/eco_map.tcl
+	python3 scripts/eco_anchors.py $(ECO_CHANGE) $(BUILD)/padauk_rel/5_eco.v $(ECO_TRIAL)/anchors.tcl > $(ECO_TRIAL)/anchors.log \
+	  || (cat $(ECO_TRIAL)/anchors.log; exit 1)
+	BASE_ODB=$(ECO_TRIAL)/base/5_eco.odb OUT=$(ECO_TRIAL) CHANGE=$(ECO_CHANGE) ANCHORS=$(ECO_TRIAL)/anchors.tcl \
+	  $(PNR_CMD) flow/top/eco_trial_timing.tcl > $(ECO_TRIAL)/trial.log 2>&1 || (tail -20 $(ECO_TRIAL)/trial.log; exit 1)
+	cat $(ECO_TRIAL)/trial.txt
 
 # tile: floorplan, placement
 $(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
