@@ -104,7 +104,6 @@ $(ECO_TRIAL)/base/5_eco.odb: $(BUILD)/padauk_rel/5_eco.odb flow/top/eco_trial_sp
 	BASE_ODB=$(BUILD)/padauk_rel/5_eco.odb OUT=$(ECO_TRIAL)/base $(PNR_CMD) flow/top/eco_trial_spares.tcl > $(ECO_TRIAL)/base/spares.log 2>&1 \
 	  || (tail -20 $(ECO_TRIAL)/base/spares.log; exit 1)
 	cp $(ECO_TRIAL)/base/5_eco.def $(ECO_TRIAL)/base/final.def
-	cp $(BUILD)/padauk_rel/5_eco.v $(ECO_TRIAL)/base/5_eco.v
 
 eco-trial: $(ECO_TRIAL)/base/5_eco.odb $(ECO_CHANGE) flow/top/eco_trial_timing.tcl scripts/eco_anchors.py scripts/eco_map.tcl
 	python3 scripts/eco_anchors.py $(ECO_CHANGE) $(BUILD)/padauk_rel/5_eco.v $(ECO_TRIAL)/anchors.tcl > $(ECO_TRIAL)/anchors.log \

@@ -199,6 +199,7 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 check_placement
 write_db $out/5_eco.odb
 write_def $out/5_eco.def
+write_verilog $out/5_eco.v
 set file [open $out/new_nets.txt w]
 puts $file [join $routed_nets "\n"]
 close $file

@@ -17,12 +17,21 @@ set out $dir/reports/timing_$::env(MODE)_$corner
 file mkdir $dir/reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out.setup.rpt
 report_checks -path_delay min -group_path_count 10 > $out.hold.rpt
-# paths through the change's cells
-set eco_pins [get_pins -of_objects [get_cells spare*] -filter "direction == output"]
-report_checks -path_delay max -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_setup.rpt
-report_checks -path_delay min -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_hold.rpt
-set through_max [find_timing_paths -path_delay max -through $eco_pins]
-set through_min [find_timing_paths -path_delay min -through $eco_pins]
-puts [format "eco timing %s %s: worst setup %.1f ps, worst hold %.1f ps; through the change: setup %.1f ps, hold %.1f ps" \
+# paths through the change's cells (none in a base without spares)
+set eco_pins {}
+set spares [get_cells -quiet spare*]
+if {[llength $spares]} {
+  set eco_pins [get_pins -of_objects $spares -filter "direction == output"]
+  report_checks -path_delay max -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_setup.rpt
+  report_checks -path_delay min -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_hold.rpt
+}
+proc through {delay} {
+  global eco_pins
+  if {[llength $eco_pins] == 0} { return "none" }
+  set paths [find_timing_paths -path_delay $delay -through $eco_pins]
+  if {[llength $paths] == 0} { return "none" }
+  return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+}
+puts [format "eco timing %s %s: worst setup %.1f ps, worst hold %.1f ps; through the change: setup %s, hold %s" \
   $::env(MODE) $corner [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  [get_property [lindex $through_max 0] slack] [get_property [lindex $through_min 0] slack]]
+  [through max] [through min]]
