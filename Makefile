@@ -79,14 +79,21 @@ eco-layout: $(ECO_LAYOUT)/final.gds
 
 # the change's checks: no cell added, removed or moved and only the change's
 # nets rerouted (and once on a copy with one cell moved, which must fail),
-# equivalence with the patched RTL, setup and hold at both grades at SS and FF
+# equivalence with the patched RTL (and once with the change's gate before
+# axi_rdata[0] swapped for its dual, which must fail), setup and hold at
+# both grades at SS and FF
 eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/synth/synth.v scripts/eco_compare.py flow/top/metal_eco_timing.tcl
 	python3 scripts/eco_compare.py $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare.txt; \
 	  status=$$?; cat $(ECO_LAYOUT)/compare.txt; exit $$status
 	python3 scripts/eco_compare.py --plant $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare_planted.txt; \
 	  status=$$?; echo "planted: $$(grep -m1 '^MISS' $(ECO_LAYOUT)/compare_planted.txt)"; \
 	  [ $$status -eq 1 ] || { echo "the layout comparison passed a moved cell"; exit 1; }
-	$(call equiv_run,padauk_rel,$(ECO)/rtl/padauk_rel.f,$(ECO_LAYOUT)/final.v,$(ECO)/padauk_rel/synth/stages,$(BUILD)/equiv/padauk_rel_eco,rel_tile)
+	# The proof takes no synthesis stages as hints: the changed netlist was
+	# not synthesized from the patched RTL, and with the patched synthesis'
+	# stages the proof was still open after 15 minutes (9 s without).
+	mkdir -p $(ECO_LAYOUT)/no_hints
+	$(call equiv_run,padauk_rel,$(ECO)/rtl/padauk_rel.f,$(ECO_LAYOUT)/final.v,$(ECO_LAYOUT)/no_hints,$(BUILD)/equiv/padauk_rel_eco,rel_tile)
+	$(call equiv_planted,padauk_rel,$(ECO)/rtl/padauk_rel.f,$(ECO_LAYOUT)/final.v,$(ECO_LAYOUT)/no_hints,$(BUILD)/equiv/padauk_rel_eco_planted,rel_tile,u_regs.axi_rdata[0])
 	for mode in func 1600_func; do for corner in slow fast; do \
 	  DIR=$(ECO_LAYOUT) MODE=$$mode CORNER=$$corner $(PNR_CMD) flow/top/metal_eco_timing.tcl > $(ECO_LAYOUT)/logs/timing_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done

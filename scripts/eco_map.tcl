@@ -122,9 +122,16 @@ proc eco_net {name} {
   return [dict get $eco_nets $name]
 }
 
+# Spare tie nets are kept from repair; the change lifts that on every net
+# it touches while it joins them, and eco_map puts it back.
 proc eco_changed {net} {
-  global eco_changed
-  if {$net ne "NULL" && $net ne ""} { dict set eco_changed [$net getName] $net }
+  global eco_changed eco_kept_nets
+  if {$net eq "NULL" || $net eq ""} return
+  if {[$net isDoNotTouch]} {
+    dict set eco_kept_nets [$net getName] $net
+    $net setDoNotTouch 0
+  }
+  dict set eco_changed [$net getName] $net
 }
 
 proc eco_tie {value point} {
@@ -144,7 +151,7 @@ proc eco_tie {value point} {
 # map the change; returns the list of {gate spare distance_um} and fills
 # eco_changed with every net whose pins changed
 proc eco_map {change anchors_file} {
-  global eco_register_insts eco_free eco_nets eco_changed eco_anchors eco_outputs eco_used
+  global eco_register_insts eco_free eco_nets eco_changed eco_anchors eco_outputs eco_used eco_kept_nets
   set eco_anchors {}
   source $anchors_file
   set eco_register_insts [eco_registers]
@@ -160,6 +167,7 @@ proc eco_map {change anchors_file} {
   }
   set eco_nets {}
   set eco_changed {}
+  set eco_kept_nets {}
   set eco_used {}
   set gates [eco_read $change]
   set old {}
@@ -207,6 +215,7 @@ proc eco_map {change anchors_file} {
       }
       loads {
         set root [eco_anchor_net $what $point 1]
+        eco_changed $root
         $out_term connect [eco_net $name]
         foreach iterm [$root getITerms] {
           if {[$iterm getIoType] eq "OUTPUT"} continue
@@ -249,8 +258,8 @@ proc eco_map {change anchors_file} {
       }
       set iterm [$spare findITerm $pin_name]
       if {$iterm eq "NULL"} { error "metal change: $name has no pin $pin_name" }
-      $iterm connect $net
       eco_changed $net
+      $iterm connect $net
     }
     lappend report [list $name [$spare getName] [expr {[eco_distance $here $point] / 1000.0}]]
   }
@@ -258,5 +267,6 @@ proc eco_map {change anchors_file} {
     lassign $item spare point keep
     $spare setDoNotTouch $keep
   }
+  dict for {name net} $eco_kept_nets { $net setDoNotTouch 1 }
   return $report
 }
