@@ -3,7 +3,8 @@
 #   anchor NAME EXPRESSION      a base net by its function (scripts/eco_anchors.py)
 #   gate NAME KIND NEAR OUTPUT PIN=NET ..
 # A gate takes a spare of its kind nearest to NEAR: an instance, the driver
-# of an anchor's net (anchor:NAME) or a point in um (at:X,Y). OUTPUT is
+# of an anchor's net (anchor:NAME), the spare of an earlier gate
+# (gate:NAME) or a point in um (at:X,Y). OUTPUT is
 # new:NET, d:REGISTER (the gate drives the register's D pin, whose old net
 # is then old:REGISTER) or loads:ANCHOR (the gate drives every load of the
 # anchor's net). Inputs are new:NET, anchor:NAME, qn:REGISTER, old:REGISTER
@@ -82,9 +83,9 @@ gate strict_keep_5 BUF at:70,266 new:strict_keep_5 A=new:strict_keep_4
 
 # STRICT beside the probe lookup; its value goes back along the band and
 # down the east column to the read data
-gate strict_d AO21 anchor:lookup_seq0 new:strict_d A1=new:strict_keep_5 A2=new:strict B=new:strict_set_5
 gate strict SDFH@clk_cfg anchor:lookup_seq0 new:strict_n D=new:strict_d
-gate strict_q INV anchor:lookup_seq0 new:strict A=new:strict_n
+gate strict_d AO21 gate:strict new:strict_d A1=new:strict_keep_5 A2=new:strict B=new:strict_set_5
+gate strict_q INV gate:strict new:strict A=new:strict_n
 gate strict_n_core BUF anchor:lookup_seq0 new:strict_n_core A=new:strict_n
 gate strict_n_1 BUF at:70,266 new:strict_n_1 A=new:strict_n
 gate strict_n_2 BUF at:118,262 new:strict_n_2 A=new:strict_n_1

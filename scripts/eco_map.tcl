@@ -55,6 +55,17 @@ proc eco_spares {} {
   return $spares
 }
 
+proc eco_nearest_spare {kind point} {
+  global eco_free
+  set best ""
+  set best_d 0
+  foreach inst [expr {[dict exists $eco_free $kind] ? [dict get $eco_free $kind] : {}}] {
+    set d [eco_distance [eco_center $inst] $point]
+    if {$best eq "" || $d < $best_d} { set best $inst; set best_d $d }
+  }
+  return $best
+}
+
 # the free spare of a kind nearest to a point (a flop of the given clock)
 proc eco_take_spare {kind point clock} {
   global eco_free
@@ -175,7 +186,9 @@ proc eco_map {change anchors_file} {
   # spares and outputs
   foreach gate $gates {
     lassign $gate name kind near output
-    if {[string match at:* $near]} {
+    if {[string match gate:* $near]} {
+      set point [eco_center [lindex [dict get $eco_used [string range $near 5 end]] 0]]
+    } elseif {[string match at:* $near]} {
       set point [lmap v [split [string range $near 3 end] ,] {expr {round($v * 1000)}}]
     } elseif {[string match anchor:* $near]} {
       set point [eco_center [eco_driver [eco_anchor_net [string range $near 7 end] {0 0} 1]]]
@@ -263,10 +276,92 @@ proc eco_map {change anchors_file} {
     }
     lappend report [list $name [$spare getName] [expr {[eco_distance $here $point] / 1000.0}]]
   }
+  set report [concat $report [eco_repeat_long_nets 80000]]
   dict for {name item} $eco_used {
     lassign $item spare point keep
     $spare setDoNotTouch $keep
   }
   dict for {name net} $eco_kept_nets { $net setDoNotTouch 1 }
+  return $report
+}
+
+# A new net whose loads stand farther than the limit from its driver gets
+# spare buffers on the way, about evenly spaced, one chain for each group
+# of loads that lie within the limit of one another. The change's own
+# repeaters fit the floorplan it was written for; these cover a spare base
+# whose spares stand elsewhere.
+proc eco_repeat_long_nets {limit} {
+  global eco_nets
+  set report {}
+  set count 0
+  dict for {name net} $eco_nets {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    set from [eco_center $driver]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      if {[eco_distance $from [eco_center [$iterm getInst]]] > $limit} { lappend far $iterm }
+    }
+    while {[llength $far]} {
+      set first [lindex $far 0]
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        if {[eco_distance [eco_center [$first getInst]] [eco_center [$iterm getInst]]] <= $limit} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [eco_center [$iterm getInst]] ix iy
+        incr x $ix
+        incr y $iy
+      }
+      set to [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      set steps [expr {int(ceil([eco_distance $from $to] / double($limit)))}]
+      set source $net
+      for {set k 1} {$k < $steps} {incr k} {
+        set point [list [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $k / double($steps))}] \
+          [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $k / double($steps))}]]
+        # a buffer farther than half the limit from its point would lengthen
+        # the net, so that point goes without
+        set buffer [eco_nearest_spare BUF $point]
+        if {$buffer eq "" || [eco_distance [eco_center $buffer] $point] > $limit / 2} continue
+        eco_take_spare BUF [eco_center $buffer] ""
+        set keep [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        foreach iterm [$buffer getITerms] {
+          if {[$iterm isSpecial] || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+          eco_changed [$iterm getNet]
+          $iterm disconnect
+        }
+        set repeated [eco_net ${name}_repeat_[incr count]]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $repeated
+        $buffer setDoNotTouch $keep
+        eco_changed $repeated
+        lappend report [list ${name}_repeat_$count [$buffer getName] [expr {[eco_distance [eco_center $buffer] $point] / 1000.0}]]
+        set source $repeated
+      }
+      if {$source ne $net} {
+        foreach iterm $group {
+          set inst [$iterm getInst]
+          set keep [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $source
+          $inst setDoNotTouch $keep
+        }
+      }
+    }
+  }
   return $report
 }
