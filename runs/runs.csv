@@ -96,3 +96,9 @@ ci-7,17a570f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/r
 power-3,91e364e,both,power at TT (benches' activity),,,,,,,"make power on the layout of 417bad4 at the benches' 666.7 ps: traffic tile 13.41 mW, block 121.78 mW; virus tile 13.68 mW, block 123.11 mW; top's own cells 14.53 and 13.65 mW"
 release-3,d57969b,both,sign-off (both levels both grades),5.5,,5.8,0,0,,"make signoff from a clean clone in 50 min 21 s, exit 0: SIGNOFF PASS in all four configurations and every project check passing (Liberty check included); the layout equals 417bad4's recorded one byte for byte; signoff run --release passed on all four afterwards"
 ci-8,f5b060f,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,5.8,0,0,,".ci/run on a clean clone with an empty home, alone on the machine: ci: 20 passed 0 failed in 19 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; same GDS checksums as release-3"
+eco-trial-1,1b9b408,padauk_rel,metal change trial (estimated wires),,,,,,,"make eco-trial on a copy of release 1.1's routed block with trial spare clusters: the change as 69 spare cells (16 AO22, 15 BUFx4f, 14 NOR2, 13 NAND2, 5 INV, 5 AO21, 1 clk_cfg SDFH); at 1.6 GHz SS on placement estimates seq_q 76.3 to 32.2 ps, wait_on 37.0 to 31.3 ps, axi_rdata[0] 4.5 to -31.8 ps"
+eco-layout-1,before d406316,padauk_rel,metal change (routed and extracted),-35.1,,27.3,,0,,"STRICT beside the write decode: its clk_cfg to clk_core path of about 350 um to the probe lookup missed at 1.6 GHz SS (to wait_on[7]); STRICT moved beside the lookup"
+eco-layout-2,aa31252,padauk_rel,metal change (routed and extracted),10.3,,-9.1,,0,,"STRICT beside the probe lookup, its set and keep terms up the east column: 129 nets routed (second attempt clean), 0 cells added, removed or moved; through the change +49.0 ps setup at 1.6 GHz SS, +27.2 ps hold at FF"
+eco-layout-3,18e53d0,padauk_rel,metal change (routed and extracted),3.5,,-8.4,,0,,"make eco-layout and eco-check on the trial copy: 130 nets routed with 41,465 held (second attempt clean), 0 cells added, removed or moved, proved equivalent to the patched RTL in 9.4 s; through the change +25.0 ps setup at 1.6 GHz SS, +28.2 ps hold at FF; the hold miss at axi_rdata[7] is the trial copy's own (-8.7 ps)"
+eco-frozen-1,5d1a644,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-3: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 130), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-spares-1,18e53d0,padauk_rel,metal change on the spare base of 09:50,-292.6,,-0.9,,0,,"repeaters moved to that base's clusters: 160 nets routed clean, comparison and equivalence pass; setup misses through the change: no clk_cfg spare flop in the band (STRICT 181 um from the lookup), no cluster beside u_regs' write flops, NOR2xp33 and NAND2xp5 too slow for the borrow chain (seq_q -96.6 ps); the base alone -9.5 ps setup, -1.0 ps hold"
