@@ -115,6 +115,30 @@ class Netlist:
             stack.extend(n for p, n in self.cells[source[0]][1].items() if p not in OUTPUTS)
         return leaves
 
+    def depth(self, net):
+        """cells on the longest path from a free input to the net"""
+        memo = self.__dict__.setdefault('_depth', {})
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            source = self.driver.get(top)
+            kind = self.kind(source[0]) if source else None
+            if kind is None or kind not in self.functions or kind.startswith(('SDF', 'DFF', 'ICG')):
+                memo[top] = 0
+                stack.pop()
+                continue
+            inputs = [n for p, n in self.cells[source[0]][1].items() if p not in OUTPUTS]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[top] = 1 + max([memo[n] for n in inputs] or [0])
+            stack.pop()
+        return memo[net]
+
     def register(self, name):
         found = [k for k in self.cells if k.lstrip('\\').split('$')[0] == name]
         if len(found) != 1:
@@ -169,6 +193,8 @@ def main():
                 continue
             print('anchor %-14s %2d nets: %s' % (name, len(nets), ' '.join(nets[:6])))
             tcl.write('dict set eco_anchors %s {%s}\n' % (name, ' '.join('{%s}' % n for n in nets)))
+            for net in nets:
+                tcl.write('dict set eco_anchor_depth {%s} %d\n' % (net, netlist.depth(net)))
     sys.exit(1 if missing else 0)
 
 

@@ -90,11 +90,12 @@ proc eco_driver {net} {
 }
 
 # An anchor's net: the root (driven by a gate, not a buffer) where its loads
-# move, else the candidate nearest to the point; never a port's own net,
+# move, else the candidate nearest to the point, a stage of buffering
+# counted as 40 um of wire; never a port's own net,
 # and a register's own output only where no gate or buffer gives the value
 # (a register output loaded further slows the paths that start there).
 proc eco_anchor_net {name point {root 0}} {
-  global eco_anchors
+  global eco_anchors eco_anchor_depth
   if {![dict exists $eco_anchors $name]} { error "metal change: anchor $name has no net" }
   set best ""
   set best_d 0
@@ -107,6 +108,10 @@ proc eco_anchor_net {name point {root 0}} {
     if {$root && [regexp {^(BUF|HB|INV)} $master]} continue
     set d [eco_distance [eco_center $driver] $point]
     if {[regexp {^(SDF|DFF)} $master]} { set d [expr {$d + 1000000000}] }
+    # each cell stage of a buffered copy counts as 40 um of wire
+    if {[dict exists $eco_anchor_depth $net_name]} {
+      set d [expr {$d + 40000 * [dict get $eco_anchor_depth $net_name]}]
+    }
     if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
   }
   if {$best eq ""} { error "metal change: anchor $name has no usable net" }
@@ -162,8 +167,9 @@ proc eco_tie {value point} {
 # map the change; returns the list of {gate spare distance_um} and fills
 # eco_changed with every net whose pins changed
 proc eco_map {change anchors_file} {
-  global eco_register_insts eco_free eco_nets eco_changed eco_anchors eco_outputs eco_used eco_kept_nets
+  global eco_register_insts eco_free eco_nets eco_changed eco_anchors eco_anchor_depth eco_outputs eco_used eco_kept_nets
   set eco_anchors {}
+  set eco_anchor_depth {}
   source $anchors_file
   set eco_register_insts [eco_registers]
   set eco_free [eco_spares]
