@@ -102,3 +102,6 @@ eco-layout-2,aa31252,padauk_rel,metal change (routed and extracted),10.3,,-9.1,,
 eco-layout-3,18e53d0,padauk_rel,metal change (routed and extracted),3.5,,-8.4,,0,,"make eco-layout and eco-check on the trial copy: 130 nets routed with 41,465 held (second attempt clean), 0 cells added, removed or moved, proved equivalent to the patched RTL in 9.4 s; through the change +25.0 ps setup at 1.6 GHz SS, +28.2 ps hold at FF; the hold miss at axi_rdata[7] is the trial copy's own (-8.7 ps)"
 eco-frozen-1,5d1a644,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-3: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 130), equiv PASS (6 of 6), SIGNOFF PARTIAL"
 eco-spares-1,18e53d0,padauk_rel,metal change on the spare base of 09:50,-292.6,,-0.9,,0,,"repeaters moved to that base's clusters: 160 nets routed clean, comparison and equivalence pass; setup misses through the change: no clk_cfg spare flop in the band (STRICT 181 um from the lookup), no cluster beside u_regs' write flops, NOR2xp33 and NAND2xp5 too slow for the borrow chain (seq_q -96.6 ps); the base alone -9.5 ps setup, -1.0 ps hold"
+eco-layout-4,25765e0,padauk_rel,metal change (routed and extracted),5.7,,-9.2,,0,,"a buffering stage counted as 40 um when a base net is tapped: 127 nets routed (second attempt clean), 70 spares, 0 cells added, removed or moved, equivalent to the patched RTL; through the change +25.5 ps setup at 1.6 GHz SS (axi_rdata[1]), +28.7 ps hold at FF; seq_q +44.9 ps"
+eco-spares-2,25765e0,padauk_rel,metal change on the spare base of 09:50,-482.9,,-1.0,,0,,"as eco-spares-1 with the earlier copies: seq_q +2.0 ps, wait_on +12.0 ps; the write decode spread over three end-band clusters (-482.9 ps into STRICT's D), axi_rdata[0] -60.5 ps and [1] -73.1 ps"
+eco-frozen-2,25765e0,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-4 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 127), equiv PASS (6 of 6), SIGNOFF PARTIAL"
