@@ -33,7 +33,22 @@ proc eco_distance {a b} {
 # the gates' kinds, by master name, and their output pins
 set eco_kinds {INV {^INVx} BUF {^BUFx} NAND2 {^NAND2x} NOR2 {^NOR2x} AO21 {^AO21x} AO22 {^AO22x}
   OAI21 {^OAI21x} SDFH {^SDFHx} TIEHI {^TIEHI} TIELO {^TIELO}}
-set eco_outputs {INV Y BUF Y NAND2 Y NOR2 Y AO21 Y AO22 Y OAI21 Y SDFH QN TIEHI H TIELO L}
+set eco_outputs {INV Y BUF Y NAND2 Y NOR2 Y AO21 Y AO22 Y OAI21 Y OAI22 Y SDFH QN TIEHI H TIELO L}
+
+# Spare kinds that can stand in for a gate's kind, with the spare's pins on
+# the gate's pins or on a tie: a cluster short of NOR2s still has OAI21s.
+# The gate's own kind comes first; another kind is taken only where it
+# stands 10 um nearer.
+set eco_forms {
+  NOR2 {{NOR2 {A A B B}} {OAI21 {A1 A A2 B B tie:1}} {OAI22 {A1 A A2 B B1 tie:1 B2 tie:1}}}
+  NAND2 {{NAND2 {A A B B}} {OAI21 {A1 A A2 tie:0 B B}} {OAI22 {A1 A A2 tie:0 B1 B B2 tie:0}}}
+  INV {{INV {A A}} {NAND2 {A A B tie:1}} {NOR2 {A A B tie:0}}}
+  BUF {{BUF {A A}} {AO21 {A1 A A2 tie:1 B tie:0}}}
+  AO21 {{AO21 {A1 A1 A2 A2 B B}} {AO22 {A1 A1 A2 A2 B1 B B2 tie:1}}}
+  AO22 {{AO22 {A1 A1 A2 A2 B1 B1 B2 B2}}}
+  SDFH {{SDFH {D D}}}
+}
+set eco_kinds [dict merge $eco_kinds {OAI22 {^OAI22x}}]
 
 proc eco_clock_of {inst} {
   set clock [$inst findITerm CLK]
@@ -63,6 +78,30 @@ proc eco_nearest_spare {kind point} {
     set d [eco_distance [eco_center $inst] $point]
     if {$best eq "" || $d < $best_d} { set best $inst; set best_d $d }
   }
+  return $best
+}
+
+# the spare that serves a gate of a kind best: its own kind nearest to the
+# point, or another kind that can stand in
+proc eco_take_form {kind point clock} {
+  global eco_forms eco_free
+  set best ""
+  set best_cost 0
+  set penalty 0
+  foreach form [dict get $eco_forms $kind] {
+    lassign $form spare_kind pins
+    if {[dict exists $eco_free $spare_kind]} {
+      foreach inst [dict get $eco_free $spare_kind] {
+        if {$clock ne "" && [eco_clock_of $inst] ne $clock} continue
+        set cost [expr {[eco_distance [eco_center $inst] $point] + $penalty}]
+        if {$best eq "" || $cost < $best_cost} { set best [list $inst $spare_kind $pins]; set best_cost $cost }
+      }
+    }
+    set penalty 10000
+  }
+  if {$best eq ""} { error "metal change: no free spare for a $kind $clock" }
+  lassign $best inst spare_kind
+  dict set eco_free $spare_kind [lsearch -all -inline -not -exact [dict get $eco_free $spare_kind] $inst]
   return $best
 }
 
@@ -207,12 +246,12 @@ proc eco_map {change anchors_file} {
     } elseif {$kind eq "SDFH"} {
       set clock [eco_clock_of [eco_find_inst $near]]
     }
-    set spare [eco_take_spare $kind $point $clock]
+    lassign [eco_take_form $kind $point $clock] spare spare_kind pin_map
     # spare gates are kept from repair; the change lifts that while it joins them
     set keep [$spare isDoNotTouch]
     $spare setDoNotTouch 0
-    dict set eco_used $name [list $spare $point $keep]
-    set out_term [$spare findITerm [dict get $eco_outputs $kind]]
+    dict set eco_used $name [list $spare $point $keep $pin_map]
+    set out_term [$spare findITerm [dict get $eco_outputs $spare_kind]]
     lassign [split $output :] form what
     switch $form {
       new {
@@ -252,7 +291,7 @@ proc eco_map {change anchors_file} {
   set report {}
   foreach gate $gates {
     lassign $gate name kind near output pins
-    lassign [dict get $eco_used $name] spare point
+    lassign [dict get $eco_used $name] spare point keep pin_map
     set here [eco_center $spare]
     $spare setDoNotTouch 0
     foreach iterm [$spare getITerms] {
@@ -261,6 +300,7 @@ proc eco_map {change anchors_file} {
       eco_changed [$iterm getNet]
       $iterm disconnect
     }
+    set gate_nets {}
     foreach pin $pins {
       lassign [split $pin =] pin_name source
       lassign [split $source :] form what
@@ -275,8 +315,17 @@ proc eco_map {change anchors_file} {
         tie { set net [eco_tie $what $here] }
         default { error "metal change: input $pin of $name" }
       }
-      set iterm [$spare findITerm $pin_name]
-      if {$iterm eq "NULL"} { error "metal change: $name has no pin $pin_name" }
+      dict set gate_nets $pin_name $net
+    }
+    dict for {spare_pin source} $pin_map {
+      if {[string match tie:* $source]} {
+        set net [eco_tie [string range $source 4 end] $here]
+      } elseif {[dict exists $gate_nets $source]} {
+        set net [dict get $gate_nets $source]
+      } else {
+        error "metal change: $name has no pin $source"
+      }
+      set iterm [$spare findITerm $spare_pin]
       eco_changed $net
       $iterm connect $net
     }
