@@ -10,7 +10,8 @@ eco-check`` compares the result with the base and proves and times it. The
 spare base was not final during these runs, so the stage ran on the trial
 copy of release 1.1 with trial spares (run record *Release 1.2: trial of the
 strict probe order change on planned spares*), runs ``eco-layout-1`` to
-``-4``, and once on the spare base as it stood at 09:50 (``eco-spares-1``).
+``-5``, and on the spare base as it stood at 09:50 (``eco-spares-1`` to
+``-3``). The figures below are those of ``eco-layout-5`` unless named.
 
 Holding the other wires
 -----------------------
@@ -28,15 +29,15 @@ puts the routed nets' wires into the patched DEF, whose connections it
 checks against the routed one. The final session reads the spliced DEF,
 writes the database and netlist and extracts.
 
-In ``eco-layout-4``, 41,468 nets were held and 127 routed, in 30 s and
-7 s of detailed route for the two attempts. The first attempt left 7 violations (end-of-line spacing on
-M2 at x 21.8 um, y 268.0 um) around one AO22 spare beside the probe lookup,
-whose pins sit between held wires. The stage leaves such a spare out and
-maps again on the next nearest (``exclude.txt``, up to three attempts); the
-second attempt routed clean. ``make eco-layout`` took 75 s on 4 threads
-with both attempts. The change took 69 spares and one more buffer that the
-mapping adds on a net whose load stands over 80 um from its driver
-(``read_b_n`` to ``axi_rresp[1]``).
+41,466 nets were held and 129 routed. The first attempt left 7 violations
+(end-of-line spacing on M2 at x 21.8 um, y 268.0 um) around one AO22 spare
+beside the probe lookup whose pins sit between held wires, the second one
+violation at a channel buffer. The stage leaves such a spare out and maps
+again on the next nearest (``exclude.txt``, up to three attempts); the
+third attempt routed clean, in 19, 30 and 10 s of detailed route. The
+change took 69 spares, two of them OAI21s standing in for NOR2s where the
+cluster had none left, and one buffer that the mapping adds on a net whose
+load stands over 80 um from its driver (``read_b_n`` to ``axi_rresp[1]``).
 
 Checks
 ------
@@ -44,12 +45,12 @@ Checks
 .. list-table::
    :header-rows: 1
 
-   * - check (``eco-layout-4``)
+   * - check
      - result
    * - cells added, removed, resized, moved (``scripts/eco_compare.py``)
      - 0, 0, 0, 0
    * - nets rerouted
-     - 127, all of them in the change's list, none outside it
+     - 129, all of them in the change's list, none outside it
    * - outline and rows, pins, supply wiring
      - unchanged
    * - planted defect: one cell of the copy moved by a site
@@ -61,13 +62,13 @@ Checks
    * - ``signoff run signoff/padauk_rel_eco_1600.toml --only frozen,equiv``
      - frozen PASS (24 of 24 items; figures ``cells_added`` 0,
        ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
-       ``nets_rerouted`` 127), equiv PASS (6 of 6 against the patched
+       ``nets_rerouted`` 129), equiv PASS (6 of 6 against the patched
        synthesis), SIGNOFF PARTIAL
 
 The ``[frozen]`` table keeps ports, pins, pin order, outline, clock tree and
 base layers, and compares the wires, vias and fill of M1 to M9 and V1 to V8;
-its ``except`` list (the ``eco_*`` nets and 57 base nets) and the goal of
-127 rerouted nets at most are written by ``scripts/eco_frozen.py`` from the
+its ``except`` list (the ``eco_*`` nets and 59 base nets) and the goal of
+129 rerouted nets at most are written by ``scripts/eco_frozen.py`` from the
 stage's net list, and need writing again on the spare base.
 
 Timing of the flow's timer on the extracted layout, one corner and grade a
@@ -84,33 +85,33 @@ session, worst slack of the block:
    * - 1.6 GHz, setup at SS
      - +2.3 ps
      - +5.3 ps
-     - +5.7 ps
-     - +25.5 ps (``axi_rdata[1]``)
+     - +5.1 ps
+     - +11.4 ps (``axi_arvalid`` to ``axi_rdata[1]``)
    * - 1.6 GHz, hold at FF
      - +3.2 ps
      - −8.7 ps
-     - −9.2 ps
-     - +28.7 ps
+     - −6.8 ps
+     - +30.5 ps
    * - 1.5 GHz, setup at SS
      - +35.6 ps
      - +38.6 ps
-     - +39.0 ps
-     - +71.9 ps
+     - +38.5 ps
+     - +57.8 ps
    * - 1.5 GHz, hold at FF
      - +3.2 ps
      - −8.7 ps
-     - −9.2 ps
-     - +28.7 ps
+     - −6.8 ps
+     - +30.5 ps
 
 At 1.6 GHz and SS the change's endpoints kept ``axi_rdata[0]`` at
-+66.8 ps (release 1.1: +77.2 ps), ``axi_rdata[1]`` +25.5 ps (+104.1 ps;
-its AO21 takes word 0's decode from the west column), ``axi_rresp[1]``
-+124.5 ps, ``seq_q`` +44.9 ps (+80.8 ps), ``wait_on`` +21.9 ps (+46.9 ps).
-In ``eco-layout-3`` the mapping took the nearest copy of a buffered base
-signal, which for ``enq_seq`` was often the last of a buffer chain
-(``seq_q`` +24.0 ps); a stage of buffering now counts as 40 um of wire.
-Taking earlier copies loads ``enq_seq[1]``'s first buffers, and the read of
-``flushes_queued`` into ``axi_rdata`` went from +31.0 to +20.0 ps.
++66.0 ps (release 1.1: +77.2 ps), ``axi_rdata[1]`` +11.4 ps (+104.1 ps; its
+AO21 takes word 0's decode from the west column and the taken read from
+the south), ``axi_rresp[1]`` +125.3 ps, ``seq_q`` +44.9 ps (+80.8 ps),
+``wait_on`` +20.1 ps (+46.9 ps). In ``eco-layout-3`` the mapping took the
+nearest copy of a buffered base signal, which for ``enq_seq`` was often the
+last of a buffer chain (``seq_q`` +24.0 ps); a stage of buffering now counts
+as 40 um of wire. ``axi_rdata[1]`` read +25.0 and +25.5 ps in
+``eco-layout-3`` and ``-4``, whose AO21 stood elsewhere.
 
 What failed or was not checked
 ------------------------------
@@ -118,7 +119,7 @@ What failed or was not checked
 - ``eco-check`` fails on the trial copy: the hold miss at FF at
   ``axi_rdata[7]`` (from ``u_mask.mask[7]``) is the copy's own, whose trial
   flops were hung on routed clock leaves of clk_cfg; the change's own paths
-  hold +28.7 ps.
+  hold +30.5 ps.
 - ``eco-layout-1`` put STRICT beside the write decode; its path to the
   probe lookup, clk_cfg to clk_core over about 350 um, missed by 35.1 ps
   at 1.6 GHz and SS. STRICT now takes the clk_cfg spare flop nearest to
@@ -126,23 +127,25 @@ What failed or was not checked
 - With the patched synthesis' stages as hints, the equivalence proof was
   still open after 15 minutes; without hints it took 9.4 s, and
   ``eco-check`` runs it so.
-- On the spare base of 09:50 (``eco-spares-1`` and ``-2``, with the
+- On the spare base of 09:50 (``eco-spares-1`` to ``-3``, with the
   change's repeaters moved to that base's clusters) the stage routed 160
   nets clean at the first attempt, the comparison passed (0 cells added,
   removed or moved, all rerouted nets listed) and the netlist proved
   equivalent, but setup at 1.6 GHz and SS missed. That base has no cluster
-  beside the write-side flops of ``u_regs``, so the write decode spread
+  beside the write-side flops of ``u_regs``: the write decode first spread
   over three end-band clusters 30 to 81 um away, where NOR2xp33 cells
   drove nets of 60 to 80 um at 150 to 470 ps a stage (−292.6 and
-  −482.9 ps into STRICT's D). It has no clk_cfg spare flop in the band, so
-  STRICT stood in the west column 181 um from the lookup (``wait_on``
-  −7.0 ps, then +12.0 ps with the earlier copies of ``enq_seq`` and
-  ``in_data_q``). Its borrow chain on NOR2xp33 and NAND2xp5 read −96.6 ps
-  at ``seq_q``, +2.0 ps with the earlier copies. ``axi_rdata[0]`` and
-  ``[1]`` start there at +38.5 and +23.1 ps (release 1.1: +77.2 and
-  +104.1 ps), and the gate after their old D nets made them −60.5 and
-  −73.1 ps. That base itself read −9.5 ps of setup at SS and −1.0 ps of
-  hold at FF.
+  −482.9 ps into STRICT's D); with OAI21 and OAI22 standing in for NOR2 it
+  kept to the two nearest end-band clusters, 31 and 69 um away, and STRICT's
+  D met with +462.6 ps. It has no clk_cfg spare
+  flop in the band, so STRICT stood in the west column 181 um from the
+  lookup (``wait_on`` −7.0 ps, then +10.3 ps with the earlier copies of
+  ``enq_seq`` and ``in_data_q``). Its borrow chain on NOR2xp33 and
+  NAND2xp5 read −96.6 ps at ``seq_q``, +2.4 ps with the earlier copies.
+  ``axi_rdata[0]`` and ``[1]`` start there at +38.5 and +23.1 ps (release
+  1.1: +77.2 and +104.1 ps), and the AO22 and AO21 after their old D nets
+  left them at −44.0 and −59.5 ps in ``eco-spares-3``, the base's worst.
+  That base itself read −9.5 ps of setup at SS and −1.0 ps of hold at FF.
 - Not run: the whole sign-off of the ECO configurations (DRC, LVS,
   antennas, the sign-off's timing and IR), scan shift through the chains
   with STRICT, the patched benches on the changed netlist, CI with the

@@ -105,3 +105,6 @@ eco-spares-1,18e53d0,padauk_rel,metal change on the spare base of 09:50,-292.6,,
 eco-layout-4,25765e0,padauk_rel,metal change (routed and extracted),5.7,,-9.2,,0,,"a buffering stage counted as 40 um when a base net is tapped: 127 nets routed (second attempt clean), 70 spares, 0 cells added, removed or moved, equivalent to the patched RTL; through the change +25.5 ps setup at 1.6 GHz SS (axi_rdata[1]), +28.7 ps hold at FF; seq_q +44.9 ps"
 eco-spares-2,25765e0,padauk_rel,metal change on the spare base of 09:50,-482.9,,-1.0,,0,,"as eco-spares-1 with the earlier copies: seq_q +2.0 ps, wait_on +12.0 ps; the write decode spread over three end-band clusters (-482.9 ps into STRICT's D), axi_rdata[0] -60.5 ps and [1] -73.1 ps"
 eco-frozen-2,25765e0,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-4 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 127), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-layout-5,818fcb8,padauk_rel,metal change (routed and extracted),5.1,,-6.8,,0,,"stand-in kinds for spares: 129 nets routed (third attempt clean), 69 spares (two OAI21 as NOR2) and one added buffer, 0 cells added, removed or moved, equivalent to the patched RTL (planted OA22 fails); through the change +11.4 ps setup at 1.6 GHz SS (axi_arvalid to axi_rdata[1]), +30.5 ps hold at FF; the hold miss at axi_rdata[7] is the trial copy's own"
+eco-spares-3,818fcb8,padauk_rel,metal change on the spare base of 09:50,-59.5,,-0.7,,0,,"stand-in kinds: write decode in the two nearest end-band clusters, STRICT's D +462.6 ps, seq_q +2.4 ps, wait_on +10.3 ps; axi_rdata[0] -44.0 ps and [1] -59.5 ps after their AO22 and AO21, from +38.5 and +23.1 ps on that base"
+eco-frozen-3,818fcb8,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-5 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 129), equiv PASS (6 of 6), SIGNOFF PARTIAL"
