@@ -1,7 +1,4 @@
-# A metal change's gates on the spare cells of a routed block: reads the
-# change (eco/*.eco) and its anchors (scripts/eco_anchors.py), takes for
-# each gate the nearest free spare of its kind, and joins the pins. Nets
-# whose pins change lose their wires; eco_map returns their names.
+# Metal change: gates mapped onto spare cells
 
 proc eco_registers {} {
   set registers {}

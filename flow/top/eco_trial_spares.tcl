@@ -1,8 +1,4 @@
-# Trial spares on a copy of the routed base block: clusters of the planned
-# mix in free sites beside the units that the change joins, inputs on the
-# cluster's tie-low cell, flops on the nearest clock leaf of their clock.
-# The copy stands in for the spare base until that base is built; the
-# cells' new nets are routed by the metal change's router step.
+# Trial spares in free sites of a copy of the routed base block
 
 source flow/common.tcl
 set design padauk_rel

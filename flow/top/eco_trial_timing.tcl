@@ -1,8 +1,4 @@
-# Trial of the metal change on the spares of a base block, before the base
-# is frozen: the change mapped onto the spares, counted by cell type, and
-# timed at SS under the 1.6 GHz constraints with wires estimated from the
-# placement, before and after. The mapped netlist is written for the
-# equivalence proof.
+# Trial of the metal change on planned spares, on estimated wires
 
 source flow/common.tcl
 set design padauk_rel

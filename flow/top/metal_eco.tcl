@@ -1,7 +1,4 @@
-# Metal change of the routed base block, first session: the change's gates
-# on spare cells, joined to the base nets. The nets whose pins change lose
-# their wires here; the router step lays them again with every other wire
-# held (metal_eco_route.tcl), and metal_eco_final.tcl reads the result.
+# Metal change of the routed base block: mapping onto spares
 
 source flow/common.tcl
 set design padauk_rel
@@ -13,8 +10,7 @@ set out $::env(OUT)
 source scripts/eco_map.tcl
 set mapped [eco_map $::env(CHANGE) $out/anchors.tcl]
 
-# The change may place, add or remove no cell: the spares were placed
-# with the base.
+# spares used
 set report [open $out/spares.txt w]
 foreach item $mapped {
   lassign $item gate spare distance
@@ -23,6 +19,8 @@ foreach item $mapped {
 }
 close $report
 
+# The changed nets lose their wires; the router session lays them again
+# with every other wire held.
 set nets [open $out/nets.txt w]
 dict for {name net} $eco_changed {
   set wire [$net getWire]

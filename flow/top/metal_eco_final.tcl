@@ -1,5 +1,4 @@
-# Metal change, last session: the spliced DEF as the block's database,
-# netlist and extracted parasitics
+# Metal change: database, netlist and parasitics of the spliced DEF
 
 source flow/common.tcl
 set design padauk_rel

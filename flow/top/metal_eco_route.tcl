@@ -1,6 +1,7 @@
-# Router session of the metal change, from a DEF in which every net but
-# the change's is special wiring (scripts/eco_route_def.py hold): only the
-# change's nets are routed, around the held wires
+# Metal change: router session
+# Every net but the change's is special wiring in this DEF, since the
+# router moves neighbours and clock trunks of regular nets even where their
+# wires are fixed.
 
 source flow/common.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,5 +1,4 @@
-# Setup and hold of the changed block at one corner and grade (CORNER,
-# MODE), on its extracted parasitics, one session each
+# Metal change: timing at one corner and mode
 
 source flow/common.tcl
 set design padauk_rel
