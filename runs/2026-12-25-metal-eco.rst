@@ -11,7 +11,7 @@ spare base was not final during these runs, so the stage ran on the trial
 copy of release 1.1 with trial spares (run record *Release 1.2: trial of the
 strict probe order change on planned spares*), runs ``eco-layout-1`` to
 ``-5``, and on the spare base as it stood at 09:50 (``eco-spares-1`` to
-``-3``). The figures below are those of ``eco-layout-5`` unless named.
+``-3``) and at 10:23 (``eco-spares-4``). The figures below are those of ``eco-layout-5`` unless named.
 
 Holding the other wires
 -----------------------
@@ -146,6 +146,17 @@ What failed or was not checked
   1.1: +77.2 and +104.1 ps), and the AO22 and AO21 after their old D nets
   left them at −44.0 and −59.5 ps in ``eco-spares-3``, the base's worst.
   That base itself read −9.5 ps of setup at SS and −1.0 ps of hold at FF.
+- On the spare base of 10:23 (``eco-spares-4``, closed at +9.4 ps of
+  setup at SS and +6.0 ps of hold at FF at 1.6 GHz) the stage routed 151
+  nets, clean at the second attempt, with no cell added, removed or moved,
+  and the netlist proved equivalent; hold stays met (+4.7 ps), but setup
+  at SS misses by 96.9 ps at 1.6 GHz and 50.5 ps at 1.5 GHz. The gates
+  stand a median 21.9 um from the logic they join: the AO22 of
+  ``axi_rdata[0]`` 26.7 um from the register (−96.9 ps, from +63.7 ps),
+  the AO21 of ``axi_rdata[1]`` (−59.7 ps, from +62.1 ps), the lookup muxes
+  27 um from the lookup, and STRICT on the nearest clk_cfg spare flop, in
+  the west column 178.5 um from the lookup (``wait_on`` −49.1 ps,
+  ``seq_q`` −36.1 ps).
 - Not run: the whole sign-off of the ECO configurations (DRC, LVS,
   antennas, the sign-off's timing and IR), scan shift through the chains
   with STRICT, the patched benches on the changed netlist, CI with the
