@@ -55,9 +55,11 @@ anchor lookup_seq6 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 6)))
 anchor lookup_seq7 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 7)))
 
 # PROBE_ORDER write: word 0x00B, byte 0. The write's set and keep terms
-# (reset by rst_cfg) are formed beside the write decode and taken up the
-# east column and along the band to STRICT, a clk_cfg flop beside the probe
-# lookup, one buffer about every 60 um.
+# (reset by rst_cfg) are formed beside the write decode and taken along the
+# south end band and up the west side to STRICT, the clk_cfg spare flop
+# nearest to the probe lookup. Repeaters stand at the spare base's clusters
+# in the end band and the channels' west and east ends (x 25.7 and 99.2 um),
+# about every 60 um; a longer leg gets more on the way (scripts/eco_map.tcl).
 gate aw_low NOR2 u_regs.aw_word[0] new:aw_low A=qn:u_regs.aw_word[0] B=qn:u_regs.aw_word[1]
 gate aw_mid_n NAND2 u_regs.aw_word[0] new:aw_mid_n A=qn:u_regs.aw_word[2] B=anchor:aw_hi4
 gate aw_mid NOR2 u_regs.aw_word[0] new:aw_mid A=qn:u_regs.aw_word[3] B=new:aw_mid_n
@@ -70,41 +72,42 @@ gate strict_en_n INV u_regs.aw_word[0] new:strict_en_n A=new:strict_en
 gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=anchor:w_data0 B=anchor:rst_cfg_n
 gate strict_set NOR2 u_regs.aw_word[0] new:strict_set A=new:strict_en_n B=new:strict_data_n
 gate strict_keep NOR2 u_regs.aw_word[0] new:strict_keep A=new:strict_en B=anchor:rst_cfg
-gate strict_set_1 BUF at:121,66.7 new:strict_set_1 A=new:strict_set
-gate strict_set_2 BUF at:121,131 new:strict_set_2 A=new:strict_set_1
-gate strict_set_3 BUF u_regs.axi_rdata[0] new:strict_set_3 A=new:strict_set_2
-gate strict_set_4 BUF at:118,262 new:strict_set_4 A=new:strict_set_3
-gate strict_set_5 BUF at:70,266 new:strict_set_5 A=new:strict_set_4
-gate strict_keep_1 BUF at:121,66.7 new:strict_keep_1 A=new:strict_keep
-gate strict_keep_2 BUF at:121,131 new:strict_keep_2 A=new:strict_keep_1
-gate strict_keep_3 BUF u_regs.axi_rdata[0] new:strict_keep_3 A=new:strict_keep_2
-gate strict_keep_4 BUF at:118,262 new:strict_keep_4 A=new:strict_keep_3
-gate strict_keep_5 BUF at:70,266 new:strict_keep_5 A=new:strict_keep_4
+gate strict_set_1 BUF at:62.4,2.3 new:strict_set_1 A=new:strict_set
+gate strict_set_2 BUF at:24.9,2.2 new:strict_set_2 A=new:strict_set_1
+gate strict_set_3 BUF at:25.7,66.8 new:strict_set_3 A=new:strict_set_2
+gate strict_keep_1 BUF at:62.4,2.3 new:strict_keep_1 A=new:strict_keep
+gate strict_keep_2 BUF at:24.9,2.2 new:strict_keep_2 A=new:strict_keep_1
+gate strict_keep_3 BUF at:25.7,66.8 new:strict_keep_3 A=new:strict_keep_2
 
-# STRICT beside the probe lookup; its value goes back along the band and
-# down the east column to the read data
+# STRICT; its inverse goes up the channels' west ends to the probe lookup,
+# and across and up their east ends to the read data
 gate strict SDFH@clk_cfg anchor:lookup_seq0 new:strict_n D=new:strict_d
-gate strict_d AO21 gate:strict new:strict_d A1=new:strict_keep_5 A2=new:strict B=new:strict_set_5
+gate strict_d AO21 gate:strict new:strict_d A1=new:strict_keep_3 A2=new:strict B=new:strict_set_3
 gate strict_q INV gate:strict new:strict A=new:strict_n
-gate strict_n_core BUF anchor:lookup_seq0 new:strict_n_core A=new:strict_n
-gate strict_n_1 BUF at:70,266 new:strict_n_1 A=new:strict_n
-gate strict_n_2 BUF at:118,262 new:strict_n_2 A=new:strict_n_1
+gate strict_n_1 BUF at:25.7,131 new:strict_n_1 A=new:strict_n
+gate strict_n_2 BUF at:25.7,195.2 new:strict_n_2 A=new:strict_n_1
+gate strict_n_core BUF anchor:lookup_seq0 new:strict_n_core A=new:strict_n_2
+gate strict_core INV anchor:lookup_seq0 new:strict_core A=new:strict_n_2
+gate strict_r_1 BUF at:99.2,131 new:strict_r_1 A=new:strict_n_1
+gate strict_r_2 BUF at:99.2,195.3 new:strict_r_2 A=new:strict_r_1
 
 # PROBE_ORDER read and ID: word 0 reads bit 1 set and bit 0 clear, word
 # 0x00B reads STRICT with an OKAY response. Word 0x00B is decoded beside the
 # upper bits' decode in the south end band, where the address arrives, and
-# taken up the east column to the read data.
+# taken up the channels' east ends to the read data.
 gate is_b_low NOR2 anchor:ar_hi6_n new:is_b_low A=anchor:ar_hi6_n B=anchor:ar4
 gate is_b_n1 NAND2 anchor:ar_hi6_n new:is_b_n1 A=anchor:ar5 B=anchor:ar3
 gate is_b_n2 NAND2 anchor:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
 gate is_b NOR2 anchor:ar_hi6_n new:is_b A=new:is_b_n1 B=new:is_b_n2
 gate read_b_n NAND2 anchor:ar_hi6_n new:read_b_n A=new:is_b B=anchor:ar_take
 gate read_b INV anchor:ar_hi6_n new:read_b A=new:read_b_n
-gate read_b_up1 BUF at:121,66.7 new:read_b_up1 A=new:read_b
-gate read_b_up2 BUF at:121,131 new:read_b_up2 A=new:read_b_up1
+gate read_b_1 BUF at:100.1,2.2 new:read_b_1 A=new:read_b
+gate read_b_2 BUF at:99.2,66.8 new:read_b_2 A=new:read_b_1
+gate read_b_3 BUF at:99.2,131 new:read_b_3 A=new:read_b_2
+gate read_b_4 BUF at:99.2,195.3 new:read_b_4 A=new:read_b_3
 gate read_id_n NAND2 u_regs.axi_rdata[0] new:read_id_n A=anchor:is_id B=anchor:ar_take
-gate strict_read INV u_regs.axi_rdata[0] new:strict_read A=new:strict_n_2
-gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_up2 B2=new:strict_read
+gate strict_read INV u_regs.axi_rdata[0] new:strict_read A=new:strict_r_2
+gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_4 B2=new:strict_read
 gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=anchor:ar_take B=old:u_regs.axi_rdata[1]
 gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n B=tie:0
 
@@ -129,12 +132,12 @@ gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=anchor:enq4 A2=new:borrow4_n
 gate newest5 AO22 u_flush.enq_seq[5] new:newest5 A1=anchor:enq5 A2=new:borrow5_n B1=anchor:enq5_n B2=new:borrow5
 gate newest6 AO22 u_flush.enq_seq[6] new:newest6 A1=anchor:enq6 A2=new:borrow6_n B1=anchor:enq6_n B2=new:borrow6
 gate newest7 AO22 u_flush.enq_seq[7] new:newest7 A1=anchor:enq7 A2=new:borrow7_n B1=anchor:enq7_n B2=new:borrow7
-gate seq0 AO22 anchor:lookup_seq0 loads:lookup_seq0 A1=new:strict A2=anchor:enq0_n B1=new:strict_n_core B2=anchor:lookup_seq0
-gate seq1 AO22 anchor:lookup_seq1 loads:lookup_seq1 A1=new:strict A2=new:newest1 B1=new:strict_n_core B2=anchor:lookup_seq1
-gate seq2 AO22 anchor:lookup_seq2 loads:lookup_seq2 A1=new:strict A2=new:newest2 B1=new:strict_n_core B2=anchor:lookup_seq2
-gate seq3 AO22 anchor:lookup_seq3 loads:lookup_seq3 A1=new:strict A2=new:newest3 B1=new:strict_n_core B2=anchor:lookup_seq3
-gate seq4 AO22 anchor:lookup_seq4 loads:lookup_seq4 A1=new:strict A2=new:newest4 B1=new:strict_n_core B2=anchor:lookup_seq4
-gate seq5 AO22 anchor:lookup_seq5 loads:lookup_seq5 A1=new:strict A2=new:newest5 B1=new:strict_n_core B2=anchor:lookup_seq5
-gate seq6 AO22 anchor:lookup_seq6 loads:lookup_seq6 A1=new:strict A2=new:newest6 B1=new:strict_n_core B2=anchor:lookup_seq6
-gate seq7 AO22 anchor:lookup_seq7 loads:lookup_seq7 A1=new:strict A2=new:newest7 B1=new:strict_n_core B2=anchor:lookup_seq7
+gate seq0 AO22 anchor:lookup_seq0 loads:lookup_seq0 A1=new:strict_core A2=anchor:enq0_n B1=new:strict_n_core B2=anchor:lookup_seq0
+gate seq1 AO22 anchor:lookup_seq1 loads:lookup_seq1 A1=new:strict_core A2=new:newest1 B1=new:strict_n_core B2=anchor:lookup_seq1
+gate seq2 AO22 anchor:lookup_seq2 loads:lookup_seq2 A1=new:strict_core A2=new:newest2 B1=new:strict_n_core B2=anchor:lookup_seq2
+gate seq3 AO22 anchor:lookup_seq3 loads:lookup_seq3 A1=new:strict_core A2=new:newest3 B1=new:strict_n_core B2=anchor:lookup_seq3
+gate seq4 AO22 anchor:lookup_seq4 loads:lookup_seq4 A1=new:strict_core A2=new:newest4 B1=new:strict_n_core B2=anchor:lookup_seq4
+gate seq5 AO22 anchor:lookup_seq5 loads:lookup_seq5 A1=new:strict_core A2=new:newest5 B1=new:strict_n_core B2=anchor:lookup_seq5
+gate seq6 AO22 anchor:lookup_seq6 loads:lookup_seq6 A1=new:strict_core A2=new:newest6 B1=new:strict_n_core B2=anchor:lookup_seq6
+gate seq7 AO22 anchor:lookup_seq7 loads:lookup_seq7 A1=new:strict_core A2=new:newest7 B1=new:strict_n_core B2=anchor:lookup_seq7
 gate busy AO21 anchor:lookup_busy_n loads:lookup_busy_n A1=anchor:lookup_busy_n A2=new:strict_n_core B=tie:0
