@@ -67,9 +67,14 @@ Checks
 
 The ``[frozen]`` table keeps ports, pins, pin order, outline, clock tree and
 base layers, and compares the wires, vias and fill of M1 to M9 and V1 to V8;
-its ``except`` list (the ``eco_*`` nets and 59 base nets) and the goal of
-129 rerouted nets at most are written by ``scripts/eco_frozen.py`` from the
-stage's net list, and need writing again on the spare base.
+its ``except`` list and the goal of rerouted nets at most are written by
+``scripts/eco_frozen.py`` from the stage's net list. Since ``eco-spares-5``
+the change (``eco/probe_order.eco``, its repeaters at the spare base's
+clusters) and the table are those of the spare base of 10:23: 151 nets,
+the ``eco_*`` nets and 82 base nets; there, too, ``signoff run --only
+frozen,equiv`` passes (frozen 24 of 24 items, ``nets_rerouted`` 151, equiv
+6 of 6). The runs on the trial copy used the change as it stood at their
+commits.
 
 Timing of the flow's timer on the extracted layout, one corner and grade a
 session, worst slack of the block:

@@ -109,3 +109,5 @@ eco-layout-5,818fcb8,padauk_rel,metal change (routed and extracted),5.1,,-6.8,,0
 eco-spares-3,818fcb8,padauk_rel,metal change on the spare base of 09:50,-59.5,,-0.7,,0,,"stand-in kinds: write decode in the two nearest end-band clusters, STRICT's D +462.6 ps, seq_q +2.4 ps, wait_on +10.3 ps; axi_rdata[0] -44.0 ps and [1] -59.5 ps after their AO22 and AO21, from +38.5 and +23.1 ps on that base"
 eco-frozen-3,818fcb8,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-5 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 129), equiv PASS (6 of 6), SIGNOFF PARTIAL"
 eco-spares-4,26d9c6f,padauk_rel,metal change on the spare base of 10:23,-96.9,,4.7,,0,,"151 nets routed (second attempt clean), 0 cells added, removed or moved, equivalent; setup misses at 1.6 GHz SS: axi_rdata[0] -96.9 ps (its AO22 26.7 um away), axi_rdata[1] -59.7 ps, wait_on -49.1 ps and seq_q -36.1 ps (STRICT on a clk_cfg spare 178.5 um from the lookup); -50.5 ps at 1.5 GHz; the base alone +9.4 ps setup, +6.0 ps hold"
+eco-spares-5,df2456c,padauk_rel,metal change on the spare base of 10:23 (make eco-layout and eco-check),-96.9,,4.7,,0,,"the committed change on the spare base in this build: as eco-spares-4, 151 nets, 0 cells added, removed or moved, equivalent to the patched RTL (planted OA22 fails); eco-check fails on setup at SS at both grades (-96.9 ps at 1.6 GHz, -50.5 ps at 1.5 GHz)"
+eco-frozen-4,df2456c,padauk_rel_eco_1600,sign-off frozen and equiv on the spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-5 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 151), equiv PASS (6 of 6), SIGNOFF PARTIAL"
