@@ -172,6 +172,11 @@ What the spare plan needs
   band 3 NAND2, 2 NOR2, 1 INV.
 - Repeaters: 3 BUF a channel end on the east side of the two lower channels
   and two places in the band, for three nets of about 250 to 350 um.
+- Distance: here the gates on the read data and lookup paths stood 0.3 to
+  6.8 um from the logic they join (11.4 um for ``axi_rdata[1]``'s AO21),
+  and those paths met at 1.6 GHz. On the spare base of 10:23 the nearest
+  spares stand about 25 um from the same points and the change misses by
+  up to 96.9 ps (run record *Release 1.2: the metal change stage*).
 - No XOR, MUX or flop of clk_core was needed; tie-low cells served the
   AO21s used as AND gates.
 

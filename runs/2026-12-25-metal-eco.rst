@@ -161,7 +161,10 @@ What failed or was not checked
   the AO21 of ``axi_rdata[1]`` (−59.7 ps, from +62.1 ps), the lookup muxes
   27 um from the lookup, and STRICT on the nearest clk_cfg spare flop, in
   the west column 178.5 um from the lookup (``wait_on`` −49.1 ps,
-  ``seq_q`` −36.1 ps).
+  ``seq_q`` −36.1 ps). On that base no spare of any kind stands nearer
+  than 24.5 um to ``axi_rdata[0]`` or ``[1]`` or 24.8 um to the lookup
+  mux outputs, so no other mapping shortens these paths: the change does
+  not close there metal-only, at either grade.
 - Not run: the whole sign-off of the ECO configurations (DRC, LVS,
   antennas, the sign-off's timing and IR), scan shift through the chains
   with STRICT, the patched benches on the changed netlist, CI with the
