@@ -105,3 +105,18 @@ spares-1,ab95dc1,rel_tile,sign-off,19.1,,6.4,,0,4769.4,"signoff run rel_tile_160
 spares-1,ab95dc1,padauk_rel,ECO stage,-14.26,-168.78,3.72,,,62977,"one-corner sessions of 5_eco at 1.6 GHz: -9.74 ps setup at SS (prb_out_ready to u_north.out_used[1]), +3.71 ps hold at FF"
 spares-2,35691dc,rel_tile,sign-off,24.8,,4.4,,0,4685.9,"signoff run rel_tile_1600: FAIL on record only (setup 24.8 ps against the recorded 9.6); 300 spares, one flop a cluster; clock tree of 388 buffers; 14.331 mW"
 spares-2,35691dc,padauk_rel,ECO stage,3.23,,9.10,,0,62809,"846 spares; one-corner sessions of 5_eco at 1.6 GHz +3.23 ps setup at SS, +5.43 ps hold at FF; make flat 1600_func +9.4 / +6.0 ps; check-floorplan, scan-check, vt-check and equiv pass; block sign-off not run"
+eco-trial-1,1b9b408,padauk_rel,metal change trial (estimated wires),,,,,,,"make eco-trial on a copy of release 1.1's routed block with trial spare clusters: the change as 69 spare cells (16 AO22, 15 BUFx4f, 14 NOR2, 13 NAND2, 5 INV, 5 AO21, 1 clk_cfg SDFH); at 1.6 GHz SS on placement estimates seq_q 76.3 to 32.2 ps, wait_on 37.0 to 31.3 ps, axi_rdata[0] 4.5 to -31.8 ps"
+eco-layout-1,before d406316,padauk_rel,metal change (routed and extracted),-35.1,,27.3,,0,,"STRICT beside the write decode: its clk_cfg to clk_core path of about 350 um to the probe lookup missed at 1.6 GHz SS (to wait_on[7]); STRICT moved beside the lookup"
+eco-layout-2,aa31252,padauk_rel,metal change (routed and extracted),10.3,,-9.1,,0,,"STRICT beside the probe lookup, its set and keep terms up the east column: 129 nets routed (second attempt clean), 0 cells added, removed or moved; through the change +49.0 ps setup at 1.6 GHz SS, +27.2 ps hold at FF"
+eco-layout-3,18e53d0,padauk_rel,metal change (routed and extracted),3.5,,-8.4,,0,,"make eco-layout and eco-check on the trial copy: 130 nets routed with 41,465 held (second attempt clean), 0 cells added, removed or moved, proved equivalent to the patched RTL in 9.4 s; through the change +25.0 ps setup at 1.6 GHz SS, +28.2 ps hold at FF; the hold miss at axi_rdata[7] is the trial copy's own (-8.7 ps)"
+eco-frozen-1,5d1a644,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-3: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 130), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-spares-1,18e53d0,padauk_rel,metal change on the spare base of 09:50,-292.6,,-0.9,,0,,"repeaters moved to that base's clusters: 160 nets routed clean, comparison and equivalence pass; setup misses through the change: no clk_cfg spare flop in the band (STRICT 181 um from the lookup), no cluster beside u_regs' write flops, NOR2xp33 and NAND2xp5 too slow for the borrow chain (seq_q -96.6 ps); the base alone -9.5 ps setup, -1.0 ps hold"
+eco-layout-4,25765e0,padauk_rel,metal change (routed and extracted),5.7,,-9.2,,0,,"a buffering stage counted as 40 um when a base net is tapped: 127 nets routed (second attempt clean), 70 spares, 0 cells added, removed or moved, equivalent to the patched RTL; through the change +25.5 ps setup at 1.6 GHz SS (axi_rdata[1]), +28.7 ps hold at FF; seq_q +44.9 ps"
+eco-spares-2,25765e0,padauk_rel,metal change on the spare base of 09:50,-482.9,,-1.0,,0,,"as eco-spares-1 with the earlier copies: seq_q +2.0 ps, wait_on +12.0 ps; the write decode spread over three end-band clusters (-482.9 ps into STRICT's D), axi_rdata[0] -60.5 ps and [1] -73.1 ps"
+eco-frozen-2,25765e0,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-4 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 127), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-layout-5,818fcb8,padauk_rel,metal change (routed and extracted),5.1,,-6.8,,0,,"stand-in kinds for spares: 129 nets routed (third attempt clean), 69 spares (two OAI21 as NOR2) and one added buffer, 0 cells added, removed or moved, equivalent to the patched RTL (planted OA22 fails); through the change +11.4 ps setup at 1.6 GHz SS (axi_arvalid to axi_rdata[1]), +30.5 ps hold at FF; the hold miss at axi_rdata[7] is the trial copy's own"
+eco-spares-3,818fcb8,padauk_rel,metal change on the spare base of 09:50,-59.5,,-0.7,,0,,"stand-in kinds: write decode in the two nearest end-band clusters, STRICT's D +462.6 ps, seq_q +2.4 ps, wait_on +10.3 ps; axi_rdata[0] -44.0 ps and [1] -59.5 ps after their AO22 and AO21, from +38.5 and +23.1 ps on that base"
+eco-frozen-3,818fcb8,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signoff run --only frozen,equiv on eco-layout-5 with the frozen table written from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 129), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-spares-4,26d9c6f,padauk_rel,metal change on the spare base of 10:23,-96.9,,4.7,,0,,"151 nets routed (second attempt clean), 0 cells added, removed or moved, equivalent; setup misses at 1.6 GHz SS: axi_rdata[0] -96.9 ps (its AO22 26.7 um away), axi_rdata[1] -59.7 ps, wait_on -49.1 ps and seq_q -36.1 ps (STRICT on a clk_cfg spare 178.5 um from the lookup); -50.5 ps at 1.5 GHz; the base alone +9.4 ps setup, +6.0 ps hold"
+eco-spares-5,df2456c,padauk_rel,metal change on the spare base of 10:23 (make eco-layout and eco-check),-96.9,,4.7,,0,,"the committed change on the spare base in this build: as eco-spares-4, 151 nets, 0 cells added, removed or moved, equivalent to the patched RTL (planted OA22 fails); eco-check fails on setup at SS at both grades (-96.9 ps at 1.6 GHz, -50.5 ps at 1.5 GHz)"
+eco-frozen-4,df2456c,padauk_rel_eco_1600,sign-off frozen and equiv on the spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-5 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 151), equiv PASS (6 of 6), SIGNOFF PARTIAL"

@@ -1,0 +1,36 @@
+# Metal change: timing at one corner and mode
+
+source flow/common.tcl
+set design padauk_rel
+set corner $::env(CORNER)
+read_kit [dict get {slow SS typical TT fast FF} $corner]
+read_lef $build/rel_tile/views/rel_tile.lef
+read_liberty $build/rel_tile/views/rel_tile_$corner.lib
+set dir $::env(DIR)
+read_db $dir/final.odb
+read_spef $dir/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/padauk_rel_$::env(MODE).sdc
+
+set out $dir/reports/timing_$::env(MODE)_$corner
+file mkdir $dir/reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out.setup.rpt
+report_checks -path_delay min -group_path_count 10 > $out.hold.rpt
+# paths through the change's cells (none in a base without spares)
+set eco_pins {}
+set spares [get_cells -quiet spare*]
+if {[llength $spares]} {
+  set eco_pins [get_pins -of_objects $spares -filter "direction == output"]
+  report_checks -path_delay max -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_setup.rpt
+  report_checks -path_delay min -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_hold.rpt
+}
+proc through {delay} {
+  global eco_pins
+  if {[llength $eco_pins] == 0} { return "none" }
+  set paths [find_timing_paths -path_delay $delay -through $eco_pins]
+  if {[llength $paths] == 0} { return "none" }
+  return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+}
+puts [format "eco timing %s %s: worst setup %.1f ps, worst hold %.1f ps; through the change: setup %s, hold %s" \
+  $::env(MODE) $corner [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+  [through max] [through min]]
