@@ -58,12 +58,14 @@ eco-tb: $(ECO)/tb/padauk_rel_order_tb.sv
 # Every run of those benches on the changed RTL, and the four-state reset
 # check on it. A run passes when it exits 0 and its last line is BENCH PASS
 # (RESET CHECK PASS for the reset check). The order bench then runs on the
-# base RTL, where its ID check and its strict order checks must fail.
+# base RTL, where its ID check and its strict order checks must fail, and
+# cfg_boundary runs once more with the switch rule one cycle short, where
+# the probe 4 cycles after the reset's edge must fail.
 ECO_SIM := $(ECO)/sim
 SYS_TESTS := traffic replay full_rings rotated probes registers mask_change core_reset cfg_reset both_resets reset_sweep virus
 BLOCK_TESTS := smoke traffic full_rings rotated probes registers core_reset cfg_reset mask_change both_resets virus north_edges
 CORNER_TESTS := replay_wrong_set wrapped_ring replay_full token_count probe_wait group_probes
-ORDER_TESTS := registers strict loose switch_on switch_off e1 cfg_reset cfg_boundary cfg_boundary_4 reset_ports
+ORDER_TESTS := registers strict loose write_boundary_on write_boundary_off e1 cfg_reset cfg_boundary reset_ports
 SYS_BENCH := sys/rel_sys_pkg.sv sys/rel_sys_slice.sv sys/rel_sys_north.sv sys/rel_sys_axi.sv
 CLOCK_GATE := tb/cells/ICGx1_ASAP7_75t_L.sv
 
@@ -105,20 +107,26 @@ eco-bench: eco-rtl eco-tb
 	  $(call bench_verdict,$(ECO_SIM)/order_base/$$test,padauk_rel_order_tb $$test on the base RTL,$$status,BENCH PASS); \
 	done | tee $(ECO_SIM)/base_results.txt
 	status=0; \
-	for check in "registers:ID (000) reads 50524c01" "strict:under STRICT = 1, before the credit" "switch_on:under STRICT = 1, before the credit"; do \
+	for check in "registers:ID (000) reads 50524c01" "strict:under STRICT = 1, before the credit" "write_boundary_on:under STRICT = 1, before the credit"; do \
 	  test=$${check%%:*}; pattern=$${check#*:}; \
 	  if grep -q "BENCH FAIL.*$$pattern" $(ECO_SIM)/order_base/$$test/run.log; then \
 	    echo "planted: the base RTL fails $$test: $$(grep -m1 "BENCH FAIL.*$$pattern" $(ECO_SIM)/order_base/$$test/run.log)"; \
 	  else echo "the order bench's $$test run did not fail as it must on the base RTL"; status=1; fi; \
 	done; \
+	$(call bench_run,padauk_rel_order_tb,$(ECO_SIM)/order.f,$(ECO_SIM)/order_short/cfg_boundary,+test=cfg_boundary +switch_cycles=4) || true; \
+	if [ "$$(grep -c 'BENCH FAIL cycle' $(ECO_SIM)/order_short/cfg_boundary/run.log)" = 1 ] && \
+	   grep -q 'BENCH FAIL cycle.*under STRICT = 0, after cycle' $(ECO_SIM)/order_short/cfg_boundary/run.log && \
+	   grep -q 'probe at R + 4: .*must follow STRICT = 0' $(ECO_SIM)/order_short/cfg_boundary/run.log; then \
+	  echo "planted: cfg_boundary with the rule at 4 cycles fails: $$(grep -m1 'BENCH FAIL cycle' $(ECO_SIM)/order_short/cfg_boundary/run.log)"; \
+	else echo "cfg_boundary with the rule at 4 cycles did not fail on the probe 4 cycles after the edge alone"; status=1; fi; \
 	! grep -q '^FAIL' $(ECO_SIM)/results.txt && exit $$status
 
 # Hand mutants of the change's own lines (eco/hand_mutants.txt: name, file
 # and edit, tab separated), each on a copy of the changed RTL, through the
-# order bench's runs but the listed miss, registers first; every mutant must
+# order bench's runs, registers first; every mutant must
 # fail a run, and an edit that changes nothing fails the target
 HAND := $(ECO)/hand
-HAND_TESTS := $(filter-out cfg_boundary_4,$(ORDER_TESTS))
+HAND_TESTS := $(ORDER_TESTS)
 eco-hand-mutants: eco-rtl eco-tb
 	rm -rf $(HAND)
 	mkdir -p $(HAND)

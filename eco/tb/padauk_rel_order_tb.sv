@@ -9,10 +9,11 @@ module padauk_rel_order_tb;
   localparam logic [11:0] REG_PAST_MAP = 12'h030;
   localparam logic [31:0] ID_CHANGED = 32'h5052_4C02;
 
-  // A probe taken this many clk_core cycles after a PROBE_ORDER response, or
-  // after the clk_cfg edge that first samples rst_cfg_n low, follows the new
-  // setting
-  localparam int SWITCH_CYCLES = 4;
+  // A probe taken this many clk_core cycles after the first cycle of a
+  // PROBE_ORDER response, or after the cycle that ends with the clk_cfg edge
+  // first sampling rst_cfg_n low, follows the new setting. The planted run
+  // sets +switch_cycles=4, one short, so that cfg_boundary must fail.
+  int switch_cycles = 5;
 
   // Probe path of the interface specification
   localparam int PROBE_FREE_LATENCY = 10;
@@ -33,6 +34,7 @@ module padauk_rel_order_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("switch_cycles=%d", switch_cycles));
     forever begin
       #(period_ns / 2.0);
       clk_core = 1;
@@ -203,7 +205,7 @@ module padauk_rel_order_tb;
 
   function automatic void add_change(int base, logic value);
     change_base.push_back(base);
-    change_effective.push_back(base + SWITCH_CYCLES);
+    change_effective.push_back(base + switch_cycles);
     change_value.push_back(int'(value));
     strict_now = value;
   endfunction
@@ -812,10 +814,10 @@ module padauk_rel_order_tb;
   endtask
 
   // Writes of PROBE_ORDER with one flush of another group in flight, each
-  // with probes at the rule's boundary (3 and 4 cycles after the response),
-  // one before the write and one after it
-  task automatic switch_trials(logic value);
-    int offsets[4] = '{3, 4, -1, 20};
+  // with a probe at the rule's edge (4 and 5 cycles after the first cycle
+  // of the response), one before the write and one well after it
+  task automatic test_write_boundary(logic value);
+    int offsets[4] = '{4, 5, -1, 20};
     int first_probe;
     credits_held = 1;
     credit_delay_min = 1;
@@ -1044,8 +1046,8 @@ module padauk_rel_order_tb;
       give_credits(1, int'(cycle_now) + 2);
       wait_probes_out(200);
       if (probes.size() > first_probe)
-        bench_note($sformatf("trial %0d, reset sampled in cycle %0d: %s, must follow %0s", trial, cfg_sampled_low,
-                             probe_story(first_probe),
+        bench_note($sformatf("trial %0d, reset sampled in cycle %0d, probe at R + %0d: %s, must follow %0s", trial,
+                             cfg_sampled_low, offsets[trial], probe_story(first_probe),
                              probes[first_probe].required < 0 ? "either" :
                              probes[first_probe].required == 1 ? "STRICT = 1" : "STRICT = 0"));
     end
@@ -1178,12 +1180,11 @@ module padauk_rel_order_tb;
       "registers": test_registers();
       "strict": test_strict();
       "loose": test_loose();
-      "switch_on": switch_trials(1);
-      "switch_off": switch_trials(0);
+      "write_boundary_on": test_write_boundary(1);
+      "write_boundary_off": test_write_boundary(0);
       "e1": test_e1();
       "cfg_reset": test_cfg_reset();
-      "cfg_boundary": test_cfg_boundary('{3, 5, 6});
-      "cfg_boundary_4": test_cfg_boundary('{4});
+      "cfg_boundary": test_cfg_boundary('{3, 4, 5, 6});
       "reset_ports": test_reset_ports();
       default: bench_error($sformatf("no test %s", test_name));
     endcase
