@@ -18,9 +18,8 @@ module padauk_rel_order_tb;
   // Probe path of the interface specification
   localparam int PROBE_FREE_LATENCY = 10;
   localparam int PROBE_PAIR_CYCLES = 9;
-  // A credit in cycle k lets the next waiting flush onto fab_flush in cycle
-  // k + 8 as the block runs; the specification counts the loop as seven
-  // cycles plus the fabric's own delay
+  // A credit in cycle k retires its flush in the queue in k + 4, and the
+  // next waiting flush is sent in k + 5 and is on fab_flush in k + 8
   localparam int CREDIT_LOOP_CYCLES = 8;
 
   // The bench's margin on the latest cycle a probe may leave under STRICT = 0
