@@ -123,8 +123,8 @@ eco-bench: eco-rtl eco-tb
 
 # Hand mutants of the change's own lines (eco/hand_mutants.txt: name, file
 # and edit, tab separated), each on a copy of the changed RTL, through the
-# order bench's runs, registers first; every mutant must
-# fail a run, and an edit that changes nothing fails the target
+# order bench's runs, registers first; every mutant must fail a run, and an
+# edit that changes nothing fails the target
 HAND := $(ECO)/hand
 HAND_TESTS := $(ORDER_TESTS)
 eco-hand-mutants: eco-rtl eco-tb
