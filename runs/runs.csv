@@ -101,3 +101,7 @@ eco-function-1,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"c
 eco-function-2,16a719b,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed: ERROR mutants, run test=cfg_boundary_4 fails with no mutant on (the listed miss)"
 eco-hand-1,5983584,block,hand mutants of the change,,,,,,,"make eco-hand-mutants: 21 of 21 caught by the order bench (8 strict lookup, 7 write decode, 2 reset, 3 read, 1 ID)"
 eco-function-3,afacde4,block,"signoff --only lock,design,bench,mutants",,,,,,,"1.6 GHz configuration copy without cfg_boundary_4: mutants 30 of 30 and 20 of 20 caught in 538 s, the same draw"
+eco-bench-2,51351b4,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 38 s with the switch rule at 5 cycles: 40 of 40 runs pass on the changed RTL (patched 1.1 benches 30 of 30, reset check, order bench 9 of 9, boundary runs at B + 4/B + 5 and R + 3 to R + 6); on the base RTL the order bench fails all 9 runs; the planted cfg_boundary run with the rule at 4 cycles fails on the R + 4 probe alone"
+eco-hand-2,51351b4,block,hand mutants of the change,,,,,,,"make eco-hand-mutants in 16 s through all 9 order runs: 21 of 21 caught (8 by strict, 13 by registers)"
+eco-function-4,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 393 s, the same draw as eco-function-1"
+eco-function-5,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco_1600.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 457 s"
