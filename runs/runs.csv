@@ -120,3 +120,7 @@ eco-frozen-3,818fcb8,padauk_rel_eco_1600,sign-off frozen and equiv,,,,,,,"signof
 eco-spares-4,26d9c6f,padauk_rel,metal change on the spare base of 10:23,-96.9,,4.7,,0,,"151 nets routed (second attempt clean), 0 cells added, removed or moved, equivalent; setup misses at 1.6 GHz SS: axi_rdata[0] -96.9 ps (its AO22 26.7 um away), axi_rdata[1] -59.7 ps, wait_on -49.1 ps and seq_q -36.1 ps (STRICT on a clk_cfg spare 178.5 um from the lookup); -50.5 ps at 1.5 GHz; the base alone +9.4 ps setup, +6.0 ps hold"
 eco-spares-5,df2456c,padauk_rel,metal change on the spare base of 10:23 (make eco-layout and eco-check),-96.9,,4.7,,0,,"the committed change on the spare base in this build: as eco-spares-4, 151 nets, 0 cells added, removed or moved, equivalent to the patched RTL (planted OA22 fails); eco-check fails on setup at SS at both grades (-96.9 ps at 1.6 GHz, -50.5 ps at 1.5 GHz)"
 eco-frozen-4,df2456c,padauk_rel_eco_1600,sign-off frozen and equiv on the spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-5 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 151), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+eco-bench-2,51351b4,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 38 s with the switch rule at 5 cycles: 40 of 40 runs pass on the changed RTL (patched 1.1 benches 30 of 30, reset check, order bench 9 of 9, boundary runs at B + 4/B + 5 and R + 3 to R + 6); on the base RTL the order bench fails all 9 runs; the planted cfg_boundary run with the rule at 4 cycles fails on the R + 4 probe alone"
+eco-hand-2,51351b4,block,hand mutants of the change,,,,,,,"make eco-hand-mutants in 16 s through all 9 order runs: 21 of 21 caught (8 by strict, 13 by registers)"
+eco-function-4,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 393 s, the same draw as eco-function-1"
+eco-function-5,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco_1600.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 457 s"
