@@ -330,10 +330,13 @@ appears on ``fab_flush`` until its credit. The north interface counts the
 flushes in flight at the port, and a credit that finds none there is ignored
 and raises the error flag ``CREDIT_OVERFLOW``, so a credit in the cycle a
 flush is sent retires an older flush only, and a stray credit never retires
-a flush that is still on its way from the band. A credit retires its flush
-in the queue in the third cycle after ``fab_credit``, and the queue's next
-flush reaches the port three cycles after it is sent, so the fabric's credit
-loop takes seven cycles plus the fabric's own delay. The queue holds 16 releases, waiting and in
+a flush that is still on its way from the band. A credit reaches the
+queue in the third cycle after ``fab_credit`` and retires its flush in the
+fourth, the next waiting flush is sent in the cycle after, and it reaches
+the port three cycles after it is sent. A credit in cycle *k* thus puts the
+next waiting flush on ``fab_flush`` in *k* + 8, so the fabric's credit loop
+takes eight cycles plus the fabric's own delay (measured at the ports by the
+order bench). The queue holds 16 releases, waiting and in
 flight together, and closes the group table's input while four or fewer
 places remain, which covers the tokens in the table's stages.
 
