@@ -124,3 +124,5 @@ eco-bench-2,51351b4,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 38 
 eco-hand-2,51351b4,block,hand mutants of the change,,,,,,,"make eco-hand-mutants in 16 s through all 9 order runs: 21 of 21 caught (8 by strict, 13 by registers)"
 eco-function-4,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 393 s, the same draw as eco-function-1"
 eco-function-5,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco_1600.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 457 s"
+signoff-tile-9,35691dc,rel_tile,sign-off,45.2,,4.4,0,0,4685.9,SIGNOFF PASS at 1.5 GHz (recorded) on the spare base's tile (300 spares); IR 0.206% VDD 0.220% VSS; 13.48 mW
+signoff-tile-1600-3,35691dc,rel_tile,sign-off,24.8,,4.4,0,0,4685.9,SIGNOFF PASS at 1.6 GHz (recorded) on the spare base's tile (300 spares); IR 0.219% VDD 0.234% VSS; 14.33 mW
