@@ -1015,6 +1015,46 @@ region and type, checks every tie-off, open output, clock and scan
 connection, and fails on a floating spare input or a flop in the south end
 band.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell of the base in its place, with its
+master, orientation and scan and clock connections; it adds, removes, moves
+and resizes nothing, and it leaves the clock tree, the pins, the outline and
+the power grid as they are. It may connect spare cells, disconnect and
+reconnect the pins of the nets it joins, and route those nets, on M1 to M9
+and the vias between them. Every other net keeps its wiring exactly.
+
+We make such a change in these steps (``make eco-layout``, then ``make
+eco-check``):
+
+1. The RTL change is a patch (``eco/rtl.patch``) applied to a copy of the
+   frozen RTL, and the patched RTL is synthesized on its own, for the
+   equivalence proof and the sign-off.
+2. No tool computes the patch, so the change is written as gates of the
+   spare kinds joined to nets of the base (``eco/probe_order.eco``). The
+   base nets are found by their function, not their names: every net of the
+   base netlist is simulated on random patterns, and a net serves where it
+   equals the wanted term and reads the fewest inputs. The change reuses the
+   base's own decodes wherever it can, so that it adds one gate, not a
+   decode, to a timed path.
+3. Each gate takes the nearest free spare of its kind; where a cluster has
+   run out, a kind that can stand in with pins tied is taken. A new net
+   whose loads stand far from its driver gets spare buffers on the way.
+4. The changed nets lose their wiring and are routed in a session of their
+   own, read from the DEF, in which every other net is special wiring and so
+   cannot move, and the new wiring is spliced into the base's DEF. A plain
+   detailed route on the routed block moves neighbours and clock trunks. A
+   spare whose pins the held wires shut in is left out and the next nearest
+   taken.
+5. The result is compared with the base (cells added, removed, resized and
+   moved, nets rerouted against the change's list), proved equal to the
+   patched RTL, timed at both grades, and signed off with a ``[frozen]``
+   table that keeps ports, pins and their order, outline, clock tree and
+   base layers, and compares the wiring of every net but the change's.
+
+The strict probe order change (metal revision 02) is the first such change.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -1023,6 +1063,10 @@ and run through the whole sign-off in every mode, and their outlines above
 follow from the tile's 62% utilization (tile 117.018 x 60.48 um, block
 125.28 x 578.88 um). From here a change of the RTL needs a reason from a
 report, a review or a failing test.
+
+From release 1.2 the RTL and the benches of the base are locked: the base
+layout of release 1.2 is built from release 1.1's RTL, and a functional change
+goes in as a patch and a metal-only change, as described above.
 
 Timing budgets
 --------------
