@@ -475,3 +475,98 @@ and CI time.
        ``ci-8``, on ``f5b060f`` (the same layout files), took 19 min 27 s
        with the same result. ``ci-6`` had taken 39 min 30 s beside a block
        sign-off.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for spare cells and a metal-only change was reviewed against the
+requirements and the released design's documents before the work began:
+the change's function at mode switches and resets, the spares' budget
+against the change, and what a metal-only change may touch. Three serious
+and five minor faults were shown, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``STRICT`` was defined by the time of its change, which a probe cannot
+       be held to: with the band's 16 places waiting on a flush of group 3,
+       a probe of group 9 taken in cycle 1000 under ``STRICT`` = 1 waits in
+       the north buffers, a flush of group 5 is sent in 1005,
+       ``PROBE_ORDER`` is written to 0 in 1010, and the probe is looked up
+       under 0 and leaves before group 5's credit. A configuration reset
+       alone does the same.
+     - high
+     - The rule is stated per probe: a probe taken 5 or more cycles after
+       the write's response, or after ``rst_cfg_n`` is first sampled low,
+       follows the new setting, and earlier ones may follow either;
+       software sets ``STRICT`` before probes flow.
+     - ``padauk_rel_order_tb`` ``e1`` (exactly this sequence; the probe
+       leaves in 1484 under 0, allowed), ``cfg_reset``, ``cfg_boundary``
+       and ``write_boundary_on``/``_off`` at the rule's edge, and a planted
+       run with the count one short that must fail. The message model
+       holds each probe to the rule and fails with the time-of-change rule.
+       The first stated count (4) was one cycle short for the reset; the
+       bench showed it and the specification now gives 5.
+   * - E2
+     - At 1% of the top's cells, spread every 25 um, the band would get
+       about 120 spares against the change's 70, some 100 um away, and the
+       read decode lies on the register port's address-to-read-data path.
+     - high
+     - About 3% of the band's cells in larger clusters beside the control
+       units, gates only in channels and end bands, the change tried on the
+       planned spares before the base is frozen, and the read decode built
+       on the existing one.
+     - The trial's record (69 cells by type, the paths at 1.6 GHz). It
+       showed the first spare base short of spares beside the register
+       block's write side, the read data and the probe lookup, and of a
+       ``clk_cfg`` flop in the band; the plan was revised before the base
+       was signed off.
+   * - E3
+     - The router moves neighbours and clock trunks in an ECO route, and
+       the ``[frozen]`` list compared cells and sinks, not wires.
+     - high
+     - The changed nets are routed with every other net held as special
+       wiring and spliced in; ``[frozen]`` compares the wiring of M1 to M9
+       and V1 to V8 of every net but the change's.
+     - The ECO configurations' ``frozen`` check and ``make eco-check``
+       (nets rerouted against the change's list, a moved cell planted).
+   * - E4
+     - Spare flops marked dont_touch stop the clock tree builder.
+     - low
+     - dont_touch on spare gates at once, on spare flops after the tree.
+     - The base flow's clock tree stage of both levels with the spare flops
+       as sinks.
+   * - E5
+     - Flops in the south end band would stretch a clock tree about 250 um
+       for nothing.
+     - low
+     - Gates only there.
+     - The floorplan check's count of spares by region and type; its
+       planted spare flop in the south end band fails it.
+   * - E6
+     - Spare flops stitched by location unbalance the chains.
+     - low
+     - Chains picked by count.
+     - The floorplan check's balance figure; ``make scan-check`` shifts
+       every chain.
+   * - E7
+     - CI would pass 30 minutes with an incremental route of the top.
+     - low
+     - CI runs the ECO stage and the ECO configurations' quick groups if
+       the time allows; their whole sign-offs run in ``make signoff``.
+     - CI's time in the release record.
+   * - E8
+     - "Behaves exactly as release 1.1" was false for ``ID`` and 0x02C, so
+       the frozen bench would fail on the changed design.
+     - low
+     - The plan names the two register differences; the benches' patch
+       changes those checks only.
+     - ``eco/tb.patch`` and ``make eco-bench``: the patched 1.1 benches pass
+       on the changed RTL (30 of 30 runs).
