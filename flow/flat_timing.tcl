@@ -1,24 +1,26 @@
 # Timing of the whole block in one netlist: the block's netlist with every
 # tile's own netlist and parasitics in place of its timing view, at one
-# corner a session (CORNER = slow or fast, STAGE = the stage's files)
+# corner a session (CORNER = slow or fast, STAGE = the stage's files,
+# LAYOUT = their folder, padauk_rel unless the metal change's)
 
 source flow/common.tcl
 set design padauk_rel
 set corner $::env(CORNER)
 set stage $::env(STAGE)
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "padauk_rel"}]
 set tile_stage [expr {[info exists ::env(TILE_STAGE)] ? $::env(TILE_STAGE) : $stage}]
 read_kit [dict get {slow SS fast FF typical TT} $corner]
 read_verilog $build/rel_tile/$tile_stage.v
-read_verilog $build/padauk_rel/$stage.v
+read_verilog $build/$layout/$stage.v
 link_design -hier padauk_rel
-read_spef $build/padauk_rel/$stage.spef
+read_spef $build/$layout/$stage.spef
 for {set k 0} {$k < 8} {incr k} {
   read_spef -path u_tile_$k $build/rel_tile/$tile_stage.spef
 }
 # behind the trees the budgets count from the propagated clocks
 if {$stage ne "2_place"} { set ::clock_tree_built 1 }
 
-set dir $build/padauk_rel/flat
+set dir $build/$layout/flat
 file mkdir $dir
 # The block's own register nearest the mean arrival of the block's own
 # registers, as the sign-off counts it with the tiles as macros
@@ -42,6 +44,7 @@ proc own_reference {} {
 }
 
 # both modes of both grades (the 1.6 GHz grade's files carry its prefix)
+set label [expr {$layout eq "padauk_rel" ? $stage : "$layout $stage"}]
 foreach mode {func shift 1600_func 1600_shift} {
   unset -nocomplain ::flat_core_reference
   read_sdc constraints/padauk_rel_$mode.sdc
@@ -58,5 +61,5 @@ foreach mode {func shift 1600_func 1600_shift} {
   report_checks -path_delay max -through [get_pins -hierarchical u_tile_*/rel_hold] -group_path_count 5 >> $out.band_setup.rpt
   set wns [sta::worst_slack_cmd max]
   set whs [sta::worst_slack_cmd min]
-  puts "flat $stage $mode $corner: worst setup slack [format %.1f [expr {$wns * 1e12}]] ps, worst hold slack [format %.1f [expr {$whs * 1e12}]] ps"
+  puts "flat $label $mode $corner: worst setup slack [format %.1f [expr {$wns * 1e12}]] ps, worst hold slack [format %.1f [expr {$whs * 1e12}]] ps"
 }

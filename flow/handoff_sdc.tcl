@@ -10,7 +10,10 @@ if {$design eq "padauk_rel"} {
   read_lef $build/rel_tile/views/rel_tile.lef
   read_liberty $build/rel_tile/views/rel_tile_$corner.lib
 }
-read_db $build/$design/$::env(STAGE).odb
+# LAYOUT: the layout's folder when it is not named for the design, such as
+# the block's metal change (padauk_rel_eco)
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $design}]
+read_db $build/$layout/$::env(STAGE).odb
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc

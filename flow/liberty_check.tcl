@@ -3,20 +3,23 @@
 # the level's Liberty cell alone (VIEW = liberty). DRIVE = bare drops the
 # ports' driving cells, as the views were written; DRIVE = driven keeps them.
 # COPY = netlist reads the netlist's copy of the constraints, as signed off.
+# LAYOUT names the level's hand-off folder where it is not the level's name,
+# as for the block's metal change (padauk_rel_eco).
 
 source flow/common.tcl
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set view $::env(VIEW)
 set handoff $::env(HANDOFF)
-set lib [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$handoff/$design/${design}_$corner.lib"}]
+set folder $handoff/[expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $design}]
+set lib [expr {[info exists ::env(LIB)] ? $::env(LIB) : "$folder/${design}_$corner.lib"}]
 read_kit [dict get {slow SS typical TT fast FF} $corner]
 
 # the constraints, less the design's name, which the one-cell netlist does
 # not share
 set copy [expr {[info exists ::env(COPY)] ? "_$::env(COPY)" : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set in [open $handoff/$design/${design}_${mode}_$corner$copy.sdc]
+set in [open $folder/${design}_${mode}_$corner$copy.sdc]
 set text [regsub -all -line {^current_design .*$} [read $in] ""]
 close $in
 if {$::env(DRIVE) eq "bare"} {
@@ -33,11 +36,11 @@ if {$view eq "layout"} {
     read_lef $handoff/rel_tile/rel_tile.lef
     read_liberty $handoff/rel_tile/rel_tile_$corner.lib
   }
-  read_verilog $handoff/$design/$design.v
+  read_verilog $folder/$design.v
   link_design $design
-  read_spef $handoff/$design/${design}_$corner.spef
+  read_spef $folder/${design}_$corner.spef
 } else {
-  read_lef $handoff/$design/$design.lef
+  read_lef $folder/$design.lef
   read_liberty $lib
   read_verilog $::env(CONTEXT)
   link_design ${design}_context
