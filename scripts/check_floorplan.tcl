@@ -1,14 +1,36 @@
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed level, or of the block after a
+# metal change (LAYOUT, its folder, and STAGE, its files)
 
 # FAULT plants a defect first, so that the check is seen to fail: pin,
-# orient, chain, balance, supply, float (a spare gate's input left open) or
-# south (a spare flop moved into the south end band)
+# orient, chain, balance, supply, float (an unused spare gate's input left
+# open), south (a spare flop moved into the south end band) or unlisted (the
+# first spare of SPARES_USED left off the list)
 
 source flow/settings.tcl
 set build $::env(BUILD)
 set design $::env(DESIGN)
 set fault [expr {[info exists ::env(FAULT)] ? $::env(FAULT) : ""}]
-read_db $build/$design/$::env(STAGE).odb
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $design}]
+read_db $build/$layout/$::env(STAGE).odb
+
+# Spares that a metal change has used (SPARES_USED: the change's list, one
+# logic name and spare a line) have their inputs and outputs on the change's
+# nets, so the tie-off and open-output checks leave them out.
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set list [open $::env(SPARES_USED)]
+  foreach line [split [read $list] "\n"] {
+    if {[llength $line] >= 2} { lappend used [lindex $line 1] }
+  }
+  close $list
+  if {[llength $used] == 0} {
+    puts "MISS spares: no used spare read from $::env(SPARES_USED)"
+    exit 1
+  }
+}
+if {$fault eq "unlisted"} {
+  set used [lrange $used 1 end]
+}
 
 set block [ord::get_db_block]
 set misses 0
@@ -84,7 +106,7 @@ if {$fault eq "supply"} {
 
 if {$fault eq "float"} {
   foreach inst [$block getInsts] {
-    if {[string match spare_*_NAND2_* [$inst getName]]} {
+    if {[string match spare_*_NAND2_* [$inst getName]] && [$inst getName] ni $used} {
       $inst setDoNotTouch 0
       [[$inst findITerm A] getNet] setDoNotTouch 0
       [$inst findITerm A] disconnect
@@ -183,7 +205,9 @@ proc chain_step {net k} {
       if {[regexp {^scan_in\[([0-9]+)\]$} $pin -> j] && [[$inst getMaster] isBlock]} {
         return [list tile [list $inst $j] [[$inst findITerm "scan_out\[$j\]"] getNet]]
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      # the block's ECO stage gates each tile's scan input with scan_en (B)
+      set gate [expr {$pin eq "A" && [string match u_tile_*_scan_in_gate_* [$inst getName]]}]
+      if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB)} $master] || $gate)} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend todo [$out getNet] }
         }
@@ -443,6 +467,8 @@ set bad_flop {}
 set slvt 0
 set longest_scan 0
 set longest_at ""
+set used_seen {}
+set bad_used {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
@@ -471,10 +497,12 @@ foreach inst [$block getInsts] {
   dict incr counts "$region $type"
   dict lappend clusters "${region}_$place" $type
   if {[string match TIE* $type]} continue
+  set in_use [expr {[$inst getName] in $used}]
+  if {$in_use} { lappend used_seen [$inst getName] }
   if {[string match SDFH_* $type]} {
     set clock [string range $type 5 end]
     set tie [tie_of [$inst findITerm D]]
-    if {$tie eq "" || [lindex $tie 1] ne "LO"} { lappend bad_flop "[$inst getName] D not on a spare tie-low cell" }
+    if {!$in_use && ($tie eq "" || [lindex $tie 1] ne "LO")} { lappend bad_flop "[$inst getName] D not on a spare tie-low cell" }
     set port [source_port [[$inst findITerm CLK] getNet]]
     if {$port ne "clk_$clock"} { lappend bad_flop "[$inst getName] clocked from '$port', wanted clk_$clock" }
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend bad_flop "[$inst getName] SE not on scan_en" }
@@ -489,6 +517,14 @@ foreach inst [$block getInsts] {
       set scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       if {$scan_wire > $longest_scan} { set longest_scan $scan_wire; set longest_at [$inst getName] }
     }
+    continue
+  }
+  if {$in_use} {
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set drives 1 }
+    }
+    if {!$drives} { lappend bad_used "[$inst getName] drives nothing" }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -551,13 +587,27 @@ if {[llength $bad_tie]} {
   miss "spares: [llength $bad_tie] gate inputs not tied to their cluster's tie cells, such as [lindex $bad_tie 0]"
 } elseif {[llength $bad_load]} {
   miss "spares: [llength $bad_load] gate outputs loaded, such as [lindex $bad_load 0]"
+} elseif {[llength $used]} {
+  pass "spares: every unused spare gate input on a tie cell of its cluster, every unused output open"
 } else {
   pass "spares: every spare gate input on a tie cell of its cluster, every output open"
 }
 if {[llength $bad_flop]} {
   miss "spares: [llength $bad_flop] flop faults, such as [lindex $bad_flop 0]"
+} elseif {[llength $used]} {
+  pass "spares: every unused spare flop with D tied low, every spare flop on its region's clock and scan_en, in a region with flops of that clock"
 } else {
   pass "spares: every spare flop with D tied low, its region's clock, scan_en, in a region with flops of that clock"
+}
+if {[llength $used]} {
+  set missing [lmap name $used { if {$name in $used_seen} continue; set name }]
+  if {[llength $missing]} {
+    miss "spares: [llength $missing] of the change's [llength $used] spares not among the layout's spares, such as [lindex $missing 0]"
+  } elseif {[llength $bad_used]} {
+    miss "spares: [llength $bad_used] of the change's spares drive nothing, such as [lindex $bad_used 0]"
+  } else {
+    pass "spares: each of the change's [llength $used] spares drives a net, the other [expr {$total - [llength $used]}] are checked as unused"
+  }
 }
 
 if {$longest_scan > 20000} {
@@ -606,7 +656,12 @@ if {$design eq "rel_tile"} {
     if {[inst_region $inst] eq "band"} { incr band_cells }
   }
   set share [expr {100.0 * $control / max(1, $band_cells)}]
-  if {$share < 2.5} {
+  if {$::env(STAGE) ne "2_place"} {
+    # Past placement the band also holds the cells of the clock tree, repair
+    # and hold fixes, which the 2.5% leaves out. A metal change adds and
+    # moves no cell, so the placed layout's check holds for it.
+    puts "spares: the control units' clusters hold $control beside the band's $band_cells cells after routing ([format %.2f $share]%), the share is checked on the placed layout"
+  } elseif {$share < 2.5} {
     miss "spares: the control units' clusters hold $control, [format %.2f $share]% of the band's $band_cells cells"
   } else {
     pass "spares: the control units' clusters hold $control, [format %.2f $share]% of the band's $band_cells cells"
