@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check
+.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check block-views
 
 all: tile top
 
@@ -291,79 +291,122 @@ top-route: $(BUILD)/padauk_rel/final.gds
 
 views: $(BUILD)/rel_tile/views/rel_tile.lef
 
-# the block's views, one corner a session
-$(BUILD)/padauk_rel/views/padauk_rel.lef: $(BUILD)/padauk_rel/5_eco.odb flow/top/views.tcl
+# The block layout that the block's views, the hand-off and the own checks
+# read: the base block (padauk_rel, the files of its 5_eco stage), or the
+# metal change made on it (padauk_rel_eco, its final files and the patched
+# RTL). BLOCK_MADE is the file whose rule writes the layout's database,
+# netlist and parasitics.
+BLOCK_LAYOUT ?= padauk_rel
+BLOCK := $(BUILD)/$(BLOCK_LAYOUT)
+ifeq ($(BLOCK_LAYOUT),padauk_rel)
+BLOCK_STAGE := 5_eco
+BLOCK_MADE  := $(BLOCK)/5_eco.odb
+BLOCK_RTL   := rtl
+CHECKS_DIR  :=
+else ifeq ($(BLOCK_LAYOUT),padauk_rel_eco)
+BLOCK_STAGE := final
+BLOCK_MADE  := $(ECO_LAYOUT)/final.def
+BLOCK_RTL   := $(ECO)/rtl
+CHECKS_DIR  := /$(BLOCK_LAYOUT)
+else
+$(error BLOCK_LAYOUT is padauk_rel or padauk_rel_eco, not $(BLOCK_LAYOUT))
+endif
+
+# block_views FOLDER STAGE MADE: the block's views, one corner a session
+define block_views
+$(BUILD)/$(1)/views/padauk_rel.lef: $(3) flow/top/views.tcl
+	mkdir -p $(BUILD)/$(1)/logs
 	for corner in slow typical fast; do \
-	  CORNER=$$corner $(PNR_CMD) flow/top/views.tcl > $(BUILD)/padauk_rel/logs/views_$$corner.log 2>&1 || exit 1; \
+	  LAYOUT=$(1) STAGE=$(2) CORNER=$$$$corner $(PNR_CMD) flow/top/views.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 || exit 1; \
 	done
+endef
+$(eval $(call block_views,padauk_rel,5_eco,$(BUILD)/padauk_rel/5_eco.odb))
+$(eval $(call block_views,padauk_rel_eco,final,$(ECO_LAYOUT)/final.def))
+
+block-views: $(BLOCK)/views/padauk_rel.lef
 
 # Hand-off views of both levels in $(BUILD)/handoff, from the last stage of
 # each: GDS, LEF, Liberty and SPEF by corner, the routed netlist with and
-# without its physical cells, and stand-alone constraints by mode and corner
+# without its physical cells, and stand-alone constraints by mode and corner.
+# The metal change's block has its own folder, padauk_rel_eco, with the
+# same files.
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typical fast
 MODES   := func shift 1600_func 1600_shift
 
-# handoff_level LEVEL STAGE [TILE VIEWS]
+# handoff_level LEVEL FOLDER STAGE MADE [TILE VIEWS]: the level's files in
+# $(HANDOFF)/FOLDER from $(BUILD)/FOLDER, whose rule for MADE writes them
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(2)/$(1).gds: $(BUILD)/$(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF)/$(2)/$(1)_%.lib: $(BUILD)/$(2)/views/$(1).lef
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(1)_$$*.lib $$@
+	cp $(BUILD)/$(2)/views/$(1)_$$*.lib $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/$(2).odb
+$(HANDOFF)/$(2)/$(1).v: $(4)
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/$(2).v $$@
+	cp $(BUILD)/$(2)/$(3).v $$@
 
-$(HANDOFF)/$(1)/$(1)_logic.v: $(HANDOFF)/$(1)/$(1).v scripts/strip_physical.py
+$(HANDOFF)/$(2)/$(1)_logic.v: $(HANDOFF)/$(2)/$(1).v scripts/strip_physical.py
 	python3 scripts/strip_physical.py $$< > $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(2).odb flow/handoff_spef.tcl $(3)
+$(HANDOFF)/$(2)/$(1)_%.spef: $(4) flow/handoff_spef.tcl $(5)
 	mkdir -p $$(@D)
-	DESIGN=$(1) STAGE=$(2) CORNER=$$* OUT=$$@ $(PNR_CMD) flow/handoff_spef.tcl > $(BUILD)/$(1)/logs/handoff_spef_$$*.log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/logs/handoff_spef_$$*.log; exit 1)
+	DESIGN=$(1) LAYOUT=$(2) STAGE=$(3) CORNER=$$* OUT=$$@ $(PNR_CMD) flow/handoff_spef.tcl > $(BUILD)/$(2)/logs/handoff_spef_$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(2)/logs/handoff_spef_$$*.log; exit 1)
 
 # each mode and corner in a session of its own: a second SDC in one session
 # cannot replace the first one's delays from a reference pin
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$$(eval $$(call handoff_sdc,$(1),$(2),$(mode),$(corner)))))
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$$(eval $$(call handoff_sdc,$(1),$(2),$(3),$(mode),$(corner)))))
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_logic.v \
-  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner)_netlist.sdc))
+HANDOFF_FILES_$(2) := $(HANDOFF)/$(2)/$(1).gds $(HANDOFF)/$(2)/$(1).lef $(HANDOFF)/$(2)/$(1).v $(HANDOFF)/$(2)/$(1)_logic.v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(2)/$(1)_$(corner).lib $(HANDOFF)/$(2)/$(1)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/$(2)/$(1)_$(mode)_$(corner).sdc $(HANDOFF)/$(2)/$(1)_$(mode)_$(corner)_netlist.sdc))
 endef
 
-# handoff_sdc LEVEL STAGE MODE CORNER: both copies of one mode's constraints
+# handoff_sdc LEVEL FOLDER STAGE MODE CORNER: both copies of one mode's constraints
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc $(HANDOFF)/$(1)/$(1)_$(3)_$(4)_netlist.sdc &: $(HANDOFF)/$(1)/$(1)_$(4).spef constraints/$(1)_common.sdc constraints/$(1)_$(3).sdc flow/handoff_sdc.tcl
-	DESIGN=$(1) STAGE=$(2) MODE=$(3) CORNER=$(4) SPEF=$(HANDOFF)/$(1)/$(1)_$(4).spef \
-	  OUT=$(HANDOFF)/$(1)/$(1)_$(3)_$(4).sdc OUT_NETLIST=$(HANDOFF)/$(1)/$(1)_$(3)_$(4)_netlist.sdc \
-	  $(PNR_CMD) flow/handoff_sdc.tcl > $(BUILD)/$(1)/logs/handoff_sdc_$(3)_$(4).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(3)_$(4).log; exit 1)
+$(HANDOFF)/$(2)/$(1)_$(4)_$(5).sdc $(HANDOFF)/$(2)/$(1)_$(4)_$(5)_netlist.sdc &: $(HANDOFF)/$(2)/$(1)_$(5).spef constraints/$(1)_common.sdc constraints/$(1)_$(4).sdc flow/handoff_sdc.tcl
+	DESIGN=$(1) LAYOUT=$(2) STAGE=$(3) MODE=$(4) CORNER=$(5) SPEF=$(HANDOFF)/$(2)/$(1)_$(5).spef \
+	  OUT=$(HANDOFF)/$(2)/$(1)_$(4)_$(5).sdc OUT_NETLIST=$(HANDOFF)/$(2)/$(1)_$(4)_$(5)_netlist.sdc \
+	  $(PNR_CMD) flow/handoff_sdc.tcl > $(BUILD)/$(2)/logs/handoff_sdc_$(4)_$(5).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(2)/logs/handoff_sdc_$(4)_$(5).log; exit 1)
 endef
 
-$(eval $(call handoff_level,rel_tile,4_route))
-$(eval $(call handoff_level,padauk_rel,5_eco,$(BUILD)/rel_tile/views/rel_tile.lef))
+$(eval $(call handoff_level,rel_tile,rel_tile,4_route,$(BUILD)/rel_tile/4_route.odb))
+$(eval $(call handoff_level,padauk_rel,padauk_rel,5_eco,$(BUILD)/padauk_rel/5_eco.odb,$(BUILD)/rel_tile/views/rel_tile.lef))
+$(eval $(call handoff_level,padauk_rel,padauk_rel_eco,final,$(ECO_LAYOUT)/final.def,$(BUILD)/rel_tile/views/rel_tile.lef))
+HANDOFF_FILES := $(HANDOFF_FILES_rel_tile) $(HANDOFF_FILES_padauk_rel)
 
 $(HANDOFF)/rel_tile/rel_tile.lef: $(BUILD)/rel_tile/views/rel_tile.lef
 	mkdir -p $(@D)
 	cp $< $@
 
 # the block's supply pins on M9 where the bumps land, from the floorplan's
-# bumps and the feed points of its sign-off
-$(HANDOFF)/padauk_rel/padauk_rel.lef: $(BUILD)/padauk_rel/views/padauk_rel.lef $(BUILD)/padauk_rel/bumps.tcl scripts/handoff_lef.py signoff/padauk_rel.toml
+# bumps (the metal change keeps the base's) and the feed points of its sign-off
+$(HANDOFF)/%/padauk_rel.lef: $(BUILD)/%/views/padauk_rel.lef $(BUILD)/padauk_rel/bumps.tcl scripts/handoff_lef.py signoff/%.toml
 	mkdir -p $(@D)
-	python3 scripts/handoff_lef.py $< $(BUILD)/padauk_rel/bumps.tcl signoff/padauk_rel.toml > $@.part
+	python3 scripts/handoff_lef.py $< $(BUILD)/padauk_rel/bumps.tcl signoff/$*.toml > $@.part
 	mv $@.part $@
 
-# written at every call, so that it names the commit of the checkout
+# Written at every call, so that it names the commit of the checkout. The
+# base block's list stands at the top of the hand-off, the metal change's in
+# its folder; each names the layout and metal revision of its folders.
+REVISION_rel_tile       := rel_tile=rel_tile of release 1.2, the same under metal revisions 01 and 02
+REVISION_padauk_rel     := padauk_rel=padauk_rel, metal revision 01 of release 1.2 (the base block)
+REVISION_padauk_rel_eco := padauk_rel_eco=padauk_rel, metal revision 02 of release 1.2 (the base block's layout with the strict probe order change on its spare cells)
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/manifest.py FORCE
-	python3 scripts/manifest.py $(HANDOFF) rel_tile padauk_rel > $@.part
+	python3 scripts/manifest.py $(HANDOFF) "$(REVISION_rel_tile)" "$(REVISION_padauk_rel)" > $@.part
 	mv $@.part $@
 
-handoff: $(HANDOFF)/MANIFEST.txt
+$(HANDOFF)/padauk_rel_eco/MANIFEST.txt: $(HANDOFF_FILES_rel_tile) $(HANDOFF_FILES_padauk_rel_eco) scripts/manifest.py FORCE
+	python3 scripts/manifest.py $(HANDOFF) "$(REVISION_rel_tile)" "$(REVISION_padauk_rel_eco)" > $@.part
+	mv $@.part $@
+
+HANDOFF_MANIFEST := $(if $(CHECKS_DIR),$(HANDOFF)/$(BLOCK_LAYOUT)/MANIFEST.txt,$(HANDOFF)/MANIFEST.txt)
+handoff: $(HANDOFF_MANIFEST)
 	cat $<
 
 FORCE:
@@ -372,18 +415,31 @@ FORCE:
 # every corner (and at SS under the 1.6 GHz grade's constraints), with the
 # ports bare as the views were written and driven as the specification
 # drives them, and the ports' slacks at both grades as signed off; fails where an arc differs by more than
-# 3 ps, and once on a copy of the tile's slow view with one arc moved by 5 ps
-LIBERTY_CHECK := $(BUILD)/liberty_check
-liberty_run = DESIGN=$(1) CORNER=$(2) DRIVE=$(3) VIEW=$(4) HANDOFF=$(HANDOFF) CONTEXT=$(LIBERTY_CHECK)/$(1)_context.v \
+# 3 ps, and once on a copy of the tile's slow view with one arc moved by 5 ps.
+# For the metal change only its block is checked (the tile is the base's),
+# and the arc is moved in a copy of the block's slow view.
+LIBERTY_CHECK := $(BUILD)/liberty_check$(CHECKS_DIR)
+ifeq ($(BLOCK_LAYOUT),padauk_rel)
+LIBERTY_LEVELS := rel_tile padauk_rel
+LIBERTY_PLANT  := rel_tile rel_req_valid
+else
+LIBERTY_LEVELS := padauk_rel
+LIBERTY_PLANT  := padauk_rel axi_awvalid
+endif
+PLANT_LEVEL := $(firstword $(LIBERTY_PLANT))
+PLANT_PORT  := $(lastword $(LIBERTY_PLANT))
+# the hand-off folder of a level, named in the shell
+handoff_folder = $$([ $(1) = rel_tile ] && echo rel_tile || echo $(BLOCK_LAYOUT))
+liberty_run = DESIGN=$(1) LAYOUT=$(call handoff_folder,$(1)) CORNER=$(2) DRIVE=$(3) VIEW=$(4) HANDOFF=$(HANDOFF) CONTEXT=$(LIBERTY_CHECK)/$(1)_context.v \
   OUT=$(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).tsv $(5) $(PNR_CMD) flow/liberty_check.tcl > $(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
   || (tail -10 $(LIBERTY_CHECK)/$(1)_$(2)_$(3)_$(4).log; exit 1)
 # the same under the 1.6 GHz grade's constraints, the files named with 1600
 liberty_run_1600 = $(call liberty_run,$(1),$(2),$(3)_1600,$(4),MODE=1600_func DRIVE=$(3) $(5))
 
-liberty-check: $(HANDOFF)/MANIFEST.txt flow/liberty_check.tcl scripts/liberty_check.py
+liberty-check: $(HANDOFF_MANIFEST) flow/liberty_check.tcl scripts/liberty_check.py
 	mkdir -p $(LIBERTY_CHECK)
-	for level in rel_tile padauk_rel; do \
-	  python3 scripts/liberty_check.py context $(HANDOFF)/$$level/$${level}_logic.v $$level > $(LIBERTY_CHECK)/$${level}_context.v || exit 1; \
+	for level in $(LIBERTY_LEVELS); do \
+	  python3 scripts/liberty_check.py context $(HANDOFF)/$(call handoff_folder,$$level)/$${level}_logic.v $$level > $(LIBERTY_CHECK)/$${level}_context.v || exit 1; \
 	  for corner in $(CORNERS); do for drive in bare driven; do \
 	    $(call liberty_run,$${level},$${corner},$${drive},layout) || exit 1; \
 	    $(call liberty_run,$${level},$${corner},$${drive},liberty) || exit 1; \
@@ -396,21 +452,21 @@ liberty-check: $(HANDOFF)/MANIFEST.txt flow/liberty_check.tcl scripts/liberty_ch
 	    $(call liberty_run_1600,$${level},slow,$${drive},liberty) || exit 1; \
 	  done; \
 	done
-	python3 scripts/liberty_check.py plant $(HANDOFF)/rel_tile/rel_tile_slow.lib rel_req_valid 5 > $(LIBERTY_CHECK)/rel_tile_slow_planted.lib
-	$(call liberty_run,rel_tile,slow,bare,planted,LIB=$(LIBERTY_CHECK)/rel_tile_slow_planted.lib)
-	if python3 scripts/liberty_check.py compare rel_tile slow bare $(LIBERTY_CHECK)/rel_tile_slow_bare_layout.tsv \
-	  $(LIBERTY_CHECK)/rel_tile_slow_bare_planted.tsv > $(LIBERTY_CHECK)/planted.txt; then \
+	python3 scripts/liberty_check.py plant $(HANDOFF)/$(call handoff_folder,$(PLANT_LEVEL))/$(PLANT_LEVEL)_slow.lib $(PLANT_PORT) 5 > $(LIBERTY_CHECK)/$(PLANT_LEVEL)_slow_planted.lib
+	$(call liberty_run,$(PLANT_LEVEL),slow,bare,planted,LIB=$(LIBERTY_CHECK)/$(PLANT_LEVEL)_slow_planted.lib)
+	if python3 scripts/liberty_check.py compare $(PLANT_LEVEL) slow bare $(LIBERTY_CHECK)/$(PLANT_LEVEL)_slow_bare_layout.tsv \
+	  $(LIBERTY_CHECK)/$(PLANT_LEVEL)_slow_bare_planted.tsv > $(LIBERTY_CHECK)/planted.txt; then \
 	  echo "the Liberty check passed a view with one arc moved by 5 ps"; exit 1; fi
-	grep -q '^MISS rel_tile slow bare: rel_req_valid' $(LIBERTY_CHECK)/planted.txt || (cat $(LIBERTY_CHECK)/planted.txt; exit 1)
+	grep -q '^MISS $(PLANT_LEVEL) slow bare: $(PLANT_PORT)' $(LIBERTY_CHECK)/planted.txt || (cat $(LIBERTY_CHECK)/planted.txt; exit 1)
 	echo "planted: $$(grep -m1 '^MISS' $(LIBERTY_CHECK)/planted.txt)"
-	python3 scripts/liberty_check.py compare $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),$(foreach drive,bare driven,\
+	python3 scripts/liberty_check.py compare $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(CORNERS),$(foreach drive,bare driven,\
 	  $(level) $(corner) $(drive) $(LIBERTY_CHECK)/$(level)_$(corner)_$(drive)_layout.tsv $(LIBERTY_CHECK)/$(level)_$(corner)_$(drive)_liberty.tsv))) \
-	  $(foreach level,rel_tile padauk_rel,$(foreach drive,bare driven,\
+	  $(foreach level,$(LIBERTY_LEVELS),$(foreach drive,bare driven,\
 	  $(level) slow_1600 $(drive) $(LIBERTY_CHECK)/$(level)_slow_$(drive)_1600_layout.tsv $(LIBERTY_CHECK)/$(level)_slow_$(drive)_1600_liberty.tsv)) \
 	  > $(LIBERTY_CHECK)/summary.txt; status=$$?; cat $(LIBERTY_CHECK)/summary.txt; \
-	python3 scripts/liberty_check.py slacks $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),\
+	python3 scripts/liberty_check.py slacks $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(CORNERS),\
 	  $(level) $(corner) $(LIBERTY_CHECK)/$(level)_$(corner)_signoff_layout.tsv)) > $(LIBERTY_CHECK)/slacks.txt || exit 1; \
-	python3 scripts/liberty_check.py slacks $(foreach level,rel_tile padauk_rel,$(foreach corner,$(CORNERS),\
+	python3 scripts/liberty_check.py slacks $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(CORNERS),\
 	  $(level) $(corner)_1600 $(LIBERTY_CHECK)/$(level)_$(corner)_signoff_1600_layout.tsv)) > $(LIBERTY_CHECK)/slacks_1600.txt || exit 1; \
 	echo "1.5 GHz grade"; cat $(LIBERTY_CHECK)/slacks.txt; echo "1.6 GHz grade"; cat $(LIBERTY_CHECK)/slacks_1600.txt; exit $$status
 
@@ -442,20 +498,26 @@ power: $(HANDOFF)/MANIFEST.txt flow/power.tcl
 	  awk -v test=$$test -v tile=$$tile -v top=$$top 'BEGIN { printf "power %s at TT: tile %.2f mW, top own %.2f mW, block %.2f mW\n", test, tile, top, top + 8 * tile }'; \
 	done > $(POWER)/summary.txt; status=$$?; cat $(POWER)/summary.txt; exit $$status
 
-# timing of the routed block with the tiles' own netlists and parasitics, in
-# both modes at SS and FF; fails on a negative slack, and once, on the same
-# reports, when 1 ns of slack is asked for
-flat: $(BUILD)/padauk_rel/5_eco.odb
+# timing of the routed block (BLOCK_LAYOUT) with the tiles' own netlists
+# and parasitics, in both modes at SS and FF; fails on a negative slack, and
+# once, on the same reports, when 1 ns of slack is asked for
+flat: $(BLOCK_MADE)
+	mkdir -p $(BLOCK)/logs
 	for corner in slow fast; do \
-	  CORNER=$$corner STAGE=5_eco TILE_STAGE=4_route $(PNR_CMD) flow/flat_timing.tcl > $(BUILD)/padauk_rel/logs/flat_$$corner.log 2>&1 || exit 1; \
+	  LAYOUT=$(BLOCK_LAYOUT) CORNER=$$corner STAGE=$(BLOCK_STAGE) TILE_STAGE=4_route $(PNR_CMD) flow/flat_timing.tcl > $(BLOCK)/logs/flat_$$corner.log 2>&1 || exit 1; \
 	done
-	grep -h '^flat .*worst setup' $(BUILD)/padauk_rel/logs/flat_slow.log $(BUILD)/padauk_rel/logs/flat_fast.log | tee $(BUILD)/padauk_rel/flat/summary.txt
-	if awk -v need=1000 '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < need) bad = 1 } END { exit !bad }' $(BUILD)/padauk_rel/flat/summary.txt; then \
+	grep -h '^flat .*worst setup' $(BLOCK)/logs/flat_slow.log $(BLOCK)/logs/flat_fast.log | tee $(BLOCK)/flat/summary.txt
+	if awk -v need=1000 '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < need) bad = 1 } END { exit !bad }' $(BLOCK)/flat/summary.txt; then \
 	  echo "planted: asked for 1 ns of slack, the flat check fails"; else echo "the flat check passed 1 ns of slack"; exit 1; fi
-	test $$(grep -c '^flat .*worst setup' $(BUILD)/padauk_rel/flat/summary.txt) -eq 8
-	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(BUILD)/padauk_rel/flat/summary.txt
+	test $$(grep -c '^flat .*worst setup' $(BLOCK)/flat/summary.txt) -eq 8
+	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(BLOCK)/flat/summary.txt
 
-# floorplan and scan targets, and the check seen failing on planted defects
+# Floorplan and scan targets, and the check seen failing on planted
+# defects: both placed levels of the base, or the metal change's routed
+# block, whose used spares the change's list names, with an unused spare's
+# input left open, a spare flop in the south band and a used spare left off
+# the list
+ifeq ($(BLOCK_LAYOUT),padauk_rel)
 check-floorplan: tile top
 	for design in rel_tile padauk_rel; do \
 	  DESIGN=$$design STAGE=2_place $(PNR_CMD) scripts/check_floorplan.tcl > $(BUILD)/$$design/logs/check_floorplan.log 2>&1; \
@@ -474,6 +536,21 @@ check-floorplan: tile top
 	  fi; \
 	  echo "planted $$fault defect: $$(grep -m1 '^MISS' $(BUILD)/padauk_rel/logs/check_fault_$$fault.log)"; \
 	done
+else
+check-floorplan: $(BLOCK_MADE)
+	mkdir -p $(BLOCK)/logs
+	DESIGN=padauk_rel LAYOUT=$(BLOCK_LAYOUT) STAGE=$(BLOCK_STAGE) SPARES_USED=$(BLOCK)/spares.txt \
+	  $(PNR_CMD) scripts/check_floorplan.tcl > $(BLOCK)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|MISS|spares)|passed' $(BLOCK)/logs/check_floorplan.log; \
+	  [ $$status -eq 0 ]
+	for fault in float south unlisted; do \
+	  if DESIGN=padauk_rel LAYOUT=$(BLOCK_LAYOUT) STAGE=$(BLOCK_STAGE) SPARES_USED=$(BLOCK)/spares.txt FAULT=$$fault \
+	    $(PNR_CMD) scripts/check_floorplan.tcl > $(BLOCK)/logs/check_fault_$$fault.log 2>&1; then \
+	    echo "the floorplan check passed a planted $$fault defect"; exit 1; \
+	  fi; \
+	  echo "planted $$fault defect: $$(grep -m1 '^MISS' $(BLOCK)/logs/check_fault_$$fault.log)"; \
+	done
+endif
 
 # the last netlists of the flow against the RTL: the routed tile, the placed block
 equiv: equiv-tile equiv-block
@@ -514,27 +591,40 @@ ci:
 print-tools:
 	@echo $(TOOLS)
 
-# The whole sign-off of all four configurations (both levels at both
-# grades) on one layout, then the project's own checks. The tile's two runs
-# go beside the block's flow; the block's 1.5 GHz run goes beside the own
-# checks that do not read it, and its 1.6 GHz run after it, since two block
-# runs side by side took 46 of the machine's 47 GB. Only SIGNOFF PASS in all
-# four and every check passing passes; each run's verdict is kept in its log.
-SIGNOFF_CONFIGS := rel_tile rel_tile_1600 padauk_rel padauk_rel_1600
+# The whole sign-off of all six configurations (both levels at both grades
+# on the base layout, and the metal change's block at both grades), then the
+# project's own checks on both block layouts. The tile's two runs go beside
+# the block's flow and the metal change's layout, which is made on the base
+# block. The four block runs go one after another, since two side by side
+# took 46 of the machine's 47 GB, beside the own checks that do not read
+# them; the IR sums follow, which do. Only SIGNOFF PASS in all six and every
+# check passing passes; each run's verdict is kept in its log.
+SIGNOFF_CONFIGS := rel_tile rel_tile_1600 padauk_rel padauk_rel_1600 padauk_rel_eco padauk_rel_eco_1600
+BLOCK_SIGNOFFS  := padauk_rel padauk_rel_1600 padauk_rel_eco padauk_rel_eco_1600
+# the own checks of each block layout; the metal change's equivalence is in eco-check
+OWN_CHECKS_padauk_rel     := flat equiv check-floorplan reset-check scan-check vt-check bump-check liberty-check
+OWN_CHECKS_padauk_rel_eco := eco-check flat check-floorplan reset-check scan-check vt-check bump-check liberty-check
+OWN_CHECKS := $(foreach layout,padauk_rel padauk_rel_eco,$(addprefix $(layout):,$(OWN_CHECKS_$(layout))))
+# own_check LAYOUT TARGET: one check, its log named for the metal change's layout where it is that one's
+own_check = name=$(2); [ $(1) = padauk_rel ] || name=$(1).$(2); \
+  $(MAKE) THREADS=4 BLOCK_LAYOUT=$(1) $(2) > $(BUILD)/signoff/$$name.log 2>&1 && echo "pass  $$name" \
+  || { echo "FAIL  $$name (see $(BUILD)/signoff/$$name.log)"; status=1; }
 signoff: tile-route views
 	mkdir -p $(BUILD)/signoff
 	for config in rel_tile rel_tile_1600; do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1 & \
 	done; \
-	$(MAKE) top-route; status=$$?; wait; exit $$status
-	( signoff run signoff/padauk_rel.toml --out $(BUILD)/signoff/padauk_rel.full > $(BUILD)/signoff/padauk_rel.log 2>&1; \
-	  signoff run signoff/padauk_rel_1600.toml --out $(BUILD)/signoff/padauk_rel_1600.full > $(BUILD)/signoff/padauk_rel_1600.log 2>&1 ) & \
+	$(MAKE) top-route eco-synth eco-tb && $(MAKE) eco-layout; status=$$?; wait; exit $$status
+	( for config in $(BLOCK_SIGNOFFS); do \
+	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config.full > $(BUILD)/signoff/$$config.log 2>&1; \
+	  done ) & \
 	status=0; \
-	for target in flat equiv check-floorplan reset-check scan-check vt-check bump-check liberty-check; do \
-	  $(MAKE) THREADS=4 $$target > $(BUILD)/signoff/$$target.log 2>&1 && echo "pass  $$target" || { echo "FAIL  $$target (see $(BUILD)/signoff/$$target.log)"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(call own_check,$${check%%:*},$${check#*:}); \
 	done; \
 	wait; \
-	$(MAKE) ir-sum > $(BUILD)/signoff/ir-sum.log 2>&1 && echo "pass  ir-sum" || { echo "FAIL  ir-sum (see $(BUILD)/signoff/ir-sum.log)"; status=1; }; \
+	$(call own_check,padauk_rel,ir-sum); \
+	$(call own_check,padauk_rel_eco,ir-sum); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$$config.log | sed "s/^/$$config: /"; \
 	  grep -h '^SIGNOFF' $(BUILD)/signoff/$$config.log || echo "SIGNOFF: no verdict from $$config"; \
@@ -550,77 +640,97 @@ model:
 clean:
 	rm -rf $(BUILD)/rel_tile $(BUILD)/padauk_rel
 
-# four-state reset check of both levels' RTL, and the same run on a copy of
-# the north interface whose out_used has no reset, which must fail
-reset-check:
-	mkdir -p $(BUILD)/sim/reset_fault
-	(cat rtl/padauk_rel.f; echo tb/cells/ICGx1_ASAP7_75t_L.sv; echo tb/rel_reset_check_tb.sv) > $(BUILD)/sim/reset.f
-	$(call sim_run,rel_reset_check_tb,$(BUILD)/sim/reset.f,$(BUILD)/sim/reset) || (tail -3 $(BUILD)/sim/reset/run.log; exit 1)
-	grep 'RESET CHECK' $(BUILD)/sim/reset/run.log
-	sed "s/      out_used <= '0;//" rtl/rel_north_if.sv > $(BUILD)/sim/reset_fault/rel_north_if.sv
-	sed 's|^rtl/rel_north_if.sv|$(abspath $(BUILD))/sim/reset_fault/rel_north_if.sv|' $(BUILD)/sim/reset.f > $(BUILD)/sim/reset_fault.f
-	if $(call sim_run,rel_reset_check_tb,$(BUILD)/sim/reset_fault.f,$(BUILD)/sim/reset_fault); then \
-	  echo "the reset check passed a planted defect"; exit 1; fi
-	echo "planted defect: $$(grep -m1 'RESET CHECK FAIL' $(BUILD)/sim/reset_fault/run.log)"
+# simulation runs of the own checks, the metal change's in a folder of its own
+SIM := $(BUILD)/sim$(CHECKS_DIR)
 
-# scan shift through every chain of the routed tile and block netlists, with
+# four-state reset check of both levels' RTL (the patched RTL for the metal
+# change), and the same run on a copy of the north interface whose out_used
+# has no reset, which must fail
+reset-check: $(BLOCK_RTL)/padauk_rel.f
+	mkdir -p $(SIM)/reset_fault
+	(cat $(BLOCK_RTL)/padauk_rel.f; echo tb/cells/ICGx1_ASAP7_75t_L.sv; echo tb/rel_reset_check_tb.sv) > $(SIM)/reset.f
+	$(call sim_run,rel_reset_check_tb,$(SIM)/reset.f,$(SIM)/reset) || (tail -3 $(SIM)/reset/run.log; exit 1)
+	grep 'RESET CHECK' $(SIM)/reset/run.log
+	sed "s/      out_used <= '0;//" $(BLOCK_RTL)/rel_north_if.sv > $(SIM)/reset_fault/rel_north_if.sv
+	sed 's|^$(BLOCK_RTL)/rel_north_if.sv|$(abspath $(SIM))/reset_fault/rel_north_if.sv|' $(SIM)/reset.f > $(SIM)/reset_fault.f
+	if $(call sim_run,rel_reset_check_tb,$(SIM)/reset_fault.f,$(SIM)/reset_fault); then \
+	  echo "the reset check passed a planted defect"; exit 1; fi
+	echo "planted defect: $$(grep -m1 'RESET CHECK FAIL' $(SIM)/reset_fault/run.log)"
+
+# Scan shift through every chain of the routed tile and block netlists, with
 # the kit's cell models (copied for the LVT and SLVT flavours), and once on
-# a tile netlist whose first chain is cut, which must fail
+# a tile netlist whose first chain is cut, which must fail. The metal
+# change's block is shifted with the base's tile, and its planted cut is at
+# the SI of the spare flop that took STRICT (the change's list names it).
 SCAN_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-scan-check: $(BUILD)/rel_tile/4_route.odb $(BUILD)/padauk_rel/5_eco.odb
-	mkdir -p $(BUILD)/sim/cells
+scan-check: $(BUILD)/rel_tile/4_route.odb $(BLOCK_MADE)
+	mkdir -p $(sort $(BUILD)/sim/cells $(SIM)/cells)
 	for model in $(SCAN_MODELS); do for vt in L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(BUILD)/sim/cells/$$(basename $$model .v)_$$vt.v; done; done
 	python3 scripts/strip_physical.py $(BUILD)/rel_tile/4_route.v > $(BUILD)/sim/cells/rel_tile_netlist.v
-	python3 scripts/strip_physical.py $(BUILD)/padauk_rel/5_eco.v > $(BUILD)/sim/cells/padauk_rel_netlist.v
+	python3 scripts/strip_physical.py $(BLOCK)/$(BLOCK_STAGE).v > $(SIM)/cells/padauk_rel_netlist.v
 	ls $(abspath $(BUILD))/sim/cells/asap7sc7p5t_*.v > $(BUILD)/sim/scan_cells.f
 	(cat $(BUILD)/sim/scan_cells.f; echo $(abspath $(BUILD))/sim/cells/rel_tile_netlist.v; echo tb/rel_scan_shift_tb.sv) > $(BUILD)/sim/scan_tile.f
-	(cat $(BUILD)/sim/scan_cells.f; echo $(abspath $(BUILD))/sim/cells/rel_tile_netlist.v; echo $(abspath $(BUILD))/sim/cells/padauk_rel_netlist.v; echo tb/rel_scan_shift_tb.sv) > $(BUILD)/sim/scan_block.f
+	(cat $(BUILD)/sim/scan_cells.f; echo $(abspath $(BUILD))/sim/cells/rel_tile_netlist.v; echo $(abspath $(SIM))/cells/padauk_rel_netlist.v; echo tb/rel_scan_shift_tb.sv) > $(SIM)/scan_block.f
+ifeq ($(BLOCK_LAYOUT),padauk_rel)
 	$(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_tile.f,$(BUILD)/sim/scan_tile,-DSCAN_CYCLES=3500) || (tail -4 $(BUILD)/sim/scan_tile/run.log; exit 1)
 	grep 'SCAN SHIFT' $(BUILD)/sim/scan_tile/run.log
-	$(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_block.f,$(BUILD)/sim/scan_block,-DSCAN_BLOCK -DSCAN_CYCLES=5000) || (tail -4 $(BUILD)/sim/scan_block/run.log; exit 1)
-	grep 'SCAN SHIFT' $(BUILD)/sim/scan_block/run.log
+endif
+	$(call sim_run,rel_scan_shift_tb,$(SIM)/scan_block.f,$(SIM)/scan_block,-DSCAN_BLOCK -DSCAN_CYCLES=5000) || (tail -4 $(SIM)/scan_block/run.log; exit 1)
+	grep 'SCAN SHIFT' $(SIM)/scan_block/run.log
+ifeq ($(BLOCK_LAYOUT),padauk_rel)
 	python3 scripts/strip_physical.py --cut-chain $(BUILD)/rel_tile/4_route.v > $(BUILD)/sim/cells/rel_tile_cut.v
 	sed 's|rel_tile_netlist.v|rel_tile_cut.v|' $(BUILD)/sim/scan_tile.f > $(BUILD)/sim/scan_fault.f
 	if $(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_fault.f,$(BUILD)/sim/scan_fault,-DSCAN_CYCLES=3500); then \
 	  echo "the scan check passed a cut chain"; exit 1; fi
-	echo "planted defect: $$(grep -m1 'does not shift' $(BUILD)/sim/scan_fault/run.log)"
+else
+	flop=$$(awk '$$1 == "strict" { print $$2 }' $(BLOCK)/spares.txt); \
+	  [ -n "$$flop" ] || { echo "no spare flop for STRICT in $(BLOCK)/spares.txt"; exit 1; }; \
+	  python3 scripts/strip_physical.py --cut-chain=$$flop $(BLOCK)/$(BLOCK_STAGE).v > $(SIM)/cells/padauk_rel_cut.v
+	sed 's|padauk_rel_netlist.v|padauk_rel_cut.v|' $(SIM)/scan_block.f > $(SIM)/scan_fault.f
+	if $(call sim_run,rel_scan_shift_tb,$(SIM)/scan_fault.f,$(SIM)/scan_fault,-DSCAN_BLOCK -DSCAN_CYCLES=5000); then \
+	  echo "the scan check passed a chain cut at the spare flop of STRICT"; exit 1; fi
+endif
+	echo "planted defect: $$(grep -m1 'does not shift' $(SIM)/scan_fault/run.log)"
 
 # the SLVT share of each level and of the whole block, and once on a tile
 # netlist made all SLVT, which must fail
-vt-check: $(BUILD)/rel_tile/4_route.odb $(BUILD)/padauk_rel/5_eco.odb
-	python3 scripts/vt_share.py $(BUILD)/rel_tile/4_route.v $(BUILD)/padauk_rel/5_eco.v
+vt-check: $(BUILD)/rel_tile/4_route.odb $(BLOCK_MADE)
+	python3 scripts/vt_share.py $(BUILD)/rel_tile/4_route.v $(BLOCK)/$(BLOCK_STAGE).v
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/rel_tile/4_route.v > $(BUILD)/rel_tile/all_slvt.v
-	if python3 scripts/vt_share.py $(BUILD)/rel_tile/all_slvt.v $(BUILD)/padauk_rel/5_eco.v > $(BUILD)/rel_tile/vt_fault.log; then \
+	if python3 scripts/vt_share.py $(BUILD)/rel_tile/all_slvt.v $(BLOCK)/$(BLOCK_STAGE).v > $(BUILD)/rel_tile/vt_fault.log; then \
 	  echo "the SLVT check passed an all-SLVT tile"; exit 1; fi
 	echo "planted defect: $$(grep -m1 MISS $(BUILD)/rel_tile/vt_fault.log)"
 
-# the block's feed points against its bumps, and once with one moved onto the
-# other rail's grid, which must fail
-bump-check: $(BUILD)/padauk_rel/final.gds
-	python3 scripts/check_bumps.py signoff/padauk_rel.toml $(BUILD)/padauk_rel/bumps.tcl $(BUILD)/padauk_rel/final.def
-	if python3 scripts/check_bumps.py --plant signoff/padauk_rel.toml $(BUILD)/padauk_rel/bumps.tcl $(BUILD)/padauk_rel/final.def > $(BUILD)/padauk_rel/bump_fault.log; then \
+# the block's feed points against its bumps (the metal change keeps the
+# base's), and once with one moved onto the other rail's grid, which must fail
+bump-check: $(BLOCK)/final.gds
+	python3 scripts/check_bumps.py signoff/$(BLOCK_LAYOUT).toml $(BUILD)/padauk_rel/bumps.tcl $(BLOCK)/final.def
+	if python3 scripts/check_bumps.py --plant signoff/$(BLOCK_LAYOUT).toml $(BUILD)/padauk_rel/bumps.tcl $(BLOCK)/final.def > $(BLOCK)/bump_fault.log; then \
 	  echo "the bump check passed a misplaced feed point"; exit 1; fi
-	echo "planted defect: $$(grep -m1 MISS $(BUILD)/padauk_rel/bump_fault.log)"
+	echo "planted defect: $$(grep -m1 MISS $(BLOCK)/bump_fault.log)"
 
 # both levels' worst IR drops added per rail at 1.25 times virus power, at
 # each grade (the grade's own sign-off runs), and once on a copy of the block's report with its VSS drop raised to 2.9%,
 # which must fail
+# The metal change's block is summed from its own configurations' runs
+# with the base's tile runs.
 IR_TILE  ?= $(BUILD)/signoff/rel_tile.full
-IR_BLOCK ?= $(BUILD)/signoff/padauk_rel.full
+IR_BLOCK ?= $(BUILD)/signoff/$(BLOCK_LAYOUT).full
 IR_TILE_1500  ?= $(IR_TILE)
 IR_BLOCK_1500 ?= $(IR_BLOCK)
 IR_TILE_1600  ?= $(BUILD)/signoff/rel_tile_1600.full
-IR_BLOCK_1600 ?= $(BUILD)/signoff/padauk_rel_1600.full
+IR_BLOCK_1600 ?= $(BUILD)/signoff/$(BLOCK_LAYOUT)_1600.full
 IR_GRADES ?= 1500 1600
+IR := $(BUILD)/ir$(CHECKS_DIR)
 ir-sum:
-	$(if $(filter 1500,$(IR_GRADES)),@echo "1.5 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE) $(IR_BLOCK))
-	$(if $(filter 1600,$(IR_GRADES)),@echo "1.6 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE_1600) $(IR_BLOCK_1600) --config signoff/padauk_rel_1600.toml)
-	mkdir -p $(BUILD)/ir/planted
-	sed -E '/"name": "drop\/VSS"/,/"text"/ s/"text": "[0-9.]+ %/"text": "2.9 %/' $(IR_BLOCK_$(lastword $(IR_GRADES)))/report.json > $(BUILD)/ir/planted/report.json
-	python3 scripts/ir_sum.py $(IR_TILE_$(lastword $(IR_GRADES))) $(BUILD)/ir/planted > $(BUILD)/ir/planted.log; \
-	  status=$$?; echo "planted defect: $$(grep -m1 '^MISS VSS' $(BUILD)/ir/planted.log)"; \
-	  [ $$status -eq 1 ] && grep -q '^MISS VSS' $(BUILD)/ir/planted.log || { echo "the IR sum did not fail on a block VSS drop of 2.9%"; exit 1; }
+	$(if $(filter 1500,$(IR_GRADES)),@echo "1.5 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE) $(IR_BLOCK) --config signoff/$(BLOCK_LAYOUT).toml)
+	$(if $(filter 1600,$(IR_GRADES)),@echo "1.6 GHz grade"; python3 scripts/ir_sum.py $(IR_TILE_1600) $(IR_BLOCK_1600) --config signoff/$(BLOCK_LAYOUT)_1600.toml)
+	mkdir -p $(IR)/planted
+	sed -E '/"name": "drop\/VSS"/,/"text"/ s/"text": "[0-9.]+ %/"text": "2.9 %/' $(IR_BLOCK_$(lastword $(IR_GRADES)))/report.json > $(IR)/planted/report.json
+	python3 scripts/ir_sum.py $(IR_TILE_$(lastword $(IR_GRADES))) $(IR)/planted --config signoff/$(BLOCK_LAYOUT).toml > $(IR)/planted.log; \
+	  status=$$?; echo "planted defect: $$(grep -m1 '^MISS VSS' $(IR)/planted.log)"; \
+	  [ $$status -eq 1 ] && grep -q '^MISS VSS' $(IR)/planted.log || { echo "the IR sum did not fail on a block VSS drop of 2.9%"; exit 1; }
 
 # maps of the static drop on both rails of both levels, from the runs'
 # voltage files; the images name the runs, which are given on the command line.
