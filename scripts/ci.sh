@@ -2,8 +2,10 @@
 # Continuous integration of both levels: the whole flow from the RTL to both
 # GDS files, the whole sign-off of the tile and then of the block at the
 # 1.6 GHz grade, the lock, function and early checks of the 1.5 GHz grade on
-# the same build, and the project's own checks, each also seen failing on a
-# planted defect. make signoff runs all four whole sign-offs.
+# the same build, the project's own checks, each also seen failing on a
+# planted defect, and the metal change on the routed block with its checks,
+# benches and the quick groups of its 1.6 GHz configuration. make signoff
+# runs all six whole sign-offs.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -136,6 +138,22 @@ grep -h '^planted' "$logs/equiv_tile.log" "$logs/equiv_block.log" | sed 's/^/   
 make liberty-check BUILD="$BUILD" THREADS=4 > "$logs/liberty_check.log" 2>&1
 verdict "liberty check" $? "$logs/liberty_check.log" liberty_check
 grep -E '^(liberty check|planted)' "$logs/liberty_check.log" | sed 's/^/    /'
+
+# The metal change on the base block: its layout, the change's own checks
+# (comparison with the base, equivalence with the patched RTL, timing), the
+# benches on the patched RTL, and its 1.6 GHz configuration's lock, design,
+# frozen and equivalence groups. Its whole sign-offs run in make signoff.
+make eco-layout eco-check BUILD="$BUILD" THREADS=4 > "$logs/eco.log" 2>&1
+status=$?
+grep -oE '^(cells_|nets_rerouted|ok |MISS|planted|eco timing).*|Verdict: [A-Z-]+' "$logs/eco.log" | sed 's/^/    eco: /'
+verdict "metal change layout and checks" $status "$logs/eco.log"
+make eco-bench BUILD="$BUILD" THREADS=4 > "$logs/eco_bench.log" 2>&1
+status=$?
+# its FAIL lines on the base RTL are the planted runs, which must fail
+grep -E '^(planted|the order bench|cfg_boundary with)|^[0-9]+ passed, ' "$logs/eco_bench.log" | sed 's/^/    eco-bench: /'
+grep '^FAIL' "$BUILD/eco/sim/results.txt" 2>/dev/null | sed 's/^/    eco-bench: /'
+verdict "benches on the patched RTL" $status "$logs/eco_bench.log"
+partial_step eco_1600_quick signoff/padauk_rel_eco_1600.toml --only lock,design,frozen,equiv --out "$BUILD/signoff/padauk_rel_eco_1600.quick"
 
 wait $block_signoff
 cat "$logs/block_signoff.out"
