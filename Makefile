@@ -661,7 +661,7 @@ reset-check: $(BLOCK_RTL)/padauk_rel.f
 # the kit's cell models (copied for the LVT and SLVT flavours), and once on
 # a tile netlist whose first chain is cut, which must fail. The metal
 # change's block is shifted with the base's tile, and its planted cut is at
-# the SI of the spare flop that took STRICT (the change's list names it).
+# the SI of the first spare flop on the change's list (STRICT's).
 SCAN_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 scan-check: $(BUILD)/rel_tile/4_route.odb $(BLOCK_MADE)
 	mkdir -p $(sort $(BUILD)/sim/cells $(SIM)/cells)
@@ -684,12 +684,12 @@ ifeq ($(BLOCK_LAYOUT),padauk_rel)
 	if $(call sim_run,rel_scan_shift_tb,$(BUILD)/sim/scan_fault.f,$(BUILD)/sim/scan_fault,-DSCAN_CYCLES=3500); then \
 	  echo "the scan check passed a cut chain"; exit 1; fi
 else
-	flop=$$(awk '$$1 == "strict" { print $$2 }' $(BLOCK)/spares.txt); \
-	  [ -n "$$flop" ] || { echo "no spare flop for STRICT in $(BLOCK)/spares.txt"; exit 1; }; \
+	flop=$$(awk '$$3 ~ /^SDFH/ { print $$2; exit }' $(BLOCK)/spares.txt); \
+	  [ -n "$$flop" ] || { echo "no spare flop in the change's list, $(BLOCK)/spares.txt"; exit 1; }; \
 	  python3 scripts/strip_physical.py --cut-chain=$$flop $(BLOCK)/$(BLOCK_STAGE).v > $(SIM)/cells/padauk_rel_cut.v
 	sed 's|padauk_rel_netlist.v|padauk_rel_cut.v|' $(SIM)/scan_block.f > $(SIM)/scan_fault.f
 	if $(call sim_run,rel_scan_shift_tb,$(SIM)/scan_fault.f,$(SIM)/scan_fault,-DSCAN_BLOCK -DSCAN_CYCLES=5000); then \
-	  echo "the scan check passed a chain cut at the spare flop of STRICT"; exit 1; fi
+	  echo "the scan check passed a chain cut at a spare flop of the change"; exit 1; fi
 endif
 	echo "planted defect: $$(grep -m1 'does not shift' $(SIM)/scan_fault/run.log)"
 
