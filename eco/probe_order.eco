@@ -59,7 +59,7 @@ anchor lookup_seq7 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 7)))
 # south end band and up the west side to STRICT, the clk_cfg spare flop
 # nearest to the probe lookup. Repeaters stand at the spare base's clusters
 # in the end band and the channels' west and east ends (x 25.7 and 99.2 um),
-# about every 60 um; a longer leg gets more on the way (scripts/eco_map.tcl).
+# about every 65 um; a longer leg gets more on the way (scripts/eco_map.tcl).
 gate aw_low NOR2 u_regs.aw_word[0] new:aw_low A=qn:u_regs.aw_word[0] B=qn:u_regs.aw_word[1]
 gate aw_mid_n NAND2 u_regs.aw_word[0] new:aw_mid_n A=qn:u_regs.aw_word[2] B=anchor:aw_hi4
 gate aw_mid NOR2 u_regs.aw_word[0] new:aw_mid A=qn:u_regs.aw_word[3] B=new:aw_mid_n
@@ -72,23 +72,23 @@ gate strict_en_n INV u_regs.aw_word[0] new:strict_en_n A=new:strict_en
 gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=anchor:w_data0 B=anchor:rst_cfg_n
 gate strict_set NOR2 u_regs.aw_word[0] new:strict_set A=new:strict_en_n B=new:strict_data_n
 gate strict_keep NOR2 u_regs.aw_word[0] new:strict_keep A=new:strict_en B=anchor:rst_cfg
-gate strict_set_1 BUF at:62.4,2.3 new:strict_set_1 A=new:strict_set
-gate strict_set_2 BUF at:24.9,2.2 new:strict_set_2 A=new:strict_set_1
-gate strict_set_3 BUF at:25.7,66.8 new:strict_set_3 A=new:strict_set_2
-gate strict_keep_1 BUF at:62.4,2.3 new:strict_keep_1 A=new:strict_keep
-gate strict_keep_2 BUF at:24.9,2.2 new:strict_keep_2 A=new:strict_keep_1
-gate strict_keep_3 BUF at:25.7,66.8 new:strict_keep_3 A=new:strict_keep_2
+gate strict_set_1 BUF at:41.6,2.2 new:strict_set_1 A=new:strict_set
+gate strict_set_2 BUF at:25.7,131 new:strict_set_2 A=new:strict_set_1
+gate strict_set_3 BUF at:25.7,195.2 new:strict_set_3 A=new:strict_set_2
+gate strict_keep_1 BUF at:41.6,2.2 new:strict_keep_1 A=new:strict_keep
+gate strict_keep_2 BUF at:25.7,131 new:strict_keep_2 A=new:strict_keep_1
+gate strict_keep_3 BUF at:25.7,195.2 new:strict_keep_3 A=new:strict_keep_2
 
-# STRICT; its inverse goes up the channels' west ends to the probe lookup,
-# and across and up their east ends to the read data
+# STRICT beside the probe lookup; its inverse goes across the band and down
+# the channels' east ends to the read data
 gate strict SDFH@clk_cfg anchor:lookup_seq0 new:strict_n D=new:strict_d
 gate strict_d AO21 gate:strict new:strict_d A1=new:strict_keep_3 A2=new:strict B=new:strict_set_3
 gate strict_q INV gate:strict new:strict A=new:strict_n
-gate strict_n_1 BUF at:25.7,131 new:strict_n_1 A=new:strict_n
-gate strict_n_2 BUF at:25.7,195.2 new:strict_n_2 A=new:strict_n_1
+gate strict_n_1 BUF gate:strict new:strict_n_1 A=new:strict_n
+gate strict_n_2 BUF gate:strict new:strict_n_2 A=new:strict_n_1
 gate strict_n_core BUF anchor:lookup_seq0 new:strict_n_core A=new:strict_n_2
 gate strict_core INV anchor:lookup_seq0 new:strict_core A=new:strict_n_2
-gate strict_r_1 BUF at:99.2,131 new:strict_r_1 A=new:strict_n_1
+gate strict_r_1 BUF at:51.4,274 new:strict_r_1 A=new:strict_n_1
 gate strict_r_2 BUF at:99.2,195.3 new:strict_r_2 A=new:strict_r_1
 
 # PROBE_ORDER read and ID: word 0 reads bit 1 set and bit 0 clear, word
@@ -101,7 +101,7 @@ gate is_b_n2 NAND2 anchor:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
 gate is_b NOR2 anchor:ar_hi6_n new:is_b A=new:is_b_n1 B=new:is_b_n2
 gate read_b_n NAND2 anchor:ar_hi6_n new:read_b_n A=new:is_b B=anchor:ar_take
 gate read_b INV anchor:ar_hi6_n new:read_b A=new:read_b_n
-gate read_b_1 BUF at:100.1,2.2 new:read_b_1 A=new:read_b
+gate read_b_1 BUF anchor:ar_hi6_n new:read_b_1 A=new:read_b
 gate read_b_2 BUF at:99.2,66.8 new:read_b_2 A=new:read_b_1
 gate read_b_3 BUF at:99.2,131 new:read_b_3 A=new:read_b_2
 gate read_b_4 BUF at:99.2,195.3 new:read_b_4 A=new:read_b_3

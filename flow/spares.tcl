@@ -4,8 +4,11 @@
 # from the name.
 
 # cluster mixes: type, cell and count
+# The block's NAND2 and NOR2 spares are x1: a change's decode or counter
+# on NAND2xp5 and NOR2xp33 spares drove its nets at 150 to 470 ps a stage.
+# Channels and end bands carry BUFx4f for the change's long nets.
 set spare_mix_small {
-  INV INVx2 2 BUF BUFx2 2 NAND2 NAND2xp5 2 NOR2 NOR2xp33 2 AO21 AO21x1 1
+  INV INVx2 2 BUF BUFx2 2 BUF BUFx4f 3 NAND2 NAND2x1 3 NOR2 NOR2x1 3 AO21 AO21x1 1
   AO22 AO22x1 2 OAI21 OAI21xp5 1 OAI22 OAI22xp5 1 TIEHI TIEHIx1 1 TIELO TIELOx1 1
 }
 set spare_mix_tile {
@@ -13,9 +16,15 @@ set spare_mix_tile {
   AO22 AO22x1 4 OAI21 OAI21xp5 2 OAI22 OAI22xp5 2 TIEHI TIEHIx1 1 TIELO TIELOx1 1
 }
 # The kit has no 2-input multiplexer: an AO22 with an inverter on the
-# select makes one, so the large clusters carry AO22s and inverters for it.
+# select makes one, so the control units' clusters carry AO22s and
+# inverters for it.
+set spare_mix_unit {
+  INV INVx2 6 BUF BUFx2 2 BUF BUFx4f 2 NAND2 NAND2x1 8 NOR2 NOR2x1 8
+  AO21 AO21x1 4 AO22 AO22x1 12 OAI21 OAI21xp5 3 OAI22 OAI22xp5 2
+  TIEHI TIEHIx1 2 TIELO TIELOx1 3
+}
 set spare_mix_large {
-  INV INVx2 12 BUF BUFx2 6 BUF BUFx4f 2 NAND2 NAND2xp5 14 NOR2 NOR2xp33 12
+  INV INVx2 12 BUF BUFx2 6 BUF BUFx4f 2 NAND2 NAND2x1 14 NOR2 NOR2x1 12
   AO21 AO21x1 8 AO22 AO22x1 20 OAI21 OAI21xp5 8 OAI22 OAI22xp5 6
   TIEHI TIEHIx1 3 TIELO TIELOx1 4
 }
@@ -305,19 +314,76 @@ proc block_region {x y} {
   error "spares: no region at $x $y"
 }
 
-# the cell of a unit nearest the middle of its cells between x0 and x1 (um)
-proc unit_anchor {pattern x0 x1} {
+# the lower and upper edges (um) of the block's region at height y
+proc region_span {y} {
+  global top_end_band top_north_band
+  set block [ord::get_db_block]
+  set die_h [expr {[[$block getDieArea] yMax] / 1000.0}]
+  set edges [list 0.0 $top_end_band [expr {$die_h - $top_north_band}] $die_h]
+  for {set k 0} {$k < 8} {incr k} {
+    set box [[$block findInst u_tile_$k] getBBox]
+    lappend edges [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]
+  }
+  set edges [lsort -real -unique $edges]
+  for {set k 1} {$k < [llength $edges]} {incr k} {
+    if {$y < [lindex $edges $k]} { return [lrange $edges $k-1 $k] }
+  }
+  error "spares: no region at height $y"
+}
+
+# The cell nearest the median point of a group of cells: those matching
+# PATTERN (a regular expression on the instance name) between x0 and x1
+# (um), or with FROM "inputs", the gates that drive their D pins, found
+# back through buffers and inverters. The median keeps a few cells far
+# from the rest of their group from pulling the cluster off it.
+proc group_anchor {pattern x0 x1 {from cells}} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
     lassign [$inst getLocation] x y
-    if {$x >= $x0 * 1000 && $x < $x1 * 1000} { lappend cells [list $x $y] }
+    if {$x < $x0 * 1000 || $x >= $x1 * 1000} continue
+    if {$from eq "inputs"} {
+      set d [$inst findITerm D]
+      if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+      set gate [driver_gate [$d getNet]]
+      if {$gate eq ""} continue
+      lassign [$gate getLocation] x y
+    }
+    lappend cells [list $x $y]
   }
   if {![llength $cells]} { error "spares: no cells of $pattern" }
-  set mx [expr {[tcl::mathop::+ {*}[lmap c $cells { lindex $c 0 }]] / double([llength $cells])}]
-  set my [expr {[tcl::mathop::+ {*}[lmap c $cells { lindex $c 1 }]] / double([llength $cells])}]
+  set middle [expr {[llength $cells] / 2}]
+  set mx [lindex [lsort -integer [lmap c $cells { lindex $c 0 }]] $middle]
+  set my [lindex [lsort -integer [lmap c $cells { lindex $c 1 }]] $middle]
   set best [lindex [lsort -real -index 2 [lmap c $cells {
     list {*}$c [expr {hypot([lindex $c 0] - $mx, [lindex $c 1] - $my)}]
   }]] 0]
   return [list [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}]]
+}
+
+proc driver_gate {net} {
+  for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# the middle of the pins whose names match PATTERN, on the south edge
+proc pin_middle {pattern} {
+  set xs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] == 0} { lappend xs [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+  }
+  if {![llength $xs]} { error "spares: no south pins of $pattern" }
+  return [expr {[lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] / 1000.0}]
 }

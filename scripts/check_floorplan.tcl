@@ -430,6 +430,14 @@ proc tie_of {iterm} {
   return ""
 }
 
+# The band holds no clk_cfg register, but its clusters carry clk_cfg spare
+# flops for configuration bits of the probe and flush units: such a bit
+# from a register column missed its clk_core endpoints across the block.
+# They join the clk_cfg chain as one run, entered once from the nearest
+# clk_cfg flop.
+set spare_flops_placed {band cfg}
+set spare_flop_entries {}
+set longest_run 0
 set gate_types {INV INV BUF BUF NAND2 NAND2 NOR2 NOR2 AO21 AO21 AO22 AO22 OAI21 OAI21 OAI22 OAI22 TIEHI TIEHI TIELO TIELO}
 set counts [dict create]
 set clusters [dict create]
@@ -487,6 +495,16 @@ foreach inst [$block getInsts] {
       lassign [[$other getInst] getLocation] x0 y0
       lassign [$inst getLocation] x1 y1
       set scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      # the first of the band's clk_cfg spares comes from the register
+      # columns, the others from the band's other clusters
+      if {[dict exists $spare_flops_placed $where] && [dict get $spare_flops_placed $where] eq $clock} {
+        if {[inst_region [$other getInst]] ne $where} {
+          lappend spare_flop_entries "[$inst getName] [format %.1f [um $scan_wire]] um"
+        } elseif {$scan_wire > $longest_run} {
+          set longest_run $scan_wire
+        }
+        continue
+      }
       if {$scan_wire > $longest_scan} { set longest_scan $scan_wire; set longest_at [$inst getName] }
     }
     continue
@@ -508,7 +526,9 @@ if {[info exists spare_flops]} {
   dict for {where flops} $spare_flops {
     foreach flop $flops {
       lassign $flop inst clock
-      if {![dict exists $flop_clocks $where $clock]} { lappend bad_flop "[$inst getName] in $where, which holds no clk_$clock flops" }
+      if {[dict exists $flop_clocks $where $clock]} continue
+      if {[dict exists $spare_flops_placed $where] && [dict get $spare_flops_placed $where] eq $clock} continue
+      lappend bad_flop "[$inst getName] in $where, which holds no clk_$clock flops"
     }
   }
 }
@@ -560,6 +580,13 @@ if {[llength $bad_flop]} {
   pass "spares: every spare flop with D tied low, its region's clock, scan_en, in a region with flops of that clock"
 }
 
+if {[llength $spare_flop_entries] > 1} {
+  miss "spares: the band's clk_cfg spares enter their chain [llength $spare_flop_entries] times: [join $spare_flop_entries {, }]"
+} elseif {$longest_run > 60000} {
+  miss "spares: the band's clk_cfg spares stand up to [format %.1f [um $longest_run]] um apart in their chain, over 60 um"
+} elseif {[llength $spare_flop_entries]} {
+  pass "spares: the band's clk_cfg spares enter their chain once, at [lindex $spare_flop_entries 0] from the flop before it, and stand within [format %.1f [um $longest_run]] um of one another"
+}
 if {$longest_scan > 20000} {
   miss "spares: $longest_at is [format %.1f [um $longest_scan]] um from the flop before it in its chain, over 20 um"
 } else {
@@ -597,7 +624,7 @@ if {$design eq "rel_tile"} {
 } else {
   set control 0
   foreach inst $spare_list {
-    if {[regexp {^spare_[a-z0-9]+_(flush|probes|groups|mask|regswest|regseast)_} [$inst getName]]} { incr control }
+    if {[regexp {^spare_[a-z0-9]+_(flush|probes|groups|mask|regs)[a-z0-9]*_} [$inst getName]]} { incr control }
   }
   set band_cells 0
   foreach inst [$block getInsts] {

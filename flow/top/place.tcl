@@ -237,27 +237,45 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 
-# Spare clusters. Each control unit gets a large one by the middle of its
-# cells, the register block one in each edge column that holds it (its
-# registers stand in both); the channels and end bands get small ones
-# without flops. The north end band's stand at its two ends, outside the
+# Spare clusters. The control units get clusters by the median of groups
+# of their cells: the register block's write side, its read data in each
+# edge column and its read response, the flush queue's counters and
+# entries, the probe buffer's entries and its lookup (the gates that load
+# the entries' seq_q and wait_on), the group table and the mask. The
+# clusters in the band hold clk_cfg flops too, for configuration bits
+# that steer the probe and flush units; a clk_cfg bit across the block
+# missed its clk_core endpoints. The channels and end bands get small
+# clusters without flops, the south end band's by the middle of each AXI
+# channel's pins. The north end band's stand at its two ends, outside the
 # north interface's region, whose input paths are the block's tightest.
 source flow/spares.tcl
 set die_w [expr {$die_x / 1000.0}]
 set die_h [expr {[[$block getDieArea] yMax] / 1000.0}]
 set units {
-  flush u_flush.* all core 4
-  probes u_probes.* all core 4
-  groups u_groups.* all core 3
-  mask u_mask.* all core 2
-  regswest u_regs.* west cfg 4
-  regseast u_regs.* east cfg 4
+  flushcount {^u_flush\.(enq_seq|ret_seq|send_seq|credits)\[} all cells unit {core 2 cfg 1}
+  flush {^u_flush\.g_entry} all cells unit {core 2 cfg 1}
+  probeslookup {^u_probes\.g_entry\[[0-9]+\]\.(seq_q|wait_on)} all inputs unit {core 1 cfg 2}
+  probes {^u_probes\.g_entry\[[0-9]+\]\.data_q} all cells unit {core 2 cfg 1}
+  groups {^u_groups\.} all cells large {core 3}
+  mask {^u_mask\.} all cells unit {core 2}
+  regswrite {^u_regs\.(aw_|w_held|w_strb|axi_b|axi_awready|axi_wready)} east cells unit {cfg 2}
+  regsdataeast {^u_regs\.axi_rdata} east cells unit {cfg 1}
+  regsdatawest {^u_regs\.axi_rdata} west cells unit {cfg 1}
+  regsresp {^u_regs\.(axi_rresp|axi_rvalid|axi_arready)} west cells unit {cfg 1}
 }
-foreach {place pattern side clock flops} $units {
+foreach {place pattern side from mix flops} $units {
   set x0 [expr {$side eq "east" ? $die_w / 2 : 0}]
   set x1 [expr {$side eq "west" ? $die_w / 2 : $die_w}]
-  lassign [unit_anchor $pattern $x0 $x1] x y
-  add_spare_cluster [block_region $x $y] $place $x $y $spare_mix_large $flops $clock
+  lassign [group_anchor $pattern $x0 $x1 $from] x y
+  # a cluster spreads a few um around its point when legalized
+  lassign [region_span $y] y0 y1
+  set margin [expr {min(6.0, ($y1 - $y0) / 4)}]
+  set y [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]
+  set region [block_region $x $y]
+  add_spare_cluster $region $place $x $y [set spare_mix_$mix] 0 core
+  foreach {clock count} $flops {
+    add_spare_cluster $region $place $x $y {} $count $clock
+  }
 }
 set link_x0 [expr {$die_w / 2.0 - $top_link_width / 2.0}]
 set link_x1 [expr {$die_w / 2.0 + $top_link_width / 2.0}]
@@ -272,8 +290,8 @@ foreach k {0 1 2 4 5 6} {
 set y [expr {$die_h - $top_north_band / 2}]
 add_spare_cluster north west [expr {$top_north_gap / 2}] $y $spare_mix_small 0 core
 add_spare_cluster north east [expr {$die_w - $top_north_gap / 2}] $y $spare_mix_small 0 core
-foreach place {west middle east} share {0.2 0.5 0.8} {
-  add_spare_cluster south $place [expr {$share * $die_w}] [expr {$top_end_band / 2}] $spare_mix_small 0 core
+foreach place {readdata readaddress write} pattern {{^axi_(r[a-z]+)} {^axi_ar} {^axi_(aw|w|b)}} {
+  add_spare_cluster south $place [pin_middle $pattern] [expr {$top_end_band / 2}] $spare_mix_small 0 core
 }
 legalize_spares
 tie_spares
