@@ -20,13 +20,16 @@ set spare_mix_tile {
 # inverters for it.
 set spare_mix_unit {
   INV INVx2 6 BUF BUFx2 2 BUF BUFx4f 2 NAND2 NAND2x1 8 NOR2 NOR2x1 8
-  AO21 AO21x1 4 AO22 AO22x1 12 OAI21 OAI21xp5 3 OAI22 OAI22xp5 2
+  AO21 AO21x1 4 AO22 AO22x1 14 OAI21 OAI21xp5 3 OAI22 OAI22xp5 2
   TIEHI TIEHIx1 2 TIELO TIELOx1 3
 }
-set spare_mix_large {
-  INV INVx2 12 BUF BUFx2 6 BUF BUFx4f 2 NAND2 NAND2x1 14 NOR2 NOR2x1 12
-  AO21 AO21x1 8 AO22 AO22x1 20 OAI21 OAI21xp5 8 OAI22 OAI22xp5 6
-  TIEHI TIEHIx1 3 TIELO TIELOx1 4
+# The edge columns are 4 um wide and hold the register block's port
+# registers; their clusters are smaller, to leave room beside those
+# registers for the repair of the port's paths.
+set spare_mix_column {
+  INV INVx2 4 BUF BUFx2 1 BUF BUFx4f 1 NAND2 NAND2x1 5 NOR2 NOR2x1 7
+  AO21 AO21x1 3 AO22 AO22x1 4 OAI21 OAI21xp5 2 OAI22 OAI22xp5 1
+  TIEHI TIEHIx1 1 TIELO TIELOx1 2
 }
 
 proc is_spare {inst} {

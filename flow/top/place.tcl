@@ -252,16 +252,17 @@ source flow/spares.tcl
 set die_w [expr {$die_x / 1000.0}]
 set die_h [expr {[[$block getDieArea] yMax] / 1000.0}]
 set units {
-  flushcount {^u_flush\.(enq_seq|ret_seq|send_seq|credits)\[} all cells unit {core 2 cfg 1}
-  flush {^u_flush\.g_entry} all cells unit {core 2 cfg 1}
+  flushcount {^u_flush\.(enq_seq|ret_seq|send_seq|credits)\[} all cells unit {core 1 cfg 1}
+  flush {^u_flush\.g_entry} all cells unit {core 1 cfg 1}
   probeslookup {^u_probes\.g_entry\[[0-9]+\]\.(seq_q|wait_on)} all inputs unit {core 1 cfg 2}
-  probes {^u_probes\.g_entry\[[0-9]+\]\.data_q} all cells unit {core 2 cfg 1}
-  groups {^u_groups\.} all cells large {core 3}
-  mask {^u_mask\.} all cells unit {core 2}
-  regswrite {^u_regs\.(aw_|w_held|w_strb|axi_b|axi_awready|axi_wready)} east cells unit {cfg 2}
-  regsdataeast {^u_regs\.axi_rdata} east cells unit {cfg 1}
-  regsdatawest {^u_regs\.axi_rdata} west cells unit {cfg 1}
-  regsresp {^u_regs\.(axi_rresp|axi_rvalid|axi_arready)} west cells unit {cfg 1}
+  probes {^u_probes\.g_entry\[[0-9]+\]\.data_q} all cells unit {core 1 cfg 1}
+  groupswest {^u_groups\.} west cells unit {core 2}
+  groupseast {^u_groups\.} east cells unit {core 2}
+  mask {^u_mask\.} all cells column {core 2}
+  regswrite {^u_regs\.(aw_|w_held|w_strb|axi_b|axi_awready|axi_wready)} east cells column {cfg 2}
+  regsdataeast {^u_regs\.axi_rdata} east cells column {cfg 1}
+  regsdatawest {^u_regs\.axi_rdata} west cells column {cfg 2}
+  regsresp {^u_regs\.(axi_rresp|axi_rvalid|axi_arready)} west cells column {cfg 2}
 }
 foreach {place pattern side from mix flops} $units {
   set x0 [expr {$side eq "east" ? $die_w / 2 : 0}]
