@@ -946,10 +946,12 @@ layers, so that a small fix after tapeout needs new metal only. The place
 stage puts them into free sites after its last detailed placement, with every
 functional cell locked, and stops if any functional cell moved. A cluster
 holds inverters and buffers, NAND2, NOR2, AO21, AO22, OAI21 and OAI22 gates,
-a TIEHI and a TIELO cell, and, where its region has flops, scan flops of the
-region's clock. The kit has no 2-input multiplexer, so the large clusters
-carry extra AO22 gates and inverters, since an AO22 with an inverted select is
-one. All spares are LVT.
+a TIEHI and a TIELO cell, and, where its region has flops, scan flops. The
+kit has no 2-input multiplexer, so the block's control clusters carry 14 AO22
+gates and 6 inverters each, since an AO22 with an inverted select is one. The
+block's NAND2 and NOR2 spares are x1 and its channel and end band clusters
+carry BUFx4f repeaters, because a fix there drives nets of tens to hundreds
+of um. All spares are LVT.
 
 .. list-table:: Spare clusters
    :header-rows: 1
@@ -962,54 +964,64 @@ one. All spares are LVT.
      - 12
      - 25 (23 gates, 2 ties)
      - 1 of ``clk_core``
-   * - band, beside ``u_flush``, ``u_probes``, ``u_groups``
-     - 3
-     - 97 (88 gates, 7 ties)
-     - 4, 4 and 3 of ``clk_core``
-   * - edge columns beside tiles 0 to 3, by ``u_regs`` (east and west)
-     - 2
-     - 97
-     - 4 of ``clk_cfg``
-   * - beside tile 3, by ``u_mask``
-     - 1
-     - 97
-     - 2 of ``clk_core``
+   * - band, by ``u_flush``'s counters and its entries, by the gates that
+       load the probe entries' ``seq_q`` and ``wait_on`` (the probe lookup),
+       by the probe entries, and by each half of ``u_groups``
+     - 6
+     - 54 (49 gates, 5 ties)
+     - 1 of ``clk_core`` and 1 of ``clk_cfg``; 1 and 2 by the lookup; 2 of
+       ``clk_core`` by ``u_groups``
+   * - edge columns, by ``u_regs``' write side (east) and read response
+       (west) beside tile 0, its read data in each column beside tile 2, and
+       ``u_mask`` beside tile 3
+     - 5
+     - 31 (28 gates, 3 ties)
+     - 2, 2, 1 (east read data) and 2 of ``clk_cfg``; 2 of ``clk_core`` by
+       ``u_mask``
    * - channels, two each
      - 12
-     - 15 (13 gates, 2 ties)
+     - 20 (18 gates, 2 ties)
      - none
    * - north end band, one at each end
      - 2
-     - 15
+     - 20
      - none
-   * - south end band
+   * - south end band, by the middle of the pins of the read data, read
+       address and write channels of the register port
      - 3
-     - 15
+     - 20
      - none
 
-That gives 300 spares in the tile (0.9% of its cells, every cell within
-20.6 um of a cluster) and 846 in the top, 591 of them (3.0% of the band's
-cells) beside the control units, where a fix of the top most likely lands.
-The register block's flops stand in the edge columns beside tiles 0 to 3,
-not in the band, so its two clusters stand there too. The end bands and the
-channels get gates only: the south end band is 4.32 um high and holds pins
-and repeaters, and a flop there would stretch a clock tree for nothing. No
-cluster stands inside the north interface's region, whose input paths set
-the block's setup slack at 1.6 GHz.
+A control cluster stands at the cell nearest the median point of its group
+of cells, kept 6 um inside its region's edges. That gives 300 spares in the
+tile (0.9% of its cells, every cell within 20.6 um of a cluster) and 841 in
+the top, 501 of them (2.5% of the band's cells) beside the control units,
+where a fix of the top most likely lands. The register block's flops stand in
+the edge columns beside tiles 0 to 3, not in the band, so its clusters stand
+there; the columns are 4 um wide, so those clusters are smaller. The band
+holds no ``clk_cfg`` register, but its clusters carry ``clk_cfg`` spare flops
+for configuration bits that steer the probe and flush units, since such a bit
+from a register column misses its ``clk_core`` endpoints across the block.
+The end bands and the channels get gates only: the south end band is
+4.32 um high and holds pins and repeaters, and a flop there would stretch a
+clock tree for nothing. No cluster stands inside the north interface's
+region, whose input paths set the block's setup slack at 1.6 GHz.
 
 Spare gates have every input on their cluster's tie cells and their outputs
 open. Spare flops have D on a tie-low cell, CLK on their clock before the
 tree is built, so that the tree reaches them, and SE on the scan enable. Each
 is stitched next to a chain flop near it, on a chain picked by count so that
-no chain of its clock grows past the longest; using one later changes
-neither the tree nor the chains. Spare gates and tie cells are kept from
-repair and buffering (dont_touch) from the start, spare flops only once the
-tree is built, because the tree builder stops on a dont_touch sink. One spare
-flop a tile cluster is deliberate: with two, the tile's tree came out with
-691 buffers instead of 388 and 30 ps more insertion delay.
+no chain of its clock grows past the longest; the band's ``clk_cfg`` spares
+enter the ``clk_cfg`` chain once, from the nearest register of the west
+column. Using a spare later changes neither the tree nor the chains. Spare
+gates and tie cells are kept from repair and buffering (dont_touch) from the
+start, spare flops only once the tree is built, because the tree builder
+stops on a dont_touch sink. One spare flop a tile cluster is deliberate: with
+two, the tile's tree came out with 691 buffers instead of 388 and 30 ps more
+insertion delay.
 
 With the spares the tile's chains hold 1,375 flops each, the block's
-``clk_core`` chains 3,395 to 4,127 and its ``clk_cfg`` chain 107. The
+``clk_core`` chains 3,395 to 4,127 and its ``clk_cfg`` chain 111. The
 floorplan and scan check (``make check-floorplan``) counts the spares by
 region and type, checks every tie-off, open output, clock and scan
 connection, and fails on a floating spare input or a flop in the south end
