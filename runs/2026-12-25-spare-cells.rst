@@ -251,6 +251,156 @@ and of where hold repair pads; a small change to either level can take
 them negative. A fix of that belongs to the clock groups' tuning and the
 ECO stage's hold padding, not to the spares, and was not tried.
 
+Revised block plan
+------------------
+
+The metal change of the strict probe order did not close on the block's
+first plan (run record *Release 1.2: the metal change stage*): no spare
+stood within 24.5 um of ``axi_rdata[0]`` and ``[1]`` or 24.8 um of the
+probe lookup's gates, the band had no ``clk_cfg`` flop, nothing stood
+beside the write side of ``u_regs`` in the east column, and the NAND2xp5
+and NOR2xp33 spares drove the change's long nets at 150 to 470 ps a stage.
+One cluster by the middle of a whole unit cannot serve a unit whose
+registers lie 200 um apart.
+
+The block's clusters now stand by groups of a unit's cells (commits
+``865448e`` and ``755b860``): ``u_regs``' write side, its read data in each
+edge column and its read response, ``u_flush``'s counters and its entries,
+the probe entries, each half of ``u_groups``, ``u_mask``, and the probe
+lookup, taken as the gates that drive the entries' ``seq_q`` and
+``wait_on`` pins. A cluster stands at the cell nearest the median point of
+its group, 6 um inside its region's edges; the median keeps a group's few
+far cells (``axi_rdata[8]`` stands 60 um below the other low bytes) from
+pulling the cluster off the rest. The band's clusters carry 14 AO22 each,
+and those by the flush queue and the probe buffer hold ``clk_cfg`` flops
+besides ``clk_core`` ones (two and one by the lookup). The block's NAND2
+and NOR2 spares are x1, and each channel and end band cluster carries three
+BUFx4f. The south end band's three clusters stand by the middle of the
+pins of the register port's read data, read address and write channels.
+The band's ``clk_cfg`` spares enter the ``clk_cfg`` chain once, 130.6 um
+from ``axi_rdata[12]`` in the west column, and stand within 34.3 um of one
+another; the floorplan check allows that one entry and 60 um between them
+instead of its 20 um. The change's gates then stand a median 2.2 um from
+the logic they join (run record of the metal change stage).
+
+Every build of the revised plan moved the north inputs, as the first
+plan's trials did. One-corner sessions of 5_eco at 1.6 GHz, worst into
+``u_north``, and the read data's ``axi_rdata[0]`` at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - against the one before
+     - setup SS
+     - hold FF
+     - ``axi_rdata[0]``
+   * - 1 (``865448e``)
+     - clusters of 54 cells everywhere, two ``clk_core`` flops a band cluster
+     - -6.7
+     - +5.8
+     - +38.1
+   * - 2
+     - edge columns' clusters of 31 cells, ``u_groups`` in two clusters
+     - -7.1
+     - -1.1
+     - +49.5
+   * - 3
+     - 1 with one ``clk_core`` flop a cluster
+     - -19.7
+     - +2.8
+     - +35.1
+   * - 4
+     - 2 with 14 AO22 a band cluster
+     - -7.4
+     - -4.5
+     - +30.5
+   * - 5
+     - 4 with one ``clk_core`` and one ``clk_cfg`` flop a band cluster
+     - -2.1
+     - +0.8
+     - +39.5
+   * - 6
+     - 4 with eight inverters a band cluster
+     - stopped
+     -
+     -
+   * - 7 to 10
+     - 5 with one flop fewer by ``u_groups``, by ``u_mask``, by the west
+       ``u_groups`` cluster or by the lookup
+     - -18.7 to +3.2
+     - -2.9 to +11.2
+     - +44.6 to +62.3
+   * - 11
+     - 5 with one more ``clk_core`` flop by the probe entries
+     - -18.8
+     - +4.1
+     - +52.1
+   * - 12 (``755b860``, kept)
+     - 5 with two ``clk_cfg`` flops by the west read data and the read
+       response
+     - +2.7
+     - +5.9
+     - +53.1
+   * - 13
+     - 12 with SLVT AO21 and AO22 in the read data clusters
+     - -5.2
+     - +8.9
+     - +45.9
+
+Rows 7 to 10 give the range of three builds; the fourth stopped like
+build 6 (see below). Build 13 shows that even a change of threshold voltage
+on eight tied spares moves the north inputs by 8 ps. The kept build is the one whose
+north inputs read like release 1.1's, not a plan that holds them there; the
+fix belongs to the north group's clock tuning, as noted above. The edge
+columns' smaller clusters (builds 2 and after) left the read data 44 to
+62 ps of setup against 35 to 38 ps with clusters of 54 cells there.
+
+.. list-table:: The block with spares, first and revised plan
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - first plan (base of 10:23)
+     - revised plan (``755b860``)
+   * - spares, clusters
+     - none
+     - 846 in 23
+     - 841 in 28
+   * - control units' clusters, share of the band's cells
+     -
+     - 591, 2.99%
+     - 501, 2.53%
+   * - 1.6 GHz, one-corner setup at SS / hold at FF
+     - +2.3 / +3.2 ps
+     - +9.4 / +6.0 ps
+     - +2.7 / +5.9 ps
+   * - 1.5 GHz, one-corner setup at SS / hold at FF
+     - +35.6 / +3.2 ps
+     - not read
+     - +44.4 / +5.9 ps
+   * - ``make flat`` 1600_func, setup SS / hold FF
+     - +2.3 / +3.2 ps
+     - +9.4 / +6.0 ps
+     - +2.7 / +5.9 ps
+   * - flow, 5_eco stage report (both corners)
+     - -4.78 / +8.01 ps
+     - +3.23 / +9.10 ps (``spares-2``)
+     - -2.93 / +5.25 ps
+   * - ``clk_cfg`` chain
+     - 99 flops
+     - 107 flops
+     - 111 flops
+
+On the revised base ``make check-floorplan`` passed (13 of 13 on the block,
+14 of 14 on the tile) and failed on each planted defect, ``make
+scan-check`` shifted all 16 chains of the block and 4 of the tile and
+failed on the cut chain, ``make vt-check`` passed (SLVT 8.9% of the block's
+own cells, 27.2% with the tiles) and failed on the all-SLVT tile, ``make
+equiv`` proved both levels and failed on both planted gates, and ``make
+flat`` passed and failed when asked for 1 ns. The tile was not rebuilt: its
+GDS reads ``ec697b318c77e5ca83d23fe9e612143c`` before and after.
+
 What failed or was not run
 --------------------------
 
@@ -274,3 +424,9 @@ What failed or was not run
 - A picture of the band with the spares highlighted was not made: the
   picture script's selection and display commands do nothing without the
   GUI (GUI-0001).
+- Revised plan: build 6 and one of builds 7 to 10 stopped in the ECO stage's
+  hold session at SS (``hold_paths.tcl``: a property of no object, STA-2200)
+  and were not looked into. The kept build's north inputs sit 2.7 ps from
+  their limit by chance, as before. The control units' share is 2.53%
+  against 2.99% before, just over the check's 2.5%. The block's sign-offs
+  were not run on the revised base.

@@ -124,3 +124,7 @@ eco-bench-2,51351b4,block,RTL benches (changed RTL),,,,,,,"make eco-bench in 38 
 eco-hand-2,51351b4,block,hand mutants of the change,,,,,,,"make eco-hand-mutants in 16 s through all 9 order runs: 21 of 21 caught (8 by strict, 13 by registers)"
 eco-function-4,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 393 s, the same draw as eco-function-1"
 eco-function-5,51351b4,block,"signoff --only lock,design,bench,mutants",,,,,,,"signoff/padauk_rel_eco_1600.toml as committed, every order run passing with no mutant on: mutants 30 of 30 and 20 of 20 caught in 457 s"
+spares-3,865448e,padauk_rel,ECO stage,-6.7,,5.8,,,,"revised block plan, first build: clusters of 54 cells by groups of the control units' cells; one-corner sessions of 5_eco at 1.6 GHz -6.7 ps setup at SS (prb_in_valid to u_north.in_used[1]), +5.8 ps hold at FF; the change on it +2.9 ps through it (axi_rdata[0]) and -7.5 ps for the block"
+spares-4,755b860,padauk_rel,ECO stage,2.7,,5.9,,0,62908,"revised block plan kept (build 12 of 13): 841 spares in 28 clusters, control units 501 (2.53% of the band); one-corner sessions of 5_eco +2.7 ps setup at SS, +5.9 ps hold at FF at 1.6 GHz, +44.4 / +5.9 ps at 1.5 GHz; flow 5_eco stage -2.93 / +5.25; check-floorplan, scan-check, vt-check, equiv and flat pass and fail on their planted defects; block sign-off not run"
+eco-spares-6,755b860,padauk_rel,metal change on the revised spare base (make eco-layout and eco-check),1.0,,7.9,,0,,"74 spares, gates a median 2.2 um from the logic they join; 158 nets routed (second attempt clean), 0 cells added, removed, resized or moved, equivalent to the patched RTL (planted OA22 fails); through the change +4.6 ps setup at 1.6 GHz SS (axi_araddr[8] to axi_rdata[1]), +9.6 ps hold at FF, +51.0 ps at 1.5 GHz; eco-check passes"
+eco-frozen-5,dad5648,padauk_rel_eco_1600,sign-off frozen and equiv on the revised spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-6 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 158), equiv PASS (6 of 6), SIGNOFF PARTIAL"
