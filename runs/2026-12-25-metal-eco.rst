@@ -118,6 +118,104 @@ last of a buffer chain (``seq_q`` +24.0 ps); a stage of buffering now counts
 as 40 um of wire. ``axi_rdata[1]`` read +25.0 and +25.5 ps in
 ``eco-layout-3`` and ``-4``, whose AO21 stood elsewhere.
 
+The change on the revised spare base
+------------------------------------
+
+The block's spare plan was revised for this change and kept general (run
+record *Spare cells in the base layers*, section "Revised block plan"):
+clusters by the write side, the read data and the read response of
+``u_regs``, by the flush queue's counters, by the gates of the probe
+lookup, with x1 NAND2 and NOR2, 14 AO22 a band cluster, BUFx4f at the
+channel ends and ``clk_cfg`` flops in the band. The change's logic is
+unchanged; its repeaters follow the new clusters (``eco/probe_order.eco``
+at ``865448e``): the set and keep terms go along the south end band by the
+read data pins' cluster and up the channels' west ends, STRICT's inverse
+is buffered beside STRICT and goes by the flush counters' cluster and down
+the east end of channel 2, and the 0x00B read decode gets a BUFx4f beside
+it before the channels' east ends.
+
+On the base of ``755b860`` (run ``eco-spares-6``) the change took 74
+spares: 17 BUFx4f, 16 AO22, 14 NOR2x1, 13 NAND2x1, 6 INVx2, 5 AO21,
+2 BUFx2 and the lookup cluster's ``clk_cfg`` flop for STRICT. No spare
+stood in for another kind. The mapping added four repeaters on the set and
+keep legs. The gates stand a median 2.2 um from the logic they join, and
+the AO22 and AO21 of ``axi_rdata[0]`` and ``[1]`` 0.6 and 0.5 um; only the
+borrow chain's first stage stands 21.7 and 22.9 um away, at
+``enq_seq[1]``, which the placer put 20 um from the other counter bits. The
+first route left 8 violations around two AO22 of the lookup cluster; with
+those left out the second routed clean, 158 nets with 41,691 held.
+
+.. list-table:: ``make eco-check`` on the revised base
+   :header-rows: 1
+
+   * - check
+     - result
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0; 158 nets rerouted, all listed by the change
+   * - planted defect: one cell of the copy moved by a site
+     - fails (``MISS cells or nets moved: FILLER_0_10``)
+   * - equivalence with the patched RTL
+     - EQUIVALENT; the planted OA22 before ``axi_rdata[0]`` NOT-EQUIVALENT
+   * - timing at both grades, SS and FF
+     - no negative slack; ``eco-check`` passes
+   * - ``signoff run signoff/padauk_rel_eco_1600.toml --only frozen,equiv``
+     - frozen PASS (24 of 24, ``cells_added``, ``cells_removed``,
+       ``cells_resized``, ``cells_moved`` 0, ``nets_rerouted`` 158), equiv
+       PASS (6 of 6), SIGNOFF PARTIAL
+
+The ``[frozen]`` tables of both ECO configurations now list these 158 nets
+(86 names: ``eco_*`` and 85 base nets), from ``scripts/eco_frozen.py``.
+
+.. list-table:: Sessions of the ECO check's timer, one corner and grade each (ps)
+   :header-rows: 1
+
+   * - figure
+     - base of 10:23, after the change (``eco-spares-5``)
+     - revised base
+     - revised base, after the change
+   * - 1.6 GHz, worst setup at SS
+     - -96.9
+     - +2.7
+     - +1.0
+   * - 1.6 GHz, worst hold at FF
+     - +4.7
+     - +5.9
+     - +7.9
+   * - 1.6 GHz, through the change, setup SS / hold FF
+     - -96.9 / +13.8
+     -
+     - +4.6 / +9.6
+   * - 1.5 GHz, worst setup at SS
+     - -50.5
+     - +44.4
+     - +42.7
+   * - 1.5 GHz, through the change, setup SS
+     - -50.5
+     -
+     - +51.0
+   * - ``axi_rdata[0]``, setup at 1.6 GHz SS
+     - -96.9
+     - +53.1
+     - +18.2
+   * - ``axi_rdata[1]``
+     - -59.7
+     - +37.9
+     - +4.6
+   * - ``seq_q``
+     - -36.1
+     - +61.0
+     - +25.7
+   * - ``wait_on``
+     - -49.1
+     - +78.2
+     - +48.0
+
+The worst of the block is the north inputs' (``prb_in_data[72]`` to
+``u_north.in_store[168]``), not the change's. Through the change the worst
+is ``axi_araddr[8]`` to ``axi_rdata[1]``: the AO21 after the old read mux
+adds 29 ps, and the base path already runs through a hold buffer of 40 ps
+(``rebuffer10281``) and captures 41 ps before the ``clk_cfg`` reference.
+
 What failed or was not checked
 ------------------------------
 
@@ -169,3 +267,10 @@ What failed or was not checked
   antennas, the sign-off's timing and IR), scan shift through the chains
   with STRICT, the patched benches on the changed netlist, CI with the
   stage.
+- On the revised base the change closes with little margin at 1.6 GHz:
+  +4.6 ps of setup at SS through the change (``axi_rdata[1]``) and +1.0 ps
+  for the block, whose north inputs read +2.7 ps on the base and +1.0 ps
+  on the changed layout; that difference was not looked into. Other
+  builds of the revised plan gave ``axi_rdata[0]`` -5.9 to +18.2 ps after the
+  change. The whole sign-off of the ECO configurations and the benches on
+  the changed netlist were not run on it.
