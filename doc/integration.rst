@@ -7,29 +7,37 @@ integration receives with the block. The block checks some of the rules and
 raises an error flag where it can see a breach (the interface specification
 lists the flags); the rest it trusts.
 
-The figures below come from the layout of commit ``1a1e97f``, the one
-layout that serves both speed grades of the specification (section *Speed
-grades*): 1.5 GHz, with ``clk_core`` at 666.7 ps, and 1.6 GHz, with
-``clk_core`` at 625 ps. Those marked *handoff-3* are from the hand-off run
-of that name and the project's checks made on its files. The hand-off was
-written from the working tree before its changes were committed as
-``1a1e97f``, so its manifest names ``768ec42`` with the changed files. Those marked *signoff-tile-8*
-and *signoff-block-10* are from the whole sign-offs of the two levels at
-1.5 GHz, and those marked *signoff-tile-1600-2* and
-*signoff-block-1600-1* from the whole sign-offs at 1.6 GHz, all on the same
-build. Where a figure depends on the grade, both are given. The few figures
-that were not measured again on this layout are marked *handoff-2*, the
-hand-off run of the earlier layout of ``0e66a70``. A new layout changes
-them, and the hand-off targets read them afresh.
+The figures below come from the two block layouts of release 1.2, both
+built from commit ``1c3f297`` with the same tile (``rel_tile`` with its
+spare cells): the base block with spare cells (metal revision 01) and the
+same layout with the strict probe order change made on its spare cells
+(metal revision 02). Each layout serves both speed grades of the
+specification (section *Speed grades*): 1.5 GHz, with ``clk_core`` at
+666.7 ps, and 1.6 GHz, with ``clk_core`` at 625 ps. Where a figure depends
+on the grade, both are given.
 
-The present layout, of commit ``417bad4``, is that of ``1a1e97f`` with one
-delay cell more inside the block, on one hold path from ``prb_out_ready``
-(section *Port timing* below). Its whole sign-offs of the block
-(*signoff-block-11* at 1.5 GHz, *signoff-block-1600-2* at 1.6 GHz) read
-the same setup and hold slack, power and IR drop as *signoff-block-10* and
-*signoff-block-1600-1*; the tile did not change. The Liberty check's
-figures are from run *view-path-3* on that layout. The other hand-off
-figures were not read again on it.
+Release 1.2's tables come from the hand-off run *handoff-4* (the tile and
+the base block) and *handoff-4-eco* (the metal change's block), and from
+the project's checks made on their files. The metal change moves no cell
+and reroutes 158 nets, so its block is given apart only where it reads
+differently. That is the register port's read path, the ``clk_cfg``
+insertion delay by up to 1.1 ps, and each interface's worst slack under
+the netlist's copy of the constraints by up to 4.4 ps, because that copy's
+budgets count from other reference registers (section *Port timing*).
+Its bumps, scan chains and ``clk_core`` insertion delay are those of the
+base, and its ``scan_en`` arrivals are within 1.2 ps of them.
+
+Those marked *signoff-tile-8* and *signoff-block-10* are from the whole
+sign-offs of release 1.1's layout of ``1a1e97f`` at 1.5 GHz, and those
+marked *signoff-tile-1600-2* and *signoff-block-1600-1* from its whole
+sign-offs at 1.6 GHz (the layout of ``417bad4`` read the same in
+*signoff-block-11* and *signoff-block-1600-2*). These figures, the clocks'
+mean arrival with the port driver, the shift mode's slack, the virus power
+and the IR drop, were not read again on release 1.2's layouts, and they
+stay release 1.1's until the block's sign-offs of release 1.2 are
+recorded. The benches' power (``make power``) was read again on the base
+block only. The release 1.1 figures that the text keeps beside the new
+ones name their runs (*handoff-3*, *view-path-3*, *power-3*).
 
 Slices
 ------
@@ -117,45 +125,57 @@ arrival at the registers with the specification's port driver
 
    * - pin
      - corner
-     - earliest register (Liberty, handoff-3)
-     - latest register (Liberty, handoff-3)
-     - mean with the port driver (signoff-block-10, signoff-block-1600-1)
+     - earliest register (Liberty, handoff-4)
+     - latest register (Liberty, handoff-4)
+     - mean with the port driver, release 1.1 (signoff-block-10, signoff-block-1600-1)
    * - ``clk_core``
      - SS
-     - 328.6
-     - 413.1
+     - 328.3
+     - 414.4
      - 400.9
    * - ``clk_core``
      - TT
-     - 246.6
-     - 311.3
+     - 247.5
+     - 308.3
      - 294.8
    * - ``clk_core``
      - FF
-     - 200.0
-     - 254.6
+     - 201.9
+     - 249.6
      - 235.3
    * - ``clk_cfg``
      - SS
-     - 374.6
-     - 406.3
+     - 349.6
+     - 372.0
      - 404.3
    * - ``clk_cfg``
      - TT
-     - 283.4
-     - 304.3
+     - 263.1
+     - 276.9
      - 302.6
    * - ``clk_cfg``
      - FF
-     - 230.9
-     - 246.3
+     - 211.4
+     - 225.0
      - 244.7
 
 The insertion delay does not depend on the grade, and the sign-offs of both
-grades read the same means. The pin capacitance is 5.82 fF (``clk_core``)
-and 1.75 fF (``clk_cfg``) at SS. The tile alone, for reference, has 152.5 to
-180.9 ps at SS and 90.9 to 108.5 ps at FF behind its ``clk_core`` pin, read
-from its view in the same way (handoff-3).
+grades read the same means. The means are release 1.1's and were not read
+again. Release 1.2's ``clk_cfg`` tree is shorter: its view reads 25 to 34 ps
+less at SS than release 1.1's did (374.6 to 406.3 ps, handoff-3), so that
+the old mean stands above its latest register. The hand-off's constraints
+count their budgets from the mean arrival at the registers that the
+layout's timer reads, written at the head of each file: 388.3 ps
+(``clk_core``) and 369.6 ps (``clk_cfg``) at SS, 286.9 and 275.7 ps at TT,
+229.6 and 222.5 ps at FF (handoff-4).
+
+The metal change's view reads the same for ``clk_core`` and 0.1 to 1.1 ps
+more for ``clk_cfg``: 350.0 to 373.1 ps at SS, 263.8 to 277.0 ps at TT and
+212.0 to 225.1 ps at FF (handoff-4-eco). The pin capacitance is 2.29 fF
+(``clk_core``) and 1.46 fF (``clk_cfg``) at SS on both layouts, where
+release 1.1's view had 5.82 and 1.75 fF. The tile alone, for reference, has
+160.0 to 192.1 ps at SS and 97.6 to 115.8 ps at FF behind its ``clk_core``
+pin, read from its view in the same way (handoff-4).
 
 Resets
 ------
@@ -203,8 +223,8 @@ The block's budgets count from the mean clock arrival at its registers,
 with minimum delays of zero, and the sign-off holds them in both modes of
 both grades. The table gives each interface's budgets and its worst slack
 under the netlist's copy of the hand-off constraints (below), which keeps the
-sign-off's references, on the routed block with the tiles by their Liberty
-views (handoff-3). Setup and late outputs are at SS, hold and early outputs
+sign-off's references, on the routed base block with the tiles by their
+Liberty views (handoff-4). Setup and late outputs are at SS, hold and early outputs
 at FF. Hold and early outputs are given once, because with minimum delays
 of zero they do not depend on the grade, and the two grades' constraints
 gave the same figures there.
@@ -228,102 +248,211 @@ gave the same figures there.
      - ``clk_core``
      - 280
      - 263
-     - 47.2
-     - 22.5
-     - 66.0
-     - 41.3
-     - 14.3
-     - 69.3
+     - 57.4
+     - 32.7
+     - 92.3
+     - 67.6
+     - 13.0
+     - 59.5
    * - east
      - ``dgc_*`` out, ``wbk_*`` in
      - ``clk_core``
      - 300 out, 270 in
      - 282 out, 254 in
-     - 80.6
-     - 54.9
-     - 35.6
-     - 11.9
-     - 18.5
-     - 32.0
+     - 94.5
+     - 68.8
+     - 50.8
+     - 27.1
+     - 22.4
+     - 27.0
    * - north
      - ``fab_*``, ``prb_*``
      - ``clk_core``
      - 360
      - 360
-     - 47.9
-     - 6.2
-     - 44.0
-     - 2.3
-     - 3.2
-     - 18.0
+     - 44.4
+     - 2.7
+     - 72.2
+     - 30.5
+     - 5.9
+     - 7.4
    * - south
      - ``axi_*``
      - ``clk_cfg``
      - 600
      - 563
-     - 85.5
-     - 39.1
-     - 272.9
-     - 226.5
-     - 15.4
-     - 34.2
+     - 80.0
+     - 33.6
+     - 286.3
+     - 239.9
+     - 11.4
+     - 40.5
    * - reset
      - ``rst_core_n``, ``rst_cfg_n``
      - own clock
      - 280, 600
      - 263, 563
-     - 135.2
-     - 110.5
+     - 104.2
+     - 79.5
      -
      -
-     - 24.1
+     - 39.9
      -
    * - test
      - ``scan_*``
      - ``clk_core``
      - 10 (func)
      - 10 (func)
-     - 155.7
-     - 114.0
-     - 298.0
-     - 256.3
-     - 25.8
-     - 49.0
+     - 183.7
+     - 142.0
+     - 298.1
+     - 256.4
+     - 28.7
+     - 29.8
 
 Drivers and loads are the specification's: ``BUFx2_ASAP7_75t_R`` at every
 input, 3 fF at every output and 5 fF at ``fab_*`` and ``prb_*``.
 
+The metal change's block, under its own hand-off (handoff-4-eco), reads
+the figures below. Its register port's worst setup path runs from
+``axi_araddr[8]`` through the read multiplexer and one of the change's
+gates (a spare AO21) to ``u_regs.axi_rdata[1]``, 29.0 ps later than the base's worst south path
+(``axi_araddr[8]`` to ``u_regs.axi_rdata[4]``), and keeps 4.6 ps at
+1.6 GHz. The table's other figures read 0.2 to 4.4 ps apart from the
+base's. The change moved each clock's mean arrival by 0.1 to 0.4 ps,
+so the netlist's copy of its constraints names other reference
+registers, whose own latency and common clock path shift every budget a
+little. At 1.6 GHz the north inputs keep 1.0 ps of setup there
+(``prb_in_data[72]`` to ``u_north.in_store[168]``, 2.7 ps on the base).
+
+.. list-table:: Port timing of the metal change's block (ps, handoff-4-eco)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - budget, 1.5 GHz
+     - budget, 1.6 GHz
+     - setup, 1.5 GHz
+     - setup, 1.6 GHz
+     - late output, 1.5 GHz
+     - late output, 1.6 GHz
+     - hold
+     - early output
+   * - west
+     - ``rel_req_*``, ``swp_*``
+     - ``clk_core``
+     - 280
+     - 263
+     - 55.7
+     - 31.0
+     - 91.1
+     - 66.4
+     - 15.0
+     - 57.8
+   * - east
+     - ``dgc_*`` out, ``wbk_*`` in
+     - ``clk_core``
+     - 300 out, 270 in
+     - 282 out, 254 in
+     - 92.8
+     - 67.1
+     - 49.6
+     - 25.9
+     - 24.4
+     - 24.2
+   * - north
+     - ``fab_*``, ``prb_*``
+     - ``clk_core``
+     - 360
+     - 360
+     - 42.7
+     - 1.0
+     - 71.0
+     - 29.3
+     - 7.9
+     - 9.1
+   * - south
+     - ``axi_*``
+     - ``clk_cfg``
+     - 600
+     - 563
+     - 51.0
+     - 4.6
+     - 285.0
+     - 238.6
+     - 11.6
+     - 44.9
+   * - reset
+     - ``rst_core_n``, ``rst_cfg_n``
+     - own clock
+     - 280, 600
+     - 263, 563
+     - 103.0
+     - 78.3
+     -
+     -
+     - 41.6
+     -
+   * - test
+     - ``scan_*``
+     - ``clk_core``
+     - 10 (func)
+     - 10 (func)
+     - 182.0
+     - 140.3
+     - 296.9
+     - 255.2
+     - 30.7
+     - 28.3
+
 The hand-off has two copies of each mode's constraints for each corner. The
 netlist's copy keeps each budget's reference pin, a register's clock pin
 inside the block, and times the routed netlist and SPEF against the
-sign-off's references. It reads the north inputs a little apart from the
-sign-off. The sign-off reads the worst north setup path (``prb_in_data[74]``
-to ``u_north.in_store[74]``) at 47.2 ps at 1.5 GHz and 5.5 ps at 1.6 GHz,
-where this copy reads 47.9 and 6.2 ps, so the copy is 0.7 ps optimistic
-there. The sign-off reads the worst north hold path (from
-``prb_in_data[74]``) at 5.8 ps at FF, where this copy reads 3.2 ps
-(signoff-block-10, signoff-block-1600-1, handoff-3).
+sign-off's references. On release 1.1's layout it read the north inputs a
+little apart from the sign-off. The sign-off read the worst north setup
+path (``prb_in_data[74]`` to ``u_north.in_store[74]``) at 47.2 ps at
+1.5 GHz and 5.5 ps at 1.6 GHz, where this copy read 47.9 and 6.2 ps, so
+the copy was 0.7 ps optimistic there. The sign-off read the worst north
+hold path (from ``prb_in_data[74]``) at 5.8 ps at FF, where this copy read
+3.2 ps (signoff-block-10, signoff-block-1600-1, handoff-3). On release
+1.2's base block this copy reads the worst north setup path
+(``prb_in_data[72]`` to ``u_north.in_store[168]``) at 44.4 and 2.7 ps and
+the worst north hold path (``prb_in_valid`` to ``u_north.in_wr``) at
+5.9 ps (handoff-4), and on the metal change's block the same paths at
+42.7, 1.0 and 7.9 ps (handoff-4-eco). The sign-off's reading of release
+1.2 was not compared with these.
 
 The Liberty's copy gives each budget from the clock's edge at the pin, adding
 the clock's mean arrival at that corner (written at the head of the file) to
 input delays and taking it from output delays, because a timer of the die
 cannot see inside the Liberty view. It leaves out the derates and the common
 clock path that the reference register's own latency brings into each check,
-so on the routed block it reads 15.3 to 31.7 ps more slack than the netlist's
-copy at the ``clk_core`` inputs and the south inputs, 12.8 to 23.7 ps more at
-the north outputs, and 5.0 to 28.3 ps less at the south outputs, depending on
-the corner. At the west and east outputs it reads 1.4 to 23.7 ps more, and at
-the scan outputs from 4.5 ps less to 31.7 ps more, depending on the corner
-and the port. The offsets are the same at both grades (handoff-3, every
-corner at 1.5 GHz and SS at 1.6 GHz).
+so on the routed base block it reads 14.3 to 28.9 ps more slack than the
+netlist's copy at the ``clk_core`` inputs and the south inputs, 13.9 to
+22.7 ps more at the north outputs, and 4.5 to 19.4 ps less at the south
+outputs, depending on the corner. At the west and east outputs it reads 3.3
+to 17.7 ps more, and at the scan outputs from 4.1 ps less to 28.9 ps more,
+depending on the corner and the port. The offsets are the same at both
+grades (handoff-4, every corner at 1.5 GHz and SS at 1.6 GHz). On the
+metal change's block, whose netlist copy counts from other reference
+registers, the Liberty's copy reads 14.2 to 30.3 ps more at the inputs,
+12.0 to 24.1 ps more at the north outputs, 4.6 to 19.4 ps less at the
+south outputs, 4.6 to 19.2 ps more at the west and east outputs, and from
+14.4 ps less to 30.3 ps more at the scan outputs (handoff-4-eco). Release
+1.1's layout read 15.3 to 31.7 ps at the inputs (handoff-3).
 
 ``make liberty-check`` compares each level's Liberty view with its routed
 netlist and SPEF, port by port, at all three corners and at SS under the
 1.6 GHz constraints, and fails where an arc differs by more than 3 ps. On
-the layout of ``417bad4`` (run view-path-3) it passes on every arc of both
-levels at both grades: with the ports undriven, as the views were written,
-the block agrees within 0.91 ps and the tile within 0.58 ps; with the
-specification's driver at the inputs, within 1.16 ps and 1.32 ps.
+release 1.2's base block (handoff-4) it passes on every arc of both levels
+at both grades: with the ports undriven, as the views were written, the
+block agrees within 0.78 ps and the tile within 0.48 ps; with the
+specification's driver at the inputs, within 0.82 ps and 0.58 ps. The
+metal change's block, checked alone against the base's tile, agrees within
+0.80 ps undriven and 0.83 ps driven (handoff-4-eco). Release 1.1's layout
+of ``417bad4`` agreed within 0.91 and 0.58 ps undriven and 1.16 and
+1.32 ps driven (view-path-3).
 
 One path needed the block's ECO stage for that. The view writer reads the
 B1 arc of one OAI22 (a cell whose arcs have four state conditions) about
@@ -339,7 +468,11 @@ and the port's worst hold path is that one or the one to ``out_used[0]``,
 depending on the corner; the view reads both as the timer does. The
 writer's reading of that arc is unchanged; the check would fail again if a
 later layout made that path the port's worst (run record *The block's view
-and one OAI22 arc*).
+and one OAI22 arc*). Release 1.2's base block has the same delay cell, which
+the hold step places by query, and the metal change keeps it. The view
+reads the rise hold arc of ``prb_out_ready`` within 0.54 ps of the routed
+block at every corner, undriven and driven, on both layouts (handoff-4,
+handoff-4-eco).
 
 The tile's input and output buffers stand at their pins, and so do the
 block's north, south and reset input buffers, so little wire is left
@@ -356,7 +489,7 @@ chain's flops drive their QN, so a chain inverts when it holds an odd number
 of flops. Outside shift, ``scan_en`` is low and the tiles' scan inputs are
 held low by a gate beside each tile pin.
 
-.. list-table:: Scan chains (stitching at placement, handoff-3)
+.. list-table:: Scan chains (stitching at placement, handoff-4 and handoff-4-eco)
    :header-rows: 1
 
    * - level
@@ -364,49 +497,73 @@ held low by a gate beside each tile pin.
      - flops in each
      - clock
    * - tile
-     - ``scan_in[3:0]`` to ``scan_out[3:0]``
-     - 1,372
+     - ``scan_in[3:0]`` to ``scan_out[3:0]`` (inverted)
+     - 1,375
      - ``clk_core``
    * - block
-     - ``scan_in[8:0]`` to ``scan_out[8:0]``
-     - 3,390
+     - ``scan_in[2]``, ``[4]``, ``[8]`` to ``scan_out[2]``, ``[4]``, ``[8]``
+     - 3,396
+     - ``clk_core``
+   * - block
+     - ``scan_in[0]``, ``[5]`` to ``scan_out[0]``, ``[5]``
+     - 3,398
+     - ``clk_core``
+   * - block
+     - ``scan_in[1]``, ``[6]``, ``[7]`` to ``scan_out[1]``, ``[6]``, ``[7]`` (inverted)
+     - 3,397
+     - ``clk_core``
+   * - block
+     - ``scan_in[3]`` to ``scan_out[3]`` (inverted)
+     - 3,399
      - ``clk_core``
    * - block
      - ``scan_in[12:9]`` to ``scan_out[12:9]`` (inverted)
-     - 3,389
+     - 3,395
      - ``clk_core``
    * - block
-     - ``scan_in[14:13]`` to ``scan_out[14:13]``
-     - 4,118
+     - ``scan_in[14:13]`` to ``scan_out[14:13]`` (inverted)
+     - 4,127
      - ``clk_core``
    * - block
      - ``scan_in[15]`` to ``scan_out[15]`` (inverted)
-     - 99
+     - 111
      - ``clk_cfg``
+
+Each tile chain holds three spare flops. The block's spare flops joined
+chains 0, 1, 3, 5, 6 and 7 (one to three each) and the ``clk_cfg`` chain
+(twelve), which is why the block's chains differ in length. Release 1.1's
+chains held 1,372 flops in the tile and 3,389 to 4,118 and 99 in the block
+(handoff-3). The metal change uses spare flops where they stand, and the
+scan check shifts its 16 chains through the same counts.
 
 The shift mode runs both clocks at 200 MHz (5.0 ns) with ``scan_en`` high,
 and the scan inputs and outputs have 600 ps budgets there. The sign-off holds
 ``scan_en`` constant in each mode, so the tester must settle it before the
 first edge that shifts or captures. Driven by the specification's driver,
-``scan_en`` reaches the block's own scan flops 0.09 to 2.12 ns after its pin
-at SS (0.05 to 1.29 ns at FF) and the tiles' 0.43 to 2.10 ns (0.26 to
-1.29 ns at FF). These arrivals were measured on the handoff-3 netlists and
-SPEF in one flat timer session of both levels, with both clocks at 5.0 ns,
-an input delay of 0, the constraints' 5% derates and no case analysis on
-``scan_en``. No project target repeats the measurement. ``scan_en`` must
-therefore be steady at least 2.5 ns before that edge. In the shift mode the
-sign-off's worst setup slack at SS is 3.75 ns at 1.5 GHz and 3.79 ns at
-1.6 GHz, since the functional ports keep their grade's budgets there, and
-its worst hold slack at FF is 5.8 ps at both (signoff-block-10,
-signoff-block-1600-1).
+``scan_en`` reaches the block's own scan flops 0.08 to 1.66 ns after its pin
+at SS (0.05 to 1.01 ns at FF) and the tiles' 0.47 to 2.05 ns (0.27 to
+1.25 ns at FF). These arrivals were measured on the handoff-4 netlists and
+SPEF in one flat timer session of both levels at each corner, with both
+clocks at 5.0 ns, an input delay of 0, the constraints' 5% derates and no
+case analysis on ``scan_en``. The metal change's block reads within 1.2 ps
+of these (handoff-4-eco), and release 1.1's read up to 2.12 ns (handoff-3).
+No project target repeats the measurement. ``scan_en`` must therefore be
+steady at least 2.5 ns before that edge. In the shift mode release 1.1's
+sign-off read a worst setup slack at SS of 3.75 ns at 1.5 GHz and 3.79 ns
+at 1.6 GHz, since the functional ports keep their grade's budgets there,
+and a worst hold slack at FF of 5.8 ps at both (signoff-block-10,
+signoff-block-1600-1). The flat check reads 3.75 and 3.78 ns and 5.9 ps
+in the shift mode on release 1.2's base block (handoff-4), and 3.72 and
+3.75 ns and 7.9 ps on the metal change's (handoff-4-eco).
 
 Floorplan, bumps and power
 --------------------------
 
-The block is 125.28 x 578.88 um (handoff-3). Pins are on M4 (west, east) and
-M5 (north, south). Signals route up to M7, and M8 and M9 carry power only.
-The whole outline is an obstruction on every layer up to M9 in the abstract
-LEF, and the supply pins are the pieces of the M9 straps under the bumps.
+The block is 125.28 x 578.88 um on both layouts (handoff-4,
+handoff-4-eco). Pins are on M4 (west, east) and M5 (north, south). Signals
+route up to M7, and M8 and M9 carry power only. The whole outline is an
+obstruction on every layer up to M9 in the abstract LEF, and the supply
+pins are the pieces of the M9 straps under the bumps.
 
 The block is fed from VDD and VSS bumps on a 50 um pitch, each rail on its
 own grid, VSS 25 um from VDD in x and y, with 16 um pads inside the outline.
@@ -414,7 +571,7 @@ The die's bump grid must therefore pass through the block at the phase below,
 counted from the block's lower left corner. Both rails get 22 bumps (two
 columns and eleven rows each).
 
-.. list-table:: Bumps from the block's origin (um, handoff-3)
+.. list-table:: Bumps from the block's origin (um, handoff-4 and handoff-4-eco)
    :header-rows: 1
 
    * - rail
@@ -438,7 +595,7 @@ long, so the bump's via must land inside it. The IR analysis feeds each bump
 at five points 3.6 um apart on the strap's centre line, within the port
 (``[power]`` sources of the block's sign-off configuration).
 
-.. list-table:: Virus power at TT, 0.70 V (mW)
+.. list-table:: Virus power at TT, 0.70 V (mW, release 1.1)
    :header-rows: 1
 
    * - level
@@ -458,11 +615,14 @@ The sign-off counts the block as its own cells plus eight tiles at the
 tile's own bench run, and takes the activity of the benches' virus runs on
 the routed netlists. ``make power`` counts the same way, with the benches'
 virus and traffic runs at their default clock of 666.7 ps and the 1.5 GHz
-constraints, at TT. On the layout of ``417bad4`` (run power-3) it gave the
-block 121.78 mW under traffic against 123.11 mW under the virus, the tile
-13.41 and 13.68 mW, and the top's own cells 14.53 and 13.65 mW. The power barely
-depends on the workload because the clock tree, the registers and the match
-array's compare switch with every beat, matching or not.
+constraints, at TT. On release 1.2's base block (handoff-4) it gave the
+block 121.55 mW under traffic against 122.89 mW under the virus, the tile
+13.38 and 13.66 mW, and the top's own cells 14.53 and 13.64 mW, 0.2% below
+release 1.1's layout of ``417bad4`` (power-3: 121.78 and 123.11 mW). It
+was not run on the metal change's block, whose target counts the base
+block's netlist only. The power barely depends on the workload because the
+clock tree, the registers and the match array's compare switch with every
+beat, matching or not.
 
 Under the virus each rail of the block carries the block's power over
 0.70 V, shared by its 22 bumps. Each sign-off reads its level's static drop
@@ -470,7 +630,7 @@ at 1x virus power, and the two levels' worst points are added and scaled to
 1.25 times the power as ``make ir-sum`` does, which is conservative because
 the two worst points need not lie together.
 
-.. list-table:: Supply current and static drop under the virus
+.. list-table:: Supply current and static drop under the virus (release 1.1)
    :header-rows: 1
 
    * - figure
@@ -498,8 +658,14 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff`` from
 the last layout stage of each (the tile's ``4_route``, the block's
 ``5_eco``), without running the flow again. ``MANIFEST.txt`` there lists
-every file with its size, SHA-256 and the commit of the checkout, and says
-whether the tree was clean.
+every file with its size, SHA-256 and the commit of the checkout, says
+whether the tree was clean, and names the layout and metal revision of
+each folder. ``make handoff BLOCK_LAYOUT=padauk_rel_eco`` writes the metal
+change's block (metal revision 02, from its ``final`` stage) into
+``build/handoff/padauk_rel_eco``, its files named for ``padauk_rel`` as
+the base block's are, with a ``MANIFEST.txt`` of its own there that lists
+the tile's files too. In handoff-4 and handoff-4-eco each of the three
+folders holds the 34 files below.
 
 .. list-table:: Hand-off files of each level (``rel_tile``, ``padauk_rel``)
    :header-rows: 1
