@@ -130,3 +130,5 @@ spares-3,865448e,padauk_rel,ECO stage,-6.7,,5.8,,,,"revised block plan, first bu
 spares-4,755b860,padauk_rel,ECO stage,2.7,,5.9,,0,62908,"revised block plan kept (build 12 of 13): 841 spares in 28 clusters, control units 501 (2.53% of the band); one-corner sessions of 5_eco +2.7 ps setup at SS, +5.9 ps hold at FF at 1.6 GHz, +44.4 / +5.9 ps at 1.5 GHz; flow 5_eco stage -2.93 / +5.25; check-floorplan, scan-check, vt-check, equiv and flat pass and fail on their planted defects; block sign-off not run"
 eco-spares-6,755b860,padauk_rel,metal change on the revised spare base (make eco-layout and eco-check),1.0,,7.9,,0,,"74 spares, gates a median 2.2 um from the logic they join; 158 nets routed (second attempt clean), 0 cells added, removed, resized or moved, equivalent to the patched RTL (planted OA22 fails); through the change +4.6 ps setup at 1.6 GHz SS (axi_araddr[8] to axi_rdata[1]), +9.6 ps hold at FF, +51.0 ps at 1.5 GHz; eco-check passes"
 eco-frozen-5,dad5648,padauk_rel_eco_1600,sign-off frozen and equiv on the revised spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-6 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 158), equiv PASS (6 of 6), SIGNOFF PARTIAL"
+handoff-4,1c3f297,both,hand-off and own checks,2.7,,5.9,,,,"release 1.2 base block (metal revision 01) and tile: make liberty-check, scan-check, flat, power; flat +2.7 ps setup SS at 1.6 GHz and +5.9 ps hold FF; Liberty check 0 arcs over 3 ps (block within 0.82 ps driven, tile 0.58 ps); north setup 2.7 ps and south 33.6 ps at 1.6 GHz under the netlist copy; clk_cfg view 349.6 to 372.0 ps at SS; virus 122.89 mW traffic 121.55 mW at TT"
+handoff-4-eco,1c3f297,padauk_rel,hand-off and own checks,1.0,,7.9,,,,"release 1.2 metal change's block (metal revision 02): make liberty-check, scan-check, flat with BLOCK_LAYOUT=padauk_rel_eco; flat +1.0 ps setup SS at 1.6 GHz and +7.9 ps hold FF; Liberty check 0 arcs over 3 ps (within 0.83 ps driven); south setup 4.6 ps at 1.6 GHz (axi_araddr[8] through the change's AO21 to u_regs.axi_rdata[1], 29.0 ps under the base); other interfaces 0.2 to 4.4 ps apart from the base through other reference registers; power not run"
