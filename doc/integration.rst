@@ -219,17 +219,17 @@ still give each pin the budget of its clock's ports.
 Port timing
 -----------
 
-The block's budgets count from the mean clock arrival at its registers,
-with minimum delays of zero, and the sign-off holds them in both modes of
-both grades. The table gives each interface's budgets and its worst slack
-under the netlist's copy of the hand-off constraints (below), which keeps the
+The block's budgets count from the mean clock arrival at its registers, with
+minimum delays of zero, and the sign-off holds them in both modes of both
+grades. The table gives each interface's budgets and its worst slack under
+the netlist's copy of the hand-off constraints (below), which keeps the
 sign-off's references, on the routed base block with the tiles by their
-Liberty views (handoff-4). Setup and late outputs are at SS, hold and early outputs
-at FF. Hold and early outputs are given once, because with minimum delays
-of zero they do not depend on the grade, and the two grades' constraints
-gave the same figures there.
+Liberty views (handoff-4). Setup and late outputs are at SS, hold and early
+outputs at FF. Hold and early outputs are given once, because with minimum
+delays of zero they do not depend on the grade, and the two grades'
+constraints gave the same figures there.
 
-.. list-table:: Port timing of the block (ps)
+.. list-table:: Port timing of the base block (ps, handoff-4)
    :header-rows: 1
 
    * - interface
@@ -313,17 +313,17 @@ gave the same figures there.
 Drivers and loads are the specification's: ``BUFx2_ASAP7_75t_R`` at every
 input, 3 fF at every output and 5 fF at ``fab_*`` and ``prb_*``.
 
-The metal change's block, under its own hand-off (handoff-4-eco), reads
-the figures below. Its register port's worst setup path runs from
-``axi_araddr[8]`` through the read multiplexer and one of the change's
-gates (a spare AO21) to ``u_regs.axi_rdata[1]``, 29.0 ps later than the base's worst south path
-(``axi_araddr[8]`` to ``u_regs.axi_rdata[4]``), and keeps 4.6 ps at
-1.6 GHz. The table's other figures read 0.2 to 4.4 ps apart from the
-base's. The change moved each clock's mean arrival by 0.1 to 0.4 ps,
-so the netlist's copy of its constraints names other reference
-registers, whose own latency and common clock path shift every budget a
-little. At 1.6 GHz the north inputs keep 1.0 ps of setup there
-(``prb_in_data[72]`` to ``u_north.in_store[168]``, 2.7 ps on the base).
+The metal change's block, under its own hand-off (handoff-4-eco), reads the
+figures below. Its register port's worst setup path runs from
+``axi_araddr[8]`` through the read multiplexer and one of the change's gates
+(a spare AO21) to ``u_regs.axi_rdata[1]``, with 29.0 ps less slack than the
+base's worst south path (``axi_araddr[8]`` to ``u_regs.axi_rdata[4]``), and keeps
+4.6 ps at 1.6 GHz. The table's other figures read 0.2 to 4.4 ps apart from
+the base's. The change moved each clock's mean arrival by 0.1 to 0.4 ps, so
+the netlist's copy of its constraints names other reference registers, whose
+own latency and common clock path shift every budget a little. At 1.6 GHz
+the north inputs keep 1.0 ps of setup there (``prb_in_data[72]`` to
+``u_north.in_store[168]``, 2.7 ps on the base).
 
 .. list-table:: Port timing of the metal change's block (ps, handoff-4-eco)
    :header-rows: 1
