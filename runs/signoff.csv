@@ -3,36 +3,52 @@ padauk_rel,bench_sweep_latency_max_cycles,7
 padauk_rel,bench_sweep_latency_min_cycles,7
 padauk_rel,bench_virus_commands_per_cycle,32
 padauk_rel,bench_virus_tokens_per_cycle,0.165
-padauk_rel,cell_area_um2,5861.82
+padauk_rel,cell_area_um2,6034.24
 padauk_rel,core_area_um2,72522.1
 padauk_rel,die_area_um2,72522.1
 padauk_rel,excepted_endpoints,0
 padauk_rel,exceptions,2
-padauk_rel,hold_slack_ns,0.005838
+padauk_rel,hold_slack_ns,0.007502
 padauk_rel,period_ns,0.6667
-padauk_rel,power_mw,122.943
-padauk_rel,setup_slack_ns,0.047026
+padauk_rel,power_mw,122.75
+padauk_rel,setup_slack_ns,0.047188
 padauk_rel,sweep_latency_spread_cycles,0
 padauk_rel,synth_cells,20444
-padauk_rel,timed_endpoints,40696
-padauk_rel,wire_length_um,394342
+padauk_rel,timed_endpoints,40740
+padauk_rel,wire_length_um,395013
 padauk_rel_1600,bench_sweep_latency_max_cycles,7
 padauk_rel_1600,bench_sweep_latency_min_cycles,7
 padauk_rel_1600,bench_virus_commands_per_cycle,32
 padauk_rel_1600,bench_virus_tokens_per_cycle,0.165
-padauk_rel_1600,cell_area_um2,5861.82
+padauk_rel_1600,cell_area_um2,6034.24
 padauk_rel_1600,core_area_um2,72522.1
 padauk_rel_1600,die_area_um2,72522.1
 padauk_rel_1600,excepted_endpoints,0
 padauk_rel_1600,exceptions,2
-padauk_rel_1600,hold_slack_ns,0.005838
+padauk_rel_1600,hold_slack_ns,0.007502
 padauk_rel_1600,period_ns,0.625
-padauk_rel_1600,power_mw,130.734
-padauk_rel_1600,setup_slack_ns,0.005459
+padauk_rel_1600,power_mw,130.529
+padauk_rel_1600,setup_slack_ns,0.005488
 padauk_rel_1600,sweep_latency_spread_cycles,0
 padauk_rel_1600,synth_cells,20444
-padauk_rel_1600,timed_endpoints,40696
-padauk_rel_1600,wire_length_um,394342
+padauk_rel_1600,timed_endpoints,40740
+padauk_rel_1600,wire_length_um,395013
+padauk_rel_eco,bench_sweep_latency_max_cycles,7
+padauk_rel_eco,bench_sweep_latency_min_cycles,7
+padauk_rel_eco,bench_virus_commands_per_cycle,32
+padauk_rel_eco,bench_virus_tokens_per_cycle,0.165
+padauk_rel_eco,cell_area_um2,6034.24
+padauk_rel_eco,core_area_um2,72522.1
+padauk_rel_eco,die_area_um2,72522.1
+padauk_rel_eco,excepted_endpoints,0
+padauk_rel_eco,exceptions,2
+padauk_rel_eco,hold_slack_ns,0.005516
+padauk_rel_eco,period_ns,0.6667
+padauk_rel_eco,power_mw,122.754
+padauk_rel_eco,setup_slack_ns,0.046014
+padauk_rel_eco,synth_cells,20418
+padauk_rel_eco,timed_endpoints,40742
+padauk_rel_eco,wire_length_um,397218
 rel_tile,bench_sweep_latency_max_cycles,7
 rel_tile,bench_sweep_latency_min_cycles,7
 rel_tile,bench_virus_commands_per_cycle,4
