@@ -210,6 +210,9 @@ eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/syn
 	grep -h '^eco timing' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/timing.txt
 	test $$(grep -c '^eco timing' $(ECO_LAYOUT)/timing.txt) -eq 4
 	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps;" || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(ECO_LAYOUT)/timing.txt
+	grep -h '^eco electrical' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/electrical.txt
+	test $$(grep -c '^eco electrical' $(ECO_LAYOUT)/electrical.txt) -eq 4
+	awk '$$5 + 0 > 0 || $$11 + 0 > 0 { bad = 1 } END { exit bad }' $(ECO_LAYOUT)/electrical.txt
 
 # Trial of the change on spares placed into a copy of the unchanged base
 # (flow/top/eco_trial_spares.tcl), counted by cell type and timed at 1.6 GHz

@@ -69,7 +69,10 @@ gate write_b_n INV u_regs.aw_word[0] new:write_b_n A=new:write_b
 gate bresp AO21 u_regs.axi_bresp[1] d:u_regs.axi_bresp[1] A1=old:u_regs.axi_bresp[1] A2=new:write_b_n B=tie:0
 gate strict_en NOR2 u_regs.aw_word[0] new:strict_en A=new:write_b_n B=qn:u_regs.w_strb[0]
 gate strict_en_n INV u_regs.aw_word[0] new:strict_en_n A=new:strict_en
-gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=anchor:w_data0 B=anchor:rst_cfg_n
+# w_data[0]'s own copy is a weak inverter 110 um from the write decode, so
+# a spare buffer beside it takes the value down
+gate w_data0_copy BUF u_regs.w_data[0] new:w_data0_copy A=anchor:w_data0
+gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=new:w_data0_copy B=anchor:rst_cfg_n
 gate strict_set NOR2 u_regs.aw_word[0] new:strict_set A=new:strict_en_n B=new:strict_data_n
 gate strict_keep NOR2 u_regs.aw_word[0] new:strict_keep A=new:strict_en B=anchor:rst_cfg
 gate strict_set_1 BUF at:41.6,2.2 new:strict_set_1 A=new:strict_set

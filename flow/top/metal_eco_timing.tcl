@@ -34,3 +34,18 @@ proc through {delay} {
 puts [format "eco timing %s %s: worst setup %.1f ps, worst hold %.1f ps; through the change: setup %s, hold %s" \
   $::env(MODE) $corner [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [through max] [through min]]
+
+# slew and load limits: a base net that the change taps carries more wire
+report_check_types -max_slew -max_capacitance -violators > $out.electrical.rpt
+set slew_misses 0
+set load_misses 0
+set section ""
+foreach line [split [read [open $out.electrical.rpt]] "\n"] {
+  if {[string match "*max slew*" $line]} { set section slew }
+  if {[string match "*max capacitance*" $line]} { set section load }
+  if {[string match "*VIOLATED*" $line]} {
+    if {$section eq "slew"} { incr slew_misses } elseif {$section eq "load"} { incr load_misses }
+  }
+}
+puts [format "eco electrical %s %s: %d pins over the slew limit, %d over the load limit" \
+  $::env(MODE) $corner $slew_misses $load_misses]
