@@ -1066,6 +1066,12 @@ eco-check``):
    base layers, and compares the wiring of every net but the change's.
 
 The strict probe order change (metal revision 02) is the first such change.
+It takes 76 spares: 16 AO22 (the eight lookup multiplexers, seven XOR terms
+of the decrement and ``axi_rdata[0]``), 14 NOR2, 13 NAND2, 6 INV, 5 AO21,
+21 buffers on the long nets of ``STRICT`` and of the 0x02C read decode, and
+one ``clk_cfg`` scan flop for ``STRICT`` beside the probe lookup. Half of
+them stand within 2 um of the logic they join. The stage reroutes 161 nets
+and adds, removes, resizes and moves no cell.
 
 RTL freeze
 ~~~~~~~~~~
