@@ -26,7 +26,18 @@ the same three at 1.6 GHz (`_1600`). The spare plan, the change and the way
 a metal-only change is made are described in the specification's sections
 *Spare cells*, *Metal-only changes* and *Strict probe order*.
 
-STATUS_PARAGRAPH
+**Status (release 1.2 in progress).** Signed off so far, each by its own
+whole run on the layouts of commit `1c3f297` (the tile's from `35691dc`,
+the same): `rel_tile` and `rel_tile_1600` (runs `signoff-tile-9` and
+`signoff-tile-1600-3`) and `padauk_rel_1600` (`signoff-block-1600-3`), all
+SIGNOFF PASS. The ECO block's first whole run at 1.6 GHz
+(`signoff-eco-1600-1`) failed one check, electrical (three pins over the
+slew limit and one over the load limit, where the change tapped a weak
+inverter 110 um away); the change now takes that signal through a spare
+buffer, `make eco-check` judges slew and load too, and the ECO
+configurations' whole runs and one `make signoff` of all six
+configurations are the next steps. Until then release 1.1 is the signed-off
+release.
 
 Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
 `052f260`) stay buildable from their commits.
@@ -40,7 +51,8 @@ including the IR drop maps of both levels at both grades, are in
 
 ## Targets and results
 
-TABLE_SECTION
+Figures of release 1.2 are in the runs table ([runs/runs.csv](runs/runs.csv))
+and the run records until the release run fills this table.
 
 ## Using it
 
@@ -56,7 +68,7 @@ spare cells, four-state reset, scan shift through every chain, SLVT share,
 bumps and feed points, flat timing at both grades, equivalence of both
 levels, the Liberty check at both grades and the IR sum at 1.6 GHz), each of
 which is also run once on a planted defect and must fail there. It ends with
-`ci: N passed, N failed`. CI_RESULT
+`ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels and the ECO layout once and runs the
 whole sign-off of all six configurations and the project's checks on both
@@ -118,7 +130,7 @@ reader should know about, read again on release 1.2's layouts:
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
   block's ECO stage. The base block reads +5.5 ps by the sign-off and the
-  ECO block ECO_NORTH, both on the north inputs (`prb_in_valid` to
+  ECO block about +1 ps in the flow's timer, both on the north inputs (`prb_in_valid` to
   `u_north.in_used[1]`), and the tile +24.8 ps; the flow's one-corner
   sessions read +2.7 ps for the base block. The north inputs' 360 ps budget
   does not scale with the period, and a register stage there (an RTL change)
