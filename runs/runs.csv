@@ -132,3 +132,8 @@ eco-spares-6,755b860,padauk_rel,metal change on the revised spare base (make eco
 eco-frozen-5,dad5648,padauk_rel_eco_1600,sign-off frozen and equiv on the revised spare base,,,,,,,"signoff run --only frozen,equiv on eco-spares-6 with the frozen table from its net list: frozen PASS (24 of 24, cells_added/removed/resized/moved 0, nets_rerouted 158), equiv PASS (6 of 6), SIGNOFF PARTIAL"
 handoff-4,1c3f297,both,hand-off and own checks,2.7,,5.9,,,,"release 1.2 base block (metal revision 01) and tile: make liberty-check, scan-check, flat, power; flat +2.7 ps setup SS at 1.6 GHz and +5.9 ps hold FF; Liberty check 0 arcs over 3 ps (block within 0.82 ps driven, tile 0.58 ps); north setup 2.7 ps and south 33.6 ps at 1.6 GHz under the netlist copy; clk_cfg view 349.6 to 372.0 ps at SS; virus 122.89 mW traffic 121.55 mW at TT"
 handoff-4-eco,1c3f297,padauk_rel,hand-off and own checks,1.0,,7.9,,,,"release 1.2 metal change's block (metal revision 02): make liberty-check, scan-check, flat with BLOCK_LAYOUT=padauk_rel_eco; flat +1.0 ps setup SS at 1.6 GHz and +7.9 ps hold FF; Liberty check 0 arcs over 3 ps (within 0.83 ps driven); south setup 4.6 ps at 1.6 GHz (axi_araddr[8] through the change's AO21 to u_regs.axi_rdata[1], 29.0 ps under the base); other interfaces 0.2 to 4.4 ps apart from the base through other reference registers; power not run"
+signoff-block-1600-3,1c3f297,padauk_rel,sign-off,5.5,,7.5,0,0,6034.2,"SIGNOFF PASS padauk_rel_1600 (recorded) on the revised spare base: worst setup prb_in_valid to u_north.in_used[1], hold prb_in_data[86] to u_north.in_store[182]; IR 1.249% VDD 1.288% VSS; 130.53 mW; clk_core port skew 30.2 of 31.25 ps"
+record-block-1,1c3f297,padauk_rel,"signoff --only (recorded groups)",47.2,,7.5,,,6034.2,"padauk_rel with --record --only design,bench,size,slack,power,routing,constrained,exceptions and then placement: every group passed; 122.75 mW; the recorded figures of the spare base at 1.5 GHz"
+record-eco-1,1c3f297,padauk_rel_eco,"signoff --only (recorded groups)",46.0,,5.5,,,6034.2,"padauk_rel_eco with --record on the same groups, on the ECO layout of eco-spares-6: every group passed; 122.75 mW"
+signoff-eco-1600-1,1c3f297,padauk_rel_eco,sign-off,4.3,,5.5,,,6034.2,"SIGNOFF FAIL padauk_rel_eco_1600 on electrical alone: spare_column0_regswrite_NAND2_1/A and rebuffer7247/A at 0.45 ns (limit 0.32) and _21971_/Y at 23.3 fF (23.04), the change's tap of w_data[0]'s INVxp67 110 um away; frozen 24 of 24 (158 nets rerouted, no cell added, removed or moved), equiv, lvs, drc, mutants and the rest passed"
+eco-layout-7,74fef0a,padauk_rel_eco,ECO stage,0.9,,6.0,,0,,"make eco-layout eco-check after the fix: w_data[0] through a spare buffer beside its register; 76 spares, 161 nets, routed clean at the second attempt, equivalent, 0 pins over the slew or load limit (the check failed on eco-spares-6's layout with 3 and 1); 1.6 GHz SS +0.9 ps worst, +3.2 ps through the change; 1.5 GHz +42.6 ps"
