@@ -56,12 +56,15 @@ padauk_rel_eco_1600,bench_virus_tokens_per_cycle,0.165
 padauk_rel_eco_1600,cell_area_um2,6034.24
 padauk_rel_eco_1600,core_area_um2,72522.1
 padauk_rel_eco_1600,die_area_um2,72522.1
+padauk_rel_eco_1600,excepted_endpoints,0
+padauk_rel_eco_1600,exceptions,2
 padauk_rel_eco_1600,hold_slack_ns,0.005512
 padauk_rel_eco_1600,period_ns,0.625
 padauk_rel_eco_1600,power_mw,130.535
 padauk_rel_eco_1600,setup_slack_ns,0.005247
 padauk_rel_eco_1600,sweep_latency_spread_cycles,0
 padauk_rel_eco_1600,synth_cells,20418
+padauk_rel_eco_1600,timed_endpoints,40742
 padauk_rel_eco_1600,wire_length_um,397280
 rel_tile,bench_sweep_latency_max_cycles,7
 rel_tile,bench_sweep_latency_min_cycles,7
