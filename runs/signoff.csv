@@ -46,6 +46,7 @@ padauk_rel_eco,hold_slack_ns,0.005516
 padauk_rel_eco,period_ns,0.6667
 padauk_rel_eco,power_mw,122.754
 padauk_rel_eco,setup_slack_ns,0.046014
+padauk_rel_eco,sweep_latency_spread_cycles,0
 padauk_rel_eco,synth_cells,20418
 padauk_rel_eco,timed_endpoints,40742
 padauk_rel_eco,wire_length_um,397218
