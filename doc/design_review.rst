@@ -561,7 +561,10 @@ and five minor faults were shown, and the plan was fixed for each.
      - low
      - CI runs the ECO stage and the ECO configurations' quick groups if
        the time allows; their whole sign-offs run in ``make signoff``.
-     - CI's time in the release record.
+     - CI's time: ``ci-9`` (commit ``74fef0a``), with the ECO stage and
+       quick groups in, ran 32 min beside a block sign-off and stopped when
+       the disk filled, so no complete CI run of release 1.2 is on record
+       yet; ``release-4`` ran the ECO stage in 3 min.
    * - E8
      - "Behaves exactly as release 1.1" was false for ``ID`` and 0x02C, so
        the frozen bench would fail on the changed design.

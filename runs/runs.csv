@@ -137,3 +137,7 @@ record-block-1,1c3f297,padauk_rel,"signoff --only (recorded groups)",47.2,,7.5,,
 record-eco-1,1c3f297,padauk_rel_eco,"signoff --only (recorded groups)",46.0,,5.5,,,6034.2,"padauk_rel_eco with --record on the same groups, on the ECO layout of eco-spares-6: every group passed; 122.75 mW"
 signoff-eco-1600-1,1c3f297,padauk_rel_eco,sign-off,4.3,,5.5,,,6034.2,"SIGNOFF FAIL padauk_rel_eco_1600 on electrical alone: spare_column0_regswrite_NAND2_1/A and rebuffer7247/A at 0.45 ns (limit 0.32) and _21971_/Y at 23.3 fF (23.04), the change's tap of w_data[0]'s INVxp67 110 um away; frozen 24 of 24 (158 nets rerouted, no cell added, removed or moved), equiv, lvs, drc, mutants and the rest passed"
 eco-layout-7,74fef0a,padauk_rel_eco,ECO stage,0.9,,6.0,,0,,"make eco-layout eco-check after the fix: w_data[0] through a spare buffer beside its register; 76 spares, 161 nets, routed clean at the second attempt, equivalent, 0 pins over the slew or load limit (the check failed on eco-spares-6's layout with 3 and 1); 1.6 GHz SS +0.9 ps worst, +3.2 ps through the change; 1.5 GHz +42.6 ps"
+signoff-eco-1600-2,74fef0a,padauk_rel_eco,sign-off,5.2,,5.5,0,0,6034.2,"padauk_rel_eco_1600 whole run (recorded) on the fixed ECO layout: electrical, frozen (161 nets, 0 cells added, removed or moved), equiv, drc, lvs, mutants and the rest passed; sdc, exceptions, clocks and constrained stopped with errors when the disk filled (not a design result)"
+record-eco-1600-1,9c5ecb1,padauk_rel_eco,"signoff --only sdc,exceptions,clocks,constrained",5.2,,5.5,,,,"the four timing audit groups of padauk_rel_eco_1600 on the same layout, recorded: all passed"
+ci-9,74fef0a,both,CI (flow to GDS; 1.6 GHz whole sign-offs),,,,,,,".ci/run on a clean clone: stopped when the disk filled; the flow, tile sign-off and own checks passed (19), the ECO stage, eco-bench and the ECO quick groups failed for want of space, and the block sign-off's timing audit errored; its measured figures equal the record"
+release-4,32be3c9,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make signoff from a clean clone in 1 h 40 min, exit 2: SIGNOFF PASS rel_tile, rel_tile_1600, padauk_rel, padauk_rel_1600; padauk_rel_eco and padauk_rel_eco_1600 failed record alone (four figures missing from the clone's record); every own check passed on both block layouts; the three GDS equal the separate runs' byte for byte; signoff run --release passed on both tiles afterwards"

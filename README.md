@@ -26,18 +26,21 @@ the same three at 1.6 GHz (`_1600`). The spare plan, the change and the way
 a metal-only change is made are described in the specification's sections
 *Spare cells*, *Metal-only changes* and *Strict probe order*.
 
-**Status (release 1.2 in progress).** Signed off so far, each by its own
-whole run on the layouts of commit `1c3f297` (the tile's from `35691dc`,
-the same): `rel_tile` and `rel_tile_1600` (runs `signoff-tile-9` and
-`signoff-tile-1600-3`) and `padauk_rel_1600` (`signoff-block-1600-3`), all
-SIGNOFF PASS. The ECO block's first whole run at 1.6 GHz
-(`signoff-eco-1600-1`) failed one check, electrical (three pins over the
-slew limit and one over the load limit, where the change tapped a weak
-inverter 110 um away); the change now takes that signal through a spare
-buffer, `make eco-check` judges slew and load too, and the ECO
-configurations' whole runs and one `make signoff` of all six
-configurations are the next steps. Until then release 1.1 is the signed-off
-release.
+**Status.** One `make signoff` on a clean clone of `32be3c9` (run
+`release-4`, 1 h 40 min, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst))
+rebuilt every layout byte for byte and gave SIGNOFF PASS in `rel_tile`,
+`rel_tile_1600`, `padauk_rel` and `padauk_rel_1600`, with every project
+check passing on both block layouts. `padauk_rel_eco` and
+`padauk_rel_eco_1600` passed every check but `record`, which failed because
+four of their figures were missing from the clone's runs/signoff.csv: the
+runs that recorded them had left out, or lost to a full disk, the groups
+that give those figures. The figures are now recorded (commits `9c5ecb1`
+and `4ca4f2f`, layout unchanged), and run `release-5`,
+the same `make signoff` on that commit, was still running at this commit.
+`signoff run --release` passed on both tile configurations; it has not been
+run on the block configurations. Until `release-5` passes, the two ECO
+configurations have no SIGNOFF PASS (every other check of theirs passed in
+`release-4`), and release 1.1 stays the last release signed off.
 
 Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
 `052f260`) stay buildable from their commits.
@@ -47,12 +50,49 @@ Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
 The routed block, 125.28 x 578.88 um: tiles 0 to 3 below the band, 4 to 7
 mirrored above it, the north interface at the top. The other pictures,
 including the IR drop maps of both levels at both grades, are in
-[doc/images](doc/images).
+[doc/images](doc/images); the block's maps at 1.5 GHz are still those of
+release 1.1, the rest are of release 1.2's base.
 
 ## Targets and results
 
-Figures of release 1.2 are in the runs table ([runs/runs.csv](runs/runs.csv))
-and the run records until the release run fills this table.
+Figures are those of run `release-4` (commit `32be3c9`; the layouts are
+those of commits `1c3f297` for the tile and the base block and `74fef0a`
+for the ECO block), whose sign-off figures equal those of the separate
+recorded runs `signoff-tile-9`, `signoff-tile-1600-3`,
+`signoff-block-1600-3` and `signoff-eco-1600-2` on the same files. Setup is
+at SS, hold at FF. "ECO" is the block with the strict probe order change
+(metal revision 02).
+
+| target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
+|---|---|---|---|---|---|---|---|
+| setup at SS | 0 ps (plan's aim +10 ps) | +45.2 ps | +47.2 ps | +46.9 ps | +24.8 ps | +5.5 ps | +5.2 ps |
+| hold at FF | 0 ps, 8 ps uncertainty | +4.4 ps | +7.5 ps | +5.5 ps | +4.4 ps | +7.5 ps | +5.5 ps |
+| scan shift (200 MHz), setup / hold | 0 ps | +4.23 ns / +4.4 ps | +3.75 ns / +7.5 ps | +3.72 ns / +5.5 ps | +4.23 ns / +4.4 ps | +3.79 ns / +7.5 ps | +3.76 ns / +5.5 ps |
+| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +44.4 ps, hold +5.9 ps | setup +42.6 ps, hold +6.0 ps |  | setup +2.7 ps, hold +5.9 ps | setup +0.9 ps, hold +6.0 ps |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.21% VDD, 0.22% VSS | 1.17% VDD, 1.21% VSS | 1.17% VDD, 1.21% VSS | 0.22% VDD, 0.23% VSS | 1.25% VDD, 1.29% VSS | 1.25% VDD, 1.29% VSS |
+| both levels at 1.25x virus power (worst points added) | 3% a rail |  | 1.725% VDD, 1.790% VSS | 1.725% VDD, 1.790% VSS |  | 1.835% VDD, 1.903% VSS | 1.835% VDD, 1.903% VSS |
+| virus power at TT |  | 13.48 mW | 122.75 mW | 122.76 mW | 14.33 mW | 130.53 mW | 130.53 mW |
+| worst setup path at SS |  | `rst_sync_n to rst_n_q` | `prb_in_valid to u_north.in_used[1]` | `prb_in_valid to u_north.in_used[1]` | `u_select.s4_slot[40]$_DFF_P_/QN to u_table.count[133]$_SDFF_PP0_/D` | `prb_in_valid to u_north.in_used[1]` | `prb_in_valid to u_north.in_used[1]` |
+| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
+| cells, by the sign-off | about 290,000 in all | 31,749 | 274,371 | 274,347 | 31,749 | 274,371 | 274,347 |
+| Liberty view against routed timing | 3 ps an arc | 0 of 121,504 arcs over (both levels, both grades) | same run | 0 of 107,840 block arcs over | same layout | same layout | same layout |
+| SLVT share | 32% at most | 29.6% | 27.2% with the tiles (own cells 8.9%) | 27.2% | same layout | same layout | same layout |
+| spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.9%), 12 clusters | 841 in 28 clusters, 501 (2.5%) by the control units | 76 used by the change | same layout | same layout | same layout |
+| metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 161 nets rerouted; `frozen` 24 of 24 |  |  | same layout |
+| scan chains | balanced within one tile chain | 4 of 1,375 | 15 of 3,395 to 4,127 (`clk_core`), 1 of 111 (`clk_cfg`) | same chains | same layout | same layout | same layout |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
+| sign-off | SIGNOFF PASS | PASS | PASS | FAIL (`record` only, figures now recorded) | PASS | PASS | FAIL (`record` only, figures now recorded) |
+
+The flat timing, Liberty check, IR sum, equivalence, scan, floorplan, SLVT,
+bump and ECO figures are from the project's own checks in the same run
+(`make flat`, `make liberty-check`, `make ir-sum`, `make equiv`, `make
+check-floorplan`, `make vt-check`, `make bump-check`, `make eco-check`, each
+also with `BLOCK_LAYOUT=padauk_rel_eco`). The run records in [runs/](runs/)
+give the way there, above all *Spare cells in the base layers*, *Release
+1.2: trial of the strict probe order change on planned spares*, *Release
+1.2: the metal change stage* and *Release 1.2 benches on the changed RTL*, and
+[runs/runs.csv](runs/runs.csv) lists every layout that decided something.
 
 ## Using it
 
