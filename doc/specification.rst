@@ -889,8 +889,9 @@ scan flop. The flops take their scan versions after the floorplan and are
 stitched by location after the first global placement, each chain in rows of
 about 40 flops that alternate in direction.
 
-The tile's 5,488 flops form four chains of 1,372 on ``scan_in[3:0]`` and
-``scan_out[3:0]``, each a horizontal band of the tile. The tile's placement
+The tile's 5,488 flops formed four chains of 1,372 on ``scan_in[3:0]`` and
+``scan_out[3:0]``, each a horizontal band of the tile; with release 1.2's
+12 spare flops they hold 1,375 each. The tile's placement
 writes down the chains' lengths, and the block's stitching reads them.
 
 The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15
@@ -902,7 +903,9 @@ the top's flops goes to the chain that is shortest at the time. The top's
 flops are taken from south to north, so that a chain's own flops lie near its
 tiles.
 
-.. list-table::
+.. list-table:: Block chains of release 1.1 (release 1.2 adds the spare
+   flops: ``clk_core`` chains of 3,395 to 4,127, the ``clk_cfg`` chain of 111;
+   the integration notes list them)
    :header-rows: 1
 
    * - block chains
