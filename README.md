@@ -169,10 +169,11 @@ reader should know about, read again on release 1.2's layouts:
 
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
-  block's ECO stage. The base block reads +5.5 ps by the sign-off and the
-  ECO block about +1 ps in the flow's timer, both on the north inputs (`prb_in_valid` to
-  `u_north.in_used[1]`), and the tile +24.8 ps; the flow's one-corner
-  sessions read +2.7 ps for the base block. The north inputs' 360 ps budget
+  block's ECO stage. The sign-off reads +5.5 ps for the base block and
+  +5.2 ps for the ECO block, both on the north inputs (`prb_in_valid` to
+  `u_north.in_used[1]`), and +24.8 ps for the tile; the flow's one-corner
+  sessions and the flat timing read +2.7 ps for the base block and +0.9 ps
+  for the ECO block. The north inputs' 360 ps budget
   does not scale with the period, and a register stage there (an RTL change)
   was not made.
 - **The north inputs are not held by the plan.** Thirteen builds of the
