@@ -173,7 +173,8 @@ reader should know about, read again on release 1.2's layouts:
   +5.2 ps for the ECO block, both on the north inputs (`prb_in_valid` to
   `u_north.in_used[1]`), and +24.8 ps for the tile; the flow's one-corner
   sessions and the flat timing read +2.7 ps for the base block and +0.9 ps
-  for the ECO block. The north inputs' 360 ps budget
+  for the ECO block, and the routed stage before the block's ECO stage
+  +13.2 ps (block) and +12.2 ps (tile). The north inputs' 360 ps budget
   does not scale with the period, and a register stage there (an RTL change)
   was not made.
 - **The north inputs are not held by the plan.** Thirteen builds of the
