@@ -27,17 +27,23 @@ budgets count from other reference registers (section *Port timing*).
 Its bumps, scan chains and ``clk_core`` insertion delay are those of the
 base, and its ``scan_en`` arrivals are within 1.2 ps of them.
 
-Those marked *signoff-tile-8* and *signoff-block-10* are from the whole
-sign-offs of release 1.1's layout of ``1a1e97f`` at 1.5 GHz, and those
-marked *signoff-tile-1600-2* and *signoff-block-1600-1* from its whole
-sign-offs at 1.6 GHz (the layout of ``417bad4`` read the same in
-*signoff-block-11* and *signoff-block-1600-2*). These figures, the clocks'
-mean arrival with the port driver, the shift mode's slack, the virus power
-and the IR drop, were not read again on release 1.2's layouts, and they
-stay release 1.1's until the block's sign-offs of release 1.2 are
-recorded. The benches' power (``make power``) was read again on the base
-block only. The release 1.1 figures that the text keeps beside the new
-ones name their runs (*handoff-3*, *view-path-3*, *power-3*).
+The figures of the whole sign-offs, which are the clocks' mean arrival with
+the port driver, the shift mode's slack, the virus power, the supply
+current and static drop, and the sign-off's reading of the north inputs,
+come from run *release-4*, one ``make signoff`` of commit ``32be3c9``. Each
+names its configuration, for example *release-4, padauk_rel_1600*. Four of
+its configurations gave SIGNOFF PASS. The metal change's two passed every
+check but the record check, which missed figures that the clone's record
+file did not yet hold. That run's tile and base block are the layouts that
+handoff-4 read. Its metal change's block is not the layout that
+handoff-4-eco read, but the change's later layout of commit ``74fef0a``.
+That layout takes ``w_data[0]`` to the change through one more spare buffer
+and reroutes 161 nets, because the sign-off of the earlier layout failed
+the slew and load limits. The metal change's hand-off figures in these
+notes were not read again on it. The benches' power (``make power``) was
+read again on the base block only. The release 1.1 figures that the text
+keeps beside the new ones name their runs (*handoff-3*, *view-path-3*,
+*power-3*).
 
 Slices
 ------
@@ -127,55 +133,65 @@ arrival at the registers with the specification's port driver
      - corner
      - earliest register (Liberty, handoff-4)
      - latest register (Liberty, handoff-4)
-     - mean with the port driver, release 1.1 (signoff-block-10, signoff-block-1600-1)
+     - mean with the port driver (release-4, padauk_rel and padauk_rel_1600)
    * - ``clk_core``
      - SS
      - 328.3
      - 414.4
-     - 400.9
+     - 388.3
    * - ``clk_core``
      - TT
      - 247.5
      - 308.3
-     - 294.8
+     - 287.6
    * - ``clk_core``
      - FF
      - 201.9
      - 249.6
-     - 235.3
+     - 230.6
    * - ``clk_cfg``
      - SS
      - 349.6
      - 372.0
-     - 404.3
+     - 371.5
    * - ``clk_cfg``
      - TT
      - 263.1
      - 276.9
-     - 302.6
+     - 277.8
    * - ``clk_cfg``
      - FF
      - 211.4
      - 225.0
-     - 244.7
+     - 224.8
 
 The insertion delay does not depend on the grade, and the sign-offs of both
-grades read the same means. The means are release 1.1's and were not read
-again. Release 1.2's ``clk_cfg`` tree is shorter: its view reads 25 to 34 ps
-less at SS than release 1.1's did (374.6 to 406.3 ps, handoff-3), so that
-the old mean stands above its latest register. The hand-off's constraints
-count their budgets from the mean arrival at the registers that the
-layout's timer reads, written at the head of each file: 388.3 ps
-(``clk_core``) and 369.6 ps (``clk_cfg``) at SS, 286.9 and 275.7 ps at TT,
-229.6 and 222.5 ps at FF (handoff-4).
+grades read the same means. Release 1.2's ``clk_cfg`` tree is shorter than
+release 1.1's: its view reads 25 to 34 ps less at SS (374.6 to 406.3 ps,
+handoff-3). Its registers lie close together, so the sign-off's mean
+stands within 1 ps of the view's latest register, and 0.9 ps above it at
+TT. The view's figures are for an edge with no transition time at the pin
+and the means are with the port driver, so the two are not measured alike.
+The hand-off's constraints count their budgets from the mean arrival at
+the registers that the layout's timer reads, written at the head of each
+file: 388.3 ps (``clk_core``) and 369.6 ps (``clk_cfg``) at SS, 286.9 and
+275.7 ps at TT, 229.6 and 222.5 ps at FF (handoff-4). The sign-off's means
+lie within 1.0 ps of these for ``clk_core`` and 1.9 to 2.3 ps later for
+``clk_cfg``.
 
 The metal change's view reads the same for ``clk_core`` and 0.1 to 1.1 ps
 more for ``clk_cfg``: 350.0 to 373.1 ps at SS, 263.8 to 277.0 ps at TT and
 212.0 to 225.1 ps at FF (handoff-4-eco). The pin capacitance is 2.29 fF
 (``clk_core``) and 1.46 fF (``clk_cfg``) at SS on both layouts, where
-release 1.1's view had 5.82 and 1.75 fF. The tile alone, for reference, has
-160.0 to 192.1 ps at SS and 97.6 to 115.8 ps at FF behind its ``clk_core``
-pin, read from its view in the same way (handoff-4).
+release 1.1's view had 5.82 and 1.75 fF. On the change's later layout,
+which release-4 signed off, the sign-off reads the means 0.1 to 0.3 ps
+later than on the base for ``clk_core`` and 2.2 to 3.5 ps later for
+``clk_cfg``: 388.6 and 375.0 ps at SS, 287.8 and 280.5 ps at TT, 230.7 and
+227.0 ps at FF (release-4, padauk_rel_eco and padauk_rel_eco_1600). The
+view of that layout was not read, and the cause of the ``clk_cfg`` shift
+was not looked into. The tile alone, for reference, has 160.0 to 192.1 ps
+at SS and 97.6 to 115.8 ps at FF behind its ``clk_core`` pin, read from its
+view in the same way (handoff-4).
 
 Resets
 ------
@@ -409,19 +425,23 @@ the north inputs keep 1.0 ps of setup there (``prb_in_data[72]`` to
 The hand-off has two copies of each mode's constraints for each corner. The
 netlist's copy keeps each budget's reference pin, a register's clock pin
 inside the block, and times the routed netlist and SPEF against the
-sign-off's references. On release 1.1's layout it read the north inputs a
-little apart from the sign-off. The sign-off read the worst north setup
-path (``prb_in_data[74]`` to ``u_north.in_store[74]``) at 47.2 ps at
-1.5 GHz and 5.5 ps at 1.6 GHz, where this copy read 47.9 and 6.2 ps, so
-the copy was 0.7 ps optimistic there. The sign-off read the worst north
-hold path (from ``prb_in_data[74]``) at 5.8 ps at FF, where this copy read
-3.2 ps (signoff-block-10, signoff-block-1600-1, handoff-3). On release
-1.2's base block this copy reads the worst north setup path
-(``prb_in_data[72]`` to ``u_north.in_store[168]``) at 44.4 and 2.7 ps and
-the worst north hold path (``prb_in_valid`` to ``u_north.in_wr``) at
-5.9 ps (handoff-4), and on the metal change's block the same paths at
-42.7, 1.0 and 7.9 ps (handoff-4-eco). The sign-off's reading of release
-1.2 was not compared with these.
+sign-off's references. On release 1.2's base block this copy reads the
+worst north setup path (``prb_in_data[72]`` to ``u_north.in_store[168]``)
+at 44.4 and 2.7 ps and the worst north hold path (``prb_in_valid`` to
+``u_north.in_wr``) at 5.9 ps (handoff-4), and on the metal change's block
+the same paths at 42.7, 1.0 and 7.9 ps (handoff-4-eco). On the base block
+the sign-off's worst setup path of the whole block is a north input,
+``prb_in_valid`` to ``u_north.in_used[1]``, at 47.2 ps at 1.5 GHz and
+5.5 ps at 1.6 GHz, and so is its worst hold path at FF, ``prb_in_data[86]``
+to ``u_north.in_store[182]``, at 7.5 ps (release-4, padauk_rel and
+padauk_rel_1600). The copy's worst north setup therefore lies 2.8 ps below
+the sign-off's at both grades, and its worst north hold 1.6 ps below, so
+the copy errs on the safe side there. The sign-off's reports give each
+check's worst path only, so its slack on the copy's own worst paths was
+not read. On the change's later layout the sign-off reads the same two
+paths at 46.9 and 5.2 ps in setup and 5.5 ps in hold (release-4,
+padauk_rel_eco and padauk_rel_eco_1600), and the netlist's copy was not
+read on that layout.
 
 The Liberty's copy gives each budget from the clock's edge at the pin, adding
 the clock's mean arrival at that corner (written at the head of the file) to
@@ -548,13 +568,19 @@ clocks at 5.0 ns, an input delay of 0, the constraints' 5% derates and no
 case analysis on ``scan_en``. The metal change's block reads within 1.2 ps
 of these (handoff-4-eco), and release 1.1's read up to 2.12 ns (handoff-3).
 No project target repeats the measurement. ``scan_en`` must therefore be
-steady at least 2.5 ns before that edge. In the shift mode release 1.1's
-sign-off read a worst setup slack at SS of 3.75 ns at 1.5 GHz and 3.79 ns
-at 1.6 GHz, since the functional ports keep their grade's budgets there,
-and a worst hold slack at FF of 5.8 ps at both (signoff-block-10,
-signoff-block-1600-1). The flat check reads 3.75 and 3.78 ns and 5.9 ps
-in the shift mode on release 1.2's base block (handoff-4), and 3.72 and
-3.75 ns and 7.9 ps on the metal change's (handoff-4-eco).
+steady at least 2.5 ns before that edge.
+
+In the shift mode the sign-off reads the base block's worst setup slack at
+SS at 3.75 ns at 1.5 GHz and 3.79 ns at 1.6 GHz, since the functional
+ports keep their grade's budgets there (``axi_araddr[8]`` to
+``u_regs.axi_rdata[4]``), and its worst hold slack at FF at 7.5 ps at both,
+the functional mode's north input path (release-4, padauk_rel and
+padauk_rel_1600). On the change's later layout it reads 3.72 and 3.76 ns
+(``axi_araddr[8]`` to ``u_regs.axi_rdata[1]``, through the change) and
+5.5 ps (release-4, padauk_rel_eco and padauk_rel_eco_1600). The flat check
+reads 3.75 and 3.78 ns and 5.9 ps in the shift mode on release 1.2's base
+block (handoff-4), and 3.72 and 3.75 ns and 7.9 ps on the change's earlier
+layout (handoff-4-eco).
 
 Floorplan, bumps and power
 --------------------------
@@ -595,21 +621,27 @@ long, so the bump's via must land inside it. The IR analysis feeds each bump
 at five points 3.6 um apart on the strap's centre line, within the port
 (``[power]`` sources of the block's sign-off configuration).
 
-.. list-table:: Virus power at TT, 0.70 V (mW, release 1.1)
+.. list-table:: Virus power at TT, 0.70 V (mW, release-4)
    :header-rows: 1
 
    * - level
-     - 1.5 GHz (signoff-tile-8, signoff-block-10)
-     - 1.6 GHz (signoff-tile-1600-2, signoff-block-1600-1)
+     - 1.5 GHz (rel_tile, padauk_rel, padauk_rel_eco)
+     - 1.6 GHz (rel_tile_1600, padauk_rel_1600, padauk_rel_eco_1600)
    * - tile
-     - 13.50
-     - 14.36
-   * - top's own cells
+     - 13.48
+     - 14.33
+   * - top's own cells, base block
+     - 14.94
+     - 15.88
+   * - base block with its eight tiles
+     - 122.75
+     - 130.53
+   * - top's own cells, metal change
      - 14.94
      - 15.89
-   * - block with its eight tiles
-     - 122.94
-     - 130.73
+   * - metal change's block with its eight tiles
+     - 122.76
+     - 130.53
 
 The sign-off counts the block as its own cells plus eight tiles at the
 tile's own bench run, and takes the activity of the benches' virus runs on
@@ -620,9 +652,10 @@ block 121.55 mW under traffic against 122.89 mW under the virus, the tile
 13.38 and 13.66 mW, and the top's own cells 14.53 and 13.64 mW, 0.2% below
 release 1.1's layout of ``417bad4`` (power-3: 121.78 and 123.11 mW). It
 was not run on the metal change's block, whose target counts the base
-block's netlist only. The power barely depends on the workload because the
-clock tree, the registers and the match array's compare switch with every
-beat, matching or not.
+block's netlist only, and the table gives that block's power from its
+sign-offs alone. The change adds 0.006 mW to the top's own cells. The
+power barely depends on the workload because the clock tree, the registers
+and the match array's compare switch with every beat, matching or not.
 
 Under the virus each rail of the block carries the block's power over
 0.70 V, shared by its 22 bumps. Each sign-off reads its level's static drop
@@ -630,27 +663,34 @@ at 1x virus power, and the two levels' worst points are added and scaled to
 1.25 times the power as ``make ir-sum`` does, which is conservative because
 the two worst points need not lie together.
 
-.. list-table:: Supply current and static drop under the virus (release 1.1)
+.. list-table:: Supply current and static drop under the virus (release-4)
    :header-rows: 1
 
    * - figure
-     - 1.5 GHz (signoff-tile-8, signoff-block-10)
-     - 1.6 GHz (signoff-tile-1600-2, signoff-block-1600-1)
+     - 1.5 GHz (rel_tile, padauk_rel)
+     - 1.6 GHz (rel_tile_1600, padauk_rel_1600)
    * - current a rail
-     - 175.6 mA
-     - 186.8 mA
+     - 175.4 mA
+     - 186.5 mA
    * - mean current a bump, at 1x and 1.25 times
-     - 7.98 and 9.98 mA
-     - 8.49 and 10.61 mA
+     - 7.97 and 9.96 mA
+     - 8.48 and 10.59 mA
    * - block's drop at 1x, VDD and VSS (share 2.0%)
-     - 1.10% (7.68 mV), 1.21% (8.50 mV)
-     - 1.17% (8.17 mV), 1.29% (9.04 mV)
+     - 1.17% (8.22 mV), 1.21% (8.48 mV)
+     - 1.25% (8.74 mV), 1.29% (9.02 mV)
    * - tile's drop at 1x, VDD and VSS (share 0.4%)
-     - 0.22%, 0.21%
-     - 0.23%, 0.23%
+     - 0.21%, 0.22%
+     - 0.22%, 0.23%
    * - both levels at 1.25 times, VDD and VSS (specification's limit 3%)
-     - 1.65%, 1.78%
-     - 1.75%, 1.90%
+     - 1.73%, 1.79%
+     - 1.84%, 1.90%
+
+The metal change's sign-offs (release-4, padauk_rel_eco and
+padauk_rel_eco_1600) read the same drops at the same points as the base's,
+the worst VDD point at the clock buffer ``clkbuf_leaf_8_north_feed`` and the
+worst VSS point in ``u_tile_0``. Their power moves the current a rail by
+less than 0.01 mA, and the 1.6 GHz current a bump at 1.25 times rounds to
+10.60 mA there.
 
 Hand-off views
 --------------

@@ -164,3 +164,79 @@ copy's on release 1.2. ``make power`` was not run on the metal change's
 block (the target counts the base's netlist). The equivalence, floorplan,
 reset, SLVT and bump checks were not repeated in these runs. ``scan_en``
 was read at SS and FF only, as before.
+
+Sign-off figures from release-4
+-------------------------------
+
+The integration notes' sign-off figures were then taken from run
+``release-4`` (``make signoff`` of ``32be3c9``), read from the
+``report.json`` of each of its six configurations: the clocks check's mean
+arrivals, the slack check's worst items of the shift mode and of the
+functional mode at SS and FF, the power check's totals and each tile's
+share, and the IR check's two drop items. The current a rail and a bump
+were worked out from the power at 0.70 V over 22 bumps, and the 1.25 times
+sums from the drop items, as ``make ir-sum`` does. Both agree with that
+run's ``ir-sum`` logs (175.4 and 186.5 mA a rail, 1.725% and 1.790% at
+1.5 GHz, 1.835% and 1.903% at 1.6 GHz). Nothing was run for this.
+
+Release-4's tile and base block are the layouts of ``handoff-4``, and its
+hand-off constraints carry the same mean arrivals in their headers. Its
+metal change's block is not the layout of ``handoff-4-eco``. It is the
+later layout of ``74fef0a`` (run ``eco-layout-7``), which adds a spare
+buffer on ``w_data[0]`` and reroutes 161 nets where the earlier one
+rerouted 158, made after ``signoff-eco-1600-1`` failed the slew and load
+limits on the earlier one. The sign-off figures of the change therefore
+belong to another layout than the rest of the notes' figures of the change.
+
+.. code-block:: text
+
+   padauk_rel      port_skew/func/SS/clk_cfg | 0.0096616 ns (at most 0.06667), u_regs.axi_rdata[10]$_DFFE_PP_/CLK at 0.3812, mean 0.3715; 0 of 73 port registers over
+   padauk_rel_eco  port_skew/func/SS/clk_cfg | 0.009641 ns (at most 0.06667), u_regs.axi_rdata[10]$_DFFE_PP_/CLK at 0.3846, mean 0.375; 0 of 73 port registers over
+   padauk_rel      setup/func/SS | 0.047188 ns (at least 0), prb_in_valid to u_north.in_used[1]$_DFFE_PP_/D
+   padauk_rel      hold/func/FF | 0.007502 ns (at least 0), prb_in_data[86] to u_north.in_store[182]$_DFFE_PP_/D
+   padauk_rel_1600 setup/shift/SS | 3.7872 ns (at least 0), axi_araddr[8] to u_regs.axi_rdata[4]$_DFFE_PP_/D
+   padauk_rel_1600 drop/VDD | 1.2489 % (at most 2), 8.74 mV at clkbuf_leaf_8_north_feed (55.458, 574.83)
+   padauk_rel_1600 drop/VSS | 1.2881 % (at most 2), 9.02 mV at u_tile_0 (62.829, 34.56)
+   padauk_rel_eco  nets_rerouted | 161 (at most 161)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (signoff-block-10, signoff-block-1600-1)
+     - base block (release-4)
+     - metal change (release-4)
+   * - mean ``clk_core`` and ``clk_cfg`` arrival at SS
+     - 400.9 ps, 404.3 ps
+     - 388.3 ps, 371.5 ps
+     - 388.6 ps, 375.0 ps
+   * - shift mode setup at SS, 1.5 and 1.6 GHz
+     - 3.75 ns, 3.79 ns
+     - 3.75 ns, 3.79 ns
+     - 3.72 ns, 3.76 ns
+   * - hold at FF (both modes)
+     - 5.8 ps
+     - 7.5 ps
+     - 5.5 ps
+   * - virus power of the block, 1.5 and 1.6 GHz
+     - 122.94 mW, 130.73 mW
+     - 122.75 mW, 130.53 mW
+     - 122.76 mW, 130.53 mW
+   * - both levels' drop at 1.25 times, VDD and VSS, 1.6 GHz
+     - 1.75%, 1.90%
+     - 1.84%, 1.90%
+     - the same
+
+The sign-off's worst setup and hold paths of the base block are north
+inputs, 2.8 ps and 1.6 ps above the netlist copy's worst north paths of
+``handoff-4``, so that copy errs on the safe side on this layout, where it
+was 0.7 ps optimistic on release 1.1's.
+
+The sign-off reads the change's ``clk_cfg`` mean 2.2 to 3.5 ps later than
+the base's, and release-4's own hand-off headers of the change show a
+like shift (372.9 ps against 369.6 ps at SS), where ``handoff-4-eco`` had
+0.1 to 0.4 ps. The cause was not looked into. The reports give each
+check's worst path only, so the sign-off's slack on the netlist copy's own
+worst north paths is unknown. The change's later layout was not read by
+the hand-off checks (Liberty check, port timing, ``scan_en``, views), and
+the notes still give those figures from ``handoff-4-eco``.
