@@ -7,43 +7,41 @@ integration receives with the block. The block checks some of the rules and
 raises an error flag where it can see a breach (the interface specification
 lists the flags); the rest it trusts.
 
-The figures below come from the two block layouts of release 1.2, both
-built from commit ``1c3f297`` with the same tile (``rel_tile`` with its
-spare cells): the base block with spare cells (metal revision 01) and the
-same layout with the strict probe order change made on its spare cells
-(metal revision 02). Each layout serves both speed grades of the
-specification (section *Speed grades*): 1.5 GHz, with ``clk_core`` at
-666.7 ps, and 1.6 GHz, with ``clk_core`` at 625 ps. Where a figure depends
-on the grade, both are given.
+The figures below come from the two block layouts of release 1.2, with the
+same tile (``rel_tile`` with its spare cells): the base block with spare
+cells (metal revision 01, built from commit ``1c3f297``) and the same layout
+with the strict probe order change made on its spare cells (metal revision
+02, its final layout of commit ``74fef0a``). Each layout serves both speed
+grades of the specification (section *Speed grades*): 1.5 GHz, with
+``clk_core`` at 666.7 ps, and 1.6 GHz, with ``clk_core`` at 625 ps. Where a
+figure depends on the grade, both are given.
 
 Release 1.2's tables come from the hand-off run *handoff-4* (the tile and
-the base block) and *handoff-4-eco* (the metal change's block), and from
+the base block) and *handoff-5-eco* (the metal change's block), and from
 the project's checks made on their files. The metal change moves no cell
-and reroutes 158 nets, so its block is given apart only where it reads
+and reroutes 161 nets, so its block is given apart only where it reads
 differently. That is the register port's read path, the ``clk_cfg``
-insertion delay by up to 1.1 ps, and each interface's worst slack under
-the netlist's copy of the constraints by up to 4.4 ps, because that copy's
+insertion delay by 1.8 to 3.4 ps, and each interface's worst slack under
+the netlist's copy of the constraints by up to 1.8 ps, because that copy's
 budgets count from other reference registers (section *Port timing*).
 Its bumps, scan chains and ``clk_core`` insertion delay are those of the
-base, and its ``scan_en`` arrivals are within 1.2 ps of them.
+base, and its ``scan_en`` arrivals are within 0.5 ps of them.
 
 The figures of the whole sign-offs, which are the clocks' mean arrival with
-the port driver, the shift mode's slack, the virus power, the supply
-current and static drop, and the sign-off's reading of the north inputs,
-come from run *release-4*, one ``make signoff`` of commit ``32be3c9``. Each
-names its configuration, for example *release-4, padauk_rel_1600*. Four of
-its configurations gave SIGNOFF PASS. The metal change's two passed every
-check but the record check, which missed figures that the clone's record
-file did not yet hold. That run's tile and base block are the layouts that
-handoff-4 read. Its metal change's block is not the layout that
-handoff-4-eco read, but the change's later layout of commit ``74fef0a``.
-That layout takes ``w_data[0]`` to the change through one more spare buffer
-and reroutes 161 nets, because the sign-off of the earlier layout failed
-the slew and load limits. The metal change's hand-off figures in these
-notes were not read again on it. The benches' power (``make power``) was
-read again on the base block only. The release 1.1 figures that the text
-keeps beside the new ones name their runs (*handoff-3*, *view-path-3*,
-*power-3*).
+the port driver, the shift mode's slack, the virus power, the supply current
+and static drop, and the sign-off's reading of the north inputs, come from
+run *release-4*, one ``make signoff`` of commit ``32be3c9``. Each names its
+configuration, for example *release-4, padauk_rel_1600*. Four of its
+configurations gave SIGNOFF PASS. The metal change's two passed every check
+but the record check, which missed figures that the clone's record file did
+not yet hold. That run's tile and base block are the layouts that handoff-4
+read, and its metal change's block is the layout that handoff-5-eco read,
+from that run's own hand-off files. An earlier run, *handoff-4-eco*, had
+read the change's first layout of ``1c3f297``, which rerouted 158 nets and
+failed the sign-off's slew and load limits at ``w_data[0]``. None of its
+figures remain here. The benches' power (``make power``) was read again on
+the base block only. The release 1.1 figures that the text keeps beside the
+new ones name their runs (*handoff-3*, *view-path-3*, *power-3*).
 
 Slices
 ------
@@ -179,19 +177,20 @@ file: 388.3 ps (``clk_core``) and 369.6 ps (``clk_cfg``) at SS, 286.9 and
 lie within 1.0 ps of these for ``clk_core`` and 1.9 to 2.3 ps later for
 ``clk_cfg``.
 
-The metal change's view reads the same for ``clk_core`` and 0.1 to 1.1 ps
-more for ``clk_cfg``: 350.0 to 373.1 ps at SS, 263.8 to 277.0 ps at TT and
-212.0 to 225.1 ps at FF (handoff-4-eco). The pin capacitance is 2.29 fF
+The metal change's view reads the same for ``clk_core`` and 1.8 to 3.4 ps
+more for ``clk_cfg``: 353.1 to 375.4 ps at SS, 265.9 to 279.2 ps at TT and
+213.4 to 226.8 ps at FF (handoff-5-eco). Its hand-off constraints count from
+means of 388.6 ps (``clk_core``) and 372.9 ps (``clk_cfg``) at SS, 287.1 and
+278.1 ps at TT, 229.7 and 224.4 ps at FF. The pin capacitance is 2.29 fF
 (``clk_core``) and 1.46 fF (``clk_cfg``) at SS on both layouts, where
-release 1.1's view had 5.82 and 1.75 fF. On the change's later layout,
-which release-4 signed off, the sign-off reads the means 0.1 to 0.3 ps
-later than on the base for ``clk_core`` and 2.2 to 3.5 ps later for
-``clk_cfg``: 388.6 and 375.0 ps at SS, 287.8 and 280.5 ps at TT, 230.7 and
-227.0 ps at FF (release-4, padauk_rel_eco and padauk_rel_eco_1600). The
-view of that layout was not read, and the cause of the ``clk_cfg`` shift
-was not looked into. The tile alone, for reference, has 160.0 to 192.1 ps
-at SS and 97.6 to 115.8 ps at FF behind its ``clk_core`` pin, read from its
-view in the same way (handoff-4).
+release 1.1's view had 5.82 and 1.75 fF. The sign-off reads the change's
+means 0.1 to 0.3 ps later than the base's for ``clk_core`` and 2.2 to 3.5 ps
+later for ``clk_cfg``: 388.6 and 375.0 ps at SS, 287.8 and 280.5 ps at TT,
+230.7 and 227.0 ps at FF (release-4, padauk_rel_eco and
+padauk_rel_eco_1600). The view and the sign-off thus see the same
+``clk_cfg`` shift. Its cause was not looked into. The tile alone, for
+reference, has 160.0 to 192.1 ps at SS and 97.6 to 115.8 ps at FF behind its
+``clk_core`` pin, read from its view in the same way (handoff-4).
 
 Resets
 ------
@@ -329,19 +328,20 @@ constraints gave the same figures there.
 Drivers and loads are the specification's: ``BUFx2_ASAP7_75t_R`` at every
 input, 3 fF at every output and 5 fF at ``fab_*`` and ``prb_*``.
 
-The metal change's block, under its own hand-off (handoff-4-eco), reads the
+The metal change's block, under its own hand-off (handoff-5-eco), reads the
 figures below. Its register port's worst setup path runs from
 ``axi_araddr[8]`` through the read multiplexer and one of the change's gates
-(a spare AO21) to ``u_regs.axi_rdata[1]``, with 29.0 ps less slack than the
-base's worst south path (``axi_araddr[8]`` to ``u_regs.axi_rdata[4]``), and keeps
-4.6 ps at 1.6 GHz. The table's other figures read 0.2 to 4.4 ps apart from
-the base's. The change moved each clock's mean arrival by 0.1 to 0.4 ps, so
-the netlist's copy of its constraints names other reference registers, whose
-own latency and common clock path shift every budget a little. At 1.6 GHz
-the north inputs keep 1.0 ps of setup there (``prb_in_data[72]`` to
-``u_north.in_store[168]``, 2.7 ps on the base).
+(a spare AO21) to ``u_regs.axi_rdata[1]``, with 30.4 ps less slack than the
+base's worst south path (``axi_araddr[8]`` to ``u_regs.axi_rdata[4]``), and
+keeps 3.2 ps at 1.6 GHz. The table's other figures read 0.1 to 1.8 ps apart
+from the base's. The change moved the mean arrival of ``clk_core`` by 0.2 to
+0.3 ps and of ``clk_cfg`` by 1.9 to 3.3 ps, so the netlist's copy of its
+constraints names other reference registers, whose own latency and common
+clock path shift every budget a little. At 1.6 GHz the north inputs keep 0.9
+ps of setup there (``prb_in_data[72]`` to ``u_north.in_store[168]``, 2.7 ps
+on the base).
 
-.. list-table:: Port timing of the metal change's block (ps, handoff-4-eco)
+.. list-table:: Port timing of the metal change's block (ps, handoff-5-eco)
    :header-rows: 1
 
    * - interface
@@ -362,10 +362,10 @@ the north inputs keep 1.0 ps of setup there (``prb_in_data[72]`` to
      - 263
      - 55.7
      - 31.0
-     - 91.1
-     - 66.4
-     - 15.0
-     - 57.8
+     - 91.2
+     - 66.5
+     - 13.1
+     - 59.3
    * - east
      - ``dgc_*`` out, ``wbk_*`` in
      - ``clk_core``
@@ -373,54 +373,54 @@ the north inputs keep 1.0 ps of setup there (``prb_in_data[72]`` to
      - 282 out, 254 in
      - 92.8
      - 67.1
-     - 49.6
-     - 25.9
-     - 24.4
-     - 24.2
+     - 49.7
+     - 26.0
+     - 22.5
+     - 26.8
    * - north
      - ``fab_*``, ``prb_*``
      - ``clk_core``
      - 360
      - 360
-     - 42.7
-     - 1.0
-     - 71.0
-     - 29.3
-     - 7.9
-     - 9.1
+     - 42.6
+     - 0.9
+     - 71.1
+     - 29.4
+     - 6.0
+     - 7.2
    * - south
      - ``axi_*``
      - ``clk_cfg``
      - 600
      - 563
-     - 51.0
-     - 4.6
-     - 285.0
-     - 238.6
-     - 11.6
-     - 44.9
+     - 49.6
+     - 3.2
+     - 285.7
+     - 239.3
+     - 11.2
+     - 40.8
    * - reset
      - ``rst_core_n``, ``rst_cfg_n``
      - own clock
      - 280, 600
      - 263, 563
-     - 103.0
-     - 78.3
+     - 103.1
+     - 78.4
      -
      -
-     - 41.6
+     - 39.6
      -
    * - test
      - ``scan_*``
      - ``clk_core``
      - 10 (func)
      - 10 (func)
-     - 182.0
-     - 140.3
-     - 296.9
-     - 255.2
-     - 30.7
-     - 28.3
+     - 181.9
+     - 140.2
+     - 297.0
+     - 255.3
+     - 28.8
+     - 29.6
 
 The hand-off has two copies of each mode's constraints for each corner. The
 netlist's copy keeps each budget's reference pin, a register's clock pin
@@ -429,7 +429,7 @@ sign-off's references. On release 1.2's base block this copy reads the
 worst north setup path (``prb_in_data[72]`` to ``u_north.in_store[168]``)
 at 44.4 and 2.7 ps and the worst north hold path (``prb_in_valid`` to
 ``u_north.in_wr``) at 5.9 ps (handoff-4), and on the metal change's block
-the same paths at 42.7, 1.0 and 7.9 ps (handoff-4-eco). On the base block
+the same paths at 42.6, 0.9 and 6.0 ps (handoff-5-eco). On the base block
 the sign-off's worst setup path of the whole block is a north input,
 ``prb_in_valid`` to ``u_north.in_used[1]``, at 47.2 ps at 1.5 GHz and
 5.5 ps at 1.6 GHz, and so is its worst hold path at FF, ``prb_in_data[86]``
@@ -438,10 +438,15 @@ padauk_rel_1600). The copy's worst north setup therefore lies 2.8 ps below
 the sign-off's at both grades, and its worst north hold 1.6 ps below, so
 the copy errs on the safe side there. The sign-off's reports give each
 check's worst path only, so its slack on the copy's own worst paths was
-not read. On the change's later layout the sign-off reads the same two
+not read. On the metal change's block the sign-off reads the same two
 paths at 46.9 and 5.2 ps in setup and 5.5 ps in hold (release-4,
-padauk_rel_eco and padauk_rel_eco_1600), and the netlist's copy was not
-read on that layout.
+padauk_rel_eco and padauk_rel_eco_1600). The sign-off's worst hold path
+is again ``prb_in_data[86]`` to ``u_north.in_store[182]``, so the copy's
+worst north setup lies 4.3 ps below the sign-off's, on the safe side, but
+its worst north hold lies 0.5 ps above it. On the metal change's block the
+copy therefore reads the north inputs' hold at least 0.5 ps more
+optimistic than the sign-off, and a die that times that path against it
+keeps 0.5 ps less margin than it sees.
 
 The Liberty's copy gives each budget from the clock's edge at the pin, adding
 the clock's mean arrival at that corner (written at the head of the file) to
@@ -456,10 +461,10 @@ to 17.7 ps more, and at the scan outputs from 4.1 ps less to 28.9 ps more,
 depending on the corner and the port. The offsets are the same at both
 grades (handoff-4, every corner at 1.5 GHz and SS at 1.6 GHz). On the
 metal change's block, whose netlist copy counts from other reference
-registers, the Liberty's copy reads 14.2 to 30.3 ps more at the inputs,
-12.0 to 24.1 ps more at the north outputs, 4.6 to 19.4 ps less at the
-south outputs, 4.6 to 19.2 ps more at the west and east outputs, and from
-14.4 ps less to 30.3 ps more at the scan outputs (handoff-4-eco). Release
+registers, the Liberty's copy reads 14.4 to 30.3 ps more at the inputs,
+13.9 to 24.1 ps more at the north outputs, 4.6 to 19.6 ps less at the
+south outputs, 3.3 to 19.1 ps more at the west and east outputs, and from
+4.0 ps less to 30.3 ps more at the scan outputs (handoff-5-eco). Release
 1.1's layout read 15.3 to 31.7 ps at the inputs (handoff-3).
 
 ``make liberty-check`` compares each level's Liberty view with its routed
@@ -470,7 +475,7 @@ at both grades: with the ports undriven, as the views were written, the
 block agrees within 0.78 ps and the tile within 0.48 ps; with the
 specification's driver at the inputs, within 0.82 ps and 0.58 ps. The
 metal change's block, checked alone against the base's tile, agrees within
-0.80 ps undriven and 0.83 ps driven (handoff-4-eco). Release 1.1's layout
+0.80 ps undriven and 0.83 ps driven (handoff-5-eco). Release 1.1's layout
 of ``417bad4`` agreed within 0.91 and 0.58 ps undriven and 1.16 and
 1.32 ps driven (view-path-3).
 
@@ -492,7 +497,7 @@ and one OAI22 arc*). Release 1.2's base block has the same delay cell, which
 the hold step places by query, and the metal change keeps it. The view
 reads the rise hold arc of ``prb_out_ready`` within 0.54 ps of the routed
 block at every corner, undriven and driven, on both layouts (handoff-4,
-handoff-4-eco).
+handoff-5-eco).
 
 The tile's input and output buffers stand at their pins, and so do the
 block's north, south and reset input buffers, so little wire is left
@@ -509,7 +514,7 @@ chain's flops drive their QN, so a chain inverts when it holds an odd number
 of flops. Outside shift, ``scan_en`` is low and the tiles' scan inputs are
 held low by a gate beside each tile pin.
 
-.. list-table:: Scan chains (stitching at placement, handoff-4 and handoff-4-eco)
+.. list-table:: Scan chains (stitching at placement, handoff-4 and handoff-5-eco)
    :header-rows: 1
 
    * - level
@@ -565,8 +570,12 @@ at SS (0.05 to 1.01 ns at FF) and the tiles' 0.47 to 2.05 ns (0.27 to
 1.25 ns at FF). These arrivals were measured on the handoff-4 netlists and
 SPEF in one flat timer session of both levels at each corner, with both
 clocks at 5.0 ns, an input delay of 0, the constraints' 5% derates and no
-case analysis on ``scan_en``. The metal change's block reads within 1.2 ps
-of these (handoff-4-eco), and release 1.1's read up to 2.12 ns (handoff-3).
+case analysis on ``scan_en``. The metal change's block reads within 0.5 ps
+of the base when both are read in the same sessions (handoff-5-eco). Those
+sessions read the base's latest own flop 40 ps earlier than handoff-4 did
+(1.62 ns at SS, 0.97 ns at FF) and the tiles' latest 40 ps earlier at FF
+(1.21 ns), so the figures above stay handoff-4's, the later ones. Release
+1.1's read up to 2.12 ns (handoff-3).
 No project target repeats the measurement. ``scan_en`` must therefore be
 steady at least 2.5 ns before that edge.
 
@@ -575,18 +584,18 @@ SS at 3.75 ns at 1.5 GHz and 3.79 ns at 1.6 GHz, since the functional
 ports keep their grade's budgets there (``axi_araddr[8]`` to
 ``u_regs.axi_rdata[4]``), and its worst hold slack at FF at 7.5 ps at both,
 the functional mode's north input path (release-4, padauk_rel and
-padauk_rel_1600). On the change's later layout it reads 3.72 and 3.76 ns
+padauk_rel_1600). On the metal change's block it reads 3.72 and 3.76 ns
 (``axi_araddr[8]`` to ``u_regs.axi_rdata[1]``, through the change) and
 5.5 ps (release-4, padauk_rel_eco and padauk_rel_eco_1600). The flat check
 reads 3.75 and 3.78 ns and 5.9 ps in the shift mode on release 1.2's base
-block (handoff-4), and 3.72 and 3.75 ns and 7.9 ps on the change's earlier
-layout (handoff-4-eco).
+block (handoff-4), and 3.72 and 3.75 ns and 6.0 ps on the metal change's
+block (handoff-5-eco).
 
 Floorplan, bumps and power
 --------------------------
 
 The block is 125.28 x 578.88 um on both layouts (handoff-4,
-handoff-4-eco). Pins are on M4 (west, east) and M5 (north, south). Signals
+handoff-5-eco). Pins are on M4 (west, east) and M5 (north, south). Signals
 route up to M7, and M8 and M9 carry power only. The whole outline is an
 obstruction on every layer up to M9 in the abstract LEF, and the supply
 pins are the pieces of the M9 straps under the bumps.
@@ -597,7 +606,7 @@ The die's bump grid must therefore pass through the block at the phase below,
 counted from the block's lower left corner. Both rails get 22 bumps (two
 columns and eleven rows each).
 
-.. list-table:: Bumps from the block's origin (um, handoff-4 and handoff-4-eco)
+.. list-table:: Bumps from the block's origin (um, handoff-4 and handoff-5-eco)
    :header-rows: 1
 
    * - rail
@@ -704,7 +713,7 @@ each folder. ``make handoff BLOCK_LAYOUT=padauk_rel_eco`` writes the metal
 change's block (metal revision 02, from its ``final`` stage) into
 ``build/handoff/padauk_rel_eco``, its files named for ``padauk_rel`` as
 the base block's are, with a ``MANIFEST.txt`` of its own there that lists
-the tile's files too. In handoff-4 and handoff-4-eco each of the three
+the tile's files too. In handoff-4 and handoff-5-eco each of the three
 folders holds the 34 files below.
 
 .. list-table:: Hand-off files of each level (``rel_tile``, ``padauk_rel``)

@@ -240,3 +240,120 @@ check's worst path only, so the sign-off's slack on the netlist copy's own
 worst north paths is unknown. The change's later layout was not read by
 the hand-off checks (Liberty check, port timing, ``scan_en``, views), and
 the notes still give those figures from ``handoff-4-eco``.
+
+The metal change's final layout (handoff-5-eco)
+-----------------------------------------------
+
+Run ``handoff-5-eco`` read the change's hand-off figures again on the
+layout that release-4 signed off, the final layout of ``74fef0a`` with
+161 rerouted nets. The hand-off views, the layout folders of the tile, the
+base block and the change, and the change's RTL were copied from release-4's
+build of ``32be3c9`` into a build folder of this run. Both manifests name
+that commit with a clean tree, and all 68 files of each matched their
+SHA-256. The layout's netlist in the hand-off is the change's
+``final.v`` byte for byte. The flow's targets were marked up to date
+(``make -t``), so that nothing was rebuilt, and on 4 threads:
+
+.. code-block:: text
+
+   make liberty-check BLOCK_LAYOUT=padauk_rel_eco  # 26 s
+   make flat BLOCK_LAYOUT=padauk_rel_eco           # 58 s
+   make scan-check BLOCK_LAYOUT=padauk_rel_eco     # 5 s
+
+Each figure was read by the method above. The ``scan_en`` sessions were
+written again for this run, and read the hand-off files of the base block
+from the same build as well. They gave handoff-4's earliest arrivals and
+the tiles' latest at SS, but the base's latest own flop 40 ps earlier
+(1.62 ns at SS, 0.97 ns at FF) and the tiles' latest at FF 40 ps earlier
+(1.21 ns). The cause of that difference was not found, so only the
+change's difference from the base, read in the same sessions, was taken
+into the notes. The worst paths were named in a timer session on the
+hand-off netlist with the netlist's copy of the constraints.
+
+.. code-block:: text
+
+   planted: MISS padauk_rel slow bare: axi_awvalid rise: setup differs by -5.00 ps
+   liberty check: 107840 arcs compared, 800 untimed on both sides, 0 over 3 ps or timed on one side only
+   flat padauk_rel_eco final 1600_func slow: worst setup slack 0.9 ps, worst hold slack 13.8 ps
+   flat padauk_rel_eco final 1600_func fast: worst setup slack 118.8 ps, worst hold slack 6.0 ps
+   flat padauk_rel_eco final 1600_shift slow: worst setup slack 3753.2 ps, worst hold slack 13.8 ps
+   SCAN SHIFT PASS: all 16 chains shift
+   planted defect: ERROR: ... SCAN SHIFT: chain 15 does not shift (scan_out follows its scan_in at no delay up to 4744 cycles)
+   south, 1600_func slow: axi_araddr[8] to u_regs.axi_rdata[1], slack 3.17 ps (base: to u_regs.axi_rdata[4], 33.61 ps)
+   north, 1600_func slow: prb_in_data[72] to u_north.in_store[168], slack 0.94 ps (base 2.66 ps)
+   north hold, func fast: prb_in_valid to u_north.in_wr, slack 6.00 ps (base 5.89 ps)
+
+Every check passed, and each failed once on its planted defect. The flat
+check, the Liberty check's summaries and its slack tables read the same
+as release-4's own runs of these targets on this layout, to the last
+digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base block (handoff-4)
+     - first layout (handoff-4-eco)
+     - final layout (handoff-5-eco)
+   * - south setup at SS, 1.6 GHz
+     - 33.6 ps
+     - 4.6 ps
+     - 3.2 ps
+   * - north setup at SS, 1.6 GHz (netlist copy)
+     - 2.7 ps
+     - 1.0 ps
+     - 0.9 ps
+   * - worst port hold at FF (north)
+     - 5.9 ps
+     - 7.9 ps
+     - 6.0 ps
+   * - flat timing, 1.6 GHz setup at SS, hold at FF
+     - 2.7 ps, 5.9 ps
+     - 1.0 ps, 7.9 ps
+     - 0.9 ps, 6.0 ps
+   * - flat shift mode setup at SS, 1.5 and 1.6 GHz
+     - 3.75 ns, 3.78 ns
+     - 3.72 ns, 3.75 ns
+     - 3.72 ns, 3.75 ns
+   * - Liberty check, block undriven and driven
+     - 0.78 ps, 0.82 ps
+     - 0.80 ps, 0.83 ps
+     - 0.80 ps, 0.83 ps
+   * - ``clk_cfg`` insertion at SS (view)
+     - 349.6 to 372.0 ps
+     - 350.0 to 373.1 ps
+     - 353.1 to 375.4 ps
+   * - clock means in the hand-off constraints, later than the base's
+     - (reference)
+     - 0.1 to 0.4 ps
+     - 0.2 to 0.3 ps (``clk_core``), 1.9 to 3.3 ps (``clk_cfg``)
+   * - Liberty copy against the netlist copy, inputs
+     - 14.3 to 28.9 ps
+     - 14.2 to 30.3 ps
+     - 14.4 to 30.3 ps
+   * - ``scan_en`` against the base
+     - (reference)
+     - within 1.2 ps
+     - within 0.5 ps
+
+The final layout's view reads ``clk_cfg`` 1.8 to 3.4 ps later than the
+base's, where the first layout's read 0.1 to 1.1 ps, and its hand-off
+constraints count from a ``clk_cfg`` mean 3.3 ps later at SS. This is
+the shift that release-4's sign-off reads (2.2 to 3.5 ps), so the view and
+the sign-off agree on it. The netlist copy's reference registers are
+``u_probes.g_entry[15].data_q[29]`` and ``u_regs.w_data[14]``, where the
+base's are ``u_probes.g_entry[7].data_q[38]`` and
+``u_regs.tile_clear[15]``. Every other interface therefore reads 0.1 to
+1.8 ps apart from the base.
+
+Release-4's sign-off reads this layout's worst hold at FF on
+``prb_in_data[86]`` to ``u_north.in_store[182]`` at 5.5 ps, where the
+netlist copy's worst north hold is 6.0 ps. On this layout the copy is
+therefore at least 0.5 ps optimistic in hold at the north inputs, where
+it was 1.6 ps pessimistic on the base. The copy's own slack on that exact
+path was not read.
+
+Not run in ``handoff-5-eco``: ``make power`` (its target counts the base's
+netlist), the equivalence, floorplan, reset, SLVT and bump checks, and
+``scan_en`` at TT. The cause of the ``clk_cfg`` shift and of the
+``scan_en`` sessions' 40 ps difference from handoff-4 were not looked into.
