@@ -187,9 +187,13 @@ reader should know about, read again on release 1.2's layouts:
   lose it (run record *Spare cells in the base layers*).
 - **The change's margin.** Through the change's cells the ECO layout has
   +3.2 ps of setup at 1.6 GHz and SS in the flow's timer (`axi_araddr[8]`
-  through a spare AO21 to `u_regs.axi_rdata[1]`), and the south interface
-  lost about 29 ps against the base; the read decode of 0x02C adds one gate
-  to the register port's address-to-read-data path.
+  through a spare AO21 to `u_regs.axi_rdata[1]`): the register port's south
+  interface falls from +33.6 ps on the base to +3.2 ps (hand-off runs
+  `handoff-4` and `handoff-5-eco`), since the read decode of 0x02C adds a
+  gate and a wire to the address-to-read-data path. The sign-off reads the
+  ECO block's worst setup on the north inputs (+5.2 ps), not there. On the
+  ECO block the hand-off's netlist copy of the constraints reads north-input
+  hold 0.5 ps more optimistic than the sign-off (integration notes).
 - **Spares beside the control units** are 2.5% of the band's cells, not
   the plan's 3%: the clusters were made smaller and more numerous, placed
   by groups of each unit's cells, so that the change's gates stand a median
