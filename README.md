@@ -36,7 +36,9 @@ four of their figures were missing from the clone's runs/signoff.csv: the
 runs that recorded them had left out, or lost to a full disk, the groups
 that give those figures. The figures are now recorded (commits `9c5ecb1`
 and `4ca4f2f`, layout unchanged), and run `release-5`,
-the same `make signoff` on that commit, was still running at this commit.
+the same `make signoff` on that commit, was still running at this commit:
+it had rebuilt the layouts, passed every own check on both block layouts
+and given SIGNOFF PASS in `rel_tile`, `rel_tile_1600` and `padauk_rel`.
 `signoff run --release` passed on both tile configurations; it has not been
 run on the block configurations. Until `release-5` passes, the two ECO
 configurations have no SIGNOFF PASS (every other check of theirs passed in
