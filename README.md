@@ -38,7 +38,9 @@ that give those figures. The figures are now recorded (commits `9c5ecb1`
 and `4ca4f2f`, layout unchanged), and run `release-5`,
 the same `make signoff` on that commit, was still running at this commit:
 it had rebuilt the layouts, passed every own check on both block layouts
-and given SIGNOFF PASS in `rel_tile`, `rel_tile_1600` and `padauk_rel`.
+and given SIGNOFF PASS in `rel_tile`, `rel_tile_1600`, `padauk_rel` and
+`padauk_rel_1600`; its two ECO runs were still to come, and the session's
+stop ends the run.
 `signoff run --release` passed on both tile configurations; it has not been
 run on the block configurations. Until `release-5` passes, the two ECO
 configurations have no SIGNOFF PASS (every other check of theirs passed in
