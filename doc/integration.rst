@@ -34,7 +34,9 @@ run *release-4*, one ``make signoff`` of commit ``32be3c9``. Each names its
 configuration, for example *release-4, padauk_rel_1600*. Four of its
 configurations gave SIGNOFF PASS. The metal change's two passed every check
 but the record check, which missed figures that the clone's record file did
-not yet hold. That run's tile and base block are the layouts that handoff-4
+not yet hold. Run *release-6*, the same ``make signoff`` of commit
+``9293a8b``, rebuilt the same layouts byte for byte and gave SIGNOFF PASS in
+all six configurations, with every sign-off figure equal to release-4's. That run's tile and base block are the layouts that handoff-4
 read, and its metal change's block is the layout that handoff-5-eco read,
 from that run's own hand-off files. An earlier run, *handoff-4-eco*, had
 read the change's first layout of ``1c3f297``, which rerouted 158 nets and

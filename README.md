@@ -26,25 +26,20 @@ the same three at 1.6 GHz (`_1600`). The spare plan, the change and the way
 a metal-only change is made are described in the specification's sections
 *Spare cells*, *Metal-only changes* and *Strict probe order*.
 
-**Status.** One `make signoff` on a clean clone of `32be3c9` (run
-`release-4`, 1 h 40 min, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst))
-rebuilt every layout byte for byte and gave SIGNOFF PASS in `rel_tile`,
-`rel_tile_1600`, `padauk_rel` and `padauk_rel_1600`, with every project
-check passing on both block layouts. `padauk_rel_eco` and
-`padauk_rel_eco_1600` passed every check but `record`, which failed because
-four of their figures were missing from the clone's runs/signoff.csv: the
-runs that recorded them had left out, or lost to a full disk, the groups
-that give those figures. The figures are now recorded (commits `9c5ecb1`
-and `4ca4f2f`, layout unchanged), and run `release-5`,
-the same `make signoff` on that commit, was still running at this commit:
-it had rebuilt the layouts, passed every own check on both block layouts
-and given SIGNOFF PASS in `rel_tile`, `rel_tile_1600`, `padauk_rel` and
-`padauk_rel_1600`; its two ECO runs were still to come, and the session's
-stop ends the run.
-`signoff run --release` passed on both tile configurations; it has not been
-run on the block configurations. Until `release-5` passes, the two ECO
-configurations have no SIGNOFF PASS (every other check of theirs passed in
-`release-4`), and release 1.1 stays the last release signed off.
+**Status.** Release 1.2 is signed off. One `make signoff` on a clean
+clone of `9293a8b` (run `release-6`, 1 h 18 min, exit 0,
+[runs/2026-12-25-release-6.rst](runs/2026-12-25-release-6.rst)) rebuilt
+every layout byte for byte and gave SIGNOFF PASS in all six
+configurations, `rel_tile`, `rel_tile_1600`, `padauk_rel`,
+`padauk_rel_1600`, `padauk_rel_eco` and `padauk_rel_eco_1600`, with every
+project check passing on both block layouts at both grades. Every figure
+of its six sign-off reports equals that of the earlier run `release-4`
+(commit `32be3c9`, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst)),
+in which the two ECO configurations had failed only `record`, for four
+figures then missing from runs/signoff.csv. `signoff run --release` was started on each of the six configurations in
+`release-6`'s build; the section *Release bars* below says which have
+passed. Commits after
+`9293a8b` change documents and run records only.
 
 Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
 `052f260`) stay buildable from their commits.
@@ -59,7 +54,8 @@ release 1.1, the rest are of release 1.2's base.
 
 ## Targets and results
 
-Figures are those of run `release-4` (commit `32be3c9`; the layouts are
+Figures are those of run `release-4` (commit `32be3c9`), which run
+`release-6` (commit `9293a8b`) repeated figure for figure (the layouts are
 those of commits `1c3f297` for the tile and the base block and `74fef0a`
 for the ECO block), whose sign-off figures equal those of the separate
 recorded runs `signoff-tile-9`, `signoff-tile-1600-3`,
@@ -86,7 +82,7 @@ at SS, hold at FF. "ECO" is the block with the strict probe order change
 | scan chains | balanced within one tile chain | 4 of 1,375 | 15 of 3,395 to 4,127 (`clk_core`), 1 of 111 (`clk_cfg`) | same chains | same layout | same layout | same layout |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
-| sign-off | SIGNOFF PASS | PASS | PASS | FAIL (`record` only, figures now recorded) | PASS | PASS | FAIL (`record` only, figures now recorded) |
+| sign-off (`release-6`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The flat timing, Liberty check, IR sum, equivalence, scan, floorplan, SLVT,
 bump and ECO figures are from the project's own checks in the same run
@@ -97,6 +93,21 @@ give the way there, above all *Spare cells in the base layers*, *Release
 1.2: trial of the strict probe order change on planned spares*, *Release
 1.2: the metal change stage* and *Release 1.2 benches on the changed RTL*, and
 [runs/runs.csv](runs/runs.csv) lists every layout that decided something.
+
+## Release bars
+
+`signoff run signoff/NAME.toml --release` in `release-6`'s build (commit
+`9293a8b`), one configuration at a time for the block, the two tiles beside
+the first block run:
+
+| configuration | `--release` |
+|---|---|
+| `rel_tile` | running at this commit |
+| `rel_tile_1600` | running at this commit |
+| `padauk_rel` | running at this commit |
+| `padauk_rel_1600` | not yet run at this commit |
+| `padauk_rel_eco` | not yet run at this commit |
+| `padauk_rel_eco_1600` | not yet run at this commit |
 
 ## Using it
 
