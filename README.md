@@ -49,8 +49,9 @@ Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
 The routed block, 125.28 x 578.88 um: tiles 0 to 3 below the band, 4 to 7
 mirrored above it, the north interface at the top. The other pictures,
 including the IR drop maps of both levels at both grades, are in
-[doc/images](doc/images); the block's maps at 1.5 GHz are still those of
-release 1.1, the rest are of release 1.2's base.
+[doc/images](doc/images); the IR maps are drawn from run `release-6`'s
+sign-off reports of the base configurations (`make ir-maps`), the other
+pictures from release 1.2's base layouts.
 
 ## Targets and results
 
