@@ -93,6 +93,36 @@ The last line is the IR sum's planted run, which must fail and did.
 
 Commits after ``9293a8b`` change documents and run records only.
 
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff/NAME.release``
+then ran in the same build, with the same empty home folder:
+
+::
+
+    SIGNOFF PASS padauk_rel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS padauk_rel_1600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS padauk_rel_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS padauk_rel_eco_1600: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rel_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rel_tile_1600: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The block runs went one after another (51 min 3 s, 16 min 33 s, 17 min
+33 s and 16 min 58 s), then the tiles (4 min 16 s and 4 min 45 s). The
+tiles had first been started beside ``padauk_rel``; with three sign-offs
+at once the machine's load average rose above 50, and both tile runs ended
+in ERROR at the ``routing`` group after 2,111 s:
+
+::
+
+    ERROR routing      5 of 6 items passed, 2111 s
+            error rules: openroad had not finished after 30 minutes (patience = 3 triples every time-out)
+
+They were stopped, and the two tile runs above are those runs again, alone
+on the same build. ``padauk_rel``, which had shared the machine with them
+for its first 35 minutes, passed every check.
+
 What was not run
 ----------------
 

@@ -36,9 +36,8 @@ project check passing on both block layouts at both grades. Every figure
 of its six sign-off reports equals that of the earlier run `release-4`
 (commit `32be3c9`, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst)),
 in which the two ECO configurations had failed only `record`, for four
-figures then missing from runs/signoff.csv. `signoff run --release` was started on each of the six configurations in
-`release-6`'s build; the section *Release bars* below says which have
-passed. Commits after
+figures then missing from runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS on each of the six
+configurations in that build (section *Release bars*). Commits after
 `9293a8b` change documents and run records only.
 
 Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
@@ -98,17 +97,23 @@ give the way there, above all *Spare cells in the base layers*, *Release
 ## Release bars
 
 `signoff run signoff/NAME.toml --release` in `release-6`'s build (commit
-`9293a8b`), one configuration at a time for the block, the two tiles beside
-the first block run:
+`9293a8b`), one configuration at a time: SIGNOFF PASS in all six.
 
-| configuration | `--release` |
-|---|---|
-| `rel_tile` | running at this commit |
-| `rel_tile_1600` | running at this commit |
-| `padauk_rel` | running at this commit |
-| `padauk_rel_1600` | not yet run at this commit |
-| `padauk_rel_eco` | not yet run at this commit |
-| `padauk_rel_eco_1600` | not yet run at this commit |
+| configuration | `--release` | wall time |
+|---|---|---|
+| `rel_tile` | SIGNOFF PASS, 28 passed | 4 min 16 s |
+| `rel_tile_1600` | SIGNOFF PASS, 28 passed | 4 min 45 s |
+| `padauk_rel` | SIGNOFF PASS, 30 passed | 51 min 3 s (the first 35 min beside the two tile runs below) |
+| `padauk_rel_1600` | SIGNOFF PASS, 30 passed | 16 min 33 s |
+| `padauk_rel_eco` | SIGNOFF PASS, 31 passed | 17 min 33 s |
+| `padauk_rel_eco_1600` | SIGNOFF PASS, 31 passed | 16 min 58 s |
+
+The tiles' first `--release` runs were started beside the first block run
+and ended in ERROR at the `routing` group, whose rules step had not
+finished in its 30-minute time-out on the overloaded machine (load average
+above 50); they were stopped and run again alone, on the same build, with
+the results above. The run record *Release 1.2: make signoff over six
+configurations (run release-6)* keeps both.
 
 ## Using it
 
