@@ -144,3 +144,4 @@ release-4,32be3c9,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make s
 handoff-5-eco,32be3c9,padauk_rel,hand-off and own checks,0.9,,6.0,,,,"release 1.2 metal change's final layout (74fef0a, 161 nets) from release-4's hand-off files: make liberty-check, scan-check, flat with BLOCK_LAYOUT=padauk_rel_eco; flat +0.9 ps setup SS at 1.6 GHz and +6.0 ps hold FF; Liberty check 0 arcs over 3 ps (within 0.83 ps driven); south setup 3.2 ps at 1.6 GHz (axi_araddr[8] through the change's AO21 to u_regs.axi_rdata[1], 30.4 ps under the base); clk_cfg view 353.1 to 375.4 ps at SS (1.8 to 3.4 ps over the base); netlist copy's north hold 6.0 ps against the sign-off's 5.5 ps; power not run"
 release-6,9293a8b,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make signoff from a clean clone in 1 h 18 min, exit 0: SIGNOFF PASS in all six configurations (rel_tile, rel_tile_1600, padauk_rel, padauk_rel_1600, padauk_rel_eco, padauk_rel_eco_1600); every own check passed on both block layouts; the three GDS and every sign-off figure equal release-4's"
 release-6-bars,9293a8b,both,signoff --release (six configurations),5.5,,7.5,0,0,6034.2,"signoff run --release in release-6's build, one at a time: SIGNOFF PASS in all six; the tiles' first attempts beside the first block run ended in ERROR at routing (rules step timed out at 30 min on an overloaded machine) and were run again alone"
+ci-10,6a95968,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,7.5,0,0,6034.2,".ci/run on a clean clone with an empty HOME, alone on the machine: ci: 23 passed, 0 failed in 22 min 21 s (ECO stage, eco-bench and the ECO quick groups included); SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the three GDS equal release-6's"
