@@ -37,7 +37,9 @@ of its six sign-off reports equals that of the earlier run `release-4`
 (commit `32be3c9`, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst)),
 in which the two ECO configurations had failed only `record`, for four
 figures then missing from runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS on each of the six
-configurations in that build (section *Release bars*). Commits after
+configurations in that build (section *Release bars*), and CI (`.ci/run`
+on a clean clone of `6a95968`, run `ci-10`) gave 23 passed, 0 failed in
+22 min 21 s. Commits after
 `9293a8b` change documents and run records only.
 
 Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
