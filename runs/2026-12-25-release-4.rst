@@ -11,10 +11,13 @@ of all six configurations (the two tile runs beside the block's flow, then
 ``padauk_rel_eco_1600`` one after another), the project's own checks on
 both block layouts and the IR sums at both grades.
 
-The three GDS files are byte for byte those of the lead's build in which
-the separate runs were made (tile ``ec697b31``, base block ``80bfb503``, ECO
-block ``2ae4642c`` by MD5), so the flow and the metal ECO stage rebuild
-exactly from the committed files.
+The three GDS files are byte for byte those of the build in which the
+recorded sign-off runs of release 1.2 were made: the tile of
+``signoff-tile-9`` and ``signoff-tile-1600-3`` (``ec697b31`` by MD5), the
+base block of ``signoff-block-1600-3`` and ``record-block-1`` (``80bfb503``)
+and the ECO block of ``eco-layout-7`` and ``signoff-eco-1600-2``
+(``2ae4642c``). The flow and the metal ECO stage therefore rebuild exactly
+from the committed files.
 
 ::
 
