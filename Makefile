@@ -305,11 +305,13 @@ ifeq ($(BLOCK_LAYOUT),padauk_rel)
 BLOCK_STAGE := 5_eco
 BLOCK_MADE  := $(BLOCK)/5_eco.odb
 BLOCK_RTL   := rtl
+BLOCK_TB    := tb
 CHECKS_DIR  :=
 else ifeq ($(BLOCK_LAYOUT),padauk_rel_eco)
 BLOCK_STAGE := final
 BLOCK_MADE  := $(ECO_LAYOUT)/final.def
 BLOCK_RTL   := $(ECO)/rtl
+BLOCK_TB    := $(ECO)/tb
 CHECKS_DIR  := /$(BLOCK_LAYOUT)
 else
 $(error BLOCK_LAYOUT is padauk_rel or padauk_rel_eco, not $(BLOCK_LAYOUT))
@@ -474,22 +476,24 @@ liberty-check: $(HANDOFF_MANIFEST) flow/liberty_check.tcl scripts/liberty_check.
 	echo "1.5 GHz grade"; cat $(LIBERTY_CHECK)/slacks.txt; echo "1.6 GHz grade"; cat $(LIBERTY_CHECK)/slacks_1600.txt; exit $$status
 
 # Power of both levels at TT from the benches' traffic and virus runs on
-# the hand-off netlists. The block's own cells are timed with the tiles as
-# their RTL, and each tile counts with its own bench's run of the same kind,
-# as the sign-off counts a hardened block.
-POWER := $(BUILD)/power
+# the hand-off netlists of the tile and of the block layout (BLOCK_LAYOUT).
+# The block's own cells are timed with the tiles as their RTL, and each tile
+# counts with its own bench's run of the same kind, as the sign-off counts a
+# hardened block. The metal change's block runs in the change's copy of the
+# block bench, whose ID check expects its metal revision.
+POWER := $(BUILD)/power$(CHECKS_DIR)
 POWER_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-power: $(HANDOFF)/MANIFEST.txt flow/power.tcl
+power: $(HANDOFF_MANIFEST) flow/power.tcl $(if $(CHECKS_DIR),$(ECO)/tb/padauk_rel_order_tb.sv)
 	mkdir -p $(POWER)/cells
 	for model in $(POWER_MODELS); do for vt in L SL; do \
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(POWER)/cells/$$(basename $$model .v)_$$vt.v; done; done
 	(ls $(abspath $(POWER))/cells/*.v; echo $(HANDOFF)/rel_tile/rel_tile_logic.v; cat tb/rel_tile_tb.f) > $(POWER)/rel_tile.f
-	(ls $(abspath $(POWER))/cells/*.v; cat rtl/rel_tile.f; echo $(HANDOFF)/padauk_rel/padauk_rel_logic.v; cat tb/padauk_rel_tb.f) > $(POWER)/padauk_rel.f
+	(ls $(abspath $(POWER))/cells/*.v; cat rtl/rel_tile.f; echo $(HANDOFF)/$(BLOCK_LAYOUT)/padauk_rel_logic.v; sed 's|^tb/|$(BLOCK_TB)/|' tb/padauk_rel_tb.f) > $(POWER)/padauk_rel.f
 	for test in traffic virus; do \
 	  $(call sim_dump_run,rel_tile_tb,$(POWER)/rel_tile.f,$(POWER)/rel_tile_$$test,+test=$$test) || (tail -4 $(POWER)/rel_tile_$$test/run.log; exit 1); \
 	  $(call sim_dump_run,padauk_rel_tb,$(POWER)/padauk_rel.f,$(POWER)/padauk_rel_$$test,+test=$$test) || (tail -4 $(POWER)/padauk_rel_$$test/run.log; exit 1); \
 	  for level in rel_tile padauk_rel; do \
-	    DESIGN=$$level HANDOFF=$(HANDOFF) SCOPE=$${level}_tb/dut VCD=$(POWER)/$${level}_$$test/run.vcd \
+	    DESIGN=$$level LAYOUT=$(call handoff_folder,$$level) HANDOFF=$(HANDOFF) SCOPE=$${level}_tb/dut VCD=$(POWER)/$${level}_$$test/run.vcd \
 	      $(PNR_CMD) flow/power.tcl > $(POWER)/$${level}_$$test.rpt 2>&1 || (tail -5 $(POWER)/$${level}_$$test.rpt; exit 1); \
 	    rm $(POWER)/$${level}_$$test/run.vcd; \
 	  done; \

@@ -10,10 +10,13 @@ if {$design eq "padauk_rel"} {
   read_lef $handoff/rel_tile/rel_tile.lef
   read_liberty $handoff/rel_tile/rel_tile_typical.lib
 }
-read_verilog $handoff/$design/$design.v
+# LAYOUT: the hand-off folder when it is not named for the design, such as
+# the block's metal change (padauk_rel_eco)
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $design}]
+read_verilog $handoff/$layout/$design.v
 link_design $design
-read_spef $handoff/$design/${design}_typical.spef
-read_sdc $handoff/$design/${design}_func_typical_netlist.sdc
+read_spef $handoff/$layout/${design}_typical.spef
+read_sdc $handoff/$layout/${design}_func_typical_netlist.sdc
 with_output_to_variable text { read_vcd -scope $::env(SCOPE) $::env(VCD) }
 puts $text
 if {![regexp {Annotated ([0-9]+) pin} $text - pins] || $pins == 0} {
