@@ -581,7 +581,7 @@ function:
 	signoff run signoff/padauk_rel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/padauk_rel.function
 
 # layout pictures for the documents
-pictures: tile-route $(BUILD)/padauk_rel/5_eco.odb
+pictures: tile-route top-route
 	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=4_route WIDTH=640 IMAGE=doc/images/rel_tile_routed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/rel_tile/logs/picture_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=rel_tile STAGE=2_place WIDTH=640 IMAGE=doc/images/rel_tile_placed.png \
@@ -590,6 +590,11 @@ pictures: tile-route $(BUILD)/padauk_rel/5_eco.odb
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/padauk_rel/logs/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DESIGN=padauk_rel STAGE=5_eco ROUTES=1 WIDTH=300 IMAGE=doc/images/padauk_rel_routed.png \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/padauk_rel/logs/picture_routed.log 2>&1
+	# the spare cells' clusters over the dimmed GDS, the block's with the tiles' own
+	python3 flow/spare_picture.py $(BUILD)/rel_tile/final.gds doc/images/rel_tile_spares.png --width 640 \
+	  > $(BUILD)/rel_tile/logs/picture_spares.log 2>&1 || (cat $(BUILD)/rel_tile/logs/picture_spares.log; exit 1)
+	python3 flow/spare_picture.py $(BUILD)/padauk_rel/final.gds doc/images/padauk_rel_spares.png --width 300 \
+	  > $(BUILD)/padauk_rel/logs/picture_spares.log 2>&1 || (cat $(BUILD)/padauk_rel/logs/picture_spares.log; exit 1)
 
 ci:
 	bash scripts/ci.sh
