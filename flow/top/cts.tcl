@@ -76,10 +76,14 @@ foreach {name pattern} $groups {
 }
 # each group's own tree below its branch
 set feeds {}
-foreach {name pattern} $groups { lappend feeds ${name}_feed }
+foreach {name pattern} $groups { if {$name ne "north" || ![info exists ::env(X_NORTH_BUFS)]} { lappend feeds ${name}_feed } }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}[router_options skew_bound 10] {*}[router_options balance_only] -clk_nets $feeds
+if {[info exists ::env(X_NORTH_BUFS)]} {
+  clock_tree_synthesis -root_buf [lindex $::env(X_NORTH_BUFS) end] -buf_list $::env(X_NORTH_BUFS) \
+    {*}[router_options skew_bound 10] {*}[router_options balance_only] -clk_nets north_feed
+}
 set_propagated_clock [all_clocks]
 foreach {name pattern} $groups {
   puts "clock groups: [settle_group_tree ${name}_feed [dict get $regions $name]] buffers of the $name tree into its region"
@@ -108,7 +112,7 @@ for {set round 0} {$round < 8} {incr round} {
   set changed 0
   foreach {name pattern} $groups {
     lassign [dict get $means $name] slow fast
-    set late [expr {($slow - $band_slow + $fast - $band_fast) / 2.0}]
+    set late [expr {$fast - $band_fast}]
     puts [format "clock group %s round %d: %.1f ps (SS), %.1f ps (FF) against the band's %.1f ps, %.1f ps; tap %s, %d more buffers" \
       $name $round $slow $fast $band_slow $band_fast [[branch_tap [dict get $heads $name]] getName] [dict get $stages $name]]
     set history [dict get $moves $name]

@@ -30,10 +30,11 @@ if {[llength [info procs repair_routed]] == 0} {
 # repaired here, their padding went onto nets that also feed the deepest
 # input logic and over-padded paths by up to 11 ps at FF.
 set north_nets [north_input_nets]
-set_dont_touch $north_nets
+if {[info exists ::env(X_NORTH_HOLD)]} { proc north_input_path {path} { return 0 } } else {
+set_dont_touch $north_nets }
 repair_routed $top_setup_margin $top_hold_margin "-ext_model_file $platform/rcx_patterns.rules" \
   "-bottom_routing_layer M2 -top_routing_layer $top_max_layer"
-unset_dont_touch $north_nets
+if {![info exists ::env(X_NORTH_HOLD)]} { unset_dont_touch $north_nets }
 # Hold misses that repair leaves: it put buffers before the same few scan
 # inputs round after round (u_groups slot to slot, -9.9 ps at FF). Each such
 # path gets a delay cell, sized to the miss, where setup keeps 3 ps after

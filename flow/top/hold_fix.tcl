@@ -51,7 +51,7 @@ while {[gets $in line] >= 0} {
   # A north input's cell goes where setup at SS keeps the grade's aim after
   # it, so never on a stretch that the input's deepest paths share, and
   # else where it keeps 3 ps.
-  set north [north_input_name [lindex $pins 0 0]]
+  set north [expr {![info exists ::env(X_NORTH_HOLD)] && [north_input_name [lindex $pins 0 0]]}]
   set keeps [expr {$north ? [list $top_north_setup_keep 3.0] : [list 3.0]}]
 
   # delay cells: the smallest that covers the need, or the largest that

@@ -1,7 +1,10 @@
-# The north interface's inputs and the logic between them and their
-# registers, for the hold steps
+# The north interface's handshake inputs and the logic between them and
+# their registers, for the hold steps. Each fans out through shared gates
+# to several registers, so that a hold cell placed for one register's
+# short path can sit on another's setup path. The data bits feed their two
+# stores through one gate and are repaired as every other path is.
 
-set north_input_patterns {fab_credit prb_in_valid prb_in_data* prb_out_ready}
+set north_input_patterns {fab_credit prb_in_valid prb_out_ready}
 
 proc north_input_name {name} {
   foreach pattern $::north_input_patterns {
