@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check block-views
+.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check block-views clock-offsets
 
 all: tile top
 
@@ -279,7 +279,7 @@ $(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tc
 
 # the ECO stage on the routed block: repair, then the hold misses that the
 # sign-off's corners would see, each corner read in a session of its own
-$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl flow/top/north_inputs.tcl $(PNR_HOOKS)
+$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl $(PNR_HOOKS)
 	$(call pnr_run,flow/top/eco.tcl,$(BUILD)/padauk_rel/logs/5_eco_repair.log)
 	for corner in fast slow; do \
 	  CORNER=$$corner $(PNR_CMD) flow/top/hold_paths.tcl > $(BUILD)/padauk_rel/logs/5_eco_hold_$$corner.log 2>&1 || exit 1; \
@@ -316,6 +316,17 @@ CHECKS_DIR  := /$(BLOCK_LAYOUT)
 else
 $(error BLOCK_LAYOUT is padauk_rel or padauk_rel_eco, not $(BLOCK_LAYOUT))
 endif
+
+# each register group's mean clock arrival against the mean of all the
+# block's registers, and the north inputs' worst paths, at SS and FF at the
+# 1.6 GHz grade, on the block layout
+clock-offsets: $(BLOCK_MADE) flow/top/clock_offsets.tcl flow/top/clock_groups.tcl
+	mkdir -p $(BLOCK)/logs
+	for corner in slow fast; do \
+	  DIR=$(BLOCK) STAGE=$(BLOCK_STAGE) CORNER=$$corner $(PNR_CMD) flow/top/clock_offsets.tcl > $(BLOCK)/logs/clock_offsets_$$corner.log 2>&1 \
+	    || { tail -5 $(BLOCK)/logs/clock_offsets_$$corner.log; exit 1; }; \
+	  grep -E '^(clock offset|north inputs)' $(BLOCK)/logs/clock_offsets_$$corner.log; \
+	done
 
 # block_views FOLDER STAGE MADE: the block's views, one corner a session
 define block_views

@@ -90,6 +90,3 @@ set top_north_shift 4
 set top_hold_pad 10
 # hold slack that the ECO stage's last step aims at, by single-corner timing
 set top_hold_target 5
-# setup slack at SS that a north input's hold cell leaves behind it where it
-# can: the 1.6 GHz grade's aim for the flow's timing
-set top_north_setup_keep 15

@@ -1,14 +1,11 @@
 # Clock feeds of the block's far register groups. The tree builder balances
 # by its own estimate of the wires, which over the tiles falls short of the
 # routes: with global routes the north end band and the channels of tiles 5
-# to 7 came 90 to 145 ps after the band. Each such group gets a branch of
-# the main tree instead: the group's own tree below a buffer in its region,
-# fed from the trunk buffer nearest to it, and moved up the trunk or given
-# another buffer on its way until its registers meet the band's mean
-# arrival, by global routes. Release 1.2 fed them from the root through
-# chains with delay cells at their head, which scaled between the corners
-# unlike the tree: the north end band stood at the mean at FF and 23 ps
-# before it at SS, where its inputs' setup is timed.
+# to 7 came 90 to 145 ps after the band. Each such group gets its own chain
+# of buffers from the root, one in each channel on its way, and then delay
+# cells at the chain's head until its registers meet the band's mean
+# arrival at the slow corner, by global routes. Chains of buffers scale
+# between the corners like the rest of the tree.
 
 # the clock pins of a group's registers
 proc group_clock_pins {patterns} {
@@ -53,25 +50,24 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# a group's registers onto a clock net of their own, NAME_feed
-proc feed_group {name pattern} {
+# feed_group NAME PATTERN ROOT_NET POINTS: a chain of buffers from ROOT_NET
+# through POINTS ({x y} each, the last by the group) to the inputs of the
+# group's leaf buffers. Returns the chain's first instance.
+proc feed_group {name pattern root_net points} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set pins [group_clock_pins $pattern]
+  # the net that the chain drives: the group's clock pins themselves, which
+  # get a tree of their own below it
   set feed [odb::dbNet_create $block "${name}_feed"]
   $feed setSigType CLOCK
   foreach pin $pins {
     $pin disconnect
     $pin connect $feed
   }
-  return [llength $pins]
-}
-
-# a chain of buffers from TAP_NET through POINTS ({x y} each, the last by
-# the group) to a group's feed net; returns the chain's first buffer
-proc branch_group {name tap_net points} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set next [$block findNet ${name}_feed]
+  set leaves {}
+  # buffers from the group back to the root
+  set next $feed
   set first ""
   set index [llength $points]
   foreach point [lreverse $points] {
@@ -85,102 +81,33 @@ proc branch_group {name tap_net points} {
     set next $net
     set first $inst
   }
-  [$first findITerm A] disconnect
-  odb::dbNet_destroy $next
-  [$first findITerm A] connect $tap_net
+  # the chain's head on the root net
+  set head_net $next
+  foreach term [$head_net getITerms] {
+    $term disconnect
+    $term connect $root_net
+  }
+  odb::dbNet_destroy $head_net
+  puts "clock group $name: [llength $pins] registers, [llength $points] chain buffers"
   return $first
 }
 
-# The main tree's trunk: the clk_core buffers, from the root down, that
-# drive another clock buffer or a tile's clock pin (never a tile pin's own
-# delay buffers, which stay as released)
-proc trunk_buffers {} {
+# add a delay buffer before a chain's head
+proc delay_head {name head count} {
   set block [ord::get_db_block]
-  set found {}
-  set nets [list [$block findNet clknet_0_clk_core]]
-  foreach term [[lindex $nets 0] getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} { lappend found [$term getInst] }
-  }
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getITerms] {
-        if {[$term getIoType] ne "INPUT"} continue
-        set inst [$term getInst]
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set out [[$inst findITerm Y] getNet]
-        if {$out eq "NULL"} continue
-        set trunk 0
-        foreach load [$out getITerms] {
-          set name [[$load getInst] getName]
-          if {[$load getIoType] eq "INPUT" && ([string match clkbuf_* $name] || [string match u_tile_* $name])} { set trunk 1 }
-        }
-        if {$trunk} {
-          lappend found $inst
-          lappend next $out
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# the trunk buffer nearest to x y (microns)
-proc nearest_trunk {x y} {
-  set best ""
-  set best_distance 1e9
-  foreach inst [trunk_buffers] {
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix / 1000.0 - $x) + abs($iy / 1000.0 - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# the net that drives a branch's first buffer
-proc branch_tap {head} {
-  return [[$head findITerm A] getNet]
-}
-
-# move a branch one buffer up the trunk; returns 0 at the root
-proc tap_up {head} {
-  set tap [branch_tap $head]
-  set driver ""
-  foreach term [$tap getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
-  }
-  if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} { return 0 }
-  set up [[$driver findITerm A] getNet]
-  if {[llength [$up getBTerms]]} { return 0 }
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $up
-  return 1
-}
-
-# one more buffer of the tree's kind at the branch's head, halfway along
-# its first wire; returns the new head
-proc branch_stage {name head count} {
-  set block [ord::get_db_block]
-  set tap [branch_tap $head]
-  set driver ""
-  foreach term [$tap getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
-  }
-  lassign [$head getLocation] hx hy
-  lassign [$driver getLocation] dx dy
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "${name}_branch_$count"]
-  $inst setLocation [expr {($hx + $dx) / 2}] [expr {($hy + $dy) / 2}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set input [$head findITerm A]
+  set root [$input getNet]
+  lassign [$head getLocation] x y
+  set inst [odb::dbInst_create $block $master "${name}_delay_$count"]
+  $inst setLocation [expr {$x - 600 * ($count % 6) - 600}] [expr {$y + 270 * ($count / 6)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_branch_${count}_out"]
+  set net [odb::dbNet_create $block "${name}_delay_${count}_out"]
   $net setSigType CLOCK
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $net
+  $input disconnect
+  $input connect $net
   [$inst findITerm Y] connect $net
-  [$inst findITerm A] connect $tap
+  [$inst findITerm A] connect $root
   return $inst
 }
 
@@ -220,6 +147,22 @@ proc measure_groups {groups} {
     dict set result $name [list [mean_corner_arrival $pins slow 2] [mean_corner_arrival $pins fast 2]]
   }
   return $result
+}
+
+# remove the delay buffer at a chain's head; returns the new head
+proc undelay_head {head} {
+  set input [$head findITerm A]
+  set root [$input getNet]
+  set out_net [[$head findITerm Y] getNet]
+  set next ""
+  foreach term [$out_net getITerms] {
+    if {[$term getIoType] ne "OUTPUT"} { set next $term }
+  }
+  odb::dbInst_destroy $head
+  $next disconnect
+  odb::dbNet_destroy $out_net
+  $next connect $root
+  return [$next getInst]
 }
 
 # Put the buffers of a group's own tree at the middle of their loads and into

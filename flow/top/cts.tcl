@@ -36,104 +36,101 @@ proc region_center_x {name} {
   set box [lindex [[[ord::get_db_block] findRegion $name] getBoundaries] 0]
   return [expr {([$box xMin] + [$box xMax]) / 2000.0}]
 }
-# name, registers and the region of each group
+set root_net [[ord::get_db_block] findNet clknet_0_clk_core]
+set x_mid [expr {[[[ord::get_db_block] getDieArea] xMax] / 2000.0}]
+# name, registers, the region at the chain's end, and an offset from the
+# band's mean arrival at the fast corner. The north interface's handshake
+# registers no longer come early for their inputs' hold: 20 ps early at FF,
+# they stood 55 ps before the mean at SS, over the port skew limit (33 ps),
+# and the ECO stage pads those inputs instead.
 set group_specs {
-  {north {u_north.*} north}
-  {link_7 {u_link_7.*} link_7}
-  {link_6 {u_link_6.*} link_6}
-  {link_5 {u_link_5.*} link_5}
-  {north_link {u_north_link.*} north_link}
+  {north {u_north.*} north 0}
+  {link_7 {u_link_7.*} link_7 0}
+  {link_6 {u_link_6.*} link_6 0}
+  {link_5 {u_link_5.*} link_5 0}
+  {north_link {u_north_link.*} north_link 0}
 }
 set groups {}
+set offsets [dict create]
 set regions [dict create]
 foreach spec $group_specs {
-  lassign $spec name patterns region
+  lassign $spec name patterns region offset
   lappend groups $name $patterns
+  dict set offsets $name $offset
   dict set regions $name $region
 }
-
-# each group's branch: from the trunk buffer nearest to its region, once
-# the first tree's buffers that fed only the groups are gone, a buffer in
-# each channel on the way and one in the region
+set heads [dict create]
+set lane 0
 foreach {name pattern} $groups {
-  puts "clock group $name: [feed_group $name $pattern] registers"
-}
-puts "clock groups: removed [remove_unloaded_buffers] clock buffers of the first tree"
-foreach {name pattern} $groups {
-  set region [dict get $regions $name]
-  set tap [nearest_trunk [region_center_x $region] [region_middle $region]]
-  lassign [$tap getLocation] tap_x tap_y
-  set tap_y [expr {$tap_y / 1000.0}]
   set points {}
+  set x [expr {$x_mid - 14.0 - 1.5 * $lane}]
+  set region [dict get $regions $name]
   foreach channel {link_5 link_6 link_7 north} {
-    set y [region_middle $channel]
-    if {$y <= $tap_y + 10.0 || $y >= [region_middle $region] - 1.0} continue
-    lappend points [list [expr {$tap_x / 1000.0}] $y]
+    if {[region_middle $channel] >= [region_middle $region] - 1.0} break
+    lappend points [list $x [region_middle $channel]]
   }
   lappend points [list [region_center_x $region] [region_middle $region]]
-  dict set heads $name [branch_group $name [[$tap findITerm Y] getNet] $points]
-  puts "clock group $name: branch from [$tap getName], [llength $points] buffers"
+  dict set heads $name [feed_group $name $pattern $root_net $points]
+  incr lane
 }
-# each group's own tree below its branch
+puts "clock groups: removed [remove_unloaded_buffers] clock buffers of the first tree"
+# each group's own tree below its chain
 set feeds {}
-foreach {name pattern} $groups { if {$name ne "north" || ![info exists ::env(X_NORTH_BUFS)]} { lappend feeds ${name}_feed } }
+foreach {name pattern} $groups { lappend feeds ${name}_feed }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}[router_options skew_bound 10] {*}[router_options balance_only] -clk_nets $feeds
-if {[info exists ::env(X_NORTH_BUFS)]} {
-  clock_tree_synthesis -root_buf [lindex $::env(X_NORTH_BUFS) end] -buf_list $::env(X_NORTH_BUFS) \
-    {*}[router_options skew_bound 10] {*}[router_options balance_only] -clk_nets north_feed
-}
 set_propagated_clock [all_clocks]
 foreach {name pattern} $groups {
   puts "clock groups: [settle_group_tree ${name}_feed [dict get $regions $name]] buffers of the $name tree into its region"
 }
-set stages [dict create]
-set moves [dict create]
-foreach {name pattern} $groups {
-  dict set stages $name 0
-  dict set moves $name {}
-}
+set delays [dict create]
+foreach {name pattern} $groups { dict set delays $name 0 }
 set tile_insertion [tile_view_insertion $build/rel_tile/views/rel_tile_slow.lib]
 set top_pins [group_clock_pins [list *]]
-# The tiles' clock pins keep release 1.2's delay buffers, since the tiles'
-# port budgets are derived from their registers' offsets to the mean.
-set tile_delays {u_tile_3 1 u_tile_4 1 u_tile_6 1}
-dict for {tile count} $tile_delays {
-  for {set k 0} {$k < $count} {incr k} { delay_tile_clock $tile $k }
-}
-# A group is judged on the mean of its offsets at both corners, since its
-# branch scales as the tree does. Late, its branch moves one buffer up the
-# trunk (about 30 ps); early, it takes one more buffer (about 20 ps). A
-# group that has gone both ways is left where it stands.
-for {set round 0} {$round < 8} {incr round} {
+set tile_delays [dict create]
+for {set k 0} {$k < 8} {incr k} { dict set tile_delays u_tile_$k 0 }
+# Tuned at the fast corner, where wire counts for most against the cells:
+# balanced at the slow one, the north band came 78 ps late at the fast one
+# and its inputs missed hold; at the slow corner the groups then come a
+# little early, which costs their inputs some setup slack, which they have.
+for {set round 0} {$round < 6} {incr round} {
   set means [measure_groups $groups]
   lassign [dict get $means band] band_slow band_fast
   set changed 0
   foreach {name pattern} $groups {
     lassign [dict get $means $name] slow fast
-    set late [expr {$fast - $band_fast}]
-    puts [format "clock group %s round %d: %.1f ps (SS), %.1f ps (FF) against the band's %.1f ps, %.1f ps; tap %s, %d more buffers" \
-      $name $round $slow $fast $band_slow $band_fast [[branch_tap [dict get $heads $name]] getName] [dict get $stages $name]]
-    set history [dict get $moves $name]
-    if {"up" in $history && "stage" in $history} continue
-    if {$late > 15.0} {
-      if {[tap_up [dict get $heads $name]]} {
-        dict lappend moves $name up
-        set changed 1
-      }
-    } elseif {$late < -10.0} {
-      dict set heads $name [branch_stage $name [dict get $heads $name] [dict get $stages $name]]
-      dict incr stages $name
-      dict lappend moves $name stage
+    puts [format "clock group %s round %d: %.1f ps (SS), %.1f ps (FF) against the band's %.1f ps, %.1f ps; %d delay cells" \
+      $name $round $slow $fast $band_slow $band_fast [dict get $delays $name]]
+    # about 11 ps a delay cell at the fast corner
+    set add [expr {int(round(($band_fast + [dict get $offsets $name] - $fast) / 11.0))}]
+    for {set k 0} {$k < $add} {incr k} {
+      dict set heads $name [delay_head $name [dict get $heads $name] [dict get $delays $name]]
+      dict incr delays $name
+      set changed 1
+    }
+    for {set k 0} {$k > $add && [dict get $delays $name] > 0} {incr k -1} {
+      dict set heads $name [undelay_head [dict get $heads $name]]
+      dict incr delays $name -1
       set changed 1
     }
   }
+  # the tiles at the slow corner, where their port paths are timed, about
+  # 26 ps a delay buffer there, against the mean of all the top's registers
+  # as the budgets count it (the band's alone read 18 ps late)
   set top_mean [mean_corner_arrival $top_pins slow 4]
   for {set k 0} {$k < 8} {incr k} {
-    set arrival [pin_arrival u_tile_$k/clk_core slow]
-    puts [format "tile clock u_tile_%d round %d: registers at %.1f ps (SS) against the top's %.1f ps" \
-      $k $round [expr {$arrival + $tile_insertion}] $top_mean]
+    set tile u_tile_$k
+    set arrival [pin_arrival $tile/clk_core slow]
+    set gap [expr {$top_mean - $arrival - $tile_insertion}]
+    puts [format "tile clock %s round %d: registers at %.1f ps (SS) against the top's %.1f ps; %d delay buffers" \
+      $tile $round [expr {$arrival + $tile_insertion}] $top_mean [dict get $tile_delays $tile]]
+    set add [expr {int(round($gap / 26.0))}]
+    for {set j 0} {$j < $add} {incr j} {
+      delay_tile_clock $tile [dict get $tile_delays $tile]
+      dict incr tile_delays $tile
+      set changed 1
+    }
   }
   if {!$changed} break
 }

@@ -5,7 +5,6 @@
 # misjudges the clock by up to 30 ps against extraction, both ways.
 
 source flow/common.tcl
-source flow/top/north_inputs.tcl
 set design padauk_rel
 read_kit_corners
 read_lef $build/rel_tile/views/rel_tile.lef
@@ -25,16 +24,8 @@ remove_fillers
 if {[llength [info procs repair_routed]] == 0} {
   error "ECO stage: no repair on extracted wires, since PNR_HOOKS names no hook file with repair_routed"
 }
-# The north inputs' hold is left to the hold stage (hold_fix.tcl), which
-# pads each path on its own branch where setup keeps the grade's aim:
-# repaired here, their padding went onto nets that also feed the deepest
-# input logic and over-padded paths by up to 11 ps at FF.
-set north_nets [north_input_nets]
-if {[info exists ::env(X_NORTH_HOLD)]} { proc north_input_path {path} { return 0 } } else {
-set_dont_touch $north_nets }
 repair_routed $top_setup_margin $top_hold_margin "-ext_model_file $platform/rcx_patterns.rules" \
   "-bottom_routing_layer M2 -top_routing_layer $top_max_layer"
-if {![info exists ::env(X_NORTH_HOLD)]} { unset_dont_touch $north_nets }
 # Hold misses that repair leaves: it put buffers before the same few scan
 # inputs round after round (u_groups slot to slot, -9.9 ps at FF). Each such
 # path gets a delay cell, sized to the miss, where setup keeps 3 ps after
@@ -69,7 +60,6 @@ set padded 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set count 0
   foreach path [find_timing_paths -path_delay min -slack_max $top_hold_pad -group_path_count 500 -endpoint_path_count 1] {
-    if {[north_input_path $path]} continue
     # ends that meet the hold margin get an HB1 at the pin only where setup
     # has 60 ps to spare (scan inputs, mostly)
     if {[get_property $path slack] >= $top_hold_margin} {
@@ -117,7 +107,6 @@ puts "hold misses left by repair: $padded pins given a delay cell"
 # keeps 1.5 ps there.
 set slowed 0
 foreach path [find_timing_paths -path_delay min -slack_max $top_hold_margin -group_path_count 200 -endpoint_path_count 1] {
-  if {[north_input_path $path]} continue
   set end [get_property $path endpoint]
   foreach point [lreverse [get_property $path points]] {
     if {[get_property $end slack_min] >= $top_hold_margin} break

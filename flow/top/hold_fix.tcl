@@ -6,7 +6,6 @@
 # (stage 5_eco)
 
 source flow/common.tcl
-source flow/top/north_inputs.tcl
 set design padauk_rel
 read_kit_corners
 read_lef $build/rel_tile/views/rel_tile.lef
@@ -26,7 +25,7 @@ close $in
 
 # delay cells by their delay at FF and at SS, in ps, about; an SLVT cell
 # made LVT gains about 1.5 ps at FF and costs about 3 ps at SS
-set delay_cells {BUFx2_ASAP7_75t_L {7 15} HB1xp67_ASAP7_75t_L {11 24} HB2xp67_ASAP7_75t_L {18 41} HB3xp67_ASAP7_75t_L {26 53}}
+set delay_cells {BUFx2_ASAP7_75t_L {7 15} HB1xp67_ASAP7_75t_L {11 24} HB2xp67_ASAP7_75t_L {18 41}}
 set block [ord::get_db_block]
 proc db_inst {pin} {
   return [[ord::get_db_block] findInst [file dirname $pin]]
@@ -48,38 +47,25 @@ while {[gets $in line] >= 0} {
   lassign $line slack pins flop_hold
   set need [expr {$top_hold_target - $slack}]
   set latest [lreverse $pins]
-  # A north input's cell goes where setup at SS keeps the grade's aim after
-  # it, so never on a stretch that the input's deepest paths share, and
-  # else where it keeps 3 ps.
-  set north [expr {![info exists ::env(X_NORTH_HOLD)] && [north_input_name [lindex $pins 0 0]]}]
-  set keeps [expr {$north ? [list $top_north_setup_keep 3.0] : [list 3.0]}]
 
-  # delay cells: the smallest that covers the need, or the largest that
-  # fits, up to three on a north input
-  set placed 0
-  for {set round 0} {$round < ($north ? 3 : 1) && $need > 0} {incr round} {
+  # a delay cell: the smallest that covers the need, or the largest that fits
   set choices {}
   foreach {cell delays} $delay_cells {
     set choices [linsert $choices 0 $cell $delays]
     if {[lindex $delays 0] >= $need} break
   }
-  set placed_now 0
-  foreach keep $keeps {
+  set placed 0
   foreach {cell delays} $choices {
     lassign $delays fast slow
     if {$fast > $need + 4.0} continue
     for {set k 0} {$k < [llength $latest]} {incr k} {
       lassign [lindex $latest $k] name direction
       if {$direction ne "input" || ![dict exists $setup $name] || ![free_pin $name]} continue
-      if {[dict get $setup $name] < $slow + $keep} continue
+      if {[dict get $setup $name] < $slow + 3.0} continue
       set inst [db_inst $name]
       lassign [$inst getLocation] x y
       insert_buffer -net [[[$inst findITerm [file tail $name]] getNet] getName] -load_pins [list $name] -buffer_cell $cell \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_fix -net_name hold_fix_net
-      if {$north} {
-        puts [format "hold pad north: %s at %s, hold %.1f ps short at FF, setup %.1f ps at SS before it" \
-          $cell $name $need [dict get $setup $name]]
-      }
       # the pins after it lose that setup slack
       foreach item [lrange $latest 0 $k] {
         set after [lindex $item 0]
@@ -88,14 +74,9 @@ while {[gets $in line] >= 0} {
       set need [expr {$need - $fast}]
       incr padded
       set placed 1
-      set placed_now 1
       break
     }
-    if {$placed_now} break
-  }
-  if {$placed_now} break
-  }
-  if {!$placed_now} break
+    if {$placed} break
   }
 
   # else, on a path that misses hold by the sign-off's reading or nearly
