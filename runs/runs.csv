@@ -145,3 +145,15 @@ handoff-5-eco,32be3c9,padauk_rel,hand-off and own checks,0.9,,6.0,,,,"release 1.
 release-6,9293a8b,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make signoff from a clean clone in 1 h 18 min, exit 0: SIGNOFF PASS in all six configurations (rel_tile, rel_tile_1600, padauk_rel, padauk_rel_1600, padauk_rel_eco, padauk_rel_eco_1600); every own check passed on both block layouts; the three GDS and every sign-off figure equal release-4's"
 release-6-bars,9293a8b,both,signoff --release (six configurations),5.5,,7.5,0,0,6034.2,"signoff run --release in release-6's build, one at a time: SIGNOFF PASS in all six; the tiles' first attempts beside the first block run ended in ERROR at routing (rules step timed out at 30 min on an overloaded machine) and were run again alone"
 ci-10,6a95968,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,7.5,0,0,6034.2,".ci/run on a clean clone with an empty HOME, alone on the machine: ci: 23 passed, 0 failed in 22 min 21 s (ECO stage, eco-bench and the ECO quick groups included); SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the three GDS equal release-6's"
+n1-base,3a52fbc,padauk_rel,ECO,,,,,,,"flow's timer on release 1.2's routed block (5_eco), one corner a session, make clock-offsets: north inputs +2.7 ps setup SS (in_used[1] +3.6) and +5.9 ps hold FF at 1.6 GHz; north group -23.1 ps (SS) and -5.2 ps (FF) from the mean of all registers (388.2 and 229.6 ps)"
+n1-flow,3a52fbc,padauk_rel,ECO,,,,,,,"scratch copy of release 1.2's block with the north chain on clkbuf_4_1__f_clk_core and its delay cells removed, two clock nets routed again: prb_in_valid to in_used[1] +33.5 ps setup SS, north hold -25.4 ps FF; reconvergence pessimism 0.0 ps with 193 ps of shared clock path"
+n1-signoff,3a52fbc,padauk_rel,sign-off (timing group),,,,,,,"signoff run --only timing (padauk_rel_1600) on the n1 scratch layout: +35.5 ps setup SS, hold -24.3 ps FF on the north inputs; reconvergence pessimism 0.0 ps; neither timer credits the common path of an input's reference register"
+trial-1,08da346,padauk_rel,ECO,,,,,,,"branches from the nearest trunk buffer tuned to the band's mean over both corners, release 1.2's hold repair (T1): north group -7.7 / +4.7 ps (SS / FF); north inputs -14.9 ps setup SS, +3.2 ps hold FF; 255 hold cells on north inputs"
+trial-2,08da346,padauk_rel,ECO,,,,,,,"T1 with the north inputs' hold left to the hold stage's own rule (T2): north -6.2 / +5.7 ps; -3.8 ps setup, -4.4 ps hold; 205 cells"
+trial-3,d25a588,padauk_rel,ECO,,,,,,,"T2 with the branches tuned at FF (T3): north -23.2 / -4.9 ps; +6.0 ps setup, -3.2 ps hold; 191 cells"
+trial-4,d25a588,padauk_rel,ECO,,,,,,,"release 1.2's clock with T2's hold stage (T4): north -23.2 / -5.3 ps; -20.6 ps setup, -1.9 ps hold; 232 cells"
+trial-5,d25a588,padauk_rel,ECO,,,,,,,"T3's tuning, north tree of BUFx4 and BUFx6f (X_NORTH_BUFS), release 1.2's hold repair (X_NORTH_HOLD) (T5): north -11.1 / -0.6 ps; +6.1 ps setup, +4.0 ps hold; 159 cells; sign-off timing group +3.3 ps setup SS, +6.5 ps hold FF"
+trial-6,d25a588,padauk_rel,ECO,,,,,,,"T3's clock with release 1.2's hold repair (T6): north -23.2 / -4.9 ps; -0.2 ps setup, +3.3 ps hold; 200 cells"
+trial-7,d25a588,padauk_rel,ECO,,,,,,,"T5's clock, the hold stage's rule on the handshake inputs only (T7): north -10.9 / -0.6 ps; -23.2 ps setup, -10.9 ps hold; 160 cells"
+trial-8,d25a588,padauk_rel,ECO,,,,,,,"north tree of BUFx4 only with T7's hold (T8): north +6.8 / +11.0 ps; -38.8 ps setup, -4.0 ps hold; 232 cells"
+trial-9,d25a588+,padauk_rel,ECO,,,,,,,"T8's tree tuned within 6 ps at FF (tap one level up), release 1.2's hold repair (T9): north -15.0 / -0.3 ps; -12.2 ps setup, +11.6 ps hold; 213 cells; none kept, release 1.2's base stays"
