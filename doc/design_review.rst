@@ -577,3 +577,57 @@ and five minor faults were shown, and the plan was fixed for each.
        changes those checks only.
      - ``eco/tb.patch`` and ``make eco-bench``: the patched 1.1 benches pass
        on the changed RTL (30 of 30 runs).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for a base whose north interface margin at 1.6 GHz comes from its
+clock structure was read against the released design before any base was built. The trials did not
+give a better base, so release 1.3 keeps release 1.2's layouts, and the
+covering runs below are measurements on release 1.2's block and on the
+trial builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The common-path credit may not exist for an input, so a longer
+       shared trunk may return nothing.
+     - high
+     - Measure it first on a scratch copy of release 1.2's block in both
+       timers and choose the means on that reading.
+     - Runs ``n1-flow`` and ``n1-signoff`` (run record *Release 1.3: does
+       either timer credit the north inputs' common clock path?*): with
+       193 ps of shared clock path both print 0.0 ps of reconvergence
+       credit, so the trials used scaling and hold repair instead.
+   * - N2
+     - Rebuilt tile clock feeds leave the tiles' port budgets wrong.
+     - high
+     - The tiles' clock pins keep release 1.2's delay buffers.
+     - Trials T2 to T9 fixed the delay buffers at release 1.2's (tiles 3, 4
+       and 6, one each); the tiles' offsets are in the run record's tables
+       (``make clock-offsets``); the tile budgets and the tile layout are
+       unchanged in the diff. Release 1.3's layouts are release 1.2's.
+   * - N3
+     - Useful skew on port registers.
+     - low
+     - None on port registers; every trial tuned the north end band to the
+       band's mean.
+     - The sign-off's port-register skew check (``clocks``) in run
+       ``release-7``; the trials' north offsets at SS and FF in the run
+       record *Release 1.3: north interface clock structure*.
+   * - N4
+     - The change's paths cannot be judged before the ECO stage, and the
+       remap onto a new base is untried.
+     - low
+     - Map the change onto the new base's spares as a trial before it is
+       frozen.
+     - Not run: no new base was kept, so the metal change stays mapped on
+       release 1.2's base, where ``make eco-check`` times its paths at
+       both grades (run ``release-7``).

@@ -1030,6 +1030,19 @@ region and type, checks every tie-off, open output, clock and scan
 connection, and fails on a floating spare input or a flop in the south end
 band.
 
+The pictures show where the spares stand, drawn by ``make pictures``
+(``flow/spare_picture.py``) from the GDS of release 1.2's layouts: every
+spare is filled and every cluster framed, the block's own clusters in red
+and the tiles' in blue.
+
+.. image:: images/rel_tile_spares.png
+   :alt: the tile's spare clusters
+   :width: 480
+
+.. image:: images/padauk_rel_spares.png
+   :alt: the block's spare clusters
+   :height: 600
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
