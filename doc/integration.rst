@@ -41,8 +41,8 @@ read, and its metal change's block is the layout that handoff-5-eco read,
 from that run's own hand-off files. An earlier run, *handoff-4-eco*, had
 read the change's first layout of ``1c3f297``, which rerouted 158 nets and
 failed the sign-off's slew and load limits at ``w_data[0]``. None of its
-figures remain here. The benches' power (``make power``) was read again on
-the base block only. The release 1.1 figures that the text keeps beside the
+figures remain here. The benches' power (``make power``) was read on both
+block layouts (power-4 and power-4-eco, on the same files). The release 1.1 figures that the text keeps beside the
 new ones name their runs (*handoff-3*, *view-path-3*, *power-3*).
 
 Slices
@@ -661,10 +661,12 @@ virus and traffic runs at their default clock of 666.7 ps and the 1.5 GHz
 constraints, at TT. On release 1.2's base block (handoff-4) it gave the
 block 121.55 mW under traffic against 122.89 mW under the virus, the tile
 13.38 and 13.66 mW, and the top's own cells 14.53 and 13.64 mW, 0.2% below
-release 1.1's layout of ``417bad4`` (power-3: 121.78 and 123.11 mW). It
-was not run on the metal change's block, whose target counts the base
-block's netlist only, and the table gives that block's power from its
-sign-offs alone. The change adds 0.006 mW to the top's own cells. The
+release 1.1's layout of ``417bad4`` (power-3: 121.78 and 123.11 mW). On the
+metal change's block (``make power BLOCK_LAYOUT=padauk_rel_eco``, run
+power-4-eco, in the change's copy of the block bench) it gave 121.56 mW
+under traffic and 122.89 mW under the virus, with the top's own cells at
+14.54 and 13.645 mW. The change adds about 0.01 mW to the top's own
+cells. The
 power barely depends on the workload because the clock tree, the registers
 and the match array's compare switch with every beat, matching or not.
 

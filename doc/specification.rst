@@ -1032,8 +1032,8 @@ band.
 
 The pictures show where the spares stand, drawn by ``make pictures``
 (``flow/spare_picture.py``) from the GDS of release 1.2's layouts: every
-spare is filled and every cluster framed, the block's own clusters in red
-and the tiles' in blue.
+spare is filled and every cluster framed, and in the block's picture the
+clusters inside its tiles are drawn in blue.
 
 .. image:: images/rel_tile_spares.png
    :alt: the tile's spare clusters

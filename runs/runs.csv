@@ -157,3 +157,5 @@ trial-6,d25a588,padauk_rel,ECO,,,,,,,"T3's clock with release 1.2's hold repair 
 trial-7,d25a588,padauk_rel,ECO,,,,,,,"T5's clock, the hold stage's rule on the handshake inputs only (T7): north -10.9 / -0.6 ps; -23.2 ps setup, -10.9 ps hold; 160 cells"
 trial-8,d25a588,padauk_rel,ECO,,,,,,,"north tree of BUFx4 only with T7's hold (T8): north +6.8 / +11.0 ps; -38.8 ps setup, -4.0 ps hold; 232 cells"
 trial-9,d25a588+,padauk_rel,ECO,,,,,,,"T8's tree tuned within 6 ps at FF (tap one level up), release 1.2's hold repair (T9): north -15.0 / -0.3 ps; -12.2 ps setup, +11.6 ps hold; 213 cells; none kept, release 1.2's base stays"
+power-4,dc7a233,both,power at TT (benches' activity),,,,,,,"make power on release 1.2's tile and base block (the layouts of release-6, hand-off files of the same build) at the benches' 666.7 ps: traffic tile 13.38 mW, block 121.55 mW; virus tile 13.66 mW, block 122.89 mW; top's own cells 14.53 and 13.64 mW"
+power-4-eco,dc7a233,both,power at TT (benches' activity),,,,,,,"make power BLOCK_LAYOUT=padauk_rel_eco on release 1.2's metal change's block, in the change's copy of the block bench: traffic 121.56 mW, virus 122.89 mW; top's own cells 14.54 and 13.645 mW; 4 min 44 s with its hand-off"

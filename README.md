@@ -248,8 +248,6 @@ reader should know about, read again on release 1.2's layouts:
   block's hold step keeps a delay cell on that path where the port's setup
   path does not run, and the check passes on both block layouts (run record
   [*The block's view and one OAI22 arc*](runs/2026-12-25-liberty-view-path.rst)).
-- `make power` takes the base block's netlist only, so the ECO block's
-  bench power was not run; its sign-off power is in the table.
 - The tiles' clock delay buffers are sized at SS only; no step tunes them at
   FF.
 - The sign-off's DRC of the block samples windows of the die, and it does
