@@ -194,6 +194,17 @@ padauk_rel_eco_1600). The view and the sign-off thus see the same
 reference, has 160.0 to 192.1 ps at SS and 97.6 to 115.8 ps at FF behind its
 ``clk_core`` pin, read from its view in the same way (handoff-4).
 
+Release 1.3 keeps release 1.2's layouts, so these means and the port tables
+below stand. Inside the block the register groups sit at these offsets from
+the mean of all its registers at the 1.6 GHz grade (``make clock-offsets``,
+run n1-base on the base; the metal change's block reads within 0.3 ps of
+it): the band +2.5 ps at SS and +0.5 ps at FF, the north end band -23.1 and
+-5.2 ps, the north link stage -12.4 and -3.3 ps, and the tiles' registers
+-2.0 to +20.8 ps at SS and +7.1 to +17.3 ps at FF. The north end band's
+registers stand early at SS because their feed scales less between the
+corners than the band's tree; the run record *Release 1.3: north interface
+clock structure* gives the trials that tried to change that.
+
 Resets
 ------
 
