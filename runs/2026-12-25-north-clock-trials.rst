@@ -88,7 +88,8 @@ What the trials show
   trunk that they hang from.
 - A north tree of small buffers does. With BUFx4 and BUFx6f (T5) the gap
   between the corners fell to 10.5 ps, and with BUFx4 alone (T8) to
-  4.2 ps, and the spread inside the group fell from 21 ps to 11 ps at SS.
+  4.2 ps, and the spread inside the group fell from 21 ps to about 10 ps
+  at SS.
   T8's tree was 11 ps late at FF, though, and moving its tap one level up
   the trunk to correct that (T9) put 200 um of wire back into the branch
   and the gap back to 14.7 ps.

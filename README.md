@@ -26,24 +26,36 @@ the same three at 1.6 GHz (`_1600`). The spare plan, the change and the way
 a metal-only change is made are described in the specification's sections
 *Spare cells*, *Metal-only changes* and *Strict probe order*.
 
-**Status.** Release 1.2 is signed off. One `make signoff` on a clean
-clone of `9293a8b` (run `release-6`, 1 h 18 min, exit 0,
-[runs/2026-12-25-release-6.rst](runs/2026-12-25-release-6.rst)) rebuilt
-every layout byte for byte and gave SIGNOFF PASS in all six
-configurations, `rel_tile`, `rel_tile_1600`, `padauk_rel`,
-`padauk_rel_1600`, `padauk_rel_eco` and `padauk_rel_eco_1600`, with every
-project check passing on both block layouts at both grades. Every figure
-of its six sign-off reports equals that of the earlier run `release-4`
-(commit `32be3c9`, [runs/2026-12-25-release-4.rst](runs/2026-12-25-release-4.rst)),
-in which the two ECO configurations had failed only `record`, for four
-figures then missing from runs/signoff.csv. `signoff run --release` then gave SIGNOFF PASS on each of the six
-configurations in that build (section *Release bars*), and CI (`.ci/run`
-on a clean clone of `6a95968`, run `ci-10`) gave 23 passed, 0 failed in
-22 min 21 s. Commits after
-`9293a8b` change documents and run records only.
+**Release 1.3** is the work on the north interface's margin at 1.6 GHz. A
+scratch copy of the base showed that neither the flow's timer nor the
+sign-off credits the clock path that an input's budget reference register
+shares with its capture register, and nine trial builds of new clock feeds
+for the block's far register groups (branches of the main tree, north
+trees of small buffers) and of hold rules for the north inputs gave no
+more room between setup at SS and hold at FF than release 1.2's base
+(run records *Release 1.3: does either timer credit the north inputs'
+common clock path?* and *Release 1.3: north interface clock structure*).
+Release 1.3 therefore keeps release 1.2's layouts and metal change byte
+for byte, and adds `make clock-offsets` (each register group's clock
+offset from the mean), `make power` on either block layout, and pictures
+of the spare clusters.
 
-Release 1.1 (commit `417bad4`, run `release-3`) and release 1.0 (commit
-`052f260`) stay buildable from their commits.
+**Status.** Release 1.3 is signed off. One `make signoff` on a clean
+clone of `3a52fbc` (run `release-7`, 1 h 14 min on 8 threads, exit 0,
+[runs/2026-12-25-release-7.rst](runs/2026-12-25-release-7.rst)) rebuilt
+the tile, the base block and the metal change's block byte for byte as
+release 1.2's (GDS MD5 `ec697b31`, `80bfb503`, `2ae4642c`) and gave
+SIGNOFF PASS in all six configurations, `rel_tile`, `rel_tile_1600`,
+`padauk_rel`, `padauk_rel_1600`, `padauk_rel_eco` and
+`padauk_rel_eco_1600`, with every project check passing on both block
+layouts at both grades; every figure of its six sign-off reports equals
+run `release-6`'s. `signoff run --release` in that build follows in the
+section *Release bars*. Commits after `3a52fbc` change documents,
+run records and the reasons of the pending aims only.
+
+Release 1.2 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
+(commit `417bad4`, run `release-3`) and release 1.0 (commit `052f260`) stay
+buildable from their commits.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
@@ -98,24 +110,21 @@ give the way there, above all *Spare cells in the base layers*, *Release
 
 ## Release bars
 
-`signoff run signoff/NAME.toml --release` in `release-6`'s build (commit
-`9293a8b`), one configuration at a time: SIGNOFF PASS in all six.
+`signoff run signoff/NAME.toml --release` in `release-7`'s build, from a
+checkout of the last commit (the layouts' files are those of `3a52fbc`),
+one configuration at a time and alone on the machine.
 
 | configuration | `--release` | wall time |
 |---|---|---|
-| `rel_tile` | SIGNOFF PASS, 28 passed | 4 min 16 s |
-| `rel_tile_1600` | SIGNOFF PASS, 28 passed | 4 min 45 s |
-| `padauk_rel` | SIGNOFF PASS, 30 passed | 51 min 3 s (the first 35 min beside the two tile runs below) |
-| `padauk_rel_1600` | SIGNOFF PASS, 30 passed | 16 min 33 s |
-| `padauk_rel_eco` | SIGNOFF PASS, 31 passed | 17 min 33 s |
-| `padauk_rel_eco_1600` | SIGNOFF PASS, 31 passed | 16 min 58 s |
+| `rel_tile` | not run yet | |
+| `rel_tile_1600` | not run yet | |
+| `padauk_rel` | not run yet | |
+| `padauk_rel_1600` | not run yet | |
+| `padauk_rel_eco` | not run yet | |
+| `padauk_rel_eco_1600` | not run yet | |
 
-The tiles' first `--release` runs were started beside the first block run
-and ended in ERROR at the `routing` group, whose rules step had not
-finished in its 30-minute time-out on the overloaded machine (load average
-above 50); they were stopped and run again alone, on the same build, with
-the results above. The run record *Release 1.2: make signoff over six
-configurations (run release-6)* keeps both.
+Release 1.2's bars (run `release-6`'s build, commit `9293a8b`) were
+SIGNOFF PASS in all six; its record keeps them.
 
 ## Using it
 
@@ -153,10 +162,12 @@ Liberty and SPEF by corner, netlists with and without physical cells,
 stand-alone constraints of both grades' modes and a manifest, for both
 levels), `make liberty-check`, `make power`, `make flat`, `make ir-sum`,
 `make ir-maps`, `make equiv`, `make check-floorplan`, `make reset-check`,
-`make scan-check`, `make vt-check`, `make bump-check`, `make pictures`, and
+`make scan-check`, `make vt-check`, `make bump-check`, `make
+clock-offsets` (each register group's mean clock arrival against the mean
+at SS and FF, and the north inputs' worst paths), `make pictures`, and
 `make model`, which runs the protocol models outside CI (Debian package
-`rumur`). The block views, hand-off and own checks take the block layout
-from `BLOCK_LAYOUT` (default `padauk_rel`; `padauk_rel_eco` for metal
+`rumur`). The block views, hand-off, own checks, `make power` and `make
+clock-offsets` take the block layout from `BLOCK_LAYOUT` (default `padauk_rel`; `padauk_rel_eco` for metal
 revision 02). The layout is closed against the 1.6 GHz constraints
 (`LAYOUT_GRADE ?= 1600`).
 
@@ -188,7 +199,8 @@ The sign-off's checks have nothing pending. The pending list
 ([signoff/pending](signoff/pending)) holds the 1.6 GHz grade's two setup
 aims that the layouts miss, under keys of the project's own, which the
 sign-off does not judge. These are the misses, margins and checks that a
-reader should know about, read again on release 1.2's layouts:
+reader should know about, read again for release 1.3 on release 1.2's
+layouts, which it keeps:
 
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
@@ -198,8 +210,14 @@ reader should know about, read again on release 1.2's layouts:
   sessions and the flat timing read +2.7 ps for the base block and +0.9 ps
   for the ECO block, and the routed stage before the block's ECO stage
   +13.2 ps (block) and +12.2 ps (tile). The north inputs' 360 ps budget
-  does not scale with the period, and a register stage there (an RTL change)
-  was not made.
+  does not scale with the period. Their setup at SS and hold at FF share
+  the first gates of the handshake registers, and a delay cell costs about
+  2.2 ps at SS for each ps of hold at FF, more than the clock tree's own
+  1.7 to 1. Release 1.3's nine trials of clock feeds and hold rules
+  (runs `trial-1` to `trial-9`) reached at best +6.1 ps setup and +4.0 ps
+  hold in the flow's timer and +3.3 ps setup by the sign-off, so the aims
+  stay pending; by these figures only a register stage at the north inputs
+  (an RTL change, outside this release) would reach them.
 - **The north inputs are not held by the plan.** Thirteen builds of the
   revised spare plan gave the north inputs -19.7 to +3.2 ps of setup and
   -4.5 to +11.2 ps of hold at 1.6 GHz in the flow's timer, from the
@@ -207,7 +225,10 @@ reader should know about, read again on release 1.2's layouts:
   the shared input nets; the build kept is the one that reads like release
   1.1. The flow is deterministic at a pinned thread count, so a clean
   checkout rebuilds it exactly, but a change of the base's placement may
-  lose it (run record *Spare cells in the base layers*).
+  lose it (run record *Spare cells in the base layers*). Release 1.3's
+  plan asked that every build of its final structure read the north inputs
+  within 5 ps of the kept one; no new structure was kept, and the spread
+  of release 1.2's structure is the one above.
 - **The change's margin.** Through the change's cells the ECO layout has
   +3.2 ps of setup at 1.6 GHz and SS in the flow's timer (`axi_araddr[8]`
   through a spare AO21 to `u_regs.axi_rdata[1]`): the register port's south
