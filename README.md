@@ -38,7 +38,8 @@ common clock path?* and *Release 1.3: north interface clock structure*).
 Release 1.3 therefore keeps release 1.2's layouts and metal change byte
 for byte, and adds `make clock-offsets` (each register group's clock
 offset from the mean), `make power` on either block layout, and pictures
-of the spare clusters.
+of the spare clusters. The grade's setup aims at 1.6 GHz stay missed and pending
+(section *Known limits*).
 
 **Status.** Release 1.3 is signed off. One `make signoff` on a clean
 clone of `3a52fbc` (run `release-7`, 1 h 14 min on 8 threads, exit 0,
@@ -68,8 +69,9 @@ pictures from release 1.2's base layouts.
 
 ## Targets and results
 
-Figures are those of run `release-4` (commit `32be3c9`), which run
-`release-6` (commit `9293a8b`) repeated figure for figure (the layouts are
+Figures are those of run `release-4` (commit `32be3c9`), which runs
+`release-6` (commit `9293a8b`, release 1.2) and `release-7` (commit
+`3a52fbc`, release 1.3) repeated figure for figure (the layouts are
 those of commits `1c3f297` for the tile and the base block and `74fef0a`
 for the ECO block), whose sign-off figures equal those of the separate
 recorded runs `signoff-tile-9`, `signoff-tile-1600-3`,
@@ -96,7 +98,7 @@ at SS, hold at FF. "ECO" is the block with the strict probe order change
 | scan chains | balanced within one tile chain | 4 of 1,375 | 15 of 3,395 to 4,127 (`clk_core`), 1 of 111 (`clk_cfg`) | same chains | same layout | same layout | same layout |
 | router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
-| sign-off (`release-6`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| sign-off (`release-7`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The flat timing, Liberty check, IR sum, equivalence, scan, floorplan, SLVT,
 bump and ECO figures are from the project's own checks in the same run
