@@ -118,9 +118,9 @@ one configuration at a time and alone on the machine.
 
 | configuration | `--release` | wall time |
 |---|---|---|
-| `rel_tile` | not run yet | |
-| `rel_tile_1600` | not run yet | |
-| `padauk_rel` | not run yet | |
+| `rel_tile` | SIGNOFF PASS, 28 passed | 4 min 15 s |
+| `rel_tile_1600` | SIGNOFF PASS, 28 passed | 4 min 33 s |
+| `padauk_rel` | SIGNOFF PASS, 30 passed | 16 min 25 s |
 | `padauk_rel_1600` | not run yet | |
 | `padauk_rel_eco` | not run yet | |
 | `padauk_rel_eco_1600` | not run yet | |
