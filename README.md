@@ -112,8 +112,8 @@ give the way there, above all *Spare cells in the base layers*, *Release
 
 ## Release bars
 
-`signoff run signoff/NAME.toml --release` in `release-7`'s build, from a
-checkout of the last commit (the layouts' files are those of `3a52fbc`),
+`signoff run signoff/NAME.toml --release` in `release-7`'s build, from its clone
+brought to commit `258cbc1` (documents and pending reasons only after `3a52fbc`),
 one configuration at a time and alone on the machine.
 
 | configuration | `--release` | wall time |
