@@ -82,3 +82,18 @@ Every numeric figure of the six ``report.json`` files equals run
 ``release-6``'s, key by key (224, 238 and 248 figures for the tile, block
 and ECO configurations), so the README's table of targets and results
 stands for release 1.3 as it is.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff/NAME.release``
+then ran in the same build, from the run's clone brought to commit
+``258cbc1`` (documents, run records and the pending aims' reasons changed
+after ``3a52fbc``), one configuration at a time and alone on the machine::
+
+    rel_tile             255 s  SIGNOFF PASS rel_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    rel_tile_1600        273 s  SIGNOFF PASS rel_tile_1600: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    padauk_rel           985 s  SIGNOFF PASS padauk_rel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    padauk_rel_1600      983 s  SIGNOFF PASS padauk_rel_1600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    padauk_rel_eco       971 s  SIGNOFF PASS padauk_rel_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    padauk_rel_eco_1600  947 s  SIGNOFF PASS padauk_rel_eco_1600: 31 passed; not applicable: antenna, rebuilt, faults

@@ -50,8 +50,8 @@ SIGNOFF PASS in all six configurations, `rel_tile`, `rel_tile_1600`,
 `padauk_rel`, `padauk_rel_1600`, `padauk_rel_eco` and
 `padauk_rel_eco_1600`, with every project check passing on both block
 layouts at both grades; every figure of its six sign-off reports equals
-run `release-6`'s. `signoff run --release` in that build follows in the
-section *Release bars*. Commits after `3a52fbc` change documents,
+run `release-6`'s. `signoff run --release` then gave SIGNOFF PASS on each
+of the six configurations in that build (section *Release bars*). Commits after `3a52fbc` change documents,
 run records and the reasons of the pending aims only.
 
 Release 1.2 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
@@ -114,16 +114,17 @@ give the way there, above all *Spare cells in the base layers*, *Release
 
 `signoff run signoff/NAME.toml --release` in `release-7`'s build, from its clone
 brought to commit `258cbc1` (documents and pending reasons only after `3a52fbc`),
-one configuration at a time and alone on the machine.
+one configuration at a time and alone on the machine: SIGNOFF PASS in all
+six.
 
 | configuration | `--release` | wall time |
 |---|---|---|
 | `rel_tile` | SIGNOFF PASS, 28 passed | 4 min 15 s |
 | `rel_tile_1600` | SIGNOFF PASS, 28 passed | 4 min 33 s |
 | `padauk_rel` | SIGNOFF PASS, 30 passed | 16 min 25 s |
-| `padauk_rel_1600` | not run yet | |
-| `padauk_rel_eco` | not run yet | |
-| `padauk_rel_eco_1600` | not run yet | |
+| `padauk_rel_1600` | SIGNOFF PASS, 30 passed | 16 min 23 s |
+| `padauk_rel_eco` | SIGNOFF PASS, 31 passed | 16 min 11 s |
+| `padauk_rel_eco_1600` | SIGNOFF PASS, 31 passed | 15 min 47 s |
 
 Release 1.2's bars (run `release-6`'s build, commit `9293a8b`) were
 SIGNOFF PASS in all six; its record keeps them.
