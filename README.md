@@ -232,6 +232,12 @@ layouts, which it keeps:
   plan asked that every build of its final structure read the north inputs
   within 5 ps of the kept one; no new structure was kept, and the spread
   of release 1.2's structure is the one above.
+- **Release 1.3's plan, parts not done.** Since no trial base was kept,
+  the north input logic was not placed as one compact group, the metal
+  change was not mapped onto a new base's spares (its trial, review row
+  N4), and no new base was signed off; the change stays on release 1.2's
+  base, where `make eco-check` times it at both grades. The trials' clock
+  power was not measured.
 - **The change's margin.** Through the change's cells the ECO layout has
   +3.2 ps of setup at 1.6 GHz and SS in the flow's timer (`axi_araddr[8]`
   through a spare AO21 to `u_regs.axi_rdata[1]`): the register port's south
