@@ -567,8 +567,9 @@ and five minor faults were shown, and the plan was fixed for each.
        and quick groups in, passed in 25 min 25 s (1,525 s; its step log was
        not kept, since only a failing run's is); ``ci-10`` (commit
        ``6a95968``, ``.ci/run`` on a clean clone alone on the machine):
-       23 passed, 0 failed in 22 min 21 s; ``release-4`` ran the ECO stage
-       in 3 min.
+       23 passed, 0 failed in 22 min 21 s; ``ci-11`` (commit ``d2b5717``,
+       release 1.3, the same way): 23 passed, 0 failed in 23 min 27 s;
+       ``release-4`` ran the ECO stage in 3 min.
    * - E8
      - "Behaves exactly as release 1.1" was false for ``ID`` and 0x02C, so
        the frozen bench would fail on the changed design.

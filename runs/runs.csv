@@ -161,3 +161,4 @@ power-4,dc7a233,both,power at TT (benches' activity),,,,,,,"make power on releas
 power-4-eco,dc7a233,both,power at TT (benches' activity),,,,,,,"make power BLOCK_LAYOUT=padauk_rel_eco on release 1.2's metal change's block, in the change's copy of the block bench: traffic 121.56 mW, virus 122.89 mW; top's own cells 14.54 and 13.645 mW; 4 min 44 s with its hand-off"
 release-7,3a52fbc,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make signoff from a clean clone in 1 h 14 min, exit 0: SIGNOFF PASS in all six configurations; every own check passed on both block layouts; the three GDS and every sign-off figure equal release-6's (release 1.3 keeps release 1.2's layouts)"
 release-7-bars,258cbc1,both,signoff --release (six configurations),5.5,,7.5,0,0,6034.2,"signoff run --release in release-7's build (clone at 258cbc1, layouts of 3a52fbc), one at a time and alone: SIGNOFF PASS in all six (tiles 4 min 15 s and 4 min 33 s, blocks 15 min 47 s to 16 min 25 s)"
+ci-11,d2b5717,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,7.5,0,0,6034.2,".ci/run on a clean clone with an empty HOME, alone on the machine: ci: 23 passed, 0 failed in 23 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the three GDS equal release-7's"

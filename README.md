@@ -51,7 +51,10 @@ SIGNOFF PASS in all six configurations, `rel_tile`, `rel_tile_1600`,
 `padauk_rel_eco_1600`, with every project check passing on both block
 layouts at both grades; every figure of its six sign-off reports equals
 run `release-6`'s. `signoff run --release` then gave SIGNOFF PASS on each
-of the six configurations in that build (section *Release bars*). Commits after `3a52fbc` change documents,
+of the six configurations in that build (section *Release bars*). CI
+(`.ci/run` on a clean clone of `d2b5717` with an empty HOME, alone on the
+machine, run `ci-11`) gave 23 passed, 0 failed in 23 min 27 s, with the
+same three GDS. Commits after `3a52fbc` change documents,
 run records and the reasons of the pending aims only.
 
 Release 1.2 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
