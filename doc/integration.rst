@@ -85,14 +85,17 @@ A slice presents each set named in a replay mask again, in a beat with the
 replay flag set, in the order the masks arrived. It has at most four such sets
 outstanding (masks received and not yet replayed) when it presents a regular
 beat; beyond that it presents only replay beats or none. It presents a set
-named in a replay mask in a regular beat only after that set's replay beat.
+named in a replay mask in a regular beat only after that set's replay beat. A
+replay beat may come in the cycle in which its mask appears on ``dgc_replay``,
+or later.
 
 Acknowledgements
 ~~~~~~~~~~~~~~~~
 
 A slice returns exactly one acknowledgement for each downgrade command, naming
 the command's entry field, at most four a cycle. A command whose line the slice
-drops (at a core reset) is not acknowledged.
+drops (at a core reset) is not acknowledged. An acknowledgement may come in
+the cycle in which its command appears on ``dgc_*``, or later.
 
 Fabric
 ------

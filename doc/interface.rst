@@ -181,7 +181,9 @@ Fields are listed from bit 0 up.
 Line states are 0 invalid, 1 clean, 2 dirty and 3 pending. Scopes are 0 to 3,
 a larger value being wider. The scope, epoch and group of a command are those
 of the release the line was attributed to. The entry of a command is the
-release's slot in the tile's ring (0 to 47).
+release's slot in the tile's ring (0 to 47). After a core reset the first
+release that a tile takes gets slot 0 and each later one the next slot,
+wrapping from 47 to 0.
 
 Release requests
 ----------------
@@ -189,7 +191,7 @@ Release requests
 A request is taken in a cycle in which ``rel_req_valid`` and ``rel_req_ready``
 are both high; ``rel_req_valid`` and the data must then stay until it is taken.
 ``rel_req_ready`` is a register. It is low on a full ring (48 releases, a
-request on its way in counted), during reset and in the cycle after it, and
+request on its way in counted), during reset and in the two cycles after it, and
 from the second cycle after ``rel_hold`` is seen high at the tile. When the
 head completes in cycle *c* on a full ring, ``rel_req_ready`` is high in cycle
 *c* + 1.
@@ -265,7 +267,10 @@ one taken earlier may follow either.
 
 A probe that waits for nothing appears on ``prb_out`` ten cycles after it was
 taken. With ``prb_out_ready`` held high, probes leave at up to two every nine
-cycles; ``prb_in`` takes up to 16 probes ahead of them.
+cycles. Probes wait in the band's 16-entry buffer and in the two-entry input
+and output buffers of the north interface. With ``prb_out_ready`` low,
+``prb_in`` takes 20 probes before ``prb_in_ready`` falls. With
+``prb_out_ready`` held high, ``prb_in_ready`` falls with 18 probes inside.
 
 Where requests meet
 -------------------
@@ -309,7 +314,11 @@ Registers
 
 Addresses are byte addresses of 32-bit words; byte strobes apply to writable
 bytes. Reads of addresses outside the map return zero with SLVERR, writes
-there change nothing and answer SLVERR.
+there change nothing and answer SLVERR. Address bits [1:0] are ignored. A
+write to a read-only register changes nothing and answers OKAY. Bits that the
+table does not list read zero and ignore writes. A write of ``PART_MASK``
+changes the register at the ``clk_cfg`` edge that raises ``axi_bvalid``, as a
+write of ``PROBE_ORDER`` does.
 
 .. list-table::
    :header-rows: 1

@@ -127,8 +127,8 @@ outputs (``rel_req_ready``, ``prb_in_ready``, ``axi_awready``, ``axi_wready``,
 ``axi_arready``) are registers that reset to 0, beats and acknowledgements are
 ignored, and no command, token, flush or probe leaves. After the pins rise the
 ports take their first transfer as follows, counting from the first cycle in
-which the pin is high (one cycle later where the rising edge meets a
-metastable first stage).
+which the pin is high as cycle 0 (one cycle later where the rising edge meets
+a metastable first stage).
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ metastable first stage).
 
 A tile on its own has ``rst_sync_n`` as a synchronous input: its logic is in
 reset one cycle after ``rst_sync_n`` is seen low, a beat is taken from the
-first cycle after ``rst_sync_n`` rises and ``rel_req_ready`` rises one cycle
+first cycle after ``rst_sync_n`` rises and ``rel_req_ready`` rises two cycles
 later. Its shortest reset is two cycles.
 
 Tile
