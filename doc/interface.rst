@@ -289,7 +289,7 @@ Where requests meet
    * - two tokens of one release (all 32 bits equal) in one cycle
      - merged into one with both tiles' bits
    * - two tokens of one group and epoch but of different releases in one
-     cycle
+       cycle
      - one passes, the other follows; each goes to its own release
    * - a token for a group whose four places are all open
      - dropped, ``GROUP_BREACH`` raised; the interface forbids it
