@@ -1,6 +1,6 @@
 --- a/rtl/padauk_rel.sv
 +++ b/rtl/padauk_rel.sv
-@@ -688,6 +688,7 @@
+@@ -713,6 +713,7 @@
    );
  
    // flush queue and fabric credits
@@ -8,7 +8,7 @@
    logic [GROUP_W-1:0] lookup_group;
    logic               lookup_busy;
    logic [7:0]         lookup_seq;
-@@ -709,6 +710,7 @@
+@@ -734,6 +735,7 @@
      .flush_data      (flush_data),
      .credit          (north_credit),
      .credit_error    (north_credit_error),
@@ -16,13 +16,13 @@
      .lookup_group    (lookup_group),
      .lookup_busy     (lookup_busy),
      .lookup_seq      (lookup_seq),
-@@ -841,6 +843,7 @@
+@@ -878,6 +880,7 @@
      .part_mask      (reg_mask),
      .top_clear      (top_clear),
      .tile_clear     (tile_clear),
 +    .probe_strict   (probe_strict),
      .mask_in_use    (mask),
-     .mask_pending   (hold),
+     .mask_pending   (mask_waiting),
      .top_flags      (top_flags),
 --- a/rtl/rel_flush_queue.sv
 +++ b/rtl/rel_flush_queue.sv

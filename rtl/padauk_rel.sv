@@ -111,7 +111,8 @@ module padauk_rel
   logic [TILES-1:0][5:0]         tile_live;
   logic [TILES-1:0]              tile_idle;
   logic [TILES-1:0][1:0]         tile_err;
-  logic                          hold;
+  logic [TILES-1:0]              hold;
+  logic [TILES-1:0]              accepted;
 
   // tile side of the channel registers
   logic [TILES-1:0]              t_tok_valid;
@@ -162,10 +163,13 @@ module padauk_rel
     .tile_live       (t_live[0]),
     .tile_idle       (t_idle[0]),
     .tile_err        (t_err[0]),
+    .tile_req_valid  (rel_req_valid[0]),
+    .tile_req_ready  (rel_req_ready[0]),
     .tok_valid       (tok_valid[0]),
     .tok_data        (tok_data[0]),
     .tok_credit      (tok_credit[0]),
-    .hold            (hold),
+    .hold            (hold[0]),
+    .accepted        (accepted[0]),
     .live            (tile_live[0]),
     .idle            (tile_idle[0]),
     .err             (tile_err[0])
@@ -209,10 +213,13 @@ module padauk_rel
     .tile_live       (t_live[1]),
     .tile_idle       (t_idle[1]),
     .tile_err        (t_err[1]),
+    .tile_req_valid  (rel_req_valid[1]),
+    .tile_req_ready  (rel_req_ready[1]),
     .tok_valid       (tok_valid[1]),
     .tok_data        (tok_data[1]),
     .tok_credit      (tok_credit[1]),
-    .hold            (hold),
+    .hold            (hold[1]),
+    .accepted        (accepted[1]),
     .live            (tile_live[1]),
     .idle            (tile_idle[1]),
     .err             (tile_err[1])
@@ -256,10 +263,13 @@ module padauk_rel
     .tile_live       (t_live[2]),
     .tile_idle       (t_idle[2]),
     .tile_err        (t_err[2]),
+    .tile_req_valid  (rel_req_valid[2]),
+    .tile_req_ready  (rel_req_ready[2]),
     .tok_valid       (tok_valid[2]),
     .tok_data        (tok_data[2]),
     .tok_credit      (tok_credit[2]),
-    .hold            (hold),
+    .hold            (hold[2]),
+    .accepted        (accepted[2]),
     .live            (tile_live[2]),
     .idle            (tile_idle[2]),
     .err             (tile_err[2])
@@ -303,10 +313,13 @@ module padauk_rel
     .tile_live       (t_live[3]),
     .tile_idle       (t_idle[3]),
     .tile_err        (t_err[3]),
+    .tile_req_valid  (rel_req_valid[3]),
+    .tile_req_ready  (rel_req_ready[3]),
     .tok_valid       (tok_valid[3]),
     .tok_data        (tok_data[3]),
     .tok_credit      (tok_credit[3]),
-    .hold            (hold),
+    .hold            (hold[3]),
+    .accepted        (accepted[3]),
     .live            (tile_live[3]),
     .idle            (tile_idle[3]),
     .err             (tile_err[3])
@@ -350,10 +363,13 @@ module padauk_rel
     .tile_live       (t_live[4]),
     .tile_idle       (t_idle[4]),
     .tile_err        (t_err[4]),
+    .tile_req_valid  (rel_req_valid[4]),
+    .tile_req_ready  (rel_req_ready[4]),
     .tok_valid       (tok_valid[4]),
     .tok_data        (tok_data[4]),
     .tok_credit      (tok_credit[4]),
-    .hold            (hold),
+    .hold            (hold[4]),
+    .accepted        (accepted[4]),
     .live            (tile_live[4]),
     .idle            (tile_idle[4]),
     .err             (tile_err[4])
@@ -397,10 +413,13 @@ module padauk_rel
     .tile_live       (t_live[5]),
     .tile_idle       (t_idle[5]),
     .tile_err        (t_err[5]),
+    .tile_req_valid  (rel_req_valid[5]),
+    .tile_req_ready  (rel_req_ready[5]),
     .tok_valid       (tok_valid[5]),
     .tok_data        (tok_data[5]),
     .tok_credit      (tok_credit[5]),
-    .hold            (hold),
+    .hold            (hold[5]),
+    .accepted        (accepted[5]),
     .live            (tile_live[5]),
     .idle            (tile_idle[5]),
     .err             (tile_err[5])
@@ -444,10 +463,13 @@ module padauk_rel
     .tile_live       (t_live[6]),
     .tile_idle       (t_idle[6]),
     .tile_err        (t_err[6]),
+    .tile_req_valid  (rel_req_valid[6]),
+    .tile_req_ready  (rel_req_ready[6]),
     .tok_valid       (tok_valid[6]),
     .tok_data        (tok_data[6]),
     .tok_credit      (tok_credit[6]),
-    .hold            (hold),
+    .hold            (hold[6]),
+    .accepted        (accepted[6]),
     .live            (tile_live[6]),
     .idle            (tile_idle[6]),
     .err             (tile_err[6])
@@ -491,10 +513,13 @@ module padauk_rel
     .tile_live       (t_live[7]),
     .tile_idle       (t_idle[7]),
     .tile_err        (t_err[7]),
+    .tile_req_valid  (rel_req_valid[7]),
+    .tile_req_ready  (rel_req_ready[7]),
     .tok_valid       (tok_valid[7]),
     .tok_data        (tok_data[7]),
     .tok_credit      (tok_credit[7]),
-    .hold            (hold),
+    .hold            (hold[7]),
+    .accepted        (accepted[7]),
     .live            (tile_live[7]),
     .idle            (tile_idle[7]),
     .err             (tile_err[7])
@@ -743,12 +768,21 @@ module padauk_rel
 
   // participation mask in use
   logic [TILES-1:0] reg_mask;
+  logic [TILES-1:0] accepted_q;
+  logic             quiet;
   logic             drained;
+  logic             mask_waiting;
 
+  // acceptances come from the channel registers, up to four tiles away, and
+  // are registered here before the counts
   always_ff @(posedge clk_core) begin
     if (rst_band) begin
+      accepted_q <= '0;
+      quiet <= 1'b0;
       drained <= 1'b0;
     end else begin
+      accepted_q <= accepted;
+      quiet <= (&tile_idle) & (&rx_empty) & ~(|node_valid) & ~done_valid;
       drained <= (&tile_idle) & (&rx_empty) & ~(|node_valid) & table_empty & ~done_valid;
     end
   end
@@ -757,8 +791,11 @@ module padauk_rel
     .clk      (clk_core),
     .rst      (rst_band),
     .reg_mask (reg_mask),
+    .accepted (accepted_q),
+    .quiet    (quiet),
     .drained  (drained),
     .mask     (mask),
+    .waiting  (mask_waiting),
     .hold     (hold)
   );
 
@@ -842,7 +879,7 @@ module padauk_rel
     .top_clear      (top_clear),
     .tile_clear     (tile_clear),
     .mask_in_use    (mask),
-    .mask_pending   (hold),
+    .mask_pending   (mask_waiting),
     .top_flags      (top_flags),
     .tile_flags     (tile_flags),
     .tile_live      (live_q),

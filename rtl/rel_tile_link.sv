@@ -15,6 +15,8 @@ module rel_tile_link
   input  logic [5:0]         tile_live,
   input  logic               tile_idle,
   input  logic [1:0]         tile_err,
+  input  logic               tile_req_valid,
+  input  logic               tile_req_ready,
 
   // band side
   output logic               tok_valid,
@@ -23,7 +25,8 @@ module rel_tile_link
   input  logic               hold,
   output logic [5:0]         live,
   output logic               idle,
-  output logic [1:0]         err
+  output logic [1:0]         err,
+  output logic               accepted
 );
 
   // the tile's reset and a local copy of the block's, both one register
@@ -44,6 +47,7 @@ module rel_tile_link
       live <= '0;
       idle <= 1'b0;
       err <= '0;
+      accepted <= 1'b0;
     end else begin
       tok_valid <= tile_tok_valid;
       tile_tok_credit <= tok_credit;
@@ -51,6 +55,7 @@ module rel_tile_link
       live <= tile_live;
       idle <= tile_idle;
       err <= tile_err;
+      accepted <= tile_req_valid & tile_req_ready;
     end
   end
 
