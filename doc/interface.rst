@@ -300,9 +300,11 @@ Where requests meet
    * - an AXI write and read of one register in one cycle
      - the read returns the value from before the write
    * - a write of the participation mask while groups are being combined
-     - the block closes the request ports and switches once the tiles, the
-       token path and the group table are empty; releases taken before the
-       switch flush under the old mask, later ones under the new
+     - the block closes the request ports, lets every tile of the old mask
+       take the releases that another tile of that mask has taken, and
+       switches once the tiles, the token path and the group table are
+       empty; releases taken before the switch flush under the old mask,
+       later ones under the new
 
 Registers
 ---------
@@ -333,7 +335,8 @@ there change nothing and answer SLVERR.
      - ``MASK_STATUS``
      - read
      - 0x0000_00FF
-     - [7:0] mask in use, [8] switch waiting
+     - [7:0] mask in use, [8] switch waiting (from the write until the new
+       mask is in use)
    * - 0x00C
      - ``ERROR``
      - read, write 1 to clear

@@ -442,16 +442,47 @@ Participation mask
 
 The register ``PART_MASK`` (default ``0xFF``) names the tiles that take part in
 releases. The mask in use lives in the core domain. While the two differ the
-block holds every tile's request port closed (``rel_hold``), waits eight cycles
-for the hold to reach the tiles and their status to return, and then takes the
-register's value in the first cycle in which every tile is idle and the token
-path and group table are empty; the ports then open again. Every release
-therefore completes under the mask that was in force when the tiles accepted
-it, a configuration reset never changes the mask of a release in flight, and
-a release accepted by some tiles and not others cannot arise. The switch
-waits for the releases in the tiles to finish, at most one pass and the
-acknowledgements after it. ``MASK_STATUS`` shows the mask in use and whether a
-switch is waiting.
+block holds every tile's request port closed (``rel_hold``) and waits eight
+cycles for the hold to reach the tiles and their status to return. It then
+takes the register's value in the first cycle in which every tile is idle and
+the token path and group table are empty, and the ports open again. Every
+release therefore completes under the mask that was in force when its first
+tile accepted it, and a configuration reset never changes the mask of a
+release in flight. If the register returns to the mask in use before the
+switch, the ports open again and the mask stays as it is. ``MASK_STATUS``
+shows the mask in use and whether a switch is waiting.
+
+Slices present their requests independently, so the hold can find a release
+that some tiles of the mask in use have taken and others have not, for
+instance because one tile's ring is full or because the hold arrived between
+two slices' acceptances. Such a release keeps its place in the group table
+until the other tiles take it. The band therefore counts each tile's
+acceptances since the last switch, tapped at the channel registers, and while
+the switch waits it opens the port of every tile of the mask in use whose
+count is behind another's. An opening is a one-cycle low on that tile's own
+``rel_hold``, which gives the tile at most one cycle of ``rel_req_ready``, and
+the band decides again 8 cycles later, when the acceptance has passed the
+channel and band registers into the count and its compare. Two tiles of one
+mask differ by at most the 256 releases that may be in flight (Q = 4 in each
+of 64 groups), so 10-bit counts compared modulo 1,024 tell which one is
+behind.
+
+Releases of different groups may reach the slices in different orders, so
+equal counts do not prove that every tile has taken the same releases. If the
+counts are equal, every tile is idle and the token path has been empty for
+eight cycles while the group table still holds a place, each tile of the mask
+lacks a release that another has taken, and every tile of the mask is opened
+once. Releases taken in this catch-up complete under the old mask like the
+others.
+
+The switch waits for every lagging tile of the old mask to take the releases
+that the others have taken, one every 8 cycles while its ring has room and
+its slice presents them, and then for one pass and the acknowledgements after
+it. A round of equal counts with a place still open adds one more pass and
+its acknowledgements. For example, with tile 0's ring full at 48 releases and
+tiles 1 to 7 at 50, a write of ``0x7F`` opens tile 0 every 8 cycles. Tile 0 takes releases 49 and
+50 as its first entries free, both flush with tile mask ``0xFF``, and the
+switch completes one pass after tile 0 took release 50.
 
 North interface
 ~~~~~~~~~~~~~~~
