@@ -479,10 +479,12 @@ The switch waits for every lagging tile of the old mask to take the releases
 that the others have taken, one every 8 cycles while its ring has room and
 its slice presents them, and then for one pass and the acknowledgements after
 it. A round of equal counts with a place still open adds one more pass and
-its acknowledgements. For example, with tile 0's ring full at 48 releases and
-tiles 1 to 7 at 50, a write of ``0x7F`` opens tile 0 every 8 cycles. Tile 0 takes releases 49 and
-50 as its first entries free, both flush with tile mask ``0xFF``, and the
-switch completes one pass after tile 0 took release 50.
+its acknowledgements.
+
+For example, with tile 0's ring full at 48 releases and tiles 1 to 7 at 50, a
+write of ``0x7F`` opens tile 0 every 8 cycles. Tile 0 takes releases 49 and 50
+as its first entries free, both flush with tile mask ``0xFF``, and the switch
+completes one pass after tile 0 took release 50.
 
 North interface
 ~~~~~~~~~~~~~~~
