@@ -1,8 +1,9 @@
 // Compare stage of the tile (stage 3). Every line of the beat is compared
 // with every entry in its pass, 8 x DEPTH comparators, one row of eight per
 // entry. A line matches when it is dirty, its scope lies within the entry's
-// and its epoch is not newer (12-bit modular). In a replay beat only the
-// recorded ways are eligible, each on its recorded entry.
+// and its epoch is not newer (12-bit modular). In a replay beat each recorded
+// way matches its recorded entry alone, and a recorded way that is no longer
+// dirty is flagged to retire its count instead of giving a command.
 module rel_match_array
   import rel_pkg::*;
 #(
@@ -35,12 +36,14 @@ module rel_match_array
   output logic                          s3_replay,
   output logic [SET_W-1:0]              s3_set,
   output logic [WAYS-1:0][DEPTH-1:0]    s3_match,
+  output logic [WAYS-1:0]               s3_retire,
   output logic [DEPTH-1:0]              s3_last
 );
 
   localparam int ROWS_PER_COPY = (DEPTH + COPIES - 1) / COPIES;
 
   logic [WAYS-1:0][DEPTH-1:0] match;
+  logic [WAYS-1:0]            retire;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -57,7 +60,7 @@ module rel_match_array
         age = entry_epoch[e] - line[STATE_W + SCOPE_W +: EPOCH_W];
         epoch_ok = ~age[EPOCH_W-1];
         if (beat_replay) begin
-          match[l][e] = rec_hit_valid & rec_mask[l] & dirty & (rec_slot[l] == SLOT_W'(e));
+          match[l][e] = rec_hit_valid & rec_mask[l] & (rec_slot[l] == SLOT_W'(e));
         end else begin
           match[l][e] = in_pass[e] & dirty & scope_ok & epoch_ok;
         end
@@ -65,11 +68,21 @@ module rel_match_array
     end
   end
 
+  // recorded ways no longer dirty
+  always_comb begin
+    for (int l = 0; l < WAYS; l++) begin
+      retire[l] = beat_valid & beat_replay & rec_hit_valid & rec_mask[l]
+                & (beat_lines[0][l][STATE_W-1:0] != LINE_DIRTY);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+      s3_retire <= '0;
     end else begin
       s3_valid <= beat_valid;
+      s3_retire <= retire;
     end
   end
 

@@ -2,8 +2,9 @@
 // tail and completes from the head. Each entry tracks its pass over the sweep
 // at the compare stage (stage 3), books its pass end and its line count where
 // attribution is final (stage 5), and counts down on writeback
-// acknowledgements. The head completes when its pass is booked as over and
-// its count is zero; it then sends its token on a credit and frees its slot.
+// acknowledgements and on recorded ways that a replay beat finds no longer
+// dirty. The head completes when its pass is booked as over and its count is
+// zero; it then sends its token on a credit and frees its slot.
 module rel_release_table
   import rel_pkg::*;
 #(
@@ -36,6 +37,7 @@ module rel_release_table
   input  logic                      book_replay,
   input  logic [WAYS-1:0]           book_hit,
   input  logic [WAYS-1:0][SLOT_W-1:0] book_slot,
+  input  logic [DEPTH-1:0][2:0]     book_retire,
   input  logic [DEPTH-1:0]          book_last,
 
   // field read for the command stage
@@ -113,9 +115,10 @@ module rel_release_table
     end
   end
 
-  // line count per entry: booked lines up, acknowledgements down
+  // line count per entry: booked lines up, acknowledgements and retired
+  // ways down
   logic [DEPTH-1:0][WAY_W:0] inc;
-  logic [DEPTH-1:0][2:0]     dec;
+  logic [DEPTH-1:0][3:0]     dec;
   logic [DEPTH-1:0]          ack_bad;
 
   always_comb begin
@@ -126,15 +129,15 @@ module rel_release_table
           inc[e] = inc[e] + (WAY_W + 1)'(book_hit[l] && book_slot[l] == SLOT_W'(e));
         end
       end
-      dec[e] = '0;
+      dec[e] = 4'(book_retire[e]);
       for (int k = 0; k < ACKS; k++) begin
-        dec[e] = dec[e] + 3'(ack_valid[k] && ack_entry[k][SLOT_W-1:0] == SLOT_W'(e));
+        dec[e] = dec[e] + 4'(ack_valid[k] && ack_entry[k][SLOT_W-1:0] == SLOT_W'(e));
       end
     end
   end
 
   // acknowledgement checks: a slot beyond the table, a free slot, a stale
-  // generation or a zero count
+  // generation or more taken off than the count holds
   logic [ACKS-1:0] ack_stale;
 
   always_comb begin

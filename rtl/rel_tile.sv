@@ -138,6 +138,7 @@ module rel_tile
   logic [SET_W-1:0]              s4_set;
   logic [WAYS-1:0]               s4_hit;
   logic [WAYS-1:0][SLOT_W-1:0]   s4_slot;
+  logic [DEPTH-1:0][2:0]         s4_retire;
   logic [DEPTH-1:0]              s4_last;
 
   logic [SET_W-1:0]              s5_set;
@@ -174,6 +175,7 @@ module rel_tile
     .book_replay (s4_replay),
     .book_hit    (s4_hit),
     .book_slot   (s4_slot),
+    .book_retire (s4_retire),
     .book_last   (s4_last),
     .read_slot   (s5_cmd_slot),
     .read_fields (read_fields),
@@ -216,6 +218,7 @@ module rel_tile
   logic                       s3_replay;
   logic [SET_W-1:0]           s3_set;
   logic [WAYS-1:0][DEPTH-1:0] s3_match;
+  logic [WAYS-1:0]            s3_retire;
   logic [DEPTH-1:0]           s3_last;
 
   rel_match_array #(
@@ -240,6 +243,7 @@ module rel_tile
     .s3_replay     (s3_replay),
     .s3_set        (s3_set),
     .s3_match      (s3_match),
+    .s3_retire     (s3_retire),
     .s3_last       (s3_last)
   );
 
@@ -254,6 +258,7 @@ module rel_tile
     .s3_replay  (s3_replay),
     .s3_set     (s3_set),
     .s3_match   (s3_match),
+    .s3_retire  (s3_retire),
     .s3_last    (s3_last),
     .older_mask (older_mask),
     .s4_valid   (s4_valid),
@@ -261,6 +266,7 @@ module rel_tile
     .s4_set     (s4_set),
     .s4_hit     (s4_hit),
     .s4_slot    (s4_slot),
+    .s4_retire  (s4_retire),
     .s4_last    (s4_last)
   );
 
