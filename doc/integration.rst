@@ -71,8 +71,11 @@ Line state
 
 A slice marks a line pending (not dirty) in the cycle it receives the line's
 downgrade command, and keeps it so until the acknowledgement. It keeps every
-line named in a replay mask unchanged until it has presented it in the replay
-beat. A dirty line must never fall 2,048 or more epochs behind a release that
+line named in a replay mask unchanged from the cycle in which the mask appears
+on ``dgc_replay`` until it has presented the line in the replay beat. Before
+that cycle it may change the line, for example write it back on its own, and
+the replay beat gives a command for the line only if it is dirty then.
+A dirty line must never fall 2,048 or more epochs behind a release that
 it should match: the epoch comparison is modular, and such a line would count
 as newer. Before a dirty line's epoch falls 2,047 epochs behind the newest
 release epoch, the slice writes the line back or raises its stored epoch to

@@ -213,7 +213,11 @@ In a regular beat a line matches when it is dirty, its scope is at most the
 release's, (release epoch - line epoch) mod 4096 is below 2048, and the
 release is in its pass. Each matching line goes to its oldest matching
 release. In a replay beat of the oldest set named in a replay mask, each way
-of that mask that is still dirty gives a command for its recorded release.
+of that mask that is dirty gives a command for its recorded release, whatever
+its scope and epoch are by then. Each way of that mask that is not dirty gives
+no command and takes one line off what its recorded release is owed, as an
+acknowledgement of that release presented three cycles after the replay beat
+would.
 
 Acknowledgements and tokens
 ---------------------------

@@ -195,7 +195,8 @@ epoch is not newer than the entry's: with 12-bit modular arithmetic,
 (entry epoch - line epoch) mod 4096 is below 2048. All 8 x 48 comparisons are
 made every cycle. Each matching line is attributed to its oldest matching
 entry in ring order (from the head), and the entry's count grows by every line
-attributed to it.
+attributed to it, the lines named in the replay mask included, when the
+regular beat is booked.
 
 The first four matching lines in lane order become the beat's downgrade
 commands in command slots 0 to 3. Any further matching lines are named in the
@@ -208,8 +209,15 @@ Replay
 
 The slice presents each set named in a replay mask again, in the order the
 masks arrived, in a beat with the replay flag set. In a replay beat only the
-recorded ways of the oldest recorded set are eligible; each way that is still
-dirty issues a command to its recorded entry, and counts do not grow again. A
+recorded ways of the oldest recorded set are eligible, and counts do not grow
+again. Each recorded way that is dirty in the replay beat issues a command to
+its recorded entry, whatever its scope and epoch are by then. A recorded way
+that is not dirty (the slice may have written the line back on its own before
+the mask reached it) issues nothing and takes one off its recorded entry's
+count. These decrements are summed per entry at stage 4 and booked at stage 5
+with that cycle's acknowledgements, so for a replay beat presented in cycle
+*t* each one acts as an acknowledgement of its entry presented in cycle
+*t* + 3, with the same checks. A
 replay beat whose set is not the oldest recorded set, or that comes with
 nothing recorded, issues nothing and raises the tile's replay error flag. The
 record holds 12 sets; the integration notes bound the slice to four replayed
