@@ -233,7 +233,7 @@ eco-trial: $(ECO_TRIAL)/base/5_eco.odb $(ECO_CHANGE) flow/top/eco_trial_timing.t
 	cat $(ECO_TRIAL)/trial.txt
 
 # tile: floorplan, placement
-$(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl
+$(BUILD)/rel_tile/1_floorplan.odb: $(BUILD)/rel_tile/synth/synth.v flow/common.tcl flow/settings.tcl flow/scan.tcl flow/tile/floorplan.tcl flow/tile/pin_positions.tcl
 	$(call pnr_run,flow/tile/floorplan.tcl,$(BUILD)/rel_tile/logs/1_floorplan.log)
 
 $(BUILD)/rel_tile/2_place.odb: $(BUILD)/rel_tile/1_floorplan.odb flow/tile/place.tcl flow/spares.tcl

@@ -37,54 +37,16 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]
 source $platform/openRoad/make_tracks.tcl
 
-# pins: slice side west, commands east, band side north (it faces the band
-# in R0 and, mirrored, in MX), the clock at the middle of the band edge
-set west {}
-set east {}
-set band {}
+# Pins stay where release 1.3 placed them (slice side west, commands east,
+# band side in three windows between the block's M5 strap columns, the
+# clock at the middle of the band edge), so that the block's ports, which
+# stand beside them, do not move between releases.
+source flow/tile/pin_positions.tcl
 foreach term [$block getBTerms] {
-  set name [$term getName]
-  if {[regexp {^(rel_req_|swp_)} $name]} {
-    lappend west $name
-  } elseif {[regexp {^(dgc_|wbk_)} $name]} {
-    lappend east $name
-  } elseif {$name ne "clk_core"} {
-    lappend band $name
+  if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "tile floorplan: pin [$term getName] has no position"
   }
 }
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-# Band pins go to three windows near the middle, where the channel
-# registers stand, between the columns of the block's M5 straps over the
-# channel in front of the tile: a pin under such a strap cannot leave the
-# tile on M5, and M4 and M6 are the tile's own there.
-set tile_x [tile_offset $die_w]
-lassign $top_m5_keepout keep_lo keep_hi
-set windows {}
-for {set k 0} {$k * $top_m5_pitch < $die_w + $tile_x} {incr k} {
-  set lo [expr {$k * $top_m5_pitch + $keep_hi - $tile_x}]
-  set hi [expr {($k + 1) * $top_m5_pitch + $keep_lo - $tile_x}]
-  if {$lo < 1.0 || $hi > $die_w - 1.0} continue
-  lappend windows [list [expr {abs(($lo + $hi) / 2.0 - $die_w / 2.0)}] $lo $hi]
-}
-set windows [lrange [lsort -real -index 0 $windows] 0 2]
-set groups [list {} {} {}]
-set i 0
-foreach name [lsort -dictionary $band] {
-  lset groups [expr {$i % 3}] [concat [lindex $groups [expr {$i % 3}]] [list $name]]
-  incr i
-}
-foreach window $windows group $groups {
-  lassign $window - lo hi
-  puts "band pins [format %.2f $lo] to [format %.2f $hi] um: [llength $group]"
-  set_io_pin_constraint -pin_names $group -region top:$lo-$hi
-}
-# on the M5 track nearest the middle (pitch 0.048 um, offset 0.012 um)
-set clock_x [expr {0.012 + 0.048 * round(($die_w / 2 - 0.012) / 0.048)}]
-# wholly inside the outline: a pin that stood out of it widened the
-# abstract's obstructions past the edge, over every band pin
-place_pin -pin_name clk_core -layer M5 -location [list $clock_x [expr {$die_h - 0.042}]] -pin_size {0.024 0.084}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -min_distance_in_tracks
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
