@@ -263,7 +263,7 @@ $(BUILD)/rel_tile/views/rel_tile.lef: $(BUILD)/rel_tile/$(VIEW_STAGE).odb flow/t
 	  CORNER=$$corner $(PNR_CMD) flow/tile/views.tcl > $(BUILD)/rel_tile/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(BUILD)/padauk_rel/1_floorplan.odb: $(BUILD)/padauk_rel/synth/synth.v $(BUILD)/rel_tile/views/rel_tile.lef flow/top/floorplan.tcl flow/common.tcl flow/settings.tcl flow/scan.tcl
+$(BUILD)/padauk_rel/1_floorplan.odb: $(BUILD)/padauk_rel/synth/synth.v $(BUILD)/rel_tile/views/rel_tile.lef flow/top/floorplan.tcl flow/top/edge_pin_positions.tcl flow/common.tcl flow/settings.tcl flow/scan.tcl
 	$(call pnr_run,flow/top/floorplan.tcl,$(BUILD)/padauk_rel/logs/1_floorplan.log)
 
 $(BUILD)/padauk_rel/2_place.odb: $(BUILD)/padauk_rel/1_floorplan.odb flow/top/place.tcl flow/scan.tcl flow/spares.tcl $(PNR_HOOKS)

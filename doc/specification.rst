@@ -261,10 +261,11 @@ cycle *t* + 7, for every beat.
      - four copies of the beat's line fields, one for each twelve rows
      - west of the array
    * - 3
-     - 8 x 48 match bits, pass ends of the beat
+     - 8 x 48 match bits, pass ends of the beat, recorded ways no longer dirty
      - match array
    * - 4
-     - oldest matching entry of each line
+     - oldest matching entry of each line, each entry's count of recorded
+       ways no longer dirty
      - east of the array
    * - 5
      - command slots, replay mask; counts and pass ends booked

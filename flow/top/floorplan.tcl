@@ -271,8 +271,9 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # West and east pins beside the tile pin that each one feeds, on the same
-# layer and track; the rest by edge (pins.tcl), placed again after a first
-# global placement
+# layer and track. The pins on the north and south edges and at the band's
+# west end stay where release 1.3 placed them, so that the block's ports
+# do not move between releases.
 foreach term [$block getBTerms] {
   set name [$term getName]
   set net [$term getNet]
@@ -289,8 +290,12 @@ foreach term [$block getBTerms] {
     place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.144 0.024} -force_to_die_boundary
   }
 }
-source flow/top/pins.tcl
-place_edge_pins
+source flow/top/edge_pin_positions.tcl
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "block floorplan: pin [$term getName] has no position"
+  }
+}
 
 # Power: M1 and M2 rails and M5 and M6 straps where the top's cells sit, M7
 # straps over everything (they take the tiles' M6 pins), and M8 and M9 from

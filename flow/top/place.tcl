@@ -54,10 +54,10 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
-# a first placement without the edge pins, then the pins by their cells
+# a first placement without the pins, whose result the second one starts
+# from: started at the fixed pins alone, the register block's read data
+# went to the band, 280 um from its ports (-154 ps at clk_cfg after the tree)
 global_placement -density $top_place_density -skip_io
-source flow/top/pins.tcl
-place_edge_pins
 global_placement -density $top_place_density -timing_driven -routability_driven
 
 # each buffer on a free site of the row at its pin's height, from the die's
