@@ -725,12 +725,12 @@ vt-check: $(BUILD)/rel_tile/4_route.odb $(BLOCK_MADE)
 	  echo "the SLVT check passed an all-SLVT tile"; exit 1; fi
 	echo "planted defect: $$(grep -m1 MISS $(BUILD)/rel_tile/vt_fault.log)"
 
-# the block's feed points against its bumps (the metal change keeps the
-# base's), and once with one moved onto the other rail's grid, which must fail
+# the block's feed points against its bump array (the metal change keeps the
+# base's), and once with one VDD bump moved 25 um in x and y, which must fail
 bump-check: $(BLOCK)/final.gds
 	python3 scripts/check_bumps.py signoff/$(BLOCK_LAYOUT).toml $(BUILD)/padauk_rel/bumps.tcl $(BLOCK)/final.def
 	if python3 scripts/check_bumps.py --plant signoff/$(BLOCK_LAYOUT).toml $(BUILD)/padauk_rel/bumps.tcl $(BLOCK)/final.def > $(BLOCK)/bump_fault.log; then \
-	  echo "the bump check passed a misplaced feed point"; exit 1; fi
+	  echo "the bump check passed a misplaced bump"; exit 1; fi
 	echo "planted defect: $$(grep -m1 MISS $(BLOCK)/bump_fault.log)"
 
 # both levels' worst IR drops added per rail at 1.25 times virus power, at

@@ -59,10 +59,13 @@ set top_m7_pitch 5.4
 # 2.07% on VSS
 set top_m8_pitch 6.25
 set top_m8_width 2.0
+# a rail's M9 straps repeat every 6.25 um, which divides the bump pitch
+# into eight, so that every bump column has the same straps under it
+set top_m9_pitch 6.25
 set top_m9_width 2.0
 
-# Bumps: 50 um pitch a rail, VSS 25 um off VDD, 16 um pads kept inside the
-# outline
+# Bumps: one array at 50 um pitch for both rails, 16 um pads kept inside
+# the outline
 set bump_pitch 50.0
 set bump_pad 16.0
 set top_place_density 0.65

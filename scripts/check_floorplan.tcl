@@ -379,24 +379,18 @@ if {$design eq "rel_tile"} {
   set tile_lengths [tile_record]
   if {[llength $tile_lengths]} { check_chains 16 $tile_lengths }
 
-  # bumps: each rail's on its own 50 um grid, 25 um apart, equal counts
+  # bumps: one array for both rails, every site inside the outline used,
+  # half of them a rail
   source $build/padauk_rel/bumps.tcl
   set width [um [$die xMax]]
   set height [um [$die yMax]]
-  set counts {}
-  foreach offset {0.0 25.0} {
-    set n 0
-    for {set x [expr {$bump_x0 + $offset}]} {$x <= $width - $bump_pad / 2.0} {set x [expr {$x + $bump_pitch}]} {
-      for {set y [expr {$bump_y0 + $offset}]} {$y <= $height - $bump_pad / 2.0} {set y [expr {$y + $bump_pitch}]} {
-        if {$x >= $bump_pad / 2.0 && $y >= $bump_pad / 2.0} { incr n }
-      }
-    }
-    lappend counts $n
-  }
-  if {[lindex $counts 0] != [lindex $counts 1] || [lindex $counts 0] == 0} {
-    miss "bumps: VDD [lindex $counts 0], VSS [lindex $counts 1]"
+  set counts {VDD 0 VSS 0}
+  foreach site $bump_sites { dict incr counts [lindex $site 0] }
+  set fit [expr {(int(floor(($width - $bump_pad) / $bump_pitch)) + 1) * (int(floor(($height - $bump_pad) / $bump_pitch)) + 1)}]
+  if {[llength $bump_sites] != $fit || [dict get $counts VDD] != [dict get $counts VSS]} {
+    miss "bumps: [llength $bump_sites] of $fit sites, VDD [dict get $counts VDD], VSS [dict get $counts VSS]"
   } else {
-    pass "bumps: [lindex $counts 0] a rail inside the outline"
+    pass "bumps: all $fit sites of the array inside the outline, [dict get $counts VDD] a rail"
   }
   if {$top_max_layer ne "M7"} { miss "layers: the top routes to $top_max_layer" } else { pass "layers: the top's signals route to M7" }
 }

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """The block's abstract LEF for the die: its VDD and VSS pins become the
-pieces of their M9 straps under the bumps' pads, one port a bump. The
-edge pieces of the M8 straps are no longer pins, and the straps stay
-obstructions.
+pieces of their M9 straps under the bumps' pads, one port a bump with a
+rectangle for each strap of its rail under the pad. The edge pieces of the
+M8 straps are no longer pins, and the straps stay obstructions.
 
-Reads the bumps that the floorplan placed (bumps.tcl: the first VDD bump,
-columns and rows; VSS 25 um further in x and y) and the feed points of the
-block's sign-off ([power] sources in its configuration), and stops where a
-bump has no strap of its rail or a feed point lies outside its bump's port.
+Reads the bump array that the floorplan placed (bumps.tcl: every site with
+its rail) and the feed points of the block's sign-off ([power] sources in
+its configuration), and stops where a bump has no strap of its rail or a
+feed point lies outside its bump's port.
 
 usage: handoff_lef.py BLOCK.lef BUMPS.tcl CONFIG.toml > OUT.lef
 """
@@ -15,24 +15,18 @@ import re
 import sys
 import tomllib
 
-PITCH = 50.0
 PAD = 16.0
 POINTS = 5
 
 
 def read_bumps(path):
-    values = {}
+    bumps = {"VDD": [], "VSS": []}
     for line in open(path):
-        words = line.split()
-        if len(words) == 3 and words[0] == "set":
-            values[words[1]] = float(words[2])
-    for key in ("bump_x0", "bump_y0", "bump_columns", "bump_rows"):
-        if key not in values:
-            sys.exit(f"handoff_lef: {path} has no {key}")
-    bumps = {}
-    for rail, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
-        bumps[rail] = [(values["bump_x0"] + shift + column * PITCH, values["bump_y0"] + shift + row * PITCH)
-                       for row in range(int(values["bump_rows"])) for column in range(int(values["bump_columns"]))]
+        site = re.fullmatch(r"lappend bump_sites \{(VDD|VSS) (\S+) (\S+)\}", line.strip())
+        if site:
+            bumps[site.group(1)].append((float(site.group(2)), float(site.group(3))))
+    if not bumps["VDD"] or not bumps["VSS"]:
+        sys.exit(f"handoff_lef: {path} lists no bump_sites of both rails")
     return bumps
 
 
@@ -69,19 +63,20 @@ def main():
             sys.exit(f"handoff_lef: pin {rail} has no M9 strap")
         ports = []
         for x, y in bumps[rail]:
-            strap = next((s for s in pieces if s[0] <= x <= s[2] and s[1] <= y - PAD / 2 and y + PAD / 2 <= s[3]), None)
-            if strap is None:
+            under = [s for s in pieces if x - PAD / 2 <= s[0] and s[2] <= x + PAD / 2 and s[1] <= y - PAD / 2 and y + PAD / 2 <= s[3]]
+            if not under:
                 sys.exit(f"handoff_lef: the {rail} bump at ({x:.3f}, {y:.3f}) has no M9 strap under its pad")
-            ports.append((strap[0], y - PAD / 2, strap[2], y + PAD / 2))
+            ports.append([(s[0], y - PAD / 2, s[2], y + PAD / 2) for s in under])
         points = sources.get(rail, [])
         for layer, px, py in points:
-            if layer != "M9" or not any(p[0] <= px <= p[2] and p[1] <= py <= p[3] for p in ports):
+            if layer != "M9" or not any(r[0] <= px <= r[2] and r[1] <= py <= r[3] for port in ports for r in port):
                 sys.exit(f"handoff_lef: the {rail} feed point ({px}, {py}) lies in no bump's port")
-        if len(points) != POINTS * len(ports):
-            sys.exit(f"handoff_lef: {len(points)} {rail} feed points for {len(ports)} bumps")
+        rectangles = sum(len(port) for port in ports)
+        if len(points) != POINTS * rectangles:
+            sys.exit(f"handoff_lef: {len(points)} {rail} feed points for {rectangles} strap pieces under {len(ports)} bumps")
         lines = [f"  PIN {rail}", "    DIRECTION INOUT ;", f"    USE {'POWER' if rail == 'VDD' else 'GROUND'} ;"]
         for port in ports:
-            lines += ["    PORT", "      LAYER M9 ;", "        RECT  %.3f %.3f %.3f %.3f ;" % port, "    END"]
+            lines += ["    PORT", "      LAYER M9 ;"] + ["        RECT  %.3f %.3f %.3f %.3f ;" % r for r in port] + ["    END"]
         lines.append(f"  END {rail}")
         text = text[:match.start()] + "\n".join(lines) + "\n" + text[match.end():]
         obstructions += pieces

@@ -152,12 +152,12 @@ def draw_level(image, x0, y0, scale, height_um, tiles, lumped, top, bumps, worst
             image[py - 3:py + 4, px - 3:px + 4] = colours(numpy.array(drop), top)
             draw_box(image, px - 4, py - 4, px + 4, py + 4, BLACK)
 
-    # each bump's pad around its feed points
+    # each bump's pad, centred on its feed points
     for points in bumps:
         for x, y in points:
             px, py = pixel(x, y)
             image[py - 1:py + 2, px - 1:px + 2] = BLACK
-        x = points[0][0]
+        x = sum(x for x, _ in points) / len(points)
         y = sum(y for _, y in points) / len(points)
         draw_box(image, *pixel(x - PAD_UM / 2, y + PAD_UM / 2), *pixel(x + PAD_UM / 2, y - PAD_UM / 2), WHITE)
 

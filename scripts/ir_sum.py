@@ -69,15 +69,17 @@ def read_bumps(config):
     except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
         unreadable(f"{config}: no [power] sources ({error})")
 
-    # a bump's feed points share one x and lie within its pad
+    # a bump's feed points lie within its pad, and a rail's bumps stand
+    # further apart than a pad's width
     bumps = {}
     for rail in RAILS:
         groups = []
-        for layer, x, y in sorted(sources.get(rail, []), key=lambda point: (point[1], point[2])):
-            if groups and groups[-1][0][0] == x and y - groups[-1][0][1] <= PAD_UM:
-                groups[-1].append((x, y))
-            else:
+        for layer, x, y in sources.get(rail, []):
+            home = next((group for group in groups if abs(group[0][0] - x) <= PAD_UM and abs(group[0][1] - y) <= PAD_UM), None)
+            if home is None:
                 groups.append([(x, y)])
+            else:
+                home.append((x, y))
         if not groups:
             unreadable(f"{config}: no feed points of {rail}")
         bumps[rail] = groups

@@ -58,29 +58,31 @@ for {set k 0} {$k < 8} {incr k} {
 set die_h [expr {$y + $top_north_band}]
 puts "block: top cells [format %.1f $area] um2, die [format %.3f $die_w] x [format %.3f $die_h] um, band [format %.2f $band_h] um, [format %.1f [expr {100.0 * $area / $band_h / $die_w}]]% of the band's area"
 
-# Bump phase: the first VDD column and row such that both rails get the same
-# number of bumps inside the outline, as near the middle as that allows
-proc bump_phase {length} {
-  global bump_pitch bump_pad
-  set half [expr {$bump_pitch / 2.0}]
-  set edge [expr {$bump_pad / 2.0}]
-  set best ""
-  for {set p $edge} {$p < $edge + $bump_pitch} {set p [expr {$p + 0.27}]} {
-    set vdd [expr {int(floor(($length - $edge - $p) / $bump_pitch)) + 1}]
-    set vss [expr {int(floor(($length - $edge - $p - $half) / $bump_pitch)) + 1}]
-    if {$vdd != $vss || $vdd < 1} continue
-    set last [expr {$p + $half + ($vss - 1) * $bump_pitch}]
-    set skew [expr {abs(($p - $edge) - ($length - $edge - $last))}]
-    if {$best eq "" || $skew < [lindex $best 1]} { set best [list $p $skew $vdd] }
-  }
-  return $best
-}
-lassign [bump_phase $die_w] bump_x0 - bump_columns
-lassign [bump_phase $die_h] bump_y0 - bump_rows
-puts "bumps: VDD from ($bump_x0, $bump_y0), VSS 25 um further, $bump_columns x $bump_rows a rail"
+# Bumps: one array of bump_pitch shared by both rails, as many sites as the
+# outline holds with their pads inside, centred, in a checkerboard with VDD
+# at the south-west site. bumps.tcl lists every site with its rail and
+# where its own M9 straps lie under its pad.
+set bump_columns [expr {int(floor(($die_w - $bump_pad) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_h - $bump_pad) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_w - ($bump_columns - 1) * $bump_pitch) / 2.0}]
+set bump_y0 [expr {($die_h - ($bump_rows - 1) * $bump_pitch) / 2.0}]
+set m9_step [expr {$top_m9_pitch / 2.0}]
 set fh [open $build/padauk_rel/bumps.tcl w]
-puts $fh "set bump_x0 $bump_x0\nset bump_y0 $bump_y0\nset bump_columns $bump_columns\nset bump_rows $bump_rows"
+puts $fh "set bump_pitch $bump_pitch\nset bump_pad $bump_pad"
+puts $fh "set bump_x0 [format %.3f $bump_x0]\nset bump_y0 [format %.3f $bump_y0]\nset bump_columns $bump_columns\nset bump_rows $bump_rows"
+puts $fh "set bump_straps_VDD {[expr {-$m9_step}] $m9_step}"
+puts $fh "set bump_straps_VSS {[expr {-2 * $m9_step}] 0.0 [expr {2 * $m9_step}]}"
+set counts {VDD 0 VSS 0}
+for {set row 0} {$row < $bump_rows} {incr row} {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    set rail [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    dict incr counts $rail
+    puts $fh [format "lappend bump_sites {%s %.3f %.3f}" $rail \
+      [expr {$bump_x0 + $column * $bump_pitch}] [expr {$bump_y0 + $row * $bump_pitch}]]
+  }
+}
 close $fh
+puts "bumps: $bump_columns x $bump_rows sites from ([format %.2f $bump_x0], [format %.2f $bump_y0]), VDD [dict get $counts VDD], VSS [dict get $counts VSS]"
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_w $die_h] -core_area [list 0 0 $die_w $die_h]
 source $platform/openRoad/make_tracks.tcl
@@ -294,8 +296,9 @@ place_edge_pins
 
 # Power: M1 and M2 rails and M5 and M6 straps where the top's cells sit, M7
 # straps over everything (they take the tiles' M6 pins), and M8 and M9 from
-# the bumps. Each rail's bumps lie on its own 50 um grid, VSS 25 um off VDD
-# in both axes; M9 runs under every bump column.
+# the bumps. Both rails share one bump array in a checkerboard, so every bump
+# column carries bumps of both rails and M9 has straps of both under every
+# pad.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -312,20 +315,19 @@ add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 # read about 5 mV above the grid around it.
 set m7_offset [expr {fmod($tile_x + $tile_w / 2.0 - 0.372, $top_m7_pitch)}]
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.2 -pitch $top_m7_pitch -offset $m7_offset
-# The offset is the centre line of the first strap, a VDD one, and each
-# bump column's M9 strap of its own rail lies under its pads. M8 keeps the
-# bump rows' phase but starts by the south edge: begun at the first VDD row
-# (27 um), it left the south end of tile 0 to M7 alone, and VSS dropped
-# 2.17% there, where its first bump row stands 52 um from the edge.
+# Each offset is the centre line of the first strap. M8 starts by the south
+# edge in the bump rows' phase: begun at the first bump row, it had left
+# the south end of tile 0 to M7 alone.
 set m8_offset [expr {$bump_y0 - $top_m8_pitch * floor(($bump_y0 - $top_m8_width) / $top_m8_pitch)}]
 add_pdn_stripe -grid block -layer M8 -width $top_m8_width -spacing 1.0 -pitch $top_m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid block -layer M9 -width $top_m9_width -spacing [expr {25.0 - $top_m9_width}] -pitch 50.0 -offset $bump_x0 -starts_with POWER
-# M9 carries no signals, so a strap of each rail between every two bump
-# columns costs nothing: M9 joined M7 only through M8, and at 2 um it is as
-# thin as M7 (0.4 ohm a square), so the straps under the bumps alone left
-# most of the height's current to M7
-add_pdn_stripe -grid block -layer M9 -width $top_m9_width -pitch 50.0 -offset [expr {$bump_x0 + 12.5}] -nets VDD
-add_pdn_stripe -grid block -layer M9 -width $top_m9_width -pitch 50.0 -offset [expr {$bump_x0 - 12.5}] -nets VSS
+# M9 carries no signals, so it is filled with 2 um straps that alternate
+# between the rails every half top_m9_pitch, with a VSS strap centred under
+# every bump column. A pad then covers three VSS and two VDD straps, each
+# rail's centred on it, and joins those of its own rail.
+set m9_first [expr {$bump_x0 - $m9_step * floor(($bump_x0 - $top_m9_width / 2.0) / $m9_step)}]
+set m9_rail [expr {int(round(($bump_x0 - $m9_first) / $m9_step)) % 2 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid block -layer M9 -width $top_m9_width -spacing [expr {$m9_step - $top_m9_width}] \
+  -pitch $top_m9_pitch -offset $m9_first -starts_with $m9_rail
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
