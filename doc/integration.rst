@@ -613,34 +613,43 @@ route up to M7, and M8 and M9 carry power only. The whole outline is an
 obstruction on every layer up to M9 in the abstract LEF, and the supply
 pins are the pieces of the M9 straps under the bumps.
 
-The block is fed from VDD and VSS bumps on a 50 um pitch, each rail on its
-own grid, VSS 25 um from VDD in x and y, with 16 um pads inside the outline.
-The die's bump grid must therefore pass through the block at the phase below,
-counted from the block's lower left corner. Both rails get 22 bumps (two
-columns and eleven rows each).
+The block is fed from VDD and VSS bumps on one array of 50 um pitch that
+both rails share, with 16 um pads inside the outline. The outline holds
+three columns and twelve rows of sites, 36 in all, and the array is centred
+on it, so the die's bump grid must pass through the block at the phase
+below, counted from the block's lower left corner. The sites are divided
+between the rails as a checkerboard. Counting columns i and rows j from 0
+at the south-west site, VDD takes every site where i + j is even and VSS
+every site where it is odd. Each rail gets 18 bumps, the four neighbours of
+a bump in its row and column carry the other rail, and a rail's nearest
+bumps of its own stand 70.7 um apart on the diagonals.
 
-.. list-table:: Bumps from the block's origin (um, handoff-4 and handoff-5-eco)
+.. list-table:: Bumps from the block's origin (um)
    :header-rows: 1
 
    * - rail
-     - first bump
+     - sites
      - columns (x)
      - rows (y)
      - M9 port of each bump
    * - VDD
-     - (25.01, 26.90)
-     - 25.01, 75.01
-     - 26.90 + 50 k, k = 0 to 10
-     - x 24.01 to 26.01 and 74.01 to 76.01, y the bump's ± 8.00
+     - i + j even, first at (12.64, 14.44)
+     - 12.64, 62.64, 112.64
+     - 14.44 + 50 j, j = 0 to 11
+     - two straps, centred at x the bump's ± 3.125, y the bump's ± 8.00
    * - VSS
-     - (50.01, 51.90)
-     - 50.01, 100.01
-     - 51.90 + 50 k, k = 0 to 10
-     - x 49.01 to 51.01 and 99.01 to 101.01, y the bump's ± 8.00
+     - i + j odd, first at (62.64, 14.44)
+     - 12.64, 62.64, 112.64
+     - 14.44 + 50 j, j = 0 to 11
+     - three straps, centred at x the bump's, the bump's ± 6.25, y the
+       bump's ± 8.00
 
-Each port is the 2 um wide M9 strap of its rail under the bump's pad, 16 um
-long, so the bump's via must land inside it. The IR analysis feeds each bump
-at five points 3.6 um apart on the strap's centre line, within the port
+M9 is filled with 2 um straps that alternate between the rails every
+3.125 um, with a VSS strap centred under every bump column, so every pad
+covers three VSS and two VDD straps whichever rail it carries. A bump's
+port is the pieces of its own rail's straps under its pad, 16 um long, and
+its vias must land on those alone. The IR analysis feeds each bump at five
+points 3.6 um apart on the centre line of every strap of its port
 (``[power]`` sources of the block's sign-off configuration).
 
 .. list-table:: Virus power at TT, 0.70 V (mW, release-4)
@@ -682,7 +691,7 @@ power barely depends on the workload because the clock tree, the registers
 and the match array's compare switch with every beat, matching or not.
 
 Under the virus each rail of the block carries the block's power over
-0.70 V, shared by its 22 bumps. Each sign-off reads its level's static drop
+0.70 V, shared by its 18 bumps. Each sign-off reads its level's static drop
 at 1x virus power, and the two levels' worst points are added and scaled to
 1.25 times the power as ``make ir-sum`` does, which is conservative because
 the two worst points need not lie together.
@@ -696,9 +705,9 @@ the two worst points need not lie together.
    * - current a rail
      - 175.4 mA
      - 186.5 mA
-   * - mean current a bump, at 1x and 1.25 times
-     - 7.97 and 9.96 mA
-     - 8.48 and 10.59 mA
+   * - mean current a bump (18 a rail), at 1x and 1.25 times
+     - 9.74 and 12.18 mA
+     - 10.36 and 12.95 mA
    * - block's drop at 1x, VDD and VSS (share 2.0%)
      - 1.17% (8.22 mV), 1.21% (8.48 mV)
      - 1.25% (8.74 mV), 1.29% (9.02 mV)
@@ -713,8 +722,7 @@ The metal change's sign-offs (release-4, padauk_rel_eco and
 padauk_rel_eco_1600) read the same drops at the same points as the base's,
 the worst VDD point at the clock buffer ``clkbuf_leaf_8_north_feed`` and the
 worst VSS point in ``u_tile_0``. Their power moves the current a rail by
-less than 0.01 mA, and the 1.6 GHz current a bump at 1.25 times rounds to
-10.60 mA there.
+less than 0.01 mA.
 
 Hand-off views
 --------------

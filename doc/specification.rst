@@ -644,19 +644,24 @@ tile bench's virus run.
      - 186.8 mA
      - 233.5 mA
 
-Each rail of the block takes its current through 22 bumps, on average
-7.98 mA a bump at 1x and 9.98 mA at 1.25x at 1.5 GHz, and 8.49 mA and
-10.61 mA at 1.6 GHz. The 1.6 GHz grade draws 6.3% more than the 1.5 GHz one
-on the same layout (power follows the clock, leakage aside), and the grid
-was kept: both grades' drops stay within their shares below. The grid has
-not changed since signoff-block-5; the figures are those of the whole
-sign-offs of the present layout (commit ``417bad4``; those of ``1a1e97f``
-were the same), which each sign-off
-simulates at its own grade's period.
+Both rails share one bump array of 50 um pitch, 3 x 12 sites divided as a
+checkerboard (integration notes, section Floorplan, bumps and power), so
+each rail of the block takes its current through 18 bumps, on average
+9.76 mA a bump at 1x and 12.19 mA at 1.25x at 1.5 GHz, and 10.38 mA and
+12.97 mA at 1.6 GHz. The 1.6 GHz grade draws 6.3% more than the 1.5 GHz one
+on the same layout (power follows the clock, leakage aside), and one grid
+serves both grades: both grades' drops stay within their shares below. The
+power and the drops in the tables here are those of the whole sign-offs of
+commit ``417bad4`` (those of ``1a1e97f`` were the same) on the per-rail
+bump grids, and each sign-off simulates at its own grade's period. The
+shared bump array of ``6fc84df`` has its drops in the grid's history below
+(How the grid got here), from the IR checks alone, and no whole sign-off
+of it has been completed.
 
 
-The block takes the larger share because spreading the current from 22
-bumps a rail over the whole outline dominates. The tile's sign-off holds
+The block takes the larger share because spreading the current from 18
+bumps a rail, a rail's nearest two 70.7 um apart, over the whole outline
+dominates. The tile's sign-off holds
 its 11 M6 pin shapes of each rail at the ideal supply and reads the drop
 from there. The block's analysis puts each tile's whole current into its
 pins at the tile's middle, so the block's drop at a tile is read at that
@@ -850,6 +855,24 @@ shifted to put a pair there, and M8 went to 6.25 um.
        input buffers at its pins
      - 1.22%
      - 1.19%
+   * - so_ir_4
+     - 6fc84df
+     - one bump array of both rails in a checkerboard, M9 2 um straps
+       alternating between the rails every 3.125 um
+     - 0.90%
+     - 0.90%
+
+Until then each rail had its own 50 um grid, VSS 25 um off VDD, so that
+neighbouring supply bumps stood 35.4 um apart. Both rails now share one
+array of 50 um pitch, which leaves 18 bumps a rail instead of 22, a rail's
+nearest own bumps 70.7 um apart, and bumps of both rails in every column.
+M9 went from two 2 um straps a rail every 50 um to straps alternating
+between the rails every 3.125 um, with a VSS strap centred under every
+column, so that every pad lands on its own rail's straps centred on it.
+The drop came down on both rails at both grades (0.95% VDD and 0.96% VSS
+at 1.6 GHz, so_ir_3), the worst points now at the nodes of ``u_tile_5``
+(VDD) and ``u_tile_2`` (VSS), since the denser M9 more than makes up for
+the fewer bumps.
 
 The block's run record "Block: closing the static IR drop" in runs/ has the
 sign-off's report lines of these runs and what the changes did to timing.
