@@ -11,9 +11,7 @@
 # or tie:0 and tie:1. A flop's kind names its clock (SDFH@clk_cfg).
 
 # register port, write side
-anchor aw_hi4 AND(N(Q('u_regs.aw_word[%d]' % b)) for b in range(4, 10))
 anchor do_write_n N(Q('u_regs.aw_held') & Q('u_regs.w_held') & N(Q('u_regs.axi_bvalid')))
-anchor w_data0 Q('u_regs.w_data[0]')
 anchor rst_cfg_n Q('cfg_n_q')
 anchor rst_cfg N(Q('cfg_n_q'))
 
@@ -34,7 +32,6 @@ anchor enq2 Q('u_flush.enq_seq[2]')
 anchor enq3 Q('u_flush.enq_seq[3]')
 anchor enq4 Q('u_flush.enq_seq[4]')
 anchor enq5 Q('u_flush.enq_seq[5]')
-anchor enq6 Q('u_flush.enq_seq[6]')
 anchor enq7 Q('u_flush.enq_seq[7]')
 anchor enq0_n N(Q('u_flush.enq_seq[0]'))
 anchor enq1_n N(Q('u_flush.enq_seq[1]'))
@@ -61,7 +58,16 @@ anchor lookup_seq7 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 7)))
 # in the end band and the channels' west and east ends (x 25.7 and 99.2 um),
 # about every 65 um; a longer leg gets more on the way (scripts/eco_map.tcl).
 gate aw_low NOR2 u_regs.aw_word[0] new:aw_low A=qn:u_regs.aw_word[0] B=qn:u_regs.aw_word[1]
-gate aw_mid_n NAND2 u_regs.aw_word[0] new:aw_mid_n A=qn:u_regs.aw_word[2] B=anchor:aw_hi4
+# address bits 4 to 9 all zero, from the registers' QN: no base net carries
+# that term
+gate aw_hi_a_n NAND2 u_regs.aw_word[0] new:aw_hi_a_n A=qn:u_regs.aw_word[4] B=qn:u_regs.aw_word[5]
+gate aw_hi_b_n NAND2 u_regs.aw_word[0] new:aw_hi_b_n A=qn:u_regs.aw_word[6] B=qn:u_regs.aw_word[7]
+gate aw_hi_c_n NAND2 u_regs.aw_word[0] new:aw_hi_c_n A=qn:u_regs.aw_word[8] B=qn:u_regs.aw_word[9]
+gate aw_hi_ab NOR2 u_regs.aw_word[0] new:aw_hi_ab A=new:aw_hi_a_n B=new:aw_hi_b_n
+gate aw_hi_c INV u_regs.aw_word[0] new:aw_hi_c A=new:aw_hi_c_n
+gate aw_hi4_n NAND2 u_regs.aw_word[0] new:aw_hi4_n A=new:aw_hi_ab B=new:aw_hi_c
+gate aw_hi4 INV u_regs.aw_word[0] new:aw_hi4 A=new:aw_hi4_n
+gate aw_mid_n NAND2 u_regs.aw_word[0] new:aw_mid_n A=qn:u_regs.aw_word[2] B=new:aw_hi4
 gate aw_mid NOR2 u_regs.aw_word[0] new:aw_mid A=qn:u_regs.aw_word[3] B=new:aw_mid_n
 gate aw_word_b_n NAND2 u_regs.aw_word[0] new:aw_word_b_n A=new:aw_low B=new:aw_mid
 gate write_b NOR2 u_regs.aw_word[0] new:write_b A=new:aw_word_b_n B=anchor:do_write_n
@@ -71,7 +77,7 @@ gate strict_en NOR2 u_regs.aw_word[0] new:strict_en A=new:write_b_n B=qn:u_regs.
 gate strict_en_n INV u_regs.aw_word[0] new:strict_en_n A=new:strict_en
 # w_data[0]'s own copy is a weak inverter 110 um from the write decode, so
 # a spare buffer beside it takes the value down
-gate w_data0_copy BUF u_regs.w_data[0] new:w_data0_copy A=anchor:w_data0
+gate w_data0_copy INV u_regs.w_data[0] new:w_data0_copy A=qn:u_regs.w_data[0]
 gate strict_data_n NAND2 u_regs.aw_word[0] new:strict_data_n A=new:w_data0_copy B=anchor:rst_cfg_n
 gate strict_set NOR2 u_regs.aw_word[0] new:strict_set A=new:strict_en_n B=new:strict_data_n
 gate strict_keep NOR2 u_regs.aw_word[0] new:strict_keep A=new:strict_en B=anchor:rst_cfg
@@ -115,7 +121,10 @@ gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=an
 gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n B=tie:0
 
 # strict lookup: the newest flush of any group is enq_seq - 1, from a
-# borrow chain in both polarities (z_k: the bits below k are all zero)
+# borrow chain in both polarities (z_k: the bits below k are all zero).
+# No net of the base carries enq_seq[6] itself, so a spare inverter makes
+# it from the register's QN.
+gate enq6 INV u_flush.enq_seq[6] new:enq6 A=qn:u_flush.enq_seq[6]
 gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=anchor:enq0 B=anchor:enq1
 gate borrow2_n NAND2 u_flush.enq_seq[1] new:borrow2_n A=anchor:enq0_n B=anchor:enq1_n
 gate borrow3 NOR2 u_flush.enq_seq[2] new:borrow3 A=new:borrow2_n B=anchor:enq2
@@ -126,14 +135,14 @@ gate borrow5 NOR2 u_flush.enq_seq[4] new:borrow5 A=new:borrow4_n B=anchor:enq4
 gate borrow5_n NAND2 u_flush.enq_seq[4] new:borrow5_n A=new:borrow4 B=anchor:enq4_n
 gate borrow6 NOR2 u_flush.enq_seq[5] new:borrow6 A=new:borrow5_n B=anchor:enq5
 gate borrow6_n NAND2 u_flush.enq_seq[5] new:borrow6_n A=new:borrow5 B=anchor:enq5_n
-gate borrow7 NOR2 u_flush.enq_seq[6] new:borrow7 A=new:borrow6_n B=anchor:enq6
+gate borrow7 NOR2 u_flush.enq_seq[6] new:borrow7 A=new:borrow6_n B=new:enq6
 gate borrow7_n NAND2 u_flush.enq_seq[6] new:borrow7_n A=new:borrow6 B=anchor:enq6_n
 gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=anchor:enq1 A2=anchor:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
 gate newest2 AO22 u_flush.enq_seq[2] new:newest2 A1=anchor:enq2 A2=new:borrow2_n B1=anchor:enq2_n B2=new:borrow2
 gate newest3 AO22 u_flush.enq_seq[3] new:newest3 A1=anchor:enq3 A2=new:borrow3_n B1=anchor:enq3_n B2=new:borrow3
 gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=anchor:enq4 A2=new:borrow4_n B1=anchor:enq4_n B2=new:borrow4
 gate newest5 AO22 u_flush.enq_seq[5] new:newest5 A1=anchor:enq5 A2=new:borrow5_n B1=anchor:enq5_n B2=new:borrow5
-gate newest6 AO22 u_flush.enq_seq[6] new:newest6 A1=anchor:enq6 A2=new:borrow6_n B1=anchor:enq6_n B2=new:borrow6
+gate newest6 AO22 u_flush.enq_seq[6] new:newest6 A1=new:enq6 A2=new:borrow6_n B1=anchor:enq6_n B2=new:borrow6
 gate newest7 AO22 u_flush.enq_seq[7] new:newest7 A1=anchor:enq7 A2=new:borrow7_n B1=anchor:enq7_n B2=new:borrow7
 gate seq0 AO22 anchor:lookup_seq0 loads:lookup_seq0 A1=new:strict_core A2=anchor:enq0_n B1=new:strict_n_core B2=anchor:lookup_seq0
 gate seq1 AO22 anchor:lookup_seq1 loads:lookup_seq1 A1=new:strict_core A2=new:newest1 B1=new:strict_n_core B2=anchor:lookup_seq1

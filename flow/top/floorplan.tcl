@@ -271,6 +271,16 @@ for {set k 0} {$k < 8} {incr k} {
   # the column at the die's edge stays open for the west and east ports'
   # buffers, which placement puts there by hand and fixes
 }
+# Beside tiles 3 and 4 that column takes no cells in global placement: the
+# group table spilled 280 cells into it beside the band, and global routing
+# overflowed there (137% near the band's south-east corner). Repair and
+# legalization may still use it.
+foreach k {3 4} {
+  set y0 [lindex $slots $k]
+  set y1 [expr {$y0 + $tile_h}]
+  soft_blockage 0 $y0 $top_port_column $y1
+  soft_blockage [expr {$die_w - $top_port_column}] $y0 $die_w $y1
+}
 
 # West and east pins beside the tile pin that each one feeds, on the same
 # layer and track. The pins on the north and south edges and at the band's
