@@ -41,7 +41,7 @@ anchor enq4_n N(Q('u_flush.enq_seq[4]'))
 anchor enq5_n N(Q('u_flush.enq_seq[5]'))
 anchor enq6_n N(Q('u_flush.enq_seq[6]'))
 anchor enq7_n N(Q('u_flush.enq_seq[7]'))
-anchor lookup_busy_n N(LOOKUP(lambda g: Q('u_flush.busy[%d]' % g)))
+anchor lookup_busy LOOKUP(lambda g: Q('u_flush.busy[%d]' % g))
 anchor lookup_seq0 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 0)))
 anchor lookup_seq1 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 1)))
 anchor lookup_seq2 LOOKUP(lambda g: Q('u_flush.last_seq[%d]' % (8 * g + 2)))
@@ -103,7 +103,7 @@ gate strict_r_2 BUF at:99.2,195.3 new:strict_r_2 A=new:strict_r_1
 # PROBE_ORDER read and ID: word 0 reads bit 1 set and bit 0 clear, word
 # 0x00B reads STRICT with an OKAY response. Word 0x00B is decoded beside the
 # upper bits' decode in the south end band, where the address arrives, and
-# taken up the channels' east ends to the read data.
+# taken by the east end of the channel above tile 0 to the read data.
 gate is_b_low NOR2 anchor:ar_hi6_n new:is_b_low A=anchor:ar_hi6_n B=anchor:ar4
 gate is_b_n1 NAND2 anchor:ar_hi6_n new:is_b_n1 A=anchor:ar5 B=anchor:ar3
 gate is_b_n2 NAND2 anchor:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
@@ -112,11 +112,9 @@ gate read_b_n NAND2 anchor:ar_hi6_n new:read_b_n A=new:is_b B=anchor:ar_take
 gate read_b INV anchor:ar_hi6_n new:read_b A=new:read_b_n
 gate read_b_1 BUF anchor:ar_hi6_n new:read_b_1 A=new:read_b
 gate read_b_2 BUF at:99.2,66.8 new:read_b_2 A=new:read_b_1
-gate read_b_3 BUF at:99.2,131 new:read_b_3 A=new:read_b_2
-gate read_b_4 BUF at:99.2,195.3 new:read_b_4 A=new:read_b_3
 gate read_id_n NAND2 u_regs.axi_rdata[0] new:read_id_n A=anchor:is_id B=anchor:ar_take
 gate strict_read INV u_regs.axi_rdata[0] new:strict_read A=new:strict_r_2
-gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_4 B2=new:strict_read
+gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_2 B2=new:strict_read
 gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=anchor:ar_take B=old:u_regs.axi_rdata[1]
 gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n B=tie:0
 
@@ -152,4 +150,4 @@ gate seq4 AO22 anchor:lookup_seq4 loads:lookup_seq4 A1=new:strict_core A2=new:ne
 gate seq5 AO22 anchor:lookup_seq5 loads:lookup_seq5 A1=new:strict_core A2=new:newest5 B1=new:strict_n_core B2=anchor:lookup_seq5
 gate seq6 AO22 anchor:lookup_seq6 loads:lookup_seq6 A1=new:strict_core A2=new:newest6 B1=new:strict_n_core B2=anchor:lookup_seq6
 gate seq7 AO22 anchor:lookup_seq7 loads:lookup_seq7 A1=new:strict_core A2=new:newest7 B1=new:strict_n_core B2=anchor:lookup_seq7
-gate busy AO21 anchor:lookup_busy_n loads:lookup_busy_n A1=anchor:lookup_busy_n A2=new:strict_n_core B=tie:0
+gate busy AO21 anchor:lookup_busy loads:lookup_busy A1=anchor:lookup_busy A2=tie:1 B=new:strict_core

@@ -133,16 +133,6 @@ proc eco_driver {net} {
 proc eco_anchor_net {name point {root 0}} {
   global eco_anchors eco_anchor_depth
   if {![dict exists $eco_anchors $name]} { error "metal change: anchor $name has no net" }
-  # a root driven by an inverter only where no gate drives one
-  set skip {^(BUF|HB|INV)}
-  set best [eco_anchor_pick $name $point $root $skip]
-  if {$best eq "" && $root} { set best [eco_anchor_pick $name $point $root {^(BUF|HB)}] }
-  if {$best eq ""} { error "metal change: anchor $name has no usable net" }
-  return $best
-}
-
-proc eco_anchor_pick {name point root skip} {
-  global eco_anchors eco_anchor_depth
   set best ""
   set best_d 0
   foreach net_name [dict get $eco_anchors $name] {
@@ -151,7 +141,7 @@ proc eco_anchor_pick {name point root skip} {
     set driver [eco_driver $net]
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
-    if {$root && [regexp $skip $master]} continue
+    if {$root && [regexp {^(BUF|HB|INV)} $master]} continue
     set d [eco_distance [eco_center $driver] $point]
     if {[regexp {^(SDF|DFF)} $master]} { set d [expr {$d + 1000000000}] }
     # each cell stage of a buffered copy counts as 40 um of wire
@@ -160,6 +150,7 @@ proc eco_anchor_pick {name point root skip} {
     }
     if {$best eq "" || $d < $best_d} { set best $net; set best_d $d }
   }
+  if {$best eq ""} { error "metal change: anchor $name has no usable net" }
   return $best
 }
 
