@@ -45,7 +45,15 @@ module rel_mask_control
   logic [TILES-1:0]                     openings;
   logic                                 take_mask;
 
-  assign change = reg_mask != mask;
+  // The register lives in clk_cfg, 100 to 250 um away: taken into a core
+  // register first, so that only a wire crosses between the clocks.
+  logic [TILES-1:0] reg_mask_q;
+
+  always_ff @(posedge clk) begin
+    reg_mask_q <= reg_mask;
+  end
+
+  assign change = reg_mask_q != mask;
 
   // acceptances since the last switch
   always_ff @(posedge clk) begin
@@ -140,7 +148,7 @@ module rel_mask_control
         pause <= 3'(OPEN_WAIT);
       end
       if (take_mask) begin
-        mask <= reg_mask;
+        mask <= reg_mask_q;
         waiting <= 1'b0;
         hold <= '0;
         settle <= '0;

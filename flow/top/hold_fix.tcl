@@ -157,6 +157,13 @@ foreach item $view_paths {
     if {$direction eq "input" && [lsearch -exact $setup_pins $name] < 0 && [free_pin $name]} { set target $name; break }
   }
   if {$target eq ""} { error "hold_fix: the hold path from $from to $to runs along its setup path" }
+  # the pin's own setup slack pays for the cell (about 25 ps at SS): where it
+  # has less than 40 ps, another setup path through it would fail
+  set room [get_property [get_pins $target] slack_max]
+  if {$room < 40} {
+    puts "view path $from to $to: no cell, $target has [format %.1f $room] ps of setup"
+    continue
+  }
   set inst [db_inst $target]
   lassign [$inst getLocation] x y
   insert_buffer -net [[[$inst findITerm [file tail $target]] getNet] getName] -load_pins [list $target] -buffer_cell $cell \

@@ -54,6 +54,11 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
+# The placer's routing estimate takes the signal layers that routing uses:
+# left to every layer, it counted M8 and M9, so a change of the power grid
+# there moved the whole placement.
+set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
+
 # a first placement without the pins, whose result the second one starts
 # from: started at the fixed pins alone, the register block's read data
 # went to the band, 280 um from its ports (-154 ps at clk_cfg after the tree)
@@ -93,6 +98,25 @@ foreach term [$block getBTerms] {
 }
 # repair keeps them as they are: upsized, they no longer fit the columns
 set_dont_touch [get_cells $port_buffers]
+
+# The channel registers tap each tile's request handshake (the band counts
+# acceptances). A buffer beside the pin takes that branch, so that the
+# port's path to its tile carries one pin instead of 50 um of wire to the
+# channel (rel_req_valid[4] to its tile missed 1.6 GHz by 5.8 ps).
+for {set k 0} {$k < 8} {incr k} {
+  foreach pin_name {rel_req_valid rel_req_ready} {
+    set net [[[$block findInst u_tile_$k] findITerm $pin_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[llength $loads] == 0} { error "placement: no tap on u_tile_$k/$pin_name" }
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name tap_buffer -net_name tap_net
+  }
+}
 
 # The other inputs' buffers (north, south, resets) stand at their pins, so
 # that the port's own net is a short stub: placed by their loads, the south
