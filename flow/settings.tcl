@@ -93,3 +93,6 @@ set top_north_shift 4
 set top_hold_pad 10
 # hold slack that the ECO stage's last step aims at, by single-corner timing
 set top_hold_target 5
+# the ECO stage's last step gives back hold cells on setup paths under this
+# margin at SS (the north inputs' setup and hold share their first gates)
+set top_setup_keep 5

@@ -120,58 +120,6 @@ while {[gets $in line] >= 0} {
 close $in
 puts "hold paths under the target: $padded delay cells, $swapped registers changed, $slowed SLVT cells made LVT, $short paths still short by estimate"
 
-# The view writer reads one path of the block too fast. From prb_out_ready
-# through the B1 input of an OAI22 (an arc with four state conditions) to
-# u_north.out_used[1], it takes that gate's delay at SS as 3.9 ps where the
-# timer, in the same session, takes 8.2 ps, so the view asked 3.0 to 4.8 ps
-# more hold at prb_out_ready than the routed block needs, and that path was
-# the port's worst hold path at every corner, 1.5 to 3.1 ps under the next
-# one (to out_used[0], which the view reads as the timer does). A delay cell
-# goes on the hold path's latest input pin that the setup path from the
-# port to the same register does not pass, so that the setup path keeps its
-# slack: there the sign-off's constraints at 1.6 GHz left 35 ps of setup at
-# SS. With the cell, that path has 9 ps more hold slack at FF and is no
-# longer the worst to out_used[1]: that one now runs into the AO22 past the
-# OAI22, and the view reads it as the timer does.
-set view_paths {{prb_out_ready u_north.out_used\[1\]*/D BUFx2_ASAP7_75t_L}}
-set view_padded 0
-foreach item $view_paths {
-  lassign $item from to cell
-  set end [get_pins $to]
-  if {[llength $end] != 1} { error "hold_fix: [llength $end] pins match $to" }
-  set pins {}
-  foreach delay {min max} {
-    set paths [find_timing_paths -from [get_ports $from] -to $end -path_delay $delay -group_path_count 1]
-    if {[llength $paths] != 1} { error "hold_fix: no $delay path from $from to $to" }
-    set names {}
-    foreach point [get_property [lindex $paths 0] points] {
-      set pin [get_property $point pin]
-      lappend names [list [get_full_name $pin] [get_property $pin direction]]
-    }
-    dict set pins $delay $names
-  }
-  set setup_pins [lmap item [dict get $pins max] {lindex $item 0}]
-  set target ""
-  foreach item [lreverse [dict get $pins min]] {
-    lassign $item name direction
-    if {$direction eq "input" && [lsearch -exact $setup_pins $name] < 0 && [free_pin $name]} { set target $name; break }
-  }
-  if {$target eq ""} { error "hold_fix: the hold path from $from to $to runs along its setup path" }
-  # the pin's own setup slack pays for the cell (about 25 ps at SS): where it
-  # has less than 40 ps, another setup path through it would fail
-  set room [get_property [get_pins $target] slack_max]
-  if {$room < 40} {
-    puts "view path $from to $to: no cell, $target has [format %.1f $room] ps of setup"
-    continue
-  }
-  set inst [db_inst $target]
-  lassign [$inst getLocation] x y
-  insert_buffer -net [[[$inst findITerm [file tail $target]] getNet] getName] -load_pins [list $target] -buffer_cell $cell \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name view_fix -net_name view_fix_net
-  puts "view path $from to $to: $cell at $target"
-  incr view_padded
-}
-
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
