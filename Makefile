@@ -285,9 +285,9 @@ $(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl 
 	  CORNER=$$corner $(PNR_CMD) flow/top/hold_paths.tcl > $(BUILD)/padauk_rel/logs/5_eco_hold_$$corner.log 2>&1 || exit 1; \
 	done
 	$(call pnr_run,flow/top/hold_fix.tcl,$(BUILD)/padauk_rel/logs/5_eco.log)
-	for corner in slow fast; do \
-	  CORNER=$$corner $(PNR_CMD) flow/top/setup_recover.tcl > $(BUILD)/padauk_rel/logs/5_eco_recover_$$corner.log 2>&1 || exit 1; \
-	done
+	for round in 1 2; do for corner in slow fast; do \
+	  CORNER=$$corner $(PNR_CMD) flow/top/setup_recover.tcl > $(BUILD)/padauk_rel/logs/5_eco_recover_$${round}_$$corner.log 2>&1 || exit 1; \
+	done; done
 
 $(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/5_eco.odb $(BUILD)/rel_tile/final.gds flow/gds.py
 	cp $(BUILD)/padauk_rel/5_eco.def $(BUILD)/padauk_rel/final.def
