@@ -17,13 +17,15 @@ anchor rst_cfg N(Q('cfg_n_q'))
 
 # register port, read side: the existing decode of the upper address bits,
 # of word 0 and of a taken read
-anchor ar_hi6_n N(AND(N(P('axi_araddr[%d]' % b)) for b in range(6, 12)))
+anchor zero6_9 AND(N(P('axi_araddr[%d]' % b)) for b in range(6, 10))
+anchor zero10_11 AND(N(P('axi_araddr[%d]' % b)) for b in range(10, 12))
 anchor ar2 P('axi_araddr[2]')
 anchor ar3 P('axi_araddr[3]')
 anchor ar4 P('axi_araddr[4]')
 anchor ar5 P('axi_araddr[5]')
 anchor is_id AND(N(P('axi_araddr[%d]' % b)) for b in range(2, 12))
-anchor ar_take P('axi_arvalid') & Q('u_regs.axi_arready')
+anchor arvalid P('axi_arvalid')
+anchor arready Q('u_regs.axi_arready')
 
 # flush queue and probe lookup
 anchor enq0 Q('u_flush.enq_seq[0]')
@@ -104,19 +106,29 @@ gate strict_r_2 BUF at:99.2,195.3 new:strict_r_2 A=new:strict_r_1
 # 0x00B reads STRICT with an OKAY response. Word 0x00B is decoded beside the
 # upper bits' decode in the south end band, where the address arrives, and
 # taken by the east end of the channel above tile 0 to the read data.
-gate is_b_low NOR2 anchor:ar_hi6_n new:is_b_low A=anchor:ar_hi6_n B=anchor:ar4
-gate is_b_n1 NAND2 anchor:ar_hi6_n new:is_b_n1 A=anchor:ar5 B=anchor:ar3
-gate is_b_n2 NAND2 anchor:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
-gate is_b NOR2 anchor:ar_hi6_n new:is_b A=new:is_b_n1 B=new:is_b_n2
-gate read_b_n NAND2 anchor:ar_hi6_n new:read_b_n A=new:is_b B=anchor:ar_take
-gate read_b INV anchor:ar_hi6_n new:read_b A=new:read_b_n
-gate read_b_1 BUF anchor:ar_hi6_n new:read_b_1 A=new:read_b
+# the base decodes address bits 6 to 9 and 10 to 11 apart
+gate ar_hi6_n NAND2 anchor:zero6_9 new:ar_hi6_n A=anchor:zero6_9 B=anchor:zero10_11
+gate is_b_low NOR2 gate:ar_hi6_n new:is_b_low A=new:ar_hi6_n B=anchor:ar4
+gate is_b_n1 NAND2 gate:ar_hi6_n new:is_b_n1 A=anchor:ar5 B=anchor:ar3
+gate is_b_n2 NAND2 gate:ar_hi6_n new:is_b_n2 A=anchor:ar2 B=new:is_b_low
+gate is_b NOR2 gate:ar_hi6_n new:is_b A=new:is_b_n1 B=new:is_b_n2
+# The base forms the taken read at the west column, 67 um from this
+# decode and 120 um from the read data: the change forms its own from the
+# port's buffer and ARREADY, and takes it along with the decode.
+gate ar_take_n NAND2 gate:ar_hi6_n new:ar_take_n A=anchor:arvalid B=anchor:arready
+gate ar_take_local INV gate:ar_hi6_n new:ar_take_local A=new:ar_take_n
+gate read_b_n NAND2 gate:ar_hi6_n new:read_b_n A=new:is_b B=new:ar_take_local
+gate ar_take_1 BUF gate:ar_hi6_n new:ar_take_1 A=new:ar_take_local
+gate ar_take_2 BUF at:99.2,66.8 new:ar_take_2 A=new:ar_take_1
+gate read_b_n_1 BUF gate:ar_hi6_n new:read_b_n_1 A=new:read_b_n
+gate read_b INV gate:ar_hi6_n new:read_b A=new:read_b_n
+gate read_b_1 BUF gate:ar_hi6_n new:read_b_1 A=new:read_b
 gate read_b_2 BUF at:99.2,66.8 new:read_b_2 A=new:read_b_1
-gate read_id_n NAND2 u_regs.axi_rdata[0] new:read_id_n A=anchor:is_id B=anchor:ar_take
+gate read_id_n NAND2 u_regs.axi_rdata[0] new:read_id_n A=anchor:is_id B=new:ar_take_2
 gate strict_read INV u_regs.axi_rdata[0] new:strict_read A=new:strict_r_2
 gate rdata0 AO22 u_regs.axi_rdata[0] d:u_regs.axi_rdata[0] A1=old:u_regs.axi_rdata[0] A2=new:read_id_n B1=new:read_b_2 B2=new:strict_read
-gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=anchor:ar_take B=old:u_regs.axi_rdata[1]
-gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n B=tie:0
+gate rdata1 AO21 u_regs.axi_rdata[1] d:u_regs.axi_rdata[1] A1=anchor:is_id A2=new:ar_take_2 B=old:u_regs.axi_rdata[1]
+gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rresp[1] A2=new:read_b_n_1 B=tie:0
 
 # strict lookup: the newest flush of any group is enq_seq - 1, from a
 # borrow chain in both polarities (z_k: the bits below k are all zero).
