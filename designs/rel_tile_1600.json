@@ -43,7 +43,10 @@
       "+test=reset",
       "+test=errors",
       "+test=hold",
-      "+test=virus"
+      "+test=virus",
+      "+test=replay_clean",
+      "+test=replay_clean_mix",
+      "+test=replay_writeback"
     ]
   },
   "spec": "doc/specification.rst",

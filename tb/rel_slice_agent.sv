@@ -41,6 +41,21 @@ module rel_slice_agent #(
   int  line_epoch_min = 0;
   int  line_epoch_max = 100;
 
+  // Write-backs of the slice's own. A dirty line may be written back and
+  // marked clean until its replay mask arrives, seven cycles after its
+  // beat; from then on a replayed line stays as it is until its replay beat.
+  int         own_writeback_pct = 0;
+  int         writeback_set = -1;
+  logic [7:0] writeback_ways = '0;
+  int         writeback_delay = 2;
+  int         writeback_due = -1;
+  int         writeback_due_set;
+  logic [7:0] writeback_due_ways;
+  int         writebacks = 0;
+
+  // cycles from a replay mask to the earliest replay beat of its set
+  int  replay_wait = 0;
+
   tile_ref  model;
   request_t requests [$];
 
@@ -49,6 +64,7 @@ module rel_slice_agent #(
   int    hold  [SETS][WAYS];
   int    next_set;
   int    known [$];
+  int    known_at [$];
 
   // beats in flight and acknowledgements owed
   typedef struct {
@@ -101,6 +117,8 @@ module rel_slice_agent #(
       end
     end
     known.delete();
+    known_at.delete();
+    writeback_due = -1;
     sent.delete();
     expect_q.delete();
     expect_due.delete();
@@ -238,6 +256,7 @@ module rel_slice_agent #(
         end
         if (o.replay != 0) begin
           known.push_back(int'(o.cmd[0][9:0]));
+          known_at.push_back(cycle);
         end
       end else if (dgc_valid !== '0 || dgc_replay !== '0) begin
         $error("tile %0d cycle %0d: commands %b replay %b with none expected", TILE, cycle, dgc_valid, dgc_replay);
@@ -317,6 +336,30 @@ module rel_slice_agent #(
         end
       end
 
+      // own write-backs: a line of a regular beat whose mask has not
+      // arrived yet, so that the replay beat can find a recorded way clean
+      if (writeback_due == cycle) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (writeback_due_ways[w] && hold[writeback_due_set][w] == 0
+              && lines[writeback_due_set][w].state == LINE_DIRTY) begin
+            lines[writeback_due_set][w].state = LINE_CLEAN;
+            writebacks++;
+          end
+        end
+        writeback_due = -1;
+      end
+      if (own_writeback_pct > 0 && sent.size() > 0 && $urandom_range(99, 0) < own_writeback_pct) begin
+        int i;
+        int w;
+        i = $urandom_range(sent.size() - 1, 0);
+        w = $urandom_range(WAYS - 1, 0);
+        if (!sent[i].replay && sent[i].at < cycle && sent[i].at + LATENCY > cycle
+            && hold[sent[i].set][w] == 0 && lines[sent[i].set][w].state == LINE_DIRTY) begin
+          lines[sent[i].set][w].state = LINE_CLEAN;
+          writebacks++;
+        end
+      end
+
       // writes make clean lines dirty
       if (!virus && $urandom_range(99, 0) < write_pct) begin
         int s;
@@ -336,10 +379,11 @@ module rel_slice_agent #(
         present = 0;
         replay = 0;
         if (sweeping && $urandom_range(99, 0) < beat_pct) begin
-          if (known.size() > 0 && (known.size() + held_in_flight() >= REPLAY_OUT + 7
-                                   || set_held(next_set)
-                                   || $urandom_range(99, 0) < replay_pct
-                                   || virus)) begin
+          if (known.size() > 0 && known_at[0] + replay_wait <= cycle
+              && (known.size() + held_in_flight() >= REPLAY_OUT + 7
+                  || set_held(next_set)
+                  || $urandom_range(99, 0) < replay_pct
+                  || virus)) begin
             present = 1;
             replay = 1;
           end else if (!set_held(next_set) && known.size() < REPLAY_OUT) begin
@@ -364,9 +408,11 @@ module rel_slice_agent #(
             b.set = 10'(inject_set);
             if (replay && known.size() > 0 && known[0] == inject_set) begin
               void'(known.pop_front());
+              void'(known_at.pop_front());
             end
           end else if (replay && known.size() > 0) begin
             b.set = 10'(known.pop_front());
+            void'(known_at.pop_front());
           end else if (replay) begin
             b.set = 10'(next_set);
           end else begin
@@ -375,6 +421,20 @@ module rel_slice_agent #(
           end
           for (int w = 0; w < WAYS; w++) begin
             b.lines[w] = lines[b.set][w];
+          end
+          // a recorded way that is clean in its replay beat gets no command
+          // and is free again
+          if (replay) begin
+            for (int w = 0; w < WAYS; w++) begin
+              if (hold[b.set][w] == 1 && b.lines[w].state != LINE_DIRTY) begin
+                hold[b.set][w] = 0;
+              end
+            end
+          end else if (int'(b.set) == writeback_set) begin
+            writeback_due = cycle + writeback_delay;
+            writeback_due_set = writeback_set;
+            writeback_due_ways = writeback_ways;
+            writeback_set = -1;
           end
           sent.push_back(b);
           swp_valid <= 1'b1;

@@ -194,6 +194,7 @@ module padauk_rel_sys_tb;
   int request_first_taken = -1;
   bit reissue_pending = 0;
   bit check_request_ready = 1;
+  int present_after[TILES] = '{default: 0};
 
   function automatic int free_group();
     int start;
@@ -339,7 +340,7 @@ module padauk_rel_sys_tb;
         end
       end else begin
         for (int tile = 0; tile < TILES; tile++)
-          if (request_index[tile] < 0 && tile_queue[tile].size() != 0) begin
+          if (request_index[tile] < 0 && tile_queue[tile].size() != 0 && now >= present_after[tile]) begin
             int index;
             index = tile_queue[tile].pop_front();
             request_index[tile] = index;
@@ -569,6 +570,12 @@ module padauk_rel_sys_tb;
       end
     end
   endtask
+
+  function automatic int replay_clean_total();
+    return g_slice[0].u_slice.replay_clean + g_slice[1].u_slice.replay_clean + g_slice[2].u_slice.replay_clean +
+           g_slice[3].u_slice.replay_clean + g_slice[4].u_slice.replay_clean + g_slice[5].u_slice.replay_clean +
+           g_slice[6].u_slice.replay_clean + g_slice[7].u_slice.replay_clean;
+  endfunction
 
   function automatic bit slices_drained();
     bit done;

@@ -207,6 +207,8 @@ package rel_sys_pkg;
   bit sweeping = 1;
   logic [11:0] epoch_base = 12'h100;
   bit ack_hold[TILES];
+  bit plant_line[TILES];
+  int writeback_percent = 0;
   int scripted_replay_cycle[TILES] = '{default: -1};
   int scripted_ack_cycle[TILES] = '{default: -1};
   logic [15:0] expected_tile_error = 0;

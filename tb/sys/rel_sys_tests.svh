@@ -74,9 +74,12 @@
     dirty_percent = 85;
     newer_percent = 5;
     beat_percent = 90;
+    writeback_percent = 10;
     cycles(1000);
     drain(DRAIN_LIMIT);
     check_quiet_registers();
+    if (replay_clean_total() == 0)
+      bench_error("no recorded way was clean in its replay beat");
   endtask
 
   task automatic test_full_rings();
@@ -282,6 +285,230 @@
     start_traffic();
     cycles(300);
     drain(DRAIN_LIMIT);
+    check_quiet_registers();
+    test_mask_split();
+  endtask
+
+  // The switch waits for the releases in the tiles, at most one pass and the
+  // acknowledgements after it. The bench gives it 5,000 cycles from its
+  // start, room for two passes of 1,024 beats and the slices' delays, so
+  // that a switch that never completes fails long before the watchdog.
+  localparam int SWITCH_LIMIT = 5000;
+  localparam int SPLIT_RELEASES = 50;
+  localparam int SPLIT_GROUPS = 13;
+
+  // MASK_STATUS until the switch from old_mask to new_mask is over
+  task automatic wait_switch(string name, int start, logic [7:0] old_mask, logic [7:0] new_mask, output bit done);
+    logic [31:0] status;
+    done = 0;
+    forever begin
+      reg_read(REG_MASK_STATUS, status);
+      if (status == {24'h0, new_mask}) begin
+        bench_note($sformatf("%s: switch to %h complete %0d cycles after it began", name, new_mask, int'(cycle_now) - start));
+        done = 1;
+        break;
+      end
+      if (status != {23'h0, 1'b1, old_mask} && status != {24'h0, old_mask})
+        bench_error($sformatf("%s: MASK_STATUS reads %h during the switch from %h to %h", name, status, old_mask, new_mask));
+      if (int'(cycle_now) - start > SWITCH_LIMIT) begin
+        bench_error($sformatf("%s: MASK_STATUS still reads %h %0d cycles after the switch to %h began, the switch never completed",
+                              name, status, int'(cycle_now) - start, new_mask));
+        break;
+      end
+      cycles(20);
+    end
+  endtask
+
+  // A switch that never completes keeps the ports closed. A core reset then
+  // takes the register's mask into use, and the release source issues the
+  // lost releases again, so that the run goes on to its next case.
+  task automatic recover_switch(string name);
+    bench_note($sformatf("%s: core reset to end the stuck switch", name));
+    for (int tile = 0; tile < TILES; tile++) begin
+      ack_hold[tile] = 0;
+      present_after[tile] = 0;
+    end
+    lockstep = 1;
+    core_reset(CORE_RESET_CYCLES);
+    cycles(40);
+    drain(DRAIN_LIMIT);
+  endtask
+
+  // Checks after a switch that completed in cycle finish: the releases taken
+  // before it flushed under old_mask first, the ports open, and releases
+  // taken after it flush under the new mask
+  task automatic after_switch(string name, int batch, int first, int last, logic [7:0] old_mask, logic [7:0] new_mask,
+                              int finish);
+    int waited;
+    for (int index = first; index <= last; index++) begin
+      if (releases[index].accepted != old_mask)
+        bench_error($sformatf("%s: release %0d of the batch taken by tiles %b, expected every tile of the old mask %b",
+                              name, index - batch + 1, releases[index].accepted, old_mask));
+      if (!releases[index].flushed || releases[index].flush_cycle > finish)
+        bench_error($sformatf("%s: release %0d of the batch not flushed under mask %h before the switch completed in cycle %0d",
+                              name, index - batch + 1, old_mask, finish));
+    end
+    mask_in_use = new_mask;
+    waited = 0;
+    while ((rel_req_ready & new_mask) != new_mask && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    if ((rel_req_ready & new_mask) != new_mask)
+      bench_error($sformatf("%s: request ports %b after the switch to %h", name, rel_req_ready, new_mask));
+    lockstep = 1;
+    dirty_percent = 30;
+    beat_percent = 90;
+    for (int count = 0; count < 3; count++)
+      void'(add_release(new_mask, new_mask, free_group()));
+    drain(DRAIN_LIMIT);
+  endtask
+
+  // Tile full_tile's slice holds the acknowledgement of its one command, so
+  // that the tile's oldest release cannot complete while its ring fills
+  // with 48 of 50 releases. The other tiles of old_mask complete their first
+  // releases and take the last two. The switch to new_mask then starts, by
+  // a write of PART_MASK or by a configuration reset, and 50 cycles later
+  // the held acknowledgement returns.
+  task automatic split_full_ring(string name, logic [7:0] old_mask, int full_tile, logic [7:0] new_mask,
+                                 bit by_cfg_reset);
+    int first;
+    int last;
+    int start;
+    int waited;
+    bit done;
+    logic [7:0] others;
+    logic [31:0] status;
+    releases_on = 0;
+    drain(DRAIN_LIMIT);
+    if (mask_in_use != old_mask) begin
+      part_mask_reg = old_mask;
+      switch_mask(old_mask, 0);
+    end
+    dirty_percent = 0;
+    beat_percent = 100;
+    lockstep = 0;
+    others = old_mask & ~(8'h01 << full_tile);
+    first = release_total;
+    last = first + SPLIT_RELEASES - 1;
+    for (int count = 0; count < SPLIT_RELEASES; count++) begin
+      int index;
+      index = new_release(release_data(count % SPLIT_GROUPS), old_mask, old_mask);
+      for (int tile = 0; tile < TILES; tile++)
+        if (old_mask[tile])
+          tile_queue[tile].push_back(index);
+    end
+
+    // one dirty line, for the full tile's oldest release
+    waited = 0;
+    while (!releases[first].accepted[full_tile] && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    ack_hold[full_tile] = 1;
+    plant_line[full_tile] = 1;
+
+    waited = 0;
+    while (((releases[last - 1].accepted & others) != others || (releases[last].accepted & others) != others) &&
+           waited < 3 * SETS) begin
+      cycles(1);
+      waited++;
+    end
+    if ((releases[last - 1].accepted & others) != others || (releases[last].accepted & others) != others)
+      bench_error($sformatf("%s: releases %0d and %0d taken by tiles %b and %b, expected %b before the switch",
+                            name, SPLIT_RELEASES - 1, SPLIT_RELEASES, releases[last - 1].accepted, releases[last].accepted,
+                            others));
+    if (releases[last - 1].accepted[full_tile] || live_lower[full_tile] != DEPTH || rel_req_ready[full_tile])
+      bench_error($sformatf("%s: tile %0d's ring not full before the switch: %0d live, ready %b",
+                            name, full_tile, live_lower[full_tile], rel_req_ready[full_tile]));
+
+    start = int'(cycle_now);
+    if (by_cfg_reset)
+      cfg_reset($urandom_range(CFG_RESET_CYCLES, CFG_RESET_CYCLES + 2));
+    else begin
+      reg_write(REG_PART_MASK, {24'h0, new_mask});
+      part_mask_reg = new_mask;
+    end
+    reg_expect(REG_PART_MASK, {24'h0, new_mask}, $sformatf("%s: PART_MASK", name));
+    reg_read(REG_MASK_STATUS, status);
+    if (status != {23'h0, 1'b1, old_mask})
+      bench_error($sformatf("%s: MASK_STATUS reads %h as the switch begins, expected %h", name, status,
+                            {23'h0, 1'b1, old_mask}));
+    cycles(50);
+    ack_hold[full_tile] = 0;
+
+    wait_switch(name, start, old_mask, new_mask, done);
+    if (!done) begin
+      for (int index = last - 1; index <= last; index++)
+        bench_error($sformatf("%s: release %0d of %0d taken by tiles %b of %b, %0s", name, index - first + 1,
+                              SPLIT_RELEASES, releases[index].accepted, old_mask,
+                              releases[index].flushed ? "flushed" : "never flushed"));
+      recover_switch(name);
+    end else
+      after_switch(name, first, last - 1, last, old_mask, new_mask, int'(cycle_now));
+    dirty_percent = 30;
+    beat_percent = 90;
+    lockstep = 1;
+  endtask
+
+  // No full ring: one release that slices 1 to 7 present at once and slice
+  // 0 only 200 cycles later, with the write of PART_MASK landing in between
+  task automatic split_in_flight(string name);
+    int index;
+    int start;
+    int waited;
+    bit done;
+    logic [31:0] status;
+    releases_on = 0;
+    drain(DRAIN_LIMIT);
+    if (mask_in_use != 8'hFF) begin
+      part_mask_reg = 8'hFF;
+      switch_mask(8'hFF, 0);
+    end
+    beat_percent = 100;
+    lockstep = 0;
+    index = new_release(release_data(free_group()), 8'hFF, 8'hFF);
+    present_after[0] = int'(cycle_now) + 200;
+    for (int tile = 0; tile < TILES; tile++)
+      tile_queue[tile].push_back(index);
+    waited = 0;
+    while ((releases[index].accepted & 8'hFE) != 8'hFE && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    start = int'(cycle_now);
+    reg_write(REG_PART_MASK, 32'h0000_007F);
+    part_mask_reg = 8'h7F;
+    if (releases[index].accepted != 8'hFE)
+      bench_error($sformatf("%s: the release taken by tiles %b when the write landed, expected 11111110",
+                            name, releases[index].accepted));
+    reg_read(REG_MASK_STATUS, status);
+    if (status != 32'h0000_01FF)
+      bench_error($sformatf("%s: MASK_STATUS reads %h as the switch begins, expected 000001ff", name, status));
+
+    wait_switch(name, start, 8'hFF, 8'h7F, done);
+    present_after[0] = 0;
+    if (!done) begin
+      bench_error($sformatf("%s: the release taken by tiles %b of 11111111, %0s", name, releases[index].accepted,
+                            releases[index].flushed ? "flushed" : "never flushed"));
+      recover_switch(name);
+    end else
+      after_switch(name, index, index, index, 8'hFF, 8'h7F, int'(cycle_now));
+    beat_percent = 90;
+    lockstep = 1;
+  endtask
+
+  // Mask switches that start while a release has been taken by part of the
+  // mask in use
+  task automatic test_mask_split();
+    cycle_limit = int'(cycle_now) + 45000;
+    split_full_ring("split at a write, tile 0 full", 8'hFF, 0, 8'h7F, 0);
+    split_full_ring("split at a configuration reset, tile 1 full", 8'h7E, 1, 8'hFF, 1);
+    split_in_flight("split between two slices' acceptances");
+    releases_on = 0;
+    drain(DRAIN_LIMIT);
+    part_mask_reg = 8'hFF;
+    switch_mask(8'hFF, 0);
     check_quiet_registers();
   endtask
 
@@ -576,6 +803,7 @@
       "probes": test_probes();
       "registers": test_registers();
       "mask_change": test_mask_change();
+      "mask_split": test_mask_split();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "both_resets": test_both_resets();
