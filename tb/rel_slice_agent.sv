@@ -56,6 +56,12 @@ module rel_slice_agent #(
   // cycles from a replay mask to the earliest replay beat of its set
   int  replay_wait = 0;
 
+  // A replay beat of this set, not the recorded one, once a set is
+  // recorded; and cycles without a beat that carry the oldest recorded set
+  // with the replay flag and clean lines, which the tile must ignore
+  int  stray_replay_set = -1;
+  bit  idle_lookalike = 0;
+
   tile_ref  model;
   request_t requests [$];
 
@@ -395,6 +401,10 @@ module rel_slice_agent #(
           replay = 1;
           bad_replay = 0;
         end
+        if (stray_replay_set >= 0 && sweeping && known.size() > 0) begin
+          present = 1;
+          replay = 1;
+        end
         if (inject) begin
           present = 1;
           replay = inject_replay;
@@ -404,7 +414,10 @@ module rel_slice_agent #(
           b.at = cycle;
           b.due = cycle + LATENCY + 1;
           b.replay = replay;
-          if (inject_set >= 0 && present && !sweeping) begin
+          if (stray_replay_set >= 0 && sweeping && replay && known.size() > 0) begin
+            b.set = 10'(stray_replay_set);
+            stray_replay_set = -1;
+          end else if (inject_set >= 0 && present && !sweeping) begin
             b.set = 10'(inject_set);
             if (replay && known.size() > 0 && known[0] == inject_set) begin
               void'(known.pop_front());
@@ -443,6 +456,9 @@ module rel_slice_agent #(
         end else begin
           swp_valid <= 1'b0;
           swp_beat <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+          if (idle_lookalike && known.size() > 0) begin
+            swp_beat <= {{WAYS{14'd0, LINE_CLEAN}}, 1'b1, 10'(known[0])};
+          end
         end
       end
 

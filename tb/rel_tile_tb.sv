@@ -565,6 +565,30 @@ module rel_tile_tb;
           set_lines[w] = dirty_line(w < 6 ? 1 : 3, epoch - 5);
         end
         clean_replay("ways 5 and 6 of two entries written back", rels, set_lines, 300, 8'h60, 3, 8'h9F, 6);
+
+        // while the set is recorded, a replay beat of another set, whose
+        // lines are clean, raises the replay error and retires nothing; so
+        // do cycles without a beat that carry the recorded set
+        u_slice.ack_min = 2;
+        u_slice.ack_max = 6;
+        u_slice.replay_wait = 12;
+        u_slice.beat_pct = 70;
+        u_slice.idle_lookalike = 1;
+        err_seen = 0;
+        rels.delete();
+        rels.push_back(release_of(8, 2, epoch + 5));
+        for (int w = 0; w < WAYS; w++) begin
+          set_lines[w] = dirty_line(1, epoch - 5);
+        end
+        u_slice.stray_replay_set = (u_slice.next_set + 501) % SETS;
+        clean_replay("a stray replay beat while ways 4 and 6 are recorded", rels, set_lines, 500, 8'h50, 4, 8'hAF, 6);
+        if (err_seen != 1) begin
+          $error("replay error flagged %0d times for one replay beat of a set that is not recorded", err_seen);
+          bench_errors++;
+        end
+        err_seen = 0;
+        u_slice.beat_pct = 100;
+        u_slice.idle_lookalike = 0;
         drain(2000);
       end
 
@@ -581,6 +605,8 @@ module rel_tile_tb;
         end
         u_slice.write_pct = 80;
         u_slice.own_writeback_pct = 40;
+        u_slice.beat_pct = 85;
+        u_slice.idle_lookalike = 1;
         u_slice.sweeping = 1;
         u_slice.replay_pct = 30;
         credit_delay_max = 3;

@@ -378,6 +378,37 @@ module padauk_rel_sys_tb;
       closed_longest = closed_run;
   end
 
+  // Request ports while a mask switch waits for lagging tiles, until the
+  // lagging tiles have taken the releases switch_watch_first to
+  // switch_watch_last
+  int switch_watch_from = 0;
+  int switch_watch_first = 0;
+  int switch_watch_last = 0;
+  logic [7:0] switch_watch_lagging = 8'h00;
+  int last_open[TILES] = '{default: -100};
+  always @(posedge clk_core) begin
+    int now;
+    bit caught_up;
+    now = int'(cycle_now);
+    caught_up = 1;
+    for (int index = switch_watch_first; index <= switch_watch_last; index++)
+      if ((releases[index].accepted & switch_watch_lagging) != switch_watch_lagging)
+        caught_up = 0;
+    if (caught_up)
+      switch_watch_lagging = 8'h00;
+    if (switch_watch_lagging != 0 && now >= switch_watch_from && !core_in_reset(now))
+      for (int tile = 0; tile < TILES; tile++)
+        if (rel_req_ready[tile]) begin
+          if (!switch_watch_lagging[tile])
+            bench_error($sformatf("tile %0d's request port open while the mask switch waits for tiles %b",
+                                  tile, switch_watch_lagging));
+          else if (now - last_open[tile] < 8)
+            bench_error($sformatf("tile %0d's request port open in cycles %0d and %0d while the mask switch waits, less than 8 apart",
+                                  tile, last_open[tile], now));
+          last_open[tile] = now;
+        end
+  end
+
   // Register accesses go through one process that drives the AXI master,
   // because Verilator expands a task with timing at every call
   event reg_start;

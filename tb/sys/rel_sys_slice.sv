@@ -66,7 +66,6 @@ module rel_sys_slice (
     logic [2:0] way;
   } writeback_t;
   writeback_t writeback_queue[$];
-  int writebacks = 0;
   int replay_clean = 0;
   logic [9:0] sweep_set;
   int virus_phase;
@@ -263,18 +262,21 @@ module rel_sys_slice (
             item.command_seq[used] = 16'(seq);
             used++;
           end else if (record.ways[way] && line[1:0] != LINE_DIRTY) begin
-            // written back before its mask arrived: nothing is owed for it
+            // Written back before its mask arrived, so nothing is owed for
+            // it. It counts as an acknowledgement presented three cycles
+            // after the replay beat.
             int seq;
             int slot;
             int index;
             seq = int'(record.entry_seq[way]);
             slot = slot_of(seq);
             entry_count[slot]--;
-            entry_last_ack[slot] = now;
+            if (now + 3 > entry_last_ack[slot])
+              entry_last_ack[slot] = now + 3;
             index = entry_release[slot];
             releases[index].owed_nothing[tile_index] = entry_count[slot] == 0;
-            if (now > releases[index].last_ack_cycle)
-              releases[index].last_ack_cycle = now;
+            if (now + 3 > releases[index].last_ack_cycle)
+              releases[index].last_ack_cycle = now + 3;
             replay_clean++;
           end
         end
@@ -435,10 +437,8 @@ module rel_sys_slice (
       if (writeback_queue[index].due <= now) begin
         writeback_t item;
         item = writeback_queue[index];
-        if (!pending[item.set][item.way] && tag[item.set][item.way][1:0] == LINE_DIRTY) begin
+        if (!pending[item.set][item.way] && tag[item.set][item.way][1:0] == LINE_DIRTY)
           tag[item.set][item.way][1:0] = LINE_CLEAN;
-          writebacks++;
-        end
         writeback_queue.delete(index);
         index--;
       end

@@ -289,29 +289,38 @@
     test_mask_split();
   endtask
 
-  // The switch waits for the releases in the tiles, at most one pass and the
-  // acknowledgements after it. The bench gives it 5,000 cycles from its
-  // start, room for two passes of 1,024 beats and the slices' delays, so
-  // that a switch that never completes fails long before the watchdog.
-  localparam int SWITCH_LIMIT = 5000;
+  // Bound of a switch that finds releases taken by part of the mask: one
+  // lagging release every 8 cycles once the lagging tile can take it, then
+  // one pass and the acknowledgements after it. The phases sweep a beat in
+  // every cycle, so a pass is 1,024 cycles and a few replay beats, and the
+  // margin covers the token path, the group table, the flush and the
+  // bench's polls of MASK_STATUS.
+  localparam int SWITCH_MARGIN = 200;
   localparam int SPLIT_RELEASES = 50;
   localparam int SPLIT_GROUPS = 13;
 
-  // MASK_STATUS until the switch from old_mask to new_mask is over
-  task automatic wait_switch(string name, int start, logic [7:0] old_mask, logic [7:0] new_mask, output bit done);
+  function automatic int switch_bound(int lagging);
+    return 8 * (lagging + 1) + SETS + ack_delay_max + SWITCH_MARGIN;
+  endfunction
+
+  // MASK_STATUS until the switch from old_mask to new_mask is over, at the
+  // latest in cycle deadline
+  task automatic wait_switch(string name, int start, int deadline, logic [7:0] old_mask, logic [7:0] new_mask,
+                             output bit done);
     logic [31:0] status;
     done = 0;
     forever begin
       reg_read(REG_MASK_STATUS, status);
       if (status == {24'h0, new_mask}) begin
-        bench_note($sformatf("%s: switch to %h complete %0d cycles after it began", name, new_mask, int'(cycle_now) - start));
+        bench_note($sformatf("%s: switch to %h complete %0d cycles after it began, %0d before its bound", name, new_mask,
+                             int'(cycle_now) - start, deadline - int'(cycle_now)));
         done = 1;
         break;
       end
-      if (status != {23'h0, 1'b1, old_mask} && status != {24'h0, old_mask})
+      if (status != {23'h0, 1'b1, old_mask})
         bench_error($sformatf("%s: MASK_STATUS reads %h during the switch from %h to %h", name, status, old_mask, new_mask));
-      if (int'(cycle_now) - start > SWITCH_LIMIT) begin
-        bench_error($sformatf("%s: MASK_STATUS still reads %h %0d cycles after the switch to %h began, the switch never completed",
+      if (int'(cycle_now) > deadline) begin
+        bench_error($sformatf("%s: MASK_STATUS still reads %h %0d cycles after the switch to %h began, past its bound; the switch never completed",
                               name, status, int'(cycle_now) - start, new_mask));
         break;
       end
@@ -324,6 +333,7 @@
   // lost releases again, so that the run goes on to its next case.
   task automatic recover_switch(string name);
     bench_note($sformatf("%s: core reset to end the stuck switch", name));
+    switch_watch_lagging = 8'h00;
     for (int tile = 0; tile < TILES; tile++) begin
       ack_hold[tile] = 0;
       present_after[tile] = 0;
@@ -429,15 +439,17 @@
       reg_write(REG_PART_MASK, {24'h0, new_mask});
       part_mask_reg = new_mask;
     end
+    watch_switch(8'h01 << full_tile, last - 1, last);
     reg_expect(REG_PART_MASK, {24'h0, new_mask}, $sformatf("%s: PART_MASK", name));
     reg_read(REG_MASK_STATUS, status);
     if (status != {23'h0, 1'b1, old_mask})
       bench_error($sformatf("%s: MASK_STATUS reads %h as the switch begins, expected %h", name, status,
                             {23'h0, 1'b1, old_mask}));
-    cycles(50);
+    while (int'(cycle_now) < start + 50)
+      cycles(1);
     ack_hold[full_tile] = 0;
 
-    wait_switch(name, start, old_mask, new_mask, done);
+    wait_switch(name, start, int'(cycle_now) + switch_bound(2), old_mask, new_mask, done);
     if (!done) begin
       for (int index = last - 1; index <= last; index++)
         bench_error($sformatf("%s: release %0d of %0d taken by tiles %b of %b, %0s", name, index - first + 1,
@@ -479,6 +491,7 @@
     start = int'(cycle_now);
     reg_write(REG_PART_MASK, 32'h0000_007F);
     part_mask_reg = 8'h7F;
+    watch_switch(8'h01, index, index);
     if (releases[index].accepted != 8'hFE)
       bench_error($sformatf("%s: the release taken by tiles %b when the write landed, expected 11111110",
                             name, releases[index].accepted));
@@ -486,7 +499,7 @@
     if (status != 32'h0000_01FF)
       bench_error($sformatf("%s: MASK_STATUS reads %h as the switch begins, expected 000001ff", name, status));
 
-    wait_switch(name, start, 8'hFF, 8'h7F, done);
+    wait_switch(name, start, present_after[0] + switch_bound(1), 8'hFF, 8'h7F, done);
     present_after[0] = 0;
     if (!done) begin
       bench_error($sformatf("%s: the release taken by tiles %b of 11111111, %0s", name, releases[index].accepted,
@@ -498,13 +511,87 @@
     lockstep = 1;
   endtask
 
+  // Equal counts: slice 0 takes a release of one group and slices 1 to 7 one
+  // of another, and each is presented the other's 200 cycles later, after
+  // the write of PART_MASK. No tile is behind, so the switch waits until the
+  // tiles are idle with both places open, then opens every tile once. That
+  // round adds a pass and its acknowledgements to the bound.
+  task automatic split_crossed(string name);
+    int first_group;
+    int second_group;
+    int alone;
+    int rest;
+    int start;
+    int waited;
+    bit done;
+    logic [31:0] status;
+    releases_on = 0;
+    drain(DRAIN_LIMIT);
+    if (mask_in_use != 8'hFF) begin
+      part_mask_reg = 8'hFF;
+      switch_mask(8'hFF, 0);
+    end
+    beat_percent = 100;
+    lockstep = 0;
+    first_group = free_group();
+    alone = new_release(release_data(first_group), 8'hFF, 8'hFF);
+    second_group = (first_group + 1) % GROUPS;
+    while (group_in_flight(6'(second_group)) >= GROUP_PLACES)
+      second_group = (second_group + 1) % GROUPS;
+    rest = new_release(release_data(second_group), 8'hFF, 8'hFF);
+    tile_queue[0].push_back(alone);
+    for (int tile = 1; tile < TILES; tile++)
+      tile_queue[tile].push_back(rest);
+    waited = 0;
+    while ((releases[alone].accepted != 8'h01 || releases[rest].accepted != 8'hFE) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      present_after[tile] = int'(cycle_now) + 200;
+      tile_queue[tile].push_back(tile == 0 ? rest : alone);
+    end
+    start = int'(cycle_now);
+    reg_write(REG_PART_MASK, 32'h0000_007F);
+    part_mask_reg = 8'h7F;
+    watch_switch(8'hFF, alone < rest ? alone : rest, alone < rest ? rest : alone);
+    reg_read(REG_MASK_STATUS, status);
+    if (status != 32'h0000_01FF)
+      bench_error($sformatf("%s: MASK_STATUS reads %h as the switch begins, expected 000001ff", name, status));
+
+    wait_switch(name, start, start + SETS + ack_delay_max + switch_bound(1), 8'hFF, 8'h7F, done);
+    for (int tile = 0; tile < TILES; tile++)
+      present_after[tile] = 0;
+    if (!done) begin
+      bench_error($sformatf("%s: the releases of groups %0d and %0d taken by tiles %b and %b of 11111111, %0d of them flushed",
+                            name, first_group, second_group, releases[alone].accepted, releases[rest].accepted,
+                            releases[alone].flushed + releases[rest].flushed));
+      recover_switch(name);
+    end else
+      after_switch(name, alone, alone, rest, 8'hFF, 8'h7F, int'(cycle_now));
+    beat_percent = 90;
+    lockstep = 1;
+  endtask
+
+  // While the switch waits, a lagging tile's port opens for single cycles at
+  // least 8 apart, and every other port stays closed. The watch starts 12
+  // cycles after the switch, when the hold has reached every tile, and ends
+  // when the lagging tile has taken the last release it lacked.
+  task automatic watch_switch(logic [7:0] lagging, int first, int last);
+    switch_watch_from = int'(cycle_now) + 12;
+    switch_watch_first = first;
+    switch_watch_last = last;
+    switch_watch_lagging = lagging;
+  endtask
+
   // Mask switches that start while a release has been taken by part of the
   // mask in use
   task automatic test_mask_split();
-    cycle_limit = int'(cycle_now) + 45000;
+    cycle_limit = int'(cycle_now) + 30000;
     split_full_ring("split at a write, tile 0 full", 8'hFF, 0, 8'h7F, 0);
     split_full_ring("split at a configuration reset, tile 1 full", 8'h7E, 1, 8'hFF, 1);
     split_in_flight("split between two slices' acceptances");
+    split_crossed("two groups taken in crossed order");
     releases_on = 0;
     drain(DRAIN_LIMIT);
     part_mask_reg = 8'hFF;
