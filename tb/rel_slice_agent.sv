@@ -53,6 +53,11 @@ module rel_slice_agent #(
   logic [7:0] writeback_due_ways;
   int         writebacks = 0;
 
+  // ways that are written back and then written again, wider and newer than
+  // any release, in the same cycle as the write-backs above
+  logic [7:0] rewrite_ways = '0;
+  logic [7:0] rewrite_due_ways;
+
   // cycles from a replay mask to the earliest replay beat of its set
   int  replay_wait = 0;
 
@@ -351,6 +356,10 @@ module rel_slice_agent #(
             lines[writeback_due_set][w].state = LINE_CLEAN;
             writebacks++;
           end
+          if (rewrite_due_ways[w] && hold[writeback_due_set][w] == 0) begin
+            lines[writeback_due_set][w].scope = 2'd3;
+            lines[writeback_due_set][w].epoch = lines[writeback_due_set][w].epoch + 12'd1500;
+          end
         end
         writeback_due = -1;
       end
@@ -447,6 +456,7 @@ module rel_slice_agent #(
             writeback_due = cycle + writeback_delay;
             writeback_due_set = writeback_set;
             writeback_due_ways = writeback_ways;
+            rewrite_due_ways = rewrite_ways;
             writeback_set = -1;
           end
           sent.push_back(b);

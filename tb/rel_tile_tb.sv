@@ -237,12 +237,12 @@ module rel_tile_tb;
     return l;
   endfunction
 
-  // One set of eight dirty lines, all attributed to the releases given,
-  // whose recorded ways in clean are written back by the slice on its own
-  // delay cycles after the regular beat, before the replay mask arrives.
-  // Every release must then complete, and the set must see exactly the
-  // commands in expect_ways. A set offset of SETS - 1 puts the set last in
-  // the pass, so that the replay beat comes after the pass has ended.
+  // One set of eight dirty lines, all attributed to the releases given. The
+  // slice writes the ways in clean back on its own, delay cycles after the
+  // regular beat and before the replay mask arrives. Every release must then
+  // complete, and the set must see exactly the commands in expect_ways. A
+  // set offset of SETS - 1 puts the set last in the pass, so that the replay
+  // beat comes after the pass has ended.
   task automatic clean_replay(string name, request_t rels [$], line_t set_lines [WAYS], int set_offset,
                               logic [7:0] clean, int delay, logic [7:0] expect_ways, int expect_commands);
     int s;
@@ -589,6 +589,17 @@ module rel_tile_tb;
         err_seen = 0;
         u_slice.beat_pct = 100;
         u_slice.idle_lookalike = 0;
+
+        // a recorded way written again before its mask, wider and newer than
+        // its release, is dirty in the replay beat and still issues to it
+        rels.delete();
+        rels.push_back(release_of(9, 1, epoch + 6));
+        for (int w = 0; w < WAYS; w++) begin
+          set_lines[w] = dirty_line(0, epoch - 5);
+        end
+        u_slice.rewrite_ways = 8'h20;
+        clean_replay("way 5 written again and way 6 written back", rels, set_lines, 200, 8'h40, 2, 8'hBF, 7);
+        u_slice.rewrite_ways = 8'h00;
         drain(2000);
       end
 
