@@ -49,14 +49,14 @@ module rel_slice_agent #(
   logic [7:0] writeback_ways = '0;
   int         writeback_delay = 2;
   int         writeback_due = -1;
-  int         writeback_due_set;
-  logic [7:0] writeback_due_ways;
+  int         writeback_due_set = 0;
+  logic [7:0] writeback_due_ways = '0;
   int         writebacks = 0;
 
   // ways that are written back and then written again, wider and newer than
   // any release, in the same cycle as the write-backs above
   logic [7:0] rewrite_ways = '0;
-  logic [7:0] rewrite_due_ways;
+  logic [7:0] rewrite_due_ways = '0;
 
   // cycles from a replay mask to the earliest replay beat of its set
   int  replay_wait = 0;
