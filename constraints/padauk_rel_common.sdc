@@ -14,6 +14,14 @@ set_clock_uncertainty -setup 30 -from [get_clocks clk_cfg] -to [get_clocks clk_c
 set_clock_uncertainty -hold 18 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_clock_uncertainty -hold 18 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
+# The layout's stages keep more setup at the four registers whose D pins the
+# metal change (metal revision 02) takes over (flow_change_margin): its
+# gate before each of them costs up to 45 ps at SS.
+if {[info exists ::flow_change_margin]} {
+  set change_ends [get_pins -of_objects [get_cells {u_regs.axi_rdata\[0\]* u_regs.axi_rdata\[1\]* u_regs.axi_rresp\[1\]* u_regs.axi_bresp\[1\]*}] -filter "name == CLK"]
+  set_clock_uncertainty -setup [expr {20 + $::flow_change_margin}] $change_ends
+}
+
 # Drivers and loads. The block's timing views leave the drivers out
 # (timing_view set): a driver would count into every arc of the view.
 if {![info exists ::timing_view]} {

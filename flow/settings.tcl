@@ -87,6 +87,8 @@ set top_port_margin 10
 # timer read their setup 3 to 7 ps low and their hold 3 to 4 ps high
 # against the sign-off's on one layout
 set top_north_shift 4
+# setup kept in hand at the registers that the metal change's gates feed
+set top_change_margin 40
 # pins whose setup slack is ample (60 ps) get a delay cell up to this hold
 # slack after repair: the scan inputs of the probe and token stores read
 # 3.5 ps at FF by sign-off, 1.3 ps better than here

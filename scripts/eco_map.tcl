@@ -306,6 +306,7 @@ proc eco_map {change anchors_file} {
         anchor {
           set root [expr {[string match loads:* $output] && "loads:$what" eq $output}]
           set net [eco_anchor_net $what $here $root]
+          if {!$root} { set net [eco_anchor_tap $what $net $here] }
         }
         qn { set net [[[eco_find_inst $what] findITerm QN] getNet] }
         old { set net [dict get $old $what] }
@@ -328,6 +329,7 @@ proc eco_map {change anchors_file} {
     }
     lappend report [list $name [$spare getName] [expr {[eco_distance $here $point] / 1000.0}]]
   }
+  if {[info exists ::eco_tap_report]} { set report [concat $report $::eco_tap_report] }
   set report [concat $report [eco_repeat_long_nets 80000]]
   dict for {name item} $eco_used {
     lassign $item spare point keep
@@ -335,6 +337,42 @@ proc eco_map {change anchors_file} {
   }
   dict for {name net} $eco_kept_nets { $net setDoNotTouch 1 }
   return $report
+}
+
+# A gate that stands far from an anchor's driver takes the anchor through
+# a spare buffer beside that driver, shared by every far gate of the anchor,
+# so that the base's own paths through the anchor carry one pin more and no
+# long wire (a spare 75 um from the flush counters slowed their paths into
+# the merge tree by 31 ps).
+proc eco_anchor_tap {name net here} {
+  global eco_taps
+  if {![info exists eco_taps]} { set eco_taps {} }
+  set driver [eco_driver $net]
+  if {$driver eq ""} { return $net }
+  set from [eco_center $driver]
+  if {[eco_distance $from $here] <= 15000} { return $net }
+  if {[dict exists $eco_taps $name] && [dict get $eco_taps $name base] eq $net} {
+    return [dict get $eco_taps $name tap]
+  }
+  set buffer [eco_nearest_spare BUF $from]
+  if {$buffer eq "" || [eco_distance [eco_center $buffer] $from] > 10000} { return $net }
+  eco_take_spare BUF [eco_center $buffer] ""
+  set keep [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isSpecial] || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    eco_changed [$iterm getNet]
+    $iterm disconnect
+  }
+  set tap [eco_net ${name}_tap]
+  eco_changed $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap
+  $buffer setDoNotTouch $keep
+  eco_changed $tap
+  dict set eco_taps $name [dict create base $net tap $tap]
+  lappend ::eco_tap_report [list ${name}_tap [$buffer getName] [expr {[eco_distance [eco_center $buffer] $from] / 1000.0}]]
+  return $tap
 }
 
 # A new net whose loads stand farther than the limit from its driver gets

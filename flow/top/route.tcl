@@ -11,6 +11,7 @@ read_db $build/padauk_rel/3_cts.odb
 set ::clock_tree_built 1
 set ::flow_port_margin $top_port_margin
 set ::flow_north_shift $top_north_shift
+set ::flow_change_margin $top_change_margin
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
