@@ -120,6 +120,62 @@ while {[gets $in line] >= 0} {
 close $in
 puts "hold paths under the target: $padded delay cells, $swapped registers changed, $slowed SLVT cells made LVT, $short paths still short by estimate"
 
+# The view writer reads the hold arc from prb_out_ready to
+# u_north.out_used[1] up to 4.8 ps away from the timer (a gate with
+# state-dependent arcs lies on that path; an OAI22 in release 1.2's block),
+# and that path is the port's worst hold path. A delay cell on an input pin
+# of the hold path that the port's setup path to the same register does not
+# pass gives it more hold, so that another path, which the view reads as
+# the timer does, becomes the worst.
+set view_paths {{prb_out_ready u_north.out_used\[1\]*/D}}
+set view_padded 0
+foreach item $view_paths {
+  lassign $item from to
+  set end [get_pins $to]
+  if {[llength $end] != 1} { error "hold_fix: [llength $end] pins match $to" }
+  set pins {}
+  foreach delay {min max} {
+    set paths [find_timing_paths -from [get_ports $from] -to $end -path_delay $delay -group_path_count 1]
+    if {[llength $paths] != 1} { error "hold_fix: no $delay path from $from to $to" }
+    set names {}
+    foreach point [get_property [lindex $paths 0] points] {
+      set pin [get_property $point pin]
+      lappend names [list [get_full_name $pin] [get_property $pin direction]]
+    }
+    dict set pins $delay $names
+  }
+  set setup_pins [lmap item [dict get $pins max] {lindex $item 0}]
+  # the pin off the port's setup path with the most setup by the
+  # single-corner readings; an LVT cell where that leaves 15 ps, the SLVT
+  # one (about 5 ps at FF, 15 at SS) where it leaves 10 ps, none otherwise
+  set target ""
+  set room -1e9
+  foreach item [dict get $pins min] {
+    lassign $item name direction
+    if {$direction ne "input" || [lsearch -exact $setup_pins $name] >= 0 || ![free_pin $name]} continue
+    if {![dict exists $setup $name]} continue
+    if {[dict get $setup $name] > $room} { set target $name; set room [dict get $setup $name] }
+  }
+  if {$target eq ""} {
+    puts "view path $from to $to: no cell, the hold path runs along the setup path"
+    continue
+  }
+  if {$room >= 40} {
+    set cell BUFx2_ASAP7_75t_L
+  } elseif {$room >= 25} {
+    set cell BUFx2_ASAP7_75t_SL
+  } else {
+    puts [format "view path %s to %s: no cell, the best pin %s has %.1f ps of setup" $from $to $target $room]
+    continue
+  }
+  set inst [db_inst $target]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [[[$inst findITerm [file tail $target]] getNet] getName] -load_pins [list $target] -buffer_cell $cell \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name view_fix -net_name view_fix_net
+  puts "view path $from to $to: $cell at $target"
+  incr view_padded
+}
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
