@@ -87,7 +87,9 @@ set top_port_margin 10
 # timer read their setup 3 to 7 ps low and their hold 3 to 4 ps high
 # against the sign-off's on one layout
 set top_north_shift 4
-# setup kept in hand at the registers that the metal change's gates feed
+# setup kept in hand at the registers that the metal change's gates feed,
+# from the tree on: kept in placement, it drew the status registers that
+# feed them toward the register port, 250 um from their sources (-134 ps)
 set top_change_margin 40
 # pins whose setup slack is ample (60 ps) get a delay cell up to this hold
 # slack after repair: the scan inputs of the probe and token stores read

@@ -10,7 +10,6 @@ read_liberty $build/rel_tile/views/rel_tile_slow.lib
 read_db $build/padauk_rel/1_floorplan.odb
 set ::flow_port_margin $top_port_margin
 set ::flow_north_shift $top_north_shift
-set ::flow_change_margin $top_change_margin
 read_sdc [layout_sdc padauk_rel]
 set_wires
 set_repair_cells
