@@ -79,7 +79,8 @@ Plan review
        opens a place that never completes.
      - high
      - The mask in use lives in the core domain and switches only when the
-       block is empty; a token from outside it is dropped, its credit
+       block is empty (tiles that lag the others first take what the others
+       have taken, row R1); a token from outside it is dropped, its credit
        returned and an error flagged.
      - ``padauk_rel_tb`` ``mask_change`` (both ways with releases in the
        tiles; the outside-token flag set and cleared) and ``cfg_reset``
@@ -130,7 +131,8 @@ Second set of cases
        and it flushes while tiles 4 to 7 still hold dirty lines.
      - high
      - The switch also waits for every tile to be idle, with the request
-       ports closed meanwhile (fixed).
+       ports closed meanwhile but for the lagging tiles' openings of row R1
+       (fixed).
      - ``padauk_rel_tb`` ``mask_change``: the bench checks that no release is
        open when the new mask is in use and that each flush carries its
        mask.
@@ -629,6 +631,102 @@ trial builds.
      - low
      - Map the change onto the new base's spares as a trial before it is
        frozen.
-     - Not run: no new base was kept, so the metal change stays mapped on
-       release 1.2's base, where ``make eco-check`` times its paths at
-       both grades (run ``release-7``).
+     - Not run in release 1.3, which kept release 1.2's base. Release 1.4's
+       new base needed the remap (row R5 below).
+
+Review of release 1.4
+---------------------
+
+Release 1.4 repairs two hangs of release 1.3 and moves the supply bumps onto
+one array, then lays both levels out again. Each fault below was shown on
+release 1.3 by the test or run named, which passes on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A mask switch starts while a release has been taken by some tiles of
+       the mask in use and not the others (a full ring, a configuration
+       reset, or a hold between two slices' acceptances): every port stays
+       closed, the release keeps its group-table place and the switch waits
+       for good.
+     - high
+     - The band counts each tile's acceptances and, while the switch waits,
+       opens a lagging tile of the old mask for one cycle at a time until
+       none lags; with equal counts and a place still open, every tile of
+       the mask is opened once. ``PART_MASK`` enters a core register first.
+     - ``padauk_rel_sys_tb`` ``mask_change`` with its ``mask_split`` cases
+       (write with tile 0 full, configuration reset with tile 1 full, a
+       write between two acceptances, crossed group orders): on release 1.3
+       the switch never completes; on release 1.4 every case completes
+       within the specification's bound.
+   * - R2
+     - The slice writes back a line named in a replay mask before its replay
+       beat: the tile had counted the line at the regular beat, gives no
+       command for it in the replay beat and never takes it off the count,
+       so the release never completes and its ring head blocks the tile.
+     - high
+     - A recorded way that is no longer dirty in its replay beat takes one
+       off its recorded entry's count, booked with that cycle's
+       acknowledgements.
+     - ``rel_tile_tb`` ``replay_clean``, ``replay_clean_mix`` and
+       ``replay_writeback``: on release 1.3 the release is never flushed;
+       the reference model takes the same decrement.
+   * - R3
+     - Each rail had its own 50 um bump grid, VSS 25 um off VDD, so
+       neighbouring supply bumps stood 35.4 um apart.
+     - high
+     - One 50 um array of 3 x 12 sites shared by both rails as a
+       checkerboard (18 bumps a rail), and M9 straps of both rails under
+       every bump column.
+     - ``make bump-check`` (every pair of neighbouring bumps 50.00 um apart,
+       every site used; fails on release 1.3's feed points and on a planted
+       bump 25 um off its site); the sign-off's ``ir`` check at both grades
+       fed from those bumps, and ``make ir-sum``.
+   * - R4
+     - Laid out again from the repaired RTL, the tile's own pin placement
+       moved its command pins and 3,347 of the block's ports with them, and
+       the block's east strip beside the band did not route (1,712 router
+       violations).
+     - high
+     - Both levels place every pin where release 1.3 placed it, from
+       generated lists; the block's placement keeps its first pass without
+       pins, and the port columns beside tiles 3 and 4 take no cell in
+       global placement.
+     - Runs ``t1`` to ``t2c`` (run record *Release 1.4: laying out the
+       repaired RTL*): ``t2c`` routed with 0 violations; ``make
+       check-floorplan`` (every pin on its edge and layer) in run
+       ``release-8``.
+   * - R5
+     - On the new base the metal change lacked four of its base terms, took
+       the lookup's busy term where part of its loads did not see it (not
+       equivalent), and missed 1.6 GHz by up to 96.7 ps on its read path and
+       by 24.1 ps on base paths that its wires loaded.
+     - high
+     - The missing terms come from registers' QN or partial decodes, the
+       busy term is taken at its positive root, the read decode forms its
+       own taken read, far gates take an anchor through a buffer beside its
+       driver, and the base keeps 40 ps more setup at the four registers
+       that the change's gates feed.
+     - ``make eco-check`` in run ``release-8`` (cells added, removed,
+       resized and moved, equivalence with the patched RTL, timing through
+       the change at both grades) and the sign-off of
+       ``padauk_rel_eco`` and ``padauk_rel_eco_1600``.
+   * - R6
+     - With the new grid the north inputs missed 1.6 GHz by 2.1 to 12.7 ps:
+       the north view cell stood on the port's worst setup path, and hold
+       cells on the handshake registers' inputs left 18 ps of hold at FF.
+     - high
+     - The view cell goes only where the single-corner readings leave its
+       pin the setup for it; the ECO stage's last step gives back hold cells
+       on setup paths under 5 ps where FF keeps 5 ps of hold, or makes them
+       SLVT.
+     - Builds ``t3`` to ``t4c`` in the run record; the sign-off's ``slack``
+       of ``padauk_rel_1600`` in run ``release-8``; ``make
+       liberty-check``.

@@ -614,7 +614,8 @@ Floorplan, bumps and power
 --------------------------
 
 The block is 125.28 x 578.88 um on both layouts (handoff-4,
-handoff-5-eco). Pins are on M4 (west, east) and M5 (north, south). Signals
+handoff-5-eco). Pins are on M4 (west, east) and M5 (north, south), every one where
+release 1.3 placed it. Signals
 route up to M7, and M8 and M9 carry power only. The whole outline is an
 obstruction on every layer up to M9 in the abstract LEF, and the supply
 pins are the pieces of the M9 straps under the bumps.

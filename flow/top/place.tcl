@@ -265,9 +265,9 @@ check_placement
 # of their cells: the register block's write side, its read data in each
 # edge column and its read response, the flush queue's counters and
 # entries, the probe buffer's entries and its lookup (the gates that load
-# the entries' seq_q and wait_on), the group table, and the mask switch
-# and its acceptance counts. The clusters in the band hold clk_cfg flops
-# too, for configuration bits that steer the probe and flush units; a clk_cfg bit across the block
+# the entries' seq_q and wait_on), the group table and the mask switch.
+# The clusters in the band hold clk_cfg flops too, for configuration bits
+# that steer the probe and flush units; a clk_cfg bit across the block
 # missed its clk_core endpoints. The channels and end bands get small
 # clusters without flops, the south end band's by the middle of each AXI
 # channel's pins. The north end band's stand at its two ends, outside the
@@ -282,11 +282,10 @@ set units {
   probes {^u_probes\.g_entry\[[0-9]+\]\.data_q} all cells unit {core 1 cfg 1}
   groupswest {^u_groups\.} west cells unit {core 2}
   groupseast {^u_groups\.} east cells unit {core 2}
-  mask {^u_mask\.} all cells unit {core 1}
-  maskcount {^u_mask\.count} all cells unit {core 1}
+  mask {^u_mask\.} all cells unit {core 2}
   regswrite {^u_regs\.(aw_|w_held|w_strb|axi_b|axi_awready|axi_wready)} east cells column {cfg 2}
   regsdataeast {^u_regs\.axi_rdata} east cells column {cfg 1}
-  regsdatawest {^u_regs\.axi_rdata} west cells column {cfg 2}
+  regsdatawest {^u_regs\.axi_rdata} west cells unit {cfg 2}
   regsresp {^u_regs\.(axi_rresp|axi_rvalid|axi_arready)} west cells column {cfg 2}
 }
 foreach {place pattern side from mix flops} $units {
