@@ -31,7 +31,9 @@ if {$corner eq "fast"} {
     set end [get_property $path endpoint]
     set flop [get_property $end instance]
     set master [get_name [get_property $flop liberty_cell]]
-    if {[regexp {^SDFHx\d_ASAP7_75t_(L|SL)$} $master]} {
+    # spare flops are held (dont_touch), and a metal change needs them as built
+    set held [[[ord::get_db_block] findInst [get_full_name $flop]] isDoNotTouch]
+    if {!$held && [regexp {^SDFHx\d_ASAP7_75t_(L|SL)$} $master]} {
       foreach size {1 2 3 4} {
         foreach vt {L SL} {
           set other SDFHx${size}_ASAP7_75t_$vt
