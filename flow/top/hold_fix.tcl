@@ -144,20 +144,31 @@ foreach item $view_paths {
     }
     dict set pins $delay $names
   }
+  # the hold path's pin with the most setup by the single-corner readings,
+  # off the port's setup path where one has room; an LVT cell where that
+  # leaves 15 ps, the SLVT one (about 5 ps at FF, 15 at SS) where it leaves
+  # 10 ps, none otherwise
   set setup_pins [lmap item [dict get $pins max] {lindex $item 0}]
-  # the pin off the port's setup path with the most setup by the
-  # single-corner readings; an LVT cell where that leaves 15 ps, the SLVT
-  # one (about 5 ps at FF, 15 at SS) where it leaves 10 ps, none otherwise
   set target ""
   set room -1e9
-  foreach item [dict get $pins min] {
-    lassign $item name direction
-    if {$direction ne "input" || [lsearch -exact $setup_pins $name] >= 0 || ![free_pin $name]} continue
-    if {![dict exists $setup $name]} continue
-    if {[dict get $setup $name] > $room} { set target $name; set room [dict get $setup $name] }
+  foreach off {1 0} {
+    foreach item [dict get $pins min] {
+      lassign $item name direction
+      if {$direction ne "input" || ![free_pin $name]} continue
+      if {$off && [lsearch -exact $setup_pins $name] >= 0} continue
+      # a pin that the readings left out: this session's timing, which read
+      # such pins up to 15 ps better than the sign-off
+      if {[dict exists $setup $name]} {
+        set pin_room [dict get $setup $name]
+      } else {
+        set pin_room [expr {[get_property [get_pins $name] slack_max] - 15.0}]
+      }
+      if {$pin_room > $room} { set target $name; set room $pin_room }
+    }
+    if {$room >= 25} break
   }
   if {$target eq ""} {
-    puts "view path $from to $to: no cell, the hold path runs along the setup path"
+    puts "view path $from to $to: no cell, no free pin on the hold path"
     continue
   }
   if {$room >= 40} {
