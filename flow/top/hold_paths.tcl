@@ -76,7 +76,7 @@ if {$corner eq "fast"} {
       }
       puts $out [list $end/$other $worst]
     }
-    replace_cell $flop $master
+    if {[llength [lindex $line 2]]} { replace_cell $flop $master }
   }
   close $in
   close $out
