@@ -145,9 +145,9 @@ foreach item $view_paths {
     dict set pins $delay $names
   }
   # the hold path's pin with the most setup by the single-corner readings,
-  # off the port's setup path where one has room; an LVT cell where that
-  # leaves 15 ps, the SLVT one (about 5 ps at FF, 15 at SS) where it leaves
-  # 10 ps, none otherwise
+  # off the port's setup path where one has room; an LVT cell (up to 28 ps
+  # at SS) where that leaves 25 ps, the SLVT one (about 5 ps at FF, 15 at
+  # SS) where it leaves 10 ps, none otherwise
   set setup_pins [lmap item [dict get $pins max] {lindex $item 0}]
   set target ""
   set room -1e9
@@ -171,7 +171,7 @@ foreach item $view_paths {
     puts "view path $from to $to: no cell, no free pin on the hold path"
     continue
   }
-  if {$room >= 40} {
+  if {$room >= 55} {
     set cell BUFx2_ASAP7_75t_L
   } elseif {$room >= 25} {
     set cell BUFx2_ASAP7_75t_SL

@@ -34,7 +34,7 @@ if {$corner eq "slow"} {
       set name [get_full_name $pin]
       if {[file tail $name] ne "Y"} continue
       set inst [[ord::get_db_block] findInst [file dirname $name]]
-      if {$inst eq "NULL" || ![regexp {^hold} [$inst getName]]} continue
+      if {$inst eq "NULL" || ![regexp {^(hold|view_fix)} [$inst getName]]} continue
       if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       puts $out [list $end $slack [$inst getName] [cell_delay $inst]]
       incr count
@@ -61,7 +61,8 @@ dict for {end cells} $candidates {
   foreach item [lsort -real -decreasing -index 1 $cells] {
     if {$deficit <= 0} break
     lassign $item name slow_delay
-    if {[lsearch -exact $removed $name] >= 0} continue
+    # the view cell stays (the block's view needs it), at most made SLVT
+    if {[lsearch -exact $removed $name] >= 0 || [string match view_fix* $name]} continue
     set inst [[ord::get_db_block] findInst $name]
     set hold [get_property [get_pins $name/Y] slack_min]
     set fast_delay [cell_delay $inst]
