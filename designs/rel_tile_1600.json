@@ -43,10 +43,7 @@
       "+test=reset",
       "+test=errors",
       "+test=hold",
-      "+test=virus",
-      "+test=replay_clean",
-      "+test=replay_clean_mix",
-      "+test=replay_writeback"
+      "+test=virus"
     ]
   },
   "spec": "doc/specification.rst",

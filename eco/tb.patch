@@ -40,7 +40,7 @@
    localparam int ERROR_GROUP_BREACH = 0;
 --- a/tb/sys/rel_sys_tests.svh
 +++ b/tb/sys/rel_sys_tests.svh
-@@ -165,16 +165,21 @@
+@@ -162,16 +162,21 @@
      reg_expect(REG_TOKENS, 32'h0, "TOKENS");
      reg_expect(REG_CREDITS, 32'h4, "CREDITS");
  

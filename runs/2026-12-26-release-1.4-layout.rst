@@ -43,6 +43,17 @@ read +22.7 ps and +3.4 ps.
 The new power grid
 ------------------
 
+The bumps moved first, on release 1.3's RTL: one 50 um array of 3 x 12
+sites shared by the rails as a checkerboard (18 bumps a rail instead of
+22), and M9 filled with 2 um straps alternating between the rails every
+3.125 um, so that every pad lands on straps of its own rail centred on it.
+The sign-off's ``ir`` check read 0.953% VDD and 0.958% VSS at 1.6 GHz
+(``so_ir_3``) and 0.897% and 0.901% at 1.5 GHz (``so_ir_4``), against
+1.25% and 1.29% (1.6 GHz) before; the denser M9 more than makes up for the
+fewer bumps. ``make bump-check`` holds every pair of neighbouring bumps at
+50.00 um and fails on release 1.3's feed points (35.36 um).
+
+
 With the shared bump array (M9 straps of both rails every 3.125 um), ``t3``
 placed the whole block differently: the placer's routing estimate counted M8
 and M9. It now takes the signal layers alone (M2 to M7). ``t3`` read

@@ -162,3 +162,16 @@ power-4-eco,dc7a233,both,power at TT (benches' activity),,,,,,,"make power BLOCK
 release-7,3a52fbc,both,sign-off (six configurations),5.5,,7.5,0,0,6034.2,"make signoff from a clean clone in 1 h 14 min, exit 0: SIGNOFF PASS in all six configurations; every own check passed on both block layouts; the three GDS and every sign-off figure equal release-6's (release 1.3 keeps release 1.2's layouts)"
 release-7-bars,258cbc1,both,signoff --release (six configurations),5.5,,7.5,0,0,6034.2,"signoff run --release in release-7's build (clone at 258cbc1, layouts of 3a52fbc), one at a time and alone: SIGNOFF PASS in all six (tiles 4 min 15 s and 4 min 33 s, blocks 15 min 47 s to 16 min 25 s)"
 ci-11,d2b5717,both,CI (flow to GDS; 1.6 GHz whole sign-offs),5.5,,7.5,0,0,6034.2,".ci/run on a clean clone with an empty HOME, alone on the machine: ci: 23 passed, 0 failed in 23 min 27 s; SIGNOFF PASS rel_tile_1600 and padauk_rel_1600; the three GDS equal release-7's"
+t1,4c98a32,padauk_rel,detailed route (stopped),,,,0,1712,,"repaired RTL with release 1.3's flow: the tile's pin placement moved 3347 of the block's ports; 1712 router violations left in the east strip beside the band; tile +2.4 ps setup at the routed stage (flow's timer)"
+t2,23a4e47,padauk_rel,global route (stopped),-37.6,-1030.4,,,,,"pins of both levels from release 1.3's lists, no placement pass without pins: the register block's read data went to the band (-153.9 ps at clk_cfg after the tree, flow's timer)"
+t2b,23a4e47,padauk_rel,global route (failed),,,,overflow,,,"first placement pass without pins back (+50.1 ps on the read data after placement); GRT-0116, up to 137% near (122.0, 255.4) um: 163 and 115 group table cells in the port columns beside tiles 3 and 4"
+t2c,24e55e9,padauk_rel,routed (--only slack 1600),3.7,,3.0,0,0,,"soft blockages in the port columns beside tiles 3 and 4: 0 router violations; sign-off slack at 1.6 GHz +3.7 ps setup (rel_req_valid[4] to tile 4), +3.0 ps hold; tile +22.7 / +3.4 ps; the metal change first not equivalent (busy term), then -19.8 and -8.3 ps at 1.6 GHz"
+t3,9491cae,padauk_rel,routed (--only slack 1600),-12.7,,3.9,0,0,,"shared bump array merged, placer on M2 to M7: north inputs -12.7 ps (view cell on the path), part_mask into the switch logic -10.5 ps, rel_req_valid[5] -5.8 ps"
+t4,0955c3d,padauk_rel,routed (--only slack 1600),-3.3,,1.8,0,0,,"PART_MASK core register, tap buffers, conditional view cell: north -3.3 ps with the view cell (28.2 ps) on the path"
+t4b,0955c3d,padauk_rel,routed (--only slack 1600),-2.1,,1.8,0,0,,"no view cell: prb_in_valid to u_north.in_wr -2.1 ps under 50 ps of hold cells, 18.7 ps of hold at FF"
+t4c,e379b70,padauk_rel,routed (--only slack 1600),7.4,,1.8,0,0,,"setup recovery rounds run by hand on t4b: 5 hold cells removed, 6 made SLVT; metal change: -96.7 ps (base's taken read at the west column), then -24.1 ps (base paths loaded), then -6.0 ps (axi_rdata[1])"
+t5,9735bb6,padauk_rel,routed (--only slack 1600),-133.6,,3.8,0,0,,"40 ps change margin at the change's four registers from placement on: the status registers drawn to the register port (u_link_5.err[1] to u_status.tile_flags[11] -133.6 ps); the change itself +18.3 ps at 1.6 GHz"
+t6,a35c077,padauk_rel,global route (failed),,,,overflow,,,"margin from the tree on, a second spare cluster for the mask switch: the band's tree 40 ps deeper, 349 hold buffers after the tree, GRT-0116 up to 200% near (6.8, 445.7) um"
+t7,a7d2437,padauk_rel,routed (--only slack 1600),-0.4,,2.0,0,0,,"one mask cluster of the units' mix: routed with 0 violations, spares 2.55% of the band; the LVT view cell left prb_out_ready to u_north.out_used[1] at -0.4 ps"
+so_ir_3,6fc84df,padauk_rel,sign-off ir (--only ir 1600),,,,0,0,,"release 1.3's RTL laid out with the shared bump array (checkerboard of 3 x 12 sites, M9 straps alternating every 3.125 um): 0.953% VDD, 0.958% VSS at 1x virus power at 1.6 GHz; with the tile 1.466% and 1.490% at 1.25x (make ir-sum)"
+so_ir_4,6fc84df,padauk_rel,sign-off ir (--only ir 1500),,,,0,0,,"the same layout at 1.5 GHz: 0.897% VDD, 0.901% VSS at 1x; 1.378% and 1.401% at 1.25x with the tile"

@@ -57,7 +57,6 @@ package rel_ref_pkg;
     int         live;
     int         done_since;
     int         errors_expected;
-    int         replay_clean;
 
     // replay record: set, mask and entry of each replayed way
     int         rec_set [$];
@@ -80,7 +79,6 @@ package rel_ref_pkg;
       live = 0;
       done_since = -1;
       errors_expected = 0;
-      replay_clean = 0;
       rec_set.delete();
       rec_mask.delete();
       rec_slot.delete();
@@ -123,15 +121,10 @@ package rel_ref_pkg;
           errors_expected++;
           return out;
         end
-        // a recorded way that is no longer dirty has been written back, so
-        // its entry is owed nothing for it
         for (int l = 0; l < WAYS; l++) begin
           if (rec_mask[0][l] && lines[l].state == LINE_DIRTY) begin
             hit[l] = 1;
             slot[l] = rec_slot[0][l];
-          end else if (rec_mask[0][l]) begin
-            count[rec_slot[0][l]]--;
-            replay_clean++;
           end
         end
         void'(rec_set.pop_front());

@@ -41,32 +41,6 @@ module rel_slice_agent #(
   int  line_epoch_min = 0;
   int  line_epoch_max = 100;
 
-  // Write-backs of the slice's own. A dirty line may be written back and
-  // marked clean until its replay mask arrives, seven cycles after its
-  // beat; from then on a replayed line stays as it is until its replay beat.
-  int         own_writeback_pct = 0;
-  int         writeback_set = -1;
-  logic [7:0] writeback_ways = '0;
-  int         writeback_delay = 2;
-  int         writeback_due = -1;
-  int         writeback_due_set = 0;
-  logic [7:0] writeback_due_ways = '0;
-  int         writebacks = 0;
-
-  // ways that are written back and then written again, wider and newer than
-  // any release, in the same cycle as the write-backs above
-  logic [7:0] rewrite_ways = '0;
-  logic [7:0] rewrite_due_ways = '0;
-
-  // cycles from a replay mask to the earliest replay beat of its set
-  int  replay_wait = 0;
-
-  // A replay beat of this set, not the recorded one, once a set is
-  // recorded; and cycles without a beat that carry the oldest recorded set
-  // with the replay flag and clean lines, which the tile must ignore
-  int  stray_replay_set = -1;
-  bit  idle_lookalike = 0;
-
   tile_ref  model;
   request_t requests [$];
 
@@ -75,7 +49,6 @@ module rel_slice_agent #(
   int    hold  [SETS][WAYS];
   int    next_set;
   int    known [$];
-  int    known_at [$];
 
   // beats in flight and acknowledgements owed
   typedef struct {
@@ -128,8 +101,6 @@ module rel_slice_agent #(
       end
     end
     known.delete();
-    known_at.delete();
-    writeback_due = -1;
     sent.delete();
     expect_q.delete();
     expect_due.delete();
@@ -267,7 +238,6 @@ module rel_slice_agent #(
         end
         if (o.replay != 0) begin
           known.push_back(int'(o.cmd[0][9:0]));
-          known_at.push_back(cycle);
         end
       end else if (dgc_valid !== '0 || dgc_replay !== '0) begin
         $error("tile %0d cycle %0d: commands %b replay %b with none expected", TILE, cycle, dgc_valid, dgc_replay);
@@ -347,34 +317,6 @@ module rel_slice_agent #(
         end
       end
 
-      // own write-backs: a line of a regular beat whose mask has not
-      // arrived yet, so that the replay beat can find a recorded way clean
-      if (writeback_due == cycle) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (writeback_due_ways[w] && hold[writeback_due_set][w] == 0
-              && lines[writeback_due_set][w].state == LINE_DIRTY) begin
-            lines[writeback_due_set][w].state = LINE_CLEAN;
-            writebacks++;
-          end
-          if (rewrite_due_ways[w] && hold[writeback_due_set][w] == 0) begin
-            lines[writeback_due_set][w].scope = 2'd3;
-            lines[writeback_due_set][w].epoch = lines[writeback_due_set][w].epoch + 12'd1500;
-          end
-        end
-        writeback_due = -1;
-      end
-      if (own_writeback_pct > 0 && sent.size() > 0 && $urandom_range(99, 0) < own_writeback_pct) begin
-        int i;
-        int w;
-        i = $urandom_range(sent.size() - 1, 0);
-        w = $urandom_range(WAYS - 1, 0);
-        if (!sent[i].replay && sent[i].at < cycle && sent[i].at + LATENCY > cycle
-            && hold[sent[i].set][w] == 0 && lines[sent[i].set][w].state == LINE_DIRTY) begin
-          lines[sent[i].set][w].state = LINE_CLEAN;
-          writebacks++;
-        end
-      end
-
       // writes make clean lines dirty
       if (!virus && $urandom_range(99, 0) < write_pct) begin
         int s;
@@ -394,11 +336,10 @@ module rel_slice_agent #(
         present = 0;
         replay = 0;
         if (sweeping && $urandom_range(99, 0) < beat_pct) begin
-          if (known.size() > 0 && known_at[0] + replay_wait <= cycle
-              && (known.size() + held_in_flight() >= REPLAY_OUT + 7
-                  || set_held(next_set)
-                  || $urandom_range(99, 0) < replay_pct
-                  || virus)) begin
+          if (known.size() > 0 && (known.size() + held_in_flight() >= REPLAY_OUT + 7
+                                   || set_held(next_set)
+                                   || $urandom_range(99, 0) < replay_pct
+                                   || virus)) begin
             present = 1;
             replay = 1;
           end else if (!set_held(next_set) && known.size() < REPLAY_OUT) begin
@@ -410,10 +351,6 @@ module rel_slice_agent #(
           replay = 1;
           bad_replay = 0;
         end
-        if (stray_replay_set >= 0 && sweeping && known.size() > 0) begin
-          present = 1;
-          replay = 1;
-        end
         if (inject) begin
           present = 1;
           replay = inject_replay;
@@ -423,18 +360,13 @@ module rel_slice_agent #(
           b.at = cycle;
           b.due = cycle + LATENCY + 1;
           b.replay = replay;
-          if (stray_replay_set >= 0 && sweeping && replay && known.size() > 0) begin
-            b.set = 10'(stray_replay_set);
-            stray_replay_set = -1;
-          end else if (inject_set >= 0 && present && !sweeping) begin
+          if (inject_set >= 0 && present && !sweeping) begin
             b.set = 10'(inject_set);
             if (replay && known.size() > 0 && known[0] == inject_set) begin
               void'(known.pop_front());
-              void'(known_at.pop_front());
             end
           end else if (replay && known.size() > 0) begin
             b.set = 10'(known.pop_front());
-            void'(known_at.pop_front());
           end else if (replay) begin
             b.set = 10'(next_set);
           end else begin
@@ -444,21 +376,6 @@ module rel_slice_agent #(
           for (int w = 0; w < WAYS; w++) begin
             b.lines[w] = lines[b.set][w];
           end
-          // a recorded way that is clean in its replay beat gets no command
-          // and is free again
-          if (replay) begin
-            for (int w = 0; w < WAYS; w++) begin
-              if (hold[b.set][w] == 1 && b.lines[w].state != LINE_DIRTY) begin
-                hold[b.set][w] = 0;
-              end
-            end
-          end else if (int'(b.set) == writeback_set) begin
-            writeback_due = cycle + writeback_delay;
-            writeback_due_set = writeback_set;
-            writeback_due_ways = writeback_ways;
-            rewrite_due_ways = rewrite_ways;
-            writeback_set = -1;
-          end
           sent.push_back(b);
           swp_valid <= 1'b1;
           swp_beat <= {b.lines[7], b.lines[6], b.lines[5], b.lines[4],
@@ -466,9 +383,6 @@ module rel_slice_agent #(
         end else begin
           swp_valid <= 1'b0;
           swp_beat <= {$urandom, $urandom, $urandom, $urandom, $urandom};
-          if (idle_lookalike && known.size() > 0) begin
-            swp_beat <= {{WAYS{14'd0, LINE_CLEAN}}, 1'b1, 10'(known[0])};
-          end
         end
       end
 

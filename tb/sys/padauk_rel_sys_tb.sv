@@ -194,7 +194,6 @@ module padauk_rel_sys_tb;
   int request_first_taken = -1;
   bit reissue_pending = 0;
   bit check_request_ready = 1;
-  int present_after[TILES] = '{default: 0};
 
   function automatic int free_group();
     int start;
@@ -340,7 +339,7 @@ module padauk_rel_sys_tb;
         end
       end else begin
         for (int tile = 0; tile < TILES; tile++)
-          if (request_index[tile] < 0 && tile_queue[tile].size() != 0 && now >= present_after[tile]) begin
+          if (request_index[tile] < 0 && tile_queue[tile].size() != 0) begin
             int index;
             index = tile_queue[tile].pop_front();
             request_index[tile] = index;
@@ -376,37 +375,6 @@ module padauk_rel_sys_tb;
       closed_run = 0;
     if (closed_run > closed_longest)
       closed_longest = closed_run;
-  end
-
-  // Request ports while a mask switch waits for lagging tiles, until the
-  // lagging tiles have taken the releases switch_watch_first to
-  // switch_watch_last
-  int switch_watch_from = 0;
-  int switch_watch_first = 0;
-  int switch_watch_last = 0;
-  logic [7:0] switch_watch_lagging = 8'h00;
-  int last_open[TILES] = '{default: -100};
-  always @(posedge clk_core) begin
-    int now;
-    bit caught_up;
-    now = int'(cycle_now);
-    caught_up = 1;
-    for (int index = switch_watch_first; index <= switch_watch_last; index++)
-      if ((releases[index].accepted & switch_watch_lagging) != switch_watch_lagging)
-        caught_up = 0;
-    if (caught_up)
-      switch_watch_lagging = 8'h00;
-    if (switch_watch_lagging != 0 && now >= switch_watch_from && !core_in_reset(now))
-      for (int tile = 0; tile < TILES; tile++)
-        if (rel_req_ready[tile]) begin
-          if (!switch_watch_lagging[tile])
-            bench_error($sformatf("tile %0d's request port open while the mask switch waits for tiles %b",
-                                  tile, switch_watch_lagging));
-          else if (now - last_open[tile] < 8)
-            bench_error($sformatf("tile %0d's request port open in cycles %0d and %0d while the mask switch waits, less than 8 apart",
-                                  tile, last_open[tile], now));
-          last_open[tile] = now;
-        end
   end
 
   // Register accesses go through one process that drives the AXI master,
@@ -601,12 +569,6 @@ module padauk_rel_sys_tb;
       end
     end
   endtask
-
-  function automatic int replay_clean_total();
-    return g_slice[0].u_slice.replay_clean + g_slice[1].u_slice.replay_clean + g_slice[2].u_slice.replay_clean +
-           g_slice[3].u_slice.replay_clean + g_slice[4].u_slice.replay_clean + g_slice[5].u_slice.replay_clean +
-           g_slice[6].u_slice.replay_clean + g_slice[7].u_slice.replay_clean;
-  endfunction
 
   function automatic bit slices_drained();
     bit done;

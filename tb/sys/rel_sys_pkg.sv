@@ -207,10 +207,6 @@ package rel_sys_pkg;
   bit sweeping = 1;
   logic [11:0] epoch_base = 12'h100;
   bit ack_hold[TILES];
-  // one dirty line of scope 0 in the slice's next regular beat, and the
-  // share of dirty lines that the slice writes back before their mask
-  bit plant_line[TILES] = '{default: 0};
-  int writeback_percent = 0;
   int scripted_replay_cycle[TILES] = '{default: -1};
   int scripted_ack_cycle[TILES] = '{default: -1};
   logic [15:0] expected_tile_error = 0;

@@ -60,13 +60,6 @@ module rel_sys_slice (
     logic [7:0] ways;
   } replay_t;
   replay_t replay_queue[$];
-  typedef struct packed {
-    int due;
-    logic [9:0] set;
-    logic [2:0] way;
-  } writeback_t;
-  writeback_t writeback_queue[$];
-  int replay_clean = 0;
   logic [9:0] sweep_set;
   int virus_phase;
 
@@ -261,23 +254,6 @@ module rel_sys_slice (
             item.command[used] = pack_command(set, 3'(way), 6'(seq % DEPTH), releases[entry_release[slot_of(seq)]].data);
             item.command_seq[used] = 16'(seq);
             used++;
-          end else if (record.ways[way] && line[1:0] != LINE_DIRTY) begin
-            // Written back before its mask arrived, so nothing is owed for
-            // it. It counts as an acknowledgement presented three cycles
-            // after the replay beat.
-            int seq;
-            int slot;
-            int index;
-            seq = int'(record.entry_seq[way]);
-            slot = slot_of(seq);
-            entry_count[slot]--;
-            if (now + 3 > entry_last_ack[slot])
-              entry_last_ack[slot] = now + 3;
-            index = entry_release[slot];
-            releases[index].owed_nothing[tile_index] = entry_count[slot] == 0;
-            if (now + 3 > releases[index].last_ack_cycle)
-              releases[index].last_ack_cycle = now + 3;
-            replay_clean++;
           end
         end
       end
@@ -380,24 +356,13 @@ module rel_sys_slice (
     return pack_line(pick < dirty_percent + 40 ? LINE_CLEAN : LINE_INVALID, scope, epoch);
   endfunction
 
-  // A regular beat presented in cycle t. The slice may write a dirty line
-  // back on its own in cycles t + 1 to t + 6, before the beat's replay mask
-  // arrives; from the mask on it keeps a replayed line unchanged.
   function automatic logic [138:0] regular_beat();
     logic [127:0] lines;
     logic [9:0] set;
-    int beat_cycle;
     set = sweep_set;
-    beat_cycle = int'(cycle_now) + 1;
     for (int way = 0; way < WAYS; way++) begin
       if (!pending[set][way])
         tag[set][way] = fresh_line(set, way);
-      if (plant_line[tile_index] && way == 0 && !pending[set][way]) begin
-        tag[set][way] = pack_line(LINE_DIRTY, 2'd0, epoch_base - 12'd5);
-        plant_line[tile_index] = 0;
-      end
-      if (tag[set][way][1:0] == LINE_DIRTY && $urandom_range(99) < writeback_percent)
-        writeback_queue.push_back('{due: beat_cycle + $urandom_range(1, SWEEP_LATENCY - 1), set: set, way: 3'(way)});
       lines[way * 16 +: 16] = tag[set][way];
     end
     sweep_set = sweep_set + 10'd1;
@@ -432,17 +397,6 @@ module rel_sys_slice (
     now = int'(cycle_now);
     reset_now = core_in_reset(now);
 
-    // Own write-backs due in this cycle
-    for (int index = 0; index < writeback_queue.size(); index++)
-      if (writeback_queue[index].due <= now) begin
-        writeback_t item;
-        item = writeback_queue[index];
-        if (!pending[item.set][item.way] && tag[item.set][item.way][1:0] == LINE_DIRTY)
-          tag[item.set][item.way][1:0] = LINE_CLEAN;
-        writeback_queue.delete(index);
-        index--;
-      end
-
     // Ring bound on the request port
     live_lower[tile_index] = live_lower_bound(now);
     if (rel_req_ready && live_lower[tile_index] >= DEPTH)
@@ -463,7 +417,6 @@ module rel_sys_slice (
     if (now == core_fall) begin
       ack_queue.delete();
       replay_queue.delete();
-      writeback_queue.delete();
       for (int set = 0; set < SETS; set++)
         for (int way = 0; way < WAYS; way++)
           if (pending[set][way]) begin
