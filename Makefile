@@ -11,7 +11,7 @@ include tools/tools.mk
 TILE_RTL := $(shell cat rtl/rel_tile.f)
 TOP_RTL  := $(shell cat rtl/padauk_rel.f)
 
-.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check block-views clock-offsets
+.PHONY: all synth eco-rtl eco-synth eco-tb eco-bench eco-hand-mutants fix-bench tile tile-route top top-route views flat check-floorplan equiv equiv-tile equiv-block early function pictures model ci signoff clean reset-check scan-check vt-check bump-check handoff liberty-check power ir-sum ir-maps print-tools eco-trial eco-layout eco-check block-views clock-offsets
 
 all: tile top
 
@@ -120,6 +120,38 @@ eco-bench: eco-rtl eco-tb
 	  echo "planted: cfg_boundary with the rule at 4 cycles fails: $$(grep -m1 'BENCH FAIL cycle' $(ECO_SIM)/order_short/cfg_boundary/run.log)"; \
 	else echo "cfg_boundary with the rule at 4 cycles did not fail on the probe 4 cycles after the edge alone"; status=1; fi; \
 	! grep -q '^FAIL' $(ECO_SIM)/results.txt && exit $$status
+
+# The benches of release 1.4's two repairs, beside the released ones: the
+# tile's replay beats that find recorded ways written back, and the block's
+# mask switches that find a release taken by part of the mask, with its
+# replay run under write-backs. FIX_RTL names the RTL folder, so that the
+# same runs can be seen failing on an older release.
+FIX_RTL ?= rtl
+FIX_SIM ?= $(BUILD)/sim/fix
+FIX_TILE_TESTS := replay_clean replay_clean_mix replay_writeback
+FIX_BLOCK_TESTS := mask_split replay_writeback
+FIX_BLOCK_BENCH := $(SYS_BENCH) sys/rel_fix_pkg.sv sys/rel_fix_slice.sv sys/padauk_rel_fix_tb.sv
+# fix_verdict WORKDIR NAME STATUS: bench_verdict with the first error of the
+# run, since the tile bench prints a bare BENCH FAIL after its errors
+fix_verdict = if [ $(3) -eq 0 ] && [ "$$(tail -n 1 $(1)/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/run.log; \
+  then echo "pass  $(2)"; else echo "FAIL  $(2): $$(grep -m1 -E 'BENCH FAIL .|ERROR|rror' $(1)/run.log)"; fi
+
+fix-bench:
+	rm -rf $(FIX_SIM)
+	mkdir -p $(FIX_SIM)
+	(sed 's|^rtl/|$(FIX_RTL)/|' $(FIX_RTL)/rel_tile.f; echo $(CLOCK_GATE); cat tb/rel_tile_fix_tb.f) > $(FIX_SIM)/tile.f
+	(sed 's|^rtl/|$(FIX_RTL)/|' $(FIX_RTL)/padauk_rel.f; echo $(CLOCK_GATE); for file in $(FIX_BLOCK_BENCH); do echo tb/$$file; done) > $(FIX_SIM)/block.f
+	( for test in $(FIX_TILE_TESTS); do \
+	    $(call bench_run,rel_tile_fix_tb,$(FIX_SIM)/tile.f,$(FIX_SIM)/tile/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call fix_verdict,$(FIX_SIM)/tile/$$test,rel_tile_fix_tb $$test,$$status); \
+	  done; \
+	  for test in $(FIX_BLOCK_TESTS); do \
+	    $(call bench_run,padauk_rel_fix_tb,$(FIX_SIM)/block.f,$(FIX_SIM)/block/$$test,+test=$$test) && status=0 || status=1; \
+	    $(call fix_verdict,$(FIX_SIM)/block/$$test,padauk_rel_fix_tb $$test,$$status); \
+	  done \
+	) | tee $(FIX_SIM)/results.txt
+	echo "$$(grep -c '^pass' $(FIX_SIM)/results.txt) passed, $$(grep -c '^FAIL' $(FIX_SIM)/results.txt) failed on $(FIX_RTL)"
+	! grep -q '^FAIL' $(FIX_SIM)/results.txt
 
 # Hand mutants of the change's own lines (eco/hand_mutants.txt: name, file
 # and edit, tab separated), each on a copy of the changed RTL, through the
@@ -590,7 +622,7 @@ early: tile top
 	signoff run signoff/rel_tile.toml --early $(BUILD)/rel_tile/2_place.def --out $(BUILD)/signoff/rel_tile.early
 	signoff run signoff/padauk_rel.toml --early $(BUILD)/padauk_rel/2_place.def --out $(BUILD)/signoff/padauk_rel.early
 
-function:
+function: fix-bench
 	signoff run signoff/rel_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/rel_tile.function
 	signoff run signoff/padauk_rel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/padauk_rel.function
 

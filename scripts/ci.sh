@@ -3,9 +3,9 @@
 # GDS files, the whole sign-off of the tile and then of the block at the
 # 1.6 GHz grade, the lock, function and early checks of the 1.5 GHz grade on
 # the same build, the project's own checks, each also seen failing on a
-# planted defect, and the metal change on the routed block with its checks,
-# benches and the quick groups of its 1.6 GHz configuration. make signoff
-# runs all six whole sign-offs.
+# planted defect, the benches of release 1.4's two repairs, and the metal
+# change on the routed block with its checks, benches and the quick groups
+# of its 1.6 GHz configuration. make signoff runs all six whole sign-offs.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -138,6 +138,12 @@ grep -h '^planted' "$logs/equiv_tile.log" "$logs/equiv_block.log" | sed 's/^/   
 make liberty-check BUILD="$BUILD" THREADS=4 > "$logs/liberty_check.log" 2>&1
 verdict "liberty check" $? "$logs/liberty_check.log" liberty_check
 grep -E '^(liberty check|planted)' "$logs/liberty_check.log" | sed 's/^/    /'
+
+# the benches of release 1.4's two repairs, on the RTL
+make fix-bench BUILD="$BUILD" THREADS=4 > "$logs/fix_bench.log" 2>&1
+status=$?
+grep -E '^(pass|FAIL)  |^[0-9]+ passed, ' "$logs/fix_bench.log" | sed 's/^/    fix-bench: /'
+verdict "benches of the two repairs" $status "$logs/fix_bench.log"
 
 # The metal change on the base block: its layout, the change's own checks
 # (comparison with the base, equivalence with the patched RTL, timing), the
