@@ -661,11 +661,11 @@ release 1.3 by the test or run named, which passes on release 1.4.
        opens a lagging tile of the old mask for one cycle at a time until
        none lags; with equal counts and a place still open, every tile of
        the mask is opened once. ``PART_MASK`` enters a core register first.
-     - ``padauk_rel_sys_tb`` ``mask_change`` with its ``mask_split`` cases
-       (write with tile 0 full, configuration reset with tile 1 full, a
-       write between two acceptances, crossed group orders): on release 1.3
-       the switch never completes; on release 1.4 every case completes
-       within the specification's bound.
+     - ``padauk_rel_fix_tb`` ``mask_split`` (``make fix-bench``: write with
+       tile 0 full, configuration reset with tile 1 full, a write between
+       two acceptances, crossed group orders): on release 1.3 the switch
+       never completes; on release 1.4 every case completes within the
+       specification's bound. The locked benches pass on release 1.4.
    * - R2
      - The slice writes back a line named in a replay mask before its replay
        beat: the tile had counted the line at the regular beat, gives no
@@ -675,9 +675,10 @@ release 1.3 by the test or run named, which passes on release 1.4.
      - A recorded way that is no longer dirty in its replay beat takes one
        off its recorded entry's count, booked with that cycle's
        acknowledgements.
-     - ``rel_tile_tb`` ``replay_clean``, ``replay_clean_mix`` and
-       ``replay_writeback``: on release 1.3 the release is never flushed;
-       the reference model takes the same decrement.
+     - ``rel_tile_fix_tb`` ``replay_clean``, ``replay_clean_mix`` and
+       ``replay_writeback``, and ``padauk_rel_fix_tb`` ``replay_writeback``
+       (``make fix-bench``): on release 1.3 the release is never flushed.
+       The benches' own reference model takes the same decrement.
    * - R3
      - Each rail had its own 50 um bump grid, VSS 25 um off VDD, so
        neighbouring supply bumps stood 35.4 um apart.
@@ -727,6 +728,7 @@ release 1.3 by the test or run named, which passes on release 1.4.
        pin the setup for it; the ECO stage's last step gives back hold cells
        on setup paths under 5 ps where FF keeps 5 ps of hold, or makes them
        SLVT.
-     - Builds ``t3`` to ``t4c`` in the run record; the sign-off's ``slack``
-       of ``padauk_rel_1600`` in run ``release-8``; ``make
-       liberty-check``.
+     - Builds ``t3`` to ``t7`` in the run record; the sign-off's ``slack``
+       of ``padauk_rel_1600`` in run ``release-8``. ``make liberty-check``
+       still fails on the rise hold arc of ``prb_out_ready`` (3.05 to
+       6.10 ps pessimistic), which stays open.

@@ -518,6 +518,15 @@ reads the rise hold arc of ``prb_out_ready`` within 0.54 ps of the routed
 block at every corner, undriven and driven, on both layouts (handoff-4,
 handoff-5-eco).
 
+Release 1.4's base block misses that bound on this one arc. Its hold step
+puts the cell on the hold path's input with the most setup, and the view
+then reads the rise hold arc of ``prb_out_ready`` 3.05 to 6.10 ps
+pessimistic against the routed block (slow, typical and SS at 1.6 GHz,
+undriven and driven, and fast driven; run release-8), so ``make
+liberty-check`` fails there. Every other arc of both levels is within
+3 ps. An integrator who times the block from its view keeps those few ps
+of hold at ``prb_out_ready`` in hand.
+
 The tile's input and output buffers stand at their pins, and so do the
 block's north, south and reset input buffers, so little wire is left
 between pin and buffer for the view to lump into the pin's capacitance (run

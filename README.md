@@ -17,8 +17,8 @@ both. The design is described in
 **Release 1.2** adds spare cells to the base layers of both levels and
 makes one functional change, strict probe order (register `PROBE_ORDER` at
 0x02C, metal revision 02, `ID` 0x5052_4C02), as a metal-only ECO on the
-routed base block. The base (metal revision 01) is built from release 1.1's
-RTL and benches, which are locked; the change is a patch in [eco/](eco/)
+routed base block. The base (metal revision 01) is built from the RTL in
+[rtl/](rtl/) and checked with the locked benches; the change is a patch in [eco/](eco/)
 that `make` applies to a copy, and the metal ECO stage maps it onto the
 base's spares and routes only its own nets. There are six sign-off
 configurations: `rel_tile`, `padauk_rel` and `padauk_rel_eco` at 1.5 GHz and
@@ -41,23 +41,39 @@ offset from the mean), `make power` on either block layout, and pictures
 of the spare clusters. The grade's setup aims at 1.6 GHz stay missed and pending
 (section *Known limits*).
 
-**Status.** Release 1.3 is signed off. One `make signoff` on a clean
-clone of `3a52fbc` (run `release-7`, 1 h 14 min on 8 threads, exit 0,
-[runs/2026-12-25-release-7.rst](runs/2026-12-25-release-7.rst)) rebuilt
-the tile, the base block and the metal change's block byte for byte as
-release 1.2's (GDS MD5 `ec697b31`, `80bfb503`, `2ae4642c`) and gave
-SIGNOFF PASS in all six configurations, `rel_tile`, `rel_tile_1600`,
-`padauk_rel`, `padauk_rel_1600`, `padauk_rel_eco` and
-`padauk_rel_eco_1600`, with every project check passing on both block
-layouts at both grades; every figure of its six sign-off reports equals
-run `release-6`'s. `signoff run --release` then gave SIGNOFF PASS on each
-of the six configurations in that build (section *Release bars*). CI
-(`.ci/run` on a clean clone of `d2b5717` with an empty HOME, alone on the
-machine, run `ci-11`) gave 23 passed, 0 failed in 23 min 27 s, with the
-same three GDS. Commits after `3a52fbc` change documents,
-run records and the reasons of the pending aims only.
+**Release 1.4** repairs two hangs of release 1.3 and moves the supply
+bumps onto one array, and lays both levels out again. A write of
+`PART_MASK` (or a configuration reset) while a release had been taken by
+some tiles of the mask in use and not the others closed every request port
+for good; the band now counts each tile's acceptances and opens a lagging
+tile for one cycle at a time until every tile of the old mask has taken
+what the others have (specification, *Participation mask*). A line that
+the slice wrote back between its regular beat and its replay beat kept its
+release's count from reaching zero; a recorded way that is no longer dirty
+in its replay beat now takes one off its entry's count (specification,
+*Replay*). The bumps stand on one 50 um array of 3 x 12 sites shared by
+both rails as a checkerboard, 18 a rail, over M9 straps of both rails under
+every bump column (integration notes, *Floorplan, bumps and power*). Every
+pin of both levels stays where release 1.3 placed it. The strict probe
+order change is mapped again onto the new base's spares, so metal
+revisions 01 and 02 at both grades carry the repairs; the way the layout
+was found is in the run record *Release 1.4: laying out the repaired RTL*.
 
-Release 1.2 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
+**Status.** Release 1.4 is not signed off. Run `release-8`, one `make
+signoff` on a clean clone of `63ccd31` (8 threads, with the benches back
+at the locked release 1.3 versions), rebuilt both levels and the metal
+change's block and ran the whole sign-off of all six configurations and
+the project's own checks
+([runs/2026-12-26-release-8.rst](runs/2026-12-26-release-8.rst)):
+@@STATUS@@ The figures that moved are recorded now (`runs/signoff.csv`),
+and the list open for release 1.4 is in section *Known limits*. The
+release 1.3 layouts stay signed off at their commits (run `release-7`).
+Commits after `63ccd31` change the tile's list of equivalence open values
+(a tools file), the benches of the two repairs (new files), documents and
+run records.
+
+Release 1.3 (commits `3a52fbc` to `58137b2`, run `release-7`), release 1.2
+(commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
 (commit `417bad4`, run `release-3`) and release 1.0 (commit `052f260`) stay
 buildable from their commits.
 
@@ -72,65 +88,46 @@ pictures from release 1.2's base layouts.
 
 ## Targets and results
 
-Figures are those of run `release-4` (commit `32be3c9`), which runs
-`release-6` (commit `9293a8b`, release 1.2) and `release-7` (commit
-`3a52fbc`, release 1.3) repeated figure for figure (the layouts are
-those of commits `1c3f297` for the tile and the base block and `74fef0a`
-for the ECO block), whose sign-off figures equal those of the separate
-recorded runs `signoff-tile-9`, `signoff-tile-1600-3`,
-`signoff-block-1600-3` and `signoff-eco-1600-2` on the same files. Setup is
-at SS, hold at FF. "ECO" is the block with the strict probe order change
-(metal revision 02).
+Figures are those of run `release-8` (a `make signoff` of commit `63ccd31`),
+release 1.4's layouts; run `release-7`'s, of release 1.3's layouts, are in
+its record. Setup is at SS, hold at FF. "ECO" is the block with the strict
+probe order change (metal revision 02). A cell marked *open* had no
+finished sign-off when this README was written; its figure stands in the
+run record once the run has finished.
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| setup at SS | 0 ps (plan's aim +10 ps) | +45.2 ps | +47.2 ps | +46.9 ps | +24.8 ps | +5.5 ps | +5.2 ps |
-| hold at FF | 0 ps, 8 ps uncertainty | +4.4 ps | +7.5 ps | +5.5 ps | +4.4 ps | +7.5 ps | +5.5 ps |
-| scan shift (200 MHz), setup / hold | 0 ps | +4.23 ns / +4.4 ps | +3.75 ns / +7.5 ps | +3.72 ns / +5.5 ps | +4.23 ns / +4.4 ps | +3.79 ns / +7.5 ps | +3.76 ns / +5.5 ps |
-| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +44.4 ps, hold +5.9 ps | setup +42.6 ps, hold +6.0 ps |  | setup +2.7 ps, hold +5.9 ps | setup +0.9 ps, hold +6.0 ps |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.21% VDD, 0.22% VSS | 1.17% VDD, 1.21% VSS | 1.17% VDD, 1.21% VSS | 0.22% VDD, 0.23% VSS | 1.25% VDD, 1.29% VSS | 1.25% VDD, 1.29% VSS |
-| both levels at 1.25x virus power (worst points added) | 3% a rail |  | 1.725% VDD, 1.790% VSS | 1.725% VDD, 1.790% VSS |  | 1.835% VDD, 1.903% VSS | 1.835% VDD, 1.903% VSS |
-| virus power at TT |  | 13.48 mW | 122.75 mW | 122.76 mW | 14.33 mW | 130.53 mW | 130.53 mW |
-| worst setup path at SS |  | `rst_sync_n to rst_n_q` | `prb_in_valid to u_north.in_used[1]` | `prb_in_valid to u_north.in_used[1]` | `u_select.s4_slot[40]$_DFF_P_/QN to u_table.count[133]$_SDFF_PP0_/D` | `prb_in_valid to u_north.in_used[1]` | `prb_in_valid to u_north.in_used[1]` |
-| mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 | 30 of 30 / 20 of 20 |
-| cells, by the sign-off | about 290,000 in all | 31,749 | 274,371 | 274,347 | 31,749 | 274,371 | 274,347 |
-| Liberty view against routed timing | 3 ps an arc | 0 of 121,504 arcs over (both levels, both grades) | same run | 0 of 107,840 block arcs over | same layout | same layout | same layout |
-| SLVT share | 32% at most | 29.6% | 27.2% with the tiles (own cells 8.9%) | 27.2% | same layout | same layout | same layout |
-| spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.9%), 12 clusters | 841 in 28 clusters, 501 (2.5%) by the control units | 76 used by the change | same layout | same layout | same layout |
-| metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 161 nets rerouted; `frozen` 24 of 24 |  |  | same layout |
-| scan chains | balanced within one tile chain | 4 of 1,375 | 15 of 3,395 to 4,127 (`clk_core`), 1 of 111 (`clk_cfg`) | same chains | same layout | same layout | same layout |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | @@E15@@ | FAIL: record | @@B16@@ | @@E16@@ |
+| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | @@E15S@@ | +22.7 ps | @@B16S@@ | @@E16S@@ |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | @@E15H@@ | +3.4 ps | @@B16H@@ | @@E16H@@ |
+| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | @@E15E@@ | pass | @@B16E@@ | @@E16E@@ |
+| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.3 ps, hold +3.2 ps | setup +15.4 ps, hold +2.1 ps |  | setup -0.1 ps, hold +3.2 ps | setup -26.3 ps, hold +2.1 ps |
+| metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +101.6 ps, hold +13.1 ps |  |  | setup +59.9 ps, hold +13.1 ps |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | @@E15IR@@ | 0.210% VDD, 0.208% VSS | @@B16IR@@ | @@E16IR@@ |
+| supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
+| virus power at TT |  | 14.14 mW | 128.80 mW | @@E15P@@ | 15.03 mW | @@B16P@@ | @@E16P@@ |
+| mutants caught by the locked bench, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% | @@E15M@@ | 96.7% / 100% | @@B16M@@ | @@E16M@@ |
+| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | @@E15C@@ | 32,384 | @@B16C@@ | @@E16C@@ |
+| Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 3 ps | `prb_out_ready` rise hold 3.05 to 6.10 ps pessimistic; every other arc within 3 ps | the same arc | same layout | same layout | same layout |
+| SLVT share | 32% at most | 30.6% | 28.5% with the tiles (own cells 11.3%) | same cells | same layout | same layout | same layout |
+| spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 90 used by the change | same layout | same layout | same layout |
+| metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 176 nets rerouted |  |  | same layout |
+| router violations, LVS | none | 0, pass | 0, pass | @@E15L@@ | 0, pass | @@B16L@@ | @@E16L@@ |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
-| sign-off (`release-7`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The flat timing, Liberty check, IR sum, equivalence, scan, floorplan, SLVT,
-bump and ECO figures are from the project's own checks in the same run
-(`make flat`, `make liberty-check`, `make ir-sum`, `make equiv`, `make
-check-floorplan`, `make vt-check`, `make bump-check`, `make eco-check`, each
-also with `BLOCK_LAYOUT=padauk_rel_eco`). The run records in [runs/](runs/)
-give the way there, above all *Spare cells in the base layers*, *Release
-1.2: trial of the strict probe order change on planned spares*, *Release
-1.2: the metal change stage* and *Release 1.2 benches on the changed RTL*, and
+The flat timing, Liberty check, equivalence, floorplan, SLVT, bump and ECO
+figures are from the project's own checks in the same run (`make flat`,
+`make liberty-check`, `make equiv`, `make check-floorplan`, `make
+vt-check`, `make bump-check`, `make eco-check`). The run records in
+[runs/](runs/) give the way there, above all *Release 1.4: laying out the
+repaired RTL* and *Release 1.4: make signoff over six configurations*, and
 [runs/runs.csv](runs/runs.csv) lists every layout that decided something.
 
 ## Release bars
 
-`signoff run signoff/NAME.toml --release` in `release-7`'s build, from its clone
-brought to commit `258cbc1` (documents and pending reasons only after `3a52fbc`),
-one configuration at a time and alone on the machine: SIGNOFF PASS in all
-six.
-
-| configuration | `--release` | wall time |
-|---|---|---|
-| `rel_tile` | SIGNOFF PASS, 28 passed | 4 min 15 s |
-| `rel_tile_1600` | SIGNOFF PASS, 28 passed | 4 min 33 s |
-| `padauk_rel` | SIGNOFF PASS, 30 passed | 16 min 25 s |
-| `padauk_rel_1600` | SIGNOFF PASS, 30 passed | 16 min 23 s |
-| `padauk_rel_eco` | SIGNOFF PASS, 31 passed | 16 min 11 s |
-| `padauk_rel_eco_1600` | SIGNOFF PASS, 31 passed | 15 min 47 s |
-
-Release 1.2's bars (run `release-6`'s build, commit `9293a8b`) were
-SIGNOFF PASS in all six; its record keeps them.
+`signoff run --release` was not run on release 1.4's layouts, which are not
+signed off. Release 1.3's bars (run `release-7`'s build) were SIGNOFF PASS
+in all six configurations; its record keeps them.
 
 ## Using it
 
@@ -141,7 +138,7 @@ base configurations (`rel_tile_1600`, then `padauk_rel_1600`), the lock,
 function and early checks of the 1.5 GHz ones (`--only lock,design,bench`
 and `--early`), the ECO configuration's quick groups
 (`padauk_rel_eco_1600 --only lock,design,frozen,equiv`), the change's benches
-(`make eco-bench`), and the project's own checks (floorplan and scan with the
+(`make eco-bench`), the benches of the two repairs (`make fix-bench`), and the project's own checks (floorplan and scan with the
 spare cells, four-state reset, scan shift through every chain, SLVT share,
 bumps and feed points, flat timing at both grades, equivalence of both
 levels, the Liberty check at both grades and the IR sum at 1.6 GHz), each of
@@ -157,7 +154,8 @@ since each takes up to 23 GB. Other targets: `make tile-route` and `make
 top-route` (flow stages, each saving its database under `build/`; the
 block's last stage is an ECO on the routed database), `make eco-rtl`,
 `eco-synth`, `eco-tb` (the patched RTL, its synthesis and the patched
-benches under `build/eco/`), `make eco-bench` (the patched release 1.1
+benches under `build/eco/`), `make fix-bench` (the benches of release 1.4's
+two repairs, which fail on release 1.3's RTL: `FIX_RTL=DIR`), `make eco-bench` (the patched release 1.1
 benches and the strict probe order bench on the changed RTL, and planted
 runs that must fail), `make eco-hand-mutants`, `make eco-layout` and `make
 eco-check` (the metal ECO stage and its checks: cells added, removed or
@@ -186,8 +184,8 @@ Python 3.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog of both levels, one module a file (locked from release 1.2) |
-| `tb/` | reference model, slice model, the benches of both levels (the independent block bench in `tb/sys/`, the block's directed bench `padauk_rel_corner_tb.sv`), the reset and scan shift benches |
+| `rtl/` | the SystemVerilog of both levels, one module a file |
+| `tb/` | reference model, slice model, the benches of both levels (the independent block bench in `tb/sys/`, the block's directed bench `padauk_rel_corner_tb.sv`), the reset and scan shift benches, all locked at release 1.3's; the benches of release 1.4's two repairs (`rel_tile_fix_tb.sv`, `sys/padauk_rel_fix_tb.sv`, described in `tb/repair_benches.rst`) |
 | `eco/` | the release 1.2 change: the RTL patch, the benches' patch, the strict probe order bench, hand mutants, and the change as gates on spare cells |
 | `model/` | the Murphi protocol models and their runner |
 | `constraints/` | SDC by level and mode; one common file per level, the grades' periods and budgets in grade files |
@@ -201,86 +199,69 @@ Python 3.
 
 ## Known limits
 
-The sign-off's checks have nothing pending. The pending list
+Release 1.4 is not signed off. The pending list
 ([signoff/pending](signoff/pending)) holds the 1.6 GHz grade's two setup
-aims that the layouts miss, under keys of the project's own, which the
-sign-off does not judge. These are the misses, margins and checks that a
-reader should know about, read again for release 1.3 on release 1.2's
-layouts, which it keeps:
+aims, under keys of the project's own, which the sign-off does not judge;
+it holds no row for the misses below, which stay misses. Read on run
+`release-8`'s layouts:
 
+- **`scan_en` slew (sign-off `electrical`).** On the base block one branch
+  of the scan enable tree, `net3839`, drives 20 `SE` pins spread over
+  124 x 171 um from a single BUFx4f that the ECO stage put halfway along
+  it, so 21 pins read up to 0.696 ns of slew at SS against the 0.32 ns
+  limit, in both modes and at both grades. The ECO stage's slew step
+  buffers a net halfway but does not split its loads; a step that splits
+  the loads of the `scan_en` nets by place is needed.
+- **The metal change at 1.6 GHz.** Its own paths keep +59.9 ps, but a base
+  net that it taps, `u_flush.enq_seq[0]` after a small inverter, runs into
+  the merge tree: the change's gates, 28 um away, slow those base paths to
+  -26.3 ps at SS (`make eco-check`, `make flat` of the ECO block). No free
+  spare buffer stood within 10 um of that inverter to take the tap.
+- **The sign-off's record.** `runs/signoff.csv` held release 1.3's main
+  figures, so every configuration failed `record` (and the block's
+  `levels`, which reads the tile's verdict). The figures of `release-8`'s
+  tiles and base block were recorded afterwards with `signoff run
+  --record` (runs `record-1` to `record-4`); no `make signoff` has judged
+  them yet.
+- **Flat timing.** `make flat` reads the base block at 1.6 GHz with the
+  tiles' routed netlists -0.1 ps at SS, so the check fails.
+- **The block's Liberty view.** `make liberty-check` fails on one arc of
+  both block layouts: the view reads the rise hold arc of `prb_out_ready`
+  3.05 to 6.10 ps pessimistic against the routed block (integration notes,
+  *Port timing*). The ECO stage's view cell, which held that arc within
+  0.54 ps on release 1.2's base, does not on this one.
+- **Hold margins.** The tile reads +3.4 ps of hold at FF and the base block
+  +2.0 ps (1.5 GHz), under the plan's aim of +4 ps (release 1.3: +4.4 and
+  +7.5 ps).
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
-  block's ECO stage. The sign-off reads +5.5 ps for the base block and
-  +5.2 ps for the ECO block, both on the north inputs (`prb_in_valid` to
-  `u_north.in_used[1]`), and +24.8 ps for the tile; the flow's one-corner
-  sessions and the flat timing read +2.7 ps for the base block and +0.9 ps
-  for the ECO block, and the routed stage before the block's ECO stage
-  +13.2 ps (block) and +12.2 ps (tile). The north inputs' 360 ps budget
-  does not scale with the period. Their setup at SS and hold at FF share
-  the first gates of the handshake registers, and a delay cell costs about
-  2.2 ps at SS for each ps of hold at FF, more than the clock tree's own
-  1.7 to 1. Release 1.3's nine trials of clock feeds and hold rules
-  (runs `trial-1` to `trial-9`) reached at best +6.1 ps setup and +4.0 ps
-  hold in the flow's timer and +3.3 ps setup by the sign-off, so the aims
-  stay pending; by these figures only a register stage at the north inputs
-  (an RTL change, outside this release) would reach them.
-- **The north inputs are not held by the plan.** Thirteen builds of the
-  revised spare plan gave the north inputs -19.7 to +3.2 ps of setup and
-  -4.5 to +11.2 ps of hold at 1.6 GHz in the flow's timer, from the
-  rounding of the north clock group's delay cells and where hold repair pads
-  the shared input nets; the build kept is the one that reads like release
-  1.1. The flow is deterministic at a pinned thread count, so a clean
-  checkout rebuilds it exactly, but a change of the base's placement may
-  lose it (run record *Spare cells in the base layers*). Release 1.3's
-  plan asked that every build of its final structure read the north inputs
-  within 5 ps of the kept one; no new structure was kept, and the spread
-  of release 1.2's structure is the one above.
-- **Release 1.3's plan, parts not done.** Since no trial base was kept,
-  the north input logic was not placed as one compact group, the metal
-  change was not mapped onto a new base's spares (its trial, review row
-  N4), and no new base was signed off; the change stays on release 1.2's
-  base, where `make eco-check` times it at both grades. The trials' clock
-  power was not measured.
-- **The change's margin.** Through the change's cells the ECO layout has
-  +3.2 ps of setup at 1.6 GHz and SS in the flow's timer (`axi_araddr[8]`
-  through a spare AO21 to `u_regs.axi_rdata[1]`): the register port's south
-  interface falls from +33.6 ps on the base to +3.2 ps (hand-off runs
-  `handoff-4` and `handoff-5-eco`), since the read decode of 0x02C adds a
-  gate and a wire to the address-to-read-data path. The sign-off reads the
-  ECO block's worst setup on the north inputs (+5.2 ps), not there. On the
-  ECO block the hand-off's netlist copy of the constraints reads north-input
-  hold 0.5 ps more optimistic than the sign-off (integration notes).
-- **Spares beside the control units** are 2.5% of the band's cells, not
-  the plan's 3%: the clusters were made smaller and more numerous, placed
-  by groups of each unit's cells, so that the change's gates stand a median
-  2.2 um from the logic they join. The first spare base, with one large
-  cluster a unit, could not carry the change (its laid-out change missed by
-  96.9 ps at 1.6 GHz), which the trial showed before that base was signed
-  off.
-- **Tile hold** is +4.4 ps at FF (release 1.1: +8.8 ps), on the input path
-  from `rel_req_valid` to `u_table.req_ready`, after the tile's clock tree
-  was rebuilt with its spare flops; the tile's setup rose to +24.8 ps at
-  1.6 GHz.
-- **The switch rule's count** was first stated as 4 cycles; the order
-  bench showed that a probe taken 4 cycles after the configuration reset is
-  sampled can still be looked up as strict, and the specification now gives
-  5 cycles. The fabric's credit loop is 8 cycles plus the fabric's delay,
-  not 7 as the specification said before the bench measured it.
+  block's ECO stage; the tile reads +22.7 ps, the base block
+  @@B16S@@. The north inputs' 360 ps budget does not scale with the period,
+  their setup at SS and hold at FF share the first gates of the handshake
+  registers, and release 1.3's trials showed no clock structure that widens
+  that window; only a register stage at the north inputs (an RTL change)
+  would reach the aims.
+- **The north inputs depend on the build.** Release 1.4's builds read them
+  from -12.7 to +7.4 ps at 1.6 GHz (run record *Release 1.4: laying out the
+  repaired RTL*); the ECO stage's setup recovery gives back hold cells where
+  FF keeps 5 ps of hold, but a change of the base's placement may still
+  lose the margin.
+- **The tests of the two hangs.** The benches that the sign-off runs are
+  locked at release 1.3's, so the cases that fail on release 1.3 and pass
+  on release 1.4 stand in benches of their own (`make fix-bench`), which the
+  sign-off's bench and mutant checks do not run. One drawn tile mutant in
+  the new retire logic (28) survives the locked tile bench.
+- **The integration notes' tables** of port timing, clock means, power and
+  the hand-off are release 1.2's measurements; `make handoff`, `make power`
+  and `make clock-offsets` were not run on release 1.4's layouts. Every
+  port stands where release 1.3 placed it.
+- **The ID register** reads the same on release 1.4 as on release 1.3 for
+  each metal revision, so software cannot tell the repaired block from
+  release 1.3's.
+- **Spares beside the control units** are 547, 2.55% of the band's cells,
+  not the plan's 3%.
 - **Equivalence of the ECO layout** with the patched RTL is proved without
-  the patched synthesis' stage hints; with them the proof was still open
-  after 15 minutes.
-- **Mutants.** The sign-off's draw holds no line of the change; 21 hand
-  mutants of the change's own lines are all caught by the order bench
-  (`make eco-hand-mutants`). With the block's directed bench every drawn
-  mutant is caught; the design's own bench alone still lets six through (4,
-  10, 17, 90, 93, 109; run record *Block mutants: a directed bench for the
-  six survivors*), and the test that catches mutant 4 sends a replay beat
-  that the integration notes forbid.
-- **Liberty view and one OAI22 arc.** The view writer reads the B1 arc of
-  one OAI22 in the block about 4.4 ps faster at SS than the timer does; the
-  block's hold step keeps a delay cell on that path where the port's setup
-  path does not run, and the check passes on both block layouts (run record
-  [*The block's view and one OAI22 arc*](runs/2026-12-25-liberty-view-path.rst)).
+  the patched synthesis' stage hints.
 - The tiles' clock delay buffers are sized at SS only; no step tunes them at
   FF.
 - The sign-off's DRC of the block samples windows of the die, and it does
