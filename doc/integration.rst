@@ -16,6 +16,12 @@ grades of the specification (section *Speed grades*): 1.5 GHz, with
 ``clk_core`` at 666.7 ps, and 1.6 GHz, with ``clk_core`` at 625 ps. Where a
 figure depends on the grade, both are given.
 
+Release 1.4 lays both levels out again (run release-8) with every port where
+release 1.3 placed it and with new supply bumps (section *Floorplan, bumps
+and power*). Its layouts were not measured again for the tables of port
+timing, clocks, power and the hand-off, which stay release 1.2's; the
+README's targets table gives release-8's sign-off figures.
+
 Release 1.2's tables come from the hand-off run *handoff-4* (the tile and
 the base block) and *handoff-5-eco* (the metal change's block), and from
 the project's checks made on their files. The metal change moves no cell
@@ -712,27 +718,32 @@ at 1x virus power, and the two levels' worst points are added and scaled to
 1.25 times the power as ``make ir-sum`` does, which is conservative because
 the two worst points need not lie together.
 
-.. list-table:: Supply current and static drop under the virus (release-4)
+.. list-table:: Supply current and static drop under the virus (release-8)
    :header-rows: 1
 
    * - figure
      - 1.5 GHz (rel_tile, padauk_rel)
      - 1.6 GHz (rel_tile_1600, padauk_rel_1600)
    * - current a rail
-     - 175.4 mA
-     - 186.5 mA
+     - 184.0 mA
+     - 195.7 mA
    * - mean current a bump (18 a rail), at 1x and 1.25 times
-     - 9.74 and 12.18 mA
-     - 10.36 and 12.95 mA
+     - 10.22 and 12.78 mA
+     - 10.87 and 13.59 mA
    * - block's drop at 1x, VDD and VSS (share 2.0%)
-     - 1.17% (8.22 mV), 1.21% (8.48 mV)
-     - 1.25% (8.74 mV), 1.29% (9.02 mV)
+     - 0.941%, 0.946%
+     - 1.000%, 1.005%
    * - tile's drop at 1x, VDD and VSS (share 0.4%)
-     - 0.21%, 0.22%
-     - 0.22%, 0.23%
+     - 0.197%, 0.196%
+     - 0.210%, 0.208%
    * - both levels at 1.25 times, VDD and VSS (specification's limit 3%)
-     - 1.73%, 1.79%
-     - 1.84%, 1.90%
+     - 1.42%, 1.43%
+     - 1.51%, 1.52%
+
+The 1.25 times figures add the two levels' worst points and scale them as
+``make ir-sum`` does; in run release-8 they were computed from the two
+sign-offs' figures, since ``make ir-sum`` runs after all four block
+sign-offs.
 
 The metal change's sign-offs (release-4, padauk_rel_eco and
 padauk_rel_eco_1600) read the same drops at the same points as the base's,

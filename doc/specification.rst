@@ -903,6 +903,11 @@ shifted to put a pair there, and M8 went to 6.25 um.
        alternating between the rails every 3.125 um
      - 0.90%
      - 0.90%
+   * - release-8
+     - 63ccd31
+     - the same grid, on release 1.4's RTL and layout
+     - 0.94%
+     - 0.95%
 
 Until then each rail had its own 50 um grid, VSS 25 um off VDD, so that
 neighbouring supply bumps stood 35.4 um apart. Both rails now share one
@@ -1062,8 +1067,8 @@ of um. All spares are LVT.
 
 A control cluster stands at the cell nearest the median point of its group
 of cells, kept 6 um inside its region's edges. That gives 300 spares in the
-tile (0.9% of its cells, every cell within 20.6 um of a cluster) and 841 in
-the top, 501 of them (2.5% of the band's cells) beside the control units,
+tile (0.9% of its cells, every cell within 20.8 um of a cluster) and 887 in
+the top, 547 of them (2.55% of the band's cells) beside the control units,
 where a fix of the top most likely lands. The register block's flops stand in
 the edge columns beside tiles 0 to 3, not in the band, so its clusters stand
 there; the columns are 4 um wide, so those clusters are smaller. The band
@@ -1147,25 +1152,26 @@ eco-check``):
    base layers, and compares the wiring of every net but the change's.
 
 The strict probe order change (metal revision 02) is the first such change.
-It takes 76 spares: 16 AO22 (the eight lookup multiplexers, seven XOR terms
-of the decrement and ``axi_rdata[0]``), 14 NOR2, 13 NAND2, 6 INV, 5 AO21,
-21 buffers on the long nets of ``STRICT`` and of the 0x02C read decode, and
-one ``clk_cfg`` scan flop for ``STRICT`` beside the probe lookup. Half of
-them stand within 2 um of the logic they join. The stage reroutes 161 nets
-and adds, removes, resizes and moves no cell.
+On release 1.4's base it takes 90 spares: 16 AO22 (the eight lookup
+multiplexers, seven XOR terms of the decrement and ``axi_rdata[0]``), 15
+NOR2, 15 NAND2, 10 INV, 5 AO21, 3 OAI21 and 2 OAI22 in place of gates of
+other kinds, 23 buffers on the long nets of ``STRICT`` and of the 0x02C read
+decode and beside two tapped base nets, and one ``clk_cfg`` scan flop for
+``STRICT`` beside the probe lookup. Half of them stand within 1.8 um of the
+logic they join. The stage reroutes 176 nets and adds, removes, resizes and
+moves no cell.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``c2a870c``: both levels have been routed to GDS
-and run through the whole sign-off in every mode, and their outlines above
-follow from the tile's 62% utilization (tile 117.018 x 60.48 um, block
-125.28 x 578.88 um). From here a change of the RTL needs a reason from a
-report, a review or a failing test.
-
-From release 1.2 the RTL and the benches of the base are locked: the base
-layout of release 1.2 is built from release 1.1's RTL, and a functional change
-goes in as a patch and a metal-only change, as described above.
+The RTL was frozen at commit ``c2a870c``, once both levels had been routed
+to GDS and run through the whole sign-off in every mode; their outlines
+above follow from the tile's 62% utilization (tile 117.018 x 60.48 um,
+block 125.28 x 578.88 um) and stay fixed. A change of the RTL needs a
+reason from a report, a review or a failing test. Release 1.4 changes it for
+two hangs (sections *Participation mask* and *Replay*); the benches stay
+locked at release 1.3's, and a functional change of a released base goes in
+as a patch and a metal-only change, as described above.
 
 Timing budgets
 --------------

@@ -175,3 +175,7 @@ t6,a35c077,padauk_rel,global route (failed),,,,overflow,,,"margin from the tree 
 t7,a7d2437,padauk_rel,routed (--only slack 1600),-0.4,,2.0,0,0,,"one mask cluster of the units' mix: routed with 0 violations, spares 2.55% of the band; the LVT view cell left prb_out_ready to u_north.out_used[1] at -0.4 ps"
 so_ir_3,6fc84df,padauk_rel,sign-off ir (--only ir 1600),,,,0,0,,"release 1.3's RTL laid out with the shared bump array (checkerboard of 3 x 12 sites, M9 straps alternating every 3.125 um): 0.953% VDD, 0.958% VSS at 1x virus power at 1.6 GHz; with the tile 1.466% and 1.490% at 1.25x (make ir-sum)"
 so_ir_4,6fc84df,padauk_rel,sign-off ir (--only ir 1500),,,,0,0,,"the same layout at 1.5 GHz: 0.897% VDD, 0.901% VSS at 1x; 1.378% and 1.401% at 1.25x with the tile"
+release-8,63ccd31,both,sign-off (six configurations),2.8,,2.0,0,0,5935.9,"make signoff on a clean clone, 8 threads, benches locked at release 1.3's (lock PASS): rel_tile and rel_tile_1600 FAIL on record only; padauk_rel FAIL on electrical (21 scan_en SE pins, worst 0.696 ns), record and levels; padauk_rel_1600 and the ECO configurations in the run record; own checks: flat -0.1 ps at 1.6 GHz, liberty-check (prb_out_ready hold 3.05 to 6.10 ps pessimistic) and eco-check (-26.3 ps on base paths at 1.6 GHz) fail, the others pass"
+record-1,63ccd31,rel_tile,signoff --only ... --record,39.4,,3.4,,,4844.2,"release-8's tile layout: bench, size, power, slack, constrained, exceptions, routing, design and then placement with --record; 13 and 3 figures written to runs/signoff.csv"
+record-2,63ccd31,rel_tile,signoff --only ... --record (1.6 GHz),22.7,,3.4,,,4844.2,"the same for rel_tile_1600"
+record-3,63ccd31,padauk_rel,signoff --only ... --record (1.6 GHz),2.8,,2.0,,,5935.9,"release-8's base block for padauk_rel_1600: placement, bench, size, power, slack, constrained, exceptions, routing and design with --record; slack 36 of 36 items passed"

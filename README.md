@@ -65,7 +65,15 @@ at the locked release 1.3 versions), rebuilt both levels and the metal
 change's block and ran the whole sign-off of all six configurations and
 the project's own checks
 ([runs/2026-12-26-release-8.rst](runs/2026-12-26-release-8.rst)):
-@@STATUS@@ The figures that moved are recorded now (`runs/signoff.csv`),
+`rel_tile` and `rel_tile_1600` passed every check but `record` (27
+passed); `padauk_rel` failed `electrical` (21 `scan_en` pins over the slew
+limit), `record` and `levels`; `padauk_rel_1600` failed `clocks` (port
+register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; the
+metal change's two configurations had not finished when this README was
+written. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
+`make liberty-check`, `make eco-check` and the metal change's block's
+floorplan check failed, and the equivalence check failed on a stale list
+that has since been mended. The figures that moved are recorded now (`runs/signoff.csv`),
 and the list open for release 1.4 is in section *Known limits*. The
 release 1.3 layouts stay signed off at their commits (run `release-7`).
 Commits after `63ccd31` change the tile's list of equivalence open values
@@ -79,12 +87,13 @@ buildable from their commits.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
-The routed block, 125.28 x 578.88 um: tiles 0 to 3 below the band, 4 to 7
-mirrored above it, the north interface at the top. The other pictures,
-including the IR drop maps of both levels at both grades, are in
-[doc/images](doc/images); the IR maps are drawn from run `release-6`'s
-sign-off reports of the base configurations (`make ir-maps`), the other
-pictures from release 1.2's base layouts.
+The routed block of run `release-8`, 125.28 x 578.88 um: tiles 0 to 3
+below the band, 4 to 7 mirrored above it, the north interface at the top,
+under the M9 straps that alternate between the rails every 3.125 um. The
+other pictures, including the IR drop maps of both levels at both grades,
+are in [doc/images](doc/images); they are drawn from release 1.2's base
+layouts and run `release-6`'s sign-off reports (`make pictures`, `make
+ir-maps`) and were not drawn again for release 1.4.
 
 ## Targets and results
 
@@ -97,22 +106,22 @@ run record once the run has finished.
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | @@E15@@ | FAIL: record | @@B16@@ | @@E16@@ |
-| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | @@E15S@@ | +22.7 ps | @@B16S@@ | @@E16S@@ |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | @@E15H@@ | +3.4 ps | @@B16H@@ | @@E16H@@ |
-| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | @@E15E@@ | pass | @@B16E@@ | @@E16E@@ |
+| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | open (run not finished) | FAIL: record | FAIL: clocks, electrical, levels, record | open (run not finished) |
+| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | open | +22.7 ps | +2.8 ps | open |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | open | +3.4 ps | +2.0 ps | open |
+| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | open | pass | 21 `scan_en` pins over, worst 0.696 ns | open |
 | flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.3 ps, hold +3.2 ps | setup +15.4 ps, hold +2.1 ps |  | setup -0.1 ps, hold +3.2 ps | setup -26.3 ps, hold +2.1 ps |
 | metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +101.6 ps, hold +13.1 ps |  |  | setup +59.9 ps, hold +13.1 ps |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | @@E15IR@@ | 0.210% VDD, 0.208% VSS | @@B16IR@@ | @@E16IR@@ |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | open | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | open |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
-| virus power at TT |  | 14.14 mW | 128.80 mW | @@E15P@@ | 15.03 mW | @@B16P@@ | @@E16P@@ |
-| mutants caught by the locked bench, all / control | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% | @@E15M@@ | 96.7% / 100% | @@B16M@@ | @@E16M@@ |
-| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | @@E15C@@ | 32,384 | @@B16C@@ | @@E16C@@ |
+| virus power at TT |  | 14.14 mW | 128.80 mW | open | 15.03 mW | 136.96 mW | open |
+| mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open |
+| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | open | 32,384 | 280,437 | open |
 | Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 3 ps | `prb_out_ready` rise hold 3.05 to 6.10 ps pessimistic; every other arc within 3 ps | the same arc | same layout | same layout | same layout |
 | SLVT share | 32% at most | 30.6% | 28.5% with the tiles (own cells 11.3%) | same cells | same layout | same layout | same layout |
 | spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 90 used by the change | same layout | same layout | same layout |
 | metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 176 nets rerouted |  |  | same layout |
-| router violations, LVS | none | 0, pass | 0, pass | @@E15L@@ | 0, pass | @@B16L@@ | @@E16L@@ |
+| router violations, LVS | none | 0, pass | 0, pass | open | 0, pass | 0, pass | open |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
 
 The flat timing, Liberty check, equivalence, floorplan, SLVT, bump and ECO
@@ -212,6 +221,10 @@ it holds no row for the misses below, which stay misses. Read on run
   limit, in both modes and at both grades. The ECO stage's slew step
   buffers a net halfway but does not split its loads; a step that splits
   the loads of the `scan_en` nets by place is needed.
+- **Port register skew at 1.6 GHz (sign-off `clocks`).** The base block's
+  port registers spread 31.8 ps about the mean at SS against the 31.25 ps
+  bound (55 of 503 over, `u_north.credit_q` earliest), in
+  `padauk_rel_1600` only.
 - **The metal change at 1.6 GHz.** Its own paths keep +59.9 ps, but a base
   net that it taps, `u_flush.enq_seq[0]` after a small inverter, runs into
   the merge tree: the change's gates, 28 um away, slow those base paths to
@@ -225,6 +238,10 @@ it holds no row for the misses below, which stay misses. Read on run
   them yet.
 - **Flat timing.** `make flat` reads the base block at 1.6 GHz with the
   tiles' routed netlists -0.1 ps at SS, so the check fails.
+- **The ECO block's floorplan check.** Once the change has taken one of the
+  band's `clk_cfg` spare flops, the others stand up to 69.8 um apart in
+  their scan chain, over the check's 60 um, so `make check-floorplan
+  BLOCK_LAYOUT=padauk_rel_eco` fails.
 - **The block's Liberty view.** `make liberty-check` fails on one arc of
   both block layouts: the view reads the rise hold arc of `prb_out_ready`
   3.05 to 6.10 ps pessimistic against the routed block (integration notes,
@@ -236,7 +253,7 @@ it holds no row for the misses below, which stay misses. Read on run
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
   block's ECO stage; the tile reads +22.7 ps, the base block
-  @@B16S@@. The north inputs' 360 ps budget does not scale with the period,
+  +2.8 ps. The north inputs' 360 ps budget does not scale with the period,
   their setup at SS and hold at FF share the first gates of the handshake
   registers, and release 1.3's trials showed no clock structure that widens
   that window; only a register stage at the north inputs (an RTL change)
@@ -249,8 +266,11 @@ it holds no row for the misses below, which stay misses. Read on run
 - **The tests of the two hangs.** The benches that the sign-off runs are
   locked at release 1.3's, so the cases that fail on release 1.3 and pass
   on release 1.4 stand in benches of their own (`make fix-bench`), which the
-  sign-off's bench and mutant checks do not run. One drawn tile mutant in
-  the new retire logic (28) survives the locked tile bench.
+  sign-off's bench and mutant checks do not run. By the locked benches
+  alone the sign-off's draw lets through tile mutant 28 (the new retire
+  logic) and block mutants 15 (the switch's quiet term), 91 (its quiet
+  count) and 97 (a tile's stage-3 valid in reset): 86.7% of all and 80.0%
+  of the control mutants at the block, within the 85% and 70% bars.
 - **The integration notes' tables** of port timing, clock means, power and
   the hand-off are release 1.2's measurements; `make handoff`, `make power`
   and `make clock-offsets` were not run on release 1.4's layouts. Every
