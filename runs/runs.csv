@@ -179,3 +179,5 @@ release-8,63ccd31,both,sign-off (six configurations),2.8,,2.0,0,0,5935.9,"make s
 record-1,63ccd31,rel_tile,signoff --only ... --record,39.4,,3.4,,,4844.2,"release-8's tile layout: bench, size, power, slack, constrained, exceptions, routing, design and then placement with --record; 13 and 3 figures written to runs/signoff.csv"
 record-2,63ccd31,rel_tile,signoff --only ... --record (1.6 GHz),22.7,,3.4,,,4844.2,"the same for rel_tile_1600"
 record-3,63ccd31,padauk_rel,signoff --only ... --record (1.6 GHz),2.8,,2.0,,,5935.9,"release-8's base block for padauk_rel_1600: placement, bench, size, power, slack, constrained, exceptions, routing and design with --record; slack 36 of 36 items passed"
+record-4,63ccd31,padauk_rel,signoff --only ... --record (1.5 GHz),39.6,,2.0,,,5935.9,"release-8's base block for padauk_rel: placement, bench, size, power, slack, constrained, exceptions, routing and design with --record"
+frozen-1,037ce51,padauk_rel_eco,signoff --only frozen,,,,,,,"release-8's metal change layout with the frozen except list regenerated from its net list (88 nets, 176 rerouted at most): frozen 24 of 24 items passed; in release-8 itself, with release 1.2's list, frozen failed on the change's own wires"

@@ -3,19 +3,19 @@ padauk_rel,bench_sweep_latency_max_cycles,7
 padauk_rel,bench_sweep_latency_min_cycles,7
 padauk_rel,bench_virus_commands_per_cycle,32
 padauk_rel,bench_virus_tokens_per_cycle,0.165
-padauk_rel,cell_area_um2,6034.24
+padauk_rel,cell_area_um2,5935.87
 padauk_rel,core_area_um2,72522.1
 padauk_rel,die_area_um2,72522.1
 padauk_rel,excepted_endpoints,0
 padauk_rel,exceptions,2
-padauk_rel,hold_slack_ns,0.007502
+padauk_rel,hold_slack_ns,0.001961
 padauk_rel,period_ns,0.6667
-padauk_rel,power_mw,122.75
-padauk_rel,setup_slack_ns,0.047188
+padauk_rel,power_mw,128.797
+padauk_rel,setup_slack_ns,0.039576
 padauk_rel,sweep_latency_spread_cycles,0
-padauk_rel,synth_cells,20444
-padauk_rel,timed_endpoints,40740
-padauk_rel,wire_length_um,395013
+padauk_rel,synth_cells,21427
+padauk_rel,timed_endpoints,41252
+padauk_rel,wire_length_um,437712
 padauk_rel_1600,bench_sweep_latency_max_cycles,7
 padauk_rel_1600,bench_sweep_latency_min_cycles,7
 padauk_rel_1600,bench_virus_commands_per_cycle,32
