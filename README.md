@@ -77,8 +77,9 @@ that has since been mended. The figures that moved are recorded now (`runs/signo
 and the list open for release 1.4 is in section *Known limits*. The
 release 1.3 layouts stay signed off at their commits (run `release-7`).
 Commits after `63ccd31` change the tile's list of equivalence open values
-(a tools file), the benches of the two repairs (new files), documents and
-run records.
+(a tools file), the metal change's frozen tables, the recorded figures in
+`runs/signoff.csv`, the benches of the two repairs (new files), documents,
+pictures and run records; the layout scripts are `63ccd31`'s.
 
 Release 1.3 (commits `3a52fbc` to `58137b2`, run `release-7`), release 1.2
 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
@@ -230,12 +231,16 @@ it holds no row for the misses below, which stay misses. Read on run
   the merge tree: the change's gates, 28 um away, slow those base paths to
   -26.3 ps at SS (`make eco-check`, `make flat` of the ECO block). No free
   spare buffer stood within 10 um of that inverter to take the tap.
-- **The sign-off's record.** `runs/signoff.csv` held release 1.3's main
-  figures, so every configuration failed `record` (and the block's
-  `levels`, which reads the tile's verdict). The figures of `release-8`'s
-  tiles and base block were recorded afterwards with `signoff run
-  --record` (runs `record-1` to `record-4`); no `make signoff` has judged
-  them yet.
+- **The sign-off's record and the metal change's frozen list.**
+  `runs/signoff.csv` held release 1.3's main figures, so every
+  configuration failed `record` (and the block's `levels`, which reads the
+  tile's verdict). The figures of `release-8`'s tiles and base block were
+  recorded afterwards with `signoff run --record` (runs `record-1` to
+  `record-4`); the metal change's are not recorded. The metal change's
+  `frozen` table still named release 1.2's nets, so `padauk_rel_eco`
+  failed `frozen`; the table is regenerated from the change's net list
+  (`scripts/eco_frozen.py`) and passes 24 of 24 items on `release-8`'s
+  layout (run `frozen-1`). No `make signoff` has judged either yet.
 - **Flat timing.** `make flat` reads the base block at 1.6 GHz with the
   tiles' routed netlists -0.1 ps at SS, so the check fails.
 - **The ECO block's floorplan check.** Once the change has taken one of the
