@@ -68,9 +68,10 @@ the project's own checks
 `rel_tile` and `rel_tile_1600` passed every check but `record` (27
 passed); `padauk_rel` failed `electrical` (21 `scan_en` pins over the slew
 limit), `record` and `levels`; `padauk_rel_1600` failed `clocks` (port
-register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; the
-metal change's two configurations had not finished when this README was
-written. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
+register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; when
+this README was written `padauk_rel_eco` had failed `electrical` and
+`frozen` (on the frozen table of release 1.2's nets, regenerated since) and
+was still running, and `padauk_rel_eco_1600` had not started. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
 `make liberty-check`, `make eco-check` and the metal change's block's
 floorplan check failed, and the equivalence check failed on a stale list
 that has since been mended. The figures that moved are recorded now (`runs/signoff.csv`),
@@ -114,6 +115,7 @@ run record once the run has finished.
 | flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.3 ps, hold +3.2 ps | setup +15.4 ps, hold +2.1 ps |  | setup -0.1 ps, hold +3.2 ps | setup -26.3 ps, hold +2.1 ps |
 | metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +101.6 ps, hold +13.1 ps |  |  | setup +59.9 ps, hold +13.1 ps |
 | static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | open | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | open |
+| both levels at 1.25x virus power (worst points added, from the sign-offs' figures) | 3% a rail |  | 1.42% VDD, 1.43% VSS | open |  | 1.51% VDD, 1.52% VSS | open |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
 | virus power at TT |  | 14.14 mW | 128.80 mW | open | 15.03 mW | 136.96 mW | open |
 | mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open |
