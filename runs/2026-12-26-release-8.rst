@@ -21,8 +21,8 @@ Verdicts
     SIGNOFF FAIL rel_tile_1600 (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF FAIL padauk_rel (not signed off): 27 passed; failed: electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL padauk_rel_1600 (not signed off): 26 passed; failed: clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
-    padauk_rel_eco: running when this record was written
-    padauk_rel_eco_1600: running when this record was written
+    padauk_rel_eco: electrical and frozen failed; still running when this record was written
+    padauk_rel_eco_1600: not started when this record was written
 
 The project's own checks::
 
@@ -54,7 +54,13 @@ synthesized cells from 20,444 to 21,427, its wire from 395,010 to
 fails with the tile's verdict. The figures were recorded afterwards with
 ``--record`` on this build (runs ``record-1`` to ``record-4``).
 
-The base block fails ``electrical`` in both modes and at both grades::
+The metal change's ``frozen`` table still named release 1.2's nets, so
+``padauk_rel_eco`` failed ``frozen`` on the change's own wires; regenerated
+from the change's net list, it passes 24 of 24 items on this layout (run
+``frozen-1``).
+
+The base block fails ``electrical`` in both modes and at both grades, and
+the metal change's block with it::
 
     fail slew/func/SS: 21 pins over; worst u_status.token_count[0]$_SDFF_PP0_/SE 0.6959 ns (at most 0.32), u_flush.err_credit$_SDFF_PP0_/SE 0.641 ns (at most 0.32)
 
