@@ -70,6 +70,9 @@ build      change                                              setup         hol
 ``t4``     ``PART_MASK`` core register, tap buffers            -3.3 ps       +1.8 ps
 ``t4b``    no north view cell                                  -2.1 ps       +1.8 ps
 ``t4c``    setup recovery (rounds run by hand)                 +7.4 ps       +1.8 ps
+``t5``     change margin from placement on                     -133.6 ps     +3.8 ps
+``t7``     margin from the tree on, one mask spare cluster     -0.4 ps       +2.0 ps
+release-8  SLVT view cell, recovery in the flow                +2.8 ps       +2.0 ps
 =========  ==================================================  ============  ===========
 
 ``t4`` took ``PART_MASK`` into a core register ahead of the switch logic
@@ -102,6 +105,24 @@ through a spare buffer beside its driver. On ``t4c`` the change then missed
 only on ``axi_rdata[1]`` (-6.0 ps at 1.6 GHz, the change's AO21 after the
 base's read multiplexer), so the base keeps 40 ps more setup at the four
 registers whose D pins the change takes over (``t5``).
+
+The last builds
+---------------
+
+A 40 ps setup margin at the four registers that the change's gates feed
+left the change +18.3 ps at 1.6 GHz on ``t5``, but kept in placement it drew
+the status registers toward the register port, 250 um from the tile links
+(-133.6 ps). Applied from the clock tree on it kept the placement. A second
+spare cluster for the mask switch (``t6``) deepened the band's clock tree
+by 40 ps and the block no longer routed (GRT-0116 near the link stage); one
+cluster of the units' mix and a larger one for the register block's west
+read data keep the control units at 2.55% of the band (``t7``). A spare flop
+ending a hold path under the target stopped the ECO stage's hold step,
+which now leaves held cells as they are. ``t7`` read -0.4 ps, on the path
+where the LVT view cell stood; the cell is SLVT where its pin keeps 10 ps,
+and the setup recovery may make it SLVT. Run ``release-8`` built exactly
+that flow (run record *Release 1.4: make signoff over six
+configurations*).
 
 Not run or not kept
 -------------------
