@@ -21,7 +21,7 @@ Verdicts
     SIGNOFF FAIL rel_tile_1600 (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF FAIL padauk_rel (not signed off): 27 passed; failed: electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL padauk_rel_1600 (not signed off): 26 passed; failed: clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
-    padauk_rel_eco: electrical and frozen failed; still running when this record was written
+    SIGNOFF FAIL padauk_rel_eco (not signed off): 26 passed; failed: frozen, electrical, levels, goals, record; not applicable: antenna, rebuilt, faults
     padauk_rel_eco_1600: not started when this record was written
 
 The project's own checks::
@@ -55,7 +55,8 @@ fails with the tile's verdict. The figures were recorded afterwards with
 ``--record`` on this build (runs ``record-1`` to ``record-4``).
 
 The metal change's ``frozen`` table still named release 1.2's nets, so
-``padauk_rel_eco`` failed ``frozen`` on the change's own wires; regenerated
+``padauk_rel_eco`` failed ``frozen`` on the change's own wires, and its
+``goals`` (176 nets rerouted, at most 161); regenerated
 from the change's net list, it passes 24 of 24 items on this layout (run
 ``frozen-1``).
 

@@ -68,10 +68,10 @@ the project's own checks
 `rel_tile` and `rel_tile_1600` passed every check but `record` (27
 passed); `padauk_rel` failed `electrical` (21 `scan_en` pins over the slew
 limit), `record` and `levels`; `padauk_rel_1600` failed `clocks` (port
-register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; when
-this README was written `padauk_rel_eco` had failed `electrical` and
-`frozen` (on the frozen table of release 1.2's nets, regenerated since) and
-was still running, and `padauk_rel_eco_1600` had not started. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
+register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; `padauk_rel_eco`
+failed `frozen` and `goals` (both on the table of release 1.2's nets,
+regenerated since), `electrical`, `record` and `levels`; and
+`padauk_rel_eco_1600` had not started when this README was written. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
 `make liberty-check`, `make eco-check` and the metal change's block's
 floorplan check failed, and the equivalence check failed on a stale list
 that has since been mended. The figures that moved are recorded now (`runs/signoff.csv`),
@@ -108,23 +108,23 @@ run record once the run has finished.
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | open (run not finished) | FAIL: record | FAIL: clocks, electrical, levels, record | open (run not finished) |
-| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | open | +22.7 ps | +2.8 ps | open |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | open | +3.4 ps | +2.0 ps | open |
-| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | open | pass | 21 `scan_en` pins over, worst 0.696 ns | open |
+| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | FAIL: frozen, goals (both on release 1.2's net list, regenerated since), electrical, record, levels | FAIL: record | FAIL: clocks, electrical, levels, record | open (run not finished) |
+| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | +26.5 ps | +22.7 ps | +2.8 ps | open |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | +2.0 ps | +3.4 ps | +2.0 ps | open |
+| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | the same 21 pins | pass | 21 `scan_en` pins over, worst 0.696 ns | open |
 | flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.3 ps, hold +3.2 ps | setup +15.4 ps, hold +2.1 ps |  | setup -0.1 ps, hold +3.2 ps | setup -26.3 ps, hold +2.1 ps |
 | metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +101.6 ps, hold +13.1 ps |  |  | setup +59.9 ps, hold +13.1 ps |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | open | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | open |
-| both levels at 1.25x virus power (worst points added, from the sign-offs' figures) | 3% a rail |  | 1.42% VDD, 1.43% VSS | open |  | 1.51% VDD, 1.52% VSS | open |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | 0.941% VDD, 0.946% VSS | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | open |
+| both levels at 1.25x virus power (worst points added, from the sign-offs' figures) | 3% a rail |  | 1.42% VDD, 1.43% VSS | 1.42% VDD, 1.43% VSS |  | 1.51% VDD, 1.52% VSS | open |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
-| virus power at TT |  | 14.14 mW | 128.80 mW | open | 15.03 mW | 136.96 mW | open |
+| virus power at TT |  | 14.14 mW | 128.80 mW | 128.80 mW | 15.03 mW | 136.96 mW | open |
 | mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open |
-| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | open | 32,384 | 280,437 | open |
+| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | 280,502 | 32,384 | 280,437 | open |
 | Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 3 ps | `prb_out_ready` rise hold 3.05 to 6.10 ps pessimistic; every other arc within 3 ps | the same arc | same layout | same layout | same layout |
 | SLVT share | 32% at most | 30.6% | 28.5% with the tiles (own cells 11.3%) | same cells | same layout | same layout | same layout |
 | spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 90 used by the change | same layout | same layout | same layout |
 | metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 176 nets rerouted |  |  | same layout |
-| router violations, LVS | none | 0, pass | 0, pass | open | 0, pass | 0, pass | open |
+| router violations, LVS | none | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | open |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
 
 The flat timing, Liberty check, equivalence, floorplan, SLVT, bump and ECO
