@@ -297,17 +297,122 @@ read_spef $build/padauk_rel/5_eco_check.spef
 # the limit: by global routes a long leg of the north link, whose driver is
 # already strong, read under the limit and stood at 0.354 ns. Such a net
 # gets a buffer halfway, and the changed nets are routed again.
+# scan_en is held by case analysis in both modes, so its tree has no
+# timing and only its slews count; sign-off reads them up to a third over
+# the flow's (0.696 ns where the flow read 0.514 on one net of 19 SE pins
+# over 124 x 171 um, which a buffer halfway had not cured). A net of the
+# tree with a slew over 200 ps here has its loads split in halves across
+# the longer side of their box, each half behind a BUFx4f at its load
+# nearest the half's middle, until a net holds at most 12 loads within
+# 50 um (half perimeter).
+proc scan_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set todo [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      lappend todo [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+proc split_scan_loads {net_name iterms depth} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$depth >= 5 || ([llength $iterms] <= 12 && $w + $h <= 50000)} { return 0 }
+  set axis [expr {$w >= $h ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms { lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] [$iterm getInst] $iterm] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set added 0
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+    if {[llength $part] == 0} continue
+    set sx 0.0
+    set sy 0.0
+    foreach item $part {
+      lassign [[lindex $item 1] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $part]}]
+    set cy [expr {$sy / [llength $part]}]
+    set best ""
+    set best_d 0
+    foreach item $part {
+      lassign [[lindex $item 1] getLocation] x y
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $d < $best_d} { set best [list $x $y]; set best_d $d }
+    }
+    set pins {}
+    set part_iterms {}
+    foreach item $part {
+      set iterm [lindex $item 2]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend part_iterms $iterm
+    }
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}]] \
+      -buffer_name scan_tree -net_name scan_tree_net
+    incr added
+    set part_net [[lindex $part_iterms 0] getNet]
+    incr added [split_scan_loads [$part_net getName] $part_iterms [expr {$depth + 1}]]
+  }
+  return $added
+}
+set scan_nets [scan_tree_nets]
+set block [ord::get_db_block]
+set_max_transition 200 [current_design]
+set scan_split {}
+foreach violator [slew_violators] {
+  lassign $violator inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getName] ni $scan_nets || [$net getName] in $scan_split} continue
+  lappend scan_split [$net getName]
+}
+set scan_buffers 0
+foreach net_name $scan_split {
+  if {$scan_buffers == 0} {
+    remove_fillers
+    global_route -start_incremental
+  }
+  set net [$block findNet $net_name]
+  $net setDoNotTouch 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} { lappend loads $iterm }
+  }
+  incr scan_buffers [split_scan_loads $net_name $loads 0]
+}
+puts "scan_en tree: [llength $scan_split] nets over 200 ps split by place, $scan_buffers buffers"
+
 set_max_transition 300 [current_design]
 set halved 0
-set nets_done {}
+set nets_done $scan_split
 foreach violator [slew_violators] {
   lassign $violator inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} continue
   set net [[$inst findITerm $pin_name] getNet]
   if {$net eq "NULL" || [$net getName] in $nets_done || [$net getSigType] eq "CLOCK"} continue
+  if {[string match scan_tree_net* [$net getName]]} continue
   lappend nets_done [$net getName]
-  if {!$halved} {
+  if {!$halved && !$scan_buffers} {
     remove_fillers
     global_route -start_incremental
   }
@@ -323,7 +428,7 @@ foreach violator [slew_violators] {
   }
 }
 puts "slews over 300 ps on extracted wires: $halved nets buffered halfway"
-if {$halved} {
+if {$halved || $scan_buffers} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/padauk_rel/reports/5_eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
