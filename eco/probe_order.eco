@@ -28,7 +28,6 @@ anchor arvalid P('axi_arvalid')
 anchor arready Q('u_regs.axi_arready')
 
 # flush queue and probe lookup
-anchor enq0 Q('u_flush.enq_seq[0]')
 anchor enq1 Q('u_flush.enq_seq[1]')
 anchor enq2 Q('u_flush.enq_seq[2]')
 anchor enq3 Q('u_flush.enq_seq[3]')
@@ -133,9 +132,13 @@ gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rre
 # strict lookup: the newest flush of any group is enq_seq - 1, from a
 # borrow chain in both polarities (z_k: the bits below k are all zero).
 # No net of the base carries enq_seq[6] itself, so a spare inverter makes
-# it from the register's QN.
+# it from the register's QN. The base carries enq_seq[0] only after an
+# INVx1 30 um from the flush counters, on the paths into the merge tree
+# (two more loads there cost those paths 60 ps at 1.6 GHz), so a spare
+# inverter beside the register makes that bit too.
+gate enq0 INV u_flush.enq_seq[0] new:enq0 A=qn:u_flush.enq_seq[0]
 gate enq6 INV u_flush.enq_seq[6] new:enq6 A=qn:u_flush.enq_seq[6]
-gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=anchor:enq0 B=anchor:enq1
+gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=new:enq0 B=anchor:enq1
 gate borrow2_n NAND2 u_flush.enq_seq[1] new:borrow2_n A=anchor:enq0_n B=anchor:enq1_n
 gate borrow3 NOR2 u_flush.enq_seq[2] new:borrow3 A=new:borrow2_n B=anchor:enq2
 gate borrow3_n NAND2 u_flush.enq_seq[2] new:borrow3_n A=new:borrow2 B=anchor:enq2_n
@@ -147,7 +150,7 @@ gate borrow6 NOR2 u_flush.enq_seq[5] new:borrow6 A=new:borrow5_n B=anchor:enq5
 gate borrow6_n NAND2 u_flush.enq_seq[5] new:borrow6_n A=new:borrow5 B=anchor:enq5_n
 gate borrow7 NOR2 u_flush.enq_seq[6] new:borrow7 A=new:borrow6_n B=new:enq6
 gate borrow7_n NAND2 u_flush.enq_seq[6] new:borrow7_n A=new:borrow6 B=anchor:enq6_n
-gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=anchor:enq1 A2=anchor:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
+gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=anchor:enq1 A2=new:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
 gate newest2 AO22 u_flush.enq_seq[2] new:newest2 A1=anchor:enq2 A2=new:borrow2_n B1=anchor:enq2_n B2=new:borrow2
 gate newest3 AO22 u_flush.enq_seq[3] new:newest3 A1=anchor:enq3 A2=new:borrow3_n B1=anchor:enq3_n B2=new:borrow3
 gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=anchor:enq4 A2=new:borrow4_n B1=anchor:enq4_n B2=new:borrow4

@@ -510,10 +510,19 @@ foreach inst [$block getInsts] {
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend bad_flop "[$inst getName] SE not on scan_en" }
     if {$where in {south north}} { lappend bad_flop "[$inst getName] in the $where end band" }
     dict lappend spare_flops $where [list $inst $clock]
-    # the scan wire from the flop before it
+    # the scan wire from the flop before it, back through the buffers that
+    # repair may have put on the chain after placement
     set net [[$inst findITerm SI] getNet]
     foreach other [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
       if {![$other isOutputSignal]} continue
+      for {set hop 0} {$hop < 20 && [regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} {incr hop} {
+        set back [[[$other getInst] findITerm A] getNet]
+        if {$back eq "NULL"} break
+        set found ""
+        foreach candidate [$back getITerms] { if {[$candidate isOutputSignal]} { set found $candidate } }
+        if {$found eq ""} break
+        set other $found
+      }
       lassign [[$other getInst] getLocation] x0 y0
       lassign [$inst getLocation] x1 y1
       set scan_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
