@@ -43,12 +43,9 @@ set x_mid [expr {[[[ord::get_db_block] getDieArea] xMax] / 2000.0}]
 # band's mean arrival at the fast corner. The north interface's handshake
 # registers no longer come early for their inputs' hold: 20 ps early at FF,
 # they stood 55 ps before the mean at SS, over the port skew limit (33 ps),
-# and the ECO stage pads those inputs instead. Balanced with the band at
-# FF, the routed north group stood 21 ps before the mean of the port
-# registers at SS and its earliest 31.8 ps (the 1.6 GHz grade allows
-# 31.25): it comes 20 ps after the band at FF, one delay cell more.
+# and the ECO stage pads those inputs instead.
 set group_specs {
-  {north {u_north.*} north 20}
+  {north {u_north.*} north 0}
   {link_7 {u_link_7.*} link_7 0}
   {link_6 {u_link_6.*} link_6 0}
   {link_5 {u_link_5.*} link_5 0}

@@ -22,6 +22,29 @@ set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
 
 remove_fillers
 
+# The north group's clock: balanced with the band at FF by the tree stage,
+# the routed group stood 21 ps before the mean of the port registers at SS
+# and its earliest register 31.8 ps (the 1.6 GHz grade allows 31.25). One
+# BUFx4 more before its chain's head puts the group about 18 ps later at
+# SS. Asked of the tree stage's rounds, that cell changed the tiles' delay
+# buffers and the tree's repair, and the routed block missed setup by
+# 200 ps; here the repair below and the hold steps after it take it in.
+set block [ord::get_db_block]
+set root_net [$block findNet clknet_0_clk_core]
+set north_head ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} continue
+  if {[regexp {^north_(delay|chain)_[0-9]+$} [[$iterm getInst] getName]]} { set north_head [$iterm getInst] }
+}
+if {$north_head eq ""} { error "ECO stage: no head of the north group's clock chain on clknet_0_clk_core" }
+lassign [$north_head getLocation] x y
+insert_buffer -net [$root_net getName] -load_pins [list "[$north_head getName]/A"] -buffer_cell BUFx4_ASAP7_75t_L \
+  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name north_eco_delay -net_name north_eco_delay_net
+set north_net [[$north_head findITerm A] getNet]
+$north_net setSigType CLOCK
+puts "north clock group: a BUFx4 before [$north_head getName] ([$north_net getName])"
+detailed_placement
+
 if {[llength [info procs repair_routed]] == 0} {
   error "ECO stage: no repair on extracted wires, since PNR_HOOKS names no hook file with repair_routed"
 }
