@@ -22,29 +22,6 @@ set_routing_layers -signal M2-$top_max_layer -clock M2-$top_max_layer
 
 remove_fillers
 
-# The north group's clock: balanced with the band at FF by the tree stage,
-# the routed group stood 21 ps before the mean of the port registers at SS
-# and its earliest register 31.8 ps (the 1.6 GHz grade allows 31.25). One
-# BUFx4 more before its chain's head puts the group about 18 ps later at
-# SS. Asked of the tree stage's rounds, that cell changed the tiles' delay
-# buffers and the tree's repair, and the routed block missed setup by
-# 200 ps; here the repair below and the hold steps after it take it in.
-set block [ord::get_db_block]
-set root_net [$block findNet clknet_0_clk_core]
-set north_head ""
-foreach iterm [$root_net getITerms] {
-  if {[$iterm getIoType] eq "OUTPUT"} continue
-  if {[regexp {^north_(delay|chain)_[0-9]+$} [[$iterm getInst] getName]]} { set north_head [$iterm getInst] }
-}
-if {$north_head eq ""} { error "ECO stage: no head of the north group's clock chain on clknet_0_clk_core" }
-lassign [$north_head getLocation] x y
-insert_buffer -net [$root_net getName] -load_pins [list "[$north_head getName]/A"] -buffer_cell BUFx4_ASAP7_75t_L \
-  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name north_eco_delay -net_name north_eco_delay_net
-set north_net [[$north_head findITerm A] getNet]
-$north_net setSigType CLOCK
-puts "north clock group: a BUFx4 before [$north_head getName] ([$north_net getName])"
-detailed_placement
-
 if {[llength [info procs repair_routed]] == 0} {
   error "ECO stage: no repair on extracted wires, since PNR_HOOKS names no hook file with repair_routed"
 }
@@ -325,9 +302,13 @@ read_spef $build/padauk_rel/5_eco_check.spef
 # the flow's (0.696 ns where the flow read 0.514 on one net of 19 SE pins
 # over 124 x 171 um, which a buffer halfway had not cured). A net of the
 # tree with a slew over 200 ps here has its loads split in halves across
-# the longer side of their box, each half behind a BUFx4f at its load
-# nearest the half's middle, until a net holds at most 12 loads within
-# 50 um (half perimeter).
+# the longer side of their box, until a net holds at most 16 loads within
+# 80 um (half perimeter). A half whose load nearest its middle stands
+# farther than 25 um from the net's driver gets a BUFx4f there; a nearer
+# half stays on the net. Split down to 12 loads within 50 um and buffered
+# at every half, one net in the channel between tiles 5 and 6 took 13
+# buffers, and a link leg through that channel, rerouted round them,
+# doubled in length (-6 ps at 1.6 GHz).
 proc scan_tree_nets {} {
   set block [ord::get_db_block]
   set nets {}
@@ -345,9 +326,9 @@ proc scan_tree_nets {} {
   }
   return $nets
 }
-proc split_scan_loads {net_name iterms depth} {
-  set xs {}
-  set ys {}
+proc split_scan_loads {net_name from iterms depth} {
+  set xs [lindex $from 0]
+  set ys [lindex $from 1]
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
@@ -355,8 +336,16 @@ proc split_scan_loads {net_name iterms depth} {
   }
   set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$depth >= 5 || ([llength $iterms] <= 12 && $w + $h <= 50000)} { return 0 }
-  set axis [expr {$w >= $h ? 0 : 1}]
+  if {$depth >= 6 || [llength $iterms] < 2 || ([llength $iterms] <= 16 && $w + $h <= 80000)} { return 0 }
+  # the longer side of the loads' own box
+  set lx {}
+  set ly {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend lx $x
+    lappend ly $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$lx] - [tcl::mathfunc::min {*}$lx] >= [tcl::mathfunc::max {*}$ly] - [tcl::mathfunc::min {*}$ly] ? 0 : 1}]
   set keyed {}
   foreach iterm $iterms { lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] [$iterm getInst] $iterm] }
   set keyed [lsort -integer -index 0 $keyed]
@@ -380,24 +369,44 @@ proc split_scan_loads {net_name iterms depth} {
       set d [expr {abs($x - $cx) + abs($y - $cy)}]
       if {$best eq "" || $d < $best_d} { set best [list $x $y]; set best_d $d }
     }
-    set pins {}
-    set part_iterms {}
-    foreach item $part {
-      set iterm [lindex $item 2]
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      lappend part_iterms $iterm
+    set part_iterms [lmap item $part { lindex $item 2 }]
+    if {abs([lindex $best 0] - [lindex $from 0]) + abs([lindex $best 1] - [lindex $from 1]) <= 25000} {
+      incr added [split_scan_loads $net_name $from $part_iterms [expr {$depth + 1}]]
+      continue
     }
+    set pins [lmap iterm $part_iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
     insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
       -location [list [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}]] \
       -buffer_name scan_tree -net_name scan_tree_net
     incr added
     set part_net [[lindex $part_iterms 0] getNet]
-    incr added [split_scan_loads [$part_net getName] $part_iterms [expr {$depth + 1}]]
+    incr added [split_scan_loads [$part_net getName] $best $part_iterms [expr {$depth + 1}]]
   }
   return $added
 }
-set scan_nets [scan_tree_nets]
+remove_fillers
+global_route -start_incremental
 set block [ord::get_db_block]
+
+# The north group's clock: balanced with the band at FF by the tree stage,
+# the routed group stood 21 ps before the mean of the port registers at SS
+# and its earliest register 31.8 ps (the 1.6 GHz grade allows 31.25). The
+# first buffer of its chain from the root becomes a BUFx6f: 4.5 ps later at
+# SS and 0.4 ps at FF, by the timer on release 1.4's layout. A delay
+# buffer before the chain (24 ps at SS, 15 at FF) cost the north inputs
+# more setup in hold padding than it gave them (-5.8 ps at 1.6 GHz), and
+# asked of the tree stage's rounds it changed the tiles' delay buffers and
+# the tree's repair, and the routed block missed setup by 200 ps.
+set chain_head [$block findInst north_chain_0]
+if {$chain_head eq "NULL"} { error "ECO stage: no north_chain_0 in the north group's clock chain" }
+$chain_head swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach pin {A Y} {
+  set wire [[[$chain_head findITerm $pin] getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "north clock group: north_chain_0 made a BUFx6f"
+
+set scan_nets [scan_tree_nets]
 set_max_transition 200 [current_design]
 set scan_split {}
 foreach violator [slew_violators] {
@@ -410,17 +419,19 @@ foreach violator [slew_violators] {
 }
 set scan_buffers 0
 foreach net_name $scan_split {
-  if {$scan_buffers == 0} {
-    remove_fillers
-    global_route -start_incremental
-  }
   set net [$block findNet $net_name]
   $net setDoNotTouch 0
   set loads {}
+  set from {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT"} { lappend loads $iterm }
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      lappend loads $iterm
+    } else {
+      set from [[$iterm getInst] getLocation]
+    }
   }
-  incr scan_buffers [split_scan_loads $net_name $loads 0]
+  if {$from eq ""} continue
+  incr scan_buffers [split_scan_loads $net_name $from $loads 0]
 }
 puts "scan_en tree: [llength $scan_split] nets over 200 ps split by place, $scan_buffers buffers"
 
@@ -435,12 +446,10 @@ foreach violator [slew_violators] {
   if {$net eq "NULL" || [$net getName] in $nets_done || [$net getSigType] eq "CLOCK"} continue
   if {[string match scan_tree_net* [$net getName]]} continue
   lappend nets_done [$net getName]
-  if {!$halved && !$scan_buffers} {
-    remove_fillers
-    global_route -start_incremental
-  }
   foreach other [$net getITerms] {
     if {[$other getIoType] ne "OUTPUT"} continue
+    # a spare's own net (its driver held) is left to the sign-off's reading
+    if {[[$other getInst] isDoNotTouch]} continue
     lassign [[$other getInst] getLocation] x0 y0
     lassign [$inst getLocation] x1 y1
     $net setDoNotTouch 0
@@ -451,13 +460,11 @@ foreach violator [slew_violators] {
   }
 }
 puts "slews over 300 ps on extracted wires: $halved nets buffered halfway"
-if {$halved || $scan_buffers} {
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build/padauk_rel/reports/5_eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
-  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-  check_placement
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/padauk_rel/reports/5_eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 save_stage 5_eco_repair
 write_spef $build/padauk_rel/5_eco_repair.spef
