@@ -28,12 +28,6 @@ anchor arvalid P('axi_arvalid')
 anchor arready Q('u_regs.axi_arready')
 
 # flush queue and probe lookup
-anchor enq1 Q('u_flush.enq_seq[1]')
-anchor enq2 Q('u_flush.enq_seq[2]')
-anchor enq3 Q('u_flush.enq_seq[3]')
-anchor enq4 Q('u_flush.enq_seq[4]')
-anchor enq5 Q('u_flush.enq_seq[5]')
-anchor enq7 Q('u_flush.enq_seq[7]')
 anchor enq0_n N(Q('u_flush.enq_seq[0]'))
 anchor enq1_n N(Q('u_flush.enq_seq[1]'))
 anchor enq2_n N(Q('u_flush.enq_seq[2]'))
@@ -131,32 +125,38 @@ gate rresp1 AO21 u_regs.axi_rresp[1] d:u_regs.axi_rresp[1] A1=old:u_regs.axi_rre
 
 # strict lookup: the newest flush of any group is enq_seq - 1, from a
 # borrow chain in both polarities (z_k: the bits below k are all zero).
-# No net of the base carries enq_seq[6] itself, so a spare inverter makes
-# it from the register's QN. The base carries enq_seq[0] only after an
-# INVx1 30 um from the flush counters, on the paths into the merge tree
-# (two more loads there cost those paths 60 ps at 1.6 GHz), so a spare
-# inverter beside the register makes that bit too.
+# Each bit of enq_seq comes from a spare inverter beside its register, on
+# the register's QN. No net of the base carries enq_seq[6] itself, and the
+# base carries the other bits only after INVx1 cells 30 um from the flush
+# counters, on the paths into the merge tree: loads of the change there
+# cost those paths up to 60 ps at 1.6 GHz.
 gate enq0 INV u_flush.enq_seq[0] new:enq0 A=qn:u_flush.enq_seq[0]
+gate enq1 INV u_flush.enq_seq[1] new:enq1 A=qn:u_flush.enq_seq[1]
+gate enq2 INV u_flush.enq_seq[2] new:enq2 A=qn:u_flush.enq_seq[2]
+gate enq3 INV u_flush.enq_seq[3] new:enq3 A=qn:u_flush.enq_seq[3]
+gate enq4 INV u_flush.enq_seq[4] new:enq4 A=qn:u_flush.enq_seq[4]
+gate enq5 INV u_flush.enq_seq[5] new:enq5 A=qn:u_flush.enq_seq[5]
 gate enq6 INV u_flush.enq_seq[6] new:enq6 A=qn:u_flush.enq_seq[6]
-gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=new:enq0 B=anchor:enq1
+gate enq7 INV u_flush.enq_seq[7] new:enq7 A=qn:u_flush.enq_seq[7]
+gate borrow2 NOR2 u_flush.enq_seq[1] new:borrow2 A=new:enq0 B=new:enq1
 gate borrow2_n NAND2 u_flush.enq_seq[1] new:borrow2_n A=anchor:enq0_n B=anchor:enq1_n
-gate borrow3 NOR2 u_flush.enq_seq[2] new:borrow3 A=new:borrow2_n B=anchor:enq2
+gate borrow3 NOR2 u_flush.enq_seq[2] new:borrow3 A=new:borrow2_n B=new:enq2
 gate borrow3_n NAND2 u_flush.enq_seq[2] new:borrow3_n A=new:borrow2 B=anchor:enq2_n
-gate borrow4 NOR2 u_flush.enq_seq[3] new:borrow4 A=new:borrow3_n B=anchor:enq3
+gate borrow4 NOR2 u_flush.enq_seq[3] new:borrow4 A=new:borrow3_n B=new:enq3
 gate borrow4_n NAND2 u_flush.enq_seq[3] new:borrow4_n A=new:borrow3 B=anchor:enq3_n
-gate borrow5 NOR2 u_flush.enq_seq[4] new:borrow5 A=new:borrow4_n B=anchor:enq4
+gate borrow5 NOR2 u_flush.enq_seq[4] new:borrow5 A=new:borrow4_n B=new:enq4
 gate borrow5_n NAND2 u_flush.enq_seq[4] new:borrow5_n A=new:borrow4 B=anchor:enq4_n
-gate borrow6 NOR2 u_flush.enq_seq[5] new:borrow6 A=new:borrow5_n B=anchor:enq5
+gate borrow6 NOR2 u_flush.enq_seq[5] new:borrow6 A=new:borrow5_n B=new:enq5
 gate borrow6_n NAND2 u_flush.enq_seq[5] new:borrow6_n A=new:borrow5 B=anchor:enq5_n
 gate borrow7 NOR2 u_flush.enq_seq[6] new:borrow7 A=new:borrow6_n B=new:enq6
 gate borrow7_n NAND2 u_flush.enq_seq[6] new:borrow7_n A=new:borrow6 B=anchor:enq6_n
-gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=anchor:enq1 A2=new:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
-gate newest2 AO22 u_flush.enq_seq[2] new:newest2 A1=anchor:enq2 A2=new:borrow2_n B1=anchor:enq2_n B2=new:borrow2
-gate newest3 AO22 u_flush.enq_seq[3] new:newest3 A1=anchor:enq3 A2=new:borrow3_n B1=anchor:enq3_n B2=new:borrow3
-gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=anchor:enq4 A2=new:borrow4_n B1=anchor:enq4_n B2=new:borrow4
-gate newest5 AO22 u_flush.enq_seq[5] new:newest5 A1=anchor:enq5 A2=new:borrow5_n B1=anchor:enq5_n B2=new:borrow5
+gate newest1 AO22 u_flush.enq_seq[1] new:newest1 A1=new:enq1 A2=new:enq0 B1=anchor:enq1_n B2=anchor:enq0_n
+gate newest2 AO22 u_flush.enq_seq[2] new:newest2 A1=new:enq2 A2=new:borrow2_n B1=anchor:enq2_n B2=new:borrow2
+gate newest3 AO22 u_flush.enq_seq[3] new:newest3 A1=new:enq3 A2=new:borrow3_n B1=anchor:enq3_n B2=new:borrow3
+gate newest4 AO22 u_flush.enq_seq[4] new:newest4 A1=new:enq4 A2=new:borrow4_n B1=anchor:enq4_n B2=new:borrow4
+gate newest5 AO22 u_flush.enq_seq[5] new:newest5 A1=new:enq5 A2=new:borrow5_n B1=anchor:enq5_n B2=new:borrow5
 gate newest6 AO22 u_flush.enq_seq[6] new:newest6 A1=new:enq6 A2=new:borrow6_n B1=anchor:enq6_n B2=new:borrow6
-gate newest7 AO22 u_flush.enq_seq[7] new:newest7 A1=anchor:enq7 A2=new:borrow7_n B1=anchor:enq7_n B2=new:borrow7
+gate newest7 AO22 u_flush.enq_seq[7] new:newest7 A1=new:enq7 A2=new:borrow7_n B1=anchor:enq7_n B2=new:borrow7
 gate seq0 AO22 anchor:lookup_seq0 loads:lookup_seq0 A1=new:strict_core A2=anchor:enq0_n B1=new:strict_n_core B2=anchor:lookup_seq0
 gate seq1 AO22 anchor:lookup_seq1 loads:lookup_seq1 A1=new:strict_core A2=new:newest1 B1=new:strict_n_core B2=anchor:lookup_seq1
 gate seq2 AO22 anchor:lookup_seq2 loads:lookup_seq2 A1=new:strict_core A2=new:newest2 B1=new:strict_n_core B2=anchor:lookup_seq2
