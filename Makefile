@@ -311,8 +311,8 @@ $(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tc
 
 # the ECO stage on the routed block: repair, then the hold misses that the
 # sign-off's corners would see, each corner read in a session of its own,
-# setup recovery and the last slews
-$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl flow/top/setup_recover.tcl flow/top/slew_fix.tcl $(PNR_HOOKS)
+# setup recovery, input swaps for the last hold misses, and the last slews
+$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl flow/top/setup_recover.tcl flow/top/hold_swap.tcl flow/top/slew_fix.tcl $(PNR_HOOKS)
 	$(call pnr_run,flow/top/eco.tcl,$(BUILD)/padauk_rel/logs/5_eco_repair.log)
 	for corner in fast slow; do \
 	  CORNER=$$corner $(PNR_CMD) flow/top/hold_paths.tcl > $(BUILD)/padauk_rel/logs/5_eco_hold_$$corner.log 2>&1 || exit 1; \
@@ -321,6 +321,9 @@ $(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl 
 	for round in 1 2; do for corner in slow fast; do \
 	  CORNER=$$corner $(PNR_CMD) flow/top/setup_recover.tcl > $(BUILD)/padauk_rel/logs/5_eco_recover_$${round}_$$corner.log 2>&1 || exit 1; \
 	done; done
+	for corner in fast slow; do \
+	  CORNER=$$corner $(PNR_CMD) flow/top/hold_swap.tcl > $(BUILD)/padauk_rel/logs/5_eco_hold_swap_$$corner.log 2>&1 || exit 1; \
+	done
 	$(call pnr_run,flow/top/slew_fix.tcl,$(BUILD)/padauk_rel/logs/5_eco_slew_fix.log)
 
 $(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/5_eco.odb $(BUILD)/rel_tile/final.gds flow/gds.py
