@@ -297,22 +297,159 @@ read_spef $build/padauk_rel/5_eco_check.spef
 # the limit: by global routes a long leg of the north link, whose driver is
 # already strong, read under the limit and stood at 0.354 ns. Such a net
 # gets a buffer halfway, and the changed nets are routed again.
+# scan_en is held by case analysis in both modes, so its tree has no
+# timing and only its slews count; sign-off reads them up to a third over
+# the flow's (0.696 ns where the flow read 0.514 on one net of 19 SE pins
+# over 124 x 171 um, which a buffer halfway had not cured). A net of the
+# tree with a slew over 200 ps here has its loads split in halves across
+# the longer side of their box, until a net holds at most 16 loads within
+# 80 um (half perimeter). A half whose load nearest its middle stands
+# farther than 25 um from the net's driver gets a BUFx4f there; a nearer
+# half stays on the net. Split down to 12 loads within 50 um and buffered
+# at every half, one net in the channel between tiles 5 and 6 took 13
+# buffers, and a link leg through that channel, rerouted round them,
+# doubled in length (-6 ps at 1.6 GHz).
+proc scan_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set todo [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      lappend todo [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+proc split_scan_loads {net_name from iterms depth} {
+  set xs [lindex $from 0]
+  set ys [lindex $from 1]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$depth >= 6 || [llength $iterms] < 2 || ([llength $iterms] <= 16 && $w + $h <= 80000)} { return 0 }
+  # the longer side of the loads' own box
+  set lx {}
+  set ly {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend lx $x
+    lappend ly $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$lx] - [tcl::mathfunc::min {*}$lx] >= [tcl::mathfunc::max {*}$ly] - [tcl::mathfunc::min {*}$ly] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms { lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] [$iterm getInst] $iterm] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set added 0
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+    if {[llength $part] == 0} continue
+    set sx 0.0
+    set sy 0.0
+    foreach item $part {
+      lassign [[lindex $item 1] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $part]}]
+    set cy [expr {$sy / [llength $part]}]
+    set best ""
+    set best_d 0
+    foreach item $part {
+      lassign [[lindex $item 1] getLocation] x y
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $d < $best_d} { set best [list $x $y]; set best_d $d }
+    }
+    set part_iterms [lmap item $part { lindex $item 2 }]
+    if {abs([lindex $best 0] - [lindex $from 0]) + abs([lindex $best 1] - [lindex $from 1]) <= 25000} {
+      incr added [split_scan_loads $net_name $from $part_iterms [expr {$depth + 1}]]
+      continue
+    }
+    set pins [lmap iterm $part_iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {[lindex $best 0] / 1000.0}] [expr {[lindex $best 1] / 1000.0}]] \
+      -buffer_name scan_tree -net_name scan_tree_net
+    incr added
+    set part_net [[lindex $part_iterms 0] getNet]
+    incr added [split_scan_loads [$part_net getName] $best $part_iterms [expr {$depth + 1}]]
+  }
+  return $added
+}
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+
+# The north group's clock: balanced with the band at FF by the tree stage,
+# the routed group stood 21 ps before the mean of the port registers at SS
+# and its earliest register 31.8 ps (the 1.6 GHz grade allows 31.25). The
+# first buffer of its chain from the root becomes a BUFx6f: 4.5 ps later at
+# SS and 0.4 ps at FF, by the timer on release 1.4's layout. A delay
+# buffer before the chain (24 ps at SS, 15 at FF) cost the north inputs
+# more setup in hold padding than it gave them (-5.8 ps at 1.6 GHz), and
+# asked of the tree stage's rounds it changed the tiles' delay buffers and
+# the tree's repair, and the routed block missed setup by 200 ps.
+set chain_head [$block findInst north_chain_0]
+if {$chain_head eq "NULL"} { error "ECO stage: no north_chain_0 in the north group's clock chain" }
+$chain_head swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach pin {A Y} {
+  set wire [[[$chain_head findITerm $pin] getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "north clock group: north_chain_0 made a BUFx6f"
+
+set scan_nets [scan_tree_nets]
+set_max_transition 200 [current_design]
+set scan_split {}
+foreach violator [slew_violators] {
+  lassign $violator inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getName] ni $scan_nets || [$net getName] in $scan_split} continue
+  lappend scan_split [$net getName]
+}
+set scan_buffers 0
+foreach net_name $scan_split {
+  set net [$block findNet $net_name]
+  $net setDoNotTouch 0
+  set loads {}
+  set from {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      lappend loads $iterm
+    } else {
+      set from [[$iterm getInst] getLocation]
+    }
+  }
+  if {$from eq ""} continue
+  incr scan_buffers [split_scan_loads $net_name $from $loads 0]
+}
+puts "scan_en tree: [llength $scan_split] nets over 200 ps split by place, $scan_buffers buffers"
+
 set_max_transition 300 [current_design]
 set halved 0
-set nets_done {}
+set nets_done $scan_split
 foreach violator [slew_violators] {
   lassign $violator inst_name pin_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} continue
   set net [[$inst findITerm $pin_name] getNet]
   if {$net eq "NULL" || [$net getName] in $nets_done || [$net getSigType] eq "CLOCK"} continue
+  if {[string match scan_tree_net* [$net getName]]} continue
   lappend nets_done [$net getName]
-  if {!$halved} {
-    remove_fillers
-    global_route -start_incremental
-  }
   foreach other [$net getITerms] {
     if {[$other getIoType] ne "OUTPUT"} continue
+    # a spare's own net (its driver held) is left to the sign-off's reading
+    if {[[$other getInst] isDoNotTouch]} continue
     lassign [[$other getInst] getLocation] x0 y0
     lassign [$inst getLocation] x1 y1
     $net setDoNotTouch 0
@@ -323,13 +460,11 @@ foreach violator [slew_violators] {
   }
 }
 puts "slews over 300 ps on extracted wires: $halved nets buffered halfway"
-if {$halved} {
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build/padauk_rel/reports/5_eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
-  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-  check_placement
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/padauk_rel/reports/5_eco_slew_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_max_layer
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+check_placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 save_stage 5_eco_repair
 write_spef $build/padauk_rel/5_eco_repair.spef
