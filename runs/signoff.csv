@@ -37,36 +37,36 @@ padauk_rel_eco,bench_sweep_latency_max_cycles,7
 padauk_rel_eco,bench_sweep_latency_min_cycles,7
 padauk_rel_eco,bench_virus_commands_per_cycle,32
 padauk_rel_eco,bench_virus_tokens_per_cycle,0.165
-padauk_rel_eco,cell_area_um2,6034.24
+padauk_rel_eco,cell_area_um2,5936.45
 padauk_rel_eco,core_area_um2,72522.1
 padauk_rel_eco,die_area_um2,72522.1
 padauk_rel_eco,excepted_endpoints,0
 padauk_rel_eco,exceptions,2
-padauk_rel_eco,hold_slack_ns,0.005516
+padauk_rel_eco,hold_slack_ns,0.002106
 padauk_rel_eco,period_ns,0.6667
-padauk_rel_eco,power_mw,122.754
-padauk_rel_eco,setup_slack_ns,0.046014
+padauk_rel_eco,power_mw,128.798
+padauk_rel_eco,setup_slack_ns,0.036128
 padauk_rel_eco,sweep_latency_spread_cycles,0
-padauk_rel_eco,synth_cells,20418
-padauk_rel_eco,timed_endpoints,40742
-padauk_rel_eco,wire_length_um,397218
+padauk_rel_eco,synth_cells,21498
+padauk_rel_eco,timed_endpoints,41254
+padauk_rel_eco,wire_length_um,440293
 padauk_rel_eco_1600,bench_sweep_latency_max_cycles,7
 padauk_rel_eco_1600,bench_sweep_latency_min_cycles,7
 padauk_rel_eco_1600,bench_virus_commands_per_cycle,32
 padauk_rel_eco_1600,bench_virus_tokens_per_cycle,0.165
-padauk_rel_eco_1600,cell_area_um2,6034.24
+padauk_rel_eco_1600,cell_area_um2,5936.45
 padauk_rel_eco_1600,core_area_um2,72522.1
 padauk_rel_eco_1600,die_area_um2,72522.1
 padauk_rel_eco_1600,excepted_endpoints,0
 padauk_rel_eco_1600,exceptions,2
-padauk_rel_eco_1600,hold_slack_ns,0.005512
+padauk_rel_eco_1600,hold_slack_ns,0.002106
 padauk_rel_eco_1600,period_ns,0.625
-padauk_rel_eco_1600,power_mw,130.535
-padauk_rel_eco_1600,setup_slack_ns,0.005247
+padauk_rel_eco_1600,power_mw,136.958
+padauk_rel_eco_1600,setup_slack_ns,0.00446
 padauk_rel_eco_1600,sweep_latency_spread_cycles,0
-padauk_rel_eco_1600,synth_cells,20418
-padauk_rel_eco_1600,timed_endpoints,40742
-padauk_rel_eco_1600,wire_length_um,397280
+padauk_rel_eco_1600,synth_cells,21498
+padauk_rel_eco_1600,timed_endpoints,41254
+padauk_rel_eco_1600,wire_length_um,440293
 rel_tile,bench_sweep_latency_max_cycles,7
 rel_tile,bench_sweep_latency_min_cycles,7
 rel_tile,bench_virus_commands_per_cycle,4
