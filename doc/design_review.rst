@@ -702,8 +702,8 @@ release 1.3 by the test or run named, which passes on release 1.4.
        global placement.
      - Runs ``t1`` to ``t2c`` (run record *Release 1.4: laying out the
        repaired RTL*): ``t2c`` routed with 0 violations; ``make
-       check-floorplan`` (every pin on its edge and layer) in run
-       ``release-8``.
+       check-floorplan`` (every pin on its edge and layer) in runs
+       ``release-8`` and ``release-9``.
    * - R5
      - On the new base the metal change lacked four of its base terms, took
        the lookup's busy term where part of its loads did not see it (not
@@ -715,10 +715,11 @@ release 1.3 by the test or run named, which passes on release 1.4.
        own taken read, far gates take an anchor through a buffer beside its
        driver, and the base keeps 40 ps more setup at the four registers
        that the change's gates feed.
-     - ``make eco-check`` in run ``release-8`` (cells added, removed,
-       resized and moved, equivalence with the patched RTL, timing through
-       the change at both grades) and the sign-off of
-       ``padauk_rel_eco`` and ``padauk_rel_eco_1600``.
+     - ``make eco-check`` in runs ``release-8`` and ``release-9`` (cells
+       added, removed, resized and moved, equivalence with the patched RTL,
+       timing through the change at both grades) and the sign-off of
+       ``padauk_rel_eco`` and ``padauk_rel_eco_1600`` in run
+       ``release-9``.
    * - R6
      - With the new grid the north inputs missed 1.6 GHz by 2.1 to 12.7 ps:
        the north view cell stood on the port's worst setup path, and hold
@@ -729,6 +730,59 @@ release 1.3 by the test or run named, which passes on release 1.4.
        on setup paths under 5 ps where FF keeps 5 ps of hold, or makes them
        SLVT.
      - Builds ``t3`` to ``t7`` in the run record; the sign-off's ``slack``
-       of ``padauk_rel_1600`` in run ``release-8``. ``make liberty-check``
-       still fails on the rise hold arc of ``prb_out_ready`` (3.05 to
-       6.10 ps pessimistic), which stays open.
+       of ``padauk_rel_1600`` in runs ``release-8`` and ``release-9``.
+       ``make liberty-check`` failed in run ``release-8`` on the rise hold
+       arc of ``prb_out_ready`` (3.05 to 6.10 ps pessimistic) and passes
+       in run ``release-9`` (every arc of both block layouts within
+       1.08 ps).
+   * - R7
+     - On release 1.4's first layout one net of the ``scan_en`` tree drove
+       19 ``SE`` pins over 124 x 171 um from one BUFx4f, which the ECO
+       stage's slew step had put halfway along it: 21 pins over the slew
+       limit, up to 0.696 ns, in both modes and at both grades.
+     - high
+     - The ECO stage splits each ``scan_en`` net whose slew reads over
+       200 ps by place, halves of its loads behind buffers, down to 16
+       loads within 80 um; a last step routes anew a net whose route runs
+       half again as long as its pins' box.
+     - The sign-off's ``electrical`` of all four block configurations in
+       run ``release-9``; builds ``t9`` to ``t14`` (run record *Release
+       1.4: the misses of run release-8*).
+   * - R8
+     - The north interface's registers stood 21 ps before the mean of the
+       port registers at SS, the earliest 31.8 ps, over the 31.25 ps that
+       the 1.6 GHz grade allows.
+     - medium
+     - The ECO stage makes the north clock chain's first buffer a BUFx6f
+       (4.5 ps later at SS, 0.4 ps at FF).
+     - The sign-off's ``clocks`` of ``padauk_rel_1600`` and
+       ``padauk_rel_eco_1600`` in run ``release-9``; builds ``t8`` to
+       ``t10`` in the run record.
+   * - R9
+     - The metal change took ``enq_seq`` bits after the base's INVx1 cells
+       30 um from the flush counters, on the paths into the merge tree:
+       -26.3 ps at 1.6 GHz on base paths (``make eco-check``, ``make flat``
+       of the change's block).
+     - high
+     - Every bit of ``enq_seq`` comes from a spare inverter beside its
+       register, on the register's QN.
+     - ``make eco-check`` and the sign-off of ``padauk_rel_eco`` and
+       ``padauk_rel_eco_1600`` in run ``release-9``.
+   * - R10
+     - The metal change's floorplan check measured a spare flop's scan wire
+       from the cell that drives its scan input; on the routed block that
+       was a repair buffer, and the check failed at 69.8 um.
+     - low
+     - The wire is measured from the flop before it, back through buffers.
+     - ``make check-floorplan BLOCK_LAYOUT=padauk_rel_eco`` in run
+       ``release-9`` and its planted defects.
+   * - R11
+     - The flow's timer read the hold path from ``prb_out_ready`` to
+       ``u_north.out_used[1]`` at -0.8 ps at FF where the sign-off read
+       +2.0 ps, so the flat timing and the metal change's own timing
+       failed; no delay cell fitted its 11 ps of setup at SS.
+     - medium
+     - An ECO step swaps inputs of a gate with interchangeable inputs on
+       such paths where setup at SS keeps 3 ps (OR4 A with D: +0.92 ps by
+       the flow's timer).
+     - ``make flat`` and ``make eco-check`` in run ``release-9``.

@@ -908,6 +908,11 @@ shifted to put a pair there, and M8 went to 6.25 um.
      - the same grid, on release 1.4's RTL and layout
      - 0.94%
      - 0.95%
+   * - release-9
+     - 55a8b1a
+     - the same grid, on release 1.4's final layout
+     - 0.94%
+     - 0.95%
 
 Until then each rail had its own 50 um grid, VSS 25 um off VDD, so that
 neighbouring supply bumps stood 35.4 um apart. Both rails now share one
@@ -947,7 +952,12 @@ arrival to the band's at the fast corner, where wire counts most against the
 cells. The north interface's registers all share one feed: its input
 handshake registers once came 20 ps earlier for their inputs' hold, but at
 SS that put them 55 ps before the mean, over the 33 ps that the port
-registers may stray, so the ECO stage pads those inputs instead. ``clk_cfg`` feeds the register block; delay buffers at its pin
+registers may stray, so the ECO stage pads those inputs instead. Balanced
+at FF, the routed north interface still stood 21 ps before the port
+registers' mean at SS at 1.6 GHz, its earliest register 31.8 ps, over the
+31.25 ps that grade allows; the ECO stage makes the first buffer of its
+chain a BUFx6f, 4.5 ps later at SS and 0.4 ps at FF, which keeps the north
+inputs' hold at FF as it was. ``clk_cfg`` feeds the register block; delay buffers at its pin
 bring its registers to ``clk_core``'s mean arrival, since the two clocks are
 synchronous and exchange data.
 
@@ -1152,14 +1162,17 @@ eco-check``):
    base layers, and compares the wiring of every net but the change's.
 
 The strict probe order change (metal revision 02) is the first such change.
-On release 1.4's base it takes 90 spares: 16 AO22 (the eight lookup
-multiplexers, seven XOR terms of the decrement and ``axi_rdata[0]``), 15
-NOR2, 15 NAND2, 10 INV, 5 AO21, 3 OAI21 and 2 OAI22 in place of gates of
+On release 1.4's base it takes 97 spares: 16 AO22 (the eight lookup
+multiplexers, seven XOR terms of the decrement and ``axi_rdata[0]``), 17
+NOR2, 15 NAND2, 15 INV, 5 AO21, 3 OAI21 and 2 OAI22 in place of gates of
 other kinds, 23 buffers on the long nets of ``STRICT`` and of the 0x02C read
 decode and beside two tapped base nets, and one ``clk_cfg`` scan flop for
-``STRICT`` beside the probe lookup. Half of them stand within 1.8 um of the
-logic they join. The stage reroutes 176 nets and adds, removes, resizes and
-moves no cell.
+``STRICT`` beside the probe lookup. Each bit of ``enq_seq`` comes from a
+spare inverter (or a NOR2 with one input tied low) on its register's QN
+beside the register, since the base carries the bits only after small
+inverters on the paths into the merge tree. Half of the spares stand within
+2.2 um of the logic they join. The stage reroutes 183 nets and adds,
+removes, resizes and moves no cell.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1325,49 +1338,67 @@ the layout differs in these ways:
   than at the register's D pin, and ends with a hold step judged by
   single-corner sessions as the sign-off's, which adds a delay cell, takes
   another size of the end register or makes SLVT cells LVT.
-- The hold step also slows one path by 9 ps at FF: from ``prb_out_ready``
-  to ``u_north.out_used[1]``, at the one OAI22 input that the port's setup
-  path does not pass. The Liberty view's writer reads that OAI22's arc
-  4.4 ps faster than the timer, and while the path was the port's worst
-  hold path the view's hold arc at ``prb_out_ready`` stood 3.0 to 4.8 ps
-  off the routed block (run record *The block's view and one OAI22 arc*).
+- ``scan_en`` is held by case analysis in both modes, so repair builds
+  its tree by fan-out alone. The ECO stage splits each of its nets whose
+  slew reads over 200 ps by place (halves of the loads behind a BUFx4f at
+  the load nearest each half's middle, down to 16 loads within 80 um), and
+  its last step routes anew any net whose slew reads over 240 ps at SS and
+  whose route runs half again as long as its pins' box: the sign-off reads
+  slews on long wires up to a third over the flow's extraction.
+- After setup recovery the ECO stage swaps inputs of a gate with
+  interchangeable inputs on the hold paths that the flow's timer still
+  reads under 0.5 ps at FF, where setup at SS keeps 3 ps. The flow's timer
+  read the path from ``prb_out_ready`` to ``u_north.out_used[1]`` 2.8 ps
+  under the sign-off; its OR4 input A changed places with D.
+- The hold step puts a delay cell on the path from ``prb_out_ready`` to
+  ``u_north.out_used[1]``, at an input that the port's setup path does not
+  pass, where the single-corner readings leave that pin the setup for it.
+  On release 1.1's block the Liberty view's writer read one OAI22's arc on
+  that path 4.4 ps faster than the timer, and while the path was the
+  port's worst hold path the view's hold arc at ``prb_out_ready`` stood
+  3.0 to 4.8 ps off the routed block (run record *The block's view and one
+  OAI22 arc*); the cell, 9 ps at FF, moved the port's worst hold path off
+  it. On release 1.4's block no pin of the path has that setup, and the
+  view reads the port within 3 ps of the routed block without the cell
+  (``make liberty-check``).
 
 The north inputs set the grade's limit. Their registers sit on the north
 band's own clock feed, whose cells and wire scale differently with the
 corner from the main tree, and the 5% derates on about 370 ps of insertion
 delay take some 40 ps of the 265 ps that the block has for these paths.
-On the layout of commit ``417bad4`` (that of ``1a1e97f`` with the one
-delay cell above; the tiles are the same) the whole sign-offs read, at SS
-and FF:
+On release 1.4's final layout (run release-9, commit ``55a8b1a``) the
+whole sign-offs read, at SS and FF:
 
-.. list-table:: Sign-off slack of both grades on one layout
+.. list-table:: Sign-off slack of both grades on one layout (release-9)
    :header-rows: 1
 
    * - configuration
      - setup at SS
      - hold at FF
-     - run
    * - ``rel_tile``
-     - +26.3 ps
-     - +8.8 ps
-     - signoff-tile-8
+     - +39.4 ps
+     - +3.4 ps
    * - ``rel_tile_1600``
-     - +9.6 ps
-     - +8.8 ps
-     - signoff-tile-1600-2
+     - +22.7 ps
+     - +3.4 ps
    * - ``padauk_rel``
-     - +47.0 ps
-     - +5.8 ps
-     - signoff-block-11
+     - +36.2 ps
+     - +2.1 ps (a scan path into ``u_link_1.tok_data[22]``)
    * - ``padauk_rel_1600``
-     - +5.5 ps (``prb_in_data[74]`` to ``u_north.in_store[74]``)
-     - +5.8 ps
-     - signoff-block-1600-2
+     - +4.6 ps (``prb_out_ready`` to ``u_north.out_rd[0]``)
+     - +2.1 ps
+   * - ``padauk_rel_eco``
+     - +36.1 ps
+     - +2.1 ps
+   * - ``padauk_rel_eco_1600``
+     - +4.5 ps
+     - +2.1 ps
 
 The grade's plan aimed at +10 ps of setup by the sign-off at both levels;
-the block misses that aim by 4.5 ps and the tile by 0.4 ps, with every
-check passing; the aim stands in the pending list. The run record
-*1.6 GHz grade: closing one layout at 625 ps* gives the way there.
+the block misses that aim, with every check passing, and the aim stands in
+the pending list. The run records *1.6 GHz grade: closing one layout at
+625 ps* (release 1.1) and *Release 1.4: the misses of run release-8* give
+the way there.
 
 Protocol models
 ---------------

@@ -57,30 +57,22 @@ every bump column (integration notes, *Floorplan, bumps and power*). Every
 pin of both levels stays where release 1.3 placed it. The strict probe
 order change is mapped again onto the new base's spares, so metal
 revisions 01 and 02 at both grades carry the repairs; the way the layout
-was found is in the run record *Release 1.4: laying out the repaired RTL*.
+was found is in the run records *Release 1.4: laying out the repaired RTL*
+and *Release 1.4: the misses of run release-8* (the `scan_en` tree split
+by place, the north clock chain's first buffer, the last slews and hold
+paths of the ECO stage, and the metal change's taps).
 
-**Status.** Release 1.4 is not signed off. Run `release-8`, one `make
-signoff` on a clean clone of `63ccd31` (8 threads, with the benches back
-at the locked release 1.3 versions), rebuilt both levels and the metal
-change's block and ran the whole sign-off of all six configurations and
-the project's own checks
-([runs/2026-12-26-release-8.rst](runs/2026-12-26-release-8.rst)):
-`rel_tile` and `rel_tile_1600` passed every check but `record` (27
-passed); `padauk_rel` failed `electrical` (21 `scan_en` pins over the slew
-limit), `record` and `levels`; `padauk_rel_1600` failed `clocks` (port
-register skew 31.8 of 31.25 ps), `electrical`, `record` and `levels`; `padauk_rel_eco`
-failed `frozen` and `goals` (both on the table of release 1.2's nets,
-regenerated since), `electrical`, `record` and `levels`; and
-`padauk_rel_eco_1600` had not started when this README was written. Of the project's own checks, `make flat` (-0.1 ps at 1.6 GHz),
-`make liberty-check`, `make eco-check` and the metal change's block's
-floorplan check failed, and the equivalence check failed on a stale list
-that has since been mended. The figures that moved are recorded now (`runs/signoff.csv`),
-and the list open for release 1.4 is in section *Known limits*. The
-release 1.3 layouts stay signed off at their commits (run `release-7`).
-Commits after `63ccd31` change the tile's list of equivalence open values
-(a tools file), the metal change's frozen tables, the recorded figures in
-`runs/signoff.csv`, the benches of the two repairs (new files), documents,
-pictures and run records; the layout scripts are `63ccd31`'s.
+**Status.** Release 1.4 is signed off. Run `release-9`, one `make
+signoff` on a clean clone of `55a8b1a` (8 threads), rebuilt both levels and
+the metal change's block and ran the whole sign-off of all six
+configurations and the project's own checks
+([runs/2026-12-26-release-9.rst](runs/2026-12-26-release-9.rst)):
+SIGNOFF PASS in all six, and every own check passed on both block layouts.
+Its tile and its block up to routing are byte for byte those of run
+`release-8`, and its routed blocks those of build `t14` (run record
+*Release 1.4: the misses of run release-8*). Commits after `55a8b1a` change
+documents, the pending list's text, pictures and run records only. The release 1.3 layouts stay
+signed off at their commits (run `release-7`).
 
 Release 1.3 (commits `3a52fbc` to `58137b2`, run `release-7`), release 1.2
 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
@@ -89,7 +81,7 @@ buildable from their commits.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
-The routed block of run `release-8`, 125.28 x 578.88 um: tiles 0 to 3
+The routed block of run `release-9`, 125.28 x 578.88 um: tiles 0 to 3
 below the band, 4 to 7 mirrored above it, the north interface at the top,
 under the M9 straps that alternate between the rails every 3.125 um. The
 other pictures, including the IR drop maps of both levels at both grades,
@@ -99,32 +91,31 @@ ir-maps`) and were not drawn again for release 1.4.
 
 ## Targets and results
 
-Figures are those of run `release-8` (a `make signoff` of commit `63ccd31`),
+Figures are those of run `release-9` (a `make signoff` of commit `55a8b1a`),
 release 1.4's layouts; run `release-7`'s, of release 1.3's layouts, are in
 its record. Setup is at SS, hold at FF. "ECO" is the block with the strict
-probe order change (metal revision 02). A cell marked *open* had no
-finished sign-off when this README was written; its figure stands in the
-run record once the run has finished.
+probe order change (metal revision 02).
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| sign-off (`release-8`) | SIGNOFF PASS | FAIL: record | FAIL: electrical, record, levels | FAIL: frozen, goals (both on release 1.2's net list, regenerated since), electrical, record, levels | FAIL: record | FAIL: clocks, electrical, levels, record | open (run not finished) |
-| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +39.6 ps | +26.5 ps | +22.7 ps | +2.8 ps | open |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.0 ps | +2.0 ps | +3.4 ps | +2.0 ps | open |
-| slew at pins (`electrical`) | 0.32 ns | pass | 21 `scan_en` pins over, worst 0.696 ns | the same 21 pins | pass | 21 `scan_en` pins over, worst 0.696 ns | open |
-| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +36.3 ps, hold +3.2 ps | setup +15.4 ps, hold +2.1 ps |  | setup -0.1 ps, hold +3.2 ps | setup -26.3 ps, hold +2.1 ps |
-| metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +101.6 ps, hold +13.1 ps |  |  | setup +59.9 ps, hold +13.1 ps |
-| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | 0.941% VDD, 0.946% VSS | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | open |
-| both levels at 1.25x virus power (worst points added, from the sign-offs' figures) | 3% a rail |  | 1.42% VDD, 1.43% VSS | 1.42% VDD, 1.43% VSS |  | 1.51% VDD, 1.52% VSS | open |
+| sign-off (`release-9`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +36.2 ps | +36.1 ps | +22.7 ps | +4.6 ps | +4.5 ps |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.1 ps | +2.1 ps | +3.4 ps | +2.1 ps | +2.1 ps |
+| slew and load at pins (`electrical`) | 0.32 ns | pass | pass | pass | pass | pass | pass |
+| port register skew (`clocks`) | 5% of the period | pass | pass | pass | pass | 27.0 ps of 31.25 | 27.1 ps of 31.25 |
+| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +35.6 ps, hold +1.1 ps | setup +37.8 ps, hold +1.1 ps |  | setup +4.6 ps, hold +1.1 ps | setup +6.8 ps, hold +1.1 ps |
+| metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +74.3 ps, hold +13.1 ps |  |  | setup +32.6 ps, hold +13.1 ps |
+| static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | 0.941% VDD, 0.946% VSS | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | 1.000% VDD, 1.005% VSS |
+| both levels at 1.25x virus power (worst points added, `make ir-sum`) | 3% a rail |  | 1.422% VDD, 1.427% VSS | 1.422% VDD, 1.427% VSS |  | 1.512% VDD, 1.517% VSS | 1.512% VDD, 1.517% VSS |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
-| virus power at TT |  | 14.14 mW | 128.80 mW | 128.80 mW | 15.03 mW | 136.96 mW | open |
-| mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | open |
-| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | 280,502 | 32,384 | 280,437 | open |
-| Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 3 ps | `prb_out_ready` rise hold 3.05 to 6.10 ps pessimistic; every other arc within 3 ps | the same arc | same layout | same layout | same layout |
-| SLVT share | 32% at most | 30.6% | 28.5% with the tiles (own cells 11.3%) | same cells | same layout | same layout | same layout |
-| spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 90 used by the change | same layout | same layout | same layout |
-| metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 176 nets rerouted |  |  | same layout |
-| router violations, LVS | none | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | open |
+| virus power at TT |  | 14.14 mW | 128.80 mW | 128.80 mW | 15.03 mW | 136.95 mW | 136.96 mW |
+| mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 90.0% (86.7% / 80.0%) |
+| cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | 280,502 | 32,384 | 280,437 | same layout |
+| Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 0.57 ps | within 1.08 ps (121,504 arcs of both levels) | within 1.07 ps | same layout | same layout | same layout |
+| SLVT share | 32% at most | 30.6% | 28.4% with the tiles (own cells 11.1%) | same cells | same layout | same layout | same layout |
+| spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 97 used by the change | same layout | same layout | same layout |
+| metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 183 nets rerouted |  |  | same layout |
+| router violations, LVS | none | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
 | equivalence | proved | with the RTL | with the RTL | with the patched RTL | same | same | same |
 
 The flat timing, Liberty check, equivalence, floorplan, SLVT, bump and ECO
@@ -132,14 +123,16 @@ figures are from the project's own checks in the same run (`make flat`,
 `make liberty-check`, `make equiv`, `make check-floorplan`, `make
 vt-check`, `make bump-check`, `make eco-check`). The run records in
 [runs/](runs/) give the way there, above all *Release 1.4: laying out the
-repaired RTL* and *Release 1.4: make signoff over six configurations*, and
+repaired RTL*, *Release 1.4: the misses of run release-8* and *Release
+1.4: make signoff of the final layouts*, and
 [runs/runs.csv](runs/runs.csv) lists every layout that decided something.
 
 ## Release bars
 
-`signoff run --release` was not run on release 1.4's layouts, which are not
-signed off. Release 1.3's bars (run `release-7`'s build) were SIGNOFF PASS
-in all six configurations; its record keeps them.
+`signoff run --release` on run `release-9`'s build (each configuration with
+its own `--out`): `rel_tile` and `rel_tile_1600` SIGNOFF PASS (28 passed).
+The block configurations' bars were not run when this README was written. Release 1.3's bars (run `release-7`'s build) were SIGNOFF
+PASS in all six configurations; its record keeps them.
 
 ## Using it
 
@@ -211,65 +204,38 @@ Python 3.
 
 ## Known limits
 
-Release 1.4 is not signed off. The pending list
-([signoff/pending](signoff/pending)) holds the 1.6 GHz grade's two setup
-aims, under keys of the project's own, which the sign-off does not judge;
-it holds no row for the misses below, which stay misses. Read on run
-`release-8`'s layouts:
+Release 1.4 is signed off in all six configurations (run `release-9`). The
+pending list ([signoff/pending](signoff/pending)) holds the 1.6 GHz grade's
+two setup aims, under keys of the project's own, which the sign-off does not
+judge. Read on run `release-9`'s layouts:
 
-- **`scan_en` slew (sign-off `electrical`).** On the base block one branch
-  of the scan enable tree, `net3839`, drives 20 `SE` pins spread over
-  124 x 171 um from a single BUFx4f that the ECO stage put halfway along
-  it, so 21 pins read up to 0.696 ns of slew at SS against the 0.32 ns
-  limit, in both modes and at both grades. The ECO stage's slew step
-  buffers a net halfway but does not split its loads; a step that splits
-  the loads of the `scan_en` nets by place is needed.
-- **Port register skew at 1.6 GHz (sign-off `clocks`).** The base block's
-  port registers spread 31.8 ps about the mean at SS against the 31.25 ps
-  bound (55 of 503 over, `u_north.credit_q` earliest), in
-  `padauk_rel_1600` only.
-- **The metal change at 1.6 GHz.** Its own paths keep +59.9 ps, but a base
-  net that it taps, `u_flush.enq_seq[0]` after a small inverter, runs into
-  the merge tree: the change's gates, 28 um away, slow those base paths to
-  -26.3 ps at SS (`make eco-check`, `make flat` of the ECO block). No free
-  spare buffer stood within 10 um of that inverter to take the tap.
-- **The sign-off's record and the metal change's frozen list.**
-  `runs/signoff.csv` held release 1.3's main figures, so every
-  configuration failed `record` (and the block's `levels`, which reads the
-  tile's verdict). The figures of `release-8`'s tiles and base block were
-  recorded afterwards with `signoff run --record` (runs `record-1` to
-  `record-4`); the metal change's are not recorded. The metal change's
-  `frozen` table still named release 1.2's nets, so `padauk_rel_eco`
-  failed `frozen`; the table is regenerated from the change's net list
-  (`scripts/eco_frozen.py`) and passes 24 of 24 items on `release-8`'s
-  layout (run `frozen-1`). No `make signoff` has judged either yet.
-- **Flat timing.** `make flat` reads the base block at 1.6 GHz with the
-  tiles' routed netlists -0.1 ps at SS, so the check fails.
-- **The ECO block's floorplan check.** Once the change has taken one of the
-  band's `clk_cfg` spare flops, the others stand up to 69.8 um apart in
-  their scan chain, over the check's 60 um, so `make check-floorplan
-  BLOCK_LAYOUT=padauk_rel_eco` fails.
-- **The block's Liberty view.** `make liberty-check` fails on one arc of
-  both block layouts: the view reads the rise hold arc of `prb_out_ready`
-  3.05 to 6.10 ps pessimistic against the routed block (integration notes,
-  *Port timing*). The ECO stage's view cell, which held that arc within
-  0.54 ps on release 1.2's base, does not on this one.
 - **Hold margins.** The tile reads +3.4 ps of hold at FF and the base block
-  +2.0 ps (1.5 GHz), under the plan's aim of +4 ps (release 1.3: +4.4 and
-  +7.5 ps).
+  +2.1 ps (a scan path into `u_link_1.tok_data[22]`), under the plan's aim
+  of +4 ps (release 1.3: +4.4 and +7.5 ps). The view path from
+  `prb_out_ready` to `u_north.out_used[1]` reads +3.8 ps by the sign-off,
+  but the flow's own timer reads it about 3 ps lower: the ECO stage's input
+  swap brought the flow's reading from -0.81 to +0.92 ps, and the flat
+  timing and the metal change's own timing read +1.1 ps there.
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
-  block's ECO stage; the tile reads +22.7 ps, the base block
-  +2.8 ps. The north inputs' 360 ps budget does not scale with the period,
-  their setup at SS and hold at FF share the first gates of the handshake
-  registers, and release 1.3's trials showed no clock structure that widens
-  that window; only a register stage at the north inputs (an RTL change)
-  would reach the aims.
-- **The north inputs depend on the build.** Release 1.4's builds read them
-  from -12.7 to +7.4 ps at 1.6 GHz (run record *Release 1.4: laying out the
-  repaired RTL*); the ECO stage's setup recovery gives back hold cells where
-  FF keeps 5 ps of hold, but a change of the base's placement may still
-  lose the margin.
+  block's ECO stage; the tile reads +22.7 ps, the base block +4.6 ps and
+  the metal change's block +4.5 ps. The north inputs' 360 ps budget does
+  not scale with the period, their setup at SS and hold at FF share the
+  first gates of the handshake registers, and release 1.3's trials showed
+  no clock structure that widens that window; a later north clock costs
+  them more in hold padding at SS than it gives (build `t9`). Only a
+  register stage at the north inputs (an RTL change) would reach the aims.
+- **The north inputs and the last slews depend on the build.** Release
+  1.4's builds read the north inputs from -12.7 to +7.4 ps at 1.6 GHz, and
+  small moves of the ECO stage (slew buffers a third of the way, build
+  `t11`) turned one pin over the slew limit into five and the worst hold
+  path to -0.06 ps. The ECO stage's last steps mend a slew where a net's
+  route runs long and a hold path that the flow reads under 0.5 ps; a
+  change of the base's placement may still need new ones.
+- **`scan_en`** is held by case analysis in both modes, so its tree is
+  built by fan-out alone and split by place only where its slews read over
+  200 ps in the flow; the sign-off reads slews on long wires up to a third
+  over the flow's extraction.
 - **The tests of the two hangs.** The benches that the sign-off runs are
   locked at release 1.3's, so the cases that fail on release 1.3 and pass
   on release 1.4 stand in benches of their own (`make fix-bench`), which the
@@ -279,9 +245,10 @@ it holds no row for the misses below, which stay misses. Read on run
   count) and 97 (a tile's stage-3 valid in reset): 86.7% of all and 80.0%
   of the control mutants at the block, within the 85% and 70% bars.
 - **The integration notes' tables** of port timing, clock means, power and
-  the hand-off are release 1.2's measurements; `make handoff`, `make power`
-  and `make clock-offsets` were not run on release 1.4's layouts. Every
-  port stands where release 1.3 placed it.
+  the hand-off are release 1.2's measurements. Run `release-9` wrote the
+  hand-off files of its layouts for the Liberty check, but the tables were
+  not read again from them, and `make power` and `make clock-offsets` were
+  not run on its layouts. Every port stands where release 1.3 placed it.
 - **The ID register** reads the same on release 1.4 as on release 1.3 for
   each metal revision, so software cannot tell the repaired block from
   release 1.3's.
