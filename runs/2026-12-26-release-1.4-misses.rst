@@ -37,7 +37,12 @@ mean of the port registers at SS (the earliest, ``u_north.credit_q``,
 balancing rounds as an offset (``t8``, from placement), moved the top's
 mean enough to change the tiles' delay buffers; the tree stage's repair
 then took another way and the routed block read -206 ps (the flow's
-timer), and ``t8`` was stopped. Added after routing, before the chain's
+timer), and ``t8`` was stopped. Added once the rounds were done (``t8b``,
+commit ``0406313`` on a side branch, not merged), the cell left the tiles'
+buffers as they were, but the tree stage's repair still took another way
+(-337 ps after the tree, -19.4 ps at global route), and the ECO stage
+stopped where its slew step would have put a buffer on a held spare flop's
+scan net; that step now leaves such nets alone. Added after routing, before the chain's
 head (``t9``), a BUFx4 put the group 24.3 ps later at SS and about 15 ps
 at FF: the hold padding that the north inputs then needed at FF cost them
 more setup at SS than the clock gave (``u_north.in_store[47]`` -5.8 ps,
@@ -97,6 +102,7 @@ build      change                                                 setup      hol
 =========  =====================================================  =========  =========  ================
 release-8  (start)                                                +2.8 ps    +2.0 ps    21 pins over
 ``t8``     north cell as a tree offset, first ``scan_en`` split    stopped after routing (-206 ps, flow)
+``t8b``    north cell after the tree's rounds                      stopped in the ECO stage
 ``t9``     north BUFx4 after routing, ``scan_en`` split            -6.2 ps    -1.0 ps    3 pins over
 ``t10``    ``north_chain_0`` BUFx6f, fewer ``scan_en`` buffers     +4.6 ps    +2.0 ps    1 pin, 0.322 ns
 ``t11``    slew buffers at a third                                 not kept   -0.06 ps   5 pins over

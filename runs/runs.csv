@@ -181,7 +181,8 @@ record-2,63ccd31,rel_tile,signoff --only ... --record (1.6 GHz),22.7,,3.4,,,4844
 record-3,63ccd31,padauk_rel,signoff --only ... --record (1.6 GHz),2.8,,2.0,,,5935.9,"release-8's base block for padauk_rel_1600: placement, bench, size, power, slack, constrained, exceptions, routing and design with --record; slack 36 of 36 items passed"
 record-4,63ccd31,padauk_rel,signoff --only ... --record (1.5 GHz),39.6,,2.0,,,5935.9,"release-8's base block for padauk_rel: placement, bench, size, power, slack, constrained, exceptions, routing and design with --record"
 frozen-1,037ce51,padauk_rel_eco,signoff --only frozen,,,,,,,"release-8's metal change layout with the frozen except list regenerated from its net list (88 nets, 176 rerouted at most): frozen 24 of 24 items passed; in release-8 itself, with release 1.2's list, frozen failed on the change's own wires"
-t8,77ecab0,padauk_rel,route (stopped),-206.4,-8120.4,-71.8,,0,,"from release-8's placement: one more north delay cell asked of the tree stage's rounds as an offset changed the tiles' delay buffers and the tree's repair (-337 ps after the tree); stopped after routing, by the flow's timer"
+t8,77ecab0,padauk_rel,route (stopped),-206.4,-8120.4,-71.8,,0,,"from release-8's placement: one more north delay cell asked of the tree stage's rounds as an offset changed the tiles' delay buffers and the tree's repair (-194.8 ps after the tree); stopped after routing, by the flow's timer"
+t8b,0406313 (side branch),padauk_rel,ECO stage (stopped),-19.4,-223.6,-76.1,,,,"the north delay cell added once the tree stage's rounds were done: tiles' buffers unchanged, but the tree's repair took another way (-337.3 ps after the tree, -19.4 ps at global route, the flow's timer); the ECO stage's slew step stopped on a held spare flop's scan net"
 t9,4d79781,padauk_rel,signoff --only slack (1.6 GHz),-6.2,,-1.0,,0,,"from release-8's 4_route: a BUFx4 before the north chain's head after routing (north group +24.3 ps at SS) and scan_en nets split to 12 loads within 50 um; 13 buffers in the channel between tiles 5 and 6, three link legs rerouted round them (slews 0.47 and 0.39 ns)"
 t10,8d91709,padauk_rel,signoff --only clocks electrical slack (1.6 GHz),4.6,,2.0,,0,,"north_chain_0 a BUFx6f in place of the delay buffer, scan_en split to 16 loads within 80 um (10 buffers); clocks 16 of 16 and slack 36 of 36 passed, one slew buffer's input 0.322 ns (its net routed 279 um for 60)"
 t11,34dc7e0,padauk_rel,signoff --only electrical slack (1.6 GHz),,,-0.06,,0,,"slew buffers a third of the way from their drivers: 5 pins over the slew limit (0.529 ns) and u_north.out_used[1] hold -0.06 ps; not kept"
