@@ -102,6 +102,8 @@ Not run
 
 The run took 2 h 4 min (20:00 to 22:04). ``signoff run --release`` (the
 release bars) was run afterwards on this build, each configuration with its
-own ``--out``; see the README, section *Release bars*. ``make power``,
+own ``--out``: ``rel_tile``, ``rel_tile_1600`` and ``padauk_rel_1600``
+SIGNOFF PASS; ``padauk_rel``'s had not ended when this record was
+written, and the metal change's two were not run. ``make power``,
 ``make clock-offsets`` and the integration notes' tables of port timing,
 clocks, power and the hand-off were not run again on these layouts.

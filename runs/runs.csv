@@ -193,3 +193,4 @@ record-5,60069e7,padauk_rel_eco,signoff --only ... --record (1.5 GHz),36.1,,2.1,
 record-6,60069e7,padauk_rel_eco,signoff --only ... --record (1.6 GHz),4.5,,2.1,,,5936.5,"the same for padauk_rel_eco_1600"
 release-9,55a8b1a,both levels,make signoff (6 configurations),,,,,0,,"make signoff on a fresh clone, 8 threads, empty HOME, 2 h 4 min: SIGNOFF PASS in all six configurations, every own check passed on both block layouts; tile GDS and block 4_route byte for byte release-8's, block and metal change final.def byte for byte t14's; setup +39.4/+22.7 ps (tile), +36.2/+4.6 ps (block), +36.1/+4.5 ps (ECO) at 1.5/1.6 GHz, hold +3.4/+2.1/+2.1 ps; IR sums at 1.25x 1.42/1.43% and 1.51/1.52%"
 release-9-bars,55a8b1a,rel_tile,signoff --release (both grades),39.4,,3.4,,0,,"release-9's build: rel_tile and rel_tile_1600 SIGNOFF PASS, 28 passed"
+release-9-bars,55a8b1a,padauk_rel,signoff --release (1.6 GHz),4.6,,2.1,,0,,"release-9's build: padauk_rel_1600 SIGNOFF PASS, 30 passed; padauk_rel's still running when recorded, the metal change's two not run"

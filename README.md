@@ -131,7 +131,7 @@ repaired RTL*, *Release 1.4: the misses of run release-8* and *Release
 
 `signoff run --release` on run `release-9`'s build (each configuration with
 its own `--out`): `rel_tile` and `rel_tile_1600` SIGNOFF PASS (28 passed).
-The block configurations' bars were not run when this README was written. Release 1.3's bars (run `release-7`'s build) were SIGNOFF
+`padauk_rel_1600` SIGNOFF PASS (30 passed). `padauk_rel`'s was still running when this README was written, and the metal change's two configurations' were not run. Release 1.3's bars (run `release-7`'s build) were SIGNOFF
 PASS in all six configurations; its record keeps them.
 
 ## Using it
