@@ -100,3 +100,10 @@ set top_hold_target 5
 # the ECO stage's last step gives back hold cells on setup paths under this
 # margin at SS (the north inputs' setup and hold share their first gates)
 set top_setup_keep 5
+# the ECO stage's last step makes LVT cells SLVT on setup paths under this
+# slack at SS (by this timer; the sign-off read the north inputs up to
+# 1.4 ps lower on release 1.4's first layouts)
+set top_setup_lift 8
+# and a register still under it may take its clock from a later leaf of
+# its tree this near (um, leaf driver to register)
+set top_skew_reach 30
