@@ -1,16 +1,15 @@
-# ECO stage, after repair and before the hold steps, which then see the
-# clocks as they stay: a register whose input path reads under
-# top_setup_lift at SS with no cell on it that could take an SLVT twin
-# (u_north.out_rd[0], whose path from prb_out_ready shares every gate with
-# its hold path and with the hold path to u_north.out_used[1]) takes its
-# clock from a later leaf of its own group's tree within top_skew_reach
-# of it. At SS (CORNER = slow) each such leaf is tried, and the one that
+# ECO stage, last step, after the SLVT twins (setup_lift.tcl): a register
+# whose input path still reads under top_setup_lift at SS with no cell on
+# it that could take an SLVT twin (u_north.out_rd[0], whose path from
+# prb_out_ready shares every gate with its hold path and with the hold
+# path to u_north.out_used[1]) takes its clock from a later leaf of its
+# own group's tree within top_skew_reach of it. At SS (CORNER = slow) each such leaf is tried, and the one that
 # gives the most setup at the register's input while the register's own
 # paths keep top_setup_lift is written to build/padauk_rel/setup_skew.txt;
 # at FF (CORNER = fast) the move stays only where the register's input and
 # output keep top_hold_margin of hold, and the two clock nets are routed
-# again. Paths that an SLVT twin can mend are left to the last step
-# (setup_lift.tcl).
+# again. The budgets' reference registers, the registers nearest the mean
+# clock arrival at each corner, may change with the move.
 
 source flow/common.tcl
 set design padauk_rel
@@ -18,8 +17,8 @@ set corner $::env(CORNER)
 read_kit [dict get {slow SS fast FF} $corner]
 read_lef $build/rel_tile/views/rel_tile.lef
 read_liberty $build/rel_tile/views/rel_tile_$corner.lib
-read_db $build/padauk_rel/5_eco_repair.odb
-read_spef $build/padauk_rel/5_eco_repair.spef
+read_db $build/padauk_rel/5_eco.odb
+read_spef $build/padauk_rel/5_eco.spef
 set ::clock_tree_built 1
 read_sdc [layout_sdc padauk_rel]
 set list_file $build/padauk_rel/setup_skew.txt
@@ -147,7 +146,8 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-save_stage 5_eco_repair
-write_spef $build/padauk_rel/5_eco_repair.spef
-read_spef $build/padauk_rel/5_eco_repair.spef
+save_stage 5_eco
+write_verilog $build/padauk_rel/5_eco.v
+write_spef $build/padauk_rel/5_eco.spef
+read_spef $build/padauk_rel/5_eco.spef
 report_stage 5_eco_setup_skew
