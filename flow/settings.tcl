@@ -95,15 +95,17 @@ set top_change_margin 40
 # slack after repair: the scan inputs of the probe and token stores read
 # 3.5 ps at FF by sign-off, 1.3 ps better than here
 set top_hold_pad 10
-# hold slack that the ECO stage's last step aims at, by single-corner timing
+# hold slack that the ECO stage's hold step aims at, by single-corner timing
 set top_hold_target 5
-# the ECO stage's last step gives back hold cells on setup paths under this
-# margin at SS (the north inputs' setup and hold share their first gates)
+# the ECO stage's setup recovery gives back hold cells on setup paths under
+# this margin at SS (the north inputs' setup and hold share their first gates)
 set top_setup_keep 5
-# the ECO stage's last step makes LVT cells SLVT on setup paths under this
-# slack at SS (by this timer; the sign-off read the north inputs up to
-# 1.4 ps lower on release 1.4's first layouts)
-set top_setup_lift 8
+# after the last slews the ECO stage gives LVT cells on setup paths under
+# this slack at SS (by this timer) their SLVT twins. The sign-off's
+# reading of the north inputs moves by up to 4 ps with the register that
+# it takes as the budgets' reference (the one nearest the mean clock
+# arrival), which differs between the base block and the metal change's.
+set top_setup_lift 12
 # and a register still under it may take its clock from a later leaf of
 # its tree this near (um, leaf driver to register)
 set top_skew_reach 30

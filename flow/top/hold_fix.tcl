@@ -1,4 +1,4 @@
-# The ECO stage's last step: each hold path under the target at FF (from
+# The ECO stage's hold step: each hold path under the target at FF (from
 # hold_paths.tcl) gets a delay cell on its latest pin whose setup at SS can
 # take it, or else another size or flavour of its end register, and SLVT
 # cells on it become LVT for what remains, all judged by single-corner

@@ -1,5 +1,5 @@
-# ECO stage, last step: setup at SS on the paths under top_setup_lift
-# (the north inputs at 1.6 GHz), by threshold voltage alone. An LVT cell
+# ECO stage, after the last slews: setup at SS on the paths under
+# top_setup_lift (the north inputs at 1.6 GHz), by threshold voltage alone. An LVT cell
 # on such a path takes its SLVT twin, which has the same outline and pins,
 # so that no wire changes. Each corner is read in a session of its own:
 # at SS (CORNER = slow) every LVT cell on each path is tried and its gain

@@ -1,4 +1,4 @@
-# ECO stage, last step: setup paths under the keep margin at SS give back
+# ECO stage, after the hold step: setup paths under the keep margin at SS give back
 # hold delay cells that FF does not need. Run at SS first (the candidates,
 # build/padauk_rel/setup_recover.txt), then at FF (the cells whose removal
 # keeps hold at the margin go, the nets are routed again and the stage is

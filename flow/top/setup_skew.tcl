@@ -3,9 +3,10 @@
 # it that could take an SLVT twin (u_north.out_rd[0], whose path from
 # prb_out_ready shares every gate with its hold path and with the hold
 # path to u_north.out_used[1]) takes its clock from a later leaf of its
-# own group's tree within top_skew_reach of it. At SS (CORNER = slow) each such leaf is tried, and the one that
-# gives the most setup at the register's input while the register's own
-# paths keep top_setup_lift is written to build/padauk_rel/setup_skew.txt;
+# own group's tree within top_skew_reach of it. At SS (CORNER = slow)
+# each such leaf is tried, and the one that gives the most setup at the
+# register's input while the register's own paths keep top_setup_lift is
+# written to build/padauk_rel/setup_skew.txt;
 # at FF (CORNER = fast) the move stays only where the register's input and
 # output keep top_hold_margin of hold, and the two clock nets are routed
 # again. The budgets' reference registers, the registers nearest the mean
