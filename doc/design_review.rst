@@ -726,7 +726,7 @@ release 1.3 by the test or run named, which passes on release 1.4.
        cells on the handshake registers' inputs left 18 ps of hold at FF.
      - high
      - The view cell goes only where the single-corner readings leave its
-       pin the setup for it; the ECO stage's last step gives back hold cells
+       pin the setup for it; the ECO stage's setup recovery gives back hold cells
        on setup paths under 5 ps where FF keeps 5 ps of hold, or makes them
        SLVT.
      - Builds ``t3`` to ``t7`` in the run record; the sign-off's ``slack``
@@ -786,3 +786,24 @@ release 1.3 by the test or run named, which passes on release 1.4.
        such paths where setup at SS keeps 3 ps (OR4 A with D: +0.92 ps by
        the flow's timer).
      - ``make flat`` and ``make eco-check`` in run ``release-9``.
+   * - R12
+     - Run ``release-9`` read +4.6 ps of setup at SS at 1.6 GHz on the base
+       block and +4.5 ps on the metal change's, below release 1.3's +5.5
+       and +5.2 ps, on the north inputs (``prb_out_ready`` to
+       ``u_north.out_rd[0]``, whose path shares every gate with its hold
+       path and has no LVT cell left).
+     - medium
+     - After the last slews the ECO stage gives LVT cells on setup paths
+       under 12 ps their SLVT twins where hold at FF keeps 5 ps, and moves
+       a register that no twin can mend to a later leaf of its tree
+       (``u_north.out_rd[0]``). The move changed the registers that the
+       port budgets count from: the base block's hold at FF reads 0.3 ps
+       under release-9's, and the flow's timer reads the metal change's
+       hold from ``prb_out_ready`` to ``u_north.out_used[1]`` at 0.00 ps
+       (violated by under 0.005 ps), which its flat timing and
+       ``make eco-check`` pass at a tenth of a ps (README, *Known
+       limits*).
+     - The sign-off's ``slack`` and ``clocks`` of all four block
+       configurations in run ``release-10`` (base block +12.0 ps, metal
+       change's +8.0 ps at 1.6 GHz); builds ``l1`` to ``l4`` (run record
+       *Release 1.4: setup at 1.6 GHz on the north inputs*).

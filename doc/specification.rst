@@ -910,6 +910,11 @@ shifted to put a pair there, and M8 went to 6.25 um.
      - 0.95%
    * - release-9
      - 55a8b1a
+     - the same grid, on release 1.4's layout before its setup steps
+     - 0.94%
+     - 0.95%
+   * - release-10
+     - b63507a
      - the same grid, on release 1.4's final layout
      - 0.94%
      - 0.95%
@@ -1361,15 +1366,29 @@ the layout differs in these ways:
   it. On release 1.4's block no pin of the path has that setup, and the
   view reads the port within 3 ps of the routed block without the cell
   (``make liberty-check``).
+- After the last slews the ECO stage gives the LVT cells on setup paths
+  under 12 ps at SS (the flow's timer) their SLVT twins, which have the
+  same outline and pins, where every hold path through the cell keeps
+  5 ps at FF. A register whose path then still reads under 12 ps with no
+  cell left for a twin takes its clock from a later leaf of its own tree
+  within 30 um, where its input and output keep 5 ps of hold at FF:
+  ``u_north.out_rd[0]``, whose path from ``prb_out_ready`` shares every
+  gate with its hold path, moved from ``clknet_leaf_1_north_feed`` to
+  ``clknet_leaf_5_north_feed``, and ``u_north.out_rd[7]`` from leaf 9 to
+  leaf 10. The budgets count from the register nearest the mean clock
+  arrival at each corner, which such a move may change; the sign-off's
+  reading of the north inputs differs by up to 4 ps between the base
+  block and the metal change's for that reason (run record *Release 1.4:
+  setup at 1.6 GHz on the north inputs*).
 
 The north inputs set the grade's limit. Their registers sit on the north
 band's own clock feed, whose cells and wire scale differently with the
 corner from the main tree, and the 5% derates on about 370 ps of insertion
 delay take some 40 ps of the 265 ps that the block has for these paths.
-On release 1.4's final layout (run release-9, commit ``55a8b1a``) the
+On release 1.4's final layout (run release-10, commit ``b63507a``) the
 whole sign-offs read, at SS and FF:
 
-.. list-table:: Sign-off slack of both grades on one layout (release-9)
+.. list-table:: Sign-off slack of both grades on one layout (release-10)
    :header-rows: 1
 
    * - configuration
@@ -1382,23 +1401,25 @@ whole sign-offs read, at SS and FF:
      - +22.7 ps
      - +3.4 ps
    * - ``padauk_rel``
-     - +36.2 ps
-     - +2.1 ps (a scan path into ``u_link_1.tok_data[22]``)
+     - +40.0 ps
+     - +1.8 ps (``prb_in_data[82]`` to ``u_north.in_store[178]``)
    * - ``padauk_rel_1600``
-     - +4.6 ps (``prb_out_ready`` to ``u_north.out_rd[0]``)
-     - +2.1 ps
+     - +12.0 ps (``prb_in_data[20]`` to ``u_north.in_store[20]``)
+     - +1.8 ps
    * - ``padauk_rel_eco``
-     - +36.1 ps
-     - +2.1 ps
+     - +35.9 ps
+     - +2.1 ps (a scan path into ``u_link_1.tok_data[22]``)
    * - ``padauk_rel_eco_1600``
-     - +4.5 ps
+     - +8.0 ps (``prb_in_data[20]`` to ``u_north.in_store[20]``)
      - +2.1 ps
 
 The grade's plan aimed at +10 ps of setup by the sign-off at both levels;
-the block misses that aim, with every check passing, and the aim stands in
-the pending list. The run records *1.6 GHz grade: closing one layout at
-625 ps* (release 1.1) and *Release 1.4: the misses of run release-8* give
-the way there.
+the metal change's block misses that aim, with every check passing, and
+the aim stands in the pending list. The two block layouts read the same
+north input paths 4 ps apart at SS, since their port budgets count from
+different registers. The run records *1.6 GHz grade: closing one layout
+at 625 ps* (release 1.1), *Release 1.4: the misses of run release-8* and
+*Release 1.4: setup at 1.6 GHz on the north inputs* give the way there.
 
 Protocol models
 ---------------

@@ -194,3 +194,8 @@ record-6,60069e7,padauk_rel_eco,signoff --only ... --record (1.6 GHz),4.5,,2.1,,
 release-9,55a8b1a,both levels,make signoff (6 configurations),,,,,0,,"make signoff on a fresh clone, 8 threads, empty HOME, 2 h 4 min: SIGNOFF PASS in all six configurations, every own check passed on both block layouts; tile GDS and block 4_route byte for byte release-8's, block and metal change final.def byte for byte t14's; setup +39.4/+22.7 ps (tile), +36.2/+4.6 ps (block), +36.1/+4.5 ps (ECO) at 1.5/1.6 GHz, hold +3.4/+2.1/+2.1 ps; IR sums at 1.25x 1.42/1.43% and 1.51/1.52%"
 release-9-bars,55a8b1a,rel_tile,signoff --release (both grades),39.4,,3.4,,0,,"release-9's build: rel_tile and rel_tile_1600 SIGNOFF PASS, 28 passed"
 release-9-bars,55a8b1a,padauk_rel,signoff --release (1.6 GHz),4.6,,2.1,,0,,"release-9's build: padauk_rel_1600 SIGNOFF PASS, 30 passed; padauk_rel's still running when recorded, the metal change's two not run"
+l1,491c916,padauk_rel,"ECO stage's SLVT twins to 8 ps (flow's timer, 1.6 GHz)",4.6,,,,,,"release-9's block after the slew step: 26 LVT cells on paths under 8 ps at SS given their SLVT twins, 4 given back for hold; every north path +8.0 ps or more but prb_out_ready to u_north.out_rd[0] (+4.60 ps, no LVT cell on it)"
+l2,491c916,padauk_rel,signoff --only clocks electrical slack (1.6 GHz),10.6,,1.8,,0,,"l1 and u_north.out_rd[0] on clknet_leaf_5_north_feed: clocks 16 of 16, electrical 13 of 13, slack 36 of 36 passed, port register skew 27.05 ps; the budgets' reference registers changed at SS and FF and the north inputs' hold fell by about 2 ps (u_north.in_store[178] +1.8 ps); metal change's block (slack only) +6.6 ps setup, +2.1 ps hold"
+l3,0c463cf,padauk_rel,signoff --only slack (1.6 GHz),12.0,,1.8,,0,,"SLVT twins to 12 ps (111 cells, 24 given back) and the leaf step (u_north.out_rd[0] to leaf 5, u_north.out_rd[7] to leaf 10); metal change's block +8.0 ps setup, +2.1 ps hold; the release's ECO stage (b63507a), whose layouts are byte for byte these"
+l4,b63507a,padauk_rel,signoff --only slack (1.6 GHz),8.8,,2.0,,0,,"release-10's block and runs/l4/hold_ends.tcl: u_north.out_used[1] and u_north.in_store[178] made SDFHx4 LVT for the hold paths under 0.5 ps at FF (flow's timer); metal change's block +4.8 ps setup, +2.1 ps hold; not kept"
+release-10,b63507a,both levels,make signoff (6 configurations),,,,,0,,"make signoff on a fresh clone, 8 threads, empty HOME, 2 h 35 min (trial runs beside it for part of the time): SIGNOFF PASS in all six configurations, every own check passed on both block layouts; tile GDS and block 4_route byte for byte release-9's, block and metal change final.def byte for byte l3's; setup +39.4/+22.7 ps (tile), +40.0/+12.0 ps (block), +35.9/+8.0 ps (ECO) at 1.5/1.6 GHz, hold +3.4/+1.8/+2.1 ps; IR sums at 1.25x 1.42/1.43% and 1.51/1.52%"

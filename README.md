@@ -57,22 +57,26 @@ every bump column (integration notes, *Floorplan, bumps and power*). Every
 pin of both levels stays where release 1.3 placed it. The strict probe
 order change is mapped again onto the new base's spares, so metal
 revisions 01 and 02 at both grades carry the repairs; the way the layout
-was found is in the run records *Release 1.4: laying out the repaired RTL*
-and *Release 1.4: the misses of run release-8* (the `scan_en` tree split
+was found is in the run records *Release 1.4: laying out the repaired RTL*,
+*Release 1.4: the misses of run release-8* (the `scan_en` tree split
 by place, the north clock chain's first buffer, the last slews and hold
-paths of the ECO stage, and the metal change's taps).
+paths of the ECO stage, and the metal change's taps) and *Release 1.4:
+setup at 1.6 GHz on the north inputs* (the ECO stage's SLVT twins on
+paths under 12 ps and a later clock leaf for `u_north.out_rd[0]`).
 
-**Status.** Release 1.4 is signed off. Run `release-9`, one `make
-signoff` on a clean clone of `55a8b1a` (8 threads), rebuilt both levels and
+**Status.** Release 1.4 is signed off. Run `release-10`, one `make
+signoff` on a clean clone of `b63507a` (8 threads), rebuilt both levels and
 the metal change's block and ran the whole sign-off of all six
 configurations and the project's own checks
-([runs/2026-12-26-release-9.rst](runs/2026-12-26-release-9.rst)):
+([runs/2026-12-27-release-10.rst](runs/2026-12-27-release-10.rst)):
 SIGNOFF PASS in all six, and every own check passed on both block layouts.
 Its tile and its block up to routing are byte for byte those of run
-`release-8`, and its routed blocks those of build `t14` (run record
-*Release 1.4: the misses of run release-8*). Commits after `55a8b1a` change
-documents, the pending list's text, pictures and run records only. The release 1.3 layouts stay
-signed off at their commits (run `release-7`).
+`release-9`; its ECO stage ends with the two setup steps of the run record
+*Release 1.4: setup at 1.6 GHz on the north inputs*, and its final layouts
+are byte for byte that record's build `l3`. Commits after `b63507a`
+change documents, the pending list's text, pictures, run records and a
+trial's script outside the build only. The release 1.3 layouts stay signed
+off at their commits (run `release-7`).
 
 Release 1.3 (commits `3a52fbc` to `58137b2`, run `release-7`), release 1.2
 (commits `9293a8b` to `58a12a0`, run `release-6`), release 1.1
@@ -81,7 +85,7 @@ buildable from their commits.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
-The routed block of run `release-9`, 125.28 x 578.88 um: tiles 0 to 3
+The routed block of run `release-10`, 125.28 x 578.88 um: tiles 0 to 3
 below the band, 4 to 7 mirrored above it, the north interface at the top,
 under the M9 straps that alternate between the rails every 3.125 um. The
 other pictures, including the IR drop maps of both levels at both grades,
@@ -91,28 +95,29 @@ ir-maps`) and were not drawn again for release 1.4.
 
 ## Targets and results
 
-Figures are those of run `release-9` (a `make signoff` of commit `55a8b1a`),
-release 1.4's layouts; run `release-7`'s, of release 1.3's layouts, are in
-its record. Setup is at SS, hold at FF. "ECO" is the block with the strict
+Figures are those of run `release-10` (a `make signoff` of commit
+`b63507a`), release 1.4's layouts; run `release-7`'s, of release 1.3's
+layouts, are in its record. Setup is at SS, hold at FF. "ECO" is the block with the strict
 probe order change (metal revision 02).
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| sign-off (`release-9`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
-| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +36.2 ps | +36.1 ps | +22.7 ps | +4.6 ps | +4.5 ps |
-| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +2.1 ps | +2.1 ps | +3.4 ps | +2.1 ps | +2.1 ps |
+| sign-off (`release-10`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +40.0 ps | +35.9 ps | +22.7 ps | +12.0 ps | +8.0 ps |
+| hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +1.8 ps | +2.1 ps | +3.4 ps | +1.8 ps | +2.1 ps |
+| scan shift (200 MHz), setup / hold | 0 ps | +4.19 ns / +3.4 ps | +3.82 ns / +1.8 ps | +3.82 ns / +2.1 ps | +4.19 ns / +3.4 ps | +3.82 ns / +1.8 ps | +3.82 ns / +2.1 ps |
 | slew and load at pins (`electrical`) | 0.32 ns | pass | pass | pass | pass | pass | pass |
-| port register skew (`clocks`) | 5% of the period | pass | pass | pass | pass | 27.0 ps of 31.25 | 27.1 ps of 31.25 |
-| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +35.6 ps, hold +1.1 ps | setup +37.8 ps, hold +1.1 ps |  | setup +4.6 ps, hold +1.1 ps | setup +6.8 ps, hold +1.1 ps |
+| port register skew (`clocks`) | 5% of the period | pass | pass | pass | pass | 27.1 ps of 31.25 | 27.2 ps of 31.25 |
+| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +38.0 ps, hold +0.1 ps | setup +37.8 ps, hold -0.0 ps (see *Known limits*) |  | setup +11.4 ps, hold +0.1 ps | setup +11.2 ps, hold -0.0 ps |
 | metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +74.3 ps, hold +13.1 ps |  |  | setup +32.6 ps, hold +13.1 ps |
 | static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | 0.941% VDD, 0.946% VSS | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | 1.000% VDD, 1.005% VSS |
 | both levels at 1.25x virus power (worst points added, `make ir-sum`) | 3% a rail |  | 1.422% VDD, 1.427% VSS | 1.422% VDD, 1.427% VSS |  | 1.512% VDD, 1.517% VSS | 1.512% VDD, 1.517% VSS |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
-| virus power at TT |  | 14.14 mW | 128.80 mW | 128.80 mW | 15.03 mW | 136.95 mW | 136.96 mW |
+| virus power at TT |  | 14.14 mW | 128.80 mW | 128.80 mW | 15.03 mW | 136.96 mW | 136.96 mW |
 | mutants caught, all / control (in brackets: by the block's own bench alone, which binds at a release) | 85% / 70% | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 100% | 96.7% / 90.0% (86.7% / 80.0%) | 96.7% / 90.0% (86.7% / 80.0%) |
 | cells, by the sign-off | about 290,000 in all | 32,384 | 280,437 | 280,502 | 32,384 | 280,437 | same layout |
 | Liberty view against routed timing (`make liberty-check`) | 3 ps an arc | within 0.57 ps | within 1.08 ps (121,504 arcs of both levels) | within 1.07 ps | same layout | same layout | same layout |
-| SLVT share | 32% at most | 30.6% | 28.4% with the tiles (own cells 11.1%) | same cells | same layout | same layout | same layout |
+| SLVT share | 32% at most | 30.6% | 28.5% with the tiles (own cells 11.4%) | same cells | same layout | same layout | same layout |
 | spare cells | about 1% (tile), 3% of the band by the control units | 300 (0.88%), 12 clusters | 887 in 28 clusters, 547 (2.55%) by the control units | 97 used by the change | same layout | same layout | same layout |
 | metal-only change | no cell added, removed or moved; other wires held |  |  | 0 added, 0 removed, 0 resized, 0 moved; 183 nets rerouted |  |  | same layout |
 | router violations, LVS | none | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
@@ -204,33 +209,48 @@ Python 3.
 
 ## Known limits
 
-Release 1.4 is signed off in all six configurations (run `release-9`). The
-pending list ([signoff/pending](signoff/pending)) holds the 1.6 GHz grade's
-two setup aims, under keys of the project's own, which the sign-off does not
-judge. Read on run `release-9`'s layouts:
+Release 1.4 is signed off in all six configurations (run `release-10`).
+The pending list ([signoff/pending](signoff/pending)) holds the 1.6 GHz
+grade's two setup aims, under keys of the project's own, which the sign-off
+does not judge. Read on run `release-10`'s layouts:
 
-- **Hold margins.** The tile reads +3.4 ps of hold at FF and the base block
-  +2.1 ps (a scan path into `u_link_1.tok_data[22]`), under the plan's aim
-  of +4 ps (release 1.3: +4.4 and +7.5 ps). The view path from
-  `prb_out_ready` to `u_north.out_used[1]` reads +3.8 ps by the sign-off,
-  but the flow's own timer reads it about 3 ps lower: the ECO stage's input
-  swap brought the flow's reading from -0.81 to +0.92 ps, and the flat
-  timing and the metal change's own timing read +1.1 ps there.
+- **Hold margins.** The tile reads +3.4 ps of hold at FF, the base block
+  +1.8 ps (`prb_in_data[82]` to `u_north.in_store[178]`) and the metal
+  change's block +2.1 ps (a scan path into `u_link_1.tok_data[22]`), under
+  the plan's aim of +4 ps (release 1.3: +4.4, +7.5 and +5.5 ps; run
+  `release-9`: +3.4, +2.1 and +2.1 ps). The port budgets count from the
+  register nearest the mean clock arrival at each corner; the ECO stage's
+  clock leaf step moved the means, and the register that the base block's
+  budgets now count from at FF arrives early enough to put its north
+  inputs' hold about 2 ps under release-9's. A step that gave those paths'
+  registers other sizes cost the metal change's block more setup than the
+  grade's figure of release 1.3 allowed (build `l4`) and was not kept.
+- **The metal change's own checks at FF.** The flow's timer, which the
+  flat timing and `make eco-check` use, reads the hold of the path from
+  `prb_out_ready` to `u_north.out_used[1]` on the metal change's block as
+  0.00 ps and marks it violated (by under 0.005 ps); both checks compare
+  the figure printed to a tenth of a ps, -0.0, and pass it. The sign-off
+  reads +2.5 ps on that path, and the flow's timer reads the base block's
+  flat timing at +0.1 ps.
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
-  block's ECO stage; the tile reads +22.7 ps, the base block +4.6 ps and
-  the metal change's block +4.5 ps. The north inputs' 360 ps budget does
-  not scale with the period, their setup at SS and hold at FF share the
-  first gates of the handshake registers, and release 1.3's trials showed
-  no clock structure that widens that window; a later north clock costs
-  them more in hold padding at SS than it gives (build `t9`). Only a
-  register stage at the north inputs (an RTL change) would reach the aims.
+  block's ECO stage. The tile reads +22.7 ps and the base block +12.0 ps;
+  the metal change's block reads +8.0 ps, on the same north input paths,
+  since its budgets count from other registers (release 1.3: base +5.5 and
+  metal change +5.2 ps; run `release-9`: +4.6 and +4.5 ps). The north
+  inputs' 360 ps budget does not scale with the period, their setup at SS
+  and hold at FF share the first gates of the handshake registers, and the
+  ECO stage's SLVT twins and clock leaf step take what a layout change
+  gives; a register stage at the north inputs (an RTL change) would reach
+  the aim on both layouts.
 - **The north inputs and the last slews depend on the build.** Release
   1.4's builds read the north inputs from -12.7 to +7.4 ps at 1.6 GHz, and
   small moves of the ECO stage (slew buffers a third of the way, build
   `t11`) turned one pin over the slew limit into five and the worst hold
-  path to -0.06 ps. The ECO stage's last steps mend a slew where a net's
-  route runs long and a hold path that the flow reads under 0.5 ps; a
+  path to -0.06 ps, and any change of a clock may change the registers
+  that the port budgets count from (about 2 ps on every port). The ECO
+  stage's last steps mend a slew where a net's route runs long, a hold
+  path that the flow reads under 0.5 ps and setup under 12 ps at SS; a
   change of the base's placement may still need new ones.
 - **`scan_en`** is held by case analysis in both modes, so its tree is
   built by fan-out alone and split by place only where its slews read over
@@ -245,7 +265,7 @@ judge. Read on run `release-9`'s layouts:
   count) and 97 (a tile's stage-3 valid in reset): 86.7% of all and 80.0%
   of the control mutants at the block, within the 85% and 70% bars.
 - **The integration notes' tables** of port timing, clock means, power and
-  the hand-off are release 1.2's measurements. Run `release-9` wrote the
+  the hand-off are release 1.2's measurements. Run `release-10` wrote the
   hand-off files of its layouts for the Liberty check, but the tables were
   not read again from them, and `make power` and `make clock-offsets` were
   not run on its layouts. Every port stands where release 1.3 placed it.
