@@ -125,6 +125,12 @@ Not run
 
 The run took 2 h 35 min (01:01 to 03:36), with the trial ``l4`` and
 sign-off ``--only`` runs of builds ``l3`` and ``l4`` beside it for part of
-the time. ``make power``, ``make clock-offsets`` and the integration notes'
-tables of port timing, clocks, power and the hand-off were not run again
-on these layouts.
+the time. ``signoff run --release`` (the release bars) was run afterwards
+on this build, each configuration with its own ``--out``: ``rel_tile``,
+``rel_tile_1600``, ``padauk_rel`` and ``padauk_rel_1600`` SIGNOFF PASS.
+The first run of ``padauk_rel_eco_1600``'s was stopped by the machine for
+want of memory (four sign-offs at once), after 22 checks had passed and
+none had failed; run alone again, SIGNOFF PASS (31 passed). ``padauk_rel_eco``'s was not run.
+``make power``, ``make clock-offsets`` and the integration notes' tables
+of port timing, clocks, power and the hand-off were not run again on these
+layouts.

@@ -199,3 +199,4 @@ l2,491c916,padauk_rel,signoff --only clocks electrical slack (1.6 GHz),10.6,,1.8
 l3,0c463cf,padauk_rel,signoff --only slack (1.6 GHz),12.0,,1.8,,0,,"SLVT twins to 12 ps (111 cells, 24 given back) and the leaf step (u_north.out_rd[0] to leaf 5, u_north.out_rd[7] to leaf 10); metal change's block +8.0 ps setup, +2.1 ps hold; the release's ECO stage (b63507a), whose layouts are byte for byte these"
 l4,b63507a,padauk_rel,signoff --only slack (1.6 GHz),8.8,,2.0,,0,,"release-10's block and runs/l4/hold_ends.tcl: u_north.out_used[1] and u_north.in_store[178] made SDFHx4 LVT for the hold paths under 0.5 ps at FF (flow's timer); metal change's block +4.8 ps setup, +2.1 ps hold; not kept"
 release-10,b63507a,both levels,make signoff (6 configurations),,,,,0,,"make signoff on a fresh clone, 8 threads, empty HOME, 2 h 35 min (trial runs beside it for part of the time): SIGNOFF PASS in all six configurations, every own check passed on both block layouts; tile GDS and block 4_route byte for byte release-9's, block and metal change final.def byte for byte l3's; setup +39.4/+22.7 ps (tile), +40.0/+12.0 ps (block), +35.9/+8.0 ps (ECO) at 1.5/1.6 GHz, hold +3.4/+1.8/+2.1 ps; IR sums at 1.25x 1.42/1.43% and 1.51/1.52%"
+release-10-bars,b63507a,both levels,signoff --release (5 configurations),,,,,0,,"release-10's build, each configuration with its own --out: rel_tile and rel_tile_1600 SIGNOFF PASS (28 passed), padauk_rel and padauk_rel_1600 SIGNOFF PASS (30 passed), padauk_rel_eco_1600 SIGNOFF PASS (31 passed) when run alone again after its first run was stopped for want of memory (22 checks passed, none failed); padauk_rel_eco not run"
