@@ -223,8 +223,9 @@ eco-layout: $(ECO_LAYOUT)/final.gds
 # nets rerouted (and once on a copy with one cell moved, which must fail),
 # equivalence with the patched RTL (and once with the change's gate before
 # axi_rdata[0] swapped for its dual, which must fail), setup and hold at
-# both grades at SS and FF
-eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/synth/synth.v scripts/eco_compare.py flow/top/metal_eco_timing.tcl
+# both grades at SS and FF, judged on the slacks as the timer holds them
+# (and once with a hold slack of -4e-18 s, which must fail)
+eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/synth/synth.v scripts/eco_compare.py flow/top/metal_eco_timing.tcl scripts/slack_check.py
 	python3 scripts/eco_compare.py $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare.txt; \
 	  status=$$?; cat $(ECO_LAYOUT)/compare.txt; exit $$status
 	python3 scripts/eco_compare.py --plant $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/nets.txt > $(ECO_LAYOUT)/compare_planted.txt; \
@@ -239,9 +240,13 @@ eco-check: $(ECO_LAYOUT)/final.gds $(ECO)/rtl/padauk_rel.f $(ECO)/padauk_rel/syn
 	for mode in func 1600_func; do for corner in slow fast; do \
 	  DIR=$(ECO_LAYOUT) MODE=$$mode CORNER=$$corner $(PNR_CMD) flow/top/metal_eco_timing.tcl > $(ECO_LAYOUT)/logs/timing_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
-	grep -h '^eco timing' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/timing.txt
+	grep -h '^eco timing\|^eco exact' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/timing.txt
 	test $$(grep -c '^eco timing' $(ECO_LAYOUT)/timing.txt) -eq 4
-	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps;" || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(ECO_LAYOUT)/timing.txt
+	sed '/^eco exact/s/ hold [^ ]* s/ hold -4e-18 s/' $(ECO_LAYOUT)/timing.txt > $(ECO_LAYOUT)/timing_planted.txt
+	if python3 scripts/slack_check.py 'eco exact' 4 $(ECO_LAYOUT)/timing_planted.txt > $(ECO_LAYOUT)/timing_fault.log; then \
+	  echo "the timing check passed a hold slack of -4e-18 s"; exit 1; fi
+	echo "planted: $$(grep -m1 '^MISS' $(ECO_LAYOUT)/timing_fault.log)"
+	python3 scripts/slack_check.py 'eco exact' 4 $(ECO_LAYOUT)/timing.txt
 	grep -h '^eco electrical' $(ECO_LAYOUT)/logs/timing_*.log | tee $(ECO_LAYOUT)/electrical.txt
 	test $$(grep -c '^eco electrical' $(ECO_LAYOUT)/electrical.txt) -eq 4
 	awk '$$5 + 0 > 0 || $$11 + 0 > 0 { bad = 1 } END { exit bad }' $(ECO_LAYOUT)/electrical.txt
@@ -566,18 +571,24 @@ power: $(HANDOFF_MANIFEST) flow/power.tcl $(if $(CHECKS_DIR),$(ECO)/tb/padauk_re
 	done > $(POWER)/summary.txt; status=$$?; cat $(POWER)/summary.txt; exit $$status
 
 # timing of the routed block (BLOCK_LAYOUT) with the tiles' own netlists
-# and parasitics, in both modes at SS and FF; fails on a negative slack, and
-# once, on the same reports, when 1 ns of slack is asked for
-flat: $(BLOCK_MADE)
+# and parasitics, in both modes at SS and FF; fails on a negative slack as
+# the timer holds it, and once, on the same figures, when 1 ns of slack is
+# asked for, and once with a hold slack of -4e-18 s
+flat: $(BLOCK_MADE) scripts/slack_check.py
 	mkdir -p $(BLOCK)/logs
 	for corner in slow fast; do \
 	  LAYOUT=$(BLOCK_LAYOUT) CORNER=$$corner STAGE=$(BLOCK_STAGE) TILE_STAGE=4_route $(PNR_CMD) flow/flat_timing.tcl > $(BLOCK)/logs/flat_$$corner.log 2>&1 || exit 1; \
 	done
-	grep -h '^flat .*worst setup' $(BLOCK)/logs/flat_slow.log $(BLOCK)/logs/flat_fast.log | tee $(BLOCK)/flat/summary.txt
-	if awk -v need=1000 '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < need) bad = 1 } END { exit !bad }' $(BLOCK)/flat/summary.txt; then \
-	  echo "planted: asked for 1 ns of slack, the flat check fails"; else echo "the flat check passed 1 ns of slack"; exit 1; fi
+	grep -h '^flat .*worst setup\|^flat exact' $(BLOCK)/logs/flat_slow.log $(BLOCK)/logs/flat_fast.log | tee $(BLOCK)/flat/summary.txt
 	test $$(grep -c '^flat .*worst setup' $(BLOCK)/flat/summary.txt) -eq 8
-	awk '{ for (i = 1; i <= NF; i++) if ($$i == "ps," || $$i == "ps") if ($$(i-1) + 0 < 0) bad = 1 } END { exit bad }' $(BLOCK)/flat/summary.txt
+	if python3 scripts/slack_check.py 'flat exact' 8 $(BLOCK)/flat/summary.txt --limit-ps 1000 > $(BLOCK)/flat/need_fault.log; then \
+	  echo "the flat check passed 1 ns of slack"; exit 1; fi
+	echo "planted: asked for 1 ns of slack: $$(grep -m1 '^MISS' $(BLOCK)/flat/need_fault.log)"
+	sed '/^flat exact/s/ hold [^ ]* s/ hold -4e-18 s/' $(BLOCK)/flat/summary.txt > $(BLOCK)/flat/summary_planted.txt
+	if python3 scripts/slack_check.py 'flat exact' 8 $(BLOCK)/flat/summary_planted.txt > $(BLOCK)/flat/hold_fault.log; then \
+	  echo "the flat check passed a hold slack of -4e-18 s"; exit 1; fi
+	echo "planted: $$(grep -m1 '^MISS' $(BLOCK)/flat/hold_fault.log)"
+	python3 scripts/slack_check.py 'flat exact' 8 $(BLOCK)/flat/summary.txt
 
 # Floorplan and scan targets, and the check seen failing on planted
 # defects: both placed levels of the base, or the metal change's routed

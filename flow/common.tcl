@@ -122,4 +122,6 @@ proc report_stage {name} {
   report_design_area >> $dir/$name.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.electrical.rpt
   puts "stage $name: [exec cat $dir/$name.summary.rpt]"
+  # the worst slacks as the timer holds them, for the checks that judge them
+  puts "stage exact $name: setup [format %.17g [sta::worst_slack_cmd max]] s, hold [format %.17g [sta::worst_slack_cmd min]] s"
 }

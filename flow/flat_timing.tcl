@@ -62,4 +62,6 @@ foreach mode {func shift 1600_func 1600_shift} {
   set wns [sta::worst_slack_cmd max]
   set whs [sta::worst_slack_cmd min]
   puts "flat $label $mode $corner: worst setup slack [format %.1f [expr {$wns * 1e12}]] ps, worst hold slack [format %.1f [expr {$whs * 1e12}]] ps"
+  # the figures as the timer holds them, which make flat judges
+  puts "flat exact $label $mode $corner: setup [format %.17g $wns] s, hold [format %.17g $whs] s"
 }

@@ -32,13 +32,10 @@ verdict() {
   fi
 }
 
-# stage_ok LOG STAGE: the stage's summary shows no negative setup or hold slack
+# stage_ok LOG STAGE: the stage's worst setup and hold slacks, as the timer
+# holds them, are not negative
 stage_ok() {
-  awk -v stage="stage $2:" '
-    index($0, stage) == 1 { seen = 1; inside = 1; if ($NF + 0 < 0) bad = 1; next }
-    inside && /^worst slack min/ { if ($NF + 0 < 0) bad = 1; inside = 0 }
-    END { exit !(seen && !bad) }
-  ' "$1"
+  python3 scripts/slack_check.py "stage exact $2:" 1 "$1"
 }
 
 # a whole sign-off run passes with SIGNOFF PASS or, with every miss on the
@@ -84,7 +81,8 @@ verdict "tile flow" $? "$logs/flow_tile.log"
 log=$BUILD/rel_tile/logs/4_route.log
 status=0
 grep 'Number of violations' "$log" 2>/dev/null | tail -1 | grep -q '= 0\.' || status=1
-stage_ok "$log" 4_route || status=1
+stage_ok "$log" 4_route | sed 's/^/    /'
+[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 grep -h -A3 'stage 4_route' "$log" 2>/dev/null | sed 's/^/    /'
 verdict "tile routed clean, timing met" $status "$log"
 

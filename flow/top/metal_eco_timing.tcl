@@ -24,16 +24,34 @@ if {[llength $spares]} {
   report_checks -path_delay max -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_setup.rpt
   report_checks -path_delay min -through $eco_pins -group_path_count 10 -endpoint_path_count 1 > $out.eco_hold.rpt
 }
+# the worst slack of the paths through the change in s, or none
 proc through {delay} {
   global eco_pins
   if {[llength $eco_pins] == 0} { return "none" }
-  set paths [find_timing_paths -path_delay $delay -through $eco_pins]
-  if {[llength $paths] == 0} { return "none" }
-  return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+  set worst "none"
+  # the worst path of each path group
+  foreach path [find_timing_paths -path_delay $delay -through $eco_pins] {
+    if {$worst eq "none" || [$path slack] < $worst} { set worst [$path slack] }
+  }
+  return $worst
 }
-puts [format "eco timing %s %s: worst setup %.1f ps, worst hold %.1f ps; through the change: setup %s, hold %s" \
-  $::env(MODE) $corner [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-  [through max] [through min]]
+proc ps {value} {
+  if {$value eq "none"} { return "none" }
+  return [format "%.1f ps" [expr {$value * 1e12}]]
+}
+proc exact {value} {
+  if {$value eq "none"} { return "none s" }
+  return [format "%.17g s" $value]
+}
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_change [through max]
+set hold_change [through min]
+puts [format "eco timing %s %s: worst setup %s, worst hold %s; through the change: setup %s, hold %s" \
+  $::env(MODE) $corner [ps $setup] [ps $hold] [ps $setup_change] [ps $hold_change]]
+# the figures as the timer holds them, which make eco-check judges
+puts [format "eco exact %s %s: setup %s, hold %s, change_setup %s, change_hold %s" \
+  $::env(MODE) $corner [exact $setup] [exact $hold] [exact $setup_change] [exact $hold_change]]
 
 # slew and load limits: a base net that the change taps carries more wire
 report_check_types -max_slew -max_capacitance -violators > $out.electrical.rpt
