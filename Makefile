@@ -317,10 +317,10 @@ $(BUILD)/padauk_rel/4_route.odb: $(BUILD)/padauk_rel/3_cts.odb flow/top/route.tc
 # the ECO stage on the routed block: repair, then the hold misses that the
 # sign-off's corners would see, each corner read in a session of its own,
 # setup recovery, input swaps for the last hold misses, the last slews,
-# setup at SS by SLVT twins, and a later clock leaf for an input register
-# that no twin can mend
-$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl flow/top/setup_recover.tcl flow/top/hold_swap.tcl flow/top/slew_fix.tcl flow/top/setup_lift.tcl flow/top/setup_skew.tcl $(PNR_HOOKS)
-	rm -f $(BUILD)/padauk_rel/setup_lift_kept.txt
+# setup at SS by SLVT twins, a later clock leaf for an input register that
+# no twin can mend, and slower cells on the hold paths left under the floor
+$(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl flow/top/hold_paths.tcl flow/top/hold_fix.tcl flow/top/setup_recover.tcl flow/top/hold_swap.tcl flow/top/slew_fix.tcl flow/top/setup_lift.tcl flow/top/setup_skew.tcl flow/top/hold_trim.tcl $(PNR_HOOKS)
+	rm -f $(BUILD)/padauk_rel/setup_lift_kept.txt $(BUILD)/padauk_rel/hold_trim_kept.txt
 	$(call pnr_run,flow/top/eco.tcl,$(BUILD)/padauk_rel/logs/5_eco_repair.log)
 	for corner in fast slow; do \
 	  CORNER=$$corner $(PNR_CMD) flow/top/hold_paths.tcl > $(BUILD)/padauk_rel/logs/5_eco_hold_$$corner.log 2>&1 || exit 1; \
@@ -339,6 +339,9 @@ $(BUILD)/padauk_rel/5_eco.odb: $(BUILD)/padauk_rel/4_route.odb flow/top/eco.tcl 
 	for corner in slow fast; do \
 	  CORNER=$$corner $(PNR_CMD) flow/top/setup_skew.tcl > $(BUILD)/padauk_rel/logs/5_eco_skew_$$corner.log 2>&1 || exit 1; \
 	done
+	for round in 1 2; do for corner in fast slow; do \
+	  CORNER=$$corner $(PNR_CMD) flow/top/hold_trim.tcl > $(BUILD)/padauk_rel/logs/5_eco_trim_$${round}_$$corner.log 2>&1 || exit 1; \
+	done; done
 
 $(BUILD)/padauk_rel/final.gds: $(BUILD)/padauk_rel/5_eco.odb $(BUILD)/rel_tile/final.gds flow/gds.py
 	cp $(BUILD)/padauk_rel/5_eco.def $(BUILD)/padauk_rel/final.def

@@ -109,3 +109,9 @@ set top_setup_lift 12
 # and a register still under it may take its clock from a later leaf of
 # its tree this near (um, leaf driver to register)
 set top_skew_reach 30
+# last, cells on hold paths under this slack at FF (by this timer) take
+# slower variants of their own outline where setup keeps top_setup_lift:
+# the budgets' reference registers differ between the base block and the
+# metal change's, and this timer's reading of the north inputs' hold with
+# them, by up to 0.9 ps
+set top_hold_floor 1.5

@@ -1,7 +1,8 @@
-# ECO stage, last step, after the SLVT twins (setup_lift.tcl): a register
-# whose input path still reads under top_setup_lift at SS with no cell on
-# it that could take an SLVT twin (u_north.out_rd[0], whose path from
-# prb_out_ready shares every gate with its hold path and with the hold
+# ECO stage, after the SLVT twins (setup_lift.tcl), before the hold trim
+# (hold_trim.tcl): a register whose input path still reads under
+# top_setup_lift at SS with no cell on it that could take an SLVT twin
+# (u_north.out_rd[0], whose path from prb_out_ready shares every gate with
+# its hold path and with the hold
 # path to u_north.out_used[1]) takes its clock from a later leaf of its
 # own group's tree within top_skew_reach of it. At SS (CORNER = slow)
 # each such leaf is tried, and the one that gives the most setup at the
