@@ -798,12 +798,28 @@ release 1.3 by the test or run named, which passes on release 1.4.
        a register that no twin can mend to a later leaf of its tree
        (``u_north.out_rd[0]``). The move changed the registers that the
        port budgets count from: the base block's hold at FF reads 0.3 ps
-       under release-9's, and the flow's timer reads the metal change's
-       hold from ``prb_out_ready`` to ``u_north.out_used[1]`` at 0.00 ps
-       (violated by under 0.005 ps), which its flat timing and
-       ``make eco-check`` pass at a tenth of a ps (README, *Known
-       limits*).
+       under release-9's, and the flow's timer read the metal change's
+       hold below zero (finding R13).
      - The sign-off's ``slack`` and ``clocks`` of all four block
        configurations in run ``release-10`` (base block +12.0 ps, metal
        change's +8.0 ps at 1.6 GHz); builds ``l1`` to ``l4`` (run record
        *Release 1.4: setup at 1.6 GHz on the north inputs*).
+   * - R13
+     - On run ``release-10``'s metal change layout the flow's timer read
+       the hold at FF from ``prb_out_ready`` to ``u_north.out_used[1]`` at
+       -0.004 ps, and the flat timing and ``make eco-check`` passed it:
+       they compared the slack printed to a tenth of a ps (-0.0) with
+       zero.
+     - high
+     - The flat timing, ``make eco-check`` and CI's routed-tile check
+       judge the timer's slacks in s as it holds them, and each is seen
+       failing on a hold slack of -4e-18 s. The ECO stage's last step
+       gives cells on hold paths under 1.5 ps at FF slower variants of
+       their own outline with no wire routed again (the OAI21 before
+       ``u_north.out_used[1]`` as OAI21xp33): +0.37 ps on the base block
+       and +0.23 ps on the metal change's by the flow's timer, the
+       sign-off's figures unchanged.
+     - ``make flat`` and ``make eco-check`` on release-10's metal change
+       layout (both failed with the corrected checks); builds ``h1`` and
+       ``h2`` (run record *Release 1.4: hold at FF by the flow's timer on
+       both block layouts*); run ``release-11``.

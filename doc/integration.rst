@@ -16,12 +16,12 @@ grades of the specification (section *Speed grades*): 1.5 GHz, with
 ``clk_core`` at 666.7 ps, and 1.6 GHz, with ``clk_core`` at 625 ps. Where a
 figure depends on the grade, both are given.
 
-Release 1.4 lays both levels out again (runs release-8 to release-10) with
+Release 1.4 lays both levels out again (runs release-8 to release-11) with
 every port where release 1.3 placed it and with new supply bumps (section
 *Floorplan, bumps and power*). Its layouts were not measured again for the
 tables of port timing, clocks, power and the hand-off, which stay release
-1.2's; the README's targets table gives release-10's sign-off figures, and
-the drop table below is release-10's.
+1.2's; the README's targets table gives release-11's sign-off figures, and
+the drop table below is release-11's.
 
 Release 1.2's tables come from the hand-off run *handoff-4* (the tile and
 the base block) and *handoff-5-eco* (the metal change's block), and from
@@ -529,7 +529,7 @@ On release 1.4's first layout (run release-8) the hold step put the cell
 on the hold path's input with the most setup, and the view read the rise
 hold arc of ``prb_out_ready`` 3.05 to 6.10 ps pessimistic against the
 routed block, over the bound. On release 1.4's final layout (run
-release-10) no input of that path has the setup for the cell, so there is
+release-11) no input of that path has the setup for the cell, so there is
 none; the ECO stage swaps two inputs of an OR4 on the path instead, and
 the view reads every arc of both levels within 1.08 ps of the routed
 block (121,504 arcs), and the metal change's block within 1.07 ps.
@@ -719,7 +719,7 @@ at 1x virus power, and the two levels' worst points are added and scaled to
 1.25 times the power as ``make ir-sum`` does, which is conservative because
 the two worst points need not lie together.
 
-.. list-table:: Supply current and static drop under the virus (release-10)
+.. list-table:: Supply current and static drop under the virus (release-11)
    :header-rows: 1
 
    * - figure
@@ -741,10 +741,10 @@ the two worst points need not lie together.
      - 1.42%, 1.43%
      - 1.51%, 1.52%
 
-The 1.25 times figures are ``make ir-sum``'s in run release-10, which adds
+The 1.25 times figures are ``make ir-sum``'s in run release-11, which adds
 the two levels' worst points and scales them.
 
-The metal change's sign-offs (release-10, padauk_rel_eco and
+The metal change's sign-offs (release-11, padauk_rel_eco and
 padauk_rel_eco_1600) read the same drops at the same points as the base's,
 the worst VDD point in ``u_tile_5`` and the worst VSS point in
 ``u_tile_2``, and the same virus power to 0.01 mW.

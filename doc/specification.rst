@@ -915,6 +915,11 @@ shifted to put a pair there, and M8 went to 6.25 um.
      - 0.95%
    * - release-10
      - b63507a
+     - the same grid, on release 1.4's layout before its hold trim
+     - 0.94%
+     - 0.95%
+   * - release-11
+     - 40ba6ab
      - the same grid, on release 1.4's final layout
      - 0.94%
      - 0.95%
@@ -1380,15 +1385,25 @@ the layout differs in these ways:
   reading of the north inputs differs by up to 4 ps between the base
   block and the metal change's for that reason (run record *Release 1.4:
   setup at 1.6 GHz on the north inputs*).
+- Last, a cell on a hold path that the flow's timer reads under 1.5 ps at
+  FF takes a slower variant of its own outline where every path through
+  it keeps 12 ps of setup at SS: an SLVT cell its LVT twin, a gate a
+  weaker drive whose every pin shape holds the present one's, so that no
+  wire is routed again (a router pass moves clock trunks, and with them
+  the registers that the budgets count from). On release 1.4's block the
+  OAI21 before ``u_north.out_used[1]`` is an OAI21xp33, and the flow's
+  timer reads the worst hold at FF at +0.37 ps on the base block and
+  +0.23 ps on the metal change's (run record *Release 1.4: hold at FF by
+  the flow's timer on both block layouts*).
 
 The north inputs set the grade's limit. Their registers sit on the north
 band's own clock feed, whose cells and wire scale differently with the
 corner from the main tree, and the 5% derates on about 370 ps of insertion
 delay take some 40 ps of the 265 ps that the block has for these paths.
-On release 1.4's final layout (run release-10, commit ``b63507a``) the
+On release 1.4's final layout (run release-11, commit ``40ba6ab``) the
 whole sign-offs read, at SS and FF:
 
-.. list-table:: Sign-off slack of both grades on one layout (release-10)
+.. list-table:: Sign-off slack of both grades on one layout (release-11)
    :header-rows: 1
 
    * - configuration
@@ -1419,7 +1434,8 @@ the aim stands in the pending list. The two block layouts read the same
 north input paths 4 ps apart at SS, since their port budgets count from
 different registers. The run records *1.6 GHz grade: closing one layout
 at 625 ps* (release 1.1), *Release 1.4: the misses of run release-8* and
-*Release 1.4: setup at 1.6 GHz on the north inputs* give the way there.
+*Release 1.4: setup at 1.6 GHz on the north inputs* and *Release 1.4: hold
+at FF by the flow's timer on both block layouts* give the way there.
 
 Protocol models
 ---------------

@@ -60,22 +60,29 @@ revisions 01 and 02 at both grades carry the repairs; the way the layout
 was found is in the run records *Release 1.4: laying out the repaired RTL*,
 *Release 1.4: the misses of run release-8* (the `scan_en` tree split
 by place, the north clock chain's first buffer, the last slews and hold
-paths of the ECO stage, and the metal change's taps) and *Release 1.4:
+paths of the ECO stage, and the metal change's taps), *Release 1.4:
 setup at 1.6 GHz on the north inputs* (the ECO stage's SLVT twins on
-paths under 12 ps and a later clock leaf for `u_north.out_rd[0]`).
+paths under 12 ps and a later clock leaf for `u_north.out_rd[0]`) and
+*Release 1.4: hold at FF by the flow's timer on both block layouts* (the
+own timing checks judge the timer's exact slacks, and the ECO stage's
+last step slows a cell in place on the hold path to
+`u_north.out_used[1]`).
 
-**Status.** Release 1.4 is signed off. Run `release-10`, one `make
-signoff` on a clean clone of `b63507a` (8 threads), rebuilt both levels and
+**Status.** Release 1.4 is signed off. Run `release-11`, one `make
+signoff` on a clean clone of `40ba6ab` (8 threads), rebuilt both levels and
 the metal change's block and ran the whole sign-off of all six
 configurations and the project's own checks
-([runs/2026-12-27-release-10.rst](runs/2026-12-27-release-10.rst)):
-SIGNOFF PASS in all six, and every own check passed on both block layouts.
+([runs/2026-12-27-release-11.rst](runs/2026-12-27-release-11.rst)):
+SIGNOFF PASS in all six, and every own check passed on both block layouts,
+the flat timing and `make eco-check` judging the timer's exact slacks.
 Its tile and its block up to routing are byte for byte those of run
-`release-9`; its ECO stage ends with the two setup steps of the run record
-*Release 1.4: setup at 1.6 GHz on the north inputs*, and its final layouts
-are byte for byte that record's build `l3`. Commits after `b63507a`
-change documents, the pending list's text, pictures, run records and a
-trial's script outside the build only. The release 1.3 layouts stay signed
+`release-10`; its ECO stage ends with the hold step of the run record
+*Release 1.4: hold at FF by the flow's timer on both block layouts*, and
+its final layouts are byte for byte that record's build `h2`. Commits
+after `40ba6ab` change documents, the pending list's text, pictures, run
+records and trials' scripts outside the build only (`runs/l4/hold_ends.tcl`
+runs at `b63507a`, `runs/h1/hold_trim_reroute.tcl` at `40ba6ab`, each in
+place of the step its header names). The release 1.3 layouts stay signed
 off at their commits (run `release-7`).
 
 Release 1.3 (commits `3a52fbc` to `58137b2`, run `release-7`), release 1.2
@@ -85,7 +92,7 @@ buildable from their commits.
 
 <img src="doc/images/padauk_rel_routed.png" alt="routed block" height="360">
 
-The routed block of run `release-10`, 125.28 x 578.88 um: tiles 0 to 3
+The routed block of run `release-11`, 125.28 x 578.88 um: tiles 0 to 3
 below the band, 4 to 7 mirrored above it, the north interface at the top,
 under the M9 straps that alternate between the rails every 3.125 um. The
 other pictures, including the IR drop maps of both levels at both grades,
@@ -95,21 +102,21 @@ ir-maps`) and were not drawn again for release 1.4.
 
 ## Targets and results
 
-Figures are those of run `release-10` (a `make signoff` of commit
-`b63507a`), release 1.4's layouts; run `release-7`'s, of release 1.3's
+Figures are those of run `release-11` (a `make signoff` of commit
+`40ba6ab`), release 1.4's layouts; run `release-7`'s, of release 1.3's
 layouts, are in its record. Setup is at SS, hold at FF. "ECO" is the block with the strict
 probe order change (metal revision 02).
 
 | target | limit | tile, 1.5 GHz | block, 1.5 GHz | ECO, 1.5 GHz | tile, 1.6 GHz | block, 1.6 GHz | ECO, 1.6 GHz |
 |---|---|---|---|---|---|---|---|
-| sign-off (`release-10`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| sign-off (`release-11`) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | setup at SS | 0 ps (plan's aim +10 ps) | +39.4 ps | +40.0 ps | +35.9 ps | +22.7 ps | +12.0 ps | +8.0 ps |
 | hold at FF | 0 ps, 8 ps uncertainty | +3.4 ps | +1.8 ps | +2.1 ps | +3.4 ps | +1.8 ps | +2.1 ps |
 | scan shift (200 MHz), setup / hold | 0 ps | +4.19 ns / +3.4 ps | +3.82 ns / +1.8 ps | +3.82 ns / +2.1 ps | +4.19 ns / +3.4 ps | +3.82 ns / +1.8 ps | +3.82 ns / +2.1 ps |
 | slew and load at pins (`electrical`) | 0.32 ns | pass | pass | pass | pass | pass | pass |
 | port register skew (`clocks`) | 5% of the period | pass | pass | pass | pass | 27.1 ps of 31.25 | 27.2 ps of 31.25 |
-| flat timing, tiles' routed netlists in the block | 0 ps |  | setup +38.0 ps, hold +0.1 ps | setup +37.8 ps, hold -0.0 ps (see *Known limits*) |  | setup +11.4 ps, hold +0.1 ps | setup +11.2 ps, hold -0.0 ps |
-| metal change, through its gates (`make eco-check`) | 0 ps |  |  | setup +74.3 ps, hold +13.1 ps |  |  | setup +32.6 ps, hold +13.1 ps |
+| flat timing, tiles' routed netlists in the block (the timer's exact worst slack) | 0 ps |  | setup +38.0 ps, hold +0.37 ps | setup +37.8 ps, hold +0.23 ps |  | setup +11.4 ps, hold +0.37 ps | setup +11.2 ps, hold +0.23 ps |
+| metal change, worst and through its gates (`make eco-check`) | 0 ps |  |  | worst setup +37.8 ps, hold +0.23 ps; through the change setup +61.9 ps, hold +7.4 ps |  |  | worst setup +11.2 ps, hold +0.23 ps; through the change setup +20.2 ps, hold +7.4 ps |
 | static IR drop at 1x virus power | tile 0.4%, block 2.0% | 0.197% VDD, 0.196% VSS | 0.941% VDD, 0.946% VSS | 0.941% VDD, 0.946% VSS | 0.210% VDD, 0.208% VSS | 1.000% VDD, 1.005% VSS | 1.000% VDD, 1.005% VSS |
 | both levels at 1.25x virus power (worst points added, `make ir-sum`) | 3% a rail |  | 1.422% VDD, 1.427% VSS | 1.422% VDD, 1.427% VSS |  | 1.512% VDD, 1.517% VSS | 1.512% VDD, 1.517% VSS |
 | supply bumps | one 50 um array for both rails |  | 36 sites, 18 a rail, every neighbour 50.00 um away (`make bump-check`) | same bumps |  | same bumps | same bumps |
@@ -213,10 +220,10 @@ Python 3.
 
 ## Known limits
 
-Release 1.4 is signed off in all six configurations (run `release-10`).
+Release 1.4 is signed off in all six configurations (run `release-11`).
 The pending list ([signoff/pending](signoff/pending)) holds the 1.6 GHz
 grade's two setup aims, under keys of the project's own, which the sign-off
-does not judge. Read on run `release-10`'s layouts:
+does not judge. Read on run `release-11`'s layouts:
 
 - **Hold margins.** The tile reads +3.4 ps of hold at FF, the base block
   +1.8 ps (`prb_in_data[82]` to `u_north.in_store[178]`) and the metal
@@ -229,13 +236,20 @@ does not judge. Read on run `release-10`'s layouts:
   inputs' hold about 2 ps under release-9's. A step that gave those paths'
   registers other sizes cost the metal change's block more setup than the
   grade's figure of release 1.3 allowed (build `l4`) and was not kept.
-- **The metal change's own checks at FF.** The flow's timer, which the
-  flat timing and `make eco-check` use, reads the hold of the path from
-  `prb_out_ready` to `u_north.out_used[1]` on the metal change's block as
-  0.00 ps and marks it violated (by under 0.005 ps); both checks compare
-  the figure printed to a tenth of a ps, -0.0, and pass it. The sign-off
-  reads +2.5 ps on that path, and the flow's timer reads the base block's
-  flat timing at +0.1 ps.
+- **The flow's hold margins at FF.** The flow's timer, whose exact
+  slacks the flat timing and `make eco-check` judge against 0 ps, reads
+  the worst hold at FF at +0.37 ps on the base block and +0.23 ps on the
+  metal change's, both on the path from `prb_out_ready` to
+  `u_north.out_used[1]`, whose every gate its setup path shares (the
+  sign-off reads +2.5 and +3.1 ps there). The ECO stage's last step aims
+  at 1.5 ps and takes what a slower cell in place gives (an OAI21xp33 on
+  that path); the other north inputs under 1.5 ps have only variants
+  whose nets would need routing again, and a router pass moves the
+  registers that the budgets count from, and with them the sign-off's
+  setup on every north input (run record *Release 1.4: hold at FF by the
+  flow's timer on both block layouts*). The two layouts' budgets count
+  from different registers, and a change that moves a clock net's load
+  may move these figures by up to about 1 ps.
 - **1.6 GHz setup aim (pending).** The plan aimed at +10 ps at SS by the
   sign-off at both levels and +15 ps by the flow's own timing before the
   block's ECO stage. The tile reads +22.7 ps and the base block +12.0 ps;
@@ -254,8 +268,9 @@ does not judge. Read on run `release-10`'s layouts:
   path to -0.06 ps, and any change of a clock may change the registers
   that the port budgets count from (about 2 ps on every port). The ECO
   stage's last steps mend a slew where a net's route runs long, a hold
-  path that the flow reads under 0.5 ps and setup under 12 ps at SS; a
-  change of the base's placement may still need new ones.
+  path that the flow reads under 0.5 ps, setup under 12 ps at SS and, in
+  place, hold under 1.5 ps at FF; a change of the base's placement may
+  still need new ones.
 - **`scan_en`** is held by case analysis in both modes, so its tree is
   built by fan-out alone and split by place only where its slews read over
   200 ps in the flow; the sign-off reads slews on long wires up to a third
@@ -269,7 +284,7 @@ does not judge. Read on run `release-10`'s layouts:
   count) and 97 (a tile's stage-3 valid in reset): 86.7% of all and 80.0%
   of the control mutants at the block, within the 85% and 70% bars.
 - **The integration notes' tables** of port timing, clock means, power and
-  the hand-off are release 1.2's measurements. Run `release-10` wrote the
+  the hand-off are release 1.2's measurements. Run `release-11` wrote the
   hand-off files of its layouts for the Liberty check, but the tables were
   not read again from them, and `make power` and `make clock-offsets` were
   not run on its layouts. Every port stands where release 1.3 placed it.
