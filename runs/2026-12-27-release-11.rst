@@ -114,4 +114,7 @@ Not run
 
 ``make power``, ``make clock-offsets`` and the integration notes' tables
 of port timing, clocks, power and the hand-off were not run again on these
-layouts. The release bars are in the README's section *Release bars*.
+layouts. ``signoff run --release`` (the release bars) was run on this
+build, each configuration with its own ``--out``, the tiles beside the end
+of the run (9 min 13 s and 6 min 52 s) and the blocks two at a time after
+it (43 to 44 min each): SIGNOFF PASS in all six.

@@ -204,3 +204,4 @@ h0,2338b33,padauk_rel,make flat and make eco-check (corrected checks),,,-0.004,,
 h1,40ba6ab,padauk_rel,signoff --only slack (1.6 GHz),8.7,,2.1,,0,,"release-10's block and runs/h1/hold_trim_reroute.tcl: seven INV, OAI21 and OAI22 gates made weaker on the north hold paths under 1.5 ps at FF and their nets routed again; flow's timer hold +0.34 ps (base) and +1.23 ps (metal change); the router pass moved the sign-off's budget reference register at SS and the base block's setup from +12.0 to +8.7 ps (metal change +8.9 ps); not kept"
 h2,40ba6ab,padauk_rel,signoff --only slack (1.6 GHz),12.0,,1.8,,0,,"release-10's block and the ECO stage's hold trim: the OAI21 before u_north.out_used[1] made OAI21xp33, pins held, no wire routed again; flow's timer hold +0.37 ps (base) and +0.23 ps (metal change), make flat on both layouts and make eco-check pass; metal change +8.0 ps setup, +2.1 ps hold; the release's ECO stage (40ba6ab)"
 release-11,40ba6ab,both levels,make signoff (6 configurations),,,,,0,,"make signoff on a fresh clone, 8 threads, empty HOME, 2 h 16 min: SIGNOFF PASS in all six configurations, every own check passed on both block layouts (the flat timing and make eco-check judging the timer's exact slacks: hold +0.37 ps base, +0.23 ps metal change); tile GDS and block 4_route byte for byte release-10's, block 5_eco.def and metal change final.def byte for byte h2's; every sign-off figure release-10's but virus power in the sixth significant figure; setup +39.4/+22.7 ps (tile), +40.0/+12.0 ps (block), +35.9/+8.0 ps (ECO) at 1.5/1.6 GHz, hold +3.4/+1.8/+2.1 ps; IR sums at 1.25x 1.42/1.43% and 1.51/1.52%"
+release-11-bars,40ba6ab,both levels,signoff --release (6 configurations),,,,,0,,"release-11's build, each configuration with its own --out, the blocks two at a time: SIGNOFF PASS in all six (rel_tile and rel_tile_1600 28 passed, padauk_rel and padauk_rel_1600 30, padauk_rel_eco and padauk_rel_eco_1600 31)"

@@ -141,12 +141,11 @@ repaired RTL*, *Release 1.4: the misses of run release-8* and *Release
 
 ## Release bars
 
-`signoff run --release` on run `release-10`'s build, each configuration
-with its own `--out`: `rel_tile` and `rel_tile_1600` SIGNOFF PASS (28
-passed), `padauk_rel` and `padauk_rel_1600` SIGNOFF PASS (30 passed).
-`padauk_rel_eco_1600`'s first run was stopped by the machine for want of
-memory, with four sign-offs running at once, after 22 checks had passed
-and none had failed; run alone again, SIGNOFF PASS (31 passed). `padauk_rel_eco`'s was not run. Release
+`signoff run --release` on run `release-11`'s build, each configuration
+with its own `--out`, the tiles beside the end of the run and the blocks
+two at a time after it: SIGNOFF PASS in all six, `rel_tile` and
+`rel_tile_1600` with 28 checks passed, `padauk_rel` and `padauk_rel_1600`
+with 30, `padauk_rel_eco` and `padauk_rel_eco_1600` with 31. Release
 1.3's bars (run `release-7`'s build) were SIGNOFF PASS in all six
 configurations; its record keeps them.
 
